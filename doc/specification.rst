@@ -1,0 +1,807 @@
+Evora-APG specification
+=======================
+
+Evora-APG is the pattern generator of a NAND flash tester's pin ASIC. It has eight slices. Each slice drives one
+test site of four NAND packages in lockstep at 2,400 MT/s and compares their read data. The slices sit in mirrored
+north and south pairs on either side of a spine that carries the PLL, the AXI4-Lite slave, the configuration and
+microcode download bus, the lockstep start and the merge of the eight fail streams onto one 128-bit link.
+It is built in ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C), so each pclk cycle carries one
+two-beat vector.
+
+This document is the specification from which the RTL, the reference model and the testbenches are written.
+The port and register tables that the host and the chip integrator need are repeated in the interface notes.
+The generator follows the structure described in *LVM and APG patterns in DRAM memory test*, Part 2.1
+(sequencer with program counter, loop counters, conditional jumps and subroutines; X/Y/Z address generators with
+an ALU; a data generator whose backgrounds are combined with the address) and Part 4.2 (stored vectors for reset,
+mode-register and command sequences, interleaved with algorithmic cycles for the array).
+
+Conventions
+-----------
+
+Edge *n* is the *n*-th rising edge of pclk. A signal is "sampled at edge *n*" when a register captures it at that
+edge, and "valid in cycle *n*" when it is stable during the interval that ends at edge *n*. All slice logic runs on
+pclk. Every register takes the synchronous active-low reset ``rst_n``, except the reset synchronizers in the spine.
+Bit 0 is the least significant bit of every field. Register addresses are 32-bit word addresses on the
+configuration bus.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+     - what it clocks
+   * - pclk
+     - 1.2 GHz (833.333 ps)
+     - ``apg_pll/CLKOUT`` through the test-clock mux at the PLL pin
+     - the slices and all spine logic except the AXI4-Lite slave
+   * - aclk
+     - 600 MHz (1666.667 ps)
+     - ``aclk`` port, through the test-clock mux at the west end
+     - the AXI4-Lite slave and the aclk halves of the crossings
+   * - refclk
+     - 100 MHz
+     - ``refclk`` port
+     - the PLL reference and the PLL interface registers only
+   * - tclk
+     - 100 MHz
+     - ``tclk`` port
+     - every register in shift mode
+
+There are two modes. In functional mode (``test_mode`` = 0) the clocks are as above. In shift mode
+(``test_mode`` = 1, ``scan_en`` = 1) both clock muxes select ``tclk``, the PLL enable is forced to 0 and every
+register shifts along its scan chain. Setup uncertainty is 25 ps (jitter included) and hold uncertainty 8 ps on
+every clock.
+
+Slice overview
+--------------
+
+A slice (partition ``apg_slice``) contains eight units, each in its own module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``apg_seq``
+     - sequencer: 512 x 128-bit microcode in two ``fakeram_256x128`` banks, one instruction issued every cycle
+   * - ``apg_agen``
+     - row, column and block registers with an ALU, then the logical-to-physical scramble
+   * - ``apg_dgen``
+     - data generator: backgrounds, LFSR and address-driven inversion
+   * - ``apg_vmem``
+     - 256 x 64-bit stored vector memory (``fakeram_256x64``)
+   * - ``apg_fmt``
+     - vector formatter and PHY output register with the idle clamp
+   * - ``apg_cmp``
+     - PHY input register, delay line (two ``fakeregfile_32x46``), compare under mask, per-DUT counts
+   * - ``apg_flog``
+     - fail logger: 128-bit fail records through a 256-entry buffer (``fakeram_256x128``) to the fail link
+   * - ``apg_sreg``
+     - slice registers, memory download and read-back, status
+
+The slice knows its position only from ``ctl_slice_id``. The top instantiates the same ``apg_slice`` eight times
+with no parameter override.
+
+Slice pipeline
+--------------
+
+An instruction's program counter (PC) is captured by the microcode memories at edge *t*. The instruction is then
+valid at the memory outputs in cycle *t* + 1 and is said to be issued in that cycle. The stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - registered at that edge
+   * - *t*
+     - PC into both microcode banks (address bits 7:0), bank bit into the bank-select register
+   * - *t* + 1
+     - next PC, loop counters, return stack, flags; instruction fields into stage-2 registers; vector memory address
+   * - *t* + 2
+     - row, column and block registers after this instruction's ALU operation; stored vector word
+   * - *t* + 3
+     - physical address after the scramble; data word; LFSR
+   * - *t* + 4
+     - formatted vector (control, DQ, output enable, compare strobe), expected data, mask and record context
+   * - *t* + 5
+     - PHY output registers; the delay line is written with the expected data, mask, compare flag and context
+
+An instruction's vector is therefore at the PHY outputs from edge *t* + 5 until edge *t* + 6.
+
+For a vector with the compare flag set, its read data must be at ``phy_dq_in`` so that the PHY input register
+samples it at edge *t* + 5 + *D*, where *D* is the ``CMP_DELAY`` register (2 to 31). The delay line is read at the
+same edge, so the expected data and the read data meet in cycle *t* + 6 + *D*. The compare result is registered per
+DUT at edge *t* + 6 + *D* (the reduce register), copied into the transport register beside the sequencer at edge
+*t* + 7 + *D*, and the ``FAIL`` branch condition reads that register. If the read data is sampled at edge *u*, a
+branch on it loads the target PC into the microcode memories at edge *u* + 3. Counting the sampling edge as the first,
+that is four cycles from the PHY port to the branch (``fail_to_branch_cycles`` = 4).
+
+Microinstruction
+----------------
+
+A microinstruction is 128 bits. Field positions are in ``apg_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - ``flow``
+     - 0 NEXT, 1 JUMP, 2 CALL, 3 RETURN, 4 LOOP, 5 WAIT, 6 HALT; codes 7 to 15 act as NEXT
+   * - 6:4
+     - ``cond``
+     - 0 ALWAYS, 1 to 4 FLAG0 to FLAG3, 5 STICKY, 6 FAIL, 7 ZERO (loop counter ``loop_idx`` is zero)
+   * - 7
+     - ``cond_inv``
+     - inverts the selected condition
+   * - 16:8
+     - ``target``
+     - branch target PC
+   * - 18:17
+     - ``loop_idx``
+     - loop counter used by LOOP, by ``loop_load`` and by the ZERO condition
+   * - 19
+     - ``loop_load``
+     - load counter ``loop_idx`` with ``count`` and its loop start with PC + 1
+   * - 43:20
+     - ``count``
+     - loop count
+   * - 46:44, 49:47, 52:50
+     - ``row_op``, ``col_op``, ``blk_op``
+     - address ALU operation of each register (table below)
+   * - 68:53
+     - ``imm``
+     - immediate: ALU load value (the block register takes bits 11:0); own bytes of an algorithmic vector
+   * - 71:69
+     - ``dg_mode``
+     - 0 SOLID, 1 CHECKER, 2 ROW_STRIPE, 3 COL_STRIPE, 4 LFSR; 5 to 7 act as SOLID
+   * - 72
+     - ``dg_inv``
+     - inverts the data word
+   * - 73
+     - ``dg_ainv``
+     - inverts the data word where the address parity (below) is 1
+   * - 75:74
+     - ``lfsr_op``
+     - 0 hold, 1 step, 2 load the seed, 3 hold
+   * - 76
+     - ``vsel``
+     - 1 takes the stored vector at ``vaddr``; 0 takes the algorithmic vector in bits 105:85
+   * - 84:77
+     - ``vaddr``
+     - stored vector address
+   * - 105:85
+     - ``avec``
+     - algorithmic vector, bits 20:0 of the vector format; its own bytes are ``imm[7:0]`` and ``imm[15:8]``
+   * - 109:106
+     - ``flag_set``
+     - sets software flags
+   * - 113:110
+     - ``flag_clr``
+     - clears software flags
+   * - 114
+     - ``clr_sticky``
+     - clears the sticky fail flag
+   * - 115
+     - ``dut_drop``
+     - clears the DUT enable of every DUT whose ``DUT_FAILED`` bit is set
+   * - 127:116
+     - reserved
+     - written as 0, ignored
+
+Sequencer
+---------
+
+Program flow
+~~~~~~~~~~~~
+
+The sequencer issues exactly one instruction in every cycle from the first instruction to the one that ends the
+program. The next PC is chosen from PC + 1, the target, the loop start of ``loop_idx``, the top of the return stack,
+or the current PC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow
+     - condition true
+     - condition false
+   * - NEXT
+     - PC + 1
+     - PC + 1
+   * - JUMP
+     - target
+     - PC + 1
+   * - CALL
+     - target, and PC + 1 is pushed
+     - PC + 1
+   * - RETURN
+     - top of stack, popped
+     - PC + 1
+   * - LOOP
+     - counter not zero: loop start, counter decremented; counter zero: PC + 1 (the condition is not used)
+     -
+   * - WAIT
+     - PC + 1
+     - PC (the instruction is issued again)
+   * - HALT
+     - the program ends after this instruction
+     -
+
+PC + 1 wraps from 511 to 0. A condition is evaluated on state registered before the instruction's issue cycle, so an
+instruction's own flag, sticky or loop updates are seen from the next instruction on.
+
+Loops
+~~~~~
+
+There are four 24-bit loop counters, each with a 9-bit loop start register. ``loop_load`` loads counter
+``loop_idx`` with ``count`` and its loop start with the instruction's PC + 1. The loop body is the instructions from
+the loop start to the LOOP instruction, both included, and it runs ``count`` + 1 times: a count of 0 runs it once,
+1 twice and 16,777,215 runs it 16,777,216 times. A LOOP instruction finding its counter at zero falls through and
+leaves the counter at zero, so a loop is reloaded by its ``loop_load`` before it runs again. Nested loops use
+different counters, and a loop end may directly follow another (back-to-back loop ends) or be the only instruction of
+its loop. ``loop_load`` in an instruction whose flow is LOOP on the same counter loads the counter and the LOOP then
+sees the old value; programs should not do this. The zero state of each counter is held in a register, so the
+condition select never waits for a 24-bit compare.
+
+Return stack
+~~~~~~~~~~~~
+
+The return stack has eight entries. A CALL with eight entries in use is an overflow, and a RETURN on an empty stack
+is an underflow. Either one is still issued (its vector goes out), then the program ends as after HALT and
+``STATUS.overflow`` or ``STATUS.underflow`` is set. The stack is emptied at each start.
+
+Conditions and flags
+~~~~~~~~~~~~~~~~~~~~
+
+FLAG0 to FLAG3 are the software flags of the ``FLAGS`` register. An instruction's ``flag_set`` and ``flag_clr`` take
+effect at the end of its issue cycle; where both name a bit, it is set. When an instruction and a host write to
+``FLAGS`` meet in one cycle, the instruction's set and clear win for the bits they name and the host's value is taken
+for the others.
+
+STICKY is the sticky fail flag. It is set in every cycle in which the transport register shows a fail of an enabled
+DUT, and cleared by ``clr_sticky``, by ``STATUS_CLR`` bit 5 and at each start. A fail and a clear in one cycle leave
+it set.
+
+FAIL is the transport register itself: 1 in the cycle after a compare in which an enabled DUT failed.
+
+ZERO is the zero state of counter ``loop_idx``.
+
+Start, stop and end
+~~~~~~~~~~~~~~~~~~~
+
+While idle, the sequencer issues nothing and the formatter sends the idle vector. If ``ctl_start`` is sampled high
+at edge *S* while the slice is not busy, the microcode memories capture ``START_PC`` at edge *S* + 1 and the first
+instruction is issued in cycle *S* + 2. Its vector is at the PHY outputs from edge *S* + 6. A start also empties the
+return stack, sets the loop counters and their loop starts to 0, sets the row, column and block registers to 0 and
+the LFSR to ``LFSR_SEED``, clears the sticky fail flag, ``DUT_FAILED``, ``STATUS.done`` and ``STATUS.stopped``,
+and clears ``ISSUE_COUNT``, ``RUN_CYCLES`` and the record sequence number. A start while busy is ignored.
+
+The program ends after HALT, after an overflow or underflow, or after ``ctl_stop`` is sampled high at edge *P*, in
+which case the last instruction is the one issued in cycle *P* + 1 and ``STATUS.stopped`` is set. HALT sets
+``STATUS.done``. ``ISSUE_COUNT`` counts issued instructions and ``RUN_CYCLES`` the cycles from the first issue to
+the last, both included, so a program without bubbles reads them equal (``seq_bubbles`` = ``RUN_CYCLES`` -
+``ISSUE_COUNT`` = 0).
+
+``STATUS.busy`` and ``ctl_busy`` are 1 from the start until 40 cycles after the last issue, which covers the
+longest compare in flight (5 + 31 + 3 cycles). Microcode and vector memory accesses are refused while busy.
+
+Vector format
+-------------
+
+A stored vector is 64 bits. An algorithmic vector is bits 20:0 of the same format, taken from the instruction, with
+its own bytes from ``imm``. Beat 0 goes out first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - ``ce_n``
+     - CE#, beat 0 and beat 1
+   * - 3:2
+     - ``cle``
+     - CLE
+   * - 5:4
+     - ``ale``
+     - ALE
+   * - 7:6
+     - ``we_n``
+     - WE#
+   * - 9:8
+     - ``re_n``
+     - RE#
+   * - 11:10
+     - ``wp_n``
+     - WP#
+   * - 14:12
+     - ``dqsrc0``
+     - source of DQ beat 0 (table below)
+   * - 17:15
+     - ``dqsrc1``
+     - source of DQ beat 1
+   * - 18
+     - ``dq_oe``
+     - DQ output enable
+   * - 19
+     - ``cmp``
+     - compare this vector's read data; also drives the PHY compare strobe
+   * - 20
+     - ``mask_en``
+     - apply ``CMP_MASK`` to the compare
+   * - 28:21
+     - ``byte0``
+     - own byte of beat 0
+   * - 36:29
+     - ``byte1``
+     - own byte of beat 1
+   * - 63:37
+     - reserved
+     - written as 0, ignored
+
+DQ sources: 0 own byte, 1 physical column bits 7:0, 2 column bits 15:8, 3 row bits 7:0, 4 row bits 15:8,
+5 block bits 7:0, 6 block bits 11:8 (upper four bits 0), 7 the data generator's byte of that beat. The address
+sources let the five NAND address cycles carry the generated physical address. The DQ word of a vector is also its
+expected read data, so a stored byte, an address byte or generated data can each be compared against.
+
+The idle vector is CE#, WE# and RE# high, CLE, ALE and WP# low, DQ 0, output enable, strobe and compare 0. It is sent
+in every cycle in which no instruction is issued.
+
+Address generator
+-----------------
+
+The logical address is the block (12 bits), row (16) and column (16) registers, L = {block, row, column}, with the
+column in bits 15:0. Each register takes one operation per instruction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - operation
+   * - 0
+     - hold
+   * - 1
+     - load ``imm`` (block: ``imm[11:0]``)
+   * - 2
+     - load the register's base (``ROW_BASE``, ``COL_BASE``, ``BLK_BASE``)
+   * - 3
+     - add the register's step (``ROW_STEP`` ...), modulo its width
+   * - 4
+     - subtract the step
+   * - 5
+     - increment
+   * - 6
+     - invert every bit
+   * - 7
+     - XOR with the step
+
+An instruction's address is the registers' value after its own operation. The physical address P (44 bits, the same
+layout as L) is P[p] = L[``sel_a``\ (p)] XOR (``xor_en``\ (p) AND L[``sel_b``\ (p)]), set by the 44 ``SCRAMBLE``
+registers. After reset each physical bit takes its own logical bit. The scramble models the topology-aware mapping of
+*LVM and APG patterns in DRAM memory test*, Part 1.3.
+
+Data generator
+--------------
+
+The data word has two bytes, one a beat. Beat *b* belongs to logical column ``col`` + *b*. With the background byte
+``DG_BACKGROUND`` = G:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - byte of beat *b*
+   * - SOLID
+     - G
+   * - CHECKER
+     - G XOR {8{row[0] XOR col[0] XOR *b*}}
+   * - ROW_STRIPE
+     - G XOR {8{row[0]}}
+   * - COL_STRIPE
+     - G XOR {8{col[0] XOR *b*}}
+   * - LFSR
+     - beat 0 LFSR bits 7:0, beat 1 bits 15:8
+
+The LFSR is 32 bits, Galois form: a step shifts right by one and, when the bit shifted out is 1, XORs
+``LFSR_TAPS`` into the result. The instruction's word uses the LFSR value after its own ``lfsr_op``. ``dg_inv``
+inverts both bytes. ``dg_ainv`` inverts both bytes where the parity of (L AND {``INV_MASK_BLK``, ``INV_MASK_ROW``,
+``INV_MASK_COL``}) is 1; both together cancel. The inputs are the logical address of the same instruction.
+
+Compare
+-------
+
+The read data ``phy_dq_in[63:0]`` holds DUT *d*, beat *b*, bit *i* at bit 16\ *d* + 8\ *b* + *i*. It is
+captured in the PHY input register. The expected word E and mask M (``CMP_MASK`` if the vector's ``mask_en`` is set,
+else 0) are the same for the four DUTs. A bit fails when the compare flag of its vector is set and
+(read XOR E) AND NOT M is 1. A DUT fails when any of its 16 bits fails.
+
+``DUT_EN`` (reset 0xF) gates each DUT into the FAIL condition, the sticky fail flag and the fail record. Each DUT's
+32-bit saturating ``FAIL_COUNT`` counts the compares in which it failed, enabled or not, and ``DUT_FAILED`` records
+which DUTs have failed since the last start. ``CMP_CYCLES`` (32-bit, saturating) counts compares. A write to a count
+register clears it, and a clear wins over an increment in the same cycle.
+
+Fail records and the fail logger
+--------------------------------
+
+Each compare in which an enabled DUT failed makes one 128-bit record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:0
+     - fail map, in the read data's bit order, with disabled DUTs' bits 0
+   * - 107:64
+     - physical address of the vector
+   * - 116:108
+     - PC of the vector's instruction
+   * - 119:117
+     - ``ctl_slice_id``
+   * - 127:120
+     - record sequence number, counting every record made since the start, dropped ones included
+
+A new record goes to the output buffer if it has room, else into the fail buffer, else it is dropped. The fail
+buffer is read into the output buffer only in cycles without a new record, so the single-port memory never needs a
+read and a write in one cycle and a slice failing on every cycle loses no record while the link takes one a cycle.
+Records therefore leave in an order that is not their sequence order; the sequence number lets the host sort them.
+A dropped record sets ``STATUS.log_overflow`` and increments the saturating 16-bit ``DROP_COUNT``; fail counts stay
+exact. The output is a valid/ready interface (``fail_valid``, ``fail_ready``, ``fail_data``) registered at the
+slice pins: a record is transferred in each cycle in which both are 1, and ``fail_valid`` never falls before its
+record is taken.
+
+Slice ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``pclk``
+     - in
+     - 1
+     - slice clock, pin at the centre of the inner edge
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the spine's reset pipeline
+   * - ``phy_ce_n``, ``phy_cle``, ``phy_ale``, ``phy_we_n``, ``phy_re_n``, ``phy_wp_n``
+     - out
+     - 2 each
+     - NAND control, bit *b* = beat *b*, shared by the four DUTs
+   * - ``phy_dq_out``
+     - out
+     - 16
+     - DQ, beat *b* in bits 8\ *b* + 7 : 8\ *b*
+   * - ``phy_dq_oe``
+     - out
+     - 1
+     - DQ output enable
+   * - ``phy_strobe``
+     - out
+     - 1
+     - compare strobe (the vector's ``cmp``)
+   * - ``phy_dq_in``
+     - in
+     - 64
+     - read data of four DUTs, two beats, x8
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 16, 32
+     - configuration request
+   * - ``cfg_rsp``, ``cfg_rsp_err``, ``cfg_rsp_rdata``
+     - out
+     - 1, 1, 32
+     - configuration response
+   * - ``fail_valid``, ``fail_data``
+     - out
+     - 1, 128
+     - fail record stream
+   * - ``fail_ready``
+     - in
+     - 1
+     - fail record stream
+   * - ``ctl_start``, ``ctl_stop``
+     - in
+     - 1 each
+     - lockstep start and stop pulses
+   * - ``ctl_slice_id``
+     - in
+     - 3
+     - slice number, strapped at the top
+   * - ``ctl_phy_idle``
+     - in
+     - 1
+     - asynchronous clamp of the PHY outputs to the idle vector
+   * - ``ctl_busy``, ``ctl_fail``
+     - out
+     - 1 each
+     - ``STATUS.busy`` and the sticky fail flag
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - scan chains; the outputs are 0 in the RTL and the chains are stitched in the layout
+
+All ports but ``phy_*`` are on the inner (spine) edge. Every ``phy_*`` output comes from a register at the pin and
+every ``phy_dq_in`` bit goes straight into one. While ``ctl_phy_idle`` is 1, every ``phy_*`` output shows the idle
+vector, asynchronously, whatever pclk does.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+A request is valid in a cycle with ``cfg_req`` = 1. The slice answers every request, in order, exactly four cycles
+later: a request valid in cycle *c* gets ``cfg_rsp`` = 1 in cycle *c* + 4, with ``cfg_rsp_err`` = 1 if refused and
+the read data in ``cfg_rsp_rdata`` (0 for a write). Requests may come in every cycle. A write takes effect at edge
+*c* + 2. A refused request changes nothing.
+
+Slice registers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0xA9C50000 + id
+     - identification and ``ctl_slice_id``
+   * - 0x0001
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 busy, 1 done, 2 stopped, 3 overflow, 4 underflow, 5 sticky fail, 6 log overflow
+   * - 0x0002
+     - ``STATUS_CLR``
+     - WO
+     -
+     - a 1 clears bits 1 to 6 of ``STATUS``
+   * - 0x0003
+     - ``START_PC``
+     - RW
+     - 0
+     - 8:0
+   * - 0x0004
+     - ``FLAGS``
+     - RW
+     - 0
+     - 3:0 software flags
+   * - 0x0005
+     - ``DUT_EN``
+     - RW
+     - 0xF
+     - 3:0
+   * - 0x0006
+     - ``DUT_FAILED``
+     - RO
+     - 0
+     - 3:0
+   * - 0x0007
+     - ``CMP_DELAY``
+     - RW
+     - 2
+     - 4:0, values below 2 refused
+   * - 0x0008
+     - ``CMP_MASK``
+     - RW
+     - 0
+     - 15:0
+   * - 0x0009
+     - ``LFSR_TAPS``
+     - RW
+     - 0x80200003
+     - 31:0
+   * - 0x000A
+     - ``LFSR_SEED``
+     - RW
+     - 1
+     - 31:0
+   * - 0x000B
+     - ``DG_BACKGROUND``
+     - RW
+     - 0
+     - 7:0
+   * - 0x000C to 0x000E
+     - ``INV_MASK_COL``, ``_ROW``, ``_BLK``
+     - RW
+     - 0
+     - 15:0, 15:0, 11:0
+   * - 0x0010 to 0x0015
+     - ``ROW_BASE``, ``ROW_STEP``, ``COL_BASE``, ``COL_STEP``, ``BLK_BASE``, ``BLK_STEP``
+     - RW
+     - 0
+     - 15:0 (block 11:0)
+   * - 0x0018 to 0x001B
+     - ``FAIL_COUNT0`` to ``FAIL_COUNT3``
+     - RO, write clears
+     - 0
+     - 31:0
+   * - 0x001C
+     - ``CMP_CYCLES``
+     - RO, write clears
+     - 0
+     - 31:0
+   * - 0x001D
+     - ``ISSUE_COUNT``
+     - RO
+     - 0
+     - 31:0
+   * - 0x001E
+     - ``RUN_CYCLES``
+     - RO
+     - 0
+     - 31:0
+   * - 0x001F
+     - ``DROP_COUNT``
+     - RO, write clears
+     - 0
+     - 15:0
+   * - 0x0040 + *p*
+     - ``SCRAMBLE``\ *p*, *p* = 0 to 43
+     - RW
+     - ``sel_a`` = *p*
+     - 5:0 ``sel_a``, 13:8 ``sel_b``, 16 ``xor_en``; a select above 43 is refused
+   * - 0x1000 + 4\ *w* + *l*
+     - microcode word *w* (0 to 511), lane *l*
+     - RW, refused while busy
+     -
+     - bits 32\ *l* + 31 : 32\ *l*; lanes 0 to 2 are held in a staging register and a lane 3 write writes the whole word
+   * - 0x1800 + 2\ *v* + *l*
+     - vector word *v* (0 to 255), lane *l*
+     - RW, refused while busy
+     -
+     - lane 0 is held and a lane 1 write writes the word
+
+A read of a memory lane reads the memory word and returns that lane. Any other address, a write to a read-only
+register and a read of ``STATUS_CLR`` are refused. Unused bits read as 0.
+
+Spine
+-----
+
+Ports of ``evora_apg``
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``phy_<n|s><p>_*``
+     - out, in
+     - the slice's PHY ports; north slice of pair *p* (0 at the west end) is ``n``\ *p*, south ``s``\ *p*
+   * - ``fail_valid``, ``fail_data[127:0]``, ``fail_ready``
+     - out, out, in
+     - merged fail records to the fail-memory block
+   * - ``s_axi_*``
+     - 
+     - AXI4-Lite slave, 32-bit data, 22-bit address: ``awvalid``, ``awready``, ``awaddr``, ``wvalid``, ``wready``,
+       ``wdata``, ``wstrb``, ``bvalid``, ``bready``, ``bresp``, ``arvalid``, ``arready``, ``araddr``, ``rvalid``,
+       ``rready``, ``rdata``, ``rresp``
+   * - ``aclk``, ``refclk``, ``tclk``
+     - in
+     - clocks
+   * - ``rst_n``
+     - in
+     - asynchronous reset, active low
+   * - ``test_mode``, ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - in, in, in, out
+     - test controls and 36 scan chains (slice *s* chain *c* is 4\ *s* + *c*; 32 to 34 spine pclk, 35 spine aclk)
+   * - ``pclk_out``
+     - out
+     - pclk forwarded to the pin ASIC's clock network
+
+Slice *s* has ``ctl_slice_id`` = *s* with *s* = 2\ *p* for the north slice of pair *p* and 2\ *p* + 1 for the south.
+
+AXI4-Lite map
+~~~~~~~~~~~~~
+
+Byte address bits 17:2 are the register address and bits 21:18 the target: 0 to 7 a slice, 8 every slice
+(broadcast), 15 the spine's registers; 9 to 14 are refused. Bits 1:0 are ignored. A write with ``wstrb`` other
+than 0xF is refused. Refusals answer SLVERR (``2'b10``). One request is handled at a time; when a read and a write are
+both waiting, the write goes first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - domain
+     - content
+   * - 0x0000
+     - ``ID``
+     - aclk
+     - 0xA9C51000 + ``N_SLICES``
+   * - 0x0001
+     - ``PLL_CFG``
+     - aclk
+     - 15:0 PLL configuration; a write is refused while ``PLL_CTL.en`` is 1 or not yet seen at the PLL
+   * - 0x0002
+     - ``PLL_CTL``
+     - aclk
+     - 0 ``en``; a write is refused while the previous value is not yet seen at the PLL
+   * - 0x0003
+     - ``PLL_STATUS``
+     - aclk
+     - 0 LOCK, 1 ``en`` as seen at the PLL, 2 pclk ready
+   * - 0x0004
+     - ``SLICE_EN``
+     - pclk
+     - 7:0 slices that take start and stop (reset 0xFF)
+   * - 0x0005
+     - ``START``
+     - pclk
+     - writing bit 0 = 1 starts every enabled slice in the same cycle
+   * - 0x0006
+     - ``STOP``
+     - pclk
+     - writing bit 0 = 1 stops every enabled slice in the same cycle
+   * - 0x0007
+     - ``SLICE_STATUS``
+     - pclk
+     - 7:0 ``ctl_busy``, 15:8 ``ctl_fail`` of each slice
+
+A request for the pclk domain (a slice, the broadcast target, or spine registers 4 to 7) is refused at once while
+pclk is not ready, and answered SLVERR if no response arrives within 256 aclk cycles; the late response is then
+discarded by its sequence tag. A broadcast write goes to all eight slices, whatever ``SLICE_EN`` holds, and returns
+one response, SLVERR if any slice refused. A broadcast read is refused. Every slice answers at the same latency at the
+west end, so responses return in request order.
+
+Reset
+~~~~~
+
+``rst_n`` asserts asynchronously. Each clock domain has one reset synchronizer at the west end. In functional mode
+the pclk reset is also asserted, asynchronously, while LOCK is low; it is released only after the synchronized LOCK
+is high and pclk has run 16 cycles, then it reaches every slice through the same number of registers. pclk ready is
+raised at the end of that pipeline and synchronized into aclk, and it falls when LOCK falls. ``ctl_phy_idle`` (and
+the clamp of ``fail_valid``) is asserted asynchronously while the pclk reset is asserted and released on pclk. With
+``test_mode`` = 1 each domain's reset comes straight from ``rst_n`` and the PLL enable is forced to 0; ``rst_n``
+must be asserted across every change of ``test_mode``.
+
+A reset of one domain alone:
+
+- aclk reset (``rst_n`` is the only source, so an aclk-only reset happens only through its synchronizer when aclk
+  starts late): the AXI4-Lite ports accept nothing (``awready``, ``wready``, ``arready`` 0) and the aclk halves of the
+  crossings are held empty.
+- pclk reset through LOCK low: the slices stop, the PHY outputs take the idle vector at once, ``fail_valid`` is 0,
+  pclk ready falls so every pclk-bound request is refused, and both halves of each crossing are emptied before pclk
+  ready rises again. A request that was refused is never executed later.
+
+PLL interface
+~~~~~~~~~~~~~
+
+``apg_pllif`` holds the only refclk registers, beside the PLL's west pins. ``en`` passes from its aclk register
+through a two-flop refclk synchronizer. CFG is captured into refclk registers while the synchronized ``en`` is low.
+The synchronized ``en`` returns to aclk through a synchronizer, and ``PLL_STATUS.en`` shows it; writes of ``PLL_CFG``
+and ``PLL_CTL`` are refused until it matches the last ``en`` written, so a short low pulse on ``en`` can't be missed.
+
+Fail merge
+~~~~~~~~~~
+
+The four east slices are merged east of the PLL into one stream that crosses it; the west merge takes that stream
+with weight ``N_SLICES``/2 against each west slice's 1, round robin, so each slice gets an equal share when all are
+busy. Every column has a register slice. One record a cycle leaves at ``fail_*`` and none is lost under back-pressure.
+The order of records from different slices is free.
+
+Design review
+-------------
+
+The answers to the design review are kept in the design review record.
