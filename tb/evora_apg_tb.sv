@@ -1,0 +1,1711 @@
+`timescale 1ns/1ps
+// Evora-APG top-level testbench: AXI4-Lite host, PLL start, broadcast download, lockstep runs, fail merge
+module evora_apg_tb;
+  import apg_pkg::*;
+
+  localparam int SLICES = 8;
+  localparam int PHY_MAX = 8192;
+  localparam logic [31:0] IDLE_WORD = 32'h0000_03C3;
+  localparam logic [15:0] PLL_NOMINAL = 16'h010C;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // run selection and clocks; +period_ns is the aclk period
+  real   aclk_ns = 1.666667;
+  real   refclk_ns = 10.0;
+  real   tclk_ns = 10.0;
+  string test_name = "";
+  string case_name = "";
+  string vector_root = "tb/vectors";
+  int    errors = 0;
+  bit    finished = 1'b0;
+  real   time_limit_ns = 200000.0;
+
+  // DUT ports
+  logic                aclk = 1'b0;
+  logic                refclk = 1'b0;
+  logic                tclk = 1'b0;
+  logic                rst_n = 1'b1;
+  logic                pclk_out;
+  logic                test_mode = 1'b0;
+  logic                scan_en = 1'b0;
+  logic [35:0]         scan_in = '0;
+  logic [35:0]         scan_out;
+  logic                fail_valid;
+  logic                fail_ready = 1'b1;
+  logic [RECORD_W-1:0] fail_data;
+  logic                s_axi_awvalid = 1'b0;
+  logic                s_axi_awready;
+  logic [21:0]         s_axi_awaddr = '0;
+  logic                s_axi_wvalid = 1'b0;
+  logic                s_axi_wready;
+  logic [31:0]         s_axi_wdata = '0;
+  logic [3:0]          s_axi_wstrb = '0;
+  logic                s_axi_bvalid;
+  logic                s_axi_bready = 1'b1;
+  logic [1:0]          s_axi_bresp;
+  logic                s_axi_arvalid = 1'b0;
+  logic                s_axi_arready;
+  logic [21:0]         s_axi_araddr = '0;
+  logic                s_axi_rvalid;
+  logic                s_axi_rready = 1'b1;
+  logic [31:0]         s_axi_rdata;
+  logic [1:0]          s_axi_rresp;
+
+  // PHY ports by slice number (north of pair p is 2p, south 2p + 1)
+  logic [1:0]          ce_n [SLICES];
+  logic [1:0]          cle [SLICES];
+  logic [1:0]          ale [SLICES];
+  logic [1:0]          we_n [SLICES];
+  logic [1:0]          re_n [SLICES];
+  logic [1:0]          wp_n [SLICES];
+  logic [15:0]         dq_out [SLICES];
+  logic                dq_oe [SLICES];
+  logic                strobe [SLICES];
+  logic [READ_W-1:0]   dq_in [SLICES];
+  logic [31:0]         phy_word [SLICES];
+
+  initial begin
+    foreach (dq_in[s]) dq_in[s] = '0;
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_word
+    assign phy_word[s] = {2'b00, strobe[s], dq_oe[s], dq_out[s], wp_n[s], re_n[s], we_n[s], ale[s], cle[s], ce_n[s]};
+  end
+
+`define APG_TB_PHY(side, s) \
+    .phy_``side``_ce_n   (ce_n[s]), \
+    .phy_``side``_cle    (cle[s]), \
+    .phy_``side``_ale    (ale[s]), \
+    .phy_``side``_we_n   (we_n[s]), \
+    .phy_``side``_re_n   (re_n[s]), \
+    .phy_``side``_wp_n   (wp_n[s]), \
+    .phy_``side``_dq_out (dq_out[s]), \
+    .phy_``side``_dq_oe  (dq_oe[s]), \
+    .phy_``side``_strobe (strobe[s]), \
+    .phy_``side``_dq_in  (dq_in[s]),
+
+  evora_apg dut (
+    `APG_TB_PHY(n0, 0)
+    `APG_TB_PHY(s0, 1)
+    `APG_TB_PHY(n1, 2)
+    `APG_TB_PHY(s1, 3)
+    `APG_TB_PHY(n2, 4)
+    `APG_TB_PHY(s2, 5)
+    `APG_TB_PHY(n3, 6)
+    `APG_TB_PHY(s3, 7)
+    .fail_valid    (fail_valid),
+    .fail_ready    (fail_ready),
+    .fail_data     (fail_data),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .aclk          (aclk),
+    .refclk        (refclk),
+    .tclk          (tclk),
+    .rst_n         (rst_n),
+    .pclk_out      (pclk_out),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+`undef APG_TB_PHY
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+
+  bit tclk_run = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", aclk_ns));
+    void'($value$plusargs("refclk_ns=%f", refclk_ns));
+    forever begin
+      #(aclk_ns / 2.0);
+      aclk = ~aclk;
+    end
+  end
+
+  initial begin
+    #(refclk_ns / 3.0);
+    forever begin
+      #(refclk_ns / 2.0);
+      refclk = ~refclk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(tclk_ns / 2.0);
+      if (tclk_run || tclk) begin
+        tclk = ~tclk;
+      end
+    end
+  end
+
+  // the host clock of the AXI4-Lite port: aclk, or tclk in test mode (the design's own mux)
+  logic axi_clk;
+  assign axi_clk = test_mode ? tclk : aclk;
+
+  function automatic void fail_check(string what);
+    errors = errors + 1;
+    if (errors <= 40) begin
+      $display("ERROR %0t: %s", $realtime, what);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite master: requests queue per channel, several may be in flight; responses are matched in order.
+  // Handshakes are sampled a quarter period before each rising edge of the host clock.
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    logic [21:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    int          id;
+    int          aw_lag;
+  } axi_req_t;
+
+  axi_req_t    wr_queue [$];
+  axi_req_t    rd_queue [$];
+  axi_req_t    wr_cur;
+  axi_req_t    rd_cur;
+  bit          wr_active = 1'b0;
+  bit          rd_active = 1'b0;
+  bit          aw_done = 1'b0;
+  bit          w_done = 1'b0;
+  int          w_cycles = 0;
+  int          b_wait [$];
+  int          r_wait [$];
+  bit          axi_finished [int];
+  logic [1:0]  axi_resp_of [int];
+  logic [31:0] axi_data_of [int];
+  longint      axi_sent_at [int];
+  int          axi_next_id = 0;
+  longint      acyc = 0;
+  int          rready_mode = 0;
+  int          axi_latency_max = 0;
+  bit          verbose = 1'b0;
+  logic [21:0] axi_addr_of [int];
+
+  bit          sm_ar = 1'b0;
+  bit          sm_aw = 1'b0;
+  bit          sm_w = 1'b0;
+  bit          sm_r = 1'b0;
+  bit          sm_b = 1'b0;
+  logic [31:0] sm_rdata = '0;
+  logic [1:0]  sm_rresp = '0;
+  logic [1:0]  sm_bresp = '0;
+  bit          r_stalled = 1'b0;
+  bit          b_stalled = 1'b0;
+  logic [33:0] r_held = '0;
+  logic [1:0]  b_held = '0;
+  int          reset_edges = 0;
+  bit          axi_allowed = 1'b0;
+
+  // the master drives no valid in reset, and starts again only after a rising edge with rst_n high
+  always @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_edges <= (reset_edges < 8) ? reset_edges + 1 : reset_edges;
+      axi_allowed <= 1'b0;
+    end else begin
+      reset_edges <= 0;
+      axi_allowed <= 1'b1;
+    end
+  end
+
+  always @(negedge axi_clk) begin
+    #((test_mode ? tclk_ns : aclk_ns) / 4.0);
+    sm_ar = (s_axi_arvalid === 1'b1) && (s_axi_arready === 1'b1);
+    sm_aw = (s_axi_awvalid === 1'b1) && (s_axi_awready === 1'b1);
+    sm_w = (s_axi_wvalid === 1'b1) && (s_axi_wready === 1'b1);
+    sm_r = (s_axi_rvalid === 1'b1) && (s_axi_rready === 1'b1);
+    sm_b = (s_axi_bvalid === 1'b1) && (s_axi_bready === 1'b1);
+    sm_rdata = s_axi_rdata;
+    sm_rresp = s_axi_rresp;
+    sm_bresp = s_axi_bresp;
+
+    // a response offered and not taken stays, unchanged
+    if (r_stalled && !(s_axi_rvalid === 1'b1 && {s_axi_rresp, s_axi_rdata} === r_held) && rst_n) begin
+      fail_check("AXI: rvalid fell or the read response changed before it was taken");
+    end
+    if (b_stalled && !(s_axi_bvalid === 1'b1 && s_axi_bresp === b_held) && rst_n) begin
+      fail_check("AXI: bvalid fell or bresp changed before it was taken");
+    end
+    r_stalled = (s_axi_rvalid === 1'b1) && (s_axi_rready !== 1'b1);
+    b_stalled = (s_axi_bvalid === 1'b1) && (s_axi_bready !== 1'b1);
+    r_held = {s_axi_rresp, s_axi_rdata};
+    b_held = s_axi_bresp;
+
+    // nothing is accepted while the aclk side is in reset, once reset has had two edges to act
+    if (!rst_n && reset_edges >= 3 && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1 ||
+                   s_axi_rvalid === 1'b1 || s_axi_bvalid === 1'b1)) begin
+      fail_check("AXI: a ready or valid is high while rst_n is asserted");
+    end
+  end
+
+  function automatic bit ready_by_mode(int mode, longint n);
+    case (mode)
+      0: return 1'b1;
+      1: return (n % 2) == 0;
+      2: return (n % 4) == 0;
+      3: return ((n * 7) % 5) < 2;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  always @(negedge axi_clk) begin
+    int id;
+    acyc = acyc + 1;
+
+    // transfers at the rising edge just passed
+    if (sm_ar && rd_active) begin
+      r_wait.push_back(rd_cur.id);
+      rd_active = 1'b0;
+    end
+    if (sm_aw && wr_active) begin
+      aw_done = 1'b1;
+    end
+    if (sm_w && wr_active) begin
+      w_done = 1'b1;
+    end
+    if (wr_active && aw_done && w_done) begin
+      b_wait.push_back(wr_cur.id);
+      wr_active = 1'b0;
+      aw_done = 1'b0;
+      w_done = 1'b0;
+    end
+    if (sm_r && axi_allowed) begin
+      if (r_wait.size() == 0) begin
+        fail_check("AXI: read response without a read");
+      end else begin
+        id = r_wait.pop_front();
+        if (verbose) begin
+          $display("%0t read %0d 0x%06h: resp %b data 0x%08h after %0d aclk cycles", $realtime, id, axi_addr_of[id],
+                   sm_rresp, sm_rdata, acyc - axi_sent_at[id]);
+        end
+        axi_resp_of[id] = sm_rresp;
+        axi_data_of[id] = sm_rdata;
+        axi_finished[id] = 1'b1;
+        if (int'(acyc - axi_sent_at[id]) > axi_latency_max) axi_latency_max = int'(acyc - axi_sent_at[id]);
+      end
+    end
+    if (sm_b && axi_allowed) begin
+      if (b_wait.size() == 0) begin
+        fail_check("AXI: write response without a write (a broadcast must answer once)");
+      end else begin
+        id = b_wait.pop_front();
+        if (verbose) begin
+          $display("%0t write %0d 0x%06h: resp %b after %0d aclk cycles", $realtime, id, axi_addr_of[id], sm_bresp,
+                   acyc - axi_sent_at[id]);
+        end
+        axi_resp_of[id] = sm_bresp;
+        axi_data_of[id] = '0;
+        axi_finished[id] = 1'b1;
+        if (int'(acyc - axi_sent_at[id]) > axi_latency_max) axi_latency_max = int'(acyc - axi_sent_at[id]);
+      end
+    end
+    sm_ar = 1'b0;
+    sm_aw = 1'b0;
+    sm_w = 1'b0;
+    sm_r = 1'b0;
+    sm_b = 1'b0;
+
+    // In reset, a request not yet taken goes back to its queue and a response still owed is lost (DECERR
+    // marks it; the design never answers DECERR).
+    if (!axi_allowed) begin
+      if (rd_active) begin
+        rd_queue.push_front(rd_cur);
+        rd_active = 1'b0;
+      end
+      if (wr_active) begin
+        wr_queue.push_front(wr_cur);
+        wr_active = 1'b0;
+        aw_done = 1'b0;
+        w_done = 1'b0;
+      end
+      while (r_wait.size() != 0) begin
+        id = r_wait.pop_front();
+        axi_resp_of[id] = 2'b11;
+        axi_data_of[id] = '0;
+        axi_finished[id] = 1'b1;
+      end
+      while (b_wait.size() != 0) begin
+        id = b_wait.pop_front();
+        axi_resp_of[id] = 2'b11;
+        axi_data_of[id] = '0;
+        axi_finished[id] = 1'b1;
+      end
+    end
+
+    // next requests; idle address and data are not zero on purpose
+    if (!rd_active && rd_queue.size() != 0 && axi_allowed) begin
+      rd_cur = rd_queue.pop_front();
+      rd_active = 1'b1;
+      axi_sent_at[rd_cur.id] = acyc;
+    end
+    if (!wr_active && wr_queue.size() != 0 && axi_allowed) begin
+      wr_cur = wr_queue.pop_front();
+      wr_active = 1'b1;
+      w_cycles = 0;
+      axi_sent_at[wr_cur.id] = acyc;
+    end else if (wr_active) begin
+      w_cycles = w_cycles + 1;
+    end
+    s_axi_arvalid <= rd_active;
+    s_axi_araddr <= rd_active ? rd_cur.addr : 22'h3F_FFFC;
+    s_axi_wvalid <= wr_active && !w_done;
+    s_axi_wdata <= wr_active ? wr_cur.data : 32'hFFFF_FFFF;
+    s_axi_wstrb <= wr_active ? wr_cur.strb : 4'hF;
+    s_axi_awvalid <= wr_active && !aw_done && w_cycles >= wr_cur.aw_lag;
+    s_axi_awaddr <= wr_active ? wr_cur.addr : 22'h3F_FFFC;
+    s_axi_rready <= ready_by_mode(rready_mode, acyc);
+    s_axi_bready <= ready_by_mode(rready_mode, acyc + 1);
+  end
+
+  function automatic logic [21:0] reg_addr(int target, logic [15:0] register);
+    return {4'(target), register, 2'b00};
+  endfunction
+
+  function automatic int axi_push_write(logic [21:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF,
+                                        int aw_lag = 0);
+    axi_req_t request;
+    request.addr = addr;
+    request.data = data;
+    request.strb = strb;
+    request.id = axi_next_id;
+    request.aw_lag = aw_lag;
+    axi_addr_of[request.id] = addr;
+    axi_next_id = axi_next_id + 1;
+    wr_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  function automatic int axi_push_read(logic [21:0] addr);
+    axi_req_t request;
+    request.addr = addr;
+    request.data = '0;
+    request.strb = '0;
+    request.id = axi_next_id;
+    request.aw_lag = 0;
+    axi_addr_of[request.id] = addr;
+    axi_next_id = axi_next_id + 1;
+    rd_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  task automatic axi_wait(int id, output logic [1:0] resp, output logic [31:0] data);
+    longint limit;
+    limit = acyc + 4000;
+    while (!axi_finished.exists(id)) begin
+      @(negedge axi_clk);
+      if (acyc > limit) begin
+        fail_check($sformatf("AXI: request %0d never answered (the bus hangs)", id));
+        finish_bench();
+      end
+    end
+    resp = axi_resp_of[id];
+    data = axi_data_of[id];
+    axi_finished.delete(id);
+    axi_resp_of.delete(id);
+    axi_data_of.delete(id);
+  endtask
+
+  task automatic axi_write(logic [21:0] addr, logic [31:0] data, logic [1:0] expect_resp = OKAY,
+                           logic [3:0] strb = 4'hF);
+    logic [1:0] resp;
+    logic [31:0] unused;
+    axi_wait(axi_push_write(addr, data, strb), resp, unused);
+    if (resp !== expect_resp) begin
+      fail_check($sformatf("AXI write 0x%06h = 0x%08h: resp %b, expected %b", addr, data, resp, expect_resp));
+    end
+  endtask
+
+  task automatic axi_read(logic [21:0] addr, output logic [31:0] data, input logic [1:0] expect_resp = OKAY);
+    logic [1:0] resp;
+    axi_wait(axi_push_read(addr), resp, data);
+    if (resp !== expect_resp) begin
+      fail_check($sformatf("AXI read 0x%06h: resp %b, expected %b", addr, resp, expect_resp));
+    end
+  endtask
+
+  task automatic axi_expect(logic [21:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    axi_read(addr, data);
+    if (data !== expected) begin
+      fail_check($sformatf("%s (0x%06h) read 0x%08h, expected 0x%08h", what, addr, data, expected));
+    end
+  endtask
+
+  // every queued request answered, with OKAY
+  task automatic axi_all_ok(int first, string what);
+    logic [1:0] resp;
+    logic [31:0] data;
+    int refused;
+    refused = 0;
+    for (int id = first; id < axi_next_id; id++) begin
+      axi_wait(id, resp, data);
+      if (resp !== OKAY) begin
+        refused = refused + 1;
+      end
+    end
+    if (refused != 0) begin
+      fail_check($sformatf("%s: %0d requests refused", what, refused));
+    end
+  endtask
+
+  task automatic aclk_cycles(int n);
+    repeat (n) @(negedge axi_clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Case data
+  // ------------------------------------------------------------------
+
+  logic [127:0] mc_image [512];
+  logic [63:0]  vm_image [256];
+  logic [63:0]  cfg_list [128];
+  logic [95:0]  err_list [256];
+  logic [31:0]  phy_exp [PHY_MAX];
+  logic [31:0]  exp_val [64];
+  logic [127:0] rec_exp [256];
+  logic [63:0]  inject [int];
+  int           cmp_delay_case = 2;
+  int           n_lines = 0;
+  int           n_records = 0;
+  int           end_cycles = 0;
+
+  task automatic load_case(string name);
+    string dir;
+    string bad;
+    int k;
+    int r;
+    dir = {vector_root, "/", name};
+
+    // all ones is no valid line, so a line that still holds it shows a missing or short file
+    foreach (mc_image[i]) mc_image[i] = '1;
+    foreach (vm_image[i]) vm_image[i] = '1;
+    foreach (cfg_list[i]) cfg_list[i] = '1;
+    foreach (err_list[i]) err_list[i] = '1;
+    foreach (exp_val[i]) exp_val[i] = '1;
+    foreach (rec_exp[i]) rec_exp[i] = '1;
+    $readmemh({dir, "/mc.hex"}, mc_image);
+    $readmemh({dir, "/vm.hex"}, vm_image);
+    $readmemh({dir, "/cfg.hex"}, cfg_list);
+    $readmemh({dir, "/err.hex"}, err_list);
+    $readmemh({dir, "/exp.hex"}, exp_val);
+    $readmemh({dir, "/rec.hex"}, rec_exp);
+    bad = "";
+    foreach (mc_image[i]) if (mc_image[i][127:116] != '0) bad = "mc.hex";
+    foreach (vm_image[i]) if (vm_image[i][63:37] != '0) bad = "vm.hex";
+    foreach (cfg_list[i]) if (cfg_list[i][62:48] != '0) bad = "cfg.hex";
+    if (err_list[0] == '1 || err_list[255] == '1) bad = "err.hex";
+    if (exp_val[0] == '1 || exp_val[63] == '1) bad = "exp.hex";
+    if (rec_exp[0] == '1) bad = "rec.hex";
+    if (bad != "") begin
+      fail_check($sformatf("case file %s/%s missing or malformed", dir, bad));
+      finish_bench();
+    end
+    cmp_delay_case = int'(exp_val[0]);
+    n_lines = int'(exp_val[1]);
+    n_records = int'(exp_val[2]);
+    end_cycles = int'(exp_val[16]);
+    if (n_lines < 6 || n_lines > PHY_MAX || cmp_delay_case < DELAY_MIN || cmp_delay_case > DELAY_MAX ||
+        (n_records > 256 && n_records % 256 != 0)) begin
+      fail_check($sformatf("case %s: header out of range for the top bench", name));
+      finish_bench();
+    end
+    foreach (phy_exp[i]) phy_exp[i] = '1;
+    $readmemh({dir, "/phy.hex"}, phy_exp, 0, n_lines - 1);
+    for (int i = 0; i < n_lines; i++) begin
+      if (phy_exp[i][31:30] != 2'b00) begin
+        fail_check($sformatf("%s/phy.hex missing or shorter than %0d lines", dir, n_lines));
+        finish_bench();
+      end
+    end
+
+    // the start edge is found from the first vector, so the case must begin with one and inject nothing before
+    if (phy_exp[5] == IDLE_WORD) begin
+      fail_check($sformatf("case %s: the first instruction's vector is idle; the top bench can't find S", name));
+    end
+    if (exp_val[11] != 0) begin
+      fail_check($sformatf("case %s drops records; the top bench needs a case without drops", name));
+    end
+    inject.delete();
+    for (int i = 0; i < 256; i++) begin
+      if (err_list[i] == '0) begin
+        break;
+      end
+      k = int'(err_list[i][79:64]);
+      r = int'(err_list[i][95:80]);
+      if (k < 7) begin
+        fail_check($sformatf("case %s: an injection at S+%0d comes before the start is seen", name, k));
+      end
+      for (int j = 0; j <= r; j++) begin
+        inject[k + j] = inject.exists(k + j) ? (inject[k + j] ^ err_list[i][63:0]) : err_list[i][63:0];
+      end
+    end
+    $display("case %s: D %0d, %0d PHY lines, %0d records a slice", name, cmp_delay_case, n_lines, n_records);
+  endtask
+
+  // ------------------------------------------------------------------
+  // pclk side: PHY loopback for every slice, stream compare, fail link
+  // ------------------------------------------------------------------
+
+  localparam int NOT_STARTED = 1 << 29;
+  longint       pcyc = 0;
+  bit           armed = 1'b0;
+  bit           find_start = 1'b0;
+  bit           stream_check = 1'b0;
+  bit           pins_idle_expected = 1'b0;
+  bit           reset_applied = 1'b0;
+  longint       s_edge = NOT_STARTED;
+  logic [15:0]  dq_history [SLICES][64];
+  logic [31:0]  dut_trace [SLICES][PHY_MAX];
+  int           trace_len = 0;
+  int           link_ready_mode = 0;
+  bit           collect = 1'b0;
+  logic [127:0] records [SLICES][$];
+  int           link_records = 0;
+  int           spread_max = 0;
+  bit           link_stalled = 1'b0;
+  logic [127:0] link_held = '0;
+  int           phy_mismatches = 0;
+
+  initial begin
+    foreach (dq_history[s, i]) dq_history[s][i] = '0;
+  end
+
+  function automatic string phy_text(logic [31:0] w);
+    return $sformatf("ce_n %b cle %b ale %b we_n %b re_n %b wp_n %b dq %04h oe %b strobe %b",
+                     w[1:0], w[3:2], w[5:4], w[7:6], w[9:8], w[11:10], w[27:12], w[28], w[29]);
+  endfunction
+
+  // a random start may give a falling pclk_out at time 0, before the bench has applied reset
+  always @(negedge pclk_out) begin
+    if (reset_applied) begin
+      pclk_tick();
+    end
+  end
+
+  task automatic pclk_tick();
+    longint      k;
+    logic [31:0] expected;
+    logic [63:0] mask;
+    bit          ready_next;
+    int          slice_of;
+    int          low;
+    int          high;
+    pcyc = pcyc + 1;
+
+    // the start edge from the first vector of any slice; every slice must show it at the same edge
+    if (find_start && s_edge == NOT_STARTED) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (phy_word[s] !== IDLE_WORD) begin
+          s_edge = pcyc - 6;
+        end
+      end
+      if (s_edge != NOT_STARTED) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (phy_word[s] === IDLE_WORD) begin
+            fail_check($sformatf("lockstep: slice %0d has no vector in the cycle of the first vector", s));
+          end
+        end
+      end
+    end
+
+    // PHY outputs
+    k = pcyc - s_edge - 1;
+    for (int s = 0; s < SLICES; s++) begin
+      if (stream_check && s_edge != NOT_STARTED) begin
+        expected = (k < 0 || k >= n_lines) ? IDLE_WORD : phy_exp[k];
+        if (k >= 0 && k < PHY_MAX) begin
+          dut_trace[s][k] = phy_word[s];
+        end
+        if (phy_word[s] !== expected) begin
+          phy_mismatches = phy_mismatches + 1;
+          fail_check($sformatf("slice %0d PHY line %0d: got %s, expected %s", s, k, phy_text(phy_word[s]),
+                               phy_text(expected)));
+        end
+      end else if (!armed && phy_word[s] !== IDLE_WORD) begin
+        fail_check($sformatf("slice %0d PHY outputs not idle before a start: %s", s, phy_text(phy_word[s])));
+      end
+      dq_history[s][pcyc % 64] = dq_out[s];
+    end
+    if (stream_check && s_edge != NOT_STARTED && k >= 0 && k < PHY_MAX) begin
+      trace_len = int'(k) + 1;
+    end
+
+    // fail link: a record offered and not taken stays
+    if (link_stalled && rst_n && !(fail_valid === 1'b1 && fail_data === link_held)) begin
+      fail_check("fail link: fail_valid fell or fail_data changed before the record was taken");
+    end
+    ready_next = ready_by_mode(link_ready_mode, pcyc + 1 - ((s_edge == NOT_STARTED) ? 0 : s_edge));
+    if (fail_valid === 1'b1 && ready_next) begin
+      slice_of = int'(fail_data[R_SLICE +: 3]);
+      if (!collect) begin
+        fail_check($sformatf("fail record outside a run: %032h", fail_data));
+      end
+      records[slice_of].push_back(fail_data);
+      link_records = link_records + 1;
+
+      // share of the link while every slice still has records to send
+      low = 1 << 30;
+      high = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (records[s].size() < low) low = records[s].size();
+        if (records[s].size() > high) high = records[s].size();
+      end
+      if (collect && low < n_records && high - low > spread_max) begin
+        spread_max = high - low;
+      end
+    end
+    link_stalled = (fail_valid === 1'b1) && !ready_next;
+    link_held = fail_data;
+    fail_ready <= ready_next;
+
+    // read data for the next edge
+    for (int s = 0; s < SLICES; s++) begin
+      mask = '0;
+      if (s_edge != NOT_STARTED && inject.exists(int'(pcyc + 1 - s_edge))) begin
+        mask = inject[int'(pcyc + 1 - s_edge)];
+      end
+      dq_in[s] <= {4{dq_history[s][(pcyc + 1 - cmp_delay_case + 64) % 64]}} ^ mask;
+    end
+  endtask
+
+  // Until the first vector every PHY pin shows the idle vector and fail_valid is 0, from the first instant of
+  // reset, whether or not pclk runs; in a four-state simulator X fails this too.
+  always @(phy_word[0] or phy_word[1] or phy_word[2] or phy_word[3] or phy_word[4] or phy_word[5] or phy_word[6] or
+           phy_word[7] or fail_valid or pins_idle_expected) begin
+    #0.001;
+    if (pins_idle_expected) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (phy_word[s] !== IDLE_WORD) begin
+          fail_check($sformatf("slice %0d PHY pins not idle: %s", s, phy_text(phy_word[s])));
+        end
+      end
+      if (fail_valid !== 1'b0) begin
+        fail_check($sformatf("fail_valid is %b, not 0, before the first vector", fail_valid));
+      end
+    end
+  end
+
+  // the same on every aclk edge, so that a pin stuck at X from time 0 is seen
+  always @(posedge aclk) begin
+    if (pins_idle_expected) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (phy_word[s] !== IDLE_WORD) begin
+          fail_check($sformatf("slice %0d PHY pins not idle at an aclk edge: %s", s, phy_text(phy_word[s])));
+        end
+      end
+      if (fail_valid !== 1'b0) begin
+        fail_check("fail_valid not 0 at an aclk edge before the first vector");
+      end
+    end
+  end
+
+  task automatic pclk_cycles(int n);
+    repeat (n) @(negedge pclk_out);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Common steps
+  // ------------------------------------------------------------------
+
+  // rst_n falls just after time 0 and rises between aclk edges, as an asynchronous input does
+  task automatic power_on();
+    #0.1;
+    rst_n = 1'b0;
+    pins_idle_expected = 1'b1;
+    reset_applied = 1'b1;
+    aclk_cycles(20);
+    #(aclk_ns * 0.37);
+    rst_n = 1'b1;
+    aclk_cycles(4);
+  endtask
+
+  task automatic pll_start(logic [15:0] cfg = PLL_NOMINAL);
+    logic [31:0] status;
+    longint limit;
+    axi_write(reg_addr(15, GREG_PLL_CFG), 32'(cfg));
+    axi_write(reg_addr(15, GREG_PLL_CTL), 32'h1);
+    limit = acyc + 3000;
+    status = '0;
+    while (status[2:0] !== 3'b111) begin
+      axi_read(reg_addr(15, GREG_PLL_STATUS), status);
+      if (acyc > limit) begin
+        fail_check($sformatf("PLL_STATUS stays 0x%08h after the enable", status));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic check_ids();
+    int ids [SLICES];
+    logic [1:0] resp;
+    logic [31:0] data;
+    axi_expect(reg_addr(15, GREG_ID), SPINE_ID_CODE + 32'(SLICES), "spine ID");
+    for (int s = 0; s < SLICES; s++) begin
+      ids[s] = axi_push_read(reg_addr(s, REG_ID));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      axi_wait(ids[s], resp, data);
+      if (resp !== OKAY || data !== SLICE_ID_CODE + 32'(s)) begin
+        fail_check($sformatf("slice %0d ID: resp %b data 0x%08h", s, resp, data));
+      end
+    end
+  endtask
+
+  // Every microcode word that the program can reach from START_PC, and every vector word it names or holds.
+  // Memories are not cleared by reset (a gate-level run starts them random), so zero words it reaches are written.
+  bit mc_used [512];
+  bit vm_used [256];
+
+  task automatic find_used_words();
+    int todo [$];
+    int pc;
+    logic [127:0] inst;
+    bit always_taken;
+    foreach (mc_used[i]) mc_used[i] = 1'b0;
+    foreach (vm_used[i]) vm_used[i] = (vm_image[i] != '0);
+    pc = 0;
+    for (int i = 0; i < 128; i++) begin
+      if (!cfg_list[i][63]) begin
+        break;
+      end
+      if (cfg_list[i][47:32] == REG_START_PC) begin
+        pc = int'(cfg_list[i][8:0]);
+      end
+    end
+    todo.push_back(pc);
+    while (todo.size() != 0) begin
+      pc = todo.pop_front();
+      if (mc_used[pc]) begin
+        continue;
+      end
+      mc_used[pc] = 1'b1;
+      inst = mc_image[pc];
+      if (inst[I_VSEL]) begin
+        vm_used[inst[I_VADDR +: 8]] = 1'b1;
+      end
+      always_taken = inst[I_COND +: 3] == COND_ALWAYS && !inst[I_COND_INV];
+      if (inst[I_FLOW +: 4] == FLOW_JUMP || inst[I_FLOW +: 4] == FLOW_CALL) begin
+        todo.push_back(int'(inst[I_TARGET +: 9]));
+      end
+      if (inst[I_FLOW +: 4] == FLOW_HALT || (always_taken && (inst[I_FLOW +: 4] == FLOW_JUMP ||
+                                                             inst[I_FLOW +: 4] == FLOW_RETURN))) begin
+        continue;
+      end
+      todo.push_back((pc + 1) % 512);
+    end
+  endtask
+
+  task automatic broadcast_case();
+    int first;
+    int words;
+    find_used_words();
+    first = axi_next_id;
+    words = 0;
+    for (int w = 0; w < 512; w++) begin
+      if (mc_used[w]) begin
+        words = words + 1;
+        for (int l = 0; l < 4; l++) begin
+          void'(axi_push_write(reg_addr(TARGET_BROADCAST, MEM_MICROCODE + 16'(4 * w + l)), mc_image[w][32 * l +: 32]));
+        end
+      end else if (mc_image[w] != '0) begin
+        fail_check($sformatf("microcode word %0d is not reachable from START_PC", w));
+      end
+    end
+    for (int v = 0; v < 256; v++) begin
+      if (vm_used[v]) begin
+        for (int l = 0; l < 2; l++) begin
+          void'(axi_push_write(reg_addr(TARGET_BROADCAST, MEM_VECTOR + 16'(2 * v + l)), vm_image[v][32 * l +: 32]));
+        end
+      end
+    end
+    for (int i = 0; i < 128; i++) begin
+      if (!cfg_list[i][63]) begin
+        break;
+      end
+      void'(axi_push_write(reg_addr(TARGET_BROADCAST, cfg_list[i][47:32]), cfg_list[i][31:0]));
+    end
+    axi_all_ok(first, "broadcast download");
+    $display("broadcast download: %0d microcode words", words);
+
+    // every slice holds the first used word
+    for (int w = 0; w < 512; w++) begin
+      if (mc_image[w] != '0) begin
+        for (int s = 0; s < SLICES; s++) begin
+          axi_expect(reg_addr(s, MEM_MICROCODE + 16'(4 * w + (s % 4))), mc_image[w][32 * (s % 4) +: 32],
+                     $sformatf("slice %0d microcode word %0d after the broadcast", s, w));
+        end
+        break;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // A case on all eight slices in lockstep
+  // ------------------------------------------------------------------
+
+  logic [31:0] result_regs [SLICES][12];
+  logic [31:0] cmp_before [SLICES];
+
+  localparam logic [15:0] RESULT_ADDR [12] = '{REG_FAIL_COUNT0, REG_FAIL_COUNT0 + 16'd1, REG_FAIL_COUNT0 + 16'd2,
+                                               REG_FAIL_COUNT0 + 16'd3, REG_CMP_CYCLES, REG_ISSUE_COUNT,
+                                               REG_RUN_CYCLES, REG_DROP_COUNT, REG_STATUS, REG_DUT_FAILED,
+                                               REG_DUT_EN, REG_FLAGS};
+
+  function automatic string result_name(int i);
+    case (i)
+      0, 1, 2, 3: return $sformatf("FAIL_COUNT%0d", i);
+      4: return "CMP_CYCLES";
+      5: return "ISSUE_COUNT";
+      6: return "RUN_CYCLES";
+      7: return "DROP_COUNT";
+      8: return "STATUS";
+      9: return "DUT_FAILED";
+      10: return "DUT_EN";
+      default: return "FLAGS";
+    endcase
+  endfunction
+
+  task automatic run_top_case(string name, int ready_mode);
+    int ids [SLICES];
+    logic [1:0] resp;
+    longint limit;
+    int quiet;
+
+    load_case(name);
+    broadcast_case();
+    for (int s = 0; s < SLICES; s++) begin
+      ids[s] = axi_push_read(reg_addr(s, REG_CMP_CYCLES));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      axi_wait(ids[s], resp, cmp_before[s]);
+    end
+
+    // start every slice from one register write
+    foreach (records[s]) records[s].delete();
+    link_records = 0;
+    spread_max = 0;
+    link_ready_mode = ready_mode;
+    collect = 1'b1;
+    s_edge = NOT_STARTED;
+    trace_len = 0;
+    stream_check = 1'b1;
+    armed = 1'b1;
+    find_start = 1'b1;
+    pins_idle_expected = 1'b0;
+    axi_write(reg_addr(15, GREG_START), 32'h1);
+    limit = pcyc + 2000;
+    while (s_edge == NOT_STARTED) begin
+      pclk_cycles(1);
+      if (pcyc > limit) begin
+        fail_check("no slice shows a vector after START");
+        finish_bench();
+      end
+    end
+    $display("case %s: first vectors at pclk cycle %0d", name, s_edge + 6);
+
+    // end of program and fail drain
+    while (pcyc < s_edge + end_cycles || pcyc < s_edge + n_lines + 1) begin
+      pclk_cycles(1);
+    end
+    quiet = 0;
+    limit = pcyc + 20000;
+    while (quiet < 32) begin
+      pclk_cycles(1);
+      quiet = (fail_valid === 1'b1) ? 0 : quiet + 1;
+      if (pcyc > limit) begin
+        fail_check("the fail link never drains");
+        break;
+      end
+    end
+    stream_check = 1'b0;
+    armed = 1'b0;
+    find_start = 1'b0;
+
+    // results of every slice
+    begin
+      int rids [SLICES][12];
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < 12; i++) begin
+          rids[s][i] = axi_push_read(reg_addr(s, RESULT_ADDR[i]));
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < 12; i++) begin
+          axi_wait(rids[s][i], resp, result_regs[s][i]);
+          if (resp !== OKAY) begin
+            fail_check($sformatf("slice %0d: read of %s refused", s, result_name(i)));
+          end else if (result_regs[s][i] !== exp_val[4 + i]) begin
+            fail_check($sformatf("case %s slice %0d: %s = 0x%08h, expected 0x%08h", name, s, result_name(i),
+                                 result_regs[s][i], exp_val[4 + i]));
+          end
+        end
+      end
+    end
+    compare_records(name);
+    collect = 1'b0;
+    begin
+      logic [31:0] data;
+      axi_read(reg_addr(15, GREG_SLICE_STATUS), data);
+      if (data[15:0] !== {{8{exp_val[12][ST_STICKY]}}, 8'h00}) begin
+        fail_check($sformatf("case %s: SLICE_STATUS 0x%08h after the run, sticky flag %b", name, data,
+                             exp_val[12][ST_STICKY]));
+      end
+    end
+  endtask
+
+  task automatic compare_records(string name);
+    int remaining [logic [127:0]];
+    logic [127:0] expected;
+    int per_line;
+    int lines;
+    per_line = (n_records > 256) ? n_records / 256 : 1;
+    lines = (n_records > 256) ? 256 : n_records;
+    for (int s = 0; s < SLICES; s++) begin
+      remaining.delete();
+      for (int i = 0; i < lines; i++) begin
+        expected = rec_exp[i];
+        expected[R_SLICE +: 3] = 3'(s);
+        remaining[expected] = remaining.exists(expected) ? remaining[expected] + per_line : per_line;
+      end
+      if (records[s].size() != n_records) begin
+        fail_check($sformatf("case %s slice %0d: %0d records through the merge, expected %0d", name, s,
+                             records[s].size(), n_records));
+      end
+      foreach (records[s][i]) begin
+        if (remaining.exists(records[s][i]) && remaining[records[s][i]] > 0) begin
+          remaining[records[s][i]] = remaining[records[s][i]] - 1;
+        end else begin
+          fail_check($sformatf("case %s slice %0d: unexpected record %032h", name, s, records[s][i]));
+        end
+      end
+    end
+    $display("case %s: %0d records through the merge, largest share difference %0d, %0d PHY mismatches", name,
+             link_records, spread_max, phy_mismatches);
+    // with the link one cycle in four, every slice is backlogged and the round robin keeps the shares even
+    if (link_ready_mode == 2 && spread_max > 1) begin
+      fail_check($sformatf("case %s: share of the link differs by %0d records between slices", name, spread_max));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Figures
+  // ------------------------------------------------------------------
+
+  task automatic figure_checked_bits();
+    real sum;
+    sum = 0.0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (result_regs[s][6] == 0) begin
+        fail_check($sformatf("slice %0d RUN_CYCLES is 0", s));
+        return;
+      end
+      sum = sum + 64.0 * real'(result_regs[s][4] - cmp_before[s]) / real'(result_regs[s][6]);
+    end
+    $display("FIGURE checked_bits_per_cycle %0d", longint'($floor(sum + 1.0e-9)));
+  endtask
+
+  task automatic figure_seq_bubbles();
+    longint worst;
+    worst = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (longint'(result_regs[s][6]) - longint'(result_regs[s][5]) > worst) begin
+        worst = longint'(result_regs[s][6]) - longint'(result_regs[s][5]);
+      end
+    end
+    $display("FIGURE seq_bubbles %0d", worst);
+  endtask
+
+  // as at the slice: from the edge that samples the injected error to the edge that loads the branch target,
+  // found from the target's vector at the PHY outputs five edges after the load; both edges counted
+  task automatic figure_fail_to_branch();
+    int u_edge;
+    int target_line;
+    int found;
+    int worst;
+    logic [15:0] target_dq;
+    u_edge = int'(exp_val[17]);
+    target_line = int'(exp_val[18]);
+    if (u_edge == 0 || target_line == 0 || u_edge != int'(err_list[0][79:64])) begin
+      fail_check("fail_to_branch_cycles: the case gives no error edge and target line");
+      return;
+    end
+    target_dq = phy_exp[target_line][27:12];
+    for (int k = u_edge; k < target_line; k++) begin
+      if (phy_exp[k][27:12] == target_dq) begin
+        fail_check("fail_to_branch_cycles: the target's DQ word is not distinct in the stream");
+        return;
+      end
+    end
+    worst = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      found = -1;
+      for (int k = u_edge; k < trace_len; k++) begin
+        if (dut_trace[s][k] === phy_exp[target_line]) begin
+          found = k;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail_check($sformatf("fail_to_branch_cycles: slice %0d never shows the target's vector", s));
+        return;
+      end
+      if ((found + 1 - 5) - u_edge + 1 > worst) begin
+        worst = (found + 1 - 5) - u_edge + 1;
+      end
+    end
+    $display("FIGURE fail_to_branch_cycles %0d", worst);
+  endtask
+
+  // ------------------------------------------------------------------
+  // bus: read order across the return chain, broadcast response, refusals, SLICE_EN, START and STOP
+  // ------------------------------------------------------------------
+
+  task automatic run_bus();
+    int ids [$];
+    int expect_slice [$];
+    logic [1:0] resp;
+    logic [31:0] data;
+    int order [16];
+    int first;
+
+    // a distinct CMP_MASK in every slice
+    first = axi_next_id;
+    for (int s = 0; s < SLICES; s++) begin
+      void'(axi_push_write(reg_addr(s, REG_CMP_MASK), 32'(16'h1010 * (s + 1))));
+    end
+    axi_all_ok(first, "per-slice writes");
+
+    // reads to the farthest and nearest slices back to back, several in flight, some with rready low
+    order = '{7, 0, 6, 1, 7, 7, 0, 0, 5, 2, 4, 3, 7, 0, 1, 6};
+    for (int pass = 0; pass < 2; pass++) begin
+      rready_mode = (pass == 0) ? 0 : 3;
+      ids.delete();
+      expect_slice.delete();
+      for (int i = 0; i < 16; i++) begin
+        ids.push_back(axi_push_read(reg_addr(order[i], (i % 2) ? REG_ID : REG_CMP_MASK)));
+        expect_slice.push_back(order[i]);
+      end
+      foreach (ids[i]) begin
+        axi_wait(ids[i], resp, data);
+        if (resp !== OKAY || data !== ((i % 2) ? SLICE_ID_CODE + 32'(expect_slice[i])
+                                                : 32'(16'h1010 * (expect_slice[i] + 1)))) begin
+          fail_check($sformatf("read %0d to slice %0d: resp %b data 0x%08h", i, expect_slice[i], resp, data));
+        end
+      end
+    end
+    rready_mode = 0;
+
+    // a broadcast write answers once; writes and reads alternate between far and near
+    axi_write(reg_addr(TARGET_BROADCAST, REG_DG_BACKGROUND), 32'h0000_00A7);
+    aclk_cycles(50);
+    for (int s = 0; s < SLICES; s++) begin
+      axi_expect(reg_addr(s, REG_DG_BACKGROUND), 32'h0000_00A7, $sformatf("slice %0d DG_BACKGROUND", s));
+    end
+    ids.delete();
+    for (int i = 0; i < 8; i++) begin
+      ids.push_back(axi_push_write(reg_addr((i % 2) ? 0 : 7, REG_ROW_BASE), 32'(i)));
+      ids.push_back(axi_push_read(reg_addr((i % 2) ? 7 : 0, REG_ROW_BASE)));
+    end
+    foreach (ids[i]) begin
+      axi_wait(ids[i], resp, data);
+      if (resp !== OKAY) begin
+        fail_check($sformatf("mixed access %0d refused", i));
+      end
+    end
+    axi_expect(reg_addr(7, REG_ROW_BASE), 32'd6, "slice 7 ROW_BASE after mixed writes");
+    axi_expect(reg_addr(0, REG_ROW_BASE), 32'd7, "slice 0 ROW_BASE after mixed writes");
+
+    // byte address bits 1:0 are ignored
+    axi_expect(reg_addr(3, REG_ID) | 22'h3, SLICE_ID_CODE + 32'd3, "slice 3 ID at byte offset 3");
+    axi_write(reg_addr(5, REG_CMP_MASK) | 22'h2, 32'h0000_0550);
+    axi_expect(reg_addr(5, REG_CMP_MASK) | 22'h1, 32'h0000_0550, "slice 5 CMP_MASK at byte offsets 2 and 1");
+
+    // a read and a write waiting together: the write goes first
+    ids.delete();
+    ids.push_back(axi_push_read(reg_addr(5, REG_CMP_MASK)));
+    ids.push_back(axi_push_write(reg_addr(5, REG_CMP_MASK), 32'h0000_A5A5));
+    axi_wait(ids[0], resp, data);
+    if (resp !== OKAY || data !== 32'h0000_A5A5) begin
+      fail_check($sformatf("read waiting with a write to the same register: resp %b data 0x%08h", resp, data));
+    end
+    axi_wait(ids[1], resp, data);
+
+    // a write with its address after its data
+    axi_wait(axi_push_write(reg_addr(3, REG_COL_BASE), 32'h0000_3C3C, 4'hF, 3), resp, data);
+    if (resp !== OKAY) fail_check("write with a late address refused");
+    axi_expect(reg_addr(3, REG_COL_BASE), 32'h0000_3C3C, "slice 3 COL_BASE");
+
+    // refusals: targets 9 to 14, partial strobes, a broadcast read, a broadcast write one slice refuses
+    for (int t = 9; t <= 14; t++) begin
+      axi_write(reg_addr(t, REG_CMP_MASK), 32'h0000_FFFF, SLVERR);
+      axi_read(reg_addr(t, REG_CMP_MASK), data, SLVERR);
+    end
+    axi_write(reg_addr(2, REG_CMP_MASK), 32'h0000_FFFF, SLVERR, 4'h3);
+    axi_write(reg_addr(2, REG_CMP_MASK), 32'h0000_FFFF, SLVERR, 4'h0);
+    axi_expect(reg_addr(2, REG_CMP_MASK), 32'h0000_3030, "slice 2 CMP_MASK after refused writes");
+    axi_read(reg_addr(TARGET_BROADCAST, REG_ID), data, SLVERR);
+    axi_write(reg_addr(TARGET_BROADCAST, REG_CMP_DELAY), 32'd1, SLVERR);
+    axi_write(reg_addr(TARGET_BROADCAST, 16'h0017), 32'd1, SLVERR);
+    axi_write(reg_addr(15, GREG_ID), 32'h0, SLVERR);
+    axi_write(reg_addr(15, 16'h0008), 32'h0, SLVERR);
+    axi_read(reg_addr(15, 16'h0008), data, SLVERR);
+    axi_expect(reg_addr(15, GREG_SLICE_EN), 32'h0000_00FF, "SLICE_EN after reset");
+
+    // START and STOP reach only the enabled slices, all in one cycle
+    run_enable_mask(8'hA5);
+  endtask
+
+  // A hand-written program: a loop of 300 vectors; SLICE_EN selects the slices that run it.
+  task automatic run_enable_mask(logic [7:0] enable);
+    logic [127:0] w0;
+    logic [127:0] w1;
+    logic [127:0] w2;
+    logic [31:0] data;
+    longint limit;
+    int first;
+    w0 = '0;
+    w0[I_LOOP_LOAD] = 1'b1;
+    w0[I_COUNT +: 24] = 24'd299;
+    w0[I_AVEC + V_CE_N +: 2] = 2'b00;
+    w0[I_AVEC + V_WE_N +: 2] = 2'b11;
+    w0[I_AVEC + V_RE_N +: 2] = 2'b11;
+    w0[I_IMM +: 16] = 16'h7E01;
+    w1 = w0;
+    w1[I_LOOP_LOAD] = 1'b0;
+    w1[I_COUNT +: 24] = '0;
+    w1[I_FLOW +: 4] = FLOW_LOOP;
+    w1[I_IMM +: 16] = 16'h7E02;
+    w2 = w1;
+    w2[I_FLOW +: 4] = FLOW_HALT;
+    w2[I_IMM +: 16] = 16'h7E03;
+    first = axi_next_id;
+    for (int l = 0; l < 4; l++) begin
+      void'(axi_push_write(reg_addr(TARGET_BROADCAST, MEM_MICROCODE + 16'(4 * 400 + l)), w0[32 * l +: 32]));
+    end
+    for (int l = 0; l < 4; l++) begin
+      void'(axi_push_write(reg_addr(TARGET_BROADCAST, MEM_MICROCODE + 16'(4 * 401 + l)), w1[32 * l +: 32]));
+    end
+    for (int l = 0; l < 4; l++) begin
+      void'(axi_push_write(reg_addr(TARGET_BROADCAST, MEM_MICROCODE + 16'(4 * 402 + l)), w2[32 * l +: 32]));
+    end
+    for (int l = 0; l < 4; l++) begin
+      void'(axi_push_write(reg_addr(TARGET_BROADCAST, MEM_MICROCODE + 16'(4 * 450 + l)), 32'h0BAD_0000 + 32'(l)));
+    end
+    void'(axi_push_write(reg_addr(TARGET_BROADCAST, REG_START_PC), 32'd400));
+    void'(axi_push_write(reg_addr(15, GREG_SLICE_EN), 32'(enable)));
+    axi_all_ok(first, "SLICE_EN program download");
+    axi_expect(reg_addr(15, GREG_SLICE_EN), 32'(enable), "SLICE_EN");
+
+    pins_idle_expected = 1'b0;
+    armed = 1'b1;
+    axi_write(reg_addr(15, GREG_START), 32'h1);
+    limit = pcyc + 2000;
+    while (1) begin
+      pclk_cycles(1);
+      if (phy_word[0] !== IDLE_WORD || phy_word[7] !== IDLE_WORD || phy_word[2] !== IDLE_WORD ||
+          phy_word[5] !== IDLE_WORD || pcyc > limit) begin
+        break;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if ((phy_word[s] !== IDLE_WORD) != enable[s]) begin
+        fail_check($sformatf("SLICE_EN 0x%02h: slice %0d %s in the cycle of the first vector", enable, s,
+                             enable[s] ? "shows no vector" : "runs"));
+      end
+    end
+    axi_read(reg_addr(15, GREG_SLICE_STATUS), data);
+    if (data[7:0] !== enable) begin
+      fail_check($sformatf("SLICE_STATUS busy bits 0x%02h while running, expected 0x%02h", data[7:0], enable));
+    end
+
+    // a broadcast microcode write while some slices run: one SLVERR, and the idle slices take the word
+    for (int l = 0; l < 4; l++) begin
+      axi_write(reg_addr(TARGET_BROADCAST, MEM_MICROCODE + 16'(4 * 450 + l)), 32'hC0DE_0000 + 32'(l), SLVERR);
+    end
+    axi_write(reg_addr(15, GREG_STOP), 32'h1);
+    limit = pcyc + 200;
+    while (phy_word[0] !== IDLE_WORD && pcyc < limit) begin
+      pclk_cycles(1);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (phy_word[s] !== IDLE_WORD) begin
+        fail_check($sformatf("slice %0d still sends vectors after STOP", s));
+      end
+    end
+    aclk_cycles(120);
+    axi_read(reg_addr(15, GREG_SLICE_STATUS), data);
+    if (data[7:0] !== 8'h00) begin
+      fail_check($sformatf("SLICE_STATUS busy bits 0x%02h after STOP", data[7:0]));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      axi_expect(reg_addr(s, REG_STATUS), enable[s] ? 32'h4 : 32'h0, $sformatf("slice %0d STATUS after STOP", s));
+      for (int l = 0; l < 4; l++) begin
+        axi_expect(reg_addr(s, MEM_MICROCODE + 16'(4 * 450 + l)), enable[s] ? 32'h0BAD_0000 + 32'(l) :
+                   32'hC0DE_0000 + 32'(l), $sformatf("slice %0d word 450 after a broadcast while running", s));
+      end
+    end
+    armed = 1'b0;
+    axi_write(reg_addr(15, GREG_SLICE_EN), 32'hFF);
+  endtask
+
+  // ------------------------------------------------------------------
+  // pll: refusals with the PLL off, PLL_CFG and PLL_CTL rules, a short EN-low pulse
+  // ------------------------------------------------------------------
+
+  task automatic pll_wait_seen(logic expected_en);
+    logic [31:0] status;
+    longint limit;
+    limit = acyc + 2000;
+    status = {31'b0, ~expected_en} << 1;
+    while (status[1] !== expected_en) begin
+      axi_read(reg_addr(15, GREG_PLL_STATUS), status);
+      if (acyc > limit) begin
+        fail_check($sformatf("PLL_STATUS.en never shows %b", expected_en));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_pll();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int ids [$];
+
+    // PLL off: every pclk-bound request is refused at once, the aclk registers answer
+    axi_expect(reg_addr(15, GREG_ID), SPINE_ID_CODE + 32'(SLICES), "spine ID with the PLL off");
+    axi_expect(reg_addr(15, GREG_PLL_STATUS), 32'h0, "PLL_STATUS after reset");
+    axi_expect(reg_addr(15, GREG_PLL_CTL), 32'h0, "PLL_CTL after reset");
+    axi_read(reg_addr(0, REG_ID), data, SLVERR);
+    axi_read(reg_addr(7, REG_CMP_MASK), data, SLVERR);
+    axi_write(reg_addr(3, REG_CMP_MASK), 32'h1, SLVERR);
+    axi_write(reg_addr(TARGET_BROADCAST, REG_CMP_MASK), 32'h1, SLVERR);
+    axi_write(reg_addr(15, GREG_START), 32'h1, SLVERR);
+    axi_write(reg_addr(15, GREG_STOP), 32'h1, SLVERR);
+    axi_write(reg_addr(15, GREG_SLICE_EN), 32'h1, SLVERR);
+    axi_read(reg_addr(15, GREG_SLICE_STATUS), data, SLVERR);
+    if (axi_latency_max > 64) begin
+      fail_check($sformatf("refusals with the PLL off took %0d aclk cycles, not at once", axi_latency_max));
+    end
+
+    // PLL_CFG holds 16 bits and reads back
+    axi_write(reg_addr(15, GREG_PLL_CFG), 32'hFFFF_0000 | 32'(PLL_NOMINAL));
+    axi_expect(reg_addr(15, GREG_PLL_CFG), 32'(PLL_NOMINAL), "PLL_CFG");
+
+    // enable; until en is seen at the PLL every PLL_CFG and PLL_CTL write is refused
+    ids.delete();
+    ids.push_back(axi_push_write(reg_addr(15, GREG_PLL_CTL), 32'h1));
+    ids.push_back(axi_push_write(reg_addr(15, GREG_PLL_CTL), 32'h0));
+    ids.push_back(axi_push_write(reg_addr(15, GREG_PLL_CFG), 32'h0000_0208));
+    foreach (ids[i]) begin
+      axi_wait(ids[i], resp, data);
+      if (resp !== ((i == 0) ? OKAY : SLVERR)) begin
+        fail_check($sformatf("PLL write %0d right after enabling: resp %b", i, resp));
+      end
+    end
+    axi_expect(reg_addr(15, GREG_PLL_CTL), 32'h1, "PLL_CTL after refused writes");
+    axi_expect(reg_addr(15, GREG_PLL_CFG), 32'(PLL_NOMINAL), "PLL_CFG after a refused write");
+    pll_wait_seen(1'b1);
+
+    // with en seen, PLL_CFG is still refused while en is 1
+    axi_write(reg_addr(15, GREG_PLL_CFG), 32'h0000_0208, SLVERR);
+    begin
+      longint limit;
+      limit = acyc + 3000;
+      data = '0;
+      while (data[2:0] !== 3'b111 && acyc < limit) begin
+        axi_read(reg_addr(15, GREG_PLL_STATUS), data);
+      end
+      if (data[2:0] !== 3'b111) begin
+        fail_check($sformatf("PLL_STATUS 0x%08h: no lock or no pclk ready", data));
+      end
+    end
+    check_ids();
+
+    // a short EN-low pulse: back-to-back EN = 0, CFG, EN = 1; the later writes are refused, not lost
+    ids.delete();
+    ids.push_back(axi_push_write(reg_addr(15, GREG_PLL_CTL), 32'h0));
+    ids.push_back(axi_push_write(reg_addr(15, GREG_PLL_CFG), 32'h0000_0118));
+    ids.push_back(axi_push_write(reg_addr(15, GREG_PLL_CTL), 32'h1));
+    foreach (ids[i]) begin
+      axi_wait(ids[i], resp, data);
+      if (resp !== ((i == 0) ? OKAY : SLVERR)) begin
+        fail_check($sformatf("short EN pulse write %0d: resp %b", i, resp));
+      end
+    end
+    axi_expect(reg_addr(15, GREG_PLL_CTL), 32'h0, "PLL_CTL after the refused re-enable");
+    pll_wait_seen(1'b0);
+    axi_read(reg_addr(15, GREG_PLL_STATUS), data);
+    if (data[0] !== 1'b0 || data[2] !== 1'b0) begin
+      fail_check($sformatf("PLL_STATUS 0x%08h with en low: lock or pclk ready still set", data));
+    end
+    axi_read(reg_addr(2, REG_ID), data, SLVERR);
+
+    // with en seen low, the new setting is accepted; 16'h0118 runs at 2.4 GHz, so go back to nominal
+    axi_write(reg_addr(15, GREG_PLL_CFG), 32'h0000_0118);
+    axi_expect(reg_addr(15, GREG_PLL_CFG), 32'h0000_0118, "PLL_CFG while off");
+    axi_write(reg_addr(15, GREG_PLL_CFG), 32'(PLL_NOMINAL));
+    pll_start();
+    check_ids();
+    axi_expect(reg_addr(15, GREG_PLL_STATUS), 32'h7, "PLL_STATUS after the second lock");
+  endtask
+
+  // ------------------------------------------------------------------
+  // relock: lock lost with requests in flight and in mid-run, then relock and a clean restart
+  // ------------------------------------------------------------------
+
+  task automatic run_relock(string name);
+    logic [1:0] resp;
+    logic [31:0] data;
+    int ids [$];
+    int target [$];
+    longint limit;
+    int answered;
+
+    // every offset of the loss against the queued requests, with reads alone and with writes among them
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      int offset;
+      bit with_writes;
+      offset = iteration / 2;
+      with_writes = iteration % 2;
+      // distinct values, then the enable falls while reads of them are queued behind it
+      for (int s = 0; s < SLICES; s++) begin
+        axi_write(reg_addr(s, REG_CMP_MASK), 32'(16'h0F01 * (s + 1)));
+      end
+      ids.delete();
+      target.delete();
+      void'(axi_push_write(reg_addr(15, GREG_PLL_CTL), 32'h0));
+      aclk_cycles(offset * 3);
+      // reads, with writes among them; an OKAY read returns the slice's value or a queued write's
+      for (int i = 0; i < 12; i++) begin
+        target.push_back((i * 5 + offset) % SLICES);
+        ids.push_back(axi_push_read(reg_addr(target[i], REG_CMP_MASK)));
+        if (with_writes && i % 3 == 1) begin
+          void'(axi_push_write(reg_addr(target[i], REG_CMP_MASK), 32'h0000_DEAD));
+        end
+      end
+      answered = 0;
+      foreach (ids[i]) begin
+        bit written_before;
+        written_before = 1'b0;
+        for (int j = 0; j < i; j++) begin
+          if (with_writes && j % 3 == 1 && target[j] == target[i]) begin
+            written_before = 1'b1;
+          end
+        end
+        axi_wait(ids[i], resp, data);
+        if (resp === OKAY) begin
+          answered = answered + 1;
+          if (data !== 32'(16'h0F01 * (target[i] + 1)) && !(written_before && data === 32'h0000_DEAD)) begin
+            fail_check($sformatf("read %0d to slice %0d around the lock loss: OKAY with 0x%08h", i, target[i], data));
+          end
+        end else if (resp !== SLVERR) begin
+          fail_check($sformatf("read %0d around the lock loss: resp %b", i, resp));
+        end
+      end
+      $display("lock loss %0d (offset %0d): %0d of 12 reads answered OKAY", iteration, offset, answered);
+      pll_wait_seen(1'b0);
+      axi_read(reg_addr(5, REG_ID), data, SLVERR);
+
+      // relock; the first request after pclk ready must be answered for itself
+      pll_start();
+      // no request from before the loss is executed late: every CMP_MASK is at its reset value
+      ids.delete();
+      for (int s = SLICES - 1; s >= 0; s--) begin
+        ids.push_back(axi_push_read(reg_addr(s, REG_ID)));
+        ids.push_back(axi_push_read(reg_addr(s, REG_CMP_MASK)));
+      end
+      foreach (ids[i]) begin
+        axi_wait(ids[i], resp, data);
+        if (resp !== OKAY || data !== ((i % 2) ? 32'h0 : SLICE_ID_CODE + 32'(SLICES - 1 - i / 2))) begin
+          fail_check($sformatf("read %0d of slice %0d after relock: resp %b data 0x%08h", i % 2, SLICES - 1 - i / 2,
+                               resp, data));
+        end
+      end
+    end
+
+    // lock lost in mid-run: the PHY pins go idle at once and fail_valid falls
+    load_case(name);
+    broadcast_case();
+    link_ready_mode = 4;
+    collect = 1'b1;
+    armed = 1'b1;
+    pins_idle_expected = 1'b0;
+    axi_write(reg_addr(15, GREG_START), 32'h1);
+    limit = pcyc + 400;
+    while (pcyc < limit && fail_valid !== 1'b1) begin
+      pclk_cycles(1);
+    end
+    axi_write(reg_addr(15, GREG_PLL_CTL), 32'h0);
+    fork
+      begin
+        wait (pclk_out === 1'b1);
+        wait (pclk_out === 1'b0);
+      end
+      begin
+        #(refclk_ns * 6.0);
+      end
+    join_any
+    disable fork;
+    #(refclk_ns * 6.0);
+    for (int s = 0; s < SLICES; s++) begin
+      if (phy_word[s] !== IDLE_WORD) begin
+        fail_check($sformatf("slice %0d PHY not idle after the lock was lost: %s", s, phy_text(phy_word[s])));
+      end
+    end
+    if (fail_valid !== 1'b0) begin
+      fail_check("fail_valid not 0 after the lock was lost");
+    end
+    armed = 1'b0;
+    pll_wait_seen(1'b0);
+    foreach (records[s]) records[s].delete();
+    link_ready_mode = 0;
+    pll_start();
+    aclk_cycles(40);
+    if (link_records != 0 && fail_valid === 1'b1) begin
+      fail_check("a record from before the lock loss is offered after relock");
+    end
+    collect = 1'b0;
+    pins_idle_expected = 1'b1;
+    run_top_case(name, 1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets: rst_n in mid-run, an access in the first cycle after reset
+  // ------------------------------------------------------------------
+
+  task automatic run_resets(string name);
+    logic [31:0] data;
+    logic [1:0] resp;
+    int id;
+    longint limit;
+
+    // a run with records held back, then rst_n between clock edges
+    run_top_case_start(name);
+    limit = pcyc + 300;
+    while (pcyc < limit && fail_valid !== 1'b1) begin
+      pclk_cycles(1);
+    end
+    #(aclk_ns * 0.29);
+    rst_n = 1'b0;
+    #0.05;
+    for (int s = 0; s < SLICES; s++) begin
+      if (phy_word[s] !== IDLE_WORD) begin
+        fail_check($sformatf("slice %0d PHY not idle at once when rst_n falls: %s", s, phy_text(phy_word[s])));
+      end
+    end
+    if (fail_valid !== 1'b0) begin
+      fail_check("fail_valid not 0 at once when rst_n falls");
+    end
+    armed = 1'b0;
+    find_start = 1'b0;
+    stream_check = 1'b0;
+    pins_idle_expected = 1'b1;
+
+    // a read waits on the port through the reset and is taken after it
+    id = axi_push_read(reg_addr(15, GREG_ID));
+    aclk_cycles(30);
+    if (axi_finished.exists(id)) begin
+      fail_check("a read was answered during reset");
+    end
+    foreach (records[s]) records[s].delete();
+    link_ready_mode = 0;
+    #(aclk_ns * 0.41);
+    rst_n = 1'b1;
+    axi_wait(id, resp, data);
+    if (resp !== OKAY || data !== SPINE_ID_CODE + 32'(SLICES)) begin
+      fail_check($sformatf("read across the reset: resp %b data 0x%08h", resp, data));
+    end
+    axi_expect(reg_addr(15, GREG_PLL_CTL), 32'h0, "PLL_CTL after rst_n");
+    axi_read(reg_addr(1, REG_ID), data, SLVERR);
+
+    // the PLL again; the first slice access right after pclk ready is seen
+    axi_write(reg_addr(15, GREG_PLL_CFG), 32'(PLL_NOMINAL));
+    axi_write(reg_addr(15, GREG_PLL_CTL), 32'h1);
+    limit = acyc + 3000;
+    data = '0;
+    while (data[2] !== 1'b1 && acyc < limit) begin
+      axi_read(reg_addr(15, GREG_PLL_STATUS), data);
+    end
+    axi_expect(reg_addr(6, REG_CMP_DELAY), 32'd2, "slice 6 CMP_DELAY in the first access after pclk ready");
+    if (link_records != 0) begin
+      fail_check("fail records left from before the reset");
+    end
+    collect = 1'b0;
+    check_ids();
+
+    // a clean run
+    run_top_case(name, 2);
+  endtask
+
+  // start a case without waiting for its end
+  task automatic run_top_case_start(string name);
+    load_case(name);
+    broadcast_case();
+    foreach (records[s]) records[s].delete();
+    link_records = 0;
+    link_ready_mode = 4;
+    collect = 1'b1;
+    s_edge = NOT_STARTED;
+    stream_check = 1'b1;
+    armed = 1'b1;
+    find_start = 1'b1;
+    pins_idle_expected = 1'b0;
+    axi_write(reg_addr(15, GREG_START), 32'h1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // test_mode: every clock from tclk; the PLL stays off and registers keep their values between captures
+  // ------------------------------------------------------------------
+
+  task automatic run_test_mode();
+    logic [31:0] data;
+    logic [1:0] resp;
+
+    // into test mode with rst_n asserted across the change
+    rst_n = 1'b0;
+    aclk_cycles(4);
+    test_mode = 1'b1;
+    tclk_run = 1'b1;
+    #(tclk_ns * 4.0);
+    rst_n = 1'b1;
+    aclk_cycles(30);
+
+    // functional access clocked by tclk; the enable never reaches the PLL
+    axi_write(reg_addr(15, GREG_PLL_CFG), 32'(PLL_NOMINAL));
+    axi_wait(axi_push_write(reg_addr(15, GREG_PLL_CTL), 32'h1), resp, data);
+    aclk_cycles(40);
+    axi_read(reg_addr(15, GREG_PLL_STATUS), data);
+    if (data[0] !== 1'b0) begin
+      fail_check($sformatf("test mode: the PLL locked (PLL_STATUS 0x%08h), so its enable was not held at 0", data));
+    end
+
+    // registers written in test mode keep their values over many tclk edges with scan_en 0
+    axi_write(reg_addr(4, REG_CMP_MASK), 32'h0000_1234);
+    axi_write(reg_addr(15, GREG_SLICE_EN), 32'h0000_005A);
+    aclk_cycles(50);
+    axi_expect(reg_addr(4, REG_CMP_MASK), 32'h0000_1234, "test mode: slice register after capture cycles");
+    axi_expect(reg_addr(15, GREG_SLICE_EN), 32'h0000_005A, "test mode: spine register after capture cycles");
+
+    // shift: scan_en high for a while, the enable still low
+    scan_en = 1'b1;
+    scan_in = '1;
+    aclk_cycles(40);
+    scan_en = 1'b0;
+    scan_in = '0;
+    axi_read(reg_addr(15, GREG_PLL_STATUS), data);
+    if (data[0] !== 1'b0) begin
+      fail_check("test mode: the PLL locked after shift");
+    end
+
+    // back to functional mode through reset
+    rst_n = 1'b0;
+    #(tclk_ns * 2.0);
+    test_mode = 1'b0;
+    tclk_run = 1'b0;
+    aclk_cycles(8);
+    #(aclk_ns * 0.3);
+    rst_n = 1'b1;
+    aclk_cycles(8);
+    pll_start();
+    check_ids();
+    axi_expect(reg_addr(4, REG_CMP_MASK), 32'h0, "CMP_MASK after the return to functional mode");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------
+
+  task automatic finish_bench();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $error("evora_apg_tb: %0d checks failed", errors);
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("time_limit_ns=%f", time_limit_ns));
+    #(time_limit_ns);
+    fail_check($sformatf("watchdog: no end after %0.0f ns", time_limit_ns));
+    finish_bench();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case_name = test_name;
+    if (test_name == "relock" || test_name == "resets") begin
+      case_name = "fail_branch";
+    end
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("vectors=%s", vector_root));
+    verbose = $test$plusargs("verbose");
+    $display("evora_apg_tb: test %s, aclk period %f ns", test_name, aclk_ns);
+    if (test_name == "") begin
+      fail_check("no +test= given");
+      finish_bench();
+    end
+
+    power_on();
+    if (test_name == "pll") begin
+      run_pll();
+    end else if (test_name == "test_mode") begin
+      run_test_mode();
+    end else begin
+      pll_start();
+      check_ids();
+      if (test_name == "bus") begin
+        run_bus();
+      end else if (test_name == "relock") begin
+        run_relock(case_name);
+      end else if (test_name == "resets") begin
+        run_resets(case_name);
+      end else begin
+        run_top_case(case_name, (test_name == "dut_disable") ? 2 : (test_name == "workload") ? 0 :
+                                (test_name == "scramble_dgen") ? 3 : 1);
+        if (test_name == "workload") begin
+          figure_checked_bits();
+        end
+        if (test_name == "fail_branch") begin
+          figure_fail_to_branch();
+        end
+        if (test_name == "flow") begin
+          figure_seq_bubbles();
+        end
+      end
+    end
+    aclk_cycles(20);
+    $display("longest AXI response: %0d aclk cycles", axi_latency_max);
+    finish_bench();
+  end
+
+endmodule
