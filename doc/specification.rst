@@ -9,7 +9,7 @@ It is built in ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C), so each
 two-beat vector.
 
 This document is the specification from which the RTL, the reference model and the testbenches are written.
-The port and register tables that the host and the chip integrator need are repeated in the interface notes.
+The ports, the registers and the bus protocols are given in the interface document.
 The generator follows the structure described in *LVM and APG patterns in DRAM memory test*, Part 2.1
 (sequencer with program counter, loop counters, conditional jumps and subroutines; X/Y/Z address generators with
 an ALU; a data generator whose backgrounds are combined with the address) and Part 4.2 (stored vectors for reset,
@@ -233,7 +233,8 @@ or the current PC:
      - the program ends after this instruction
      -
 
-PC + 1 wraps from 511 to 0. A condition is evaluated on state registered before the instruction's issue cycle, so an
+PC + 1 wraps from 511 to 0. A WAIT that is issued again repeats all of its actions (ALU, LFSR, flags and vector)
+in every issue. A condition is evaluated on state registered before the instruction's issue cycle, so an
 instruction's own flag, sticky or loop updates are seen from the next instruction on.
 
 Loops
@@ -252,9 +253,9 @@ condition select never waits for a 24-bit compare.
 Return stack
 ~~~~~~~~~~~~
 
-The return stack has eight entries. A CALL with eight entries in use is an overflow, and a RETURN on an empty stack
-is an underflow. Either one is still issued (its vector goes out), then the program ends as after HALT and
-``STATUS.overflow`` or ``STATUS.underflow`` is set. The stack is emptied at each start.
+The return stack has eight entries. A taken CALL with eight entries in use is an overflow, and a taken RETURN on an
+empty stack is an underflow. Either one is still issued (its vector goes out), then the program ends and
+``STATUS.overflow`` or ``STATUS.underflow`` is set (``STATUS.done`` is not). The stack is emptied at each start.
 
 Conditions and flags
 ~~~~~~~~~~~~~~~~~~~~
@@ -268,7 +269,8 @@ STICKY is the sticky fail flag. It is set in every cycle in which the transport 
 DUT, and cleared by ``clr_sticky``, by ``STATUS_CLR`` bit 5 and at each start. A fail and a clear in one cycle leave
 it set.
 
-FAIL is the transport register itself: 1 in the cycle after a compare in which an enabled DUT failed.
+FAIL is the transport register itself. For read data sampled at edge *u* it is loaded at edge *u* + 2, so the
+instruction issued in cycle *u* + 3 branches on it.
 
 ZERO is the zero state of counter ``loop_idx``.
 
@@ -411,7 +413,7 @@ The data word has two bytes, one a beat. Beat *b* belongs to logical column ``co
 
 The LFSR is 32 bits, Galois form: a step shifts right by one and, when the bit shifted out is 1, XORs
 ``LFSR_TAPS`` into the result. The instruction's word uses the LFSR value after its own ``lfsr_op``. ``dg_inv``
-inverts both bytes. ``dg_ainv`` inverts both bytes where the parity of (L AND {``INV_MASK_BLK``, ``INV_MASK_ROW``,
+inverts both bytes. ``dg_ainv`` inverts both bytes (one parity for both beats) where the parity of (L AND {``INV_MASK_BLK``, ``INV_MASK_ROW``,
 ``INV_MASK_COL``}) is 1; both together cancel. The inputs are the logical address of the same instruction.
 
 Compare
@@ -424,7 +426,8 @@ else 0) are the same for the four DUTs. A bit fails when the compare flag of its
 
 ``DUT_EN`` (reset 0xF) gates each DUT into the FAIL condition, the sticky fail flag and the fail record. Each DUT's
 32-bit saturating ``FAIL_COUNT`` counts the compares in which it failed, enabled or not, and ``DUT_FAILED`` records
-which DUTs have failed since the last start. ``CMP_CYCLES`` (32-bit, saturating) counts compares. A write to a count
+which DUTs have failed since the last start. An instruction with ``dut_drop`` issued in cycle *t* + 1 clears
+the enables at edge *t* + 2, from ``DUT_FAILED`` as it stands then. ``CMP_CYCLES`` (32-bit, saturating) counts compares. A write to a count
 register clears it, and a clear wins over an increment in the same cycle.
 
 Fail records and the fail logger
@@ -448,7 +451,10 @@ Each compare in which an enabled DUT failed makes one 128-bit record:
    * - 127:120
      - record sequence number, counting every record made since the start, dropped ones included
 
-A new record goes to the output buffer if it has room, else into the fail buffer, else it is dropped. The fail
+A new record goes to the output buffer if it has room, else into the fail buffer, else it is dropped. The output
+buffer holds two records, and its room is judged from its registered occupancy, not from that cycle's
+``fail_ready``, so the late ready input never steers the memory. A full fail buffer therefore drains at about two
+records in three cycles. The fail
 buffer is read into the output buffer only in cycles without a new record, so the single-port memory never needs a
 read and a write in one cycle and a slice failing on every cycle loses no record while the link takes one a cycle.
 Records therefore leave in an order that is not their sequence order; the sequence number lets the host sort them.
@@ -457,313 +463,8 @@ exact. The output is a valid/ready interface (``fail_valid``, ``fail_ready``, ``
 slice pins: a record is transferred in each cycle in which both are 1, and ``fail_valid`` never falls before its
 record is taken.
 
-Slice ports
------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - dir
-     - width
-     - meaning
-   * - ``pclk``
-     - in
-     - 1
-     - slice clock, pin at the centre of the inner edge
-   * - ``rst_n``
-     - in
-     - 1
-     - synchronous reset, active low, from the spine's reset pipeline
-   * - ``phy_ce_n``, ``phy_cle``, ``phy_ale``, ``phy_we_n``, ``phy_re_n``, ``phy_wp_n``
-     - out
-     - 2 each
-     - NAND control, bit *b* = beat *b*, shared by the four DUTs
-   * - ``phy_dq_out``
-     - out
-     - 16
-     - DQ, beat *b* in bits 8\ *b* + 7 : 8\ *b*
-   * - ``phy_dq_oe``
-     - out
-     - 1
-     - DQ output enable
-   * - ``phy_strobe``
-     - out
-     - 1
-     - compare strobe (the vector's ``cmp``)
-   * - ``phy_dq_in``
-     - in
-     - 64
-     - read data of four DUTs, two beats, x8
-   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
-     - in
-     - 1, 1, 16, 32
-     - configuration request
-   * - ``cfg_rsp``, ``cfg_rsp_err``, ``cfg_rsp_rdata``
-     - out
-     - 1, 1, 32
-     - configuration response
-   * - ``fail_valid``, ``fail_data``
-     - out
-     - 1, 128
-     - fail record stream
-   * - ``fail_ready``
-     - in
-     - 1
-     - fail record stream
-   * - ``ctl_start``, ``ctl_stop``
-     - in
-     - 1 each
-     - lockstep start and stop pulses
-   * - ``ctl_slice_id``
-     - in
-     - 3
-     - slice number, strapped at the top
-   * - ``ctl_phy_idle``
-     - in
-     - 1
-     - asynchronous clamp of the PHY outputs to the idle vector
-   * - ``ctl_busy``, ``ctl_fail``
-     - out
-     - 1 each
-     - ``STATUS.busy`` and the sticky fail flag
-   * - ``test_mode``, ``scan_en``
-     - in
-     - 1 each
-     - test controls
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 4 each
-     - scan chains; the outputs are 0 in the RTL and the chains are stitched in the layout
-
-All ports but ``phy_*`` are on the inner (spine) edge. Every ``phy_*`` output comes from a register at the pin and
-every ``phy_dq_in`` bit goes straight into one. While ``ctl_phy_idle`` is 1, every ``phy_*`` output shows the idle
-vector, asynchronously, whatever pclk does.
-
-Configuration bus
-~~~~~~~~~~~~~~~~~
-
-A request is valid in a cycle with ``cfg_req`` = 1. The slice answers every request, in order, exactly four cycles
-later: a request valid in cycle *c* gets ``cfg_rsp`` = 1 in cycle *c* + 4, with ``cfg_rsp_err`` = 1 if refused and
-the read data in ``cfg_rsp_rdata`` (0 for a write). Requests may come in every cycle. A write takes effect at edge
-*c* + 2. A refused request changes nothing.
-
-Slice registers
----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - access
-     - reset
-     - content
-   * - 0x0000
-     - ``ID``
-     - RO
-     - 0xA9C50000 + id
-     - identification and ``ctl_slice_id``
-   * - 0x0001
-     - ``STATUS``
-     - RO
-     - 0
-     - 0 busy, 1 done, 2 stopped, 3 overflow, 4 underflow, 5 sticky fail, 6 log overflow
-   * - 0x0002
-     - ``STATUS_CLR``
-     - WO
-     -
-     - a 1 clears bits 1 to 6 of ``STATUS``
-   * - 0x0003
-     - ``START_PC``
-     - RW
-     - 0
-     - 8:0
-   * - 0x0004
-     - ``FLAGS``
-     - RW
-     - 0
-     - 3:0 software flags
-   * - 0x0005
-     - ``DUT_EN``
-     - RW
-     - 0xF
-     - 3:0
-   * - 0x0006
-     - ``DUT_FAILED``
-     - RO
-     - 0
-     - 3:0
-   * - 0x0007
-     - ``CMP_DELAY``
-     - RW
-     - 2
-     - 4:0, values below 2 refused
-   * - 0x0008
-     - ``CMP_MASK``
-     - RW
-     - 0
-     - 15:0
-   * - 0x0009
-     - ``LFSR_TAPS``
-     - RW
-     - 0x80200003
-     - 31:0
-   * - 0x000A
-     - ``LFSR_SEED``
-     - RW
-     - 1
-     - 31:0
-   * - 0x000B
-     - ``DG_BACKGROUND``
-     - RW
-     - 0
-     - 7:0
-   * - 0x000C to 0x000E
-     - ``INV_MASK_COL``, ``_ROW``, ``_BLK``
-     - RW
-     - 0
-     - 15:0, 15:0, 11:0
-   * - 0x0010 to 0x0015
-     - ``ROW_BASE``, ``ROW_STEP``, ``COL_BASE``, ``COL_STEP``, ``BLK_BASE``, ``BLK_STEP``
-     - RW
-     - 0
-     - 15:0 (block 11:0)
-   * - 0x0018 to 0x001B
-     - ``FAIL_COUNT0`` to ``FAIL_COUNT3``
-     - RO, write clears
-     - 0
-     - 31:0
-   * - 0x001C
-     - ``CMP_CYCLES``
-     - RO, write clears
-     - 0
-     - 31:0
-   * - 0x001D
-     - ``ISSUE_COUNT``
-     - RO
-     - 0
-     - 31:0
-   * - 0x001E
-     - ``RUN_CYCLES``
-     - RO
-     - 0
-     - 31:0
-   * - 0x001F
-     - ``DROP_COUNT``
-     - RO, write clears
-     - 0
-     - 15:0
-   * - 0x0040 + *p*
-     - ``SCRAMBLE``\ *p*, *p* = 0 to 43
-     - RW
-     - ``sel_a`` = *p*
-     - 5:0 ``sel_a``, 13:8 ``sel_b``, 16 ``xor_en``; a select above 43 is refused
-   * - 0x1000 + 4\ *w* + *l*
-     - microcode word *w* (0 to 511), lane *l*
-     - RW, refused while busy
-     -
-     - bits 32\ *l* + 31 : 32\ *l*; lanes 0 to 2 are held in a staging register and a lane 3 write writes the whole word
-   * - 0x1800 + 2\ *v* + *l*
-     - vector word *v* (0 to 255), lane *l*
-     - RW, refused while busy
-     -
-     - lane 0 is held and a lane 1 write writes the word
-
-A read of a memory lane reads the memory word and returns that lane. Any other address, a write to a read-only
-register and a read of ``STATUS_CLR`` are refused. Unused bits read as 0.
-
 Spine
 -----
-
-Ports of ``evora_apg``
-~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - dir
-     - meaning
-   * - ``phy_<n|s><p>_*``
-     - out, in
-     - the slice's PHY ports; north slice of pair *p* (0 at the west end) is ``n``\ *p*, south ``s``\ *p*
-   * - ``fail_valid``, ``fail_data[127:0]``, ``fail_ready``
-     - out, out, in
-     - merged fail records to the fail-memory block
-   * - ``s_axi_*``
-     - 
-     - AXI4-Lite slave, 32-bit data, 22-bit address: ``awvalid``, ``awready``, ``awaddr``, ``wvalid``, ``wready``,
-       ``wdata``, ``wstrb``, ``bvalid``, ``bready``, ``bresp``, ``arvalid``, ``arready``, ``araddr``, ``rvalid``,
-       ``rready``, ``rdata``, ``rresp``
-   * - ``aclk``, ``refclk``, ``tclk``
-     - in
-     - clocks
-   * - ``rst_n``
-     - in
-     - asynchronous reset, active low
-   * - ``test_mode``, ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
-     - in, in, in, out
-     - test controls and 36 scan chains (slice *s* chain *c* is 4\ *s* + *c*; 32 to 34 spine pclk, 35 spine aclk)
-   * - ``pclk_out``
-     - out
-     - pclk forwarded to the pin ASIC's clock network
-
-Slice *s* has ``ctl_slice_id`` = *s* with *s* = 2\ *p* for the north slice of pair *p* and 2\ *p* + 1 for the south.
-
-AXI4-Lite map
-~~~~~~~~~~~~~
-
-Byte address bits 17:2 are the register address and bits 21:18 the target: 0 to 7 a slice, 8 every slice
-(broadcast), 15 the spine's registers; 9 to 14 are refused. Bits 1:0 are ignored. A write with ``wstrb`` other
-than 0xF is refused. Refusals answer SLVERR (``2'b10``). One request is handled at a time; when a read and a write are
-both waiting, the write goes first.
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - domain
-     - content
-   * - 0x0000
-     - ``ID``
-     - aclk
-     - 0xA9C51000 + ``N_SLICES``
-   * - 0x0001
-     - ``PLL_CFG``
-     - aclk
-     - 15:0 PLL configuration; a write is refused while ``PLL_CTL.en`` is 1 or not yet seen at the PLL
-   * - 0x0002
-     - ``PLL_CTL``
-     - aclk
-     - 0 ``en``; a write is refused while the previous value is not yet seen at the PLL
-   * - 0x0003
-     - ``PLL_STATUS``
-     - aclk
-     - 0 LOCK, 1 ``en`` as seen at the PLL, 2 pclk ready
-   * - 0x0004
-     - ``SLICE_EN``
-     - pclk
-     - 7:0 slices that take start and stop (reset 0xFF)
-   * - 0x0005
-     - ``START``
-     - pclk
-     - writing bit 0 = 1 starts every enabled slice in the same cycle
-   * - 0x0006
-     - ``STOP``
-     - pclk
-     - writing bit 0 = 1 stops every enabled slice in the same cycle
-   * - 0x0007
-     - ``SLICE_STATUS``
-     - pclk
-     - 7:0 ``ctl_busy``, 15:8 ``ctl_fail`` of each slice
-
-A request for the pclk domain (a slice, the broadcast target, or spine registers 4 to 7) is refused at once while
-pclk is not ready, and answered SLVERR if no response arrives within 256 aclk cycles; the late response is then
-discarded by its sequence tag. A broadcast write goes to all eight slices, whatever ``SLICE_EN`` holds, and returns
-one response, SLVERR if any slice refused. A broadcast read is refused. Every slice answers at the same latency at the
-west end, so responses return in request order.
 
 Reset
 ~~~~~
@@ -801,7 +502,55 @@ with weight ``N_SLICES``/2 against each west slice's 1, round robin, so each sli
 busy. Every column has a register slice. One record a cycle leaves at ``fail_*`` and none is lost under back-pressure.
 The order of records from different slices is free.
 
+Test
+----
+
+Every register is a scan flop except the reset synchronizers and the refclk registers of ``apg_pllif`` (the CFG
+capture, the EN synchronizer and the refclk reset synchronizer, about 20 flops). The PLL is tested in its own test
+mode and its enable is forced to 0 in shift mode, so these registers only ever hold their reset values there.
+Synthesis infers clock gates (ASAP7 ICG cells) whose test enable comes from ``scan_en``. Plain flops are swapped for
+SDFH scan flops after the floorplan, and the chains are stitched by location after global placement: four in each
+slice and four in the spine (three pclk, one aclk). No chain crosses a clock domain or a partition edge, and none
+ends on a synchronizer's first stage. SDFH has only an inverting output, so a chain inverts at every stage.
+
+Verification
+------------
+
+The reference model (``model/apg_model.py``) runs a slice from the edge that samples ``ctl_start`` and gives the PHY
+stream, the compare results, the counters and the fail records. Its generator writes each test case as a folder of
+hex files, which both benches read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``mc.hex``, ``vm.hex``
+     - microcode (512 x 128 bits) and stored vectors (256 x 64 bits)
+   * - ``cfg.hex``
+     - register writes before the start, ``{valid, 15'b0, address[15:0], data[31:0]}``
+   * - ``err.hex``
+     - read-data error injections ``{repeat[15:0], k[15:0], mask[63:0]}``: the mask is applied at the edges
+       *S* + *k* to *S* + *k* + repeat
+   * - ``phy.hex``
+     - expected PHY outputs after each edge from *S* + 1, packed ``{strobe, dq_oe, dq_out, wp_n, re_n, we_n, ale,
+       cle, ce_n}`` with ``ce_n`` in bits 1:0
+   * - ``exp.hex``
+     - delay *D*, stream length, record count, ``fail_ready`` pattern, final register values, the cycle by which busy
+       ends, and for ``fail_branch`` the injected edge and the stream line of the branch target
+   * - ``rec.hex``
+     - expected fail records as a set, line *s* holding the record of sequence number *s*
+
+The bench's PHY model returns, at each edge *u*, the DQ word that left the slice at edge *u* - *D* on all four DUTs,
+XOR the injected mask. The slice bench compares the PHY outputs cycle by cycle, the registers and the records. The
+top bench runs all eight slices from one broadcast download and one start, drains the records through the merge
+under back-pressure, and adds the bus, PLL, lock-loss, reset and test-mode runs. The three figures come from the
+design's own counters read over the register bus: ``checked_bits_per_cycle`` = 64 x ``CMP_CYCLES`` /
+``RUN_CYCLES`` in the workload case (summed over the slices at the top), ``seq_bubbles`` = ``RUN_CYCLES`` -
+``ISSUE_COUNT``, and ``fail_to_branch_cycles`` from the edge of the injected error to the edge at which the branch
+target's vector, five stages earlier, entered the microcode memories.
+
 Design review
 -------------
 
-The answers to the design review are kept in the design review record.
+The answers to both design reviews are kept in the design review record.

@@ -1,0 +1,153 @@
+Design review record
+====================
+
+The plan was reviewed twice by reading, before design work, against the requirements. Each finding below is a case
+that failed on the plan as first written. The table gives the fix now in the specification and the test or run that
+shows it. Severity is high where the case breaks function or a target, medium where it breaks a corner or a mode.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Address cycles came from fixed stored bytes, so program-and-verify over many pages always hit one page.
+     - high
+     - Each stored vector has a DQ source per beat: own byte, a byte of the physical address, or generated data.
+     - Slice bench run ``program_verify``: 4 pages in 2 blocks, address cycles from the address generator, checked
+       cycle by cycle against the model.
+   * - O2
+     - Register reads to near and far slices came back out of order or collided on the return chain; a broadcast write
+       got eight responses.
+     - high
+     - Read return padded to one latency for every slice; one combined response per broadcast.
+     - Top bench: back-to-back reads to the farthest and nearest slices with several in flight; broadcast write gets
+       one response.
+   * - O3
+     - One dead DUT made every fail branch taken and filled the fail buffer with its own records.
+     - high
+     - 4-bit DUT enable gating branch, sticky flag and records; counters count regardless.
+     - Slice bench run ``dut_disable``.
+   * - O4, L4
+     - A single-port fail buffer with write priority starved its drain and dropped about half of the records of one
+       failing slice on an idle link; the drop counter wrapped; the merge weight was unfair at four slices.
+     - high
+     - Cut-through to the output buffer, saturating drop counter, merge weight N_SLICES/2. The buffer policy was
+       refined again by case 4 of the second review.
+     - Slice bench run ``flog``; top bench merge under back-pressure.
+   * - O5, L3, B2
+     - PLL CFG and EN were an untimed crossing from aclk; an EN edge could land in the PLL's setup and hold window.
+     - high
+     - ``apg_pllif`` holds the only refclk registers; EN through a refclk synchronizer, CFG captured while EN is low;
+       pin paths timed against 120/40 ps.
+     - Flat timing at the PLL pins; the PLL model checks its window on every change.
+   * - L1
+     - At power-on the PHY control pins and ``fail_valid`` were unknown until the PLL locked.
+     - high
+     - ``ctl_phy_idle`` clamps the PHY outputs and ``fail_valid`` asynchronously while reset is asserted or pclk is
+       not ready.
+     - Top bench reset run, also in the four-state simulator.
+   * - L2
+     - A timed-out write executed later and its response was paired with the next read; a pclk reset cleared only one
+       FIFO half.
+     - high
+     - pclk-ready admission, sequence tags, both FIFO halves reset together.
+     - Top bench: accesses with the PLL off; lock lost with requests in flight, then relock.
+   * - L5
+     - In test mode the pclk reset followed LOCK, shift toggled EN and CFG, and functional mode resumed on a PLL with a
+       shifted-in setting.
+     - medium
+     - Test mode takes each reset from ``rst_n`` and forces EN to 0; ``rst_n`` asserted across test-mode changes.
+     - Top bench test-mode run; scan flush simulation.
+   * - L6
+     - Nothing said how the PHY rows and the fail-memory block are clocked.
+     - medium
+     - ``pclk_out`` forwards pclk; the budgets stay against the mean register arrival. See case 2 of the second
+       review, which is still open.
+     - SDC: ``pclk_out`` as a generated clock.
+   * - B1
+     - The IR limit could be met at each level while the cells saw their sum.
+     - high
+     - 2% as a sum across the levels (1.4% top, 0.6% slice), checked by the project's own script.
+     - IR sum script, seen to fail on a bad input.
+   * - B3
+     - The cell limit at twice the estimate let the count pass at three times the estimate.
+     - low
+     - Not adopted: the ceiling is twice each level's estimate on purpose. The as-placed counts are reported.
+     - README cell counts from a named run.
+   * - B4
+     - The 62% slice utilization was in no locked limit.
+     - medium
+     - Measured by the project's own script by the plan's definition.
+     - Utilization script on the routed slice.
+   * - B5
+     - A spine chain through the CDC FIFOs would need hold delay at every hop in shift mode.
+     - medium
+     - No chain crosses a clock domain or a partition edge; spine chains are 3 pclk and 1 aclk.
+     - Chain domain check and scan flush simulation.
+   * - B6
+     - 0.8334 ns was 0.07 ps easier than 833.333 ps.
+     - low
+     - Limits at 0.833333 ns.
+     - Sign-off sdc item.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The plan laid the 256x128 SRAMs flat (turned by 90 degrees). A FinFET SRAM can only be mirrored or turned by
+       180 degrees, and a routed trial on its abstract would not show it.
+     - high
+     - Only R0, MX, MY and R180 are used. Slices are at least 90 um high (the SRAM is 84 um), about 178 x 90 um, in a
+       die of about 1,035 x 230 um; the width left over at the die ends goes to the spine's west-end logic.
+     - Floorplan script checks each macro's orientation; outline figures from the placed slice.
+   * - 2
+     - A PHY clocked from the west-end ``pclk_out`` through about 1.4 ns of network can't keep the block's clock
+       arrival at both corners, so the PHY budgets against the mean arrival hold at one corner only.
+     - high
+     - Open. The proposed fix forwards pclk to the PHY at each slice's outer edge, tapped early in the slice's tree,
+       and keeps ``pclk_out`` for the fail link. It changes the partition's ports and needs the PHY rows' clocking
+       data.
+     - Listed as open in the README.
+   * - 3
+     - With EN cleared, CLKOUT stopped while pclk-ready stayed set, the PHY pins froze mid-vector and a refused start
+       executed after relock.
+     - high
+     - LOCK low asserts the pclk reset asynchronously, clears pclk ready, asserts ``ctl_phy_idle`` and empties both
+       halves of each crossing; the PLL model drops LOCK when EN falls.
+     - Top bench lock-loss run.
+   * - 4
+     - After one stall, records that arrived in a read cycle of the single-port buffer were lost while it was not
+       full.
+     - high
+     - A new record goes to the output buffer if it has room, else to the buffer; the buffer is read only in cycles
+       without a new record. Record order is free.
+     - Slice bench run ``flog``.
+   * - 5
+     - Microcode read-back from a running slice collided with instruction fetch.
+     - high
+     - Memory reads are refused while the slice is busy, like writes.
+     - Slice bench run ``regs``.
+   * - 6
+     - A short EN-low pulse could fall between two refclk edges, so the PLL kept its old setting while the register
+       showed the new one.
+     - high
+     - The refclk-synchronized EN returns to aclk; PLL_CFG and PLL_CTL writes are refused until it matches the last
+       EN written, and PLL_CFG writes while EN is 1.
+     - Top bench PLL programming run.

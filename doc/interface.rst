@@ -1,0 +1,338 @@
+Evora-APG interface
+===================
+
+This document gives what is seen at the ports and registers of the two levels, ``apg_slice`` and ``evora_apg``,
+fully enough to verify them. Field layouts, the pipeline and the generator's behaviour are in the specification.
+Where two requests can meet on one register or resource, the outcome is stated.
+
+Slice ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``pclk``
+     - in
+     - 1
+     - slice clock, pin at the centre of the inner edge
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the spine's reset pipeline
+   * - ``phy_ce_n``, ``phy_cle``, ``phy_ale``, ``phy_we_n``, ``phy_re_n``, ``phy_wp_n``
+     - out
+     - 2 each
+     - NAND control, bit *b* = beat *b*, shared by the four DUTs
+   * - ``phy_dq_out``
+     - out
+     - 16
+     - DQ, beat *b* in bits 8\ *b* + 7 : 8\ *b*
+   * - ``phy_dq_oe``
+     - out
+     - 1
+     - DQ output enable
+   * - ``phy_strobe``
+     - out
+     - 1
+     - compare strobe (the vector's ``cmp``)
+   * - ``phy_dq_in``
+     - in
+     - 64
+     - read data of four DUTs, two beats, x8
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 16, 32
+     - configuration request
+   * - ``cfg_rsp``, ``cfg_rsp_err``, ``cfg_rsp_rdata``
+     - out
+     - 1, 1, 32
+     - configuration response
+   * - ``fail_valid``, ``fail_data``
+     - out
+     - 1, 128
+     - fail record stream
+   * - ``fail_ready``
+     - in
+     - 1
+     - fail record stream
+   * - ``ctl_start``, ``ctl_stop``
+     - in
+     - 1 each
+     - lockstep start and stop pulses
+   * - ``ctl_slice_id``
+     - in
+     - 3
+     - slice number, strapped at the top
+   * - ``ctl_phy_idle``
+     - in
+     - 1
+     - asynchronous clamp of the PHY outputs to the idle vector
+   * - ``ctl_busy``, ``ctl_fail``
+     - out
+     - 1 each
+     - ``STATUS.busy`` and the sticky fail flag
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - scan chains; the outputs are 0 in the RTL and the chains are stitched in the layout
+
+All ports but ``phy_*`` are on the inner (spine) edge. Every ``phy_*`` output comes from a register at the pin and
+every ``phy_dq_in`` bit goes straight into one. While ``ctl_phy_idle`` is 1, every ``phy_*`` output shows the idle
+vector, asynchronously, whatever pclk does.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+A request is valid in a cycle with ``cfg_req`` = 1. The slice answers every request, in order, exactly four cycles
+later: a request valid in cycle *c* gets ``cfg_rsp`` = 1 in cycle *c* + 4, with ``cfg_rsp_err`` = 1 if refused and
+the read data in ``cfg_rsp_rdata`` (0 for a write). Requests may come in every cycle. A write takes effect at edge
+*c* + 2, and a memory lane write (staging or the word itself) at edge *c* + 1. A refused request changes
+nothing. Every read sees every earlier write.
+
+Slice registers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0xA9C50000 + id
+     - identification and ``ctl_slice_id``
+   * - 0x0001
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 busy, 1 done, 2 stopped, 3 overflow, 4 underflow, 5 sticky fail, 6 log overflow
+   * - 0x0002
+     - ``STATUS_CLR``
+     - WO
+     -
+     - a 1 clears bits 1 to 6 of ``STATUS``
+   * - 0x0003
+     - ``START_PC``
+     - RW
+     - 0
+     - 8:0
+   * - 0x0004
+     - ``FLAGS``
+     - RW
+     - 0
+     - 3:0 software flags
+   * - 0x0005
+     - ``DUT_EN``
+     - RW
+     - 0xF
+     - 3:0
+   * - 0x0006
+     - ``DUT_FAILED``
+     - RO
+     - 0
+     - 3:0
+   * - 0x0007
+     - ``CMP_DELAY``
+     - RW
+     - 2
+     - 4:0, values below 2 refused
+   * - 0x0008
+     - ``CMP_MASK``
+     - RW
+     - 0
+     - 15:0
+   * - 0x0009
+     - ``LFSR_TAPS``
+     - RW
+     - 0x80200003
+     - 31:0
+   * - 0x000A
+     - ``LFSR_SEED``
+     - RW
+     - 1
+     - 31:0
+   * - 0x000B
+     - ``DG_BACKGROUND``
+     - RW
+     - 0
+     - 7:0
+   * - 0x000C to 0x000E
+     - ``INV_MASK_COL``, ``_ROW``, ``_BLK``
+     - RW
+     - 0
+     - 15:0, 15:0, 11:0
+   * - 0x0010 to 0x0015
+     - ``ROW_BASE``, ``ROW_STEP``, ``COL_BASE``, ``COL_STEP``, ``BLK_BASE``, ``BLK_STEP``
+     - RW
+     - 0
+     - 15:0 (block 11:0)
+   * - 0x0018 to 0x001B
+     - ``FAIL_COUNT0`` to ``FAIL_COUNT3``
+     - RO, write clears
+     - 0
+     - 31:0
+   * - 0x001C
+     - ``CMP_CYCLES``
+     - RO, write clears
+     - 0
+     - 31:0
+   * - 0x001D
+     - ``ISSUE_COUNT``
+     - RO
+     - 0
+     - 31:0
+   * - 0x001E
+     - ``RUN_CYCLES``
+     - RO
+     - 0
+     - 31:0
+   * - 0x001F
+     - ``DROP_COUNT``
+     - RO, write clears
+     - 0
+     - 15:0
+   * - 0x0040 + *p*
+     - ``SCRAMBLE``\ *p*, *p* = 0 to 43
+     - RW
+     - ``sel_a`` = *p*
+     - 5:0 ``sel_a``, 13:8 ``sel_b``, 16 ``xor_en``; a select above 43 is refused
+   * - 0x1000 + 4\ *w* + *l*
+     - microcode word *w* (0 to 511), lane *l*
+     - RW, refused while busy
+     -
+     - bits 32\ *l* + 31 : 32\ *l*; lanes 0 to 2 are held in a staging register and a lane 3 write writes the whole word
+   * - 0x1800 + 2\ *v* + *l*
+     - vector word *v* (0 to 255), lane *l*
+     - RW, refused while busy
+     -
+     - lane 0 is held and a lane 1 write writes the word
+
+A read of a memory lane reads the memory word and returns that lane. Any other address, a write to a read-only
+register and a read of ``STATUS_CLR`` are refused. Unused bits read as 0. A ``SCRAMBLE`` write with either select
+above 43 is refused, whether or not ``xor_en`` is set, and a ``CMP_DELAY`` write is judged on bits 4:0.
+
+Collisions and counters:
+
+- ``STATUS`` bits 1 to 6 are set by events and cleared by ``STATUS_CLR``; an event and a clear in one cycle leave the
+  bit set. A start clears ``done`` and ``stopped`` only, so ``overflow`` and ``underflow`` stay until cleared.
+- ``busy`` is 1 from the cycle after the edge that samples ``ctl_start``, so a memory access sampled at that same edge
+  is refused and never meets the capture of ``START_PC``.
+- ``ISSUE_COUNT`` and ``RUN_CYCLES`` saturate at 2\ :sup:`32` - 1.
+- A host write of ``DUT_EN`` and an instruction's ``dut_drop`` in one cycle: the write is applied, then the drop
+  clears the failed DUTs on top of it.
+- A write to a count register and an increment in one cycle leave 0.
+- ``ctl_stop`` sampled at the same edge as ``ctl_start`` is ignored.
+
+Ports of ``evora_apg``
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``phy_<n|s><p>_*``
+     - out, in
+     - the slice's PHY ports; north slice of pair *p* (0 at the west end) is ``n``\ *p*, south ``s``\ *p*
+   * - ``fail_valid``, ``fail_data[127:0]``, ``fail_ready``
+     - out, out, in
+     - merged fail records to the fail-memory block
+   * - ``s_axi_*``
+     - 
+     - AXI4-Lite slave, 32-bit data, 22-bit address: ``awvalid``, ``awready``, ``awaddr``, ``wvalid``, ``wready``,
+       ``wdata``, ``wstrb``, ``bvalid``, ``bready``, ``bresp``, ``arvalid``, ``arready``, ``araddr``, ``rvalid``,
+       ``rready``, ``rdata``, ``rresp``
+   * - ``aclk``, ``refclk``, ``tclk``
+     - in
+     - clocks
+   * - ``rst_n``
+     - in
+     - asynchronous reset, active low
+   * - ``test_mode``, ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - in, in, in, out
+     - test controls and 36 scan chains (slice *s* chain *c* is 4\ *s* + *c*; 32 to 34 spine pclk, 35 spine aclk)
+   * - ``pclk_out``
+     - out
+     - pclk forwarded to the pin ASIC's clock network
+
+Slice *s* has ``ctl_slice_id`` = *s* with *s* = 2\ *p* for the north slice of pair *p* and 2\ *p* + 1 for the south.
+
+AXI4-Lite map
+-------------
+
+Byte address bits 17:2 are the register address and bits 21:18 the target: 0 to 7 a slice, 8 every slice
+(broadcast), 15 the spine's registers; 9 to 14 are refused. Bits 1:0 are ignored. A write with ``wstrb`` other
+than 0xF is refused. Refusals answer SLVERR (``2'b10``). One request is handled at a time; when a read and a write are
+both waiting, the write goes first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - domain
+     - content
+   * - 0x0000
+     - ``ID``
+     - aclk
+     - 0xA9C51000 + ``N_SLICES``
+   * - 0x0001
+     - ``PLL_CFG``
+     - aclk
+     - 15:0 PLL configuration; a write is refused while ``PLL_CTL.en`` is 1 or not yet seen at the PLL
+   * - 0x0002
+     - ``PLL_CTL``
+     - aclk
+     - 0 ``en``; a write is refused while the previous value is not yet seen at the PLL
+   * - 0x0003
+     - ``PLL_STATUS``
+     - aclk
+     - 0 LOCK, 1 ``en`` as seen at the PLL, 2 pclk ready
+   * - 0x0004
+     - ``SLICE_EN``
+     - pclk
+     - 7:0 slices that take start and stop (reset 0xFF)
+   * - 0x0005
+     - ``START``
+     - pclk
+     - writing bit 0 = 1 starts every enabled slice in the same cycle
+   * - 0x0006
+     - ``STOP``
+     - pclk
+     - writing bit 0 = 1 stops every enabled slice in the same cycle
+   * - 0x0007
+     - ``SLICE_STATUS``
+     - pclk
+     - 7:0 ``ctl_busy``, 15:8 ``ctl_fail`` of each slice
+
+A request for the pclk domain (a slice, the broadcast target, or spine registers 4 to 7) is refused at once while
+pclk is not ready, and answered SLVERR if no response arrives within 256 aclk cycles; the late response is then
+discarded by its sequence tag. A broadcast write goes to all eight slices, whatever ``SLICE_EN`` holds, and returns
+one response, SLVERR if any slice refused. A broadcast read is refused. Every slice answers at the same latency at the
+west end, so responses return in request order.
+
+Further rules:
+
+- ``PLL_CFG`` and ``PLL_CTL`` reset to 0. A write to ``ID`` or ``PLL_STATUS``, a read of ``START`` or ``STOP`` and a
+  write to ``SLICE_STATUS`` are refused.
+- With ``N_SLICES`` = 4, ``SLICE_EN`` has four bits (reset 0xF) and targets 4 to 7 are refused.
+- The register bus takes 2 x ``N_SLICES``/2 + 5 pclk cycles from the west end to a slice and back (13 at eight
+  slices). A start or stop reaches every slice through ``N_SLICES``/2 + 1 registers. A fail record from a slice in
+  column *c* (1 to 4, west to east) reaches ``fail_data`` *c* + 1 edges after the slice pin.
+- In test mode pclk ready rises when the pclk reset pipeline releases, so the pclk domain is reachable through
+  ``tclk``; the idle clamps release two tclk edges after ``rst_n`` rises.
+- A request that timed out is never executed later if the timeout came with a loss of LOCK. If pclk stops while LOCK
+  stays high (a PLL fault), a timed-out request can still be executed when pclk resumes.
