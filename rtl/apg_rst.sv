@@ -4,7 +4,7 @@
 // and to every slice column through the same number of registers. pclk ready rises at
 // the end of that pipeline and falls at once with the lock. The idle clamps follow the
 // same rule, each released by a synchronizer at its own column or at the west end.
-// In test mode every domain takes rst_n directly.
+// In test mode every domain takes rst_n directly, through test-mode muxes of kit cells.
 module apg_rst #(
   parameter int COLS = 4
 ) (
@@ -34,7 +34,7 @@ module apg_rst #(
   logic release_q;
   logic pipe_in_n;
   logic [COLS-1:0] west_q;
-  logic sync_n;
+  logic ready_func_n;
   logic ready_arst_n;
   logic pclk_ready;
 
@@ -45,7 +45,12 @@ module apg_rst #(
     .rst_n  (aclk_sync_n)
   );
 
-  assign aclk_rst_n = test_mode ? rst_n : aclk_sync_n;
+  apg_rstmux u_aclk_mux (
+    .func_n    (aclk_sync_n),
+    .test_n    (rst_n),
+    .test_mode (test_mode),
+    .out_n     (aclk_rst_n)
+  );
 
   // refclk
   apg_rst_sync u_refclk_sync (
@@ -54,7 +59,12 @@ module apg_rst #(
     .rst_n  (refclk_sync_n)
   );
 
-  assign refclk_rst_n = test_mode ? rst_n : refclk_sync_n;
+  apg_rstmux u_refclk_mux (
+    .func_n    (refclk_sync_n),
+    .test_n    (rst_n),
+    .test_mode (test_mode),
+    .out_n     (refclk_rst_n)
+  );
 
   // pclk synchronizer, also asserted while the lock is low
   assign pclk_arst_n = rst_n & lock_ok;
@@ -76,8 +86,12 @@ module apg_rst #(
     end
   end
 
-  assign pipe_in_n = test_mode ? rst_n : release_q;
-  assign sync_n = test_mode ? rst_n : pclk_sync_n;
+  apg_rstmux u_pipe_mux (
+    .func_n    (release_q),
+    .test_n    (rst_n),
+    .test_mode (test_mode),
+    .out_n     (pipe_in_n)
+  );
 
   // West end tap
   // The registers of the reset pipeline carry the reset itself, so they take no other.
@@ -120,10 +134,18 @@ module apg_rst #(
     end
 
     // idle clamp of the column's slices, released at the column
+    logic idle_func_n;
     logic idle_arst_n;
     logic ready;
 
-    assign idle_arst_n = test_mode ? rst_n : sync_n & pipe_in_n & col_rst_n[c];
+    assign idle_func_n = pclk_sync_n & release_q & col_rst_n[c];
+
+    apg_rstmux u_idle_mux (
+      .func_n    (idle_func_n),
+      .test_n    (rst_n),
+      .test_mode (test_mode),
+      .out_n     (idle_arst_n)
+    );
 
     apg_rst_sync u_idle_sync (
       .clk    (pclk),
@@ -141,7 +163,14 @@ module apg_rst #(
   // cannot rise before the pipeline has carried the reset through. In test mode
   // the ready and idle synchronizers follow rst_n alone, not the scan registers of
   // the pipeline, so the clamps stay put during shift and capture.
-  assign ready_arst_n = test_mode ? rst_n : sync_n & pipe_in_n & pclk_rst_n;
+  assign ready_func_n = pclk_sync_n & release_q & pclk_rst_n;
+
+  apg_rstmux u_ready_mux (
+    .func_n    (ready_func_n),
+    .test_n    (rst_n),
+    .test_mode (test_mode),
+    .out_n     (ready_arst_n)
+  );
 
   apg_rst_sync u_ready_sync (
     .clk    (pclk),
