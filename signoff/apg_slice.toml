@@ -1,0 +1,75 @@
+# Sign-off of the slice partition (apg_slice)
+include = "signoff/apg_slice.limits.toml"
+design = "designs/apg_slice.json"
+
+# Where the layout is found; a check can point it at a copy (signoff run ... -D slice_dir=FOLDER).
+[vars]
+slice_dir = "build/slice"
+
+[files]
+synth = "build/syn/apg_slice/synth.v"
+def = "$slice_dir/final.def"
+gds = "$slice_dir/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/apg_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/apg_slice.shift.sdc"]
+
+# SRAMs
+# The kit's views are typical only; the constraints derate them by 10%.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+# port budgets of the partition
+# Derived from the top's budgets in constraints/apg_slice.func.sdc, where the
+# reasoning stands beside the figures. They hold for both orientations.
+[[timing.port]]
+name = ["phy_*"]
+modes = ["func"]
+input_ns = [-0.025, 0.380]
+output_ns = [-0.025, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n", "cfg_*", "fail_*", "ctl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.333333]
+output_ns = [-0.035, 0.333333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]                       # scan ports in func; every port in shift
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# asynchronous input
+[[crossing]]
+scheme = "other"
+from = ["ctl_phy_idle"]
+modes = ["func"]
+reason = "the PHY idle clamp acts through gates after the output registers and reaches no register"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by location after the floorplan"
