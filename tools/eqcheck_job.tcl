@@ -1,0 +1,36 @@
+# eqcheck job of one level: tclsh tools/eqcheck_job.tcl TOP THREADS CLOCK... > job.yaml
+
+set flow_dir [file normalize [file dirname [info script]]/../flow]
+source $flow_dir/common/platform.tcl
+set top [lindex $argv 0]
+set threads [lindex $argv 1]
+set clocks [lrange $argv 2 end]
+
+proc quoted {items} {
+  return "\[[join [lmap item $items {string cat ' $item '}] {, }]\]"
+}
+
+# inputs
+# eqcheck refuses inputs in its working folder, so they lie in in/ below it.
+puts "input_paths:"
+puts "  - [quoted {in/ref.v in/ref.v.boxes}]"
+puts "  - [quoted {in/net.v in/ref.v.boxes}]"
+puts "verilog_design1_top: $top"
+puts "verilog_design2_top: $top"
+puts "liberty_files: [quoted [concat [cell_libs slow] $macro_libs]]"
+
+# Registers are free, as the layout's repairs may copy them; scan_en is held
+# at 0, so the scan cells act as the flops they replaced.
+puts "mode: replace"
+puts "golden_x: free"
+puts "coarse_cells: true"
+puts "clock: [quoted $clocks]"
+if {[llength $clocks] > 1} {
+  puts "control_rule: off"
+}
+puts "constants: {scan_en: 0}"
+puts "hints: [quoted {in/stages in/hints}]"
+puts "budget_wall_s: 1800"
+puts "threads: $threads"
+puts "report_json: report.json"
+puts "log_file: eqcheck.log"
