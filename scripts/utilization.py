@@ -1,0 +1,31 @@
+# Slice utilization by the plan's definition, from a placed or routed DEF
+
+import argparse
+
+import layout
+import netlist
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--target", type=float, default=62.0)
+    parser.add_argument("--tolerance", type=float, default=1.0, help="percentage points either side")
+    args = parser.parse_args()
+    try:
+        masters = layout.read_lef_masters(netlist.platform(["[concat $cell_lefs $macro_lefs]"])[0])
+        design = layout.read_def(args.def_file)
+        percent, figures = layout.utilization(design, masters)
+    except (layout.ReadError, netlist.ReadError, OSError) as error:
+        netlist.fail(f"utilization: {error}")
+    print(f"{design['design']}: core {figures['core_um2']:.1f} um2, cells {figures['cells_um2']:.1f} um2 "
+          f"({figures['cell_count']}), macros {figures['macros_um2']:.1f} um2, fill and decap "
+          f"{figures['fill_um2']:.1f} um2 left out")
+    print(f"utilization {percent:.1f}% (target {args.target:g}% +- {args.tolerance:g})")
+    if abs(percent - args.target) > args.tolerance:
+        netlist.fail(f"utilization: {percent:.1f}% is not within {args.tolerance:g} points of {args.target:g}%")
+    print(f"PASS utilization {percent:.1f}%")
+
+
+if __name__ == "__main__":
+    main()

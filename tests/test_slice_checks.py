@@ -1,0 +1,69 @@
+"""The slice's own checks fail on the bad inputs in tests/cases and pass on good ones where a good one is kept."""
+
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+
+
+def run(script, *arguments):
+    if "FLOW_HOME" not in os.environ:
+        pytest.fail("FLOW_HOME is not set, so the kit's LEF and Liberty files can't be found")
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / script), *map(str, arguments)],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr
+
+
+def expect_failure(case, script, *arguments):
+    code, output = run(script, *arguments)
+    assert code == 1, output
+    assert "FAIL" in output, output
+    for line in (CASES / case / "expected.txt").read_text().splitlines():
+        assert line in output, f"missing {line!r} in:\n{output}"
+
+
+def test_scan_chains_fail_on_mixed_domains_and_a_first_stage_at_the_end():
+    case = CASES / "scan_chains"
+    expect_failure("scan_chains", "scan_chains.py", "--netlist", case / "netlist.v", "--chains",
+                   case / "bad_chains.txt", "--top", "tiny")
+    code, output = run("scan_chains.py", "--netlist", case / "netlist.v", "--chains", case / "good_chains.txt",
+                       "--top", "tiny")
+    assert code == 0, output
+
+
+@pytest.mark.skipif(shutil.which("verilator") is None, reason="needs Verilator")
+def test_scan_shift_fails_on_a_chain_file_that_skips_a_stage(tmp_path):
+    case = CASES / "scan_shift"
+    common = ["--netlist", case / "netlist.v", "--top", "tiny", "--clock", "pclk", "--hold", "test_mode=1",
+              "--hold", "scan_en=1", "--threads", "2"]
+    expect_failure("scan_shift", "scan_shift.py", *common, "--chains", case / "bad_chains.txt",
+                   "--out", tmp_path / "bad")
+    code, output = run("scan_shift.py", *common, "--chains", case / "good_chains.txt", "--out", tmp_path / "good")
+    assert code == 0, output
+
+
+def test_vt_share_fails_over_the_limit():
+    expect_failure("vt_share", "vt_share.py", "--def", CASES / "vt_share" / "slvt_heavy.def")
+
+
+def test_utilization_fails_far_from_the_target():
+    expect_failure("utilization", "utilization.py", "--def", CASES / "utilization" / "sparse.def")
+
+
+def test_floorplan_check_lists_every_fault():
+    case = CASES / "floorplan"
+    expect_failure("floorplan", "floorplan_check.py", "--placed", case / "placed.def", "--routed",
+                   case / "routed.def", "--chains", case / "chains.txt")
+
+
+def test_floorplan_check_fails_without_its_input():
+    case = CASES / "floorplan"
+    code, output = run("floorplan_check.py", "--placed", case / "missing.def", "--routed", case / "routed.def",
+                       "--chains", case / "chains.txt")
+    assert code == 1 and "FAIL" in output, output
