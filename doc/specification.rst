@@ -502,6 +502,63 @@ with weight ``N_SLICES``/2 against each west slice's 1, round robin, so each sli
 busy. Every column has a register slice. One record a cycle leaves at ``fail_*`` and none is lost under back-pressure.
 The order of records from different slices is free.
 
+Floorplan
+---------
+
+The SRAMs stand, because a FinFET SRAM can only be mirrored or turned by 180 degrees, never by 90. The
+``fakeram_256x128`` is 16.72 x 84 um, so a slice is at least 90 um high. Its width follows from the utilization
+target: core area = (standard cells after placement + 5,120 um2 of SRAM) / 0.62, where the standard cells include
+taps, ties, clock and repair buffers and exclude fill and decap. The routed slice has 2,086 um2 of standard cells, so
+its die is 130.032 x 90.72 um with a core of 129.168 x 89.64 um (62.8% by this definition).
+
+The slice is drawn as the north copy. Its outer (PHY) edge is the top edge and its inner (spine) edge the bottom
+edge, with ``pclk`` at the centre of the inner edge. The memories stand in columns from west to east: the fail buffer,
+the comparator's logic, the two delay-line register files against bank 0, bank 0 (R180), a 16 um channel for the
+sequencer, bank 1 (MX) so that both banks' read-data pins face the channel, then the address and data generators,
+the registers and, in the north-east corner, the vector memory. Along the inner edge the pins run, west to east, fail
+link, scan and test, ``pclk``, ``rst_n``, ``ctl_*`` and ``cfg_*``. Mirroring about x keeps that order, so the north and
+south copies present the same pin order to the spine and one netlist serves both.
+
+The top's outline is set by the PHY rows at 4.5:1. Its height is two slices, a 50 um spine (the PLL's 30 um, two
+8 um keep-outs and 4 um) and a 4.32 um port band at each PHY edge, since every switching port needs its own buffer:
+240.03 um, so the die is 1,080 x 240.03 um. The four slice columns with three 10.368 um channels take 551 um and are
+centred on the PLL at mid-spine. About 264 um at each end carries no slice; the west end holds the AXI4-Lite slave,
+the crossings, the reset synchronizers and the fail-link output stage behind the west-edge ports. The PLL's keep-out
+is a hard placement blockage and its LEF obstructs M1 to M7, so nothing is placed or routed over it. Partitions route
+on M1 to M6 with their supply pins on M6, the top routes signals on M1 to M7, and M8 and M9 carry power only.
+
+Clocking
+--------
+
+pclk comes from the PLL at mid-spine and must reach both ends of the slice array. The top builds its own balanced
+trunk. Its root is the test-clock mux at the PLL's CLKOUT pin (the PLL drives at most 15 fF, so one cell), with
+branches to a quarter and three quarters of the array and then to each column's centre. Each column tap feeds the
+north and south slices' ``pclk`` pins, which lie at the centre of their inner edges so that both orientations share
+it, and that column's spine registers. The spine registers are balanced to the slice's own latency from its timing
+view. The budget is 650 ps of insertion from CLKOUT (trunk 350, slice 250, margin 50) and 120 ps of skew over all
+slices and the spine. aclk has its own tree at the west end, where its mux stands.
+
+Partition budgets
+-----------------
+
+The slice's port budgets come from the top's and hold in both orientations, because mirroring changes no distance
+from a slice pin to its port or to its spine register. Two allowances are used: the slice's mean clock arrival may lie
+up to 40 ps either side of the top's mean, and the top's buffer and wire between a PHY port and the slice pin take
+50 ps. A PHY port of the slice therefore has 290 + 50 + 40 = 380 ps outside it at most and -25 ps at least (the
+buffer's fast delay less the alignment). The ``cfg_*``, ``fail_*``, ``ctl_*`` and ``rst_n`` ports face spine registers
+in the same column, so the period is split: 333 ps (40%) outside the slice, of which the top's wire and buffers take
+at most 293, and 475 ps inside it after the 25 ps uncertainty.
+
+Power
+-----
+
+VDD and VSS come from a bump array on M9 at a 40 um pitch per rail with 16 um pads, through an M9/M8 mesh and M7
+straps to each slice's M6 pins and to the spine's M2 rails. VDDPLL has its own bump straight over the PLL, straps on
+M9 and M8 down to the PLL's pins, and the VDD straps are cut there, so VDDPLL is never joined to VDD. The static IR
+limit of 2% is a sum over the levels, planned as 1.4% at the top to a slice's pins and 0.6% inside the slice. SRAM
+power for the analysis is 5 mW for each 256x128, 3 mW for the 256x64 and 1.5 mW for each 32x46; the PLL takes 6 mW
+on VDDPLL.
+
 Test
 ----
 

@@ -73,3 +73,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no test-mode logic of its own: its reset arrives already bypassed from the spine and its clock gates take scan_en; the port keeps the partition's test interface complete for both orientations"
