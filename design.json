@@ -67,6 +67,8 @@
       "+test=fail_branch",
       "+test=flow",
       "+test=dut_disable",
+      "+test=program_verify",
+      "+test=scramble_dgen",
       "+test=bus",
       "+test=pll",
       "+test=relock",

@@ -289,6 +289,14 @@ def case_flow():
     ins(label="zero_top", flow="JUMP", cond="ZERO", cond_inv=1, target="zero_end")
     ins()
     ins(label="zero_end", flow="LOOP", loop_idx=0)
+
+    # the same on the other counters; only LOOP instructions count a counter down
+    for k in (3, 2, 1):
+        ins(loop_load=1, loop_idx=k, count=2)
+        ins(flow="JUMP", cond="ZERO", cond_inv=1, loop_idx=k, target=f"zero{k}_end")
+        ins(loop_idx=k)
+        ins(label=f"zero{k}_end", flow="LOOP", loop_idx=k)
+        ins(flow="JUMP", cond="ZERO", cond_inv=1, loop_idx=k, target="bad")
     ins(flow="JUMP", cond="ZERO", target="calls")
     ins(flow="JUMP", target="bad")
 
@@ -296,6 +304,7 @@ def case_flow():
     ins(label="calls", flow="CALL", cond="FLAG3", target="bad")
     ins(flow="CALL", target="sub1")
     ins(flow="CALL", target="ret_only")
+    ins(flow="CALL", target="deep1")
     ins(flow="JUMP", target="waits")
 
     # WAIT on flags set and cleared by instructions
@@ -348,6 +357,13 @@ def case_flow():
     ins(flow="CALL", target="ret_only")
     ins(flow="RETURN")
     ins(label="ret_only", flow="RETURN")
+
+    # eight nested calls fill the return stack; every entry returns to its own caller
+    p.org(0x160)
+    for d in range(1, 8):
+        ins(label=f"deep{d}", flow="CALL", target=f"deep{d + 1}")
+        ins(flow="RETURN")
+    ins(label="deep8", flow="RETURN")
 
     case.inject("fail_read", dut_bits(2, 0x0010))
     case.inject("wait_fail", dut_bits(0, 0x0200) | dut_bits(3, 0x0001))
@@ -538,7 +554,7 @@ def case_scramble_dgen():
     case.write("COL_STEP", 0x0011)
     case.write("BLK_BASE", 0x5A5)
     case.write("BLK_STEP", 0x00F)
-    case.write("CMP_MASK", 0x8001)
+    case.write("CMP_MASK", 0xA5CF)
 
     # physical bit p takes logical bit (7p + 5) mod 44, XORed with bit (p + 20) mod 44 on every third bit
     for bit in range(44):
@@ -584,7 +600,19 @@ def case_scramble_dgen():
     reads = case.run().compares
     picks = [(5, dut_bits(0, 0x8001)), (11, dut_bits(1, 0x0001)), (23, dut_bits(2, 0x0240)),
              (40, dut_bits(3, 0x8000) | dut_bits(0, 0x0010)), (len(reads) - 3, dut_bits(1, 0x0808))]
-    case.injections = [(reads[nth].sample_edge, mask, 0) for nth, mask in picks]
+
+    # every mask bit of every DUT: masked bits flipped on a masked compare fail nothing, the others all fail,
+    # and on an unmasked compare every bit fails
+    every = (1 << 64) - 1
+    masked_bits = sum(dut_bits(d, 0xA5CF) for d in range(4))
+    masked = [n for n, c in enumerate(reads) if c.mask and n not in dict(picks)]
+    unmasked = [n for n, c in enumerate(reads) if not c.mask and n not in dict(picks)]
+    picks += [(masked[0], masked_bits), (masked[2], every), (unmasked[3], every)]
+
+    # one unmasked bit on every other compare, so that every compare's physical address is in a record
+    chosen = dict(picks)
+    picks += [(n, dut_bits(n % 4, 0x0010 << (n % 2))) for n in range(len(reads)) if n not in chosen]
+    case.injections = sorted((reads[nth].sample_edge, mask, 0) for nth, mask in picks)
     return case
 
 

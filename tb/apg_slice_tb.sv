@@ -252,7 +252,8 @@ module apg_slice_tb;
     cfg_request_t request;
     request.we = we;
     request.addr = addr;
-    request.wdata = wdata;
+    // a read carries data that must be ignored, never the zeros of an idle bus
+    request.wdata = we ? wdata : (32'hC3A5_0000 ^ 32'(cfg_next_id * 32'h0001_0F0F));
     request.id = cfg_next_id;
     cfg_next_id = cfg_next_id + 1;
     cfg_queue.push_back(request);
@@ -1088,6 +1089,29 @@ module apg_slice_tb;
     cfg_expect(REG_SCRAMBLE0 + 16'd7, 32'h0001_2B2A, "SCRAMBLE7 after refused writes");
     cfg_write(REG_SCRAMBLE0 + 16'd43, 32'h0001_002B);
     cfg_expect(REG_SCRAMBLE0 + 16'd43, 32'h0001_002B, "SCRAMBLE43");
+
+    // every SCRAMBLE entry holds its own value, then its value before
+    begin
+      logic [31:0] earlier [44];
+      logic [31:0] value;
+      for (int p = 0; p < 44; p++) begin
+        cfg_read(REG_SCRAMBLE0 + 16'(p), earlier[p]);
+      end
+      for (int p = 0; p < 44; p++) begin
+        value = {15'b0, 1'(p % 3 == 1), 2'b00, 6'((5 * p + 1) % 44), 2'b00, 6'((7 * p + 3) % 44)};
+        cfg_write(REG_SCRAMBLE0 + 16'(p), value);
+      end
+      for (int p = 0; p < 44; p++) begin
+        value = {15'b0, 1'(p % 3 == 1), 2'b00, 6'((5 * p + 1) % 44), 2'b00, 6'((7 * p + 3) % 44)};
+        cfg_expect(REG_SCRAMBLE0 + 16'(p), value, $sformatf("SCRAMBLE%0d", p));
+      end
+      for (int p = 0; p < 44; p++) begin
+        cfg_write(REG_SCRAMBLE0 + 16'(p), earlier[p]);
+      end
+      for (int p = 0; p < 44; p++) begin
+        cfg_expect(REG_SCRAMBLE0 + 16'(p), earlier[p], $sformatf("SCRAMBLE%0d restored", p));
+      end
+    end
   endtask
 
   task automatic check_refusals();
@@ -1141,6 +1165,46 @@ module apg_slice_tb;
       if (words[i] < 256) begin
         cfg_expect(MEM_VECTOR + 16'(2 * words[i] + 1), vm_image[words[i]][63:32], "vector lane 1");
         cfg_expect(MEM_VECTOR + 16'(2 * words[i]), vm_image[words[i]][31:0], "vector lane 0");
+      end
+    end
+
+    // reads of memory lanes between the staged lanes and the last lane leave the staging untouched
+    begin
+      logic [31:0] rdata;
+      value = {32'h7E57_0001, 32'h7E57_0002, 32'h7E57_0003, 32'h7E57_0004};
+      for (int l = 0; l < 3; l++) begin
+        cfg_write(MEM_MICROCODE + 16'(4 * 300 + l), value[32 * l +: 32]);
+        for (int r = 0; r < 3; r++) begin
+          cfg_read(MEM_MICROCODE + 16'(4 * 0 + r), rdata);
+          cfg_read(MEM_VECTOR + 16'(2 * 1), rdata);
+        end
+      end
+      cfg_write(MEM_MICROCODE + 16'(4 * 300 + 3), value[127:96]);
+      mc_image[300] = value;
+      for (int l = 0; l < 4; l++) begin
+        cfg_expect(MEM_MICROCODE + 16'(4 * 300 + l), value[32 * l +: 32], "microcode lane staged across reads");
+      end
+      vvalue = {32'h7E57_00A1, 32'h7E57_00A0};
+      cfg_write(MEM_VECTOR + 16'(2 * 200), vvalue[31:0]);
+      for (int r = 0; r < 2; r++) begin
+        cfg_read(MEM_VECTOR + 16'(2 * 0 + r), rdata);
+        cfg_read(MEM_MICROCODE + 16'(4 * 1), rdata);
+      end
+      cfg_write(MEM_VECTOR + 16'(2 * 200 + 1), vvalue[63:32]);
+      vm_image[200] = vvalue;
+      cfg_expect(MEM_VECTOR + 16'(2 * 200), vvalue[31:0], "vector lane 0 staged across reads");
+      cfg_expect(MEM_VECTOR + 16'(2 * 200 + 1), vvalue[63:32], "vector lane 1 staged across reads");
+
+      // the held lanes stay for the next word: a last-lane write alone repeats them
+      cfg_write(MEM_VECTOR + 16'(2 * 201 + 1), 32'h7E57_00B1);
+      vm_image[201] = {32'h7E57_00B1, vvalue[31:0]};
+      cfg_expect(MEM_VECTOR + 16'(2 * 201), vvalue[31:0], "vector lane 0 held for the next word");
+      cfg_expect(MEM_VECTOR + 16'(2 * 201 + 1), 32'h7E57_00B1, "vector lane 1 of the next word");
+      cfg_write(MEM_MICROCODE + 16'(4 * 301 + 3), 32'h7E57_0005);
+      mc_image[301] = {32'h7E57_0005, value[95:0]};
+      for (int l = 0; l < 4; l++) begin
+        cfg_expect(MEM_MICROCODE + 16'(4 * 301 + l), mc_image[301][32 * l +: 32],
+                   "microcode lanes held for the next word");
       end
     end
   endtask
@@ -1474,6 +1538,20 @@ module apg_slice_tb;
     collect = 1'b0;
     idle_check = 1'b1;
     wait_cycles(10);
+
+    // one-cycle resets while requests go out in every cycle: no request from before a reset is answered after it
+    for (int offset = 1; offset <= 5; offset++) begin
+      for (int i = 0; i < 12; i++) begin
+        void'(cfg_push(1'(i % 2), (i % 2) ? REG_ROW_BASE : REG_ID, 32'(i)));
+      end
+      wait_cycles(offset);
+      rst_level = 1'b0;
+      wait_cycles(1);
+      rst_level = 1'b1;
+      cfg_drain();
+      wait_cycles(8);
+    end
+    cfg_expect(REG_ID, SLICE_ID_CODE + 32'(ctl_slice_id), "ID after one-cycle resets");
 
     // a clean restart of the whole case
     phy_mismatches = 0;

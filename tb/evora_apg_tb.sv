@@ -652,6 +652,14 @@ module evora_apg_tb;
     if (stream_check && s_edge != NOT_STARTED && k >= 0 && k < PHY_MAX) begin
       trace_len = int'(k) + 1;
     end
+    if (lockstep_check) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (lockstep_mask[s] ? (phy_word[s] !== phy_word[lockstep_first]) : (phy_word[s] !== IDLE_WORD)) begin
+          fail_check($sformatf("SLICE_EN 0x%02h: slice %0d shows %s while slice %0d shows %s", lockstep_mask, s,
+                               phy_text(phy_word[s]), lockstep_first, phy_text(phy_word[lockstep_first])));
+        end
+      end
+    end
 
     // fail link: a record offered and not taken stays
     if (link_stalled && rst_n && !(fail_valid === 1'b1 && fail_data === link_held)) begin
@@ -742,6 +750,32 @@ module evora_apg_tb;
     aclk_cycles(4);
   endtask
 
+  // pclk_out runs at refclk x CFG[7:0] / CFG[11:8] (a divider of 0 counts as 1), measured over 64 periods
+  task automatic check_pclk_period(logic [15:0] cfg);
+    realtime first;
+    real expected;
+    real measured;
+    expected = refclk_ns * real'((cfg[11:8] == 4'd0) ? 1 : cfg[11:8]) / real'(cfg[7:0]);
+    fork
+      begin
+        @(posedge pclk_out);
+        first = $realtime;
+        repeat (64) @(posedge pclk_out);
+        measured = ($realtime - first) / 64.0;
+        $display("PLL_CFG 0x%04h: pclk_out period %0.4f ns", cfg, measured);
+        if (measured < expected * 0.995 || measured > expected * 1.005) begin
+          fail_check($sformatf("PLL_CFG 0x%04h: pclk_out period %0.4f ns, expected %0.4f ns", cfg, measured,
+                               expected));
+        end
+      end
+      begin
+        #(expected * 200.0 + 100.0);
+        fail_check($sformatf("PLL_CFG 0x%04h: pclk_out does not run", cfg));
+      end
+    join_any
+    disable fork;
+  endtask
+
   task automatic pll_start(logic [15:0] cfg = PLL_NOMINAL);
     logic [31:0] status;
     longint limit;
@@ -756,6 +790,7 @@ module evora_apg_tb;
         finish_bench();
       end
     end
+    check_pclk_period(cfg);
   endtask
 
   task automatic check_ids();
@@ -966,6 +1001,7 @@ module evora_apg_tb;
     end
     compare_records(name);
     collect = 1'b0;
+    check_readback(name);
     begin
       logic [31:0] data;
       axi_read(reg_addr(15, GREG_SLICE_STATUS), data);
@@ -974,6 +1010,62 @@ module evora_apg_tb;
                              exp_val[12][ST_STICKY]));
       end
     end
+  endtask
+
+  // bits that a register keeps; 0 for registers the run itself changes (flags, enables, counts)
+  function automatic logic [31:0] kept_bits(logic [15:0] address);
+    if (address >= REG_SCRAMBLE0 && address < REG_SCRAMBLE0 + 16'd44) return 32'h0001_3F3F;
+    case (address)
+      REG_START_PC: return 32'h0000_01FF;
+      REG_CMP_DELAY: return 32'h0000_001F;
+      REG_CMP_MASK, REG_INV_MASK_COL, REG_INV_MASK_ROW, REG_ROW_BASE, REG_ROW_STEP, REG_COL_BASE,
+      REG_COL_STEP: return 32'h0000_FFFF;
+      REG_LFSR_TAPS, REG_LFSR_SEED: return 32'hFFFF_FFFF;
+      REG_DG_BACKGROUND: return 32'h0000_00FF;
+      REG_INV_MASK_BLK, REG_BLK_BASE, REG_BLK_STEP: return 32'h0000_0FFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // After a case every slice still holds the case's configuration and stored vectors, read over the bus.
+  task automatic check_readback(string name);
+    logic [31:0] expected [logic [15:0]];
+    logic [15:0] address;
+    int ids [$];
+    logic [15:0] id_addr [$];
+    int id_slice [$];
+    logic [1:0] resp;
+    logic [31:0] data;
+    for (int i = 0; i < 128; i++) begin
+      if (!cfg_list[i][63]) begin
+        break;
+      end
+      address = cfg_list[i][47:32];
+      if (kept_bits(address) != 0) begin
+        expected[address] = cfg_list[i][31:0] & kept_bits(address);
+      end
+    end
+    for (int v = 0; v < 256; v++) begin
+      if (vm_image[v] != '0) begin
+        expected[MEM_VECTOR + 16'(2 * v)] = vm_image[v][31:0];
+        expected[MEM_VECTOR + 16'(2 * v + 1)] = vm_image[v][63:32];
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (expected[a]) begin
+        ids.push_back(axi_push_read(reg_addr(s, a)));
+        id_addr.push_back(a);
+        id_slice.push_back(s);
+      end
+    end
+    foreach (ids[i]) begin
+      axi_wait(ids[i], resp, data);
+      if (resp !== OKAY || data !== expected[id_addr[i]]) begin
+        fail_check($sformatf("case %s slice %0d: read back 0x%04h: resp %b data 0x%08h, expected 0x%08h", name,
+                             id_slice[i], id_addr[i], resp, data, expected[id_addr[i]]));
+      end
+    end
+    $display("case %s: %0d registers and vector lanes read back from each slice", name, expected.size());
   endtask
 
   task automatic compare_records(string name);
@@ -1174,11 +1266,54 @@ module evora_apg_tb;
     axi_read(reg_addr(15, 16'h0008), data, SLVERR);
     axi_expect(reg_addr(15, GREG_SLICE_EN), 32'h0000_00FF, "SLICE_EN after reset");
 
+    // every slice refuses its unmapped addresses, writes to read-only registers and a read of STATUS_CLR
+    begin
+      localparam logic [15:0] HOLES [8] = '{16'h000F, 16'h0016, 16'h0017, 16'h0020, 16'h003F, 16'h006C, 16'h007F,
+                                            16'h0800};
+      localparam logic [15:0] READ_ONLY [6] = '{REG_ID, REG_STATUS, REG_DUT_FAILED, REG_ISSUE_COUNT,
+                                                REG_RUN_CYCLES, REG_STATUS_CLR};
+      int kind [$];
+      ids.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        foreach (HOLES[i]) begin
+          ids.push_back(axi_push_read(reg_addr(s, HOLES[i])));
+          kind.push_back(i);
+          ids.push_back(axi_push_write(reg_addr(s, HOLES[i]), 32'h0000_0001));
+          kind.push_back(i);
+        end
+        for (int i = 0; i < 5; i++) begin
+          ids.push_back(axi_push_write(reg_addr(s, READ_ONLY[i]), 32'h0000_0003));
+          kind.push_back(100 + i);
+        end
+        ids.push_back(axi_push_read(reg_addr(s, REG_STATUS_CLR)));
+        kind.push_back(105);
+      end
+      foreach (ids[i]) begin
+        axi_wait(ids[i], resp, data);
+        if (resp !== SLVERR) begin
+          fail_check($sformatf("slice %0d: access %0d to 0x%04h answered %b, expected SLVERR", i / 23, i % 23,
+                               (kind[i] < 100) ? HOLES[kind[i]] : READ_ONLY[kind[i] - 100], resp));
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        axi_expect(reg_addr(s, REG_STATUS), 32'h0, $sformatf("slice %0d STATUS after refused writes", s));
+        axi_expect(reg_addr(s, REG_ID), SLICE_ID_CODE + 32'(s), $sformatf("slice %0d ID after refused writes", s));
+      end
+    end
+
     // START and STOP reach only the enabled slices, all in one cycle
     run_enable_mask(8'hA5);
+    run_enable_mask(8'h5A);
   endtask
 
-  // A hand-written program: a loop of 300 vectors; SLICE_EN selects the slices that run it.
+  // A hand-written program: a loop of 300 vectors; SLICE_EN selects the slices that run it. In every pclk
+  // cycle the enabled slices show one vector and the others the idle vector, so START and STOP reach them
+  // in one cycle.
+  logic [7:0] lockstep_mask = '0;
+  logic [7:0] stopped_slices = '0;
+  int         lockstep_first = 0;
+  bit         lockstep_check = 1'b0;
+
   task automatic run_enable_mask(logic [7:0] enable);
     logic [127:0] w0;
     logic [127:0] w1;
@@ -1221,12 +1356,15 @@ module evora_apg_tb;
 
     pins_idle_expected = 1'b0;
     armed = 1'b1;
+    lockstep_mask = enable;
+    lockstep_first = 0;
+    while (!enable[lockstep_first]) lockstep_first = lockstep_first + 1;
+    lockstep_check = 1'b1;
     axi_write(reg_addr(15, GREG_START), 32'h1);
     limit = pcyc + 2000;
     while (1) begin
       pclk_cycles(1);
-      if (phy_word[0] !== IDLE_WORD || phy_word[7] !== IDLE_WORD || phy_word[2] !== IDLE_WORD ||
-          phy_word[5] !== IDLE_WORD || pcyc > limit) begin
+      if (phy_word[lockstep_first] !== IDLE_WORD || pcyc > limit) begin
         break;
       end
     end
@@ -1247,7 +1385,7 @@ module evora_apg_tb;
     end
     axi_write(reg_addr(15, GREG_STOP), 32'h1);
     limit = pcyc + 200;
-    while (phy_word[0] !== IDLE_WORD && pcyc < limit) begin
+    while (phy_word[lockstep_first] !== IDLE_WORD && pcyc < limit) begin
       pclk_cycles(1);
     end
     for (int s = 0; s < SLICES; s++) begin
@@ -1260,8 +1398,23 @@ module evora_apg_tb;
     if (data[7:0] !== 8'h00) begin
       fail_check($sformatf("SLICE_STATUS busy bits 0x%02h after STOP", data[7:0]));
     end
+    lockstep_check = 1'b0;
+    stopped_slices = stopped_slices | enable;
+    begin
+      logic [31:0] issued [SLICES];
+      for (int s = 0; s < SLICES; s++) begin
+        axi_read(reg_addr(s, REG_ISSUE_COUNT), issued[s]);
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (enable[s] && (issued[s] !== issued[lockstep_first] || issued[s] == 32'd0)) begin
+          fail_check($sformatf("SLICE_EN 0x%02h: slice %0d ISSUE_COUNT %0d after STOP, slice %0d %0d", enable, s,
+                               issued[s], lockstep_first, issued[lockstep_first]));
+        end
+      end
+    end
     for (int s = 0; s < SLICES; s++) begin
-      axi_expect(reg_addr(s, REG_STATUS), enable[s] ? 32'h4 : 32'h0, $sformatf("slice %0d STATUS after STOP", s));
+      axi_expect(reg_addr(s, REG_STATUS), stopped_slices[s] ? 32'h4 : 32'h0,
+                 $sformatf("slice %0d STATUS after STOP", s));
       for (int l = 0; l < 4; l++) begin
         axi_expect(reg_addr(s, MEM_MICROCODE + 16'(4 * 450 + l)), enable[s] ? 32'h0BAD_0000 + 32'(l) :
                    32'hC0DE_0000 + 32'(l), $sformatf("slice %0d word 450 after a broadcast while running", s));
@@ -1370,6 +1523,17 @@ module evora_apg_tb;
     pll_start();
     check_ids();
     axi_expect(reg_addr(15, GREG_PLL_STATUS), 32'h7, "PLL_STATUS after the second lock");
+
+    // every multiplier and divider bit the other way: 243 / 14 of refclk
+    axi_write(reg_addr(15, GREG_PLL_CTL), 32'h0);
+    pll_wait_seen(1'b0);
+    pll_start(16'h0EF3);
+    axi_expect(reg_addr(15, GREG_PLL_CFG), 32'h0000_0EF3, "PLL_CFG at 243 / 14");
+    check_ids();
+    axi_write(reg_addr(15, GREG_PLL_CTL), 32'h0);
+    pll_wait_seen(1'b0);
+    pll_start();
+    check_ids();
   endtask
 
   // ------------------------------------------------------------------
@@ -1609,6 +1773,20 @@ module evora_apg_tb;
     axi_expect(reg_addr(4, REG_CMP_MASK), 32'h0000_1234, "test mode: slice register after capture cycles");
     axi_expect(reg_addr(15, GREG_SLICE_EN), 32'h0000_005A, "test mode: spine register after capture cycles");
 
+    // pclk and pclk_out are tclk itself, in phase
+    for (int i = 0; i < 16; i++) begin
+      @(posedge tclk);
+      #(tclk_ns / 4.0);
+      if (pclk_out !== 1'b1) fail_check("test mode: pclk_out is not high in the high phase of tclk");
+      @(negedge tclk);
+      #(tclk_ns / 4.0);
+      if (pclk_out !== 1'b0) fail_check("test mode: pclk_out is not low in the low phase of tclk");
+    end
+
+    // slices run on tclk; a short rst_n pulse between tclk edges clamps the PHY pins at once, and the clamps
+    // release at the second tclk edge after rst_n rises while the slices run on
+    run_test_mode_clamp();
+
     // shift: scan_en high for a while, the enable still low
     scan_en = 1'b1;
     scan_in = '1;
@@ -1632,6 +1810,66 @@ module evora_apg_tb;
     pll_start();
     check_ids();
     axi_expect(reg_addr(4, REG_CMP_MASK), 32'h0, "CMP_MASK after the return to functional mode");
+  endtask
+
+  task automatic run_test_mode_clamp();
+    logic [127:0] word;
+    logic [31:0]  vector_word;
+    int first;
+    word = '0;
+    word[I_FLOW +: 4] = FLOW_JUMP;
+    word[I_TARGET +: 9] = 9'h060;
+    word[I_AVEC + V_CE_N +: 2] = 2'b00;
+    word[I_AVEC + V_WE_N +: 2] = 2'b11;
+    word[I_AVEC + V_RE_N +: 2] = 2'b11;
+    word[I_IMM +: 16] = 16'h5AC3;
+    first = axi_next_id;
+    for (int l = 0; l < 4; l++) begin
+      void'(axi_push_write(reg_addr(TARGET_BROADCAST, MEM_MICROCODE + 16'(4 * 16'h060 + l)), word[32 * l +: 32]));
+    end
+    void'(axi_push_write(reg_addr(TARGET_BROADCAST, REG_START_PC), 32'h060));
+    void'(axi_push_write(reg_addr(15, GREG_SLICE_EN), 32'hFF));
+    axi_all_ok(first, "test mode: program download");
+    pins_idle_expected = 1'b0;
+    armed = 1'b1;
+    axi_write(reg_addr(15, GREG_START), 32'h1);
+    aclk_cycles(20);
+    vector_word = phy_word[0];
+    if (vector_word === IDLE_WORD) fail_check("test mode: slice 0 does not run from tclk");
+    for (int s = 0; s < SLICES; s++) begin
+      if (phy_word[s] !== vector_word || phy_word[s] === IDLE_WORD) begin
+        fail_check($sformatf("test mode: slice %0d shows %s before the pulse", s, phy_text(phy_word[s])));
+      end
+    end
+
+    @(negedge tclk);
+    #(tclk_ns / 10.0);
+    rst_n = 1'b0;
+    #(tclk_ns / 10.0);
+    for (int s = 0; s < SLICES; s++) begin
+      if (phy_word[s] !== IDLE_WORD) fail_check($sformatf("test mode: slice %0d not idle while rst_n is low", s));
+    end
+    rst_n = 1'b1;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(posedge tclk);
+      #(tclk_ns / 10.0);
+      for (int s = 0; s < SLICES; s++) begin
+        if (edge_count < 2 ? (phy_word[s] !== IDLE_WORD) : (phy_word[s] !== vector_word)) begin
+          fail_check($sformatf("test mode: slice %0d shows %s at tclk edge %0d after rst_n rose", s,
+                               phy_text(phy_word[s]), edge_count));
+        end
+      end
+    end
+
+    $display("test mode: the idle clamps released at the second tclk edge after a short rst_n pulse");
+    aclk_cycles(10);
+    axi_write(reg_addr(15, GREG_STOP), 32'h1);
+    aclk_cycles(60);
+    for (int s = 0; s < SLICES; s++) begin
+      if (phy_word[s] !== IDLE_WORD) fail_check($sformatf("test mode: slice %0d runs on after STOP", s));
+      axi_expect(reg_addr(s, REG_STATUS), 32'h4, $sformatf("test mode: slice %0d STATUS after STOP", s));
+    end
+    armed = 1'b0;
   endtask
 
   // ------------------------------------------------------------------

@@ -1,11 +1,20 @@
 #!/usr/bin/env bash
-# Build and run the testbenches: tb/run.sh [slice|top|sim4|all] [RUN ...]; logs in build/tb/<level>/
+# Build and run the testbenches: tb/run.sh [slice|top|sim4|all ...] [RUN ...]; logs in build/tb/<level>/
 set -u
 cd "$(dirname "$0")/.."
 
-level=${1:-all}
-shift || true
+levels=()
+while [ $# -gt 0 ] && [[ " slice top sim4 all " =~ " $1 " ]]; do
+  levels+=("$1")
+  shift
+done
+[ ${#levels[@]} -gt 0 ] || levels=(all)
 only=("$@")
+
+# true when level $1 was asked for
+wanted() {
+  [[ " ${levels[*]} " =~ " $1 " ]] || [[ " ${levels[*]} " =~ " all " ]]
+}
 build=build/tb
 vectors=${TB_VECTORS:-tb/vectors}
 jobs=${TB_JOBS:-4}
@@ -75,7 +84,7 @@ run_level() {
   printf '%s runs took %.1f s\n' "$name" "$total"
 }
 
-if [ "$level" = slice ] || [ "$level" = all ]; then
+if wanted slice; then
   printf '%s\n' "${slice_rtl[@]}" "${models[@]}" tb/apg_slice_tb.sv | file_list slice
   if [ -n "${TB_NO_BUILD:-}" ] || compile slice apg_slice_tb; then
     run_level slice apg_slice_tb 0.833333 "${slice_runs[@]}"
@@ -96,7 +105,7 @@ top_files() {
   echo "-v $cells/asap7sc7p5t_AO_RVT_TT_201020.v"
 }
 
-if [ "$level" = top ] || [ "$level" = all ]; then
+if wanted top; then
   top_files | file_list top
   if [ -n "${TB_NO_BUILD:-}" ] || compile top evora_apg_tb; then
     run_level top evora_apg_tb 1.666667 "${top_runs[@]}"
@@ -107,7 +116,7 @@ fi
 
 # The top's reset run once in a four-state simulator, where no PHY pin or fail_valid may be X from the first
 # instant of reset. SIM4_RUN is a command that takes a file list, a top and plusargs.
-if [ "$level" = sim4 ] || [ "$level" = all ]; then
+if wanted sim4; then
   top_files | file_list sim4
   log="$build/sim4/resets.log"
   sim4=${SIM4_RUN:-tools/sim4.sh}
