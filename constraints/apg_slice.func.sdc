@@ -73,6 +73,15 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 333.333 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# Scan data moves only in shift mode, timed by the shift-mode constraints.
+# Here scan_en is held at 0, so every scan flop takes its D pin and never
+# captures what arrives at a scan input, and no scan output is read. The
+# setup checks of the scan ports are therefore false in this mode; their
+# delays and hold checks stay, so the timing views keep a hold check alone
+# at the scan inputs. The top relies on that for its far slices' chains.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # asynchronous clamp
 # ctl_phy_idle forces the PHY outputs and fail_valid to idle through gates
 # after their registers, whatever pclk does. It is bounded to one period and

@@ -73,6 +73,18 @@ set_input_delay {*}$at_aclk -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$at_aclk -max 666.667 [get_ports {scan_out[35]}]
 set_output_delay {*}$at_aclk -min 0 [get_ports {scan_out[35]}]
 
+# Scan data moves only in shift mode, whose constraints time these ports at
+# 40% of tclk. Here scan_en is held at 0, so every scan flop takes its D pin
+# and never captures what arrives at a scan input, and the tester reads no
+# scan output. The setup checks into the scan outputs are therefore false in
+# this mode; their delays and hold checks stay. The far slices' chains end
+# about 750 um from the west edge, more than a pclk cycle can carry. The
+# slices' scan inputs need no exception here: the slice's own constraints
+# leave their setup check out in this mode for the same reason, so its timing
+# view has a hold check alone there. The spine's chains start within about
+# 450 um of the west edge and keep their setup checks.
+set_false_path -setup -to [get_ports scan_out*]
+
 # aclk and pclk
 # They meet only in the request and response FIFOs (Gray pointers through
 # two-flop synchronizers, words read once the pointer shows them) and in the
@@ -120,7 +132,8 @@ set_false_path -hold -from [get_ports rst_n] -to $reset_sync_pins
 set idle_release [get_cells {u_rst.gen_col*.u_idle_sync.sync_q*}]
 # Each column's idle synchronizer releases the clamp of its two slices, which
 # acts through gates after their PHY output registers. The release comes two
-# edges after the column's reset. The registers then still hold their reset
+# edges after the column's reset at column 0, and two edges later at each
+# column further east. The registers then still hold their reset
 # value, the idle vector, and a start reaches them only many cycles later,
 # after pclk ready has crossed into aclk and the request has come back. So the
 # release changes no PHY pin, and it is given two cycles. An assertion in the

@@ -331,7 +331,7 @@ Further rules:
 - With ``N_SLICES`` = 4, ``SLICE_EN`` has four bits (reset 0xF) and targets 4 to 7 are refused.
 - The register bus takes 2 x ``N_SLICES``/2 + 5 pclk cycles from the west end to a slice and back (13 at eight
   slices). A start or stop reaches every slice through ``N_SLICES``/2 + 1 registers. A fail record from a slice in
-  column *c* (1 to 4, west to east) reaches ``fail_data`` *c* + 1 edges after the slice pin.
+  column *c* (1 to 4, west to east) reaches ``fail_data`` *c* + 2 edges after the slice pin.
 - In test mode pclk ready rises when the pclk reset pipeline releases, so the pclk domain is reachable through
   ``tclk``; the idle clamps release two tclk edges after ``rst_n`` rises.
 - A request that timed out is never executed later if the timeout came with a loss of LOCK. If pclk stops while LOCK

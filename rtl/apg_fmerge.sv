@@ -3,8 +3,9 @@
 // north and south slices, followed by a register slice; the stream from the east weighs as
 // many slices as lie east of the column, so every slice gets an equal share of the link
 // when all are busy. The east columns are thus merged before the PLL and one stream crosses
-// it. Column 0 feeds the output register slice, whose registers drive fail_data and
-// fail_valid at the pins. The ready to the east stream never depends on its valid, so no
+// it. Column 0 feeds a register slice in the gap between the slice array and the west end,
+// and that one the output register slice, whose registers drive fail_data and fail_valid
+// at the pins. The ready to the east stream never depends on its valid, so no
 // combinational path crosses a column gap twice.
 module apg_fmerge
   import apg_pkg::*;
@@ -38,6 +39,9 @@ module apg_fmerge
   logic                east_ready [1:LAST];
   logic [RECORD_W-1:0] east_data [1:LAST];
 
+  logic                gap_valid;
+  logic                gap_ready;
+  logic [RECORD_W-1:0] gap_data;
   logic                out_valid;
 
   for (genvar p = 0; p < COLS; p++) begin : gen_col
@@ -154,15 +158,31 @@ module apg_fmerge
     end
   end
 
+  // register slice in the gap west of column 0
+  // Column 0 lies about 250 um from the west end, too far for a node's grant,
+  // its data mux and the wire in one cycle, so the stream takes a register there.
+  apg_skid #(
+    .WIDTH (RECORD_W)
+  ) u_gap (
+    .clk       (pclk),
+    .rst_n     (rst_n),
+    .in_valid  (node_valid[0]),
+    .in_ready  (node_room[0]),
+    .in_data   (node_data[0]),
+    .out_valid (gap_valid),
+    .out_ready (gap_ready),
+    .out_data  (gap_data)
+  );
+
   // output register slice at the pins
   apg_skid #(
     .WIDTH (RECORD_W)
   ) u_out (
     .clk       (pclk),
     .rst_n     (rst_n),
-    .in_valid  (node_valid[0]),
-    .in_ready  (node_room[0]),
-    .in_data   (node_data[0]),
+    .in_valid  (gap_valid),
+    .in_ready  (gap_ready),
+    .in_data   (gap_data),
     .out_valid (out_valid),
     .out_ready (fail_ready),
     .out_data  (fail_data)

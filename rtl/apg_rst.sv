@@ -3,7 +3,8 @@
 // after the lock is back and pclk has run 16 cycles, and then carried to the west end
 // and to every slice column through the same number of registers. pclk ready rises at
 // the end of that pipeline and falls at once with the lock. The idle clamps follow the
-// same rule, each released by a synchronizer at its own column or at the west end.
+// same rule, each released by a synchronizer at its own column or at the west end, the
+// columns one after another from west to east.
 // In test mode every domain takes rst_n directly, through test-mode muxes of kit cells.
 module apg_rst #(
   parameter int COLS = 4
@@ -134,11 +135,20 @@ module apg_rst #(
     end
 
     // idle clamp of the column's slices, released at the column
+    // Column 0 is cleared from the west end's synchronizer and release register,
+    // and every other column from the idle synchronizer of the column west of it.
+    // A lost lock or rst_n thus clears every column at once, along the
+    // clear-to-output arcs, and the release, a timed path, runs at most from one
+    // column to the next.
     logic idle_func_n;
     logic idle_arst_n;
     logic ready;
 
-    assign idle_func_n = pclk_sync_n & release_q & col_rst_n[c];
+    if (c == 0) begin : gen_idle_west
+      assign idle_func_n = pclk_sync_n & release_q & col_rst_n[c];
+    end else begin : gen_idle_chain
+      assign idle_func_n = gen_col[c-1].ready & col_rst_n[c];
+    end
 
     apg_rstmux u_idle_mux (
       .func_n    (idle_func_n),
