@@ -1,0 +1,53 @@
+# Evora-APG build
+
+.PHONY: all test model-test bench lock fn-slice fn-top early-slice early-top gate-slice gate-top ci-flow ci clean
+
+all: route-slice
+
+include tools/tools.mk
+include mk/slice.mk
+include mk/top.mk
+
+SIGNOFF := signoff
+SIGNOFF_OUT := build/signoff
+
+# model, views and benches
+model-test:
+	python3 -m pytest -q model/tests tests
+
+bench:
+	bash tb/run.sh slice top
+
+test: model-test bench
+
+# sign-off items that need only the sources
+lock:
+	$(SIGNOFF) lock
+
+fn-slice:
+	$(SIGNOFF) run signoff/apg_slice.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/fn_slice
+
+fn-top:
+	$(SIGNOFF) run signoff/evora_apg.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/fn_top
+
+# constraints and taps on the placed databases
+early-slice: $(SLICE_BUILD)/5_place.odb
+	$(SIGNOFF) run signoff/apg_slice.toml --early $(SLICE_BUILD)/5_place.def --out $(SIGNOFF_OUT)/early_slice
+
+early-top: $(TOP_EARLY_INPUT)
+	$(SIGNOFF) run signoff/evora_apg.toml --early $(TOP_EARLY_INPUT) --out $(SIGNOFF_OUT)/early_top
+
+# routed levels held to their slack, electrical and router figures
+gate-slice: route-slice
+	python3 scripts/flow_gate.py apg_slice $(SLICE_BUILD)/7_route.rpt $(SLICE_BUILD)/7_route.drc.rpt
+
+gate-top: route-top
+	python3 scripts/flow_gate.py evora_apg $(TOP_BUILD)/7_route.rpt $(TOP_BUILD)/7_route.drc.rpt
+
+# the flow at full size, with the project's own checks
+ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-slice gate-slice route-top gate-top
+
+# what every landing runs
+ci: test lock fn-slice fn-top ci-flow early-slice early-top
+
+clean: clean-slice clean-top

@@ -1,0 +1,402 @@
+# Clock trees: the pclk trunk by hand, leaf trees by the tree builder, spine leaves balanced to the slices
+
+source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/report.tcl
+load_top_checkpoint 5_place
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set leaf_buffers {}
+foreach size {4 8 12} {
+  lappend leaf_buffers BUFx${size}_ASAP7_75t_$primary_tag
+}
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_$primary_tag]
+set tap_master [$db findMaster BUFx12f_ASAP7_75t_$primary_tag]
+set delay_master [$db findMaster BUFx2_ASAP7_75t_$primary_tag]
+
+# geometry, by query
+# Columns by the north slice of each pair; the spine between the slice rows.
+set slices [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "apg_slice" && [regexp {gen_slice\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    dict set slices $index $inst
+  }
+}
+set columns [expr {[dict size $slices] / 2}]
+set column_centre {}
+for {set column 0} {$column < $columns} {incr column} {
+  lassign [box_um [dict get $slices [expr {2 * $column}]]] x1 spine_top x2
+  lappend column_centre [expr {($x1 + $x2) / 2}]
+}
+set spine_y [lindex [box_um [dict get $slices 1]] 3]
+set spine_middle [expr {($spine_y + $spine_top) / 2}]
+set spine_low [expr {$spine_y + ($spine_top - $spine_y) / 8}]
+set array_x1 [lindex [box_um [dict get $slices 0]] 0]
+set array_x2 [lindex [box_um [dict get $slices [expr {2 * $columns - 1}]]] 2]
+set array_width [expr {$array_x2 - $array_x1}]
+
+proc group_box {name} {
+  set group [[ord::get_db_block] findGroup $name]
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# a buffer placed at (x, y), driven by a net; returns its output net
+proc add_buffer {name master x y input group_name} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  if {$group_name ne ""} {
+    [$block findGroup $group_name] addInst $inst
+  }
+  return $output
+}
+
+# pclk root and its sinks
+# The mux at the PLL's CLKOUT pin is the root. Each sink is sorted into the
+# group whose tap will feed it: a slice by its column, a register by its
+# region, a clock gate by where it stands, and pclk_out with the west end.
+set mux [$block findInst u_clk.u_pclk_mux.u_mux]
+set root_net [[$mux findITerm Y] getNet]
+lassign [box_um $mux] mux_x1 mux_y1 mux_x2 mux_y2
+set west_x2 [lindex [group_box west] 2]
+set sinks [dict create]
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "apg_slice"} {
+    regexp {gen_slice\\?\[(\d+)\\?\]} [$inst getName] -> index
+    dict lappend sinks slice[expr {$index / 2}] $iterm
+    continue
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    set name [$group getName]
+  } else {
+    lassign [box_um $inst] x
+    if {$x < $array_x1 - 20.0} {
+      set name west
+    } elseif {abs($x - $mux_x1) < 20.0} {
+      set name pll_interface
+    } else {
+      set name column[expr {min($columns - 1, max(0, int(($x - $array_x1) / ($array_width / $columns))))}]
+    }
+  }
+  dict lappend sinks $name $iterm
+}
+set out_port [$block findBTerm pclk_out]
+
+# trunk
+# A root buffer beside the mux drives the two quarter points of the slice
+# array (W/4 and 3W/4) and the repeater line to the west end. The keep-out
+# leaves no room for cells at mid-array, so the root stands west of it and
+# the east quarter branch is the longer by the keep-out's width.
+set trunk [add_buffer pclk_root $trunk_master [expr {$mux_x1 - 2.0}] $mux_y1 $root_net pll_interface]
+set quarter_west [add_buffer pclk_quarter_west $trunk_master \
+  [expr {$array_x1 + $array_width / 4}] $spine_middle $trunk ""]
+set quarter_east [add_buffer pclk_quarter_east $trunk_master \
+  [expr {$array_x1 + 3 * $array_width / 4}] $spine_middle $trunk ""]
+
+# column taps
+# Each tap stands at the middle of its column, halfway between the pclk pins
+# of the north and south slices, which it drives directly.
+set tap_nets [dict create]
+for {set column 0} {$column < $columns} {incr column} {
+  set x [lindex $column_centre $column]
+  set quarter [expr {$x < $array_x1 + $array_width / 2 ? $quarter_west : $quarter_east}]
+  set net [add_buffer pclk_tap_$column $tap_master $x $spine_middle $quarter column$column]
+  foreach iterm [dict get $sinks slice$column] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set tap_nets column$column $net
+}
+
+# west end
+# Repeaters about every 100 um along the spine's south quarter, outside the
+# column regions, to the west tap; pclk_out leaves from there.
+set net $trunk
+set x [expr {$mux_x1 - 100.0}]
+set index 0
+set repeaters {}
+while {$x > $west_x2 + 50.0} {
+  set net [add_buffer pclk_west_repeater_$index $tap_master $x $spine_low $net ""]
+  lappend repeaters [list $x $net]
+  set x [expr {$x - 100.0}]
+  incr index
+}
+set west_tap [add_buffer pclk_tap_west $tap_master [expr {$west_x2 - 4.0}] $spine_middle $net west]
+$out_port disconnect
+$out_port connect $west_tap
+dict set tap_nets west $west_tap
+dict set tap_nets pll_interface $trunk
+
+# The fail link's gap registers, between the west end and column 0, take the
+# nearest repeater of that line as their tap.
+lassign [group_box fail_gap] gap_x1 gap_y1 gap_x2
+set gap_x [expr {($gap_x1 + $gap_x2) / 2}]
+set gap_tap ""
+foreach repeater $repeaters {
+  lassign $repeater x net
+  if {$gap_tap eq "" || abs($x - $gap_x) < abs([lindex $gap_tap 0] - $gap_x)} {
+    set gap_tap $repeater
+  }
+}
+if {$gap_tap eq ""} {
+  error "cts: no repeater of the west line for the fail link's gap registers"
+}
+dict set tap_nets fail_gap [lindex $gap_tap 1]
+
+# leaves
+# Every group's registers and clock gates hang on a leaf net of their own,
+# whose driver starts the delay that balances them to the slices.
+set leaf_nets {}
+dict for {name iterms} $sinks {
+  if {[string match slice* $name]} continue
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [box_um [$iterm getInst]] x1 y1
+    lappend xs $x1
+    lappend ys $y1
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set net [add_buffer pclk_leaf_$name [$db findMaster [lindex $leaf_buffers end]] $x $y \
+    [dict get $tap_nets $name] $name]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend leaf_nets $net
+}
+
+# clock gates behind the leaves, and the other clocks' roots
+proc gated_nets {nets} {
+  set found {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend found [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $found
+}
+set aclk_root [[[$block findInst u_clk.u_aclk_mux.u_mux] findITerm Y] getNet]
+set refclk_root [[$block findBTerm refclk] getNet]
+set tree_nets [concat $leaf_nets [gated_nets $leaf_nets] [list $aclk_root] [gated_nets [list $aclk_root]] \
+  [list $refclk_root]]
+detailed_placement
+
+# leaf trees
+set_propagated_clock [all_clocks]
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $leaf_buffers \
+  -root_buf [lindex $leaf_buffers end]
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# balance
+# A slice's flops see pclk its own tree's delay (the timing view's
+# max_clock_tree_path) after its pin, so each group of spine registers gets
+# delay buffers ahead of its leaf tree until its mean arrival meets the mean
+# of its slices' flops, or of all slices' flops for the west end and the PLL
+# interface.
+proc slice_tree_delay {} {
+  global slice_libs
+  set text [read [open [dict get $slice_libs slow]]]
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> value]} {
+    error "cts: no max_clock_tree_path in the slice's slow timing view"
+  }
+  return $value
+}
+set slice_delay [slice_tree_delay]
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# clock pins of the registers under a net, through buffers and clock gates
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend pins {*}[register_clock_pins [[$inst findITerm GCLK] getNet]]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend pins {*}[register_clock_pins [[$inst findITerm Y] getNet]]
+    } else {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+set slice_pins [dict create]
+for {set column 0} {$column < $columns} {incr column} {
+  set pins {}
+  foreach iterm [[dict get $tap_nets column$column] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "apg_slice"} {
+      lappend pins [get_pins "[$inst getName]/pclk"]
+    }
+  }
+  dict set slice_pins column$column $pins
+}
+set all_slice_pins [concat {*}[dict values $slice_pins]]
+
+# a delay buffer ahead of an input pin, in the group of the pin's cell
+proc add_delay {iterm name} {
+  global delay_master
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $delay_master $name]
+  lassign [box_um [$iterm getInst]] x y
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  if {[[$iterm getInst] getGroup] ne "NULL"} {
+    [[$iterm getInst] getGroup] addInst $inst
+  }
+  set input [$iterm getNet]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  $iterm disconnect
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $iterm connect $output
+}
+
+# Each group below its target takes delay buffers ahead of its leaf driver,
+# one at a time, until it comes within 10 ps; returns the largest excess of
+# a group that lies above its target.
+proc balance_groups {round_name} {
+  global leaf_nets slice_pins all_slice_pins slice_delay block balance
+  set excess 0.0
+  foreach net $leaf_nets {
+    set name [string range [$net getName] 10 end-4]
+    set driver [[$block findInst pclk_leaf_$name] findITerm A]
+    set pins [register_clock_pins $net]
+    set targets [expr {[dict exists $slice_pins $name] ? [dict get $slice_pins $name] : $all_slice_pins}]
+    set added 0
+    for {set index 0} {$index < 40} {incr index} {
+      set target [expr {[mean_arrival $targets] + $slice_delay}]
+      set spine [mean_arrival $pins]
+      if {$spine >= $target - 10.0} break
+      add_delay $driver pclk_delay_${name}_${round_name}_$index
+      incr added
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    set excess [expr {max($excess, $spine - $target)}]
+    puts $balance [format "%-8s %-16s %10.1f %10.1f %8d" $round_name $name $target $spine $added]
+  }
+  return $excess
+}
+
+# a trunk buffer ahead of a set of input pins that share one net
+proc add_trunk_delay {pins name near} {
+  global trunk_master
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  lassign [box_um $near] x y
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  if {[$near getGroup] ne "NULL"} {
+    [$near getGroup] addInst $inst
+  }
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect [[lindex $pins 0] getNet]
+  [$inst findITerm Y] connect $output
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $output
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set balance [open $build_dir/6_cts.balance.rpt w]
+
+# The east quarter's branch is the longer (it passes the keep-out), so the
+# west quarter takes trunk buffers ahead of it until the slices of both
+# halves see pclk within 10 ps of each other.
+set west_slices {}
+set east_slices {}
+for {set column 0} {$column < $columns} {incr column} {
+  if {[lindex $column_centre $column] < $array_x1 + $array_width / 2} {
+    lappend west_slices {*}[dict get $slice_pins column$column]
+  } else {
+    lappend east_slices {*}[dict get $slice_pins column$column]
+  }
+}
+set quarter_added 0
+for {set index 0} {$index < 6} {incr index} {
+  set difference [expr {[mean_arrival $east_slices] - [mean_arrival $west_slices]}]
+  if {abs($difference) <= 10.0} break
+  set late [expr {$difference > 0 ? "east" : "west"}]
+  set early [expr {$difference > 0 ? "west" : "east"}]
+  set quarter [$block findInst pclk_quarter_$early]
+  add_trunk_delay [list [$quarter findITerm A]] pclk_quarter_${early}_delay_$index $quarter
+  incr quarter_added
+}
+puts $balance [format "quarter points: %d trunk buffers, slices east less west %.1f ps" $quarter_added \
+  [expr {[mean_arrival $east_slices] - [mean_arrival $west_slices]}]]
+
+puts $balance [format "%-8s %-16s %10s %10s %8s" round group "target" "spine" "buffers"]
+set excess [balance_groups first]
+
+# The west end's line of repeaters can leave it later than its target; the
+# columns and their slices then take the same delay on the trunk, ahead of
+# both quarter points, and the groups are balanced again.
+set quarter_pins [list [[$block findInst pclk_quarter_west] findITerm A] [[$block findInst pclk_quarter_east] findITerm A]]
+set west_pins [register_clock_pins [$block findNet pclk_leaf_west_out]]
+set trunk_added 0
+while {$excess > 10.0 && $trunk_added < 10} {
+  add_trunk_delay $quarter_pins pclk_trunk_delay_$trunk_added [$block findInst pclk_root]
+  incr trunk_added
+  set excess [expr {[mean_arrival $west_pins] - [mean_arrival $all_slice_pins] - $slice_delay}]
+}
+puts $balance "trunk delay buffers ahead of the quarter points: $trunk_added"
+balance_groups second
+close $balance
+
+# The trunk, the delays and the leaf trees stay as balanced.
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+  set output [get_pins -quiet "[$inst getName]/Y"]
+  if {$output ne "" && [sta::is_clock $output]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# repair on the built tree
+# Hold keeps 15 ps in hand, as in the slice; scan_en is freed for it, so
+# that the chains are covered too.
+read_top_constraints 1
+estimate_parasitics -placement
+repair_timing -setup
+free_scan_enable
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+read_top_constraints 1
+save_top_checkpoint 6_cts
+report_stage 6_cts
+report_clock_skew -digits 1 >> $build_dir/6_cts.rpt
+report_clock_latency -include_internal_latency -digits 1 > $build_dir/6_cts.latency.rpt

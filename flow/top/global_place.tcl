@@ -1,0 +1,11 @@
+# Global placement of the spine, timing driven, with the scan cells still unstitched
+
+source [file dirname [info script]]/session.tcl
+load_top_checkpoint 2_scan_swap
+
+# The spine holds a few thousand cells in a long strip, so they are packed
+# close (density 0.6) to keep the wires between register stages short; the
+# regions of the floorplan hold each column's registers under its slices.
+global_placement -timing_driven -density 0.60
+
+save_top_checkpoint 3_global_place

@@ -1,0 +1,168 @@
+# Top power grid: M1/M2 rails, straps up to M7, M8/M9 mesh, bump pads on M9, the PLL's own VDDPLL
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDPLL -inst_pattern {^u_pll$} -pin_pattern {^VDDPLL$} -power
+global_connect
+set_voltage_domain -power VDD -ground VSS -secondary_power VDDPLL
+
+# core grid
+# Rails and M5/M6 straps as in the slice wherever there are rows; M7 straps
+# run over everything and meet the slices' M6 supply pins; M8 and M9 carry
+# power only. Each rail's M9 straps lie 40 um apart, under its bumps.
+set m9_pitch 40.0
+
+# The M5 straps keep the slices' phase (their columns lie a whole number of
+# 5.4 um pitches apart, and a slice's first strap pair starts 1.932 um from
+# its west edge), so that the PHY pins, which the slice keeps clear of its
+# own M5 straps, are clear of the top's in the port bands too.
+set m5_phase 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "apg_slice"} {
+    set m5_phase [expr {fmod([um [lindex [$inst getLocation] 0]] + 1.932, 5.4)}]
+    break
+  }
+}
+set m9_width 1.6
+set m9_offset 10.0
+define_pdn_grid -name core -voltage_domains Core -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset $m5_phase -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 1.500 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.800 -offset 2.000 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 8.400 -pitch 20.000 -offset 4.000 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset $m9_offset -nets {VDD VSS}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The kit's default cuts break the via spacing rules above M6, so the
+# connections there take a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# slices
+# Their supply pins are the M6 straps of their own grid; the core grid's M7
+# straps cross them.
+define_pdn_grid -name slice -macro -cells apg_slice -voltage_domains Core -grid_over_boundary
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+# PLL
+# Its VDDPLL and VSS pins are M8 stripes. The core grid stops at the PLL on
+# every layer, so no VDD strap crosses it. Over it, M9 straps of VDDPLL
+# under its own bump at the centre, and one of VSS in line with a core VSS
+# strap, which joins the PLL's ground to the core's. Strap offsets are
+# centre lines.
+set pll [[ord::get_db_block] findInst u_pll]
+lassign [box_um $pll] pll_x1 pll_y1 pll_x2 pll_y2
+set pad 16.0
+set half [expr {$pad / 2}]
+set pll_centre [expr {($pll_x2 - $pll_x1) / 2}]
+set vss_x [expr {$m9_offset + $m9_pitch / 2 + $m9_pitch * \
+  ceil(($pll_x1 + $pll_centre + $half + 1.0 + $m9_width / 2 - $m9_offset - $m9_pitch / 2) / $m9_pitch)}]
+if {$vss_x + $m9_width / 2 > $pll_x2} {
+  error "pdn: no core VSS strap crosses the PLL beside its VDDPLL bump"
+}
+define_pdn_grid -name pll -macro -instances {^u_pll$} -voltage_domains Core -grid_over_boundary
+add_pdn_stripe -grid pll -layer M9 -width $m9_width -spacing 2.4 -pitch 4.0 -number_of_straps 4 \
+  -offset [expr {$pll_centre - 6.0}] -nets {VDDPLL}
+add_pdn_stripe -grid pll -layer M9 -width $m9_width -pitch 100.0 -number_of_straps 1 \
+  -offset [expr {$vss_x - $pll_x1}] -nets {VSS}
+add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
+
+# The bumps are the supply pins of the top, so the grid makes no others.
+# pdngen reports the PLL's ground as cut off until the M9 piece below joins it.
+pdngen -dont_add_pins
+
+# VSS over the PLL
+# The core strap in line with it ends at its last via on each side of the
+# PLL; an M9 piece joins the two ends through the PLL's own VSS strap.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set m9 [$tech findLayer M9]
+set below 0
+set above [$block getDieArea]
+set above [$above yMax]
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || [$wire getTechLayer] ne $m9} continue
+    if {abs([um [expr {([$wire xMin] + [$wire xMax]) / 2}]] - $vss_x) > 0.01} continue
+    if {[$wire yMax] <= [dbu $pll_y1]} {
+      set below [expr {max($below, [$wire yMax])}]
+    } elseif {[$wire yMin] >= [dbu $pll_y2]} {
+      set above [expr {min($above, [$wire yMin])}]
+    }
+  }
+}
+set vss_swire [lindex [[$block findNet VSS] getSWires] 0]
+odb::dbSBox_create $vss_swire $m9 [dbu [expr {$vss_x - $m9_width / 2}]] [expr {$below - [dbu 1.0]}] \
+  [dbu [expr {$vss_x + $m9_width / 2}]] [expr {$above + [dbu 1.0]}] STRIPE
+
+# bumps
+# Each bump lands on a 16 um M9 pad over a strap of its net: VDD and VSS
+# each on a 40 um grid, offset from each other by half a pitch in both
+# directions, and the one VDDPLL bump over the middle of the PLL. Bumps that
+# would touch the PLL's straps are left out. Each pad is a supply pin of the
+# top.
+set die_width [um [[$block getDieArea] xMax]]
+set die_height [um [[$block getDieArea] yMax]]
+set bumps [dict create VDD {} VSS {} VDDPLL {}]
+foreach net {VDD VSS} shift {0.0 0.5} {
+  set x [expr {$m9_offset + $shift * $m9_pitch}]
+  for {} {$x + $half <= $die_width} {set x [expr {$x + $m9_pitch}]} {
+    set y [expr {$m9_pitch / 2 + $shift * $m9_pitch}]
+    for {} {$y + $half <= $die_height} {set y [expr {$y + $m9_pitch}]} {
+      if {$x + $half + 2.0 > $pll_x1 && $x - $half - 2.0 < $pll_x2 && \
+          $y + $half + 2.0 > $pll_y1 && $y - $half - 2.0 < $pll_y2} continue
+      dict lappend bumps $net [list $x $y]
+    }
+  }
+}
+dict lappend bumps VDDPLL [list [expr {$pll_x1 + $pll_centre}] [expr {($pll_y1 + $pll_y2) / 2}]]
+
+dict for {net_name centres} $bumps {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  $bterm setSpecial
+  foreach centre $centres {
+    lassign $centre x y
+    set box [lmap value [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] {dbu $value}]
+    odb::dbSBox_create $swire $m9 {*}$box STRIPE
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $m9 {*}$box
+    $pin setPlacementStatus FIRM
+  }
+}
+
+foreach net {VDD VSS VDDPLL} {
+  check_power_grid -net $net
+}
+
+# power sources for the drop analysis: a 3 x 3 grid of points on each pad
+set sources [open $build_dir/power_sources.toml w]
+puts $sources "# Generated by flow/top/pdn.tcl: the bump pads of the top as feed points (layer, x, y in um)"
+puts $sources {[power]}
+dict for {net centres} $bumps {
+  set points {}
+  foreach centre $centres {
+    lassign $centre x y
+    foreach dx {-6.0 0.0 6.0} {
+      foreach dy {-6.0 0.0 6.0} {
+        lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] [expr {$y + $dy}]]
+      }
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+}
+close $sources
+puts [format "pdn: %d VDD, %d VSS and %d VDDPLL bumps" [llength [dict get $bumps VDD]] \
+  [llength [dict get $bumps VSS]] [llength [dict get $bumps VDDPLL]]]

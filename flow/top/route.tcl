@@ -1,0 +1,52 @@
+# Routing of the top, signals on M2 to M7: global route, repair, detailed route, fill, extraction
+
+source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/report.tcl
+load_top_checkpoint 6_cts 1
+
+# global route and repair
+# Hold is repaired with scan_en free, as after the tree, but with 25 ps in
+# hand rather than 15: from the global routes to sign-off's extraction of the
+# detailed ones, the hold of the fail link's ready input lost 18 ps in a
+# trial. Electrical repair is not run again here: on the routes it also
+# buffers the nets into the slices against switching neighbours, which no
+# limit asks for, and took 10,000 buffers and 200 ps of slack in a trial.
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/7_route.congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+free_scan_enable
+repair_timing -hold -hold_margin 25
+read_top_constraints 1
+detailed_placement
+check_placement
+global_route -congestion_iterations 50
+
+# detailed route
+# Wires start on M2, as in the slice: the cells' M1 pins are reached through V1.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $build_dir/7_route.drc.rpt -verbose 1
+
+# fill
+# Each gap takes fill of its neighbours' Vt, so that the implants join.
+set fillers {}
+foreach tag {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fillers
+check_placement
+
+# extraction and timing
+# The kit has one set of extraction rules; the SPEF is read into each corner
+# by itself, as sign-off does.
+define_process_corner -ext_model_index 0 $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/7_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/7_route.spef
+}
+save_top_checkpoint 7_route
+report_stage 7_route
+report_clock_skew -digits 1 >> $build_dir/7_route.rpt
+report_clock_latency -include_internal_latency -digits 1 > $build_dir/7_route.latency.rpt

@@ -1,0 +1,147 @@
+# Session set-up of the top-level layout stages: kit views, the PLL and the slice's views
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/platform.tcl
+
+set design $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set sdc_file $::env(SDC_FILE)
+set slice_dir $::env(SLICE_DIR)
+set_thread_count $::env(THREADS)
+
+set project_dir [file normalize $flow_dir/..]
+set pll_lef $project_dir/views/apg_pll.lef
+set pll_libs [dict create slow $project_dir/views/apg_pll_ss.lib fast $project_dir/views/apg_pll_ff.lib]
+set slice_lef $slice_dir/apg_slice.lef
+set slice_libs [dict create slow $slice_dir/apg_slice_ss.lib fast $slice_dir/apg_slice_ff.lib]
+
+# libraries and corners
+# Setup is judged at the slow corner; hold repair looks at both.
+proc read_top_views {} {
+  global tech_lef cell_lefs macro_lefs macro_libs pll_lef pll_libs slice_lef slice_libs dont_use_cells
+  read_lef -tech $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs [list $pll_lef $slice_lef]] {
+    read_lef -library $lef
+  }
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [concat [cell_libs $corner] $macro_libs \
+                   [list [dict get $pll_libs $corner] [dict get $slice_libs $corner]]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use $dont_use_cells
+}
+
+# wires
+# The clock trunk and its branches run on M4 to M7, so clock wires are
+# estimated on M5 as in the slice. The kit gives M8 and M9 no resistance;
+# the grid's drop analysis takes the extraction rules' figures.
+proc set_top_wire_values {} {
+  global rc_file
+  source $rc_file
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# start the floorplan from the netlist
+proc load_top_netlist {netlist} {
+  read_top_views
+  read_verilog $netlist
+  link_design $::design
+  read_top_constraints 0
+}
+
+# start a stage from an earlier checkpoint
+# Once the tree is built, clocks are propagated and the port budgets follow
+# the registers' mean clock arrival.
+proc load_top_checkpoint {stage {tree_built 0}} {
+  global build_dir
+  read_top_views
+  read_db $build_dir/$stage.odb
+  read_top_constraints $tree_built
+  set_top_wire_values
+}
+
+# The functional constraints hold scan_en at 0, which leaves the scan paths
+# untimed; shift runs at 100 MHz, so setup repair at pclk leaves them so.
+# Hold repair frees scan_en, so that it covers the chains as well.
+proc read_top_constraints {tree_built} {
+  set ::clock_tree_built $tree_built
+  read_sdc $::sdc_file
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# checkpoint: odb for the next stage, DEF and netlist for sign-off and pictures
+# Cells made by the scan scripts and the repairs get their supply pins from
+# the grid's connection rules here.
+proc save_top_checkpoint {stage} {
+  global build_dir
+  global_connect
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+  write_verilog $build_dir/$stage.v
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# a value rounded down to a multiple of a grid
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# box of an instance in microns: x1 y1 x2 y2
+proc box_um {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# clock domain of a register: the port or cell output its clock comes from,
+# through clock gates, buffers and inverters
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+  }
+  return ""
+}
