@@ -1,4 +1,4 @@
-# Slice power grid: M1/M2 rails, M5/M6 straps, supply pins on M6
+# Slice power grid: M1/M2 rails, M5/M6 straps, supply pins on M6, M5 straps over the SRAMs
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -18,11 +18,30 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM grid
-# The memories bring their supplies as M4 rails across the whole macro, so
-# the M5 straps that pass over them take vias straight down.
-define_pdn_grid -name sram -voltage_domains Core -macro -cells $macro_masters \
-  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid sram -layers {M4 M5}
+# SRAM grids
+# The memories bring their supplies as M4 rails across the whole macro, and
+# the core straps alone gave each rail of a register file a single via. So
+# every memory gets M5 straps of its own, with a via on each rail they cross
+# and vias up to each M6 pin above. A register file draws nearly what a
+# 256x128 bank does, through 11 rails a net instead of 110, so its straps are
+# the densest. Over the large memories about 40 % of the M5 tracks stay free
+# for the signals that cross them. The first strap lies 0.4 um inside the
+# outline, clear of the pins.
+# The straps are 0.216 um wide, the width that the kit's wide power via to M4
+# takes, with one bar cut a rail: otherwise pdngen stacks two bars 58 nm apart
+# in the 96 nm rail, closer than that via rule's own 96 nm pitch.
+# The halo stays under the 0.96 um gap between the two stacked register
+# files: pdngen drops macro straps inside a neighbour's halo, and at 2 um
+# each file lost the vias on its rail nearest the other.
+set sram_grids [list \
+  register_file fakeregfile_32x46 0.864 \
+  memory {fakeram_256x128 fakeram_256x64} 1.152]
+foreach {grid cells pitch} $sram_grids {
+  define_pdn_grid -name $grid -voltage_domains Core -macro -cells $cells \
+    -orient {R0 R180 MX MY} -halo 0.4
+  add_pdn_stripe -grid $grid -layer M5 -width 0.216 -spacing 0.072 -pitch $pitch -offset 0.400
+  add_pdn_connect -grid $grid -layers {M4 M5} -max_rows 1
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
 
 pdngen
