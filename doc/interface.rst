@@ -292,7 +292,8 @@ both waiting, the write goes first.
    * - 0x0001
      - ``PLL_CFG``
      - aclk
-     - 15:0 PLL configuration; a write is refused while ``PLL_CTL.en`` is 1 or not yet seen at the PLL
+     - 15:0 PLL configuration, passed to the PLL's CFG pins (7:0 feedback divider, 11:8 reference divider, 15:12
+       without a function in the PLL's data); a write is refused while ``PLL_CTL.en`` is 1 or not yet seen at the PLL
    * - 0x0002
      - ``PLL_CTL``
      - aclk

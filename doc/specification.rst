@@ -473,7 +473,9 @@ Reset
 the pclk reset is also asserted, asynchronously, while LOCK is low; it is released only after the synchronized LOCK
 is high and pclk has run 16 cycles, then it reaches every slice through the same number of registers. pclk ready is
 raised at the end of that pipeline and synchronized into aclk, and it falls when LOCK falls. ``ctl_phy_idle`` (and
-the clamp of ``fail_valid``) is asserted asynchronously while the pclk reset is asserted and released on pclk. With
+the clamp of ``fail_valid``) is asserted asynchronously while the pclk reset is asserted and released on pclk, column
+by column: each column's idle synchronizer is cleared from its western neighbour's, so no release path crosses the
+die, and the clamps release 2, 4, 6 and 8 edges after the slice reset, column 0 first. With
 ``test_mode`` = 1 each domain's reset comes straight from ``rst_n`` and the PLL enable is forced to 0; ``rst_n``
 must be asserted across every change of ``test_mode``.
 
@@ -499,8 +501,9 @@ Fail merge
 
 The four east slices are merged east of the PLL into one stream that crosses it; the west merge takes that stream
 with weight ``N_SLICES``/2 against each west slice's 1, round robin, so each slice gets an equal share when all are
-busy. Every column has a register slice. One record a cycle leaves at ``fail_*`` and none is lost under back-pressure.
-The order of records from different slices is free.
+busy. Every column has a register slice, and one more stands midway across the 264 um between the first column and
+the west-end output register. One record a cycle leaves at ``fail_*`` and none is lost under back-pressure. The
+order of records from different slices is free.
 
 Floorplan
 ---------
