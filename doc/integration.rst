@@ -8,25 +8,21 @@ copies mirrored (MX). This note is for the chip integrator. Ports and registers 
 Views
 -----
 
-``make handoff`` builds every view from the repository; none of them is committed.
+The slice's views are built by ``make route-slice slice-views slice-gds``; none of them is committed. The top's
+GDS, abstract and timing models have no make stage yet, so today the block is handed over as its routed database
+(``build/top/7_route.odb`` and ``.def``) with the views below.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - GDS of the block
-     - ``build/top/final.gds``
-   * - block abstract
-     - ``build/top/evora_apg.lef``
-   * - block timing model (SS, TT, FF)
-     - ``build/top/evora_apg_{ss,tt,ff}.lib``
-   * - slice abstract and timing models
-     - ``build/slice/apg_slice.lef``, ``build/slice/apg_slice_{ss,tt,ff}.lib``
+   * - slice GDS, abstract and timing models
+     - ``build/slice/final.gds``, ``build/slice/apg_slice.lef``, ``build/slice/apg_slice_{ss,tt,ff}.lib``
    * - PLL views
      - ``views/apg_pll.lef``, ``views/apg_pll_{ss,tt,ff}.lib``, model ``tb/models/apg_pll.sv``
    * - netlists and parasitics
-     - ``build/slice/final.v``, ``build/top/final.v``, ``build/*/final.spef``
+     - ``build/slice/final.v``, ``build/slice/final.spef``, ``build/top/7_route.v``, ``build/top/7_route.spef``
    * - constraints
      - ``constraints/evora_apg.func.sdc``, ``constraints/evora_apg.shift.sdc``
    * - partition budgets
