@@ -20,7 +20,7 @@ Figures come from commit STATUS_COMMIT and the runs named in each row (`runs/run
 | 1.2 GHz at SS 0.63 V 100 C with 5% OCV, slice | routed: setup +63.4 ps, hold +11.6 ps; sign-off timing at SS, TT, FF in both modes passed on the layout before the grid change | `make route-slice`; `signoff run signoff/apg_slice.toml` (full_slice) | met in the flow; sign-off to repeat |
 | 1.2 GHz at SS with OCV, top | routed: setup +28.1 ps, hold +9.2 ps, 0 router violations; sign-off timing passes functional mode at every corner, fails shift mode | `make route-top`; partial sign-off (timing only) | functional met, shift open |
 | Sequencer loop in one cycle, microcode read included | +90.7 ps on the routed slice (bank 1 read to bank 0 address) | `build/slice/7_route.loop.rpt` | met |
-| Read data at the PHY port to the branch: at most 4 cycles | 4 | both benches, `FIGURE fail_to_branch_cycles` | met |
+| Read data at the PHY port to the branch: at most 4 cycles | 4; on the routed slice its stages have +124.1 ps (port to input register), +133.1 (compare and reduce), +237.9 (transport) and +185.3 ps (branch to the microcode address) | both benches, `FIGURE fail_to_branch_cycles`; a timing query on `build/slice/7_route.odb` | met |
 | 512 bits checked per cycle on 32 DUTs | 64 a slice, 512 at the top | benches, `FIGURE checked_bits_per_cycle` | met |
 | One instruction a cycle | 0 bubbles | benches, `FIGURE seq_bubbles` | met |
 | Slice utilization 62% | 62.7% (routed; plan's definition) | `make utilization-slice` | met |
