@@ -4,4 +4,5 @@ slice-vmem-r0,apg_slice,gds,72.5,0.0,14.5,0,0,2086.2,62.8,make route-slice slice
 slice-clean-r1,apg_slice,gds,72.5,0.0,14.5,0,0,2086.2,62.8,make clean-slice; make SLICE_THREADS=8 route-slice slice-views slice-gds equiv-slice scan-check-slice scan-sim-slice vt-slice utilization-slice floorplan-check-slice picture-slice
 top-first,evora_apg,route,-227.7,-5300.0,6.5,,0,2245.0,,make route-top
 top-causes,evora_apg,route,28.1,0.0,9.2,,0,2408.3,,make route-top
+slice-grid-sparse,apg_slice,gds,47.0,0.0,11.1,0,0,2077.9,62.7,make route-slice slice-views slice-gds
 slice-grid,apg_slice,gds,63.4,0.0,11.6,0,0,2077.1,62.7,make route-slice slice-views slice-gds

@@ -17,7 +17,7 @@ Figures come from commit STATUS_COMMIT and the runs named in each row (`runs/run
 
 | target (requirements) | measured | run | state |
 |---|---|---|---|
-| 1.2 GHz at SS 0.63 V 100 C with 5% OCV, slice | routed: setup +63.4 ps, hold +11.6 ps; sign-off timing at SS, TT, FF in both modes passed on the layout before the grid change | `make route-slice`; `signoff run signoff/apg_slice.toml` (full_slice) | met in the flow; sign-off to repeat |
+| 1.2 GHz at SS 0.63 V 100 C with 5% OCV, slice | routed: setup +63.4 ps, hold +11.6 ps; sign-off slack (extracted, both modes, three corners): setup +65.7 ps at SS, hold +10.9 ps at FF | `make route-slice`; `signoff ... --only ...,slack,electrical` (ir_slice_m) | met |
 | 1.2 GHz at SS with OCV, top | routed: setup +28.1 ps, hold +9.2 ps, 0 router violations; sign-off timing passes functional mode at every corner, fails shift mode | `make route-top`; partial sign-off (timing only) | functional met, shift open |
 | Sequencer loop in one cycle, microcode read included | +90.7 ps on the routed slice (bank 1 read to bank 0 address) | `build/slice/7_route.loop.rpt` | met |
 | Read data at the PHY port to the branch: at most 4 cycles | 4; on the routed slice its stages have +124.1 ps (port to input register), +133.1 (compare and reduce), +237.9 (transport) and +185.3 ps (branch to the microcode address) | both benches, `FIGURE fail_to_branch_cycles`; a timing query on `build/slice/7_route.odb` | met |
@@ -28,7 +28,7 @@ Figures come from commit STATUS_COMMIT and the runs named in each row (`runs/run
 | Outline 4.5:1, fixed at RTL freeze | 1,080 x 240.03 um; slices 130.032 x 90.72 um | `build/top/1_floorplan.rpt` | RTL freeze not declared |
 | Clock insertion from CLKOUT at most 650 ps, skew at most 120 ps | 439 to 500 ps at the spine registers, about 61 ps of skew (flow figures at SS) | `build/top/7_route.latency.rpt` | flat script across levels pending |
 | SLVT at most 25% of cells a level | slice 8.4%, top 7.4% | `make vt-slice`; `build/top/7_route.rpt` | met |
-| Static IR at most 2% (sum over levels), VDD and VDDPLL | slice 0.41% (2.9 mV) on VDD; top not analysed | `signoff ... --only grid,power,ir` (ir_slice_m) | top and sum pending |
+| Static IR at most 2% (sum over levels), VDD and VDDPLL | slice 0.41% on VDD, 0.38% on VSS (sign-off adds the stated SRAM power to each memory's own Liberty power, so these are pessimistic); top not analysed | `signoff ... --only grid,power,ir` (ir_slice_m) | top and sum pending |
 | PHY 290 ps, fail link 415 ps, AXI4-Lite 750 ps | constrained at the mean clock arrival; met in functional mode in the top's partial sign-off | partial sign-off of the routed top | whole run pending |
 | PLL CFG/EN setup 120 ps and hold 40 ps to REFCLK in flat timing | not run | | pending |
 | Cells, about 270,000 as placed | 142,246 standard cells (slice 15,672 x 8, top 16,870), 173,202 with taps | `build/slice/7_route.rpt`, `build/top/7_route.rpt` | `N_SLICES` = 8 |
