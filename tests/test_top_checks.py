@@ -1,0 +1,50 @@
+"""The top's own checks fail on the bad inputs in tests/cases and pass on the routed design where it is built."""
+
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+TOP_DEF = ROOT / "build" / "top" / "7_route.def"
+SLICE_LEF = ROOT / "build" / "slice" / "apg_slice.lef"
+
+
+def channels(*arguments):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "channels.py"), *map(str, arguments)],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_channels_fail_on_a_wide_channel_and_a_wrong_orientation():
+    case = CASES / "channels"
+    code, output = channels("--def", case / "wide_channel.def", "--lef", case / "slice.lef")
+    assert code == 1, output
+    for line in (case / "expected.txt").read_text().splitlines():
+        assert line in output, f"missing {line!r} in:\n{output}"
+
+
+def test_channels_fail_without_the_abstract():
+    code, output = channels("--def", CASES / "channels" / "wide_channel.def", "--lef", CASES / "channels" / "none.lef")
+    assert code == 1 and "FAIL" in output, output
+
+
+@pytest.mark.skipif(not TOP_DEF.exists() or not SLICE_LEF.exists(), reason="needs the routed top and the slice abstract")
+def test_channels_pass_on_the_routed_top():
+    code, output = channels("--def", TOP_DEF, "--lef", SLICE_LEF)
+    assert code == 0, output
+
+
+@pytest.mark.skipif(shutil.which("laypnr") is None or not TOP_DEF.exists(), reason="needs the router and the routed top")
+def test_clock_flat_fails_on_a_tight_insertion_limit(tmp_path):
+    environment = dict(os.environ, CORNER="ss", INSERTION_LIMIT_PS="100", THREADS="4", WORK_DIR=str(tmp_path))
+    result = subprocess.run(["laypnr", "-exit", str(ROOT / "scripts" / "clock_flat.tcl")], capture_output=True,
+                            text=True, cwd=ROOT, env=environment, timeout=120)
+    output = result.stdout + result.stderr
+    assert result.returncode != 0, output
+    for line in (CASES / "clock_flat" / "expected.txt").read_text().splitlines():
+        assert line in output, f"missing {line!r} in:\n{output}"
