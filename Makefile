@@ -7,6 +7,7 @@ all: route-slice
 include tools/tools.mk
 include mk/slice.mk
 include mk/top.mk
+include mk/checks.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
@@ -45,7 +46,7 @@ gate-top: route-top
 	python3 scripts/flow_gate.py evora_apg $(TOP_BUILD)/7_route.rpt $(TOP_BUILD)/7_route.drc.rpt
 
 # the flow at full size, with the project's own checks
-ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-slice gate-slice route-top gate-top
+ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-slice gate-slice route-top gate-top channels-top
 
 # what every landing runs
 ci: test lock fn-slice fn-top ci-flow early-slice early-top

@@ -24,13 +24,13 @@ Figures come from commit STATUS_COMMIT and the runs named in each row (`runs/run
 | 512 bits checked per cycle on 32 DUTs | 64 a slice, 512 at the top | benches, `FIGURE checked_bits_per_cycle` | met |
 | One instruction a cycle | 0 bubbles | benches, `FIGURE seq_bubbles` | met |
 | Slice utilization 62% | 62.7% (routed; plan's definition) | `make utilization-slice` | met |
-| Channels between slices at most 12 um | 10.368 um as set by the floorplan | no own script yet | pending |
+| Channels between slices at most 12 um | 10.368 um, all six | `make channels-top` | met |
 | Outline 4.5:1, fixed at RTL freeze | 1,080 x 240.03 um; slices 130.032 x 90.72 um | `build/top/1_floorplan.rpt` | RTL freeze not declared |
-| Clock insertion from CLKOUT at most 650 ps, skew at most 120 ps | 439 to 500 ps at the spine registers, about 61 ps of skew (flow figures at SS) | `build/top/7_route.latency.rpt` | flat script across levels pending |
+| Clock insertion from CLKOUT at most 650 ps, skew at most 120 ps | flat over both levels: insertion 297 to 498 ps at SS, 174 to 298 ps at FF; skew 200.5 ps at SS and 124.0 ps at FF, counting the slices' SRAM clock pins and the derate spread | `make clock-flat` | insertion met, skew missed |
 | SLVT at most 25% of cells a level | slice 8.4%, top 7.4% | `make vt-slice`; `build/top/7_route.rpt` | met |
 | Static IR at most 2% (sum over levels), VDD and VDDPLL | slice 0.41% on VDD, 0.38% on VSS (sign-off adds the stated SRAM power to each memory's own Liberty power, so these are pessimistic); top not analysed | `signoff ... --only grid,power,ir` (ir_slice_m) | top and sum pending |
 | PHY 290 ps, fail link 415 ps, AXI4-Lite 750 ps | constrained at the mean clock arrival; met in functional mode in the top's partial sign-off | partial sign-off of the routed top | whole run pending |
-| PLL CFG/EN setup 120 ps and hold 40 ps to REFCLK in flat timing | not run | | pending |
+| PLL CFG/EN setup 120 ps and hold 40 ps to REFCLK in flat timing | setup +9630 ps, hold +22.2 ps at FF (flat, both levels' parasitics) | `make clock-flat` | met; flat pclk setup and hold still open |
 | Cells, about 270,000 as placed | 142,246 standard cells (slice 15,672 x 8, top 16,870), 173,202 with taps | `build/slice/7_route.rpt`, `build/top/7_route.rpt` | `N_SLICES` = 8 |
 
 `N_SLICES` is 8. Synthesis gives 13,213 cells a slice and 9,315 at the top, so eight slices come to about 142,000
@@ -61,8 +61,7 @@ levels, and the flow of both levels through detailed routing with 0 router viola
 abstract, timing views, equivalence proof and scan shift simulation.
 
 Open: RTL freeze; a whole sign-off run of the top and a recorded one of the slice; the top's GDS and views; flat
-timing across both levels with the PLL pins; the flat clock insertion and skew script; the IR sum over the levels;
-the channel-width script; the PHY clocking case above. Each is listed in `signoff/pending`.
+pclk timing and skew across both levels; the IR sum over the levels; the PHY clocking case above. Each is listed in `signoff/pending`.
 
 ## Using the repository
 
