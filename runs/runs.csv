@@ -6,3 +6,5 @@ top-first,evora_apg,route,-227.7,-5300.0,6.5,,0,2245.0,,make route-top
 top-causes,evora_apg,route,28.1,0.0,9.2,,0,2408.3,,make route-top
 slice-grid-sparse,apg_slice,gds,47.0,0.0,11.1,0,0,2077.9,62.7,make route-slice slice-views slice-gds
 slice-grid,apg_slice,gds,63.4,0.0,11.6,0,0,2077.1,62.7,make route-slice slice-views slice-gds
+ci-9286c11,apg_slice,gds,63.4,0.0,11.6,0,0,2077.1,62.7,make ci (clean checkout)
+ci-9286c11,evora_apg,route,33.2,0.0,6.7,,0,2357.8,,make ci (clean checkout)

@@ -12,13 +12,14 @@ The design is **not signed off**. What is met and what is open is in the table b
 
 ## Targets
 
-Figures come from commit STATUS_COMMIT and the runs named in each row (`runs/runs.csv`; logs are rebuilt under
-`build/`, which is never committed).
+Flow figures come from a clean checkout of commit 9286c11 built by `make ci` (run `ci-9286c11` in `runs/runs.csv`;
+later commits change documents and checks only). Sign-off, mutant and flat-clock figures come from the runs named
+in each row, on builds of the same sources. Logs are rebuilt under `build/`, which is never committed.
 
 | target (requirements) | measured | run | state |
 |---|---|---|---|
-| 1.2 GHz at SS 0.63 V 100 C with 5% OCV, slice | routed: setup +63.4 ps, hold +11.6 ps; sign-off slack (extracted, both modes, three corners): setup +65.7 ps at SS, hold +10.9 ps at FF | `make route-slice`; `signoff ... --only ...,slack,electrical` (ir_slice_m) | met |
-| 1.2 GHz at SS with OCV, top | routed: setup +28.1 ps, hold +9.2 ps, 0 router violations; sign-off timing passes functional mode at every corner, fails shift mode | `make route-top`; partial sign-off (timing only) | functional met, shift open |
+| 1.2 GHz at SS 0.63 V 100 C with 5% OCV, slice | placed +50.8 ps; routed: setup +63.4 ps, hold +11.6 ps; sign-off slack (extracted, both modes, three corners): setup +65.7 ps at SS, hold +10.9 ps at FF | `make route-slice`; `signoff ... --only ...,slack,electrical` (ir_slice_m) | met |
+| 1.2 GHz at SS with OCV, top | placed +66.0 ps; routed: setup +33.2 ps, hold +6.7 ps, 0 router violations; sign-off timing passes functional mode at every corner, fails shift mode | `make route-top`; partial sign-off (timing only) | functional met, shift open |
 | Sequencer loop in one cycle, microcode read included | +90.7 ps on the routed slice (bank 1 read to bank 0 address) | `build/slice/7_route.loop.rpt` | met |
 | Read data at the PHY port to the branch: at most 4 cycles | 4; on the routed slice its stages have +124.1 ps (port to input register), +133.1 (compare and reduce), +237.9 (transport) and +185.3 ps (branch to the microcode address) | both benches, `FIGURE fail_to_branch_cycles`; a timing query on `build/slice/7_route.odb` | met |
 | 512 bits checked per cycle on 32 DUTs | 64 a slice, 512 at the top | benches, `FIGURE checked_bits_per_cycle` | met |
@@ -27,11 +28,11 @@ Figures come from commit STATUS_COMMIT and the runs named in each row (`runs/run
 | Channels between slices at most 12 um | 10.368 um, all six | `make channels-top` | met |
 | Outline 4.5:1, fixed at RTL freeze | 1,080 x 240.03 um; slices 130.032 x 90.72 um | `build/top/1_floorplan.rpt` | RTL freeze not declared |
 | Clock insertion from CLKOUT at most 650 ps, skew at most 120 ps | flat over both levels: insertion 297 to 498 ps at SS, 174 to 298 ps at FF; skew 200.5 ps at SS and 124.0 ps at FF, counting the slices' SRAM clock pins and the derate spread | `make clock-flat` | insertion met, skew missed |
-| SLVT at most 25% of cells a level | slice 8.4%, top 7.4% | `make vt-slice`; `build/top/7_route.rpt` | met |
+| SLVT at most 25% of cells a level | slice 8.4%, top 9.7% | `make vt-slice`; `build/top/7_route.rpt` | met |
 | Static IR at most 2% (sum over levels), VDD and VDDPLL | slice 0.41% on VDD, 0.38% on VSS (sign-off adds the stated SRAM power to each memory's own Liberty power, so these are pessimistic); top not analysed | `signoff ... --only grid,power,ir` (ir_slice_m) | top and sum pending |
 | PHY 290 ps, fail link 415 ps, AXI4-Lite 750 ps | constrained at the mean clock arrival; met in functional mode in the top's partial sign-off | partial sign-off of the routed top | whole run pending |
 | PLL CFG/EN setup 120 ps and hold 40 ps to REFCLK in flat timing | setup +9630 ps, hold +22.2 ps at FF (flat, both levels' parasitics) | `make clock-flat` | met; flat pclk setup and hold still open |
-| Cells, about 270,000 as placed | 142,246 standard cells (slice 15,672 x 8, top 16,870), 173,202 with taps | `build/slice/7_route.rpt`, `build/top/7_route.rpt` | `N_SLICES` = 8 |
+| Cells, about 270,000 as placed | 142,339 standard cells (slice 15,672 x 8, top 16,963), 173,295 with taps | `build/slice/7_route.rpt`, `build/top/7_route.rpt` | `N_SLICES` = 8 |
 
 `N_SLICES` is 8. Synthesis gives 13,213 cells a slice and 9,315 at the top, so eight slices come to about 142,000
 cells as placed and four to about 80,000; eight is the nearer to the estimate of 270,000 and needs no cut in
