@@ -49,6 +49,6 @@ gate-top: route-top
 ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-slice gate-slice route-top gate-top channels-top
 
 # what every landing runs
-ci: test lock fn-slice fn-top ci-flow early-slice early-top
+ci: lock fn-slice fn-top ci-flow early-slice early-top test
 
 clean: clean-slice clean-top

@@ -68,7 +68,7 @@ pclk timing and skew across both levels; the IR sum over the levels; the PHY clo
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and view tests, both benches, sign-off's lock, design and bench items at both levels, the flow at full size with the project's own checks, and the early constraint checks |
+| `make ci` | the test command: sign-off's lock, design, bench and mutants items at both levels, the flow at full size with the project's own checks, the early constraint checks, then the model, view and check tests and both benches (the tests of the layout checks need the routed layouts, so they come last) |
 | `make test` | model tests and both benches only |
 | `make route-slice slice-views slice-gds` | the slice from RTL to GDS and its abstract and timing views |
 | `make route-top` | the top from RTL to routing, around the slice's views |
