@@ -13,7 +13,7 @@ The design is **not signed off**. What is met and what is open is in the table b
 ## Targets
 
 Flow figures come from a clean checkout of commit 9286c11 built by `make ci` (run `ci-9286c11` in `runs/runs.csv`;
-later commits change documents and checks only). Sign-off, mutant and flat-clock figures come from the runs named
+a clean run of commit 5e57fd6, where CI took 29.5 minutes, gave the same figures). Sign-off, mutant and flat-clock figures come from the runs named
 in each row, on builds of the same sources. Logs are rebuilt under `build/`, which is never committed.
 
 | target (requirements) | measured | run | state |
