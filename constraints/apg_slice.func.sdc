@@ -82,9 +82,16 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
-# asynchronous clamp
+# idle clamp
 # ctl_phy_idle forces the PHY outputs and fail_valid to idle through gates
-# after their registers, whatever pclk does. It is bounded to one period and
-# has no hold check, since it has no clock.
-set_max_delay 833.333 -ignore_clock_latency -from [get_ports ctl_phy_idle]
-set_false_path -hold -from [get_ports ctl_phy_idle]
+# after their registers. At the top it comes from a column's idle synchronizer
+# on pclk: it asserts at once with that synchronizer's clear and is released
+# on a pclk edge. It gets the spine edge's input budget. The release changes
+# no output, since the registers behind the gates still hold the idle vector
+# and no fail record is pending then, so it is given two cycles as at the top.
+# An assertion in the top's RTL checks that no PHY output and no fail_valid
+# changes as a clamp releases.
+set_input_delay {*}$outside -max 333.333 [get_ports ctl_phy_idle]
+set_input_delay {*}$outside -min 0 [get_ports ctl_phy_idle]
+set_multicycle_path 2 -setup -from [get_ports ctl_phy_idle]
+set_multicycle_path 1 -hold -from [get_ports ctl_phy_idle]

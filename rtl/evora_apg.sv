@@ -414,12 +414,14 @@ module evora_apg
   end
 
   // idle clamp release
-  // The constraints give the release two cycles, since it changes no PHY pin:
-  // the slices' PHY output registers still hold the idle vector then.
+  // The constraints give the release two cycles, since it changes no PHY pin
+  // and no fail_valid: the slices' PHY output registers still hold the idle
+  // vector then, and no fail record is pending.
   for (genvar s = 0; s < N_SLICES; s++) begin : gen_release_check
     assert property (@(posedge pclk) disable iff (test_mode)
       $fell(col_idle[s/2]) |-> $stable({slice_ce_n[s], slice_cle[s], slice_ale[s], slice_we_n[s], slice_re_n[s],
-                                        slice_wp_n[s], slice_dq_out[s], slice_dq_oe[s], slice_strobe[s]}));
+                                        slice_wp_n[s], slice_dq_out[s], slice_dq_oe[s], slice_strobe[s],
+                                        fail_slice_valid[s]}));
   end
 
   // absent slices show the idle vector
