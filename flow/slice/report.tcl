@@ -1,4 +1,4 @@
-# Stage reports: outline, utilization, cells, Vt shares, timing, sequencer loop
+# Stage reports: outline, utilization, cells, Vt shares, timing, sequencer loop, clock arrivals
 
 # cells by class
 # Utilization counts standard cells (taps, ties, clock and repair buffers
@@ -114,4 +114,52 @@ proc report_sequencer_loop {file} {
   }
   report_checks -path_delay max -from $clocks -to $addresses -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $file
+}
+
+# pclk at the flops and at the SRAMs
+# Late arrivals at the slow corner. Returns the flops' count, earliest, mean
+# and latest arrival, then each SRAM clock pin with its arrival. A regfile's
+# wclk launches nothing, so the tool counts it as no register clock; the
+# SRAMs' pins are taken as those that pclk reaches.
+proc clock_pin_arrivals {} {
+  set flops {}
+  set srams {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set macro [expr {[$master getType] eq "BLOCK"}]
+    if {!$macro && (![$master isSequential] || [string match ICG* [$master getName]])} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$macro && [get_property $pin is_clock]} {
+        lappend srams [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+      } elseif {!$macro && [get_property $pin is_register_clock]} {
+        lappend flops [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  set sum 0.0
+  foreach arrival $flops {
+    set sum [expr {$sum + $arrival}]
+  }
+  set sorted [lsort -real $flops]
+  set figures [list [llength $flops] [lindex $sorted 0] [expr {$sum / max(1, [llength $flops])}] [lindex $sorted end]]
+  return [list $figures $srams]
+}
+
+# SRAM against flop arrival, appended to a stage report
+proc report_clock_arrivals {file} {
+  lassign [clock_pin_arrivals] figures srams
+  lassign $figures count earliest mean latest
+  set channel [open $file a]
+  puts $channel [format "%-34s %d pins, %.1f to %.1f ps, mean %.1f ps" "pclk at flops (slow, late)" \
+    $count $earliest $latest $mean]
+  foreach pair $srams {
+    lassign $pair pin arrival
+    puts $channel [format "  %-32s %.1f ps, %+.1f ps from the flops' mean" $pin $arrival [expr {$arrival - $mean}]]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  puts $channel [format "%-34s %.1f ps" "pclk spread, flops and SRAMs" [expr {$latest - $earliest}]]
+  close $channel
 }
