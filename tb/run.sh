@@ -41,7 +41,7 @@ file_list() {
 compile() {
   local name=$1 top=$2
   echo "build $name ($top)"
-  if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j "$jobs" --top-module "$top" \
+  if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -j "$jobs" --top-module "$top" \
        -f "$build/$name/files.f" -Mdir "$build/$name/obj" -o "V$top" > "$build/$name/build.log" 2>&1; then
     echo "FAIL build $name: see $build/$name/build.log"
     return 1
