@@ -8,3 +8,4 @@ slice-grid-sparse,apg_slice,gds,47.0,0.0,11.1,0,0,2077.9,62.7,make route-slice s
 slice-grid,apg_slice,gds,63.4,0.0,11.6,0,0,2077.1,62.7,make route-slice slice-views slice-gds
 ci-9286c11,apg_slice,gds,63.4,0.0,11.6,0,0,2077.1,62.7,make ci (clean checkout)
 ci-9286c11,evora_apg,route,33.2,0.0,6.7,,0,2357.8,,make ci (clean checkout)
+slice-sramclk,apg_slice,gds,36.2,0.0,11.9,0,0,2102.7,62.9,make route-slice slice-views slice-gds (commit 6aaa317)
