@@ -8,10 +8,7 @@ create_clock -name tclk -period 10000 [get_ports tclk]
 # u_rst.u_pclk_sync, u_rst.u_ready_sync, u_rst.gen_col*.u_idle_sync and
 # u_pllif.u_lock_pclk_sync) have an asynchronous clear, which no scan cell of
 # the kit has. The PLL interface's other refclk registers (u_pllif.cfg_q and
-# u_pllif.u_en_sync) stay out too: the PLL is tested in its own test mode, and
-# its enable is forced to 0 while test_mode is 1, so nothing they hold reaches
-# the PLL here. refclk keeps clocking the refclk registers in this mode.
-create_clock -name refclk -period 10000 [get_ports refclk]
+# u_pllif.u_en_sync) stay out too: the PLL is tested in its own test mode.
 
 # pclk_out forwards the pclk root, which carries tclk in this mode.
 create_generated_clock -name pclk_out -source [get_ports tclk] -master_clock tclk -divide_by 1 [get_ports pclk_out]
@@ -29,6 +26,13 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds refclk low while it shifts, so the refclk registers keep
+# their values and are not timed here. Nothing they hold is seen in this
+# mode: the PLL's enable is forced to 0, and their other loads, the enable's
+# aclk synchronizer, are scan flops that take their scan input. rst_n, timed
+# to tclk here, resets them directly, at no fixed time from a refclk edge.
+set_case_analysis 0 [get_ports refclk]
+
 # port drive and load
 # The specification asks 10 fF on every output in this mode, PHY ones too.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -45,15 +49,6 @@ set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
-
-# tclk and refclk
-# The aclk registers of the PLL interface run on tclk here, and still meet
-# the refclk registers through the enable synchronizers and the CFG capture.
-# rst_n, timed to tclk, resets the refclk registers directly in test mode.
-set_max_delay 833.333 -ignore_clock_latency -from [get_clocks tclk] -to [get_clocks refclk]
-set_max_delay 833.333 -ignore_clock_latency -from [get_clocks refclk] -to [get_clocks tclk]
-set_false_path -hold -from [get_clocks tclk] -to [get_clocks refclk]
-set_false_path -hold -from [get_clocks refclk] -to [get_clocks tclk]
 
 # PLL lock
 set lock_sync_pins [get_pins {u_pllif.u_lock_aclk_sync.meta_q*/D u_pllif.u_lock_pclk_sync.*/RESETN}]

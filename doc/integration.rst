@@ -64,5 +64,6 @@ Test
 
 There are 36 scan chains: four in each slice (``scan_in``/``scan_out`` bits 4\ *s* to 4\ *s* + 3 for slice
 *s*) and four in the spine (bits 32 to 34 on pclk, 35 on aclk). In shift mode (``test_mode`` = 1, ``scan_en`` = 1)
-both clock muxes select ``tclk`` at 100 MHz. The scan flops invert at every stage. ``rst_n`` must be asserted across
-every change of ``test_mode``.
+both clock muxes select ``tclk`` at 100 MHz. ``refclk`` must be held low while shifting: the PLL interface's refclk
+registers are not on the chains, and shift-mode timing assumes they keep their values. The scan flops invert at every
+stage. ``rst_n`` must be asserted across every change of ``test_mode``.

@@ -541,6 +541,13 @@ it, and that column's spine registers. The spine registers are balanced to the s
 view. The budget is 650 ps of insertion from CLKOUT (trunk 350, slice 250, margin 50) and 120 ps of skew over all
 slices and the spine. aclk has its own tree at the west end, where its mux stands.
 
+Insertion and skew are measured flat across both levels, with each level's extracted parasitics, at the slow and at
+the fast corner, one corner at a time. Insertion is the rising-edge arrival of pclk from CLKOUT at a clock pin. Skew
+is the global skew of the tree: the latest less the earliest insertion at that corner, over every register clock pin
+and every SRAM clock pin in the slices and the spine, without the on-chip-variation derates, since the slack of every
+path already carries them. The derated spread (late arrivals at +5% less early arrivals at -5%) is reported beside
+it.
+
 Partition budgets
 -----------------
 
@@ -567,7 +574,9 @@ Test
 
 Every register is a scan flop except the reset synchronizers and the refclk registers of ``apg_pllif`` (the CFG
 capture, the EN synchronizer and the refclk reset synchronizer, about 20 flops). The PLL is tested in its own test
-mode and its enable is forced to 0 in shift mode, so these registers only ever hold their reset values there.
+mode and its enable is forced to 0 in test mode, so nothing these registers hold is seen while shifting. The tester
+holds ``refclk`` low while it shifts, and these registers then keep their values; ``rst_n`` resets them directly in
+test mode. Shift-mode timing is judged with ``refclk`` held so.
 Synthesis infers clock gates (ASAP7 ICG cells) whose test enable comes from ``scan_en``. Plain flops are swapped for
 SDFH scan flops after the floorplan, and the chains are stitched by location after global placement: four in each
 slice and four in the spine (three pclk, one aclk). No chain crosses a clock domain or a partition edge, and none

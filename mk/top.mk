@@ -11,6 +11,7 @@ TOP := evora_apg
 TOP_SYN := build/syn/$(TOP)
 TOP_BUILD := build/top
 TOP_SDC ?= constraints/evora_apg.func.sdc
+TOP_SHIFT_SDC ?= constraints/evora_apg.shift.sdc
 TOP_THREADS ?= 8
 TOP_SYNTH_SCRIPT ?= tools/synth_top.tcl
 
@@ -29,7 +30,8 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 TOP_PLL_VIEWS := views/apg_pll.lef views/apg_pll_ss.lib views/apg_pll_ff.lib
 TOP_COMMON := flow/common/platform.tcl
 TOP_LAYOUT_COMMON := $(TOP_COMMON) flow/top/session.tcl flow/top/report.tcl $(TOP_PLL_VIEWS) $(TOP_SLICE_VIEWS)
-TOP_ENV = DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) SLICE_DIR=$(TOP_SLICE_DIR) THREADS=$(TOP_THREADS)
+TOP_ENV = DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
+  SLICE_DIR=$(TOP_SLICE_DIR) THREADS=$(TOP_THREADS)
 
 # Each stage runs when the content of its inputs changes, not their dates,
 # as in the slice's flow: a stage's .inputs file holds the hashes of its
@@ -99,9 +101,11 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.inputs
 fp-top: $(TOP_BUILD)/1_floorplan.odb
 
 # later stages, each from the checkpoint before it
+# Once the tree is built, the shift-mode constraints are timed beside the
+# functional ones.
 define top_next_stage
 $(TOP_BUILD)/$(2).inputs: $(TOP_BUILD)/$(1).odb top-force
-	$$(call top_inputs,$$@,$$< $(TOP_SDC) flow/top/$(3).tcl $(TOP_LAYOUT_COMMON),$$(LAYOUT_VERSION))
+	$$(call top_inputs,$$@,$$< $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/$(3).tcl $(TOP_LAYOUT_COMMON),$$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/$(2).odb: $(TOP_BUILD)/$(2).inputs
 	$$(call top_stage,flow/top/$(3).tcl,$(TOP_BUILD)/$(2).log)

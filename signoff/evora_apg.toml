@@ -97,25 +97,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, released through one synchronizer per clock; the test-mode bypass muxes are kit cells, so in this mode rst_n reaches the synchronizers alone"
 
-# In test mode rst_n, timed to tclk, resets the refclk registers directly.
-# Those registers stay out of the scan chains and keep refclk in shift mode
-# (the shift-mode constraints list them): the PLL is tested in its own test
-# mode, and its enable is forced to 0 while test_mode is 1, so their values
-# do not reach it.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_rst.u_refclk_sync*"]
-modes = ["shift"]
-reason = "asynchronous assertion of the refclk reset synchronizer, which refclk clocks in every mode"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_pllif.cfg_q*", "u_pllif.u_en_sync*"]
-modes = ["shift"]
-reason = "the refclk registers stay out of the scan chains and take rst_n directly in test mode, where the PLL enable is forced to 0"
-
 # scan
 # Every register but those listed in the shift-mode constraints is swapped
 # for its scan twin and chained in the layout.

@@ -60,15 +60,22 @@ proc add_buffer {name master x y input group_name} {
 # pclk root and its sinks
 # The mux at the PLL's CLKOUT pin is the root. Each sink is sorted into the
 # group whose tap will feed it: a slice by its column, a register by its
-# region, a clock gate by where it stands, and pclk_out with the west end.
+# region, a clock gate by where it stands, and pclk_out, through the port
+# buffer that placement gave it, with the west end.
 set mux [$block findInst u_clk.u_pclk_mux.u_mux]
 set root_net [[$mux findITerm Y] getNet]
 lassign [box_um $mux] mux_x1 mux_y1 mux_x2 mux_y2
 set west_x2 [lindex [group_box west] 2]
+set out_port [$block findBTerm pclk_out]
+set out_buffer ""
+if {[$out_port getNet] ne $root_net} {
+  set out_buffer [[[$out_port getNet] getFirstOutput] getInst]
+}
 set sinks [dict create]
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} continue
   set inst [$iterm getInst]
+  if {$inst eq $out_buffer} continue
   if {[[$inst getMaster] getName] eq "apg_slice"} {
     regexp {gen_slice\\?\[(\d+)\\?\]} [$inst getName] -> index
     dict lappend sinks slice[expr {$index / 2}] $iterm
@@ -89,7 +96,6 @@ foreach iterm [$root_net getITerms] {
   }
   dict lappend sinks $name $iterm
 }
-set out_port [$block findBTerm pclk_out]
 
 # trunk
 # A root buffer beside the mux drives the two quarter points of the slice
@@ -131,8 +137,13 @@ while {$x > $west_x2 + 50.0} {
   incr index
 }
 set west_tap [add_buffer pclk_tap_west $tap_master [expr {$west_x2 - 4.0}] $spine_middle $net west]
-$out_port disconnect
-$out_port connect $west_tap
+if {$out_buffer ne ""} {
+  [$out_buffer findITerm A] disconnect
+  [$out_buffer findITerm A] connect $west_tap
+} else {
+  $out_port disconnect
+  $out_port connect $west_tap
+}
 dict set tap_nets west $west_tap
 dict set tap_nets pll_interface $trunk
 
@@ -372,7 +383,6 @@ while {$excess > 10.0 && $trunk_added < 10} {
 }
 puts $balance "trunk delay buffers ahead of the quarter points: $trunk_added"
 balance_groups second
-close $balance
 
 # The trunk, the delays and the leaf trees stay as balanced.
 foreach inst [$block getInsts] {
@@ -383,13 +393,123 @@ foreach inst [$block getInsts] {
   }
 }
 
-# repair on the built tree
-# Hold keeps 15 ps in hand, as in the slice; scan_en is freed for it, so
-# that the chains are covered too.
+# setup repair on the built tree
+# Setup is repaired with the functional constraints alone; shift mode, at
+# twelve times the period, is loaded after it. In a trial with both modes
+# loaded, the repair left the functional paths that shift-mode hold misses
+# pass through at their slack, and ended 53 ps short; with the functional
+# mode alone it ended 24 ps over.
 read_top_constraints 1
 estimate_parasitics -placement
 repair_timing -setup
-free_scan_enable
+detailed_placement
+
+# test clock
+# In shift mode tclk reaches the aclk registers through the mux at the west
+# end, but the pclk registers through the mux at the PLL and then the trunk,
+# so at the west end the pclk registers see it two lines of about 450 um
+# later. The crossings and the ports meet both domains there, so tclk takes
+# the same way to the aclk mux: a line of repeaters along the spine's north
+# quarter to the pclk mux, and from its end a second line back west, with
+# repeaters where the trunk's west line has them. The shared line then
+# counts once in every check between the two domains, and the two lines'
+# wires are estimated alike. Functional clocks pass neither line. The
+# buffers that repair had put on tclk are removed first.
+set aclk_mux [$block findInst u_clk.u_aclk_mux.u_mux]
+set tclk_ends [list [$mux findITerm B1] [$aclk_mux findITerm B1]]
+set tclk_net [[$block findBTerm tclk] getNet]
+set old_buffers {}
+set nets [list $tclk_net]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {$iterm ni $tclk_ends} {
+      error "cts: tclk reaches [$inst getName], not only the two clock muxes"
+    }
+  }
+}
+foreach iterm $tclk_ends {
+  $iterm disconnect
+}
+set old_nets [lmap inst $old_buffers {[$inst findITerm Y] getNet}]
+foreach inst $old_buffers {
+  odb::dbInst_destroy $inst
+}
+foreach net $old_nets {
+  odb::dbNet_destroy $net
+}
+
+set tclk_y [expr {$spine_top - ($spine_top - $spine_y) / 8}]
+set net $tclk_net
+set x [expr {$west_x2 + 50.0}]
+set index 0
+while {$x < $mux_x1 - 50.0} {
+  set net [add_buffer tclk_east_$index $tap_master $x $tclk_y $net ""]
+  set x [expr {$x + 100.0}]
+  incr index
+}
+[lindex $tclk_ends 0] connect $net
+set index 0
+foreach repeater $repeaters {
+  set net [add_buffer tclk_west_$index $tap_master [lindex $repeater 0] [expr {$tclk_y - 2.0}] $net ""]
+  incr index
+}
+[lindex $tclk_ends 1] connect $net
+detailed_placement
+
+# The aclk tree and the pclk trunk's west end still differ, so the earlier
+# of the two muxes takes delay buffers at its tclk input until the aclk
+# registers' mean arrival of tclk lies within 10 ps of the west end's pclk
+# registers', at the slow corner.
+proc tclk_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene shift_slow -digits 3 $pin]
+    if {![regexp {\(tclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "cts: no tclk arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + ($early + $late) / 2}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+read_shift_constraints -placement
+set aclk_pins [register_clock_pins $aclk_root]
+set west_pins [register_clock_pins [$block findNet pclk_leaf_west_out]]
+set tclk_added 0
+for {set index 0} {$index < 40} {incr index} {
+  set gap [expr {[tclk_arrival $aclk_pins] - [tclk_arrival $west_pins]}]
+  if {abs($gap) <= 10.0} break
+  if {$gap < 0} {
+    add_delay [lindex $tclk_ends 1] tclk_delay_aclk_$index
+  } else {
+    add_delay [lindex $tclk_ends 0] tclk_delay_pclk_$index
+  }
+  incr tclk_added
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+puts $balance [format "tclk: %d delay buffers, aclk registers less the west end's pclk registers %.1f ps" \
+  $tclk_added [expr {[tclk_arrival $aclk_pins] - [tclk_arrival $west_pins]}]]
+close $balance
+foreach inst [$block getInsts] {
+  if {[string match tclk_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# hold repair
+# Both modes are timed, so it covers the chains and the crossings that tclk
+# clocks in shift mode. Hold keeps 15 ps in hand, as in the slice.
+read_top_constraints 1
+read_shift_constraints -placement
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
@@ -398,5 +518,6 @@ estimate_parasitics -placement
 read_top_constraints 1
 save_top_checkpoint 6_cts
 report_stage 6_cts
+report_shift_mode $build_dir/6_cts.rpt
 report_clock_skew -digits 1 >> $build_dir/6_cts.rpt
 report_clock_latency -include_internal_latency -digits 1 > $build_dir/6_cts.latency.rpt

@@ -4,6 +4,16 @@ source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/report.tcl
 load_top_checkpoint 4_scan_stitch
 
+# port buffers
+# Every port that switches gets a buffer of its own beside its pin, in the
+# port bands along the PHY edges and behind the west edge, so that no port
+# meets a slice pin or the spine's logic directly; pclk_out keeps its buffer
+# when the tree takes it over. The clock inputs aclk and refclk are left to
+# their trees, and test_mode and scan_en, which case analysis holds in both
+# modes, to the repair below. A plain buffer serves, not the delay cell that
+# would be chosen by default.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_$primary_tag
+
 # electrical repair
 # Slew, capacitance and fanout; this also builds the scan_en and test_mode
 # trees and buffers the long wires between the west end and the slices.

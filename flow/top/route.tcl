@@ -5,18 +5,22 @@ source [file dirname [info script]]/report.tcl
 load_top_checkpoint 6_cts 1
 
 # global route and repair
-# Hold is repaired with scan_en free, as after the tree, but with 25 ps in
-# hand rather than 15: from the global routes to sign-off's extraction of the
-# detailed ones, the hold of the fail link's ready input lost 18 ps in a
-# trial. Electrical repair is not run again here: on the routes it also
-# buffers the nets into the slices against switching neighbours, which no
-# limit asks for, and took 10,000 buffers and 200 ps of slack in a trial.
+# The constraints are read again on the routes' estimate, so that the port
+# budgets count from the register nearest the mean arrival as routed, not
+# as seen with no wires when the checkpoint was loaded. As after the tree,
+# setup is repaired in functional mode and hold in both modes, but hold
+# keeps 25 ps in hand rather than 15: from the global routes to sign-off's
+# extraction of the detailed ones, the hold of the fail link's ready input
+# lost 18 ps in a trial. Electrical repair is not run again here: on the
+# routes it also buffers the nets into the slices against switching
+# neighbours, which no limit asks for, and took 10,000 buffers and 200 ps of
+# slack in a trial.
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/7_route.congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
-free_scan_enable
-repair_timing -hold -hold_margin 25
 read_top_constraints 1
+repair_timing -setup
+read_shift_constraints -global_routing
+repair_timing -hold -hold_margin 25
 detailed_placement
 check_placement
 global_route -congestion_iterations 50
@@ -39,14 +43,17 @@ check_placement
 
 # extraction and timing
 # The kit has one set of extraction rules; the SPEF is read into each corner
-# by itself, as sign-off does.
+# by itself, as sign-off does, and the constraints are read again on it.
 define_process_corner -ext_model_index 0 $rcx_rules
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/7_route.spef
-foreach corner {slow fast} {
+foreach corner [concat {slow fast} $shift_scenes] {
   read_spef -corner $corner $build_dir/7_route.spef
 }
+read_top_constraints 1
+read_shift_constraints
 save_top_checkpoint 7_route
 report_stage 7_route
+report_shift_mode $build_dir/7_route.rpt
 report_clock_skew -digits 1 >> $build_dir/7_route.rpt
 report_clock_latency -include_internal_latency -digits 1 > $build_dir/7_route.latency.rpt

@@ -6,6 +6,7 @@ source $flow_dir/common/platform.tcl
 set design $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
 set sdc_file $::env(SDC_FILE)
+set shift_sdc_file $::env(SHIFT_SDC_FILE)
 set slice_dir $::env(SLICE_DIR)
 set_thread_count $::env(THREADS)
 
@@ -17,16 +18,20 @@ set slice_libs [dict create slow $slice_dir/apg_slice_ss.lib fast $slice_dir/apg
 
 # libraries and corners
 # Setup is judged at the slow corner; hold repair looks at both.
+proc corner_libs {corner} {
+  global macro_libs pll_libs slice_libs
+  return [concat [cell_libs $corner] $macro_libs [list [dict get $pll_libs $corner] [dict get $slice_libs $corner]]]
+}
+
 proc read_top_views {} {
-  global tech_lef cell_lefs macro_lefs macro_libs pll_lef pll_libs slice_lef slice_libs dont_use_cells
+  global tech_lef cell_lefs macro_lefs pll_lef slice_lef dont_use_cells
   read_lef -tech $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs [list $pll_lef $slice_lef]] {
     read_lef -library $lef
   }
   define_corners slow fast
   foreach corner {slow fast} {
-    foreach lib [concat [cell_libs $corner] $macro_libs \
-                   [list [dict get $pll_libs $corner] [dict get $slice_libs $corner]]] {
+    foreach lib [corner_libs $corner] {
       read_liberty -corner $corner $lib
     }
   }
@@ -65,19 +70,64 @@ proc load_top_checkpoint {stage {tree_built 0}} {
   set_top_wire_values
 }
 
-# The functional constraints hold scan_en at 0, which leaves the scan paths
-# untimed; shift runs at 100 MHz, so setup repair at pclk leaves them so.
-# Hold repair frees scan_en, so that it covers the chains as well.
+# constraints by mode
+# The functional constraints are the mode of commands, at the two corners
+# above.
 proc read_top_constraints {tree_built} {
   set ::clock_tree_built $tree_built
-  read_sdc $::sdc_file
+  read_sdc -mode func $::sdc_file
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
 }
 
-proc free_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
+# The functional constraints hold scan_en and test_mode at 0, so the chains
+# and every path that tclk clocks through the two muxes are timed in shift
+# mode alone. Once the tree is built, that mode is timed beside the
+# functional one, in scenes of its own at both corners, so that repairs
+# cover it too. The scenes need parasitics of their own, and the mode's port
+# budgets follow the registers' mean tclk arrival, so the wires are estimated
+# (-placement or -global_routing) before its constraints are read, unless
+# extracted ones have been read into every scene.
+proc read_shift_constraints {{estimate ""}} {
+  if {![info exists ::shift_scenes]} {
+    set_mode shift
+    foreach corner {slow fast} {
+      define_scene shift_$corner -mode shift -liberty [corner_libs $corner]
+    }
+    set_mode func
+    set ::shift_scenes [list shift_slow shift_fast]
+  }
+  if {$estimate ne ""} {
+    estimate_parasitics $estimate
+  }
+  set ::clock_tree_built 1
+  read_sdc -mode shift $::shift_sdc_file
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
+# worst setup and hold slack of shift mode at each corner, added to a stage's report
+proc report_shift_mode {file} {
+  set channel [open $file a]
+  foreach scene $::shift_scenes {
+    foreach {side check} {max setup min hold} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+          set worst $path
+        }
+      }
+      if {$worst eq ""} {
+        puts $channel [format "%-34s none" "shift $check WNS ($scene)"]
+        continue
+      }
+      puts $channel [format "%-34s %.1f ps (%s to %s)" "shift $check WNS ($scene)" [get_property $worst slack] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    }
+  }
+  close $channel
 }
 
 # checkpoint: odb for the next stage, DEF and netlist for sign-off and pictures
