@@ -133,8 +133,9 @@ set idle_release [get_cells {u_rst.gen_col*.u_idle_sync.sync_q*}]
 # Each column's idle synchronizer releases the clamp of its two slices, which
 # acts through gates after their PHY output registers. The release comes two
 # edges after the column's reset at column 0, and two edges later at each
-# column further east. The registers then still hold their reset
-# value, the idle vector, and a start reaches them only many cycles later,
+# column further east. The registers then hold the idle vector, which
+# they reload from the first edge after the slice reset ends, and a start
+# reaches them only many cycles later,
 # after pclk ready has crossed into aclk and the request has come back. So the
 # release changes no PHY pin, and it is given two cycles. An assertion in the
 # top's RTL checks that no PHY output changes as a clamp releases.

@@ -505,6 +505,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# electrical repair on the built tree
+# Setup repair's new drivers keep the same 20% of slew in hand as at
+# placement.
+read_top_constraints 1
+estimate_parasitics -placement
+repair_design -slew_margin 20
+detailed_placement
+
 # hold repair
 # Both modes are timed, so it covers the chains and the crossings that tclk
 # clocks in shift mode. Hold keeps 15 ps in hand, as in the slice.

@@ -20,8 +20,10 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_$primary_tag
 # test_mode and scan_en are held by case analysis in this mode, which would
 # leave their nets across the die unbuffered; they are freed for it.
 unset_case_analysis [get_ports {test_mode scan_en}]
+# Slew keeps 20% in hand: with none, five routed nets along the spine
+# broke the 320 ps limit by up to 39 ps.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 read_top_constraints 0
 detailed_placement
 improve_placement
