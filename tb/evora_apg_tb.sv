@@ -142,11 +142,13 @@ module evora_apg_tb;
     end
   end
 
+  // refclk_hold stops refclk low, as the tester does while it shifts
+  bit refclk_hold = 1'b0;
   initial begin
     #(refclk_ns / 3.0);
     forever begin
       #(refclk_ns / 2.0);
-      refclk = ~refclk;
+      refclk = refclk_hold ? 1'b0 : ~refclk;
     end
   end
 
@@ -220,10 +222,16 @@ module evora_apg_tb;
   int          reset_edges = 0;
   bit          axi_allowed = 1'b0;
 
+  // While a shift lasts and until the reset after it, a netlist's chains carry scan data through every
+  // register, so its outputs mean nothing: the bus master and the monitors rest.
+  bit          shifting = 1'b0;
+
   // the master drives no valid in reset, and starts again only after a rising edge with rst_n high
   always @(posedge axi_clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_edges <= (reset_edges < 8) ? reset_edges + 1 : reset_edges;
+      axi_allowed <= 1'b0;
+    end else if (shifting) begin
       axi_allowed <= 1'b0;
     end else begin
       reset_edges <= 0;
@@ -644,7 +652,7 @@ module evora_apg_tb;
           fail_check($sformatf("slice %0d PHY line %0d: got %s, expected %s", s, k, phy_text(phy_word[s]),
                                phy_text(expected)));
         end
-      end else if (!armed && phy_word[s] !== IDLE_WORD) begin
+      end else if (!armed && !shifting && phy_word[s] !== IDLE_WORD) begin
         fail_check($sformatf("slice %0d PHY outputs not idle before a start: %s", s, phy_text(phy_word[s])));
       end
       dq_history[s][pcyc % 64] = dq_out[s];
@@ -662,11 +670,11 @@ module evora_apg_tb;
     end
 
     // fail link: a record offered and not taken stays
-    if (link_stalled && rst_n && !(fail_valid === 1'b1 && fail_data === link_held)) begin
+    if (link_stalled && rst_n && !shifting && !(fail_valid === 1'b1 && fail_data === link_held)) begin
       fail_check("fail link: fail_valid fell or fail_data changed before the record was taken");
     end
     ready_next = ready_by_mode(link_ready_mode, pcyc + 1 - ((s_edge == NOT_STARTED) ? 0 : s_edge));
-    if (fail_valid === 1'b1 && ready_next) begin
+    if (fail_valid === 1'b1 && ready_next && !shifting) begin
       slice_of = int'(fail_data[R_SLICE +: 3]);
       if (!collect) begin
         fail_check($sformatf("fail record outside a run: %032h", fail_data));
@@ -1787,12 +1795,22 @@ module evora_apg_tb;
     // release at the second tclk edge after rst_n rises while the slices run on
     run_test_mode_clamp();
 
-    // shift: scan_en high for a while, the enable still low
+    // shift: scan_en high for a while with refclk held low, then a reset in test mode, which ends the scan
+    // data's state in a netlist; the PLL stays unlocked throughout
+    armed = 1'b0;
+    shifting = 1'b1;
+    refclk_hold = 1'b1;
     scan_en = 1'b1;
     scan_in = '1;
     aclk_cycles(40);
     scan_en = 1'b0;
     scan_in = '0;
+    refclk_hold = 1'b0;
+    rst_n = 1'b0;
+    #(tclk_ns * 2.0);
+    rst_n = 1'b1;
+    aclk_cycles(30);
+    shifting = 1'b0;
     axi_read(reg_addr(15, GREG_PLL_STATUS), data);
     if (data[0] !== 1'b0) begin
       fail_check("test mode: the PLL locked after shift");
