@@ -150,3 +150,31 @@ clean-top:
 	rm -rf $(TOP_SYN) $(TOP_BUILD)
 
 top-force:
+
+# GDS: the routed DEF with the kit's cell layouts, the hardened slice's GDS
+# and the PLL as a black box by its LEF
+# The slice's GDS is read here but never built, as for the trial views.
+.PHONY: top-gds
+TOP_GDS_INPUTS := $(SLICE_BUILD)/final.gds $(TOP_SLICE_DIR)/apg_slice.lef views/apg_pll.lef \
+  flow/top/merge_gds.py flow/common/merge_gds.py $(TOP_COMMON)
+
+$(TOP_BUILD)/9_gds.inputs: $(TOP_BUILD)/final.def top-force
+	@test -f $(SLICE_BUILD)/final.gds || { echo "top: no slice GDS in $(SLICE_BUILD)"; exit 1; }
+	$(call top_inputs,$@,$< $(TOP_GDS_INPUTS),$(shell $(KLAYOUT_PYTHON) -c 'import klayout.db as k; print(k.__version__)'))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/9_gds.inputs
+	@echo "top: flow/top/merge_gds.py -> $(TOP_BUILD)/9_gds.log"
+	@$(KLAYOUT_PYTHON) flow/top/merge_gds.py --design $(TOP) --def $(TOP_BUILD)/final.def --out $@ \
+	  --lef views/apg_pll.lef --lef $(TOP_SLICE_DIR)/apg_slice.lef --block apg_slice=$(SLICE_BUILD)/final.gds \
+	  --black-box apg_pll > $(TOP_BUILD)/9_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/9_gds.log; rm -f $@; exit 1; }
+	@grep -E '^merge_gds: .*( placed |stays empty)' $(TOP_BUILD)/9_gds.log; tail -1 $(TOP_BUILD)/9_gds.log
+
+top-gds: $(TOP_BUILD)/final.gds
+
+# feed points of the drop analysis, kept beside the sign-off configuration;
+# sign-off's rebuilt check holds them to the grid stage's own list
+.PHONY: top-power-sources
+top-power-sources:
+	@test -f $(TOP_BUILD)/power_sources.toml || { echo "top: no power grid in $(TOP_BUILD)"; exit 1; }
+	@cmp -s $(TOP_BUILD)/power_sources.toml signoff/evora_apg.power.toml \
+	  || cp $(TOP_BUILD)/power_sources.toml signoff/evora_apg.power.toml

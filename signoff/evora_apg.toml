@@ -1,5 +1,8 @@
 # Sign-off of the top level (evora_apg): spine, PLL and the eight slice copies
-include = "signoff/evora_apg.limits.toml"
+# The bumps feed VDD, VSS and VDDPLL in the drop analysis: their points
+# ([power] sources) are the list that the power grid stage writes, kept here
+# so that a configuration without a layout still reads.
+include = ["signoff/evora_apg.limits.toml", "signoff/evora_apg.power.toml"]
 design = "design.json"
 
 # Where the slice's hand-off views and the top's layout are found; an early
@@ -105,3 +108,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location after the floorplan"
+
+# the committed feed points are those of the routed grid
+[[rebuilt]]
+committed = "signoff/evora_apg.power.toml"
+built = "$top_dir/power_sources.toml"
