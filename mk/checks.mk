@@ -1,4 +1,4 @@
-# Top-level own checks: slice channels and flat pclk insertion and skew
+# Top-level own checks: slice channels and flat timing across both levels
 
 CHECKS_BUILD := build/checks
 CHECKS_THREADS ?= 4
@@ -10,13 +10,36 @@ channels-top: build/top/7_route.def build/slice/apg_slice.lef
 	python3 scripts/channels.py --def build/top/7_route.def --lef build/slice/apg_slice.lef --limit 12 \
 	  > $(CHECKS_BUILD)/channels.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/channels.log; exit $$status
 
-# Both corners run even when the first fails.
-clock-flat-ss clock-flat-ff: clock-flat-%: build/top/7_route.spef build/slice/final.spef
-	@mkdir -p $(CHECKS_BUILD)
-	@echo "clock-flat $*: scripts/clock_flat.tcl -> $(CHECKS_BUILD)/clock_flat_$*.log"
-	@env CORNER=$* THREADS=$(CHECKS_THREADS) $(LAYOUT_TOOL) -exit scripts/clock_flat.tcl \
-	  > $(CHECKS_BUILD)/clock_flat_$*.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)|insertion from' $(CHECKS_BUILD)/clock_flat_$*.log; exit $$status
+# flat timing, one mode and corner a run (clock-flat-func-ss ...)
+# The slice alone and the top alone on the slice's view come first, so that
+# the flat session can set its figures beside theirs; the flat session judges.
+CLOCK_FLAT_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,clock-flat-$(mode)-$(corner)))
+.PHONY: $(CLOCK_FLAT_RUNS)
+
+$(CLOCK_FLAT_RUNS): clock-flat-%: $(TOP_BUILD)/7_route.spef $(SLICE_BUILD)/final.spef
+	@run=clock_flat_$(subst -,_,$*); mkdir -p $(CHECKS_BUILD)/$$run; status=0; \
+	  echo "clock-flat $*: scripts/clock_flat.tcl -> $(CHECKS_BUILD)/$$run.log"; \
+	  for level in slice top flat; do \
+	    log=$(CHECKS_BUILD)/$$run/$$level.log; test $$level = flat && log=$(CHECKS_BUILD)/$$run.log; \
+	    env LEVEL=$$level MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	      TOP_DIR=$(TOP_BUILD) SLICE_DIR=$(SLICE_BUILD) WORK_DIR=$(CHECKS_BUILD)/$$run THREADS=$(CHECKS_THREADS) \
+	      $(LAYOUT_TOOL) -exit scripts/clock_flat.tcl > $$log 2>&1 || { status=1; grep -E '^FAIL' $$log || tail -3 $$log; }; \
+	  done; grep -E '^(PASS|NOTE)' $(CHECKS_BUILD)/$$run.log; exit $$status
+
+# Every run goes on when one fails.
+clock-flat-ss clock-flat-ff: clock-flat-%:
+	@status=0; for mode in func shift; do $(MAKE) --no-print-directory clock-flat-$$mode-$* || status=1; done; exit $$status
 
 clock-flat:
-	@status=0; $(MAKE) --no-print-directory clock-flat-ss || status=1; \
-	  $(MAKE) --no-print-directory clock-flat-ff || status=1; exit $$status
+	@status=0; for corner in ss ff; do $(MAKE) --no-print-directory clock-flat-$$corner || status=1; done; exit $$status
+
+# Static IR drop summed over the levels (top to each slice copy's pins, plus
+# the slice's own), from both levels' sign-off runs
+IR_SUM_TOP ?= build/signoff/evora_apg
+IR_SUM_SLICE ?= build/signoff/apg_slice
+
+.PHONY: ir-sum
+ir-sum:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 scripts/ir_sum.py --top $(IR_SUM_TOP) --slice $(IR_SUM_SLICE) --limit 2 \
+	  > $(CHECKS_BUILD)/ir_sum.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/ir_sum.log; exit $$status

@@ -39,12 +39,34 @@ def test_channels_pass_on_the_routed_top():
     assert code == 0, output
 
 
-@pytest.mark.skipif(shutil.which("laypnr") is None or not TOP_DEF.exists(), reason="needs the router and the routed top")
-def test_clock_flat_fails_on_a_tight_insertion_limit(tmp_path):
-    environment = dict(os.environ, CORNER="ss", INSERTION_LIMIT_PS="100", THREADS="4", WORK_DIR=str(tmp_path))
+FLAT_INPUTS = [ROOT / "build" / "top" / "7_route.v", ROOT / "build" / "top" / "7_route.spef",
+               ROOT / "build" / "slice" / "final.v", ROOT / "build" / "slice" / "final.spef"]
+needs_flat_inputs = pytest.mark.skipif(shutil.which("laypnr") is None or not all(path.exists() for path in FLAT_INPUTS),
+                                       reason="needs the router, the routed top and the routed slice")
+
+
+def clock_flat(work_dir, **settings):
+    environment = dict(os.environ, LEVEL="flat", MODE="func", CORNER="ss", THREADS="4", WORK_DIR=str(work_dir),
+                       **settings)
     result = subprocess.run(["laypnr", "-exit", str(ROOT / "scripts" / "clock_flat.tcl")], capture_output=True,
-                            text=True, cwd=ROOT, env=environment, timeout=120)
-    output = result.stdout + result.stderr
-    assert result.returncode != 0, output
-    for line in (CASES / "clock_flat" / "expected.txt").read_text().splitlines():
+                            text=True, cwd=ROOT, env=environment, timeout=300)
+    return result.returncode, result.stdout + result.stderr
+
+
+@needs_flat_inputs
+def test_clock_flat_fails_on_tight_margins_and_limits(tmp_path):
+    case = CASES / "clock_flat"
+    code, output = clock_flat(tmp_path, EXTRA_SDC=str(case / "tight_margins.sdc"), INSERTION_LIMIT_PS="100",
+                              SKEW_LIMIT_PS="10", CLKOUT_LOAD_LIMIT_FF="0.5")
+    assert code != 0, output
+    for line in (case / "expected.txt").read_text().splitlines():
+        assert line in output, f"missing {line!r} in:\n{output}"
+
+
+@needs_flat_inputs
+def test_clock_flat_fails_on_slice_constraints_it_cant_carry(tmp_path):
+    case = CASES / "clock_flat"
+    code, output = clock_flat(tmp_path, SLICE_SDC=str(case / "slice_bad.sdc"))
+    assert code != 0, output
+    for line in (case / "expected_slice_bad.txt").read_text().splitlines():
         assert line in output, f"missing {line!r} in:\n{output}"
