@@ -1,6 +1,7 @@
 # Evora-APG build
 
 .PHONY: all test model-test bench lock fn-slice fn-top early-slice early-top gate-slice gate-top ci-flow ci clean
+.PHONY: signoff signoff-slice signoff-top own-checks
 
 all: route-slice
 
@@ -50,5 +51,21 @@ ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-sli
 
 # what every landing runs
 ci: lock fn-slice fn-top ci-flow early-slice early-top test
+
+# Whole sign-off, outside CI: every level from the committed files to GDS,
+# sign-off's command on the slice and then on the top (which reads the
+# slice's run), and the project's own checks across the levels. Every step
+# runs even when one before it fails; the target fails if any did.
+signoff-slice: route-slice slice-views slice-gds
+	$(SIGNOFF) run signoff/apg_slice.toml -j 8 --out $(SIGNOFF_OUT)/apg_slice
+
+signoff-top: route-top top-gds
+	$(SIGNOFF) run signoff/evora_apg.toml -j 8 --out $(SIGNOFF_OUT)/evora_apg
+
+own-checks: checks-slice scan-sim-slice equiv-slice channels-top clock-flat ir-sum
+
+signoff:
+	@status=0; for step in signoff-slice signoff-top own-checks; do \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; done; exit $$status
 
 clean: clean-slice clean-top

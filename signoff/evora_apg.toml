@@ -109,6 +109,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location after the floorplan"
 
+# outline, fixed at RTL freeze: 1,080 x 240.03 um (4.5:1)
+[[goal]]
+figure = "die_area_um2"
+max = 259232.5
+
 # the committed feed points are those of the routed grid
 [[rebuilt]]
 committed = "signoff/evora_apg.power.toml"
