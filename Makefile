@@ -27,10 +27,10 @@ lock:
 	$(SIGNOFF) lock
 
 fn-slice:
-	$(SIGNOFF) run signoff/apg_slice.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/fn_slice
+	$(SIGNOFF) run signoff/apg_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/fn_slice
 
 fn-top:
-	$(SIGNOFF) run signoff/evora_apg.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/fn_top
+	$(SIGNOFF) run signoff/evora_apg.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/fn_top
 
 # constraints and taps on the placed databases
 early-slice: $(SLICE_BUILD)/5_place.odb
@@ -47,7 +47,7 @@ gate-top: route-top
 	python3 scripts/flow_gate.py evora_apg $(TOP_BUILD)/7_route.rpt $(TOP_BUILD)/7_route.drc.rpt
 
 # the flow at full size, with the project's own checks
-ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-slice gate-slice route-top gate-top channels-top
+ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-slice gate-slice route-top gate-top channels-top clock-flat
 
 # what every landing runs
 ci: lock fn-slice fn-top ci-flow early-slice early-top test
