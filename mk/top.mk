@@ -134,13 +134,20 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/7_route.odb
 	cp $(TOP_BUILD)/7_route.v $(TOP_BUILD)/final.v
 	cp $(TOP_BUILD)/7_route.spef $(TOP_BUILD)/final.spef
 
-# layout picture of the placed top
-$(TOP_BUILD)/5_place.png: $(TOP_BUILD)/5_place.odb flow/top/picture.tcl
-	@env QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_BUILD)/5_place.def IMAGE_FILE=$@ SLICE_DIR=$(TOP_SLICE_DIR) WIDTH=5000 \
-	  $(PICTURE_TOOL) -no_init -exit flow/top/picture.tcl > $(TOP_BUILD)/5_place.picture.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/5_place.picture.log; exit 1; }
+# layout pictures of the placed and the routed top, for the documents
+TOP_PICTURES := doc/images/evora_apg_placed.png doc/images/evora_apg_routed.png
 
-picture-top: $(TOP_BUILD)/5_place.png
+doc/images/evora_apg_placed.png: $(TOP_BUILD)/5_place.odb flow/top/picture.tcl
+doc/images/evora_apg_routed.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
+$(TOP_PICTURES):
+	@mkdir -p $(dir $@)
+	@env QT_QPA_PLATFORM=offscreen DEF_FILE=$(if $(findstring placed,$@),$(TOP_BUILD)/5_place.def,$(TOP_BUILD)/final.def) \
+	  IMAGE_FILE=$(TOP_BUILD)/$(notdir $@) SLICE_DIR=$(TOP_SLICE_DIR) WIDTH=5000 \
+	  $(PICTURE_TOOL) -no_init -exit flow/top/picture.tcl > $(TOP_BUILD)/$(basename $(notdir $@)).log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/$(basename $(notdir $@)).log; exit 1; }
+	@python3 scripts/png_note.py $(TOP_BUILD)/$(notdir $@) $@ "make picture-top, flow/top/picture.tcl"
+
+picture-top: $(TOP_PICTURES)
 
 # the placed layout for the early sign-off run
 TOP_EARLY_INPUT ?= $(TOP_BUILD)/5_place.def
