@@ -11,16 +11,14 @@ load_top_checkpoint 6_cts 1
 # setup is repaired in functional mode and hold in both modes, but hold
 # keeps 25 ps in hand rather than 15: from the global routes to sign-off's
 # extraction of the detailed ones, the hold of the fail link's ready input
-# lost 18 ps in a trial. Setup keeps 15 ps in hand for the same reason:
-# the fail link's ready input, whose hold in shift mode takes delay on the
-# same path, came out of routing with 4 ps in one trial. Electrical repair is not run again here: on the
+# lost 18 ps in a trial. Electrical repair is not run again here: on the
 # routes it also buffers the nets into the slices against switching
 # neighbours, which no limit asks for, and took 10,000 buffers and 200 ps of
 # slack in a trial.
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/7_route.congestion.rpt
 estimate_parasitics -global_routing
 read_top_constraints 1
-repair_timing -setup -setup_margin 15
+repair_timing -setup
 read_shift_constraints -global_routing
 repair_timing -hold -hold_margin 25
 detailed_placement
