@@ -33,13 +33,15 @@ clock-flat-ss clock-flat-ff: clock-flat-%:
 clock-flat:
 	@status=0; for corner in ss ff; do $(MAKE) --no-print-directory clock-flat-$$corner || status=1; done; exit $$status
 
-# Static IR drop summed over the levels (top to each slice copy's pins, plus
-# the slice's own), from both levels' sign-off runs
-IR_SUM_TOP ?= build/signoff/evora_apg
-IR_SUM_SLICE ?= build/signoff/apg_slice
+# Static IR drop as the cells see it: the top's grid with every slice copy's
+# cells and grid in one flat analysis, against the specification's 2%
+IR_FLAT_TOP_IR ?= build/signoff/evora_apg/ir
+IR_FLAT_SLICE_IR ?= build/signoff/apg_slice/ir
 
-.PHONY: ir-sum
-ir-sum:
-	@mkdir -p $(CHECKS_BUILD)
-	@python3 scripts/ir_sum.py --top $(IR_SUM_TOP) --slice $(IR_SUM_SLICE) --limit 2 \
-	  > $(CHECKS_BUILD)/ir_sum.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/ir_sum.log; exit $$status
+.PHONY: ir-flat
+ir-flat: $(TOP_BUILD)/7_route.odb $(SLICE_BUILD)/final.def
+	@mkdir -p $(CHECKS_BUILD)/ir_flat
+	@env TOP_DB=$(TOP_BUILD)/7_route.odb SLICE_DEF=$(SLICE_BUILD)/final.def TOP_IR=$(IR_FLAT_TOP_IR) \
+	  SLICE_IR=$(IR_FLAT_SLICE_IR) WORK_DIR=$(CHECKS_BUILD)/ir_flat THREADS=$(CHECKS_THREADS) \
+	  /usr/bin/time -v $(LAYOUT_TOOL) -exit scripts/ir_flat.tcl > $(CHECKS_BUILD)/ir_flat.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|ir_flat)|Elapsed|Maximum resident' $(CHECKS_BUILD)/ir_flat.log; exit $$status
