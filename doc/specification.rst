@@ -511,8 +511,8 @@ Floorplan
 The SRAMs stand, because a FinFET SRAM can only be mirrored or turned by 180 degrees, never by 90. The
 ``fakeram_256x128`` is 16.72 x 84 um, so a slice is at least 90 um high. Its width follows from the utilization
 target: core area = (standard cells after placement + 5,120 um2 of SRAM) / 0.62, where the standard cells include
-taps, ties, clock and repair buffers and exclude fill and decap. The routed slice has 2,086 um2 of standard cells, so
-its die is 130.032 x 90.72 um with a core of 129.168 x 89.64 um (62.8% by this definition).
+taps, ties, clock and repair buffers and exclude fill and decap. The routed slice has 2,163 um2 of standard cells with
+taps, so its die is 130.032 x 90.72 um with a core of 129.168 x 89.64 um (62.9% by this definition).
 
 The slice is drawn as the north copy. Its outer (PHY) edge is the top edge and its inner (spine) edge the bottom
 edge, with ``pclk`` at the centre of the inner edge. The memories stand in columns from west to east: the fail buffer,
@@ -529,6 +529,25 @@ centred on the PLL at mid-spine. About 264 um at each end carries no slice; the 
 the crossings, the reset synchronizers and the fail-link output stage behind the west-edge ports. The PLL's keep-out
 is a hard placement blockage and its LEF obstructs M1 to M7, so nothing is placed or routed over it. Partitions route
 on M1 to M6 with their supply pins on M6, the top routes signals on M1 to M7, and M8 and M9 carry power only.
+
+The outline is fixed at RTL freeze, as measured on the routed layouts of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 1,080 x 240.03 um, 259,232 um2, 4.5:1
+   * - slice
+     - 130.032 x 90.72 um, 11,796.5 um2, utilization 62.9%
+   * - channels between slices
+     - 10.368 um
+   * - slice array
+     - 551 um long, centred on the PLL
+
+The standing SRAMs cost nothing here: the slices came out small enough that 62% and 4.5:1 hold together, so no target
+gives. Both levels' sign-off configurations hold their die area as a goal.
 
 Clocking
 --------
