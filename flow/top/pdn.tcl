@@ -112,7 +112,8 @@ odb::dbSBox_create $vss_swire $m9 [dbu [expr {$vss_x - $m9_width / 2}]] [expr {$
 # grid, offset from each other by half a pitch in both directions, and the
 # one VDDPLL bump over the middle of the PLL. Bumps that would touch the
 # PLL's straps are left out. The strips under a bump are a supply pin of the
-# top; M9's width limit leaves no room for a solid pad.
+# top, drawn in full where a bump reaches past the strips' ends; M9's width
+# limit leaves no room for a solid pad.
 set die_width [um [[$block getDieArea] xMax]]
 set die_height [um [[$block getDieArea] yMax]]
 set bumps [dict create VDD {} VSS {} VDDPLL {}]
@@ -132,6 +133,7 @@ set strips [dict create VDD $m9_strips VSS $m9_strips VDDPLL {-6.0 -2.0 2.0 6.0}
 
 dict for {net_name centres} $bumps {
   set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $net $net_name]
@@ -145,6 +147,7 @@ dict for {net_name centres} $bumps {
     foreach strip [dict get $strips $net_name] {
       set box [lmap value [list [expr {$x + $strip - $m9_width / 2}] [expr {$y - $half}] \
         [expr {$x + $strip + $m9_width / 2}] [expr {$y + $half}]] {dbu $value}]
+      odb::dbSBox_create $swire $m9 {*}$box STRIPE
       odb::dbBox_create $pin $m9 {*}$box
     }
     $pin setPlacementStatus FIRM
