@@ -12,7 +12,7 @@ The design is **not signed off**. The slice is: its whole sign-off run gives SIG
 (commit 2ddf470) passes 28 checks, among them timing in both modes at three corners, LVS, routing, the power
 grid, gate-level simulation, coverage, mutants and levels, and fails three: ir (static drop 4.48% on VDD and 4.27%
 on VSS at the PLL, against 2%), drc (26,299 markers of rule M4.W.3, all inside the slice copies, cause not traced yet)
-and record (two figures not yet recorded). Every open item stands in `signoff/pending` with its figure and cause.
+and record (one figure, the wire length, not yet recorded). Every open item stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit 881fe14: `rtl/` has not changed since. From it on, CI runs coverage at both
 levels. The outline it fixes, as measured on the routed layouts, is in the table below and in the specification's
@@ -61,7 +61,7 @@ recorded figures in `runs/signoff.csv`.
 The top's whole run, `signoff run signoff/evora_apg.toml` (run `build/signoff/evora_apg`, 83 minutes), passes 28
 checks and fails ir, drc and record, as above; levels passes on the slice's run. Every failing item is in
 `signoff/pending` with its figure and cause. By class: 2 IR items (VDD 4.48%, VSS 4.27%); 1 DRC rule with 26,299
-markers; 1 record item (2 figures). Sign-off's IR figure at the top counts each slice's load at the middle of its
+markers; 1 record item (the wire length). Sign-off's IR figure at the top counts each slice's load at the middle of its
 supply pins, so the project's own flat analysis (`make ir-flat`, with the slices' own cells as the load) stands
 beside it: VDD 3.52%, VSS 3.96% in the slices and 4.81% at the PLL, also over the limit. The check lines of both
 runs are in `runs/signoff-excerpts.rst`.
@@ -91,7 +91,7 @@ sign-off runs of both levels, and the project's own checks across the levels (fl
 the cells see it, SLVT share, utilization).
 
 Open: the top's static IR drop (the grid over the slice array and the PLL's ground, listed with the next step
-in `signoff/pending`), the M4.W.3 markers inside the slice copies at the top, the two unrecorded top figures, the
+in `signoff/pending`), the M4.W.3 markers inside the slice copies at the top, the unrecorded wire length of the top, the
 surviving mutants, and the PHY clocking case above. Each is listed in `signoff/pending` or here.
 
 ## Using the repository
