@@ -11,3 +11,5 @@ ci-9286c11,evora_apg,route,33.2,0.0,6.7,,0,2357.8,,make ci (clean checkout)
 slice-sramclk,apg_slice,gds,36.2,0.0,11.9,0,0,2102.7,62.9,make route-slice slice-views slice-gds (commit 6aaa317)
 top-shift-slew,evora_apg,route,7.5,0.0,17.5,,0,2451.6,,make route-top (commit f070ab3)
 top-m9-strips,evora_apg,gds,20.6,0.0,15.6,,0,2442.7,,make route-top top-gds (commit 2b0d933)
+ci-2ddf470,apg_slice,gds,36.2,0.0,11.9,0,0,2102.7,62.9,make ci (clean checkout)
+ci-2ddf470,evora_apg,route,20.6,0.0,15.6,,0,2442.7,,make ci (clean checkout)

@@ -24,7 +24,9 @@ Figures come from builds of commit 2ddf470 (the flow as it now stands; the slice
 commit 6aaa317) made with `make route-slice slice-views slice-gds route-top top-gds`, with 8 threads. Sign-off
 figures come from `signoff run signoff/apg_slice.toml` (run `build/signoff/apg_slice`, sources of commit f070ab3,
 whose slice is the same) and `signoff run signoff/evora_apg.toml` (run `build/signoff/evora_apg`, commit 2ddf470).
-The own checks are `make clock-flat channels-top ir-flat checks-slice` on the same builds. Logs are rebuilt under
+The own checks are `make clock-flat channels-top ir-flat checks-slice` on the same builds. A clean checkout of
+commit 2ddf470 passed `.ci/run` in 37 minutes with the same flow figures; later commits change only documents,
+records and the pending list. Logs are rebuilt under
 `build/`, which is never committed; `runs/runs.csv` lists the layout runs.
 
 | target (requirements) | measured | run | state |
