@@ -2,10 +2,10 @@
 # Port budgets of the partition are derived by the project from the top's and are not fixed here.
 kind = "block"
 kit = "asap7"
-cells = 60000                      # ceiling: twice the estimate of 30,000 cells a slice
+cells = 27000                      # ceiling: twice the slice's size at trial synthesis (13,157 cells; first estimate 30,000)
 
 [limits]
-ir_drop_pct = 2                    # static drop on VDD
+ir_drop_pct = 0.6                  # the slice's share of the 2% static drop limit on VDD and VSS (the top has 1.4%)
 
 [routing]
 top_layer = "M6"                   # partitions route on M1-M6
@@ -43,3 +43,7 @@ max = 4
 [[goal]]
 figure = "bench_seq_bubbles"              # FIGURE seq_bubbles: one instruction issued every cycle
 max = 0
+
+[[goal]]
+figure = "die_area_um2"                   # outline fixed at RTL freeze: 130.032 x 90.72 um
+max = 11796.6

@@ -79,7 +79,3 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no test-mode logic of its own: its reset arrives already bypassed from the spine and its clock gates take scan_en; the port keeps the partition's test interface complete for both orientations"
 
-# outline, fixed at RTL freeze: 130.032 x 90.72 um
-[[goal]]
-figure = "die_area_um2"
-max = 11796.6

@@ -1,10 +1,10 @@
 # Evora-APG top level (evora_apg: spine, PLL and slices): the requirements' limits for this level.
 kind = "block"
 kit = "asap7"
-cells = 56000                      # ceiling: twice the estimate of 28,000 cells at the top
+cells = 19000                      # ceiling: twice the top's size at trial synthesis (9,317 cells; first estimate 28,000)
 
 [limits]
-ir_drop_pct = 2                    # static drop on VDD and on VDDPLL
+ir_drop_pct = 1.4                  # the top's share of the 2% static drop limit, bumps to the slices' pins (the slice has 0.6%); it binds VDDPLL too, below its own 2%
 
 [routing]
 top_layer = "M7"                   # the top routes signals on M1-M7
@@ -86,3 +86,7 @@ max = 4
 [[goal]]
 figure = "bench_seq_bubbles"              # FIGURE seq_bubbles: one instruction issued every cycle
 max = 0
+
+[[goal]]
+figure = "die_area_um2"                   # outline fixed at RTL freeze: 1,080 x 240.03 um (4.5:1)
+max = 259232.5

@@ -115,11 +115,6 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "every register is one 32-bit word, so the interface specification ignores byte address bits 1:0; the ports keep the full AXI4-Lite address"
 
-# outline, fixed at RTL freeze: 1,080 x 240.03 um (4.5:1)
-[[goal]]
-figure = "die_area_um2"
-max = 259232.5
-
 # the committed feed points are those of the routed grid
 [[rebuilt]]
 committed = "signoff/evora_apg.power.toml"
