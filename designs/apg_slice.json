@@ -13,6 +13,7 @@
     "rtl/apg_cmp.sv",
     "rtl/apg_flog.sv",
     "rtl/apg_sreg.sv",
+    "rtl/apg_clkbuf.sv",
     "rtl/apg_slice.sv"
   ],
   "inc": [],

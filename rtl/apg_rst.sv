@@ -5,7 +5,8 @@
 // the end of that pipeline and falls at once with the lock. The idle clamps follow the
 // same rule, each released by a synchronizer at its own column or at the west end, the
 // columns one after another from west to east.
-// In test mode every domain takes rst_n directly, through test-mode muxes of kit cells.
+// In test mode every domain takes rst_n directly, through test-mode muxes of kit cells,
+// and the PHY idle clamps stay on.
 module apg_rst #(
   parameter int COLS = 4
 ) (
@@ -163,7 +164,9 @@ module apg_rst #(
       .rst_n  (ready)
     );
 
-    assign col_idle[c] = !ready;
+    // Test mode holds the clamp on after the synchronizer, where no scan data
+    // can reach it, so shift never drives a NAND package.
+    assign col_idle[c] = !ready || test_mode;
   end
 
   // pclk ready: cleared at once with the lock or rst_n, set after the pipeline's end

@@ -16,6 +16,7 @@ module apg_slice
   output logic                phy_dq_oe,
   output logic                phy_strobe,
   input  logic [READ_W-1:0]   phy_dq_in,
+  output logic                phy_clk,
 
   // configuration bus
   input  logic                cfg_req,
@@ -346,6 +347,14 @@ module apg_slice
     .cmp_cycles     (cmp_cycles),
     .drop_count_clr (drop_count_clr),
     .drop_count     (drop_count)
+  );
+
+  // forwarded PHY clock
+  // Taken from the pclk tree and never gated, so it runs whenever pclk runs,
+  // tclk included in test mode.
+  apg_clkbuf u_phy_clk (
+    .clk_in  (pclk),
+    .clk_out (phy_clk)
   );
 
   // status to the spine

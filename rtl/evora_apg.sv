@@ -18,6 +18,7 @@ module evora_apg
   output logic                phy_n0_dq_oe,
   output logic                phy_n0_strobe,
   input  logic [READ_W-1:0]   phy_n0_dq_in,
+  output logic                phy_n0_clk,
 
   // PHY, slice 1 (pair 0 south)
   output logic [1:0]          phy_s0_ce_n,
@@ -30,6 +31,7 @@ module evora_apg
   output logic                phy_s0_dq_oe,
   output logic                phy_s0_strobe,
   input  logic [READ_W-1:0]   phy_s0_dq_in,
+  output logic                phy_s0_clk,
 
   // PHY, slice 2 (pair 1 north)
   output logic [1:0]          phy_n1_ce_n,
@@ -42,6 +44,7 @@ module evora_apg
   output logic                phy_n1_dq_oe,
   output logic                phy_n1_strobe,
   input  logic [READ_W-1:0]   phy_n1_dq_in,
+  output logic                phy_n1_clk,
 
   // PHY, slice 3 (pair 1 south)
   output logic [1:0]          phy_s1_ce_n,
@@ -54,6 +57,7 @@ module evora_apg
   output logic                phy_s1_dq_oe,
   output logic                phy_s1_strobe,
   input  logic [READ_W-1:0]   phy_s1_dq_in,
+  output logic                phy_s1_clk,
 
   // PHY, slice 4 (pair 2 north)
   output logic [1:0]          phy_n2_ce_n,
@@ -66,6 +70,7 @@ module evora_apg
   output logic                phy_n2_dq_oe,
   output logic                phy_n2_strobe,
   input  logic [READ_W-1:0]   phy_n2_dq_in,
+  output logic                phy_n2_clk,
 
   // PHY, slice 5 (pair 2 south)
   output logic [1:0]          phy_s2_ce_n,
@@ -78,6 +83,7 @@ module evora_apg
   output logic                phy_s2_dq_oe,
   output logic                phy_s2_strobe,
   input  logic [READ_W-1:0]   phy_s2_dq_in,
+  output logic                phy_s2_clk,
 
   // PHY, slice 6 (pair 3 north)
   output logic [1:0]          phy_n3_ce_n,
@@ -90,6 +96,7 @@ module evora_apg
   output logic                phy_n3_dq_oe,
   output logic                phy_n3_strobe,
   input  logic [READ_W-1:0]   phy_n3_dq_in,
+  output logic                phy_n3_clk,
 
   // PHY, slice 7 (pair 3 south)
   output logic [1:0]          phy_s3_ce_n,
@@ -102,6 +109,7 @@ module evora_apg
   output logic                phy_s3_dq_oe,
   output logic                phy_s3_strobe,
   input  logic [READ_W-1:0]   phy_s3_dq_in,
+  output logic                phy_s3_clk,
   // fail link
   output logic                fail_valid,
   input  logic                fail_ready,
@@ -213,6 +221,7 @@ module evora_apg
   logic                slice_dq_oe [8];
   logic                slice_strobe [8];
   logic [READ_W-1:0]   slice_dq_in [8];
+  logic                slice_clk [8];
 
   // clock roots
   apg_clk u_clk (
@@ -390,6 +399,7 @@ module evora_apg
       .phy_dq_oe     (slice_dq_oe[s]),
       .phy_strobe    (slice_strobe[s]),
       .phy_dq_in     (slice_dq_in[s]),
+      .phy_clk       (slice_clk[s]),
       .cfg_req       (cfg_req[s]),
       .cfg_we        (cfg_we[s/2]),
       .cfg_addr      (cfg_addr[s/2]),
@@ -435,6 +445,7 @@ module evora_apg
     assign slice_dq_out[s] = 16'h0000;
     assign slice_dq_oe[s] = 1'b0;
     assign slice_strobe[s] = 1'b0;
+    assign slice_clk[s] = 1'b0;
     assign slice_scan_out[s] = 4'h0;
   end
 
@@ -453,6 +464,7 @@ module evora_apg
   assign phy_n0_dq_oe = slice_dq_oe[0];
   assign phy_n0_strobe = slice_strobe[0];
   assign slice_dq_in[0] = phy_n0_dq_in;
+  assign phy_n0_clk = slice_clk[0];
 
   // slice 1
   assign phy_s0_ce_n = slice_ce_n[1];
@@ -465,6 +477,7 @@ module evora_apg
   assign phy_s0_dq_oe = slice_dq_oe[1];
   assign phy_s0_strobe = slice_strobe[1];
   assign slice_dq_in[1] = phy_s0_dq_in;
+  assign phy_s0_clk = slice_clk[1];
 
   // slice 2
   assign phy_n1_ce_n = slice_ce_n[2];
@@ -477,6 +490,7 @@ module evora_apg
   assign phy_n1_dq_oe = slice_dq_oe[2];
   assign phy_n1_strobe = slice_strobe[2];
   assign slice_dq_in[2] = phy_n1_dq_in;
+  assign phy_n1_clk = slice_clk[2];
 
   // slice 3
   assign phy_s1_ce_n = slice_ce_n[3];
@@ -489,6 +503,7 @@ module evora_apg
   assign phy_s1_dq_oe = slice_dq_oe[3];
   assign phy_s1_strobe = slice_strobe[3];
   assign slice_dq_in[3] = phy_s1_dq_in;
+  assign phy_s1_clk = slice_clk[3];
 
   // slice 4
   assign phy_n2_ce_n = slice_ce_n[4];
@@ -501,6 +516,7 @@ module evora_apg
   assign phy_n2_dq_oe = slice_dq_oe[4];
   assign phy_n2_strobe = slice_strobe[4];
   assign slice_dq_in[4] = phy_n2_dq_in;
+  assign phy_n2_clk = slice_clk[4];
 
   // slice 5
   assign phy_s2_ce_n = slice_ce_n[5];
@@ -513,6 +529,7 @@ module evora_apg
   assign phy_s2_dq_oe = slice_dq_oe[5];
   assign phy_s2_strobe = slice_strobe[5];
   assign slice_dq_in[5] = phy_s2_dq_in;
+  assign phy_s2_clk = slice_clk[5];
 
   // slice 6
   assign phy_n3_ce_n = slice_ce_n[6];
@@ -525,6 +542,7 @@ module evora_apg
   assign phy_n3_dq_oe = slice_dq_oe[6];
   assign phy_n3_strobe = slice_strobe[6];
   assign slice_dq_in[6] = phy_n3_dq_in;
+  assign phy_n3_clk = slice_clk[6];
 
   // slice 7
   assign phy_s3_ce_n = slice_ce_n[7];
@@ -537,5 +555,6 @@ module evora_apg
   assign phy_s3_dq_oe = slice_dq_oe[7];
   assign phy_s3_strobe = slice_strobe[7];
   assign slice_dq_in[7] = phy_s3_dq_in;
+  assign phy_s3_clk = slice_clk[7];
 
 endmodule

@@ -31,6 +31,7 @@ module apg_slice_tb;
   logic                phy_dq_oe;
   logic                phy_strobe;
   logic [READ_W-1:0]   phy_dq_in = '0;
+  logic                phy_clk;
   logic                cfg_req = 1'b0;
   logic                cfg_we = 1'b0;
   logic [15:0]         cfg_addr = '0;
@@ -65,6 +66,7 @@ module apg_slice_tb;
     .phy_dq_oe     (phy_dq_oe),
     .phy_strobe    (phy_strobe),
     .phy_dq_in     (phy_dq_in),
+    .phy_clk       (phy_clk),
     .cfg_req       (cfg_req),
     .cfg_we        (cfg_we),
     .cfg_addr      (cfg_addr),
@@ -122,6 +124,14 @@ module apg_slice_tb;
       $display("ERROR cycle %0d: %s", cyc, what);
     end
   endfunction
+
+  // The forwarded PHY clock follows pclk at every change, and stops with it; never gated.
+  always @(pclk or phy_clk) begin
+    #0.001;
+    if (phy_clk !== pclk) begin
+      fail_check($sformatf("phy_clk is %b while pclk is %b", phy_clk, pclk));
+    end
+  end
 
   // ------------------------------------------------------------------
   // Case data

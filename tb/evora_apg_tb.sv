@@ -9,6 +9,7 @@ module evora_apg_tb;
   localparam logic [15:0] PLL_NOMINAL = 16'h010C;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+  localparam int SHIFT_CYCLES = 1000;
 
   // run selection and clocks; +period_ns is the aclk period
   real   aclk_ns = 1.666667;
@@ -64,6 +65,7 @@ module evora_apg_tb;
   logic                strobe [SLICES];
   logic [READ_W-1:0]   dq_in [SLICES];
   logic [31:0]         phy_word [SLICES];
+  logic                phy_clk [SLICES];
 
   initial begin
     foreach (dq_in[s]) dq_in[s] = '0;
@@ -83,7 +85,8 @@ module evora_apg_tb;
     .phy_``side``_dq_out (dq_out[s]), \
     .phy_``side``_dq_oe  (dq_oe[s]), \
     .phy_``side``_strobe (strobe[s]), \
-    .phy_``side``_dq_in  (dq_in[s]),
+    .phy_``side``_dq_in  (dq_in[s]), \
+    .phy_``side``_clk    (phy_clk[s]),
 
   evora_apg dut (
     `APG_TB_PHY(n0, 0)
@@ -742,6 +745,70 @@ module evora_apg_tb;
     repeat (n) @(negedge pclk_out);
   endtask
 
+  // forwarded clocks: rising edges at every phy_*_clk port, at pclk_out and at tclk
+  int phy_clk_edges [SLICES];
+  int pclk_out_edges = 0;
+  int tclk_edges = 0;
+
+  initial begin
+    foreach (phy_clk_edges[s]) phy_clk_edges[s] = 0;
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_phy_clk
+    always @(posedge phy_clk[s]) phy_clk_edges[s] = phy_clk_edges[s] + 1;
+  end
+
+  always @(posedge pclk_out) pclk_out_edges = pclk_out_edges + 1;
+  always @(posedge tclk) tclk_edges = tclk_edges + 1;
+
+  // Over a window, every phy_*_clk port gives as many rising edges as pclk_out (within one, for the window's
+  // ends), and in test mode as many as tclk; with pclk stopped, none.
+  task automatic check_phy_clocks(string what, bit running, real window_ns);
+    int start [SLICES];
+    int out_start;
+    int tclk_start;
+    int reference;
+    int count;
+    foreach (start[s]) start[s] = phy_clk_edges[s];
+    out_start = pclk_out_edges;
+    tclk_start = tclk_edges;
+    #(window_ns);
+    reference = test_mode ? tclk_edges - tclk_start : pclk_out_edges - out_start;
+    if (running && reference < 8) begin
+      fail_check($sformatf("%s: only %0d rising edges of the reference clock in %0.1f ns", what, reference, window_ns));
+    end
+    if (!running) begin
+      reference = 0;
+      if (pclk_out_edges != out_start) fail_check($sformatf("%s: pclk_out still runs", what));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      count = phy_clk_edges[s] - start[s];
+      if (running ? (count < reference - 1 || count > reference + 1) : (count != 0)) begin
+        fail_check($sformatf("%s: slice %0d's PHY clock gave %0d rising edges, the reference %0d", what, s, count,
+                             reference));
+      end
+    end
+    $display("%s: %0d rising edges at every phy_*_clk port in %0.1f ns", what, reference, window_ns);
+  endtask
+
+  // In test mode the clamp holds every slice's PHY pins at the idle vector, whatever the registers behind it
+  // hold, at every change and at every tclk edge.
+  bit phy_clamp_expected = 1'b0;
+  longint phy_clamp_checks = 0;
+
+  always @(phy_word[0] or phy_word[1] or phy_word[2] or phy_word[3] or phy_word[4] or phy_word[5] or phy_word[6] or
+           phy_word[7] or posedge tclk) begin
+    #0.001;
+    if (phy_clamp_expected) begin
+      for (int s = 0; s < SLICES; s++) begin
+        phy_clamp_checks = phy_clamp_checks + 1;
+        if (phy_word[s] !== IDLE_WORD) begin
+          fail_check($sformatf("test mode: slice %0d PHY pins not held idle: %s", s, phy_text(phy_word[s])));
+        end
+      end
+    end
+  end
+
   // ------------------------------------------------------------------
   // Common steps
   // ------------------------------------------------------------------
@@ -799,6 +866,7 @@ module evora_apg_tb;
       end
     end
     check_pclk_period(cfg);
+    check_phy_clocks($sformatf("PLL_CFG 0x%04h", cfg), 1'b1, aclk_ns * 10.0);
   endtask
 
   task automatic check_ids();
@@ -1455,7 +1523,8 @@ module evora_apg_tb;
     logic [1:0] resp;
     int ids [$];
 
-    // PLL off: every pclk-bound request is refused at once, the aclk registers answer
+    // PLL off: every pclk-bound request is refused at once, the aclk registers answer, no clock is forwarded
+    check_phy_clocks("PLL off after reset", 1'b0, aclk_ns * 10.0);
     axi_expect(reg_addr(15, GREG_ID), SPINE_ID_CODE + 32'(SLICES), "spine ID with the PLL off");
     axi_expect(reg_addr(15, GREG_PLL_STATUS), 32'h0, "PLL_STATUS after reset");
     axi_expect(reg_addr(15, GREG_PLL_CTL), 32'h0, "PLL_CTL after reset");
@@ -1518,6 +1587,7 @@ module evora_apg_tb;
     end
     axi_expect(reg_addr(15, GREG_PLL_CTL), 32'h0, "PLL_CTL after the refused re-enable");
     pll_wait_seen(1'b0);
+    check_phy_clocks("PLL stopped", 1'b0, aclk_ns * 10.0);
     axi_read(reg_addr(15, GREG_PLL_STATUS), data);
     if (data[0] !== 1'b0 || data[2] !== 1'b0) begin
       fail_check($sformatf("PLL_STATUS 0x%08h with en low: lock or pclk ready still set", data));
@@ -1749,7 +1819,8 @@ module evora_apg_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // test_mode: every clock from tclk; the PLL stays off and registers keep their values between captures
+  // test_mode: every clock from tclk; the PLL stays off, registers keep their values between captures, the PHY
+  // pins stay idle and the PHY clocks run
   // ------------------------------------------------------------------
 
   task automatic run_test_mode();
@@ -1760,6 +1831,7 @@ module evora_apg_tb;
     rst_n = 1'b0;
     aclk_cycles(4);
     test_mode = 1'b1;
+    phy_clamp_expected = 1'b1;
     tclk_run = 1'b1;
     #(tclk_ns * 4.0);
     rst_n = 1'b1;
@@ -1790,19 +1862,30 @@ module evora_apg_tb;
       #(tclk_ns / 4.0);
       if (pclk_out !== 1'b0) fail_check("test mode: pclk_out is not low in the low phase of tclk");
     end
+    check_phy_clocks("test mode, tclk", 1'b1, tclk_ns * 20.0);
 
-    // slices run on tclk; a short rst_n pulse between tclk edges clamps the PHY pins at once, and the clamps
-    // release at the second tclk edge after rst_n rises while the slices run on
+    // slices run on tclk behind the clamp
     run_test_mode_clamp();
 
-    // shift: scan_en high for a while with refclk held low, then a reset in test mode, which ends the scan
-    // data's state in a netlist; the PLL stays unlocked throughout
+    // shift: scan_en high for longer than the longest chain (881 registers) with refclk held low, then a reset
+    // in test mode, which ends the scan data's state in a netlist; the PLL stays unlocked throughout, and the
+    // PHY pins stay idle while the PHY clocks run on
     armed = 1'b0;
     shifting = 1'b1;
     refclk_hold = 1'b1;
     scan_en = 1'b1;
     scan_in = '1;
-    aclk_cycles(40);
+    begin
+      longint checks_before;
+      checks_before = phy_clamp_checks;
+      for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+        @(negedge tclk);
+        scan_in = {$urandom(), $urandom()};
+      end
+      check_phy_clocks("test mode, shift", 1'b1, tclk_ns * 20.0);
+      $display("test mode: PHY pins idle at every slice through %0d shift cycles (%0d checks)", SHIFT_CYCLES,
+               phy_clamp_checks - checks_before);
+    end
     scan_en = 1'b0;
     scan_in = '0;
     refclk_hold = 1'b0;
@@ -1820,6 +1903,7 @@ module evora_apg_tb;
     rst_n = 1'b0;
     #(tclk_ns * 2.0);
     test_mode = 1'b0;
+    phy_clamp_expected = 1'b0;
     tclk_run = 1'b0;
     aclk_cycles(8);
     #(aclk_ns * 0.3);
@@ -1832,7 +1916,6 @@ module evora_apg_tb;
 
   task automatic run_test_mode_clamp();
     logic [127:0] word;
-    logic [31:0]  vector_word;
     int first;
     word = '0;
     word[I_FLOW +: 4] = FLOW_JUMP;
@@ -1849,45 +1932,27 @@ module evora_apg_tb;
     void'(axi_push_write(reg_addr(15, GREG_SLICE_EN), 32'hFF));
     axi_all_ok(first, "test mode: program download");
     pins_idle_expected = 1'b0;
-    armed = 1'b1;
     axi_write(reg_addr(15, GREG_START), 32'h1);
     aclk_cycles(20);
-    vector_word = phy_word[0];
-    if (vector_word === IDLE_WORD) fail_check("test mode: slice 0 does not run from tclk");
+
+    // every slice runs its program (busy), while the clamp keeps the vectors from its pins
     for (int s = 0; s < SLICES; s++) begin
-      if (phy_word[s] !== vector_word || phy_word[s] === IDLE_WORD) begin
-        fail_check($sformatf("test mode: slice %0d shows %s before the pulse", s, phy_text(phy_word[s])));
-      end
+      axi_expect(reg_addr(s, REG_STATUS), 32'h1, $sformatf("test mode: slice %0d STATUS while it runs", s));
     end
 
+    // a short rst_n pulse between tclk edges leaves the pins idle, and the slices run on after it
     @(negedge tclk);
     #(tclk_ns / 10.0);
     rst_n = 1'b0;
     #(tclk_ns / 10.0);
-    for (int s = 0; s < SLICES; s++) begin
-      if (phy_word[s] !== IDLE_WORD) fail_check($sformatf("test mode: slice %0d not idle while rst_n is low", s));
-    end
     rst_n = 1'b1;
-    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
-      @(posedge tclk);
-      #(tclk_ns / 10.0);
-      for (int s = 0; s < SLICES; s++) begin
-        if (edge_count < 2 ? (phy_word[s] !== IDLE_WORD) : (phy_word[s] !== vector_word)) begin
-          fail_check($sformatf("test mode: slice %0d shows %s at tclk edge %0d after rst_n rose", s,
-                               phy_text(phy_word[s]), edge_count));
-        end
-      end
-    end
-
-    $display("test mode: the idle clamps released at the second tclk edge after a short rst_n pulse");
     aclk_cycles(10);
     axi_write(reg_addr(15, GREG_STOP), 32'h1);
     aclk_cycles(60);
     for (int s = 0; s < SLICES; s++) begin
-      if (phy_word[s] !== IDLE_WORD) fail_check($sformatf("test mode: slice %0d runs on after STOP", s));
       axi_expect(reg_addr(s, REG_STATUS), 32'h4, $sformatf("test mode: slice %0d STATUS after STOP", s));
     end
-    armed = 1'b0;
+    $display("test mode: every slice ran from tclk with its PHY pins held idle");
   endtask
 
   // ------------------------------------------------------------------

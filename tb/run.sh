@@ -25,7 +25,7 @@ top_runs=(workload fail_branch flow dut_disable program_verify scramble_dgen bus
 
 slice_rtl=(rtl/apg_pkg.sv rtl/apg_ram_256x128.sv rtl/apg_ram_256x64.sv rtl/apg_rf_32x46.sv rtl/apg_seq.sv
            rtl/apg_vmem.sv rtl/apg_agen.sv rtl/apg_dgen.sv rtl/apg_fmt.sv rtl/apg_cmp.sv rtl/apg_flog.sv
-           rtl/apg_sreg.sv rtl/apg_slice.sv)
+           rtl/apg_sreg.sv rtl/apg_clkbuf.sv rtl/apg_slice.sv)
 models=(tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_32x46.sv)
 
 passed=0
@@ -84,8 +84,12 @@ run_level() {
   printf '%s runs took %.1f s\n' "$name" "$total"
 }
 
+# kit cells that the clock wrappers instantiate, as the kit's own models (read in place, never copied)
+kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+
 if wanted slice; then
-  printf '%s\n' "${slice_rtl[@]}" "${models[@]}" tb/apg_slice_tb.sv | file_list slice
+  { printf '%s\n' "${slice_rtl[@]}" "${models[@]}" tb/apg_slice_tb.sv; echo "-v $kit_cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"; } |
+    file_list slice
   if [ -n "${TB_NO_BUILD:-}" ] || compile slice apg_slice_tb; then
     run_level slice apg_slice_tb 0.833333 "${slice_runs[@]}"
   else
@@ -94,15 +98,13 @@ if wanted slice; then
 fi
 
 top_files() {
-  local cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
   echo rtl/apg_pkg.sv
   for f in rtl/*.sv; do
     [ "$f" = rtl/apg_pkg.sv ] || echo "$f"
   done
   printf '%s\n' "${models[@]}" tb/models/apg_pll.sv tb/evora_apg_tb.sv
-  # kit cells that the clock muxes instantiate, as the kit's own models (read in place, never copied)
-  echo "-v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
-  echo "-v $cells/asap7sc7p5t_AO_RVT_TT_201020.v"
+  echo "-v $kit_cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+  echo "-v $kit_cells/asap7sc7p5t_AO_RVT_TT_201020.v"
 }
 
 if wanted top; then
