@@ -45,3 +45,32 @@ ir-flat: $(TOP_BUILD)/7_route.odb $(SLICE_BUILD)/final.def
 	  SLICE_IR=$(IR_FLAT_SLICE_IR) WORK_DIR=$(CHECKS_BUILD)/ir_flat THREADS=$(CHECKS_THREADS) \
 	  /usr/bin/time -v $(LAYOUT_TOOL) -exit scripts/ir_flat.tcl > $(CHECKS_BUILD)/ir_flat.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|ir_flat)|Elapsed|Maximum resident' $(CHECKS_BUILD)/ir_flat.log; exit $$status
+
+# partition budgets
+# The slice's SDC of each mode against the budget table, then every slice
+# copy's port paths in the flat timing against the same table, both modes at
+# SS and FF. Every run goes on when one fails.
+BUDGETS := constraints/apg_slice.budgets.csv
+BUDGET_BUILD := $(CHECKS_BUILD)/budgets
+BUDGET_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,budgets-$(mode)-$(corner)))
+.PHONY: budgets budgets-sdc budgets-table $(BUDGET_RUNS)
+
+budgets-sdc: $(SLICE_BUILD)/final.def
+	python3 scripts/budgets.py --budgets $(BUDGETS) sdc --netlist $(SLICE_BUILD)/final.v
+
+$(BUDGET_RUNS): budgets-%: $(TOP_BUILD)/7_route.spef $(SLICE_BUILD)/final.spef
+	@mkdir -p $(BUDGET_BUILD); echo "budgets $*: scripts/budgets.tcl -> $(BUDGET_BUILD)/$(subst -,_,$*).log"
+	@env MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) TOP_DIR=$(TOP_BUILD) SLICE_DIR=$(SLICE_BUILD) \
+	  BUDGETS=$(BUDGETS) WORK_DIR=$(BUDGET_BUILD)/$(subst -,_,$*) RESULT_FILE=$(BUDGET_BUILD)/budgets_$(subst -,_,$*).txt \
+	  THREADS=$(CHECKS_THREADS) $(LAYOUT_TOOL) -exit scripts/budgets.tcl > $(BUDGET_BUILD)/$(subst -,_,$*).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|budgets )' $(BUDGET_BUILD)/$(subst -,_,$*).log | tail -12; exit $$status
+
+budgets:
+	@mkdir -p $(BUDGET_BUILD); status=0; \
+	  { git rev-parse --short HEAD; git status --porcelain --untracked-files=no | wc -l; } > $(BUDGET_BUILD)/commit.txt; \
+	  $(MAKE) --no-print-directory budgets-sdc || status=1; \
+	  for run in $(BUDGET_RUNS); do $(MAKE) --no-print-directory $$run || status=1; done; exit $$status
+
+# the table in the documents, from the table and the last make budgets
+budgets-table:
+	python3 scripts/budgets.py --budgets $(BUDGETS) table --results $(BUDGET_BUILD) --out doc/budgets.rst

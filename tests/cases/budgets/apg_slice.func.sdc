@@ -1,0 +1,97 @@
+# apg_slice in functional mode, with a PHY input budget and an output load off the table (a bad case for the budget test)
+
+# clock
+create_clock -name pclk -period 833.333 [get_ports pclk]
+set_clock_uncertainty -setup 25 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so their delays take 10% each way.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_32x46}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
+# mode
+# Functional mode: the test controls are held at 0.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# port drive and load
+# The timing views of the slice are written with timing_views set, and so
+# without a driving cell, whose delay would otherwise enter every arc.
+if {![info exists ::timing_views] || !$::timing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [get_ports -filter "direction == output" phy_*]
+set_load 8 [get_ports -filter "direction == output" {cfg_* fail_* ctl_* scan_out*}]
+
+# port budgets
+# Budgets count from the mean clock arrival at the slice's registers. They
+# come from the top's budgets and hold for the north (R0) and the south (MX)
+# copy alike, since both have the same distances to the die edge and to the
+# spine. Figures for the derivation (slow corner unless noted):
+#   C = 40: the slice's mean clock arrival may lie up to 40 ps either side of
+#       the top's mean, the band of 5% of the period that port registers keep
+#   A = 50: the top's buffer and wire between a PHY port and the slice pin
+#       (a BUFx4 into 4 fF takes about 35 to 60 ps here, 15 ps at the fast corner)
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival pclk]
+
+# PHY, outer edge
+# The PHY ports abut the die edge, so only the top's port buffer lies between
+# the slice pin and the top port: max = 290 + A + C = 380, and
+# min = 0 + 15 - C = -25 (the buffer's fast delay less the alignment).
+set phy_in [get_ports phy_dq_in*]
+set phy_out [get_ports -filter "direction == output" phy_*]
+set_input_delay {*}$outside -max 370 $phy_in
+set_input_delay {*}$outside -min -25 $phy_in
+set_output_delay {*}$outside -max 380 $phy_out
+set_output_delay {*}$outside -min -25 $phy_out
+
+# spine edge: configuration bus, fail stream, control and reset
+# These run register to register between the slice and the spine's column
+# registers, up to about 60 um apart in either orientation. We give the
+# spine's side 40% of the period: its clock-to-output (about 100 ps), wire and
+# buffers fit in 333 - C = 293 ps, and the slice keeps 833 - 25 - 333 = 475 ps.
+# For hold, inputs change no earlier than the spine register's fast
+# clock-to-output (about 45 ps) less C, so min 0 is safe. Outputs must hold
+# until the spine register's hold (about 10 ps at the fast corner) less the
+# fastest top wire (15 ps) plus C, that is 35 ps after the slice's edge.
+set spine_in [get_ports {rst_n cfg_req cfg_we cfg_addr* cfg_wdata* fail_ready ctl_start ctl_stop ctl_slice_id*}]
+set spine_out [get_ports {cfg_rsp cfg_rsp_err cfg_rsp_rdata* fail_valid fail_data* ctl_busy ctl_fail}]
+set_input_delay {*}$outside -max 333.333 $spine_in
+set_input_delay {*}$outside -min 0 $spine_in
+set_output_delay {*}$outside -max 333.333 $spine_out
+set_output_delay {*}$outside -min -35 $spine_out
+
+# scan ports, 40% of the period as at the top
+set_input_delay {*}$outside -max 333.333 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 333.333 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan data moves only in shift mode, timed by the shift-mode constraints.
+# Here scan_en is held at 0, so every scan flop takes its D pin and never
+# captures what arrives at a scan input, and no scan output is read. The
+# setup checks of the scan ports are therefore false in this mode; their
+# delays and hold checks stay, so the timing views keep a hold check alone
+# at the scan inputs. The top relies on that for its far slices' chains.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
+# idle clamp
+# ctl_phy_idle forces the PHY outputs and fail_valid to idle through gates
+# after their registers. At the top it comes from a column's idle synchronizer
+# on pclk: it asserts at once with that synchronizer's clear and is released
+# on a pclk edge. It gets the spine edge's input budget. The release changes
+# no output, since the registers behind the gates still hold the idle vector
+# and no fail record is pending then, so it is given two cycles as at the top.
+# An assertion in the top's RTL checks that no PHY output and no fail_valid
+# changes as a clamp releases.
+set_input_delay {*}$outside -max 333.333 [get_ports ctl_phy_idle]
+set_input_delay {*}$outside -min 0 [get_ports ctl_phy_idle]
+set_multicycle_path 2 -setup -from [get_ports ctl_phy_idle]
+set_multicycle_path 1 -hold -from [get_ports ctl_phy_idle]

@@ -1,0 +1,60 @@
+"""The partition budget checks fail on the bad inputs in tests/cases/budgets and pass where the table holds."""
+
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASE = ROOT / "tests" / "cases" / "budgets"
+SLICE_NETLIST = ROOT / "build" / "slice" / "final.v"
+
+
+def budgets(*arguments):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "budgets.py"), *map(str, arguments)],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_sdc_check_fails_on_a_changed_figure_and_a_clock_timed_as_data():
+    code, output = budgets("sdc", "--sdc", CASE / "apg_slice.MODE.sdc", "--netlist", CASE / "slice_ports.v")
+    assert code == 1, output
+    for line in ("FAIL func: phy_dq_in[0] (row 5, PHY): input_max 370 in the SDC, 380 in the table",
+                 "FAIL func: cfg_rsp (row 8, cfg): load 8 in the SDC, 10 in the table",
+                 "FAIL func: phy_clk (row 4, phy_clk): the table has a clock here, the SDC none",
+                 "FAIL shift: phy_clk (row 21, phy_clk): a clock with output_max 4000 in the SDC"):
+        assert line in output, f"missing {line!r} in:\n{output}"
+
+
+def test_sdc_check_fails_on_a_port_without_a_row(tmp_path):
+    table = tmp_path / "budgets.csv"
+    lines = (ROOT / "constraints" / "apg_slice.budgets.csv").read_text().splitlines()
+    table.write_text("\n".join(line for line in lines if not line.startswith("fail,func,input")) + "\n")
+    code, output = budgets("--budgets", table, "sdc", "--netlist", CASE / "slice_ports.v")
+    assert code == 1 and "FAIL func: fail_ready (input) has no budget row" in output, output
+
+
+@pytest.mark.skipif(not SLICE_NETLIST.exists(), reason="needs the routed slice's netlist")
+def test_sdc_follows_the_table():
+    code, output = budgets("sdc", "--netlist", SLICE_NETLIST)
+    assert code == 0, output
+
+
+FLAT_INPUTS = [ROOT / "build" / "top" / "7_route.v", ROOT / "build" / "top" / "7_route.spef", SLICE_NETLIST,
+               ROOT / "build" / "slice" / "final.spef"]
+
+
+@pytest.mark.skipif(shutil.which("laypnr") is None or not all(path.exists() for path in FLAT_INPUTS),
+                    reason="needs the router, the routed top and the routed slice")
+def test_flat_check_fails_on_a_tightened_table(tmp_path):
+    environment = dict(os.environ, MODE="func", CORNER="ss", THREADS="4", WORK_DIR=str(tmp_path),
+                       BUDGETS=str(CASE / "tight.csv"), RESULT_FILE=str(tmp_path / "results.txt"))
+    result = subprocess.run(["laypnr", "-exit", str(ROOT / "scripts" / "budgets.tcl")], capture_output=True,
+                            text=True, cwd=ROOT, env=environment, timeout=300)
+    output = result.stdout + result.stderr
+    assert result.returncode != 0, output
+    for line in (CASE / "expected_tight.txt").read_text().splitlines():
+        assert line in output, f"missing {line!r} in:\n{output}"
