@@ -1,0 +1,43 @@
+# Timing model of the routed top at one corner (CORNER = ss, tt or ff)
+
+source [file dirname [info script]]/../common/platform.tcl
+set top_dir $::env(TOP_DIR)
+set slice_dir $::env(SLICE_DIR)
+set sdc_file $::env(SDC_FILE)
+set out_file $::env(OUT_FILE)
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+set project_dir [file normalize [file dirname [info script]]/../..]
+set library [dict get {ss slow tt typical ff fast} $corner]
+
+# One corner alone in the session: with several loaded, the fast view takes
+# the slow corner's clock-to-output and hides hold misses in the chip. The
+# slices enter by their own timing views of the same corner.
+read_lef -tech $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs [list $project_dir/views/apg_pll.lef $slice_dir/apg_slice.lef]] {
+  read_lef -library $lef
+}
+foreach lib [concat [cell_libs $library] $macro_libs [list $project_dir/views/apg_pll_$corner.lib \
+    $slice_dir/apg_slice_$corner.lib]] {
+  read_liberty $lib
+}
+read_db $top_dir/7_route.odb
+
+# The constraints come without set_driving_cell, whose delay would enter
+# every arc of the model; port budgets count from the built tree.
+set in [open $sdc_file]
+set lines [split [read $in] "\n"]
+close $in
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+puts "[file tail $sdc_file]: [expr {[llength $lines] - [llength $kept]}] set_driving_cell line(s) left out"
+set view_sdc [file rootname $out_file].sdc
+set out [open $view_sdc w]
+puts -nonewline $out [join $kept "\n"]
+close $out
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+read_spef $top_dir/7_route.spef
+
+write_timing_model -library_name evora_apg_$corner $out_file
+report_checks -path_delay min_max -digits 1 > [file rootname $out_file].rpt
