@@ -74,3 +74,10 @@ budgets:
 # the table in the documents, from the table and the last make budgets
 budgets-table:
 	python3 scripts/budgets.py --budgets $(BUDGETS) table --results $(BUDGET_BUILD) --out doc/budgets.rst
+
+# flat timing record: make clock-flat on the current commit, then the record from its logs
+.PHONY: flat-record
+flat-record:
+	@{ git rev-parse --short HEAD; git status --porcelain --untracked-files=no | wc -l; } > $(CHECKS_BUILD)/flat_record_commit.txt
+	@$(MAKE) --no-print-directory clock-flat || echo "flat-record: make clock-flat failed, and the record shows how"
+	python3 scripts/flat_record.py --logs $(CHECKS_BUILD) --commit $(CHECKS_BUILD)/flat_record_commit.txt --out runs/flat-timing.rst
