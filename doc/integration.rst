@@ -2,68 +2,236 @@ Integration notes
 =================
 
 Evora-APG is delivered as one hard block, ``evora_apg``, for the pin ASIC's row between the north and south PHY
-rows. Inside it the slice ``apg_slice`` is hardened once and placed eight times, north copies as drawn (R0) and south
-copies mirrored (MX). This note is for the chip integrator. Ports and registers are in the interface document.
+rows. Inside it the slice ``apg_slice`` is hardened once and placed eight times, the north copies as drawn (R0) and
+the south copies mirrored (MX). These notes are for the chip team that places the block. Ports and registers are
+specified in the interface document, and the design in the specification.
 
 Views
 -----
 
-The slice's views are built by ``make route-slice slice-views slice-gds``; none of them is committed. The top's
-GDS, abstract and timing models have no make stage yet, so today the block is handed over as its routed database
-(``build/top/7_route.odb`` and ``.def``) with the views below.
+``make handoff`` collects every view under ``build/handoff`` from the routed databases of both levels. None of them
+is committed. ``build/handoff/manifest.txt`` lists each file with its checksum, the command and build folder that
+made it, and the commit of the sources behind that run (the last commit that changed any file recorded in the run's
+stage stamps). The target fails when a recorded source differs from the working tree, and it reads every view back
+before it ends (``scripts/view_check.py``): each LEF's signal pins against the netlist's ports, and each Liberty's
+clocked arcs against the clocks that the level's SDC puts on its ports.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-   * - slice GDS, abstract and timing models
-     - ``build/slice/final.gds``, ``build/slice/apg_slice.lef``, ``build/slice/apg_slice_{ss,tt,ff}.lib``
-   * - PLL views
-     - ``views/apg_pll.lef``, ``views/apg_pll_{ss,tt,ff}.lib``, model ``tb/models/apg_pll.sv``
-   * - netlists and parasitics
-     - ``build/slice/final.v``, ``build/slice/final.spef``, ``build/top/7_route.v``, ``build/top/7_route.spef``
-   * - constraints
-     - ``constraints/evora_apg.func.sdc``, ``constraints/evora_apg.shift.sdc``
-   * - partition budgets
-     - ``constraints/apg_slice.func.sdc``, ``constraints/apg_slice.shift.sdc``
+   * - folder
+     - content
+     - made by
+   * - ``gds/``
+     - ``evora_apg.gds`` (the top with the slice's layout in its eight placed copies, the PLL as an empty cell),
+       ``apg_slice.gds``
+     - ``make top-gds``, ``make slice-gds``
+   * - ``lef/``
+     - ``evora_apg.lef`` and ``apg_slice.lef`` (abstracts, each layer in use blocked over the block), ``apg_pll.lef``
+     - ``flow/handoff/top_abstract.tcl``, ``flow/slice/abstract.tcl``, ``views/``
+   * - ``lib/``
+     - ``evora_apg_{ss,tt,ff}.lib`` and ``apg_slice_{ss,tt,ff}.lib`` (block timing models), ``apg_pll_{ss,tt,ff}.lib``
+     - ``flow/handoff/top_timing_view.tcl``, ``flow/slice/timing_view.tcl``, ``views/``
+   * - ``netlist/``
+     - ``evora_apg.v`` (slices as instances of ``apg_slice``), ``apg_slice.v``
+     - ``make route-top``, ``make route-slice``
+   * - ``spef/``
+     - ``evora_apg.spef`` (the top without the slices' insides), ``apg_slice.spef``
+     - the route stage of each level
+   * - ``sdc/``
+     - ``evora_apg.{func,shift}.sdc``, ``apg_slice.{func,shift}.sdc``
+     - ``constraints/``
+   * - ``budgets/``
+     - ``apg_slice.budgets.csv`` and the table below with its measured margins
+     - ``constraints/``, ``make budgets-table``
 
-Each timing model is written in a session with only its own corner loaded, from constraints without a driving cell,
-so that the fast model carries fast clock-to-output delays.
+ASAP7 has one set of extraction rules, so one SPEF a level serves every corner. Each timing model is written in a
+session that holds only its own corner, from constraints without ``set_driving_cell``, so that the fast model carries
+fast clock-to-output delays and no driver's delay enters its arcs. The SDC files source the sign-off installation's
+``sdc.tcl`` for ``at_mean_arrival``, which makes every port delay count from the mean clock arrival at the level's
+registers; a chip-level tool without it reads the same figures against the clock's source.
 
 Placement in the chip
 ---------------------
 
 The block's north and south edges abut the PHY rows. Every PHY port sits on those edges directly over its slice's
 pin, and every other port is on the west edge. The slice array is 551 um wide and centred on the PLL at mid-spine,
-so the PHY rows see pins only over the middle of the block; the rest of both edges carries no pin.
-
-Clocks
-------
-
-The block makes pclk itself from ``refclk`` and forwards it on ``pclk_out``. The PHY and fail-link budgets count from
-the mean arrival of pclk at this block's registers, so the network that clocks the PHY rows and the fail-memory block
-must deliver its edge at that mean. The insertion from the PLL output to the registers and the skew are measured by
-the project's own clock script.
-
-The PHY rows are clocked from ``pclk_out`` at the west end. Over the length of the block that network cannot keep the
-same offset from this block's clock at both corners, so the PHY budgets hold at one corner only unless the PHY is
-clocked from a point near each slice. This is open: a forwarded clock at each slice's outer edge, tapped early in the
-slice's tree, is the proposed fix, and it needs the PHY rows' clocking data.
+so the PHY rows see pins only over the middle of the block, and the rest of both edges carries no pin. The block
+routes signals on M1 to M7. M8 and M9 carry its power grid and the bumps.
 
 Power
 -----
 
-VDD and VSS come from a bump array on M9 at a 40 um pitch per rail with 16 um pads, through an M9/M8 mesh and M7 to
-each slice's M6 pins. VDDPLL is a separate net fed from its own bump straight over the PLL and is never joined to VDD;
-the VDD straps on M8 and M9 are cut there. The static IR limit of 2% is shared between the levels, planned as 1.4% at
-the top to a slice's pins and 0.6% inside the slice.
+VDD and VSS come from bumps on M9. The top's grid feeds each slice's M6 supply pins through an M9/M8 mesh and M7
+straps, and the spine's rails through the same straps. VDDPLL is a separate net fed from its own bump straight over
+the PLL, with M9 and M8 straps down to the PLL's pins. The core grid stops at the PLL on every layer, so VDDPLL is
+never joined to VDD, and the chip must not join them either. The PLL draws 6 mW from VDDPLL at core voltage.
+
+The static IR limit of 2% (12.6 mV at 0.63 V) counts from the bump to a cell's supply pins and is shared out between
+the levels: 0.6% inside the slice, from its M6 pins to its cells, and 1.4% at the top, from the bumps to the slices'
+pins. The slice's own sign-off run measures 0.57% on VDD and 0.56% on VSS (``signoff run signoff/apg_slice.toml``,
+``build/signoff/apg_slice``).
+
+.. Top grid: bump count and pitch, the top's own drop and the flat drop as the cells see it go here, from the runs
+   of the redesigned grid (sign-off ir at the top and make ir-flat).
+
+*Top grid figures: to be filled in from the runs of the redesigned top grid.* Until then the top's static drop is
+over its share, as ``signoff/pending`` lists.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - what the chip provides
+   * - refclk
+     - ``refclk``
+     - 100 MHz reference of the PLL; held low while scan shifts
+   * - aclk
+     - ``aclk``
+     - 600 MHz AXI4-Lite clock, asynchronous to pclk
+   * - tclk
+     - ``tclk``
+     - 100 MHz shift clock; both clock muxes select it while ``test_mode`` is 1
+   * - pclk
+     - none (from the PLL)
+     - nothing: the block makes pclk at 1.2 GHz from refclk and forwards it
+
+The block's own pclk insertion and skew are measured flat across both levels by ``make clock-flat``; the record of
+the latest run is ``runs/flat-timing.rst``.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+.. The forwarded PHY clocks phy_<n|s><p>_clk and pclk_out: each one's arrival against the top's mean at SS and FF,
+   and the insertion and window that its receiver must add, go in this section.
+
+*This section gives each forwarded clock (``phy_n0_clk`` to ``phy_n3_clk``, ``phy_s0_clk`` to ``phy_s3_clk`` and
+``pclk_out``) with the insertion that its receiver must add at SS and FF, once the flat clock check measures them.*
+
+Port budgets at the top
+-----------------------
+
+Every port delay counts from the mean pclk (or aclk) arrival at the block's registers, with a minimum of 0, and holds
+at every corner. Inputs are driven by a BUFx4 cell in the block's own analysis.
+
+.. list-table:: Functional mode (``constraints/evora_apg.func.sdc``)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max/min (ps)
+     - output delay, max/min (ps)
+     - load (fF)
+   * - ``phy_*`` (abutted PHY rows)
+     - pclk
+     - 290 / 0
+     - 290 / 0
+     - 4
+   * - ``fail_ready``, ``fail_valid``, ``fail_data``
+     - pclk
+     - 415 / 0
+     - 415 / 0
+     - 10
+   * - ``s_axi_*``
+     - aclk
+     - 750 / 0
+     - 750 / 0
+     - 10
+   * - ``scan_in[34:0]``, ``scan_out[34:0]``
+     - pclk
+     - 333.333 / 0
+     - 333.333 / 0, no setup check
+     - 10
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - aclk
+     - 666.667 / 0
+     - 666.667 / 0, no setup check
+     - 10
+   * - ``pclk_out``
+     - pclk (forwarded)
+     - -
+     - -
+     - 10
+   * - ``rst_n``
+     - none
+     - at most 833.333 ps to the reset synchronizers' clears, no hold check
+     - -
+     - -
+
+In shift mode (``constraints/evora_apg.shift.sdc``) the tester drives and samples every port at 40% of the tclk
+period: 4,000 ps max and 0 min against tclk, with 10 fF on every output.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The slice's port budgets come from the top's, as the specification derives them, and hold for both orientations,
+since mirroring changes no distance from a slice pin to its port or its spine register. The table below is generated
+from ``constraints/apg_slice.budgets.csv``, which is the one source of the figures. ``make budgets-sdc`` holds the
+slice's SDC of each mode to it, and ``make budgets`` holds every slice copy's port paths in the flat timing (both
+levels' parasitics, both modes, SS and FF) to it. A port's outside figure is its latest or earliest arrival at the
+slice's first cell behind the pin, or the setup or hold requirement at its last cell before the pin, less that copy's
+mean clock arrival; the margin is the budget less that figure (for a min, the figure less the budget). A negative
+margin means the top uses more than the slice was given.
+
+.. include:: budgets.rst
+
+The run behind the margins found that the top does not keep to several of the slice's functional budgets at SS,
+while flat timing across both levels meets setup and hold. The slice's paths behind those pins are short, so the
+excess is absorbed inside it. The largest misses are the PHY inputs, where the top's hold buffers between the PHY
+port and the slice pin take most of the excess, and the fail link (``fail_ready`` in, ``fail_valid`` out), which
+runs through logic of the fail merge before it reaches a column register. In shift mode the slice's budgets equal the
+top's 4,000 ps, so the top's wires from a port to a far slice exceed them. Until the budgets are derived again, the
+slice's own run does not cover what the chip puts outside it, and the flat check (``make clock-flat``) is the one
+that does.
+
+Reset and mode changes
+----------------------
+
+``rst_n`` asserts asynchronously. In functional mode each clock domain releases it through its own synchronizer,
+and pclk's reset is released only after the PLL reports lock and pclk has run 16 cycles. The PHY outputs stay at
+their idle levels (CE#, WE# and RE# high, CLE and ALE low, DQ output enable off) and ``fail_valid`` stays low from
+the moment reset is asserted until the slices have left reset, and again whenever lock is lost. The PLL's enable and
+configuration are written over AXI4-Lite. A request to a pclk register before pclk is ready completes with SLVERR.
+
+``rst_n`` must be asserted across every change of ``test_mode``. In test mode each domain's reset comes straight from
+``rst_n`` and the PLL's enable is held at 0. The clamp that holds the PHY outputs idle whenever ``test_mode`` is 1
+(design review record, A5) is not yet in the RTL of this release: until it is, the PHY outputs can carry shift data,
+so the PHY rows must not drive the NAND packages while scan shifts.
 
 Test
 ----
 
-There are 36 scan chains: four in each slice (``scan_in``/``scan_out`` bits 4\ *s* to 4\ *s* + 3 for slice
-*s*) and four in the spine (bits 32 to 34 on pclk, 35 on aclk). In shift mode (``test_mode`` = 1, ``scan_en`` = 1)
-both clock muxes select ``tclk`` at 100 MHz. ``refclk`` must be held low while shifting: the PLL interface's refclk
-registers are not on the chains, and shift-mode timing assumes they keep their values. The scan flops invert at every
-stage. ``rst_n`` must be asserted across every change of ``test_mode``.
+There are 36 scan chains. Slice *s* has four, on ``scan_in``/``scan_out`` bits 4\ *s* to 4\ *s* + 3 (636 or 637
+stages each), and the spine has four: bits 32 to 34 on pclk (881 stages each) and bit 35 on aclk (407 stages).
+The stage counts are those of the chain files that the stitch stages write (``build/slice/scan_chains.txt``,
+``build/top/scan_chains.txt``, from ``make route-slice route-top``). In shift mode (``test_mode`` = 1,
+``scan_en`` = 1) both clock muxes select ``tclk`` at 100 MHz. ``refclk`` must be held low while shifting: the PLL
+interface's refclk registers are not on the chains, and shift-mode timing assumes they keep their values. Every scan
+flop has only an inverting output, so each chain inverts at every stage.
+
+What each timing model leaves out
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - what it leaves out
+   * - ``apg_slice_{ss,tt,ff}.lib``
+     - Shift mode: it is written from the functional constraints. The setup checks of ``scan_in`` (only hold arcs
+       remain) and of ``scan_out``, which are false in functional mode. It keeps the combinational arcs from
+       ``ctl_phy_idle`` to the PHY outputs and ``fail_valid`` (the idle clamp); that input has two cycles for setup,
+       which the model does not show. The SRAMs' views are typical only, so every corner's model carries their
+       typical delays with a 10% derate.
+   * - ``evora_apg_{ss,tt,ff}.lib``
+     - Every port timed against pclk: pclk starts at the PLL's output pin, not at a port, so the model has arcs only
+       for the AXI4-Lite ports (against aclk) and for refclk. The PHY, fail-link, scan and ``pclk_out`` ports have no
+       arc, and their timing is what the port budgets above say, against the forwarded clocks. Shift mode.
+       Exceptions given with ``-through`` or ``-to``, which the writer leaves out, so the model can be tighter than
+       the block. The slices enter it by their own timing models.
+   * - ``apg_pll_{ss,tt,ff}.lib``
+     - The delay from REFCLK to CLKOUT, which is not characterized, so CLKOUT has no arc. LOCK has no clock.

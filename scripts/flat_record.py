@@ -6,6 +6,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from handoff import ROOT, provenance  # noqa: E402
+
 MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
 
@@ -64,6 +67,14 @@ def main():
     commit, changed = (commit_file.read_text().split() + ["?"])[:2]
     state = "" if changed == "0" else f", with {changed} uncommitted change(s) to tracked files"
 
+    # the layouts: the last commit that changed any source their stages recorded
+    slice_stamps = [ROOT / "build/syn/apg_slice/synth.inputs"] + sorted((ROOT / "build/slice").glob("[0-9]_*.inputs"))
+    top_stamps = [ROOT / "build/syn/evora_apg/synth.inputs"] + sorted((ROOT / "build/top").glob("[0-9]_*.inputs"))
+    layouts = []
+    for name, stamps in (("slice", slice_stamps), ("top", top_stamps)):
+        source, stale = provenance(stamps)
+        layouts.append(f"the {name}'s from the sources of commit {source}" + (" (some differ since)" if stale else ""))
+
     verdicts = []
     for (mode, corner), text in logs.items():
         for line in re.findall(r"^(?:PASS|FAIL) .*$", text, re.M):
@@ -74,7 +85,7 @@ def main():
              f"We time the top and its eight slice copies in one session, both levels' routed netlists with their own "
              f"extracted parasitics, each mode's constraints and one corner a session. The run is ``make clock-flat`` "
              f"(``scripts/clock_flat.tcl``) at commit {commit}{state}, on the builds in ``build/top`` and "
-             f"``build/slice``; its logs are ``build/checks/clock_flat_MODE_CORNER.log``. "
+             f"``build/slice`` ({' and '.join(layouts)}); its logs are ``build/checks/clock_flat_MODE_CORNER.log``. "
              f"{sum(1 for verdict in verdicts if verdict[2].startswith('FAIL'))} of {len(verdicts)} judged figures fail.",
              ""]
 
