@@ -107,6 +107,9 @@ surviving mutants, and the PHY clocking case above. Each is listed in `signoff/p
 | `make signoff` | every level from the committed files to GDS, the sign-off command on the slice and then on the top, and the project's own checks; it runs outside CI and takes about two hours |
 | `make checks-slice scan-sim-slice equiv-slice` | the project's own slice checks, scan shift simulation and equivalence |
 | `make clock-flat channels-top ir-flat` | the project's own checks across both levels: flat timing, clock insertion and skew, channel widths, static IR as the cells see it (this one reads both levels' sign-off runs) |
+| `make budgets` | the partition budgets (`constraints/apg_slice.budgets.csv`) against the slice's SDC of both modes and against every slice copy's port paths in the flat timing, both modes at SS and FF; `make budgets-table` writes `doc/budgets.rst` from its results |
+| `make flat-record` | `make clock-flat` on the current commit, then the flat timing record `runs/flat-timing.rst` from its logs |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC, budgets) of both levels under `build/handoff`, with a manifest of the run and commit behind each file, read back before it ends |
 | `make picture-slice picture-top` | the layout pictures in `doc/images/` |
 
 `build/` should be a link to a folder under `/var/cache`. Every result is rebuilt from the committed files; a stage
@@ -124,10 +127,10 @@ pytest, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `tb/` | slice and top testbenches, memory and PLL models, generated test cases in `tb/vectors/` |
 | `model/` | the reference model of a slice, its assembler, the case generator and their tests |
 | `views/` | PLL LEF and Liberty |
-| `constraints/` | SDC per level and mode |
-| `flow/`, `mk/` | layout scripts, one per stage, and their make fragments |
+| `constraints/` | SDC per level and mode, and the slice's partition budgets |
+| `flow/`, `mk/` | layout scripts, one per stage, the top's hand-off views, and their make fragments |
 | `tools/` | everything that names the synthesis, layout, four-state simulation and equivalence tools |
-| `scripts/` | the project's own checks: scan chains and shift, SLVT share, utilization, floorplan targets, channels, flat timing and clock, flat IR |
+| `scripts/` | the project's own checks: scan chains and shift, SLVT share, utilization, floorplan targets, channels, flat timing and clock, flat IR, partition budgets, the hand-off views and their read-back |
 | `signoff/` | sign-off configurations, locked limits, the bump feed points and the pending list |
 | `doc/` | specification, interface, integration notes, design review record, layout pictures |
 | `runs/` | the table of runs, the recorded sign-off figures and the record of each run that decided something |
