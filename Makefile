@@ -63,7 +63,7 @@ signoff-slice: route-slice slice-views slice-gds
 signoff-top: route-top top-gds
 	$(SIGNOFF) run signoff/evora_apg.toml -j 8 --out $(SIGNOFF_OUT)/evora_apg
 
-own-checks: checks-slice scan-sim-slice equiv-slice channels-top clock-flat ir-flat
+own-checks: checks-slice scan-sim-slice equiv-slice channels-top clock-flat ir-flat budgets
 
 signoff:
 	@status=0; for step in signoff-slice signoff-top own-checks; do \

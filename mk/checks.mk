@@ -58,12 +58,18 @@ BUDGET_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,budgets-$(mode)-
 budgets-sdc: $(SLICE_BUILD)/final.def
 	python3 scripts/budgets.py --budgets $(BUDGETS) sdc --netlist $(SLICE_BUILD)/final.v
 
+# The slice alone comes first, for the slews that the table's driving cells
+# give; the flat session judges.
 $(BUDGET_RUNS): budgets-%: $(TOP_BUILD)/7_route.spef $(SLICE_BUILD)/final.spef
-	@mkdir -p $(BUDGET_BUILD); echo "budgets $*: scripts/budgets.tcl -> $(BUDGET_BUILD)/$(subst -,_,$*).log"
-	@env MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) TOP_DIR=$(TOP_BUILD) SLICE_DIR=$(SLICE_BUILD) \
-	  BUDGETS=$(BUDGETS) WORK_DIR=$(BUDGET_BUILD)/$(subst -,_,$*) RESULT_FILE=$(BUDGET_BUILD)/budgets_$(subst -,_,$*).txt \
-	  THREADS=$(CHECKS_THREADS) $(LAYOUT_TOOL) -exit scripts/budgets.tcl > $(BUDGET_BUILD)/$(subst -,_,$*).log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|budgets )' $(BUDGET_BUILD)/$(subst -,_,$*).log | tail -12; exit $$status
+	@mkdir -p $(BUDGET_BUILD); run=$(subst -,_,$*); echo "budgets $*: scripts/budgets.tcl -> $(BUDGET_BUILD)/$$run.log"; \
+	  for level in slice flat; do \
+	    log=$(BUDGET_BUILD)/$$run.log; test $$level = slice && log=$(BUDGET_BUILD)/$${run}_slice.log; \
+	    env LEVEL=$$level MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) TOP_DIR=$(TOP_BUILD) \
+	      SLICE_DIR=$(SLICE_BUILD) BUDGETS=$(BUDGETS) WORK_DIR=$(BUDGET_BUILD)/$$run \
+	      RESULT_FILE=$(BUDGET_BUILD)/budgets_$$run.txt THREADS=$(CHECKS_THREADS) \
+	      $(LAYOUT_TOOL) -exit scripts/budgets.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|budgets )' $$log | tail -12; test $$status = 0 || test $$level = flat || exit $$status; \
+	  done; exit $$status
 
 budgets:
 	@mkdir -p $(BUDGET_BUILD); status=0; \

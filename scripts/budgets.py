@@ -191,7 +191,7 @@ def write_table(arguments):
                   "clock arrival, loads in fF; margins are the least over the eight copies at SS and FF)",
                   "   :header-rows: 1", "",
                   "   * - group", "     - ports", "     - direction", "     - max", "     - min", "     - load",
-                  "     - driver", "     - margin, max", "     - margin, min", "     - margin, load",
+                  "     - driver", "     - margin, max", "     - margin, min", "     - margin, load (fF) or input slew (ps)",
                   "     - derived from"]
         for row in rows:
             if row["mode"] != mode:
@@ -201,7 +201,7 @@ def write_table(arguments):
                       f"     - {cell(row['max_ps'])}", f"     - {cell(row['min_ps'])}", f"     - {cell(row['load_ff'])}",
                       f"     - {cell(row['driver'])}",
                       f"     - {margin(mode, row, [kind + '_max'])}", f"     - {margin(mode, row, [kind + '_min'])}",
-                      f"     - {margin(mode, row, ['load'])}", f"     - {row['derivation']}"]
+                      f"     - {margin(mode, row, ['load', 'slew'])}", f"     - {row['derivation']}"]
         lines.append("")
     text = "\n".join(lines)
     if arguments.out:

@@ -40,7 +40,7 @@ proc pass {message} {
 
 proc finish {} {
   check_inputs
-  set name "budgets $::mode $::corner"
+  set name "budgets [setting LEVEL flat] $::mode $::corner"
   if {$::failures} {
     puts "$name: $::failures check(s) failed"
     exit 1
@@ -108,6 +108,39 @@ foreach lef $lefs {
 }
 foreach lib $libs {
   read_liberty $lib
+}
+
+# input slews that the budgets' driving cells give
+# LEVEL slice times the slice alone by its own constraints, whose driving
+# cells are the table's, and keeps the slew at each input's first cells. The
+# flat session then holds every copy to those slews.
+set slew_file $work_dir/slice_slews.txt
+if {[setting LEVEL flat] eq "slice"} {
+  read_verilog $slice_dir/final.v
+  link_design apg_slice
+  read_spef $slice_dir/final.spef
+  set ::clock_tree_built 1
+  read_sdc $slice_sdc
+  set_propagated_clock [all_clocks]
+  file mkdir $work_dir
+  set out [open $slew_file w]
+  set count 0
+  foreach port [get_ports -filter "direction == input" *] {
+    set worst ""
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {$slew ne "" && ($worst eq "" || $slew > $worst)} {
+        set worst $slew
+      }
+    }
+    if {$worst ne ""} {
+      puts $out [list [get_full_name $port] $worst]
+      incr count
+    }
+  }
+  close $out
+  puts "slice alone: slews at the first cells of $count inputs in $slew_file"
+  finish
 }
 
 # netlists
@@ -626,6 +659,19 @@ proc note_once {text} {
   }
 }
 
+set alone_slews {}
+if {![file readable $slew_file] || [file mtime $slew_file] < [tcl::mathfunc::max {*}[lmap stamp [dict values $stamps] { lindex $stamp 1 }]]} {
+  fail "no slews of the slice alone newer than the inputs ($slew_file): run LEVEL=slice first"
+  finish
+}
+set in [open $slew_file]
+foreach line [split [read $in] "\n"] {
+  if {[llength $line] == 2} {
+    dict set alone_slews {*}$line
+  }
+}
+close $in
+
 set drivers {}
 foreach slice $slices {
   set reference $mean($slice)
@@ -638,7 +684,7 @@ foreach slice $slices {
     if {[budget $number direction] eq "clock"} continue
     set max [budget $number max]
     set min [budget $number min]
-    if {$max eq "" && $min eq "" && [budget $number load] eq ""} continue
+    if {$max eq "" && $min eq "" && [budget $number load] eq "" && [budget $number driver] eq ""} continue
     set pin [get_pins $slice/$port]
     set inner [get_pins -quiet -of_objects [get_nets $slice/$port] -filter "direction == [expr {$direction eq "input" ? "input" : "output"}]"]
     set outer_net [get_nets -of_objects $pin]
@@ -650,7 +696,11 @@ foreach slice $slices {
       }
     }
     if {![llength $inner]} {
-      fail "$slice/$port: no cell behind the pin"
+      if {$max eq "" && $min eq "" && [budget $number load] eq ""} {
+        note_once "$port: no cell behind the pin in the slice"
+      } else {
+        fail "$slice/$port: no cell behind the pin"
+      }
       continue
     }
 
@@ -660,15 +710,26 @@ foreach slice $slices {
       }
       set early {}
       set late {}
+      set slew ""
       foreach load $inner {
         lassign [clock_times report_arrival $load] firsts seconds
         lappend early {*}$firsts
         lappend late {*}$seconds
-        set slew [get_property $load slew_max]
-        if {$slew ne "" && (![dict exists $drivers slew,$number] || $slew > [dict get $drivers slew,$number])} {
-          dict set drivers slew,$number $slew
+        set load_slew [get_property $load slew_max]
+        if {$load_slew ne "" && ($slew eq "" || $load_slew > $slew)} {
+          set slew $load_slew
         }
       }
+
+      # driver: the slew at the first cells against the slice alone's
+      if {[budget $number driver] ne "" && !$constant} {
+        if {![dict exists $alone_slews $port] || $slew eq ""} {
+          fail "$slice/$port: no slew [expr {$slew eq "" ? "in the flat session" : "of the slice alone"}] to hold to the driver"
+        } else {
+          record $slice $number slew [expr {[dict get $alone_slews $port] - $slew}] $slew $port
+        }
+      }
+      if {$max eq "" && $min eq ""} continue
       if {![llength $late]} {
         if {$constant} {
           note_once "$port: tied at the top, so constant, not timed"
@@ -749,7 +810,7 @@ close $out
 puts "results: $result_file"
 
 # table: worst margin of each row and check over the copies
-set checks {input_max input_min output_max output_min load mean_max mean_min}
+set checks {input_max input_min output_max output_min load slew mean_max mean_min}
 puts "\nbudgets at $corner in $mode mode: worst margin over the [llength $slices] copies (outside figure, copy, port)"
 puts [format "  %-4s %-14s %-14s %-7s %-10s %8s %8s %9s  %s" row group ports dir check budget outside margin where]
 dict for {number row} $budgets {
@@ -764,7 +825,7 @@ dict for {number row} $budgets {
     }
     if {$found eq ""} continue
     lassign $found margin outside slice pin
-    set side [expr {[string match *_max $check] ? "max" : [string match *_min $check] ? "min" : "load"}]
+    set side [dict get {input_max max input_min min output_max max output_min min load load slew driver mean_max max mean_min min} $check]
     set figure [dict get $row $side]
     puts [format "  %-4s %-14s %-14s %-7s %-10s %8s %8.1f %9.1f  %s %s/%s" $number [dict get $row group] \
       [dict get $row ports] [dict get $row direction] $check $figure $outside $margin $slice \
@@ -772,14 +833,12 @@ dict for {number row} $budgets {
   }
 }
 
-# drivers at the top and the slew they give at the slice's first cell (not judged)
-puts "\ndrivers at the top of each input row, and the worst slew at the slice's first cell (reported, not judged):"
+# the top's driving cells of each input row
+puts "\ndriving cells at the top of each input row (their slews are judged above):"
 dict for {number row} $budgets {
   if {![dict exists $drivers $number]} continue
   set cells [lsort -unique [dict get $drivers $number]]
-  set slew [expr {[dict exists $drivers slew,$number] ? [ps [dict get $drivers slew,$number]] : "-"}]
-  puts [format "  %-4s %-14s budget %-20s top %s; slew %s ps" $number [dict get $row ports] [dict get $row driver] \
-    [join $cells " "] $slew]
+  puts [format "  %-4s %-14s budget %-20s top %s" $number [dict get $row ports] [dict get $row driver] [join $cells " "]]
 }
 
 # judged: every copy, row and check
@@ -795,9 +854,16 @@ foreach slice $slices {
       set least [list $margin $number $check $pin]
     }
     if {$margin < 0} {
-      fail [format "%s (%s) %s %s: outside %.1f against the budget's %s (row %s, %s)" $slice \
-        [dict get $orientation $slice] $check $pin $outside [dict get $budgets $number [expr {[string match *_min $check] ? "min" : [string match *_max $check] ? "max" : "load"}]] \
-        $number [dict get $budgets $number group]]
+      if {$check eq "slew"} {
+        fail [format "%s (%s) slew %s: %.1f ps at the slice's first cell, %.1f with the budget's %s (row %s, %s)" $slice \
+          [dict get $orientation $slice] $pin $outside [expr {$outside + $margin}] [dict get $budgets $number driver] \
+          $number [dict get $budgets $number group]]
+      } else {
+        set side [dict get {input_max max input_min min output_max max output_min min load load mean_max max mean_min min} $check]
+        fail [format "%s (%s) %s %s: outside %.1f against the budget's %s (row %s, %s)" $slice \
+          [dict get $orientation $slice] $check $pin $outside [dict get $budgets $number $side] \
+          $number [dict get $budgets $number group]]
+      }
       incr misses
     }
   }

@@ -52,9 +52,12 @@ FLAT_INPUTS = [ROOT / "build" / "top" / "7_route.v", ROOT / "build" / "top" / "7
 def test_flat_check_fails_on_a_tightened_table(tmp_path):
     environment = dict(os.environ, MODE="func", CORNER="ss", THREADS="4", WORK_DIR=str(tmp_path),
                        BUDGETS=str(CASE / "tight.csv"), RESULT_FILE=str(tmp_path / "results.txt"))
-    result = subprocess.run(["laypnr", "-exit", str(ROOT / "scripts" / "budgets.tcl")], capture_output=True,
-                            text=True, cwd=ROOT, env=environment, timeout=300)
-    output = result.stdout + result.stderr
+    for level in ("slice", "flat"):
+        result = subprocess.run(["laypnr", "-exit", str(ROOT / "scripts" / "budgets.tcl")], capture_output=True,
+                                text=True, cwd=ROOT, env=dict(environment, LEVEL=level), timeout=300)
+        output = result.stdout + result.stderr
+        if level == "slice":
+            assert result.returncode == 0, output
     assert result.returncode != 0, output
     for line in (CASE / "expected_tight.txt").read_text().splitlines():
         assert line in output, f"missing {line!r} in:\n{output}"
