@@ -2,12 +2,14 @@ Partition budgets against the flat timing
 =========================================
 
 The first ``make budgets`` ran on the layouts of the slice (sources of commit 6aaa317) and the top (commit 2ddf470),
-with the scripts of commit a30982c, and its results are in ``build/checks/budgets``. The slice's SDC of both modes
+with the scripts of commit dc20990, and its results are in ``build/checks/budgets``. The slice's SDC of both modes
 follows the budget table exactly (``make budgets-sdc``). The flat timing of the eight copies does not: the top uses
 more than the slice was given on several port groups, in both modes, while flat timing across both levels meets setup
 and hold (``runs/flat-timing.rst``).
 
-Worst outside figure over the eight copies, against the slice's budget (ps; loads in fF):
+Worst outside figure over the eight copies, against the slice's budget (ps; loads in fF). The driver is judged as
+the slew at a copy's first cell behind the input, against the slew at the same cells when the slice alone is driven
+by the table's BUFx4 cell:
 
 =====  =========================  =====  ==========  ======  =======  ======  ============================
 mode   ports                      check  corner      budget  outside  margin  where
@@ -25,6 +27,14 @@ shift  ``scan_out``               max    SS          4000    4804.0   -804.0  co
 shift  ``phy_dq_in``              max    SS          4000    4217.6   -217.6  copy 6 (R0)
 shift  ``phy_dq_in``              min    FF          0       -2.4     -2.4    copy 7 (MX)
 shift  PHY outputs                max    SS          4000    4142.3   -142.3  copy 7 (MX)
+both   ``cfg_*`` inputs           slew   SS          14.7    115.3    -100.6  copy 3 (MX), ``cfg_wdata[25]``
+both   ``rst_n``                  slew   SS          21.7    97.4     -75.7   copy 3 (MX)
+both   ``ctl_start``              slew   SS          18.0    91.3     -73.3   copy 6 (R0)
+both   ``scan_in``                slew   SS          23.1    81.0     -57.9   copy 1 (MX)
+both   ``phy_dq_in``              slew   SS          18.9    66.3     -47.4   copy 7 (MX), bit 11
+both   ``scan_en``                slew   FF          7.2     51.8     -44.6   copy 1 (MX)
+both   ``fail_ready``             slew   SS          20.7    41.7     -21.0   copy 6 (R0)
+func   ``ctl_phy_idle``           slew   SS          15.2    22.4     -7.2    copy 1 (MX)
 =====  =========================  =====  ==========  ======  =======  ======  ============================
 
 The copies' mean pclk arrival lies 10.6 ps before to 16.9 ps after the spine registers' mean, inside the 40 ps the
@@ -44,6 +54,10 @@ session):
   period on the assumption of a register in the same column.
 - Shift mode. The slice's constraints give its ports the top's own 4,000 ps, so the top's wires from a west-edge port
   to a far slice (about 750 um for the scan ports) come on top of it.
+- Slews. The top drives the slice's inputs with its repair's small buffers and inverters (BUFx2, INVx1, HB1 and the
+  like) over long wires, not with the BUFx4 that the slice's constraints assume, so the transitions at the slice's
+  first cells are up to 100 ps slower. The slice's timing model takes the real transition, so flat timing carries
+  the extra delay, but the slice's own sign-off does not.
 
 The slice meets every one of these paths flat because its own paths behind the pins are short: on
 ``phy_dq_in[27]`` of copy 6 the flat setup slack is +89.3 ps at SS. So the budgets as written are pessimistic for the
