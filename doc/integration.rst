@@ -231,8 +231,9 @@ What each timing model leaves out
        typical delays with a 10% derate.
    * - ``evora_apg_{ss,tt,ff}.lib``
      - Every port timed against pclk: pclk starts at the PLL's output pin, not at a port, so the model has arcs only
-       for the AXI4-Lite ports (against aclk) and for refclk. The PHY, fail-link, scan and ``pclk_out`` ports have no
-       arc, and their timing is what the port budgets above say, against the forwarded clocks. Shift mode.
+       for the AXI4-Lite ports (252 arcs against aclk) and for refclk (4), and the 882 port bits that the SDC times
+       against pclk have none (``make handoff``, ``build/handoff/view_check.log``). The PHY, fail-link, scan and
+       ``pclk_out`` ports are therefore specified by the port budgets above, against the forwarded clocks. Shift mode.
        Exceptions given with ``-through`` or ``-to``, which the writer leaves out, so the model can be tighter than
        the block. The slices enter it by their own timing models.
    * - ``apg_pll_{ss,tt,ff}.lib``
