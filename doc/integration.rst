@@ -200,9 +200,10 @@ the moment reset is asserted until the slices have left reset, and again wheneve
 configuration are written over AXI4-Lite. A request to a pclk register before pclk is ready completes with SLVERR.
 
 ``rst_n`` must be asserted across every change of ``test_mode``. In test mode each domain's reset comes straight from
-``rst_n`` and the PLL's enable is held at 0. The clamp that holds the PHY outputs idle whenever ``test_mode`` is 1
-(design review record, A5) is not yet in the RTL of this release: until it is, the PHY outputs can carry shift data,
-so the PHY rows must not drive the NAND packages while scan shifts.
+``rst_n`` and the PLL's enable is held at 0. The PHY outputs are held at their idle levels whenever ``test_mode`` is
+1, so no shift data reaches a NAND package, while the forwarded PHY clocks keep running on tclk (the fix of design
+review A5). Layouts built from sources older than that change lack the clamp: the manifest's commits tell which a
+set of views comes from.
 
 Test
 ----
