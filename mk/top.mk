@@ -185,3 +185,5 @@ top-power-sources:
 	@test -f $(TOP_BUILD)/power_sources.toml || { echo "top: no power grid in $(TOP_BUILD)"; exit 1; }
 	@cmp -s $(TOP_BUILD)/power_sources.toml signoff/evora_apg.power.toml \
 	  || cp $(TOP_BUILD)/power_sources.toml signoff/evora_apg.power.toml
+
+include tools/equiv_top.mk
