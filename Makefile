@@ -9,6 +9,7 @@ include tools/tools.mk
 include mk/slice.mk
 include mk/top.mk
 include mk/checks.mk
+include mk/gatesim.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff

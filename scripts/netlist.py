@@ -142,9 +142,17 @@ def read_cell(body):
         elif kind == "ff":
             clock = re.search(r"clocked_on\s*:\s*\"([^\"]*)\"", group)
             state = re.search(r"next_state\s*:\s*\"([^\"]*)\"", group)
-            if clock is None or state is None or re.search(r"\b(clear|preset)\s*:", group):
-                raise ReadError("a flip-flop with a set, a reset or no clock")
+            if clock is None or state is None:
+                raise ReadError("a flip-flop with no clock or no next state")
             cell["ff"] = (names[0], names[1], clock.group(1), state.group(1))
+            # asynchronous clear and preset (the top's reset synchronizers); where both act, the state
+            # takes clear_preset_var1
+            clear = re.search(r"\bclear\s*:\s*\"([^\"]*)\"", group)
+            preset = re.search(r"\bpreset\s*:\s*\"([^\"]*)\"", group)
+            both = re.search(r"\bclear_preset_var1\s*:\s*\"?(\w+)", group)
+            if clear or preset:
+                cell["ff_async"] = (clear.group(1) if clear else None, preset.group(1) if preset else None,
+                                    both.group(1) if both else None)
         elif kind in ("bus", "bundle"):
             raise ReadError("a cell with a bus or bundle")
         elif kind == "latch" or not cell["clock_gate"]:
@@ -184,7 +192,7 @@ def read_chains(path):
     """[{"index", "clock", "stages", "in", "out", "registers": [names]}] from the stitch stage's chain file."""
     chains = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        if not line.strip():
+        if not line.strip() or line.startswith("#"):
             continue
         header = re.fullmatch(r"chain (\d+) clock (\S+) stages (\d+) in (\S+) out (\S+)", line.strip())
         if header:
