@@ -23,3 +23,18 @@ scan-sim-top: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.def
 	  --idle '$(PHY_IDLE_HIGH)=1' --idle '$(PHY_IDLE_LOW)=0' $(addprefix --model ,$(TOP_MODELS)) \
 	  --out $(TOP_BUILD)/scan_sim --threads $(TOP_THREADS) > $(TOP_BUILD)/scan_sim.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|idle|scan shift)' $(TOP_BUILD)/scan_sim.log; echo "log: $(TOP_BUILD)/scan_sim.log"; exit $$status
+
+# Four-state reset runs on the final netlists (design review, L1): each level's
+# bench, its resets run, on the routed netlists with the kit's cell models and
+# no timing, from X. The slice's bench drives the clamp input itself; the top's
+# runs the eight slice netlists under the top's.
+.PHONY: reset-sim-slice reset-sim-top
+RESET_SIM_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
+RESET_SIM_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+RESET_SIM_OUT ?= build/gatesim
+
+reset-sim-slice: $(SLICE_BUILD)/final.def
+	@bash scripts/gate_reset_sim.sh slice $(RESET_SIM_OUT)/slice $(RESET_SIM_SLICE_NETLIST)
+
+reset-sim-top: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.def
+	@bash scripts/gate_reset_sim.sh top $(RESET_SIM_OUT)/top $(RESET_SIM_TOP_NETLIST) $(RESET_SIM_SLICE_NETLIST)

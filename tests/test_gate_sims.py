@@ -1,7 +1,9 @@
 """The top's scan shift check (chains through blocks, idle levels in shift) and the four-state reset check fail
 on the bad cases in tests/cases and pass on the good ones."""
 
+import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -52,3 +54,27 @@ def test_scan_shift_top_passes_on_chains_through_a_block_and_clamped_pins(tmp_pa
     code, output = scan_shift_top("good_top.v", tmp_path / "good")
     assert code == 0, output
     assert "PASS scan shift through 3 chains" in output and "PASS idle levels in shift: 2 ports" in output, output
+
+
+# four-state reset runs on the final netlists, with the clamp input cut
+
+RESET_CASES = json.loads((CASES / "reset_sim" / "cuts.json").read_text())
+
+
+@pytest.mark.parametrize("level", ["slice", "top"])
+def test_reset_sim_fails_on_a_floating_clamp(tmp_path, level):
+    netlists = {name: ROOT / RESET_CASES[name]["netlist"] for name in ("slice", "top")}
+    if not all(path.exists() for path in netlists.values()) or shutil.which("poppy") is None:
+        pytest.skip("needs the routed slice and top and the four-state simulator")
+    cut = RESET_CASES[level]
+    text, count = re.subn(cut["find"], cut["replace"], netlists[level].read_text(), count=1, flags=re.S)
+    assert count == 1, f"the {level} netlist has no {cut['find']}"
+    bad = tmp_path / f"{level}_cut.v"
+    bad.write_text(text)
+    code, output = run("make", "--no-print-directory", f"reset-sim-{level}",
+                       f"RESET_SIM_{level.upper()}_NETLIST={bad}", f"RESET_SIM_OUT={tmp_path / 'out'}")
+    assert code != 0, output
+    for line in (CASES / "reset_sim" / "expected.txt").read_text().splitlines():
+        name, _, expected = line.partition(": ")
+        if name == level:
+            assert expected in output, f"missing {expected!r} in:\n{output}"
