@@ -48,10 +48,13 @@ gate-top: route-top
 	python3 scripts/flow_gate.py evora_apg $(TOP_BUILD)/7_route.rpt $(TOP_BUILD)/7_route.drc.rpt
 
 # the flow at full size, with the project's own checks
-ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-slice gate-slice route-top gate-top channels-top clock-flat
+ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-slice gate-slice reset-sim-slice route-top \
+  gate-top equiv-top reset-sim-top channels-top clock-flat
 
-# what every landing runs
-ci: lock fn-slice fn-top ci-flow early-slice early-top test
+# what every landing runs; the top's scan shift comes last, so that its idle
+# check (design review A5, open until test_mode clamps the PHY outputs) hides
+# no other result
+ci: lock fn-slice fn-top ci-flow early-slice early-top test scan-sim-top
 
 # Whole sign-off, outside CI: every level from the committed files to GDS,
 # sign-off's command on the slice and then on the top (which reads the
@@ -63,7 +66,8 @@ signoff-slice: route-slice slice-views slice-gds
 signoff-top: route-top top-gds
 	$(SIGNOFF) run signoff/evora_apg.toml -j 8 --out $(SIGNOFF_OUT)/evora_apg
 
-own-checks: checks-slice scan-sim-slice equiv-slice channels-top clock-flat ir-flat
+own-checks: checks-slice scan-sim-slice equiv-slice reset-sim-slice equiv-top reset-sim-top channels-top clock-flat ir-flat \
+  scan-sim-top
 
 signoff:
 	@status=0; for step in signoff-slice signoff-top own-checks; do \

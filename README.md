@@ -106,6 +106,7 @@ surviving mutants, and the PHY clocking case above. Each is listed in `signoff/p
 | `make route-top top-gds` | the top from RTL to GDS, around the slice's views and GDS |
 | `make signoff` | every level from the committed files to GDS, the sign-off command on the slice and then on the top, and the project's own checks; it runs outside CI and takes about two hours |
 | `make checks-slice scan-sim-slice equiv-slice` | the project's own slice checks, scan shift simulation and equivalence |
+| `make equiv-top scan-sim-top reset-sim-slice reset-sim-top` | equivalence of the final top netlist with its RTL (slices and PLL as boxes); scan shift of the final top netlist through all 36 chains with the PHY pins held idle through the shift (design review, A5; fails until test_mode clamps the PHY outputs); four-state reset runs of both benches on the final netlists (design review, L1) |
 | `make clock-flat channels-top ir-flat` | the project's own checks across both levels: flat timing, clock insertion and skew, channel widths, static IR as the cells see it (this one reads both levels' sign-off runs) |
 | `make picture-slice picture-top` | the layout pictures in `doc/images/` |
 
