@@ -28,7 +28,8 @@ def main():
     try:
         kit = Path(netlist.platform(["$platform_dir"])[0][0]) / "verilog" / "stdcell"
     except (netlist.ReadError, IndexError) as error:
-        sys.exit(f"FAIL gate_sim_files: {error}")
+        sys.exit(f"FAIL gate_sim_files: the kit's folder can't be read from flow/common/platform.tcl "
+                 f"(is FLOW_HOME set?): {error}")
     kit_files = sorted(kit.glob("asap7sc7p5t_*_RVT_*.v"))
     if not kit_files:
         sys.exit(f"FAIL gate_sim_files: no RVT cell models in {kit}")

@@ -397,7 +397,11 @@ def main():
     build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module",
              "scan_shift_tb", "-j", str(args.threads), "--Mdir", str(out / "obj"), "-o", "scan_shift", *sources]
     with open(out / "build.log", "w") as log:
-        if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+        try:
+            built = subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode == 0
+        except OSError as error:
+            netlist.fail(f"scan shift: Verilator could not run: {error}")
+        if not built:
             netlist.fail(f"scan shift: Verilator could not build the bench, see {out / 'build.log'}")
     with open(out / "run.log", "w") as log:
         result = subprocess.run([str(out / "obj" / "scan_shift")], stdout=log, stderr=subprocess.STDOUT)
