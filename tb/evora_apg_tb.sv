@@ -596,6 +596,7 @@ module evora_apg_tb;
   bit           link_stalled = 1'b0;
   logic [127:0] link_held = '0;
   int           phy_mismatches = 0;
+  logic [63:0]  dq_force_fail = '0;
 
   initial begin
     foreach (dq_history[s, i]) dq_history[s][i] = '0;
@@ -670,7 +671,8 @@ module evora_apg_tb;
     end
 
     // fail link: a record offered and not taken stays
-    if (link_stalled && rst_n && !shifting && !(fail_valid === 1'b1 && fail_data === link_held)) begin
+    if (link_stalled && rst_n && (apg_pll_probe::lock === 1'b1 || test_mode) && !shifting &&
+        !(fail_valid === 1'b1 && fail_data === link_held)) begin
       fail_check("fail link: fail_valid fell or fail_data changed before the record was taken");
     end
     ready_next = ready_by_mode(link_ready_mode, pcyc + 1 - ((s_edge == NOT_STARTED) ? 0 : s_edge));
@@ -703,7 +705,7 @@ module evora_apg_tb;
       if (s_edge != NOT_STARTED && inject.exists(int'(pcyc + 1 - s_edge))) begin
         mask = inject[int'(pcyc + 1 - s_edge)];
       end
-      dq_in[s] <= {4{dq_history[s][(pcyc + 1 - cmp_delay_case + 64) % 64]}} ^ mask;
+      dq_in[s] <= {4{dq_history[s][(pcyc + 1 - cmp_delay_case + 64) % 64]}} ^ mask ^ dq_force_fail;
     end
   endtask
 
@@ -799,6 +801,7 @@ module evora_apg_tb;
       end
     end
     check_pclk_period(cfg);
+    check_pll_pins(cfg);
   endtask
 
   task automatic check_ids();
@@ -1542,6 +1545,7 @@ module evora_apg_tb;
     pll_wait_seen(1'b0);
     pll_start();
     check_ids();
+    pll_unused_cfg_bits();
   endtask
 
   // ------------------------------------------------------------------
@@ -1891,6 +1895,403 @@ module evora_apg_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // PLL pins: every CFG bit the PLL sampled, and the bits without a function in the PLL
+  // ------------------------------------------------------------------
+
+  function automatic void check_pll_pins(logic [15:0] cfg);
+    if (apg_pll_probe::cfg_at_lock !== cfg) begin
+      fail_check($sformatf("PLL CFG pins at lock 0x%04h, PLL_CFG written 0x%04h", apg_pll_probe::cfg_at_lock, cfg));
+    end
+  endfunction
+
+  // CFG[15:12] have no function in the PLL's data, so only the PLL's own record of its pins shows them
+  task automatic pll_unused_cfg_bits();
+    axi_write(reg_addr(15, GREG_PLL_CTL), 32'h0);
+    pll_wait_seen(1'b0);
+    pll_start(16'hF10C);
+    axi_expect(reg_addr(15, GREG_PLL_CFG), 32'h0000_F10C, "PLL_CFG with bits 15:12 set");
+    check_ids();
+    axi_write(reg_addr(15, GREG_PLL_CTL), 32'h0);
+    pll_wait_seen(1'b0);
+    pll_start();
+    check_ids();
+  endtask
+
+  // ------------------------------------------------------------------
+  // fail buffer overflow: a record on every cycle with fail_ready held low, so every slice's fail buffer fills
+  // and the rest are dropped; the kept records come out in order once the link runs
+  // ------------------------------------------------------------------
+
+  task automatic run_fail_overflow();
+    logic [31:0] drops [SLICES];
+    logic [31:0] status [SLICES];
+    int ids [SLICES][2];
+    logic [1:0] resp;
+    logic [127:0] expected;
+    int remaining [logic [127:0]];
+    longint limit;
+    int quiet;
+    int kept;
+
+    // a pclk reset first, so that the case starts from the registers' reset values like every other case
+    axi_write(reg_addr(15, GREG_PLL_CTL), 32'h0);
+    pll_wait_seen(1'b0);
+    pll_start();
+    run_top_case_start("flog_stress");
+    limit = pcyc + 2000;
+    while (s_edge == NOT_STARTED && pcyc < limit) begin
+      pclk_cycles(1);
+    end
+    while (pcyc < s_edge + end_cycles || pcyc < s_edge + n_lines + 1) begin
+      pclk_cycles(1);
+    end
+    stream_check = 1'b0;
+    armed = 1'b0;
+    find_start = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      ids[s][0] = axi_push_read(reg_addr(s, REG_DROP_COUNT));
+      ids[s][1] = axi_push_read(reg_addr(s, REG_STATUS));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      axi_wait(ids[s][0], resp, drops[s]);
+      axi_wait(ids[s][1], resp, status[s]);
+    end
+
+    // the link runs again
+    link_ready_mode = 0;
+    quiet = 0;
+    limit = pcyc + 20000;
+    while (quiet < 32 && pcyc < limit) begin
+      pclk_cycles(1);
+      quiet = (fail_valid === 1'b1) ? 0 : quiet + 1;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      kept = records[s].size();
+      if (kept < 256 || kept > 256 + 32 || int'(drops[s]) != n_records - kept) begin
+        fail_check($sformatf("overflow: slice %0d kept %0d records and counted %0d drops of %0d", s, kept, drops[s],
+                             n_records));
+      end
+      if (status[s][6] !== 1'b1) begin
+        fail_check($sformatf("overflow: slice %0d STATUS 0x%08h without log_overflow", s, status[s]));
+      end
+      // The records kept are the first ones made. They need not leave in order: a new record goes out ahead of
+      // older ones in the fail buffer whenever the output buffer has room. The case's records repeat every 256.
+      remaining.delete();
+      for (int j = 0; j < kept; j++) begin
+        expected = rec_exp[j % 256];
+        expected[R_SLICE +: 3] = 3'(s);
+        remaining[expected] = remaining.exists(expected) ? remaining[expected] + 1 : 1;
+      end
+      foreach (records[s][j]) begin
+        if (remaining.exists(records[s][j]) && remaining[records[s][j]] > 0) begin
+          remaining[records[s][j]] = remaining[records[s][j]] - 1;
+        end else begin
+          fail_check($sformatf("overflow: slice %0d record %0d %032h is not one of the first %0d made", s, j,
+                               records[s][j], kept));
+          break;
+        end
+      end
+    end
+    $display("fail buffer overflow: slice 0 kept %0d records and dropped %0d, slice 7 kept %0d and dropped %0d",
+             records[0].size(), drops[0], records[SLICES - 1].size(), drops[SLICES - 1]);
+    collect = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Each reset alone in mid-traffic (rst_n, a lost lock with EN high, PLL EN low), then a request train from
+  // before the reset ends: the first request admitted is checked, a read of slice 7 or a START.
+  // Requests wait back to back, so one is taken at each free cycle of the slave; offsets 0 to 3 move the train
+  // against the end of the reset, so that in one of them a request is taken in the first cycle of pclk ready.
+  // ------------------------------------------------------------------
+
+  localparam int RESET_RST_N = 0;
+  localparam int RESET_LOCK = 1;
+  localparam int RESET_EN = 2;
+  localparam logic [63:0] ALONE_FAIL_MASK = 64'h0000_0000_0000_0100;
+
+  // the first two vectors of slice 0 once armed, and the aclk cycle of the first
+  bit          first_vectors_armed = 1'b0;
+  int          first_vectors_seen = 0;
+  logic [31:0] first_vectors [2];
+  longint      first_vector_acyc = 0;
+
+  always @(negedge pclk_out) begin
+    if (first_vectors_armed && first_vectors_seen < 2 && phy_word[0] !== IDLE_WORD) begin
+      if (first_vectors_seen == 0) begin
+        first_vector_acyc = acyc;
+      end
+      first_vectors[first_vectors_seen] = phy_word[0];
+      first_vectors_seen = first_vectors_seen + 1;
+    end
+  end
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      RESET_RST_N: return "rst_n";
+      RESET_LOCK: return "lost lock";
+      default: return "PLL EN low";
+    endcase
+  endfunction
+
+  // a loop at word 0, which START_PC's reset value starts, comparing on every cycle
+  task automatic alone_program();
+    logic [127:0] w [3];
+    int first;
+    w[0] = '0;
+    w[0][I_LOOP_LOAD] = 1'b1;
+    w[0][I_COUNT +: 24] = 24'd4000;
+    w[0][I_AVEC + V_CE_N +: 2] = 2'b00;
+    w[0][I_AVEC + V_WE_N +: 2] = 2'b11;
+    w[0][I_AVEC + V_RE_N +: 2] = 2'b10;
+    w[0][I_AVEC + V_CMP] = 1'b1;
+    w[0][I_IMM +: 16] = 16'h3C01;
+    w[1] = w[0];
+    w[1][I_LOOP_LOAD] = 1'b0;
+    w[1][I_COUNT +: 24] = '0;
+    w[1][I_FLOW +: 4] = FLOW_LOOP;
+    w[1][I_IMM +: 16] = 16'h3C02;
+    w[2] = '0;
+    w[2][I_FLOW +: 4] = FLOW_HALT;
+    w[2][I_AVEC + V_CE_N +: 2] = 2'b11;
+    w[2][I_AVEC + V_WE_N +: 2] = 2'b11;
+    w[2][I_AVEC + V_RE_N +: 2] = 2'b11;
+    w[2][I_IMM +: 16] = 16'h3C03;
+    first = axi_next_id;
+    for (int i = 0; i < 3; i++) begin
+      for (int l = 0; l < 4; l++) begin
+        void'(axi_push_write(reg_addr(TARGET_BROADCAST, MEM_MICROCODE + 16'(4 * i + l)), w[i][32 * l +: 32]));
+      end
+    end
+    void'(axi_push_write(reg_addr(TARGET_BROADCAST, REG_START_PC), 32'h0));
+    void'(axi_push_write(reg_addr(TARGET_BROADCAST, REG_CMP_DELAY), 32'd2));
+    axi_all_ok(first, "reset runs: program download");
+  endtask
+
+  task automatic run_resets_alone();
+    alone_program();
+    for (int kind = RESET_RST_N; kind <= RESET_EN; kind++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        reset_alone(kind, offset, 1'b0);
+        reset_alone(kind, offset, 1'b1);
+      end
+    end
+    lockstep_check = 1'b0;
+    armed = 1'b0;
+  endtask
+
+  task automatic reset_alone(int kind, int offset, bit start_train);
+    int ids [$];
+    int train [$];
+    int en_id;
+    int refused;
+    int first_ok;
+    int answered;
+    logic [1:0] resp;
+    logic [31:0] data;
+    longint limit;
+    longint released_at;
+    longint taken_at;
+    longint train_at;
+    string what;
+    what = $sformatf("%s, offset %0d, %s", reset_name(kind), offset, start_train ? "START" : "read");
+
+    // traffic: every slice runs and fails on every cycle with the link stopped, and reads are in flight
+    axi_write(reg_addr(SLICES - 1, REG_CMP_MASK), 32'h0000_5A5A);
+    cmp_delay_case = 2;
+    foreach (records[s]) records[s].delete();
+    link_records = 0;
+    link_ready_mode = 4;
+    collect = 1'b1;
+    s_edge = NOT_STARTED;
+    pins_idle_expected = 1'b0;
+    armed = 1'b1;
+    lockstep_mask = 8'hFF;
+    lockstep_first = 0;
+    lockstep_check = 1'b1;
+    dq_force_fail = ALONE_FAIL_MASK;
+    axi_write(reg_addr(15, GREG_START), 32'h1);
+    limit = pcyc + 400;
+    while (fail_valid !== 1'b1 && pcyc < limit) begin
+      pclk_cycles(1);
+    end
+    if (fail_valid !== 1'b1) begin
+      fail_check($sformatf("%s: no record offered before the reset", what));
+    end
+    ids.delete();
+    for (int s = SLICES - 1; s >= 0; s--) begin
+      ids.push_back(axi_push_read(reg_addr(s, REG_ID)));
+    end
+    aclk_cycles(offset * 5);
+
+    // the reset; the PHY pins and fail_valid are idle at once
+    en_id = -1;
+    case (kind)
+      RESET_RST_N: begin
+        #(aclk_ns * 0.29);
+        rst_n = 1'b0;
+      end
+      RESET_LOCK: begin
+        #(refclk_ns * 0.37);
+        apg_pll_probe::lock_fault = 1'b1;
+      end
+      default: begin
+        en_id = axi_push_write(reg_addr(15, GREG_PLL_CTL), 32'h0);
+        wait (apg_pll_probe::lock === 1'b0);
+      end
+    endcase
+    #0.05;
+    for (int s = 0; s < SLICES; s++) begin
+      if (phy_word[s] !== IDLE_WORD) begin
+        fail_check($sformatf("%s: slice %0d PHY not idle at once: %s", what, s, phy_text(phy_word[s])));
+      end
+    end
+    if (fail_valid !== 1'b0) begin
+      fail_check($sformatf("%s: fail_valid not 0 at once", what));
+    end
+    armed = 1'b0;
+    pins_idle_expected = 1'b1;
+    dq_force_fail = '0;
+    collect = 1'b0;
+    link_ready_mode = 0;
+    link_stalled = 1'b0;
+
+    // the end of the reset
+    case (kind)
+      RESET_RST_N: begin
+        // an aclk register write waits from the first edge after rst_n rises
+        int id;
+        id = axi_push_write(reg_addr(15, GREG_PLL_CFG), 32'(PLL_NOMINAL));
+        aclk_cycles(10);
+        #(aclk_ns * 0.41);
+        rst_n = 1'b1;
+        released_at = acyc;
+        axi_wait(id, resp, data);
+        if (resp !== OKAY || axi_sent_at[id] > released_at + 1) begin
+          fail_check($sformatf("%s: first write after rst_n: resp %b, sent %0d cycles after the release", what, resp,
+                               axi_sent_at[id] - released_at));
+        end
+        axi_expect(reg_addr(15, GREG_PLL_CTL), 32'h0, $sformatf("%s: PLL_CTL", what));
+        axi_expect(reg_addr(15, GREG_PLL_CFG), 32'(PLL_NOMINAL), $sformatf("%s: PLL_CFG", what));
+        void'(axi_push_write(reg_addr(15, GREG_PLL_CTL), 32'h1));
+      end
+      RESET_LOCK: begin
+        // the aclk registers stay
+        axi_expect(reg_addr(15, GREG_PLL_STATUS), 32'h2, $sformatf("%s: PLL_STATUS during the loss", what));
+        axi_expect(reg_addr(15, GREG_PLL_CTL), 32'h1, $sformatf("%s: PLL_CTL", what));
+        axi_expect(reg_addr(15, GREG_PLL_CFG), 32'(PLL_NOMINAL), $sformatf("%s: PLL_CFG", what));
+        apg_pll_probe::lock_fault = 1'b0;
+      end
+      default: begin
+        pll_wait_seen(1'b0);
+        axi_expect(reg_addr(15, GREG_PLL_CFG), 32'(PLL_NOMINAL), $sformatf("%s: PLL_CFG", what));
+        void'(axi_push_write(reg_addr(15, GREG_PLL_CTL), 32'h1));
+      end
+    endcase
+
+    // reads in flight: answered for themselves, refused, or (rst_n) dropped
+    answered = 0;
+    foreach (ids[i]) begin
+      axi_wait(ids[i], resp, data);
+      if (resp === OKAY) begin
+        answered = answered + 1;
+        if (data !== SLICE_ID_CODE + 32'(SLICES - 1 - i)) begin
+          fail_check($sformatf("%s: read of slice %0d ID across the reset: 0x%08h", what, SLICES - 1 - i, data));
+        end
+      end else if (resp !== SLVERR && !(kind == RESET_RST_N && resp === 2'b11)) begin
+        fail_check($sformatf("%s: read of slice %0d ID across the reset: resp %b", what, SLICES - 1 - i, resp));
+      end
+    end
+    if (en_id >= 0) begin
+      axi_wait(en_id, resp, data);
+      if (resp !== OKAY) fail_check($sformatf("%s: PLL_CTL write refused", what));
+    end
+
+    // the train, refused until pclk is ready
+    aclk_cycles(offset);
+    if (start_train) begin
+      armed = 1'b1;
+      pins_idle_expected = 1'b0;
+      first_vectors_seen = 0;
+      first_vectors_armed = 1'b1;
+    end
+    train.delete();
+    train_at = acyc;
+    refused = 0;
+    first_ok = -1;
+    taken_at = 0;
+    limit = acyc + 3000;
+    while (first_ok < 0 && acyc < limit) begin
+      if ((start_train ? wr_queue.size() : rd_queue.size()) == 0) begin
+        train.push_back(start_train ? axi_push_write(reg_addr(15, GREG_START), 32'h1) :
+                                      axi_push_read(reg_addr(SLICES - 1, REG_CMP_MASK)));
+      end
+      @(negedge axi_clk);
+      while (train.size() > refused && axi_finished.exists(train[refused]) && first_ok < 0) begin
+        axi_wait(train[refused], resp, data);
+        if (resp === SLVERR) begin
+          refused = refused + 1;
+        end else begin
+          first_ok = refused;
+          taken_at = axi_sent_at[train[refused]];
+          if (resp !== OKAY || (!start_train && data !== 32'h0)) begin
+            fail_check($sformatf("%s: first request admitted: resp %b data 0x%08h", what, resp, data));
+          end
+        end
+      end
+    end
+    if (first_ok < 0) begin
+      fail_check($sformatf("%s: no request admitted after the reset", what));
+    end
+    if (start_train) begin
+      wr_queue.delete();
+    end else begin
+      rd_queue.delete();
+    end
+    for (int i = first_ok + 1; i < train.size(); i++) begin
+      if (axi_sent_at.exists(train[i])) begin
+        axi_wait(train[i], resp, data);
+        if (resp !== OKAY || (!start_train && data !== 32'h0)) begin
+          fail_check($sformatf("%s: request %0d after the first admitted: resp %b data 0x%08h", what, i, resp,
+                               data));
+        end
+      end
+    end
+    if (kind != RESET_RST_N) begin
+      check_pll_pins(PLL_NOMINAL);
+    end
+
+    // the START admitted, and no refused one, starts every slice in one cycle (lockstep_check) with the
+    // program's first vectors
+    if (start_train) begin
+      limit = pcyc + 200;
+      while (first_vectors_seen < 2 && pcyc < limit) begin
+        pclk_cycles(1);
+      end
+      first_vectors_armed = 1'b0;
+      if (first_vectors_seen < 2 || first_vectors[0][27:12] !== 16'h3C01 || first_vectors[1][27:12] !== 16'h3C02) begin
+        fail_check($sformatf("%s: %0d vectors after the START, the first %s", what, first_vectors_seen,
+                             phy_text(first_vectors[0])));
+      end else if (first_vector_acyc < taken_at) begin
+        fail_check($sformatf("%s: vectors before the START that was admitted", what));
+      end
+      axi_write(reg_addr(15, GREG_STOP), 32'h1);
+      limit = pcyc + 200;
+      while (phy_word[0] !== IDLE_WORD && pcyc < limit) begin
+        pclk_cycles(1);
+      end
+      aclk_cycles(60);
+      axi_read(reg_addr(15, GREG_SLICE_STATUS), data);
+      if (data[7:0] !== 8'h00) begin
+        fail_check($sformatf("%s: SLICE_STATUS 0x%08h after STOP", what, data));
+      end
+      armed = 1'b0;
+      pins_idle_expected = 1'b1;
+    end
+    $display("reset alone (%s): %0d requests refused, the first admitted sent %0d aclk cycles after the train began",
+             what, refused, taken_at - train_at);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -1945,6 +2346,7 @@ module evora_apg_tb;
         run_relock(case_name);
       end else if (test_name == "resets") begin
         run_resets(case_name);
+        run_resets_alone();
       end else begin
         run_top_case(case_name, (test_name == "dut_disable") ? 2 : (test_name == "workload") ? 0 :
                                 (test_name == "scramble_dgen") ? 3 : 1);
@@ -1953,6 +2355,7 @@ module evora_apg_tb;
         end
         if (test_name == "fail_branch") begin
           figure_fail_to_branch();
+          run_fail_overflow();
         end
         if (test_name == "flow") begin
           figure_seq_bubbles();

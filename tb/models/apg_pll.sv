@@ -1,11 +1,23 @@
 // Behavioural model of the PLL black box for simulation
 `timescale 1ns / 1ps
 
+// What the model saw at its pins, for the testbench to compare, and a lock fault that the testbench can raise
+// (the PLL losing lock with EN high, which no register of the design can cause).
+package apg_pll_probe;
+  logic [15:0] cfg_at_lock = 16'h0000;
+  int          locks = 0;
+  logic        lock = 1'b0;
+  bit          lock_fault = 1'b0;
+endpackage
+
 // CLKOUT runs at the REFCLK frequency times CFG[7:0] over CFG[11:8] (a divider
 // of 0 counts as 1, CFG[15:12] are unused), so 16'h010C on 100 MHz gives
 // 1.2 GHz. CFG and EN are sampled on the rising edge of REFCLK; after
 // LockCycles edges in a row with EN high and CFG unchanged, CLKOUT starts and
 // LOCK rises, and a falling EN stops both at once. A multiplier of 0 never locks.
+// All 16 CFG bits sampled at each lock are kept in apg_pll_probe::cfg_at_lock.
+// While apg_pll_probe::lock_fault is 1 the PLL is out of lock as if EN were low;
+// once it falls the PLL locks again after LockCycles edges.
 module apg_pll #(
   parameter int LockCycles = 8
 ) (
@@ -52,8 +64,11 @@ module apg_pll #(
   end
 
   // lock
-  always @(posedge REFCLK or negedge EN) begin
-    if (!EN) begin
+  logic fault;
+  assign fault = apg_pll_probe::lock_fault;
+
+  always @(posedge REFCLK or negedge EN or posedge fault) begin
+    if (!EN || fault) begin
       lock_count <= 0;
       locked <= 1'b0;
     end else if (lock_count == 0 || CFG != cfg_sampled) begin
@@ -64,6 +79,11 @@ module apg_pll #(
       lock_count <= lock_count + 1;
       locked <= lock_count + 1 == LockCycles && cfg_sampled[7:0] != 8'd0;
     end
+  end
+
+  always @(posedge locked) begin
+    apg_pll_probe::cfg_at_lock = cfg_sampled;
+    apg_pll_probe::locks = apg_pll_probe::locks + 1;
   end
 
   // output clock
@@ -88,7 +108,11 @@ module apg_pll #(
     end
   end
 
-  assign CLKOUT = oscillator & locked & EN;
-  assign LOCK = locked & EN;
+  assign CLKOUT = oscillator & locked & EN & !fault;
+  assign LOCK = locked & EN & !fault;
+
+  always @(LOCK) begin
+    apg_pll_probe::lock = LOCK;
+  end
 
 endmodule
