@@ -1895,6 +1895,24 @@ module evora_apg_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Mutants that no run of this bench can catch (sign-off's mutant check at the top)
+  // - Return stack entries of one slice without reset (apg_seq, 'stack[i] <= '0'). An entry is only read as
+  //   the target of a taken RETURN, and stack_used, which is reset and emptied at each start, shows an entry
+  //   there only after a CALL of the same run pushed it. An underflowing RETURN puts stack[0] on the microcode
+  //   address once, but the program ends in that cycle, so the word fetched is never issued; PC is reloaded
+  //   from START_PC while idle and a host read fetches its own word. No port sees the reset value.
+  // - line_idx_q[k] of apg_dist without reset. It is read only at the line's end, qualified by
+  //   line_local_q[LINE-1], which is reset in every stage and shifts with it, so a stale index always travels
+  //   with line_local_q = 0 and leaves the line unused (as line_tag_q, which sign-off proves equivalent).
+  // - Bit 0 of the address inverted in the DUT_FAILED compare of apg_sreg's read mux. After synthesis that
+  //   compare feeds only the select of read data bit 7, as one of the addresses 0, 1 and 4 to 7 that give 0
+  //   there. Inverted, it matches address 7, already in that group, and address 6 falls to the default arm,
+  //   which gives 0 outside FAIL_COUNT0 to 3 (address bits 4:2 = 110). Bit 7 reads 0 at every address either
+  //   way, and bits 3:0 of DUT_FAILED come from other compares.
+  // - ISSUE_COUNT's saturation removed ('issue_count != '1'). The count would wrap to 0 after 2^32 issued
+  //   instructions, 3.6 s at 1.2 GHz; it is read-only and cleared at each start, so no short run reaches it.
+
+  // ------------------------------------------------------------------
   // PLL pins: every CFG bit the PLL sampled, and the bits without a function in the PLL
   // ------------------------------------------------------------------
 
