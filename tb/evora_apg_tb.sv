@@ -1315,6 +1315,7 @@ module evora_apg_tb;
     // START and STOP reach only the enabled slices, all in one cycle
     run_enable_mask(8'hA5);
     run_enable_mask(8'h5A);
+    run_bus_order();
   endtask
 
   // A hand-written program: a loop of 300 vectors; SLICE_EN selects the slices that run it. In every pclk
@@ -1433,6 +1434,77 @@ module evora_apg_tb;
     end
     armed = 1'b0;
     axi_write(reg_addr(15, GREG_SLICE_EN), 32'hFF);
+  endtask
+
+  // ------------------------------------------------------------------
+  // requests that meet on one register or on the sequencer: a broadcast and a per-slice write to one register,
+  // START while busy, STOP while idle
+  // ------------------------------------------------------------------
+
+  int head_vectors [3];
+  bit count_head_vectors = 1'b0;
+
+  always @(negedge pclk_out) begin
+    if (count_head_vectors) begin
+      for (int i = 0; i < 3; i++) begin
+        if (phy_word[0][27:12] === 16'h7E01 + 16'(i)) head_vectors[i] = head_vectors[i] + 1;
+      end
+    end
+  end
+
+  task automatic run_bus_order();
+    logic [31:0] data;
+    longint limit;
+    int first;
+
+    // both orders, queued back to back: the one taken later is what the register holds
+    first = axi_next_id;
+    void'(axi_push_write(reg_addr(2, REG_ROW_STEP), 32'h0000_1111));
+    void'(axi_push_write(reg_addr(TARGET_BROADCAST, REG_ROW_STEP), 32'h0000_2222));
+    void'(axi_push_write(reg_addr(TARGET_BROADCAST, REG_COL_STEP), 32'h0000_3333));
+    void'(axi_push_write(reg_addr(5, REG_COL_STEP), 32'h0000_4444));
+    axi_all_ok(first, "broadcast and per-slice writes");
+    for (int s = 0; s < SLICES; s++) begin
+      axi_expect(reg_addr(s, REG_ROW_STEP), 32'h0000_2222, $sformatf("slice %0d ROW_STEP, broadcast last", s));
+      axi_expect(reg_addr(s, REG_COL_STEP), (s == 5) ? 32'h0000_4444 : 32'h0000_3333,
+                 $sformatf("slice %0d COL_STEP, slice 5 last", s));
+    end
+
+    // START while busy is ignored: the 302-vector program at word 400 runs once, from its first word
+    foreach (head_vectors[i]) head_vectors[i] = 0;
+    pins_idle_expected = 1'b0;
+    armed = 1'b1;
+    lockstep_mask = 8'hFF;
+    lockstep_first = 0;
+    lockstep_check = 1'b1;
+    count_head_vectors = 1'b1;
+    axi_write(reg_addr(15, GREG_START), 32'h1);
+    limit = pcyc + 400;
+    while (head_vectors[0] == 0 && pcyc < limit) begin
+      pclk_cycles(1);
+    end
+    axi_write(reg_addr(15, GREG_START), 32'h1);
+    axi_write(reg_addr(15, GREG_START), 32'h1);
+    limit = pcyc + 600;
+    while (head_vectors[2] == 0 && pcyc < limit) begin
+      pclk_cycles(1);
+    end
+    pclk_cycles(60);
+    count_head_vectors = 1'b0;
+    if (head_vectors[0] != 1 || head_vectors[1] != 300 || head_vectors[2] != 1) begin
+      fail_check($sformatf("START while busy: the program's vectors seen %0d, %0d and %0d times, expected 1, 300, 1",
+                           head_vectors[0], head_vectors[1], head_vectors[2]));
+    end
+
+    // STOP while idle changes nothing
+    axi_write(reg_addr(15, GREG_STOP), 32'h1);
+    aclk_cycles(20);
+    for (int s = 0; s < SLICES; s++) begin
+      axi_expect(reg_addr(s, REG_STATUS), 32'h2, $sformatf("slice %0d STATUS after HALT and a STOP while idle", s));
+      axi_expect(reg_addr(s, REG_ISSUE_COUNT), 32'd302, $sformatf("slice %0d ISSUE_COUNT", s));
+    end
+    lockstep_check = 1'b0;
+    armed = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
