@@ -3,7 +3,7 @@ Evora-APG interface
 
 This document gives what is seen at the ports and registers of the two levels, ``apg_slice`` and ``evora_apg``,
 fully enough to verify them. Field layouts, the pipeline and the generator's behaviour are in the specification.
-Where two requests can meet on one register or resource, the outcome is stated.
+Where two requests can meet on one register or resource, the last section gives the outcome.
 
 Slice ports
 -----------
@@ -223,17 +223,9 @@ A read of a memory lane reads the memory word and returns that lane. Any other a
 register and a read of ``STATUS_CLR`` are refused. Unused bits read as 0. A ``SCRAMBLE`` write with either select
 above 43 is refused, whether or not ``xor_en`` is set, and a ``CMP_DELAY`` write is judged on bits 4:0.
 
-Collisions and counters:
-
-- ``STATUS`` bits 1 to 6 are set by events and cleared by ``STATUS_CLR``; an event and a clear in one cycle leave the
-  bit set. A start clears ``done`` and ``stopped`` only, so ``overflow`` and ``underflow`` stay until cleared.
-- ``busy`` is 1 from the cycle after the edge that samples ``ctl_start``, so a memory access sampled at that same edge
-  is refused and never meets the capture of ``START_PC``.
-- ``ISSUE_COUNT`` and ``RUN_CYCLES`` saturate at 2\ :sup:`32` - 1.
-- A host write of ``DUT_EN`` and an instruction's ``dut_drop`` in one cycle: the write is applied, then the drop
-  clears the failed DUTs on top of it.
-- A write to a count register and an increment in one cycle leave 0.
-- ``ctl_stop`` sampled at the same edge as ``ctl_start`` is ignored.
+``STATUS`` bits 1 to 6 are set by events and cleared by ``STATUS_CLR``. A start clears ``done`` and ``stopped``
+only, so ``overflow`` and ``underflow`` stay until cleared. ``ISSUE_COUNT`` and ``RUN_CYCLES`` saturate at
+2\ :sup:`32` - 1.
 
 Ports of ``evora_apg``
 ----------------------
@@ -275,8 +267,7 @@ AXI4-Lite map
 
 Byte address bits 17:2 are the register address and bits 21:18 the target: 0 to 7 a slice, 8 every slice
 (broadcast), 15 the spine's registers; 9 to 14 are refused. Bits 1:0 are ignored. A write with ``wstrb`` other
-than 0xF is refused. Refusals answer SLVERR (``2'b10``). One request is handled at a time; when a read and a write are
-both waiting, the write goes first.
+than 0xF is refused. Refusals answer SLVERR (``2'b10``). One request is handled at a time (see the last section).
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +328,98 @@ Further rules:
   ``tclk``; the idle clamps release two tclk edges after ``rst_n`` rises.
 - A request that timed out is never executed later if the timeout came with a loss of LOCK. If pclk stops while LOCK
   stays high (a PLL fault), a timed-out request can still be executed when pclk resumes.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register or resource. The last column names the
+testbench run that shows it, as level/run of ``tb/run.sh`` (``top/bus`` is ``tb/run.sh top bus``); a dash means
+that no run drives the two requests into the same cycle, so the row rests on the RTL alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+     - run
+   * - AXI read and write both waiting, to one register
+     - the write is taken first, so the read returns the new value
+     - ``top/bus``
+   * - AXI write address and write data in different cycles
+     - each channel holds its half; the write is taken once both are held
+     - ``top/bus``
+   * - any two AXI requests (read or write, per-slice or broadcast)
+     - never meet in the design: the next request is taken only once the last response has been given, so they act
+       in the order taken, and a broadcast and a per-slice write to one register leave the value of the later one
+     - ``top/bus``
+   * - broadcast write, refused by some slices (a memory write while they run)
+     - the slices that accept it are written; one response, SLVERR
+     - ``top/bus``
+   * - pclk-bound request and a pclk reset (lost LOCK, PLL ``en`` low)
+     - refused at once while pclk is not ready; one in flight is answered for itself or with SLVERR, and is never
+       executed later
+     - ``top/relock``, ``top/resets``
+   * - AXI request and ``rst_n``
+     - not taken while the aclk reset lasts; a request waiting on the port is taken once it ends and answered for
+       itself
+     - ``top/resets``
+   * - request and the end of a reset (``rst_n``, lost LOCK, PLL ``en`` low)
+     - a request taken in the first cycle of pclk ready is answered for itself (a slice register reads its reset
+       value); a START taken then starts every slice in one cycle
+     - ``top/resets``
+   * - ``PLL_CTL`` or ``PLL_CFG`` write and an ``en`` change still on its way to the PLL
+     - the write is refused; ``PLL_CFG`` is also refused while ``en`` is 1
+     - ``top/pll``
+   * - START and a busy slice
+     - the start is ignored; the running program goes on
+     - ``top/bus``
+   * - STOP and an idle slice
+     - ignored, ``STATUS`` is unchanged
+     - ``top/bus``
+   * - ``ctl_start`` and ``ctl_stop`` sampled at one edge
+     - the stop is ignored; at the top they can't meet, since START and STOP are separate requests
+     - \-
+   * - microcode or vector memory access and a run
+     - refused while ``busy``, which is 1 from the cycle after the edge that samples ``ctl_start``, so an access
+       sampled at that edge is refused and never meets the capture of ``START_PC``
+     - ``slice/regs``, ``top/bus``
+   * - memory lane writes of two words interleaved
+     - the staged lanes (microcode 0 to 2, vector 0) are one register for all words, so a last-lane write writes
+       its word from the lanes written last, whatever word they were written for; a read returns the memory word,
+       not the staged lanes
+     - \-
+   * - setting register write and a run
+     - not refused; the write takes effect at edge *c* + 2 and the program sees the new value from then on
+       (``START_PC`` is read only at a start). ``CMP_DELAY`` moves the read pointer of the delay line from edge
+       *c* + 3, so compares around the change can be skipped or repeated: write it while idle
+     - \-
+   * - slice register read directly behind a write to it
+     - the read sees the new value
+     - ``slice/regs``
+   * - host ``FLAGS`` write and an instruction's ``flag_set`` or ``flag_clr`` in one cycle
+     - the instruction's set and clear win for the bits they name, the host's value is taken for the others
+     - \-
+   * - ``STATUS`` event (including the sticky fail) and ``STATUS_CLR`` or ``clr_sticky`` in one cycle
+     - the bit stays set
+     - \-
+   * - write to a count register (``FAIL_COUNT``\ *n*, ``CMP_CYCLES``, ``DROP_COUNT``) and an increment in one
+       cycle
+     - the count is 0
+     - \-
+   * - host ``DUT_EN`` write and an instruction's ``dut_drop`` in one cycle
+     - the write is applied, then the drop clears the failed DUTs on top of it
+     - \-
+   * - new fail record and the drain of the fail buffer (one single-port memory)
+     - the new record wins: the buffer is read only in cycles without one. A new record goes straight to the
+       output buffer when that has room, ahead of older records still in the fail buffer, so one slice's records
+       can leave out of sequence order; the sequence number orders them
+     - ``top/fail_branch``, ``slice/flog_backpressure``
+   * - new fail record and a full fail buffer
+     - the record is dropped, counted in ``DROP_COUNT`` and sets ``STATUS.log_overflow``. With ``fail_ready`` held
+       low the records kept are the first ones made; with ``fail_ready`` toggling, a later record can still go out
+       when the output buffer has room again
+     - ``top/fail_branch``, ``slice/regs``
+   * - fail records of several slices on the link
+     - the order between slices is free (round robin, each slice an equal share when all are busy); each slice's
+       records keep the order in which its slice sent them
+     - ``top/dut_disable``
