@@ -398,17 +398,17 @@ that no run drives the two requests into the same cycle, so the row rests on the
      - ``slice/regs``
    * - host ``FLAGS`` write and an instruction's ``flag_set`` or ``flag_clr`` in one cycle
      - the instruction's set and clear win for the bits they name, the host's value is taken for the others
-     - \-
+     - ``slice/regs``
    * - ``STATUS`` event (including the sticky fail) and ``STATUS_CLR`` or ``clr_sticky`` in one cycle
      - the bit stays set
-     - \-
+     - ``slice/regs`` (sticky fail)
    * - write to a count register (``FAIL_COUNT``\ *n*, ``CMP_CYCLES``, ``DROP_COUNT``) and an increment in one
        cycle
      - the count is 0
      - \-
    * - host ``DUT_EN`` write and an instruction's ``dut_drop`` in one cycle
      - the write is applied, then the drop clears the failed DUTs on top of it
-     - \-
+     - ``slice/regs``
    * - new fail record and the drain of the fail buffer (one single-port memory)
      - the new record wins: the buffer is read only in cycles without one. A new record goes straight to the
        output buffer when that has room, ahead of older records still in the fail buffer, so one slice's records

@@ -1407,6 +1407,122 @@ module apg_slice_tb;
     foreach (vm_image[i]) vm_image[i] = '0;
     check_memory_words();
     check_status();
+    check_same_cycle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // A host write and an instruction on one register in one cycle. Each program waits in a WAIT whose every issue
+  // repeats the instruction's action, so the host write lands in a cycle with that action; had the host won at
+  // its edge, the WAIT's condition would see it in the next cycle and the program would end with HALT (done).
+  // With the instruction's action winning the program waits on until ctl_stop (stopped).
+  // ------------------------------------------------------------------
+
+  task automatic same_cycle_run(int start_pc, logic [15:0] addr, logic [31:0] wdata, string what);
+    cfg_write(REG_START_PC, 32'(start_pc));
+    start_program();
+    wait_cycles(40);
+    cfg_write(addr, wdata);
+    wait_cycles(60);
+    if (ctl_busy !== 1'b1) begin
+      fail_check($sformatf("%s: the host write won over the instruction in their common cycle", what));
+    end
+    stop_request = 1'b1;
+    while (ctl_busy === 1'b1) begin
+      @(negedge pclk);
+    end
+  endtask
+
+  task automatic check_same_cycle();
+    logic [127:0] w;
+    logic [20:0] avec_quiet;
+    logic [20:0] avec_read;
+    avec_quiet = 21'h0;
+    avec_quiet[V_CE_N +: 2] = 2'b11;
+    avec_quiet[V_WE_N +: 2] = 2'b11;
+    avec_quiet[V_RE_N +: 2] = 2'b11;
+    avec_read = avec_quiet;
+    avec_read[V_CE_N +: 2] = 2'b00;
+    avec_read[V_RE_N +: 2] = 2'b10;
+    avec_read[V_CMP] = 1'b1;
+    idle_check = 1'b0;
+    cmp_delay_case = 2;
+    cfg_write(REG_CMP_DELAY, 32'd2);
+    inject.delete();
+
+    // FLAG1 cleared by every issue, set by the host: the clear wins, FLAG2 takes the host's value
+    w = inst_word(FLOW_WAIT, COND_FLAG1, 0, avec_quiet, 16'h0100);
+    w[I_FLAG_CLR +: 4] = 4'h2;
+    write_word(100, w);
+    write_word(101, inst_word(FLOW_HALT, COND_ALWAYS, 0, avec_quiet, 16'h0101));
+    cfg_write(REG_FLAGS, 32'h0);
+    same_cycle_run(100, REG_FLAGS, 32'h6, "FLAGS write against flag_clr");
+    cfg_expect(REG_STATUS, 32'h4, "STATUS after FLAGS against flag_clr");
+    cfg_expect(REG_FLAGS, 32'h4, "FLAGS after FLAGS against flag_clr");
+
+    // FLAG0 set by every issue, cleared by the host: the set wins
+    w = inst_word(FLOW_WAIT, COND_FLAG0, 0, avec_quiet, 16'h0104);
+    w[I_COND_INV] = 1'b1;
+    w[I_FLAG_SET +: 4] = 4'h1;
+    write_word(104, w);
+    write_word(105, inst_word(FLOW_HALT, COND_ALWAYS, 0, avec_quiet, 16'h0105));
+    cfg_write(REG_FLAGS, 32'h1);
+    same_cycle_run(104, REG_FLAGS, 32'h8, "FLAGS write against flag_set");
+    cfg_expect(REG_STATUS, 32'h4, "STATUS after FLAGS against flag_set");
+    cfg_expect(REG_FLAGS, 32'h9, "FLAGS after FLAGS against flag_set");
+    cfg_write(REG_FLAGS, 32'h0);
+
+    // the sticky flag set by a fail in every cycle, cleared by STATUS_CLR: it stays set
+    w = inst_word(FLOW_NEXT, COND_ALWAYS, 0, avec_read, 16'h0108);
+    w[I_LOOP_LOAD] = 1'b1;
+    w[I_COUNT +: 24] = 24'd19;
+    write_word(108, w);
+    write_word(109, inst_word(FLOW_LOOP, COND_ALWAYS, 0, avec_read, 16'h0109));
+    w = inst_word(FLOW_WAIT, COND_STICKY, 0, avec_read, 16'h010A);
+    w[I_COND_INV] = 1'b1;
+    write_word(110, w);
+    write_word(111, inst_word(FLOW_HALT, COND_ALWAYS, 0, avec_quiet, 16'h010B));
+    for (int k = 9; k < 400; k++) begin
+      inject[k] = 64'h0000_0000_0000_0001;
+    end
+    records.delete();
+    collect = 1'b1;
+    same_cycle_run(108, REG_STATUS_CLR, 32'h20, "STATUS_CLR against the sticky fail");
+    cfg_expect(REG_STATUS, 32'h24, "STATUS after STATUS_CLR against the sticky fail");
+    wait_fail_drain(16);
+
+    // DUT_EN written to 0xF while every issue drops DUT 2, which fails in every cycle: the drop wins, so DUT 2
+    // never counts and the sticky flag stays clear
+    inject.delete();
+    for (int k = 9; k < 400; k++) begin
+      inject[k] = 64'h0000_0100_0000_0000;
+    end
+    w = inst_word(FLOW_NEXT, COND_ALWAYS, 0, avec_read, 16'h0110);
+    w[I_LOOP_LOAD] = 1'b1;
+    w[I_COUNT +: 24] = 24'd19;
+    w[I_DUT_DROP] = 1'b1;
+    write_word(112, w);
+    w = inst_word(FLOW_LOOP, COND_ALWAYS, 0, avec_read, 16'h0111);
+    w[I_DUT_DROP] = 1'b1;
+    write_word(113, w);
+    w = inst_word(FLOW_NEXT, COND_ALWAYS, 0, avec_read, 16'h0112);
+    w[I_DUT_DROP] = 1'b1;
+    w[I_CLR_STICKY] = 1'b1;
+    write_word(114, w);
+    w = inst_word(FLOW_WAIT, COND_STICKY, 0, avec_read, 16'h0113);
+    w[I_DUT_DROP] = 1'b1;
+    write_word(115, w);
+    write_word(116, inst_word(FLOW_HALT, COND_ALWAYS, 0, avec_quiet, 16'h0114));
+    same_cycle_run(112, REG_DUT_EN, 32'hF, "DUT_EN write against dut_drop");
+    cfg_expect(REG_STATUS, 32'h4, "STATUS after DUT_EN against dut_drop");
+    cfg_expect(REG_DUT_EN, 32'hB, "DUT_EN after DUT_EN against dut_drop");
+    cfg_expect(REG_DUT_FAILED, 32'h4, "DUT_FAILED after DUT_EN against dut_drop");
+    wait_fail_drain(16);
+    cfg_write(REG_DUT_EN, 32'hF);
+    cfg_write(REG_STATUS_CLR, 32'h7E);
+    inject.delete();
+    records.delete();
+    collect = 1'b0;
+    idle_check = 1'b1;
   endtask
 
   // ------------------------------------------------------------------
