@@ -45,3 +45,20 @@ foreach {grid cells pitch} $sram_grids {
 }
 
 pdngen
+
+# SRAM rail vias, M4 part
+# The memories' M4 supply rails are 96 nm tall, and pdngen fills the whole
+# crossing of rail and strap, so each via to M5 drew a 216 x 96 nm M4 pad.
+# The memories have no layout in the GDS, so these pads stand alone there, and
+# an M4 height of an even multiple of the 24 nm minimum breaks the kit's rule
+# M4.W.3. The cut's M4 enclosure across the rail is set to 24 nm instead of
+# 36: the pad is 72 nm tall (three times the minimum) and lies inside the
+# rail, and the cut, its 11 nm enclosure (V4.M4.EN.1) and the M5 side stay.
+foreach via [[ord::get_db_block] getVias] {
+  set rule [$via getViaGenerateRule]
+  if {$rule eq "NULL" || [$rule getName] ne "M5_M4widePWR0p864"} continue
+  set params [$via getViaParams]
+  $params setYBottomEnclosure [ord::microns_to_dbu 0.024]
+  $via setViaParams $params
+  puts "pdn: [$via getName]: M4 pad 72 nm tall, inside the SRAM rail"
+}
