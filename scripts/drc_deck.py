@@ -13,8 +13,8 @@ report, a deck that did not finish, or a rule the deck does not have.
   python3 scripts/drc_deck.py --gds build/slice/final.gds --out build/drc_deck/slice [--rule M4.W.3]
       [--only-checked] [--lef MACRO.lef ...] [--threads 4] [--timeout 3600]
 
---only-checked leaves the other rules' output lines out of the deck (their layers are still derived), which
-makes a run over a whole block take minutes instead of hours. Exit 0: no marker of a checked rule; 1: markers;
+--only-checked leaves the other rules out of the deck, with the layers that only they derive, which makes a run over
+a whole block take minutes instead of hours. Exit 0: no marker of a checked rule; 1: markers;
 2: the check could not run.
 """
 
@@ -65,12 +65,49 @@ def deck_text(path, threads, checked, only_checked):
             line = f"threads({threads})"
         if re.match(r"\s*(deep|tiles\(|tile_borders\()", line):
             continue
-        match = OUTPUT_LINE.search(line)
-        if only_checked and match and match.group(1) not in checked and not line.lstrip().startswith("#"):
-            continue
         lines.append(line)
+    if only_checked:
+        lines = prune(lines, checked)
     lines.append(f'puts "{FINISHED}"')
     return "\n".join(lines) + "\n", rules
+
+
+ASSIGNMENT = re.compile(r"^(\(?\s*[A-Za-z_]\w*(?:\s*,\s*[A-Za-z_]\w*)*\s*\)?)\s*=(?![=~])")
+FORGET = re.compile(r"^\s*([A-Za-z_]\w*)\.forget\s*$")
+WORD = re.compile(r"[A-Za-z_]\w*")
+
+
+def prune(lines, checked):
+    """The deck with only the checked rules' output lines and the top-level layer assignments that they need.
+
+    Indented lines (blocks, methods) and every other statement stay; an assignment stays if a kept line names
+    what it assigns, and a layer's forget stays with its assignment.
+    """
+    kinds = []
+    for line in lines:
+        output, forget, assignment = OUTPUT_LINE.search(line), FORGET.match(line), ASSIGNMENT.match(line)
+        if not line.strip() or line[0] in " \t#":
+            kinds.append(("keep", None))
+        elif output:
+            kinds.append(("output", output.group(1)))
+        elif forget:
+            kinds.append(("forget", forget.group(1)))
+        elif assignment:
+            kinds.append(("assignment", set(WORD.findall(assignment.group(1)))))
+        else:
+            kinds.append(("keep", None))
+    keep = [kind == "keep" or (kind == "output" and value in checked) for kind, value in kinds]
+    while True:
+        needed = set()
+        for line, (kind, value), kept in zip(lines, kinds, keep):
+            if kept and kind != "forget":
+                needed.update(WORD.findall(line.split("=", 1)[1] if kind == "assignment" else line))
+        grown = [kept or (kind == "assignment" and bool(value & needed)) for (kind, value), kept in zip(kinds, keep)]
+        if grown == keep:
+            break
+        keep = grown
+    return [line for line, (kind, value), kept in zip(lines, kinds, keep)
+            if kept or (kind == "forget" and value in needed)]
 
 
 def macro_sizes(lefs):
