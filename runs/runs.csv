@@ -13,3 +13,5 @@ top-shift-slew,evora_apg,route,7.5,0.0,17.5,,0,2451.6,,make route-top (commit f0
 top-m9-strips,evora_apg,gds,20.6,0.0,15.6,,0,2442.7,,make route-top top-gds (commit 2b0d933)
 ci-2ddf470,apg_slice,gds,36.2,0.0,11.9,0,0,2102.7,62.9,make ci (clean checkout)
 ci-2ddf470,evora_apg,route,20.6,0.0,15.6,,0,2442.7,,make ci (clean checkout)
+slice-m4pad,apg_slice,gds,52.9,0.0,13.3,0,0,2109.3,63.0,make route-slice slice-views slice-gds SLICE_THREADS=4 (M4 pads of the SRAM rail vias 72 nm)
+top-m4pad,evora_apg,gds,9.3,0.0,22.6,,0,2486.3,,make route-top top-gds TOP_THREADS=4 (around slice-m4pad)

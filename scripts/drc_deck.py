@@ -29,8 +29,9 @@ from pathlib import Path
 
 DEFAULT_DECK = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/drc/asap7.lydrc"
 OUTPUT_LINE = re.compile(r'\.output\(\s*"([^"]+)"')
-# metal layer of a rule, by the name's first part, as the deck reads it (GDS layer, datatype 0)
+# metal or via layer of a rule, by the name's first part, as the deck reads it (GDS layer, datatype 0)
 METAL = {f"M{n}": layer for n, layer in zip(range(1, 10), (19, 20, 30, 40, 50, 60, 70, 80, 90))}
+METAL.update({f"V{n}": layer for n, layer in zip(range(0, 10), (18, 21, 25, 35, 45, 55, 65, 75, 85, 95))})
 PIN_DATATYPE = 251
 FINISHED = "DRC deck finished"
 
@@ -147,7 +148,7 @@ def marker_boxes(item):
 
 
 def trace(gds, top_name, markers, sizes):
-    """For each marker (rule, box in um): the cells whose shapes on the rule's metal touch it, and the macro."""
+    """For each marker (rule, box in um): the cells whose shapes on the rule's layer touch it, and the macro."""
     import klayout.db as db
     layout = db.Layout()
     layout.read(str(gds))

@@ -1,0 +1,96 @@
+Rule M4.W.3 inside the slice copies: the memories' rail vias
+============================================================
+
+The top's whole sign-off run (``build/signoff/evora_apg``, commit 2ddf470) failed drc on one rule:
+
+.. code-block:: text
+
+   fail rule/M4.W.3: 26299 markers (M4.W.3 : M4 vertical width may not be an even integer multiple of its minimum width)
+
+All 26,299 markers lay inside the slice copies, 13,415 in the south row and 12,884 in the north, each a vertical
+edge 0.096 um long. The slice's own whole run had none in its 36 windows, and the slice cell's M4 in the top's GDS
+equals the slice's own GDS.
+
+Cause
+-----
+
+The slice draws the shapes itself; its own run did not see them because none of its 36 sampled windows lies over
+a memory. ``scripts/drc_deck.py`` runs the flow's ASAP7 deck flat over a whole GDS and traces each marker to the
+cell that draws the shape and to the macro footprint it lies in. Over the slice's whole GDS before the fix
+(``build/drc_deck/slice_before_pruned``):
+
+.. code-block:: text
+
+   M4.W.3                      22862  checked
+   M4.W.3: 22862 from cell VIA_via4_5_216_96_1_1_250_58
+   M4.W.3: 19056 in fakeram_256x128
+   M4.W.3: 3190 in fakeram_256x64
+   M4.W.3: 616 in fakeregfile_32x46
+
+Every marker is one end of the M4 part of ``via4_5_216_96_1_1_250_58``, the via from the memory grids' M5 straps
+(``flow/slice/pdn.tcl``, grids ``register_file`` and ``memory``) down to the memories' M4 supply rails. The rails are
+0.096 um tall, and pdngen fills the whole crossing of rail and strap, so each via drew a 0.216 x 0.096 um M4 pad
+(11,431 of them, two markers each). On silicon the pad lies inside the rail. The memories have no layout in the
+GDS, though (the kit's memories are empty cells there), so the pads stand alone in it. An M4 shape 0.096 um tall
+(four times the 24 nm minimum width) and narrower than 0.481 um is what M4.W.3 forbids. Sign-off's top windows over
+the memories of the eight copies found the same pads: mapped into the slice, all 26,299 top markers lie over the
+six memories (8,168 over ``u_seq.u_bank1``, 6,978 over ``u_flog``, 6,369 over ``u_seq.u_bank0``, 4,123 over
+``u_vmem``, 661 over the two register files). Router wires, patches, pin shapes, the core grid and fill gave none.
+
+Fix
+---
+
+``flow/slice/pdn.tcl``, after ``pdngen``: the M4 enclosure of that via's cut across the rail is 24 nm instead of 36.
+The pad becomes 0.216 x 0.072 um (three times the minimum width), still inside the 0.096 um rail. The cut (one
+0.216 x 0.024 um bar a rail), its M4 enclosure rule V4.M4.EN.1 (11 nm on two opposite sides, now 24 nm) and the M5
+side do not change, and neither do the straps, their pitch or the supply pins. The via keeps its name, which pdngen
+gave it from the old pad. The change is an isolated block at the end of the file.
+
+Runs
+----
+
+The whole-GDS figures come from ``python3 scripts/drc_deck.py --gds GDS --out build/drc_deck/NAME --only-checked``
+(with ``--lef`` for the three memories). Before: the slice and top GDS of commit 2ddf470 as built in the main build
+folder. After: ``make route-slice slice-views slice-gds route-top top-gds SLICE_THREADS=4 TOP_THREADS=4`` on this
+change (run ``slice-m4pad`` / ``top-m4pad`` in ``runs.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - M4.W.3 markers, whole slice GDS
+     - 22,862
+     - 0
+   * - M4.W.3 markers, whole top GDS (all eight copies)
+     - 182,896
+     - 0
+   * - other M4, V3 and V4 rules, whole slice GDS (M4.S.3 / M4.S.4 / M4.S.5 / V4.M5.AUX.2; the other 21 rules 0)
+     - 21 / 13 / 1,142 / 7,072
+     - 28 / 12 / 1,118 / 7,072
+   * - slice routed setup WNS / hold (``7_route.rpt``)
+     - +36.2 / +11.9 ps
+     - +52.9 / +13.3 ps
+   * - slice router violations, unrouted nets
+     - 0, 0
+     - 0, 0
+   * - slice utilization (plan's definition)
+     - 62.9%
+     - 63.0%
+   * - top routed setup WNS / hold (``7_route.rpt``)
+     - +20.6 / +15.6 ps
+     - +9.3 / +22.6 ps
+   * - top router violations
+     - 0
+     - 0
+
+M4.S.3, M4.S.4, M4.S.5 and V4.M5.AUX.2 are rules that the stock blocks also break, which sign-off counts apart and
+does not fail on. Their counts move with the new placement and routing, and none of their markers comes from the
+changed via. The rebuild also moved the placement (the
+pdn stage comes before placement, so every stage ran again): the figures above are from the new layout, not from the
+via change alone. The top's setup WNS lies within the spread of +6.4 to +33.4 ps that rebuilding the top from the
+same sources has shown (see ``top-causes.rst``).
+
+Sign-off on the new layouts: ``signoff run signoff/apg_slice.toml --only drc --out build/signoff/drc_slice -j 2``
+and ``signoff run signoff/evora_apg.toml --only drc --out build/signoff/drc_top -j 3``; their lines are below.
