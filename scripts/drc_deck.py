@@ -11,7 +11,11 @@ marker of a checked rule, and on anything that keeps it from running to the end:
 report, a deck that did not finish, or a rule the deck does not have.
 
   python3 scripts/drc_deck.py --gds build/slice/final.gds --out build/drc_deck/slice [--rule M4.W.3]
-      [--only-checked] [--lef MACRO.lef ...] [--threads 4] [--timeout 3600]
+      [--only-checked] [--lef MACRO.lef ...] [--window X0,Y0,X1,Y1] [--threads 4] [--timeout 3600]
+
+--window checks one window (um) of the layout, as sign-off's windows do: the layout inside it and a 1 um border is
+flattened into window.gds in the output folder, the deck runs on that, and markers in the border, where shapes
+are cut, are counted apart and not judged.
 
 --only-checked leaves the other rules out of the deck, with the layers that only they derive, which makes a run over
 a whole block take minutes instead of hours. Exit 0: no marker of a checked rule; 1: markers;
@@ -185,6 +189,31 @@ def trace(gds, top_name, markers, sizes):
     return rows
 
 
+BORDER_UM = 1.0
+
+
+def crop(gds, top_name, window, path):
+    """The layout within the window and its border, flat, one merged region a layer, written to path."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(str(gds))
+    top = layout.cell(top_name) if top_name else layout.top_cell()
+    if top is None:
+        fail(f"{gds} has no cell {top_name}")
+    box = window.enlarged(BORDER_UM, BORDER_UM).to_itype(layout.dbu)
+    flat = db.Layout()
+    flat.dbu = layout.dbu
+    cell = flat.create_cell(top.name)
+    for index in layout.layer_indexes():
+        region = db.Region(top.begin_shapes_rec_overlapping(index, box)) & db.Region(box)
+        if not region.is_empty():
+            cell.shapes(flat.layer(layout.get_info(index))).insert(region)
+    options = db.SaveLayoutOptions()
+    options.write_context_info = False
+    flat.write(str(path), options)
+    return path
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--gds", required=True, type=Path)
@@ -194,6 +223,7 @@ def main():
     parser.add_argument("--only-checked", action="store_true", help="run only the checked rules' output lines")
     parser.add_argument("--deck", type=Path, default=DEFAULT_DECK)
     parser.add_argument("--lef", action="append", default=[], help="LEF of macros, to name the footprint of a marker")
+    parser.add_argument("--window", help="X0,Y0,X1,Y1 in um: check this window alone")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
     parser.add_argument("--klayout", default="klayout")
@@ -208,6 +238,15 @@ def main():
     except ImportError:
         fail("the Python module klayout is missing")
     args.out.mkdir(parents=True, exist_ok=True)
+    window = None
+    if args.window:
+        import klayout.db as db
+        try:
+            x0, y0, x1, y1 = map(float, args.window.split(","))
+        except ValueError:
+            fail(f"--window {args.window} is not X0,Y0,X1,Y1")
+        window = db.DBox(x0, y0, x1, y1)
+        args.gds = crop(args.gds, args.top, window, args.out / "window.gds")
     text, rules = deck_text(args.deck, args.threads, checked, args.only_checked)
     deck = args.out / "deck.drc"
     deck.write_text(text)
@@ -234,6 +273,7 @@ def main():
     database = rdb.ReportDatabase("")
     database.load(str(report))
     counts = collections.Counter()
+    border = collections.Counter()
     markers = []
     for item in database.each_item():
         category = value_of(database.category_by_id(item.category_id()).name)
@@ -243,6 +283,12 @@ def main():
         boxes = marker_boxes(item)
         if not boxes:
             fail(f"a marker of {category} in {report} has no shape that this script reads")
+        if window is not None:
+            inside = [box for box in boxes if window.contains(box.center())]
+            border[category] += len(boxes) - len(inside)
+            boxes = inside
+            if not boxes:
+                continue
         counts[category] += len(boxes)
         if category in checked:
             markers.extend((category, box) for box in boxes)
@@ -250,6 +296,9 @@ def main():
           f" ({'checked rules only' if args.only_checked else 'the whole deck'}, {len(rules)} rules in the deck)")
     for category, count in sorted(counts.items()):
         print(f"  {category:24s} {count:8d}{'  checked' if category in checked else ''}")
+    if window is not None:
+        print(f"drc_deck: window {args.window}; in its {BORDER_UM} um border, where shapes are cut, and not judged: "
+              + (", ".join(f"{category} {count}" for category, count in sorted(border.items()) if count) or "none"))
 
     sizes = macro_sizes(args.lef)
     rows = trace(args.gds, args.top, markers, sizes) if markers else []

@@ -51,3 +51,11 @@ def test_fails_without_the_layout_or_on_a_rule_the_deck_lacks(tmp_path):
 def test_fails_without_the_deck(tmp_path):
     code, output = drc_deck(tmp_path, "--gds", CASES / "bad_m4.gds", "--deck", tmp_path / "none.lydrc")
     assert code == 2 and "FAIL drc_deck" in output and "is missing" in output, output
+
+
+@needs_deck
+def test_a_window_judges_its_inside_and_leaves_out_its_border(tmp_path):
+    code, output = drc_deck(tmp_path / "inside", "--gds", CASES / "bad_m4.gds", "--window", "0,0,2,2")
+    assert code == 1 and "FAIL drc_deck: M4.W.3: 2 markers" in output, output
+    code, output = drc_deck(tmp_path / "border", "--gds", CASES / "bad_m4.gds", "--window", "0,0,0.9,0.9")
+    assert code == 0 and "not judged: M4.W.3 2" in output, output
