@@ -84,6 +84,10 @@ foreach iterm [$root_net getITerms] {
   set group [$inst getGroup]
   if {$group ne "NULL"} {
     set name [$group getName]
+    # The west end's port regions hang on the west end's leaf.
+    if {[string match west_* $name]} {
+      set name west
+    }
   } else {
     lassign [box_um $inst] x
     if {$x < $array_x1 - 20.0} {

@@ -221,6 +221,9 @@ set inverter_x [um [lindex [$mux_inverter getLocation] 0]]
 # quarters above and below them take the logic and the repair buffers
 # between the registers and the slices' pins.
 set west_depth 24.0
+# The west end's port regions (below, once the pins stand) take the first
+# port_depth of the edge; the rest of the west end keeps a strip east of them.
+set port_depth 16.2
 set interface_width 16.0
 set band_y1 [expr {$spine_y + $spine_height / 4}]
 set band_y2 [expr {$spine_top - $spine_height / 4}]
@@ -229,7 +232,7 @@ set interface_x1 [expr {$interface_x2 - $interface_width}]
 set gap_width 16.0
 set gap_x1 [snap [expr {($west_depth + $array_x - $gap_width) / 2}] $grid_x]
 set region_boxes [dict create \
-  west [list 0 0 $west_depth $die_height] \
+  west [list $port_depth 0 [expr {$port_depth + $west_depth}] $die_height] \
   fail_gap [list $gap_x1 $band_y1 [expr {$gap_x1 + $gap_width}] $band_y2] \
   pll_interface [list $interface_x1 $band_y1 $interface_x2 $band_y2]]
 for {set pair 0} {$pair < $columns} {incr pair} {
@@ -245,6 +248,13 @@ for {set pair 0} {$pair < $columns} {incr pair} {
 }
 
 proc spine_region {name} {
+  if {[regexp {^(u_fmerge\.u_out|u_rst\.u_ready_sync)\.} $name]} {
+    return west_fail
+  }
+  if {[regexp {^u_axil\.} $name]
+      && [clock_root [[[ord::get_db_block] findInst $name] findITerm CLK]] eq "u_clk.u_aclk_mux.u_mux/Y"} {
+    return west_axil
+  }
   if {[regexp {^u_pllif\.} $name]} {
     return pll_interface
   }
@@ -272,10 +282,15 @@ dict for {name box} $region_boxes {
   dict set groups $name [odb::dbGroup_create $region $name]
 }
 set members [dict create]
+set port_members [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
   set name [spine_region [$inst getName]]
   if {$name eq ""} continue
+  if {[string match west_* $name] && $name ne "west"} {
+    dict lappend port_members $name $inst
+    continue
+  }
   [dict get $groups $name] addInst $inst
   dict incr members $name
 }
@@ -377,6 +392,138 @@ place_west_pins [lrange $scan 0 [expr {$half - 1}]] [expr {$die_height - $margin
 place_west_pins $core $core_top $core_bottom
 place_west_pins [lrange $scan $half end] [expr {$core_bottom - 1.0}] $margin
 
+# west-end port regions
+# The fail link's output stage (u_fmerge.u_out, and the ready synchronizer
+# that gates fail_valid) and the AXI4-Lite slave's aclk registers, the aclk
+# halves of its two crossing FIFOs among them, stand right behind their own
+# pins: each region spans its pins along the edge and 4 um more each way,
+# split midway between the two pin groups, and port_depth into the die. In
+# the first full pass they shared the west strip with the rest of the west
+# end, spread over the die's height, and the fail link's registers stood
+# 17 to 23 um from the edge with their port buffers beside them, each
+# output driving a 24 um wire to its pin.
+proc pin_span {pattern} {
+  set y1 ""
+  set y2 ""
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    set lo [um [$box yMin]]
+    set hi [um [$box yMax]]
+    set y1 [expr {$y1 eq "" ? $lo : min($y1, $lo)}]
+    set y2 [expr {$y2 eq "" ? $hi : max($y2, $hi)}]
+  }
+  if {$y1 eq ""} {
+    error "floorplan: no port matches $pattern"
+  }
+  return [list $y1 $y2]
+}
+# The logic that serves only a region's registers and pins goes with them:
+# each cell whose every load is one of the group's registers or cells, or
+# one of its pins, found from the registers' inputs backwards until no more
+# join. Without it the fail link's next-state logic stood 25 um east of its
+# registers, half way to the gap registers that feed it.
+proc exclusive_cone {registers pin_pattern} {
+  set members [dict create]
+  foreach inst $registers {
+    dict set members [$inst getName] 1
+  }
+  set queue $registers
+  set cone {}
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set candidates {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend candidates [$driver getInst]
+        }
+      }
+    }
+    # The output pins of the registers take their loads forwards too: an
+    # inverter or gate that drives only the region's pins joins.
+    if {[[$inst getMaster] isSequential]} {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend candidates [$load getInst]
+          }
+        }
+      }
+    }
+    foreach candidate $candidates {
+      set master [$candidate getMaster]
+      if {[dict exists $members [$candidate getName]]} continue
+      if {[$master isSequential] || [$master getType] ne "CORE" || [$candidate getGroup] ne "NULL"} continue
+      if {[$candidate isFixed]} continue
+      set own 1
+      foreach iterm [$candidate getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+          if {![string match $pin_pattern [$bterm getName]]} {
+            set own 0
+          }
+        }
+        foreach load [$net getITerms] {
+          if {$load ne $iterm && ![dict exists $members [[$load getInst] getName]]} {
+            set own 0
+          }
+        }
+      }
+      if {$own} {
+        dict set members [$candidate getName] 1
+        lappend cone $candidate
+        lappend queue $candidate
+      }
+    }
+  }
+  return $cone
+}
+
+lassign [pin_span fail_*] fail_y1 fail_y2
+lassign [pin_span s_axi_*] axil_y1 axil_y2
+if {$fail_y2 >= $axil_y1} {
+  error "floorplan: the fail link's pins are not all below the AXI4-Lite pins"
+}
+set split_y [snap [expr {($fail_y2 + $axil_y1) / 2}] $row_height]
+dict set region_boxes west_fail [list 0 [snap [expr {$fail_y1 - 4.0}] $row_height] $port_depth $split_y]
+dict set region_boxes west_axil [list 0 $split_y $port_depth [snap [expr {$axil_y2 + 4.0 + $row_height}] $row_height]]
+set cone_cells [dict create]
+set region_fill [dict create]
+foreach name {west_fail west_axil} {
+  if {![dict exists $port_members $name]} {
+    error "floorplan: no register found for the port region $name"
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign [dict get $region_boxes $name] x1 y1 x2 y2
+  odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  set group [odb::dbGroup_create $region $name]
+  set registers [dict get $port_members $name]
+  set cone [exclusive_cone $registers [dict get {west_fail fail_* west_axil s_axi_*} $name]]
+  set area 0.0
+  foreach inst [concat $registers $cone] {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  dict set members $name [llength $registers]
+  dict set cone_cells $name [llength $cone]
+  set fill [expr {$area / (($x2 - $x1) * ($y2 - $y1))}]
+  dict set region_fill $name $fill
+  # Global placement packs to 0.6; repair and hold buffers come on top.
+  if {$fill > 0.45} {
+    error [format "floorplan: the port region %s is %.0f%% full of its own cells" $name [expr {100 * $fill}]]
+  }
+}
+
 save_top_checkpoint 1_floorplan
 
 # figures
@@ -393,7 +540,12 @@ puts $report [format "PLL                 at (%.3f, %.3f), keep-out %.1f um to (
   $pll_x $pll_y $keep_out {*}$keep_out_box]
 puts $report [format "pclk mux            at (%.3f, %.3f)" $mux_x $mux_y]
 dict for {name box} $region_boxes {
-  puts $report [format "region %-13s (%.3f %.3f %.3f %.3f), %d registers" $name {*}$box \
+  puts -nonewline $report [format "region %-13s (%.3f %.3f %.3f %.3f), %d registers" $name {*}$box \
     [dict get $members $name]]
+  if {[dict exists $cone_cells $name]} {
+    puts -nonewline $report [format " and %d cells of their logic, %.0f%% full" [dict get $cone_cells $name] \
+      [expr {100 * [dict get $region_fill $name]}]]
+  }
+  puts $report ""
 }
 close $report
