@@ -5,6 +5,14 @@ create_clock -name pclk -period 833.333 [get_ports pclk]
 set_clock_uncertainty -setup 25 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
+# forwarded PHY clock
+# phy_clk leaves through one buffer that the layout hangs on the pclk tree as
+# a leaf driver, so it follows the registers' mean arrival. The PHY row
+# receives it; no data in the slice is timed against it.
+create_generated_clock -name phy_clk -source [get_ports pclk] -divide_by 1 [get_ports phy_clk]
+set_clock_uncertainty -setup 25 [get_clocks phy_clk]
+set_clock_uncertainty -hold 8 [get_clocks phy_clk]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -37,6 +45,10 @@ set_load 10 [get_ports -filter "direction == output" {cfg_* fail_* ctl_* scan_ou
 #       the top's mean, the band of 5% of the period that port registers keep
 #   A = 50: the top's buffer and wire between a PHY port and the slice pin
 #       (a BUFx4 into 4 fF takes about 35 to 60 ps here, 15 ps at the fast corner)
+# C is also the hold margin of the PHY inputs against the top's mean, which
+# sign-off at the top counts from: 40 ps, at least the furthest of the eight
+# copies' mean arrivals from the top's mean at the fast corner, which the flat
+# clock check (make clock-flat) measures and holds to 40 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival pclk]
 
@@ -45,7 +57,7 @@ set outside [at_mean_arrival pclk]
 # the slice pin and the top port: max = 290 + A + C = 380, and
 # min = 0 + 15 - C = -25 (the buffer's fast delay less the alignment).
 set phy_in [get_ports phy_dq_in*]
-set phy_out [get_ports -filter "direction == output" phy_*]
+set phy_out [get_ports {phy_ce_n* phy_cle* phy_ale* phy_we_n* phy_re_n* phy_wp_n* phy_dq_out* phy_dq_oe phy_strobe}]
 set_input_delay {*}$outside -max 380 $phy_in
 set_input_delay {*}$outside -min -25 $phy_in
 set_output_delay {*}$outside -max 380 $phy_out

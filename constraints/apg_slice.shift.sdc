@@ -5,6 +5,11 @@ create_clock -name tclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 25 [get_clocks tclk]
 set_clock_uncertainty -hold 8 [get_clocks tclk]
 
+# forwarded PHY clock, tclk in this mode
+create_generated_clock -name phy_clk -source [get_ports pclk] -divide_by 1 [get_ports phy_clk]
+set_clock_uncertainty -setup 25 [get_clocks phy_clk]
+set_clock_uncertainty -hold 8 [get_clocks phy_clk]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -30,12 +35,13 @@ set_load 10 [all_outputs]
 
 # port budgets
 # Every port takes 40% of the tclk period, as the tester drives and samples
-# them all at 100 MHz in this mode. ctl_phy_idle is one of them: in test
-# mode the spine drives it from rst_n, which the tester times to tclk.
+# them all at 100 MHz in this mode. ctl_phy_idle is one of them: the spine
+# holds it at 1 in test mode, and the slice alone does not rely on that.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival tclk]
 set inputs [get_ports -filter "direction == input" {rst_n phy_* cfg_* fail_* ctl_* scan_in*}]
-set outputs [all_outputs]
+set outputs [get_ports -filter "direction == output" {phy_ce_n* phy_cle* phy_ale* phy_we_n* phy_re_n* phy_wp_n*
+  phy_dq_out* phy_dq_oe phy_strobe cfg_* fail_* ctl_* scan_out*}]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs

@@ -9,8 +9,18 @@ create_clock -name refclk -period 10000 [get_ports refclk]
 # between refclk and pclk registers.
 create_clock -name pclk -period 833.333 [get_pins u_pll/CLKOUT]
 
-# pclk_out forwards pclk from the clock mux at the PLL to the pin ASIC.
+# forwarded clocks
+# pclk_out forwards pclk from the clock mux at the PLL to the pin ASIC's clock
+# network for the fail-memory block. Each slice forwards its own pclk tree to
+# its PHY row at the middle of its outer edge. The receivers time the PHY and
+# fail-link budgets from the mean pclk arrival, not from these pins.
 create_generated_clock -name pclk_out -source [get_pins u_pll/CLKOUT] -master_clock pclk -divide_by 1 [get_ports pclk_out]
+foreach row {n s} {
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set port phy_${row}${pair}_clk
+    create_generated_clock -name $port -source [get_pins u_pll/CLKOUT] -master_clock pclk -divide_by 1 [get_ports $port]
+  }
+}
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -37,7 +47,8 @@ set at_aclk [at_mean_arrival aclk]
 
 # PHY rows, abutted at the north and south edges
 set phy_in [get_ports -filter "direction == input" phy_*]
-set phy_out [get_ports -filter "direction == output" phy_*]
+set phy_out [get_ports {phy_*_ce_n* phy_*_cle* phy_*_ale* phy_*_we_n* phy_*_re_n* phy_*_wp_n* phy_*_dq_out*
+  phy_*_dq_oe phy_*_strobe}]
 set_input_delay {*}$at_pclk -max 290 $phy_in
 set_input_delay {*}$at_pclk -min 0 $phy_in
 set_output_delay {*}$at_pclk -max 290 $phy_out
@@ -137,7 +148,13 @@ set idle_release [get_cells {u_rst.gen_col*.u_idle_sync.sync_q*}]
 # they reload from the first edge after the slice reset ends, and a start
 # reaches them only many cycles later,
 # after pclk ready has crossed into aclk and the request has come back. So the
-# release changes no PHY pin, and it is given two cycles. An assertion in the
-# top's RTL checks that no PHY output changes as a clamp releases.
+# release changes no PHY pin, and it is given two cycles. The same holds for
+# the slices' fail_valid, which the clamp also holds low and which has no
+# record behind it then, and for what the fail merge's arbitration makes of it
+# on the way to a neighbour's fail_ready. An assertion in the top's RTL checks
+# that no PHY output and no slice's fail_valid changes as a clamp releases.
 set_multicycle_path 2 -setup -from $idle_release -to $phy_out
 set_multicycle_path 1 -hold -from $idle_release -to $phy_out
+set slice_fail_valid [get_pins {gen_slice*/fail_valid}]
+set_multicycle_path 2 -setup -from $idle_release -through $slice_fail_valid
+set_multicycle_path 1 -hold -from $idle_release -through $slice_fail_valid

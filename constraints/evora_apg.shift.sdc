@@ -10,8 +10,16 @@ create_clock -name tclk -period 10000 [get_ports tclk]
 # the kit has. The PLL interface's other refclk registers (u_pllif.cfg_q and
 # u_pllif.u_en_sync) stay out too: the PLL is tested in its own test mode.
 
-# pclk_out forwards the pclk root, which carries tclk in this mode.
+# forwarded clocks
+# pclk_out and the slices' PHY clocks forward the pclk root, which carries
+# tclk in this mode.
 create_generated_clock -name pclk_out -source [get_ports tclk] -master_clock tclk -divide_by 1 [get_ports pclk_out]
+foreach row {n s} {
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set port phy_${row}${pair}_clk
+    create_generated_clock -name $port -source [get_ports tclk] -master_clock tclk -divide_by 1 [get_ports $port]
+  }
+}
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -40,11 +48,14 @@ set_load 10 [all_outputs]
 
 # port budgets
 # The tester drives and samples every port at 40% of the tclk period. rst_n
-# is one of them here: in test mode it resets each register directly.
+# is one of them here: in test mode it resets each register directly. The
+# PHY outputs keep their delays, though the idle clamp holds them constant in
+# test mode.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival tclk]
 set inputs [get_ports -filter "direction == input" {phy_* fail_* s_axi_* rst_n scan_in*}]
-set outputs [get_ports -filter "direction == output" {phy_* fail_* s_axi_* scan_out*}]
+set outputs [get_ports -filter "direction == output" {phy_*_ce_n* phy_*_cle* phy_*_ale* phy_*_we_n* phy_*_re_n*
+  phy_*_wp_n* phy_*_dq_out* phy_*_dq_oe phy_*_strobe fail_* s_axi_* scan_out*}]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
