@@ -166,7 +166,8 @@ source [file dirname [info script]]/pdn.tcl
 # straps. The spine edge holds, west to east: the fail stream beside the fail
 # buffer, the scan and test pins, pclk at the centre, reset and control, then
 # the register bus. The PHY edge holds the read-data inputs over the
-# comparator and the outputs over the formatter. The south slice is this
+# comparator, the forwarded clock phy_clk at the centre, between the two
+# microcode banks, and the outputs over the formatter. The south slice is this
 # layout mirrored about the x axis (MX), which keeps every x position, so the
 # spine sees one pin order from both.
 set strap_spans {}
@@ -242,13 +243,14 @@ set spine_east [ports_matching {rst_n ctl_* cfg_*}]
 set phy_in {}
 set phy_out {}
 foreach name [ports_matching {phy_*}] {
+  if {$name eq "phy_clk"} continue
   if {[[$block findBTerm $name] getIoType] eq "INPUT"} {
     lappend phy_in $name
   } else {
     lappend phy_out $name
   }
 }
-set placed [concat pclk $spine_west $spine_east $phy_in $phy_out]
+set placed [concat pclk phy_clk $spine_west $spine_east $phy_in $phy_out]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   if {[$bterm getName] ni $placed} {
@@ -272,6 +274,7 @@ place_pin_row {pclk} [expr {$centre - 0.048}] [expr {$centre + 0.048}] bottom
 place_pin_row $spine_west $fail_west [expr {$centre - 1.0}] bottom
 place_pin_row $spine_east [expr {$centre + 1.0}] [expr {$die_width - $end_margin}] bottom
 place_pin_row $phy_in $end_margin $line_west top
+place_pin_row {phy_clk} [expr {$centre - 0.048}] [expr {$centre + 0.048}] top
 place_pin_row $phy_out $bank1_east $vector_west top
 
 save_checkpoint 1_floorplan

@@ -10,6 +10,19 @@ load_checkpoint 4_scan_stitch
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_$primary_tag
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_$primary_tag
 
+# The forwarded clock's own buffer is its port driver, so the port buffer
+# put in front of phy_clk goes again; the clock tree stage hangs that buffer
+# on the tree.
+set forward_port_net [[[ord::get_db_block] findBTerm phy_clk] getNet]
+set forward_driver [[$forward_port_net getFirstOutput] getInst]
+if {[$forward_driver getName] ne "u_phy_clk.u_buf"} {
+  remove_buffers [get_cells [$forward_driver getName]]
+}
+set forward_driver [[[[ord::get_db_block] findBTerm phy_clk] getNet] getFirstOutput]
+if {[[$forward_driver getInst] getName] ne "u_phy_clk.u_buf"} {
+  error "place: phy_clk is driven by [[$forward_driver getInst] getName], not by its clock buffer"
+}
+
 # electrical repair
 # Slew, capacitance and fanout; this also builds the scan_en tree.
 estimate_parasitics -placement

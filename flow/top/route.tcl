@@ -4,6 +4,48 @@ source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/report.tcl
 load_top_checkpoint 6_cts 1
 
+# drivers that the repairs left short
+# Setup repair can size up a cell and not its driver, which then breaks the
+# slew limit on the routes (an OAI21xp5 into a CKINVDCx20 in one run). Each
+# such driver takes the next larger cell of its family and Vt.
+proc size_up_short_drivers {} {
+  global dont_use_cells
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set sized {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set cell_name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {$cell_name in $sized || ![regexp {^(.+?)x(p?\d+f?)_ASAP7_75t_(\w+)$} $master -> family size vt]} continue
+      set area [get_property [lindex [get_lib_cells */$master] 0] area]
+      set best ""
+      foreach candidate [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+        set candidate_name [get_name $candidate]
+        set barred 0
+        foreach pattern $dont_use_cells {
+          if {[string match $pattern $candidate_name]} {
+            set barred 1
+          }
+        }
+        set candidate_area [get_property $candidate area]
+        if {!$barred && $candidate_area > $area && ($best eq "" || $candidate_area < $best_area)} {
+          set best $candidate_name
+          set best_area $candidate_area
+        }
+      }
+      if {$best ne ""} {
+        replace_cell $cell $best
+        lappend sized $cell_name
+        puts "route: $cell_name $master -> $best, for the slew at $name"
+      }
+    }
+  }
+}
+
 # global route and repair
 # The constraints are read again on the routes' estimate, so that the port
 # budgets count from the register nearest the mean arrival as routed, not
@@ -21,6 +63,7 @@ read_top_constraints 1
 repair_timing -setup
 read_shift_constraints -global_routing
 repair_timing -hold -hold_margin 25
+size_up_short_drivers
 detailed_placement
 check_placement
 global_route -congestion_iterations 50
