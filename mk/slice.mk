@@ -149,10 +149,17 @@ scan-check-slice: $(SLICE_BUILD)/final.def
 	python3 scripts/scan_chains.py --netlist $(SLICE_BUILD)/final.v --chains $(SLICE_CHAINS) --top $(SLICE_TOP) \
 	  --chains-expected 4 | tee $(SLICE_BUILD)/scan_check.log
 
+# ctl_phy_idle is held at 1, as the spine holds it in test mode, and every
+# PHY output but the clock must then show the idle vector for the whole shift.
+SLICE_IDLE_VECTOR := phy_ce_n=3 phy_cle=0 phy_ale=0 phy_we_n=3 phy_re_n=3 phy_wp_n=0 phy_dq_out=0 phy_dq_oe=0 \
+  phy_strobe=0 fail_valid=0
+
 scan-sim-slice: $(SLICE_BUILD)/final.def
 	python3 scripts/scan_shift.py --netlist $(SLICE_BUILD)/final.v --chains $(SLICE_CHAINS) --top $(SLICE_TOP) \
-	  --clock pclk --hold test_mode=1 --hold scan_en=1 --hold rst_n=1 $(addprefix --model ,$(SLICE_MODELS)) \
-	  --out $(SLICE_BUILD)/scan_sim --threads $(SLICE_THREADS) | tee $(SLICE_BUILD)/scan_sim.log
+	  --clock pclk --hold test_mode=1 --hold scan_en=1 --hold rst_n=1 --hold ctl_phy_idle=1 \
+	  $(addprefix --steady ,$(SLICE_IDLE_VECTOR)) $(addprefix --model ,$(SLICE_MODELS)) \
+	  --out $(SLICE_BUILD)/scan_sim --threads $(SLICE_THREADS) > $(SLICE_BUILD)/scan_sim.log 2>&1; \
+	  status=$$?; cat $(SLICE_BUILD)/scan_sim.log; exit $$status
 
 # own measurements
 # SLVT share and utilization on the routed slice; the floorplan and scan

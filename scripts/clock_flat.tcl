@@ -26,6 +26,7 @@ set work_dir [file normalize [setting WORK_DIR $project_dir/build/checks/clock_f
 set insertion_limit [setting INSERTION_LIMIT_PS 650.0]
 set skew_limit [setting SKEW_LIMIT_PS 120.0]
 set clkout_load_limit [setting CLKOUT_LOAD_LIMIT_FF 15.0]
+set slice_mean_limit [setting SLICE_MEAN_LIMIT_PS 40.0]
 set_thread_count [setting THREADS 4]
 set failures 0
 puts "clock_flat: level $level, mode $mode, corner $corner"
@@ -424,11 +425,43 @@ if {$level eq "flat"} {
     lappend carried "clock $name is the top's [dict get $slice_clocks [lindex $slices 0] $name]"
   }
 
+  # generated clocks on slice outputs: the top's generated clock on the one
+  # top port that each copy's pin reaches
+  foreach command $slice_commands {
+    if {[lindex $command 0] ne "create_generated_clock"} continue
+    lassign [split_command [lrange $command 1 end]] options value objects ends
+    set name [dict get $ends -name]
+    foreach slice $slices {
+      set pins [slice_objects $slice [lindex $objects end]]
+      set ports {}
+      foreach endpoint [get_fanout -from $pins -flat -endpoints_only] {
+        set port [get_ports -quiet [get_full_name $endpoint]]
+        if {$port ne ""} {
+          lappend ports [get_full_name $port]
+        }
+      }
+      set found {}
+      foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+          if {[get_full_name $source] in $ports} {
+            lappend found [get_name $clock]
+          }
+        }
+      }
+      if {[llength $pins] != 1 || [llength $ports] != 1 || [llength $found] != 1} {
+        fail "slice generated clock $name: [get_full_name [lindex $pins 0]] reaches ports {$ports} with clocks {$found}"
+        continue
+      }
+      dict set slice_clocks $slice $name [lindex $found 0]
+    }
+    lappend carried "generated clock $name is the top's generated clock on each copy's port, such as [dict get $slice_clocks [lindex $slices 0] $name]"
+  }
+
   foreach command $slice_commands {
     set name [lindex $command 0]
     lassign [split_command [lrange $command 1 end]] options value objects ends
     switch $name {
-      create_clock - set_propagated_clock {
+      create_clock - create_generated_clock - set_propagated_clock {
       }
       set_input_delay - set_output_delay - set_driving_cell - set_load - set_input_transition {
         incr replaced
@@ -782,5 +815,64 @@ if {$skew > $skew_limit} {
   fail $text
 } else {
   pass $text
+}
+
+# forwarded clocks and the slices' means
+# The reference is the top's mean: the mean nominal arrival over every
+# register clock pin of both levels. Each slice copy's mean is set beside it;
+# the slice's PHY inputs keep a hold margin against that reference (its
+# constraints' alignment term), which bounds each copy's offset. The arrival
+# of each forwarded clock at its top port is set beside the top's mean and
+# beside its own slice's mean, and that of pclk_out beside the top's mean.
+# These are figures for the receivers' windows, with no limit of their own.
+set registers [dict get $groups "all registers"]
+set top_mean [expr {[tcl::mathop::+ {*}[lmap row $registers { lindex $row 3 }]] / [llength $registers]}]
+puts [format "\ntop's mean pclk arrival at %s: %.1f ps over %d register clock pins (nominal)" $corner $top_mean \
+  [llength $registers]]
+puts [format "  %-22s %-12s %10s %10s %12s %12s %14s" slice port "slice mean" "to top" "port arrival" "to top" \
+  "to slice mean"]
+set offsets {}
+foreach slice $slices {
+  if {![regexp {^gen_slice_(\d+)_u_slice$} $slice -> index]} {
+    fail "slice instance $slice has no index"
+    continue
+  }
+  set rows [dict get $groups "$slice registers"]
+  set mean [expr {[tcl::mathop::+ {*}[lmap row $rows { lindex $row 3 }]] / [llength $rows]}]
+  lappend offsets [expr {$mean - $top_mean}]
+  set port phy_[expr {$index % 2 ? "s" : "n"}][expr {$index / 2}]_clk
+  set arrival [get_property [get_ports $port] arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e20} {
+    fail "$port: pclk does not reach the port"
+    continue
+  }
+  if {[lsearch -exact [get_property [get_ports $port] clocks] [get_clocks $port]] < 0} {
+    fail "$port: no generated clock of its own on the port"
+  }
+  puts [format "  %-22s %-12s %10.1f %+10.1f %12.1f %+12.1f %+14.1f" $slice $port $mean [expr {$mean - $top_mean}] \
+    $arrival [expr {$arrival - $top_mean}] [expr {$arrival - $mean}]]
+  puts [format "forwarded clock %s at %s: %.1f ps, %+.1f ps from the top's mean, %+.1f ps from slice %d's mean" \
+    $port $corner $arrival [expr {$arrival - $top_mean}] [expr {$arrival - $mean}] $index]
+}
+if {[llength $offsets] == [llength $slices] && [llength $offsets] > 0} {
+  set lowest [tcl::mathfunc::min {*}$offsets]
+  set highest [tcl::mathfunc::max {*}$offsets]
+  set furthest [tcl::mathfunc::max [expr {abs($lowest)}] [expr {abs($highest)}]]
+  puts [format "slice means at %s: %+.1f to %+.1f ps from the top's mean, spread %.1f ps" $corner $lowest $highest \
+    [expr {$highest - $lowest}]]
+  set text [format "slice means within %.1f ps of the top's mean at %s (limit %.1f)" $furthest $corner \
+    $slice_mean_limit]
+  if {$furthest > $slice_mean_limit} {
+    fail $text
+  } else {
+    pass $text
+  }
+}
+set arrival [get_property [get_ports pclk_out] arrival_max_rise]
+if {$arrival eq "" || abs($arrival) > 1e20} {
+  fail "pclk_out: pclk does not reach the port"
+} else {
+  puts [format "forwarded clock pclk_out at %s: %.1f ps, %+.1f ps from the top's mean" $corner $arrival \
+    [expr {$arrival - $top_mean}]]
 }
 finish

@@ -46,7 +46,7 @@ def cell_models(cells):
     return "\n".join(lines)
 
 
-def bench(top, ports, clock, holds, chains, lengths, cycles):
+def bench(top, ports, clock, holds, steady, chains, lengths, cycles):
     """A testbench that shifts a pseudo-random pattern into every chain and checks what comes out."""
     scan_in = chains[0]["in"].split("[")[0]
     scan_out = chains[0]["out"].split("[")[0]
@@ -67,7 +67,7 @@ def bench(top, ports, clock, holds, chains, lengths, cycles):
     lines += [f"  {top} dut ({', '.join(connections)});", "",
               "  // 100 MHz test clock",
               f"  always #5 {clock} = ~{clock};", ""]
-    lines += ["  int errors = 0;", "  int checked = 0;"]
+    lines += ["  int errors = 0;", "  int checked = 0;", "  int steady_errors = 0;", "  int steady_checked = 0;"]
     count = len(chains)
     lines.append(f"  int length [{count}] = '{{{', '.join(str(length) for length in lengths)}}};")
     lines.append(f"  logic [{count - 1}:0] sent [{cycles}];")
@@ -93,9 +93,17 @@ def bench(top, ports, clock, holds, chains, lengths, cycles):
               "        lfsr[chain] = {1'b0, lfsr[chain][31:1]} ^ (lfsr[chain][0] ? 32'h80200003 : 32'h0);",
               "      end",
               f"      {scan_in} = sent[cycle];",
+              *[line for name, value in steady.items() for line in (
+                  "      steady_checked++;",
+                  f"      if ({name} !== {ports[name][1]}'d{value}) begin",
+                  "        steady_errors++;",
+                  "        if (steady_errors <= 10)",
+                  f"          $display(\"output {name} is %0d at cycle %0d, not {value}\", {name}, cycle);",
+                  "      end")],
               "    end",
+              "    $display(\"steady outputs: %0d checks, %0d errors\", steady_checked, steady_errors);",
               "    $display(\"scan shift: %0d bits checked, %0d errors\", checked, errors);",
-              "    if (errors != 0 || checked == 0) $fatal(1, \"scan shift failed\");",
+              "    if (errors != 0 || checked == 0 || steady_errors != 0) $fatal(1, \"scan shift failed\");",
               "    $finish;",
               "  end",
               "endmodule", ""]
@@ -109,6 +117,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--clock", required=True)
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE for an input held in shift")
+    parser.add_argument("--steady", action="append", default=[],
+                        help="PORT=VALUE for an output that must hold VALUE through the whole shift")
     parser.add_argument("--model", action="append", default=[], help="simulation model of a macro")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -146,12 +156,16 @@ def main():
     lengths = [chain["stages"] for chain in ordered]
     cycles = max(lengths) + EXTRA_CYCLES
     holds = dict(hold.split("=", 1) for hold in args.hold)
+    steady = dict(item.split("=", 1) for item in args.steady)
+    for name in steady:
+        if name not in ports or ports[name][0] != "output":
+            netlist.fail(f"scan shift: {name} is not an output of {args.top}")
 
     try:
         (out / "cells.v").write_text(cell_models(cells) + "".join(f"module {name};\nendmodule\n" for name in sorted(physical)))
     except netlist.ReadError as error:
         netlist.fail(f"scan shift: {error}")
-    (out / "scan_shift_tb.sv").write_text(bench(args.top, ports, args.clock, holds, ordered, lengths, cycles))
+    (out / "scan_shift_tb.sv").write_text(bench(args.top, ports, args.clock, holds, steady, ordered, lengths, cycles))
     sources = [str(out / "scan_shift_tb.sv"), str(out / "cells.v"), *args.model, args.netlist]
     build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module",
              "scan_shift_tb", "-j", str(args.threads), "--Mdir", str(out / "obj"), "-o", "scan_shift", *sources]
@@ -164,8 +178,10 @@ def main():
     print(text.rstrip())
     for chain in ordered:
         print(f"chain {chain['index']}: {chain['stages']} stages, {cycles - chain['stages']} bits checked")
-    if result.returncode != 0 or "0 errors" not in text:
+    if result.returncode != 0 or "bits checked, 0 errors" not in text or (steady and "checks, 0 errors" not in text):
         netlist.fail(f"scan shift: see {out / 'run.log'}")
+    if steady:
+        print(f"{', '.join(f'{name}={value}' for name, value in steady.items())} held through the whole shift")
     print(f"PASS scan shift through {len(ordered)} chains")
 
 

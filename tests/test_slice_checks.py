@@ -48,6 +48,17 @@ def test_scan_shift_fails_on_a_chain_file_that_skips_a_stage(tmp_path):
     assert code == 0, output
 
 
+@pytest.mark.skipif(shutil.which("verilator") is None, reason="needs Verilator")
+def test_scan_shift_fails_on_an_output_that_moves_with_shift_data(tmp_path):
+    case = CASES / "scan_shift"
+    common = ["--netlist", case / "clamp_netlist.v", "--top", "tiny", "--clock", "pclk", "--hold", "test_mode=1",
+              "--hold", "scan_en=1", "--chains", case / "good_chains.txt", "--steady", "pin=1", "--threads", "2"]
+    code, output = run("scan_shift.py", *common, "--hold", "idle=0", "--out", tmp_path / "bad")
+    assert code == 1 and "FAIL scan shift" in output and "output pin is 0 at cycle" in output, output
+    code, output = run("scan_shift.py", *common, "--hold", "idle=1", "--out", tmp_path / "good")
+    assert code == 0 and "pin=1 held through the whole shift" in output, output
+
+
 def test_vt_share_fails_over_the_limit():
     expect_failure("vt_share", "vt_share.py", "--def", CASES / "vt_share" / "slvt_heavy.def")
 

@@ -57,7 +57,7 @@ def clock_flat(work_dir, **settings):
 def test_clock_flat_fails_on_tight_margins_and_limits(tmp_path):
     case = CASES / "clock_flat"
     code, output = clock_flat(tmp_path, EXTRA_SDC=str(case / "tight_margins.sdc"), INSERTION_LIMIT_PS="100",
-                              SKEW_LIMIT_PS="10", CLKOUT_LOAD_LIMIT_FF="0.5")
+                              SKEW_LIMIT_PS="10", CLKOUT_LOAD_LIMIT_FF="0.5", SLICE_MEAN_LIMIT_PS="0.1")
     assert code != 0, output
     for line in (case / "expected.txt").read_text().splitlines():
         assert line in output, f"missing {line!r} in:\n{output}"
@@ -70,3 +70,12 @@ def test_clock_flat_fails_on_slice_constraints_it_cant_carry(tmp_path):
     assert code != 0, output
     for line in (case / "expected_slice_bad.txt").read_text().splitlines():
         assert line in output, f"missing {line!r} in:\n{output}"
+
+
+@needs_flat_inputs
+def test_clock_flat_fails_on_a_forwarded_clock_that_pclk_does_not_reach(tmp_path):
+    case = CASES / "clock_flat"
+    code, output = clock_flat(tmp_path, EXTRA_SDC=str(case / "stopped_phy_clock.sdc"))
+    assert code != 0, output
+    assert "FAIL phy_n0_clk: pclk does not reach the port" in output, output
+    assert "FAIL phy_s0_clk" not in output, output
