@@ -46,9 +46,10 @@ set_load 10 [get_ports -filter "direction == output" {cfg_* fail_* ctl_* scan_ou
 #   A = 50: the top's buffer and wire between a PHY port and the slice pin
 #       (a BUFx4 into 4 fF takes about 35 to 60 ps here, 15 ps at the fast corner)
 # C is also the hold margin of the PHY inputs against the top's mean, which
-# sign-off at the top counts from: 40 ps, at least the furthest of the eight
-# copies' mean arrivals from the top's mean at the fast corner, which the flat
-# clock check (make clock-flat) measures and holds to 40 ps.
+# sign-off at the top counts from. The flat clock check (make clock-flat)
+# holds every copy's mean to within 40 ps of it; on the routed layouts the
+# eight means lie -10.6 to +13.0 ps from it at the fast corner (spread
+# 23.6 ps), so the 40 ps margin covers the furthest copy by 27 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival pclk]
 
