@@ -1,9 +1,10 @@
 Design review record
 ====================
 
-The plan was reviewed twice by reading, before design work, against the requirements. Each finding below is a case
-that failed on the plan as first written. The table gives the fix now in the specification and the test or run that
-shows it. Severity is high where the case breaks function or a target, medium where it breaks a corner or a mode.
+The plan was reviewed twice by reading, before design work, against the requirements, and its changes after the
+first full pass were reviewed once more. Each finding below is a case that failed on the plan as it then stood. The
+table gives the fix now in the specification and the test or run that shows it. Severity is high where the case
+breaks function or a target, medium where it breaks a corner or a mode.
 
 First review
 ------------
@@ -69,8 +70,8 @@ First review
    * - L6
      - Nothing said how the PHY rows and the fail-memory block are clocked.
      - medium
-     - ``pclk_out`` forwards pclk; the budgets stay against the mean register arrival. See case 2 of the second
-       review, which is still open.
+     - ``pclk_out`` forwards pclk; the budgets stay against the mean register arrival. Case 2 of the second review
+       and A2 below replace this for the PHY rows and measure ``pclk_out``.
      - SDC: ``pclk_out`` as a generated clock.
    * - B1
      - The IR limit could be met at each level while the cells saw their sum.
@@ -121,10 +122,14 @@ Second review
      - A PHY clocked from the west-end ``pclk_out`` through about 1.4 ns of network can't keep the block's clock
        arrival at both corners, so the PHY budgets against the mean arrival hold at one corner only.
      - high
-     - Open. The proposed fix forwards pclk to the PHY at each slice's outer edge, tapped early in the slice's tree,
-       and keeps ``pclk_out`` for the fail link. It changes the partition's ports and needs the PHY rows' clocking
-       data.
-     - Listed as open in the README.
+     - Each slice forwards its own clock on ``phy_clk`` at the middle of its outer edge, from one clock buffer that the
+       layout hangs on the slice's tree; the top passes it to ``phy_<n|s><p>_clk`` right in front of the slice.
+       ``pclk_out`` stays for the fail-memory block. The budgets stay at 290 ps from the top's mean; the PHY rows
+       get each port's arrival against it at SS and FF in the integration notes.
+     - Flat clock check (``make clock-flat``): each forwarded clock leaves its port 29.8 ps (SS) and 17.7 ps (FF)
+       after its own slice's mean, so its offset from the top's mean moves by at most 14 ps between the corners;
+       top bench runs ``pll`` and ``test_mode``: every ``phy_*_clk`` runs with pclk, and with ``tclk`` in test
+       mode, and stops when pclk stops.
    * - 3
      - With EN cleared, CLKOUT stopped while pclk-ready stayed set, the PHY pins froze mid-vector and a refused start
        executed after relock.
@@ -151,3 +156,45 @@ Second review
      - The refclk-synchronized EN returns to aclk; PLL_CFG and PLL_CTL writes are refused until it matches the last
        EN written, and PLL_CFG writes while EN is 1.
      - Top bench PLL programming run.
+
+Review of the changes after the first full pass
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Two references for the PHY budgets: the top's sign-off counts from the top's mean arrival, the slice's from its
+       own. A copy whose mean lies 40 ps after the top's at FF meets hold alone and misses it at the top, and one
+       netlist serves all eight copies.
+     - high
+     - The top's mean is the one reference in the integration notes. The slice's PHY inputs keep a hold margin of
+       40 ps against it, the alignment term of the partition budgets, and the flat check holds every copy's mean
+       within 40 ps of it.
+     - Flat clock check at SS and FF: every copy's mean against the top's, judged against 40 ps (seen to fail on a
+       bad limit in ``tests/test_top_checks.py``): within 14.8 ps at SS and 13.0 ps at FF. Flat hold at FF over both
+       levels: +13.4 ps. The top's sign-off hold at FF on the PHY inputs was not run with this change.
+   * - A2
+     - ``pclk_out`` was not measured, so the fail link's hold (415 ps, min 0) was open at one corner.
+     - medium
+     - ``pclk_out`` is a generated clock on its port, measured against the top's mean at SS and FF; the integration
+       notes give the fail-memory block its window.
+     - Flat clock check: ``pclk_out`` 184.3 ps (SS) and 113.5 ps (FF) before the top's mean, the insertion left
+       to the fail-memory block; sign-off sdc at the top passes with the generated clocks (24 of 24 items).
+   * - A5
+     - Scan shift drove the NAND packages: with ``test_mode`` = 1 the clamp followed a synchronizer released by
+       ``rst_n``, so the PHY output registers showed shift data on CE#, WE#, CLE, ALE and DQ with its output enable.
+     - high
+     - ``test_mode`` is a condition of ``ctl_phy_idle``, ORed after each column's idle synchronizer, where no scan
+       register lies; the PHY clocks run on.
+     - Top bench run ``test_mode``: every PHY pin of every slice at the idle vector at every change and every
+       ``tclk`` edge through 1,000 shift cycles (longer than the longest chain, 881), with the slices running a
+       program behind the clamp; the release assertion still fails on both bad patches
+       (``tests/test_release_assertion.py``).
+

@@ -41,15 +41,52 @@ so the PHY rows see pins only over the middle of the block; the rest of both edg
 Clocks
 ------
 
-The block makes pclk itself from ``refclk`` and forwards it on ``pclk_out``. The PHY and fail-link budgets count from
-the mean arrival of pclk at this block's registers, so the network that clocks the PHY rows and the fail-memory block
-must deliver its edge at that mean. The insertion from the PLL output to the registers and the skew are measured by
-the project's own clock script.
+The block makes pclk itself from ``refclk``. The PHY and fail-link budgets count from the top's mean pclk arrival,
+the mean over every register clock pin of the spine and the slices, and this is the one reference for every receiver.
+Its insertion from the PLL output and the skew are measured by the project's own clock script (``make clock-flat``).
 
-The PHY rows are clocked from ``pclk_out`` at the west end. Over the length of the block that network cannot keep the
-same offset from this block's clock at both corners, so the PHY budgets hold at one corner only unless the PHY is
-clocked from a point near each slice. This is open: a forwarded clock at each slice's outer edge, tapped early in the
-slice's tree, is the proposed fix, and it needs the PHY rows' clocking data.
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+Each slice forwards its own clock to its PHY row: ``phy_n0_clk`` to ``phy_n3_clk`` on the north edge and
+``phy_s0_clk`` to ``phy_s3_clk`` on the south edge, each right in front of the middle of its slice. The clock leaves a
+buffer on the slice's own clock tree, so it follows that slice's registers at both corners, and it is never gated: it
+runs whenever pclk runs, stops with it, and carries ``tclk`` in test mode. ``pclk_out`` forwards the pclk root at the
+west edge, beside the fail link, for the fail-memory block. The constraints put a generated clock on each of the nine
+ports.
+
+Each receiver's network must bring its edge to the top's mean. The table gives what is left to each, the top's mean
+less the port's arrival, with the arrivals measured flat over both levels' extracted layouts without derates
+(``make clock-flat``, ``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - receiver
+     - port
+     - insertion left at SS
+     - insertion left at FF
+   * - PHY rows of pairs 0 and 1
+     - ``phy_n0_clk``, ``phy_s0_clk``, ``phy_n1_clk``, ``phy_s1_clk``
+     - -17.9 to -19.0 ps
+     - -7.1 to -7.7 ps
+   * - PHY rows of pairs 2 and 3
+     - ``phy_n2_clk``, ``phy_s2_clk``, ``phy_n3_clk``, ``phy_s3_clk``
+     - -43.7 to -44.6 ps
+     - -30.2 to -30.7 ps
+   * - fail-memory block
+     - ``pclk_out``
+     - +184.3 ps
+     - +113.5 ps
+
+For the PHY rows the figure is negative: the clock reaches the port after the mean, since it passes the slice's
+buffer and the top's port buffer after the slice's own tree, and the eastern pairs sit behind the longer east branch
+of the trunk. No insertion is left to them. A PHY row's own insertion behind the port adds to the offset, and it must
+take the sum into its 290 ps budgets: its read data leaves that much later, and it captures our outputs that much
+later, against outputs that are constrained only to change no earlier than the mean. The fail-memory block has room
+to add its network's insertion, and since its two figures scale as cell delays do, a network of the kit's cells that
+meets the slow figure meets the fast one within a few ps. The top's mean is 491.0 ps at SS and 305.1 ps at FF after
+the PLL output, and each slice's own mean lies within 14.8 ps of it.
 
 Power
 -----
@@ -66,4 +103,6 @@ There are 36 scan chains: four in each slice (``scan_in``/``scan_out`` bits 4\ *
 *s*) and four in the spine (bits 32 to 34 on pclk, 35 on aclk). In shift mode (``test_mode`` = 1, ``scan_en`` = 1)
 both clock muxes select ``tclk`` at 100 MHz. ``refclk`` must be held low while shifting: the PLL interface's refclk
 registers are not on the chains, and shift-mode timing assumes they keep their values. The scan flops invert at every
-stage. ``rst_n`` must be asserted across every change of ``test_mode``.
+stage. ``rst_n`` must be asserted across every change of ``test_mode``. While ``test_mode`` is 1 every PHY output
+shows the idle vector (CE#, WE# and RE# high, CLE, ALE, WP#, DQ, the DQ output enable and the strobe low), so the
+NAND packages see no shift data, and every ``phy_*_clk`` and ``pclk_out`` carries ``tclk``.

@@ -43,6 +43,11 @@ Slice ports
      - in
      - 64
      - read data of four DUTs, two beats, x8
+   * - ``phy_clk``
+     - out
+     - 1
+     - the slice's clock forwarded to its PHY row, pin at the centre of the outer edge; never gated, ``tclk`` in
+       test mode
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 1, 16, 32
@@ -84,9 +89,10 @@ Slice ports
      - 4 each
      - scan chains; the outputs are 0 in the RTL and the chains are stitched in the layout
 
-All ports but ``phy_*`` are on the inner (spine) edge. Every ``phy_*`` output comes from a register at the pin and
-every ``phy_dq_in`` bit goes straight into one. While ``ctl_phy_idle`` is 1, every ``phy_*`` output shows the idle
-vector, asynchronously, whatever pclk does.
+All ports but ``phy_*`` are on the inner (spine) edge. Every ``phy_*`` output but ``phy_clk`` comes from a register
+at the pin and every ``phy_dq_in`` bit goes straight into one. While ``ctl_phy_idle`` is 1, every ``phy_*`` output
+but ``phy_clk`` shows the idle vector, asynchronously, whatever pclk does. The top holds ``ctl_phy_idle`` at 1 in reset,
+while pclk is not ready, and whenever ``test_mode`` is 1. ``phy_clk`` follows ``pclk`` at every edge.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
@@ -247,6 +253,9 @@ Ports of ``evora_apg``
    * - ``phy_<n|s><p>_*``
      - out, in
      - the slice's PHY ports; north slice of pair *p* (0 at the west end) is ``n``\ *p*, south ``s``\ *p*
+   * - ``phy_<n|s><p>_clk``
+     - out
+     - that slice's forwarded clock, for its PHY row; its window is given below
    * - ``fail_valid``, ``fail_data[127:0]``, ``fail_ready``
      - out, out, in
      - merged fail records to the fail-memory block
@@ -266,9 +275,53 @@ Ports of ``evora_apg``
      - test controls and 36 scan chains (slice *s* chain *c* is 4\ *s* + *c*; 32 to 34 spine pclk, 35 spine aclk)
    * - ``pclk_out``
      - out
-     - pclk forwarded to the pin ASIC's clock network
+     - pclk forwarded at the west end to the pin ASIC's clock network, for the fail-memory block
 
 Slice *s* has ``ctl_slice_id`` = *s* with *s* = 2\ *p* for the north slice of pair *p* and 2\ *p* + 1 for the south.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+Every PHY budget counts from the top's mean pclk arrival, the mean arrival over all register clock pins of the spine
+and the slices. The PHY row behind ``phy_<n|s><p>_clk`` receives the clock later than that mean, by the offset below,
+so no insertion is left to it: whatever its network adds behind the port adds to the offset. Its timing must take
+the sum. It launches read data that much later, which comes off the 290 ps input budget, and it captures our outputs
+that much later, which its hold checks must cover, since our outputs are constrained only to change no earlier than
+the mean (minimum 0 ps). ``pclk_out`` arrives well before the mean, so the fail-memory block's network must add the
+insertion given behind it. Both corners' figures for ``pclk_out`` scale as cell delays do (184.3 / 113.5 = 1.62,
+against 491.0 / 305.1 = 1.61 for the top's mean), so a network of the kit's cells built to the slow figure meets the
+fast one within a few ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - arrival at SS
+     - against the top's mean at SS
+     - arrival at FF
+     - against the top's mean at FF
+   * - ``phy_n0_clk``, ``phy_s0_clk``, ``phy_n1_clk``, ``phy_s1_clk`` (pairs 0 and 1)
+     - 508.9 to 510.0 ps
+     - +17.9 to +19.0 ps
+     - 312.2 to 312.8 ps
+     - +7.1 to +7.7 ps
+   * - ``phy_n2_clk``, ``phy_s2_clk``, ``phy_n3_clk``, ``phy_s3_clk`` (pairs 2 and 3)
+     - 534.7 to 535.6 ps
+     - +43.7 to +44.6 ps
+     - 335.2 to 335.8 ps
+     - +30.2 to +30.7 ps
+   * - ``pclk_out``
+     - 306.7 ps
+     - -184.3 ps (the fail-memory block adds 184.3 ps)
+     - 191.5 ps
+     - -113.5 ps (it adds 113.5 ps)
+
+Arrivals are rising-edge latencies from the PLL's CLKOUT pin without the on-chip-variation derates; the top's mean is
+491.0 ps at SS and 305.1 ps at FF. Each forwarded clock leaves its port 29.7 to 29.9 ps (SS) and 17.7 to 17.8 ps (FF)
+after its own slice's mean: the slice's buffer, the top's port buffer and about 5 um of wire. The eastern pairs are
+later because the trunk's east branch is longer by the PLL's keep-out. The figures come from ``make clock-flat``
+(``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``) on the layouts of
+``make route-slice slice-views slice-gds route-top``.
 
 AXI4-Lite map
 -------------

@@ -477,7 +477,10 @@ the clamp of ``fail_valid``) is asserted asynchronously while the pclk reset is 
 by column: each column's idle synchronizer is cleared from its western neighbour's, so no release path crosses the
 die, and the clamps release 2, 4, 6 and 8 edges after the slice reset, column 0 first. With
 ``test_mode`` = 1 each domain's reset comes straight from ``rst_n`` and the PLL enable is forced to 0; ``rst_n``
-must be asserted across every change of ``test_mode``.
+must be asserted across every change of ``test_mode``. ``test_mode`` = 1 also holds every ``ctl_phy_idle`` at 1,
+through an OR after the idle synchronizer. No scan register lies between ``test_mode`` and the clamp, so shift and
+capture never reach a NAND package: every PHY control pin, DQ and its output enable show the idle vector for as long as
+``test_mode`` is 1, while the PHY clocks run on ``tclk``.
 
 A reset of one domain alone:
 
@@ -519,8 +522,10 @@ edge, with ``pclk`` at the centre of the inner edge. The memories stand in colum
 the comparator's logic, the two delay-line register files against bank 0, bank 0 (R180), a 16 um channel for the
 sequencer, bank 1 (MX) so that both banks' read-data pins face the channel, then the address and data generators,
 the registers and, in the north-east corner, the vector memory. Along the inner edge the pins run, west to east, fail
-link, scan and test, ``pclk``, ``rst_n``, ``ctl_*`` and ``cfg_*``. Mirroring about x keeps that order, so the north and
-south copies present the same pin order to the spine and one netlist serves both.
+link, scan and test, ``pclk``, ``rst_n``, ``ctl_*`` and ``cfg_*``. Along the outer edge the read-data inputs lie over
+the comparator, the forwarded clock ``phy_clk`` at the centre over the sequencer's channel, and the outputs over the
+formatter. Mirroring about x keeps that order, so the north and south copies present the same pin order to the spine
+and to the PHY rows, and one netlist serves both.
 
 The top's outline is set by the PHY rows at 4.5:1. Its height is two slices, a 50 um spine (the PLL's 30 um, two
 8 um keep-outs and 4 um) and a 4.32 um port band at each PHY edge, since every switching port needs its own buffer:
@@ -567,6 +572,25 @@ and every SRAM clock pin in the slices and the spine, without the on-chip-variat
 path already carries them. The derated spread (late arrivals at +5% less early arrivals at -5%) is reported beside
 it.
 
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+Each slice forwards its own clock to its PHY row on ``phy_clk``, a pin at the middle of its outer edge. One kit clock
+buffer in a wrapper of its own (``apg_clkbuf``) drives the pin. The layout hangs it on the slice's tree as a leaf
+driver is hung, so the clock leaves the slice at about the mean arrival at the slice's registers. It is never gated:
+it runs whenever pclk runs, and carries ``tclk`` in test mode. At the top each copy's clock passes its port buffer to
+``phy_<n|s><p>_clk`` on the die edge, right in front of the slice's pin. ``pclk_out`` still forwards the pclk root at
+the west end, for the fail-memory block. The constraints of both modes put a generated clock on each of these nine
+ports.
+
+The PHY and fail-link budgets stay as the requirements give them, counted from the top's mean pclk arrival. That
+mean is the one reference for every receiver: sign-off at the top counts from it, and the integration notes give each
+receiver its window against it. The flat clock check measures, at the slow and at the fast corner, each slice copy's
+mean arrival against the top's mean, and each forwarded clock's arrival at its port against the top's mean and
+against its own slice's mean. One netlist serves all eight copies, so the slice's own PHY input budgets keep a hold
+margin against the top's mean: 40 ps, the alignment term of the partition budgets below. The flat check holds every
+copy's mean within 40 ps of the top's mean.
+
 Partition budgets
 -----------------
 
@@ -596,6 +620,8 @@ capture, the EN synchronizer and the refclk reset synchronizer, about 20 flops).
 mode and its enable is forced to 0 in test mode, so nothing these registers hold is seen while shifting. The tester
 holds ``refclk`` low while it shifts, and these registers then keep their values; ``rst_n`` resets them directly in
 test mode. Shift-mode timing is judged with ``refclk`` held so.
+In test mode the PHY pins are clamped to the idle vector (see Reset), so shift data never reaches a NAND package,
+while the PHY clocks carry ``tclk``.
 Synthesis infers clock gates (ASAP7 ICG cells) whose test enable comes from ``scan_en``. Plain flops are swapped for
 SDFH scan flops after the floorplan, and the chains are stitched by location after global placement: four in each
 slice and four in the spine (three pclk, one aclk). No chain crosses a clock domain or a partition edge, and none

@@ -73,9 +73,9 @@ Mutants: the slice's benches catch all 30 drawn over all modules and all 20 in c
 stuck `!buffer_full` in the fail log's buffer write); they need better tests, and the run's report names each one.
 The slice's whole run was made before its die-area goal was added to its configuration.
 
-Review cases and their tests are in `doc/design_review.rst`. One is open: the PHY rows, clocked from `pclk_out` at
-the west end, can't keep the PHY budgets at both corners; a forwarded clock at each slice's outer edge is proposed
-and needs the PHY rows' clocking data.
+Review cases and their tests are in `doc/design_review.rst`. The PHY rows are now clocked from each slice's own
+forwarded clock (`phy_<n|s><p>_clk`, one RTL change after the freeze), and test mode clamps the PHY outputs idle
+(the other); the integration notes give every receiver its window against the top's mean at SS and FF.
 
 Layout of the top after routing (slices in mirrored pairs, PLL with its keep-out at mid-spine, the west-end logic
 behind the west-edge ports):
@@ -93,8 +93,8 @@ sign-off runs of both levels, and the project's own checks across the levels (fl
 the cells see it, SLVT share, utilization).
 
 Open: the top's static IR drop (the grid over the slice array and the PLL's ground, listed with the next step
-in `signoff/pending`), the M4.W.3 markers inside the slice copies at the top, the unrecorded wire length of the top, the
-surviving mutants, and the PHY clocking case above. Each is listed in `signoff/pending` or here.
+in `signoff/pending`), the M4.W.3 markers inside the slice copies at the top, the unrecorded wire length of the top, and
+the surviving mutants. Each is listed in `signoff/pending` or here.
 
 ## Using the repository
 
