@@ -454,7 +454,7 @@ if {$level eq "flat"} {
       }
       dict set slice_clocks $slice $name [lindex $found 0]
     }
-    lappend carried "generated clock $name is the top's generated clock on each copy's port, such as [dict get $slice_clocks [lindex $slices 0] $name]"
+    lappend carried "generated clock $name is the top's generated clock on the port that each copy reaches"
   }
 
   foreach command $slice_commands {
@@ -829,8 +829,6 @@ set registers [dict get $groups "all registers"]
 set top_mean [expr {[tcl::mathop::+ {*}[lmap row $registers { lindex $row 3 }]] / [llength $registers]}]
 puts [format "\ntop's mean pclk arrival at %s: %.1f ps over %d register clock pins (nominal)" $corner $top_mean \
   [llength $registers]]
-puts [format "  %-22s %-12s %10s %10s %12s %12s %14s" slice port "slice mean" "to top" "port arrival" "to top" \
-  "to slice mean"]
 set offsets {}
 foreach slice $slices {
   if {![regexp {^gen_slice_(\d+)_u_slice$} $slice -> index]} {
@@ -849,10 +847,8 @@ foreach slice $slices {
   if {[lsearch -exact [get_property [get_ports $port] clocks] [get_clocks $port]] < 0} {
     fail "$port: no generated clock of its own on the port"
   }
-  puts [format "  %-22s %-12s %10.1f %+10.1f %12.1f %+12.1f %+14.1f" $slice $port $mean [expr {$mean - $top_mean}] \
-    $arrival [expr {$arrival - $top_mean}] [expr {$arrival - $mean}]]
-  puts [format "forwarded clock %s at %s: %.1f ps, %+.1f ps from the top's mean, %+.1f ps from slice %d's mean" \
-    $port $corner $arrival [expr {$arrival - $top_mean}] [expr {$arrival - $mean}] $index]
+  puts [format "  %s arrival at %s: %.1f ps, %+.1f ps from the top's mean, %+.1f ps from its slice's mean (%s, %.1f ps, %+.1f ps from the top's)" \
+    $port $corner $arrival [expr {$arrival - $top_mean}] [expr {$arrival - $mean}] $slice $mean [expr {$mean - $top_mean}]]
 }
 if {[llength $offsets] == [llength $slices] && [llength $offsets] > 0} {
   set lowest [tcl::mathfunc::min {*}$offsets]
@@ -872,7 +868,7 @@ set arrival [get_property [get_ports pclk_out] arrival_max_rise]
 if {$arrival eq "" || abs($arrival) > 1e20} {
   fail "pclk_out: pclk does not reach the port"
 } else {
-  puts [format "forwarded clock pclk_out at %s: %.1f ps, %+.1f ps from the top's mean" $corner $arrival \
+  puts [format "forwarded clock pclk_out, arrival at %s: %.1f ps, %+.1f ps from the top's mean" $corner $arrival \
     [expr {$arrival - $top_mean}]]
 }
 finish
