@@ -106,11 +106,50 @@ the latest run is ``runs/flat-timing.rst``.
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
-.. The forwarded PHY clocks phy_<n|s><p>_clk and pclk_out: each one's arrival against the top's mean at SS and FF,
-   and the insertion and window that its receiver must add, go in this section.
+Each slice forwards its own clock to its PHY row: ``phy_n0_clk`` to ``phy_n3_clk`` on the north edge and
+``phy_s0_clk`` to ``phy_s3_clk`` on the south edge, each right in front of the middle of its slice. The clock leaves a
+buffer on the slice's own clock tree, so it follows that slice's registers at both corners, and it is never gated: it
+runs whenever pclk runs, stops with it, and carries ``tclk`` in test mode. ``pclk_out`` forwards the pclk root at the
+west edge, beside the fail link, for the fail-memory block. The constraints put a generated clock on each of these
+nine ports.
 
-*This section gives each forwarded clock (``phy_n0_clk`` to ``phy_n3_clk``, ``phy_s0_clk`` to ``phy_s3_clk`` and
-``pclk_out``) with the insertion that its receiver must add at SS and FF, once the flat clock check measures them.*
+The PHY and fail-link budgets count from the top's mean pclk arrival, the mean over every register clock pin of the
+spine and the slices, and this is the one reference for every receiver: each receiver's network must bring its edge
+to it. The table gives what is left to each, the top's mean less the port's arrival, with the arrivals measured flat
+over both levels' extracted layouts without derates (``make clock-flat``, ``build/checks/clock_flat_func_ss.log``
+and ``clock_flat_func_ff.log``, on the layouts of ``make route-slice slice-views slice-gds route-top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - receiver
+     - port
+     - insertion left at SS
+     - insertion left at FF
+   * - PHY rows of pairs 0 and 1
+     - ``phy_n0_clk``, ``phy_s0_clk``, ``phy_n1_clk``, ``phy_s1_clk``
+     - -17.9 to -19.0 ps
+     - -7.1 to -7.7 ps
+   * - PHY rows of pairs 2 and 3
+     - ``phy_n2_clk``, ``phy_s2_clk``, ``phy_n3_clk``, ``phy_s3_clk``
+     - -43.7 to -44.6 ps
+     - -30.2 to -30.7 ps
+   * - fail-memory block
+     - ``pclk_out``
+     - +184.3 ps
+     - +113.5 ps
+
+For the PHY rows the figure is negative: the clock reaches the port after the mean, since it passes the slice's
+buffer and the top's port buffer after the slice's own tree (29.8 ps at SS, 17.7 ps at FF after the slice's mean),
+and the eastern pairs sit behind the longer east branch of the trunk. No insertion is left to them. A PHY row's own
+insertion behind the port adds to the offset, and it must take the sum into its 290 ps budgets: its read data leaves
+that much later, and it captures our outputs that much later, against outputs that are constrained only to change no
+earlier than the mean. Between the corners each offset moves by at most 14 ps, where a network from the west end
+would move by about 330 ps. The fail-memory block has room to add its network's insertion, and since its two figures
+scale as cell delays do (184.3 / 113.5 = 1.62, against 491.0 / 305.1 = 1.61 for the top's mean), a network of the
+kit's cells that meets the slow figure meets the fast one within a few ps. The top's mean is 491.0 ps at SS and 305.1 ps at FF after
+the PLL output, and each slice's own mean lies within 14.8 ps of it. The interface document lists each port's
+arrival.
 
 Port budgets at the top
 -----------------------
@@ -126,7 +165,7 @@ at every corner. Inputs are driven by a BUFx4 cell in the block's own analysis.
      - input delay, max/min (ps)
      - output delay, max/min (ps)
      - load (fF)
-   * - ``phy_*`` (abutted PHY rows)
+   * - ``phy_*`` but the clocks (abutted PHY rows)
      - pclk
      - 290 / 0
      - 290 / 0
@@ -156,6 +195,11 @@ at every corner. Inputs are driven by a BUFx4 cell in the block's own analysis.
      - -
      - -
      - 10
+   * - ``phy_<n|s><p>_clk``
+     - pclk (forwarded)
+     - -
+     - -
+     - 4
    * - ``rst_n``
      - none
      - at most 833.333 ps to the reset synchronizers' clears, no hold check
