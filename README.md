@@ -11,7 +11,7 @@ the eight fail streams onto one 128-bit link. It is built in ASAP7 for 1.2 GHz a
 The design is **not signed off**. The slice is: its whole sign-off run gives SIGNOFF PASS. The top's whole run
 (commit 2ddf470) passes 28 checks, among them timing in both modes at three corners, LVS, routing, the power
 grid, gate-level simulation, coverage, mutants and levels, and fails three: ir (static drop 4.48% on VDD and 4.27%
-on VSS at the PLL, against 2%), drc (26,299 markers of rule M4.W.3, all inside the slice copies, cause not traced yet)
+on VSS at the PLL, against 2%), drc (26,299 markers of rule M4.W.3, all inside the slice copies: the M4 pads of the vias to the memories' rails, now drawn 72 nm tall instead of 96; see `runs/slice-m4-pads.rst`)
 and record (one figure, the wire length, not yet recorded). Every open item stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit 881fe14: `rtl/` has not changed since. From it on, CI runs coverage at both
@@ -93,7 +93,7 @@ sign-off runs of both levels, and the project's own checks across the levels (fl
 the cells see it, SLVT share, utilization).
 
 Open: the top's static IR drop (the grid over the slice array and the PLL's ground, listed with the next step
-in `signoff/pending`), the M4.W.3 markers inside the slice copies at the top, the unrecorded wire length of the top, the
+in `signoff/pending`), a top sign-off drc run on the slice with the fixed rail vias (the flow's deck over the whole rebuilt top gives no M4.W.3 marker), the unrecorded wire length of the top, the
 surviving mutants, and the PHY clocking case above. Each is listed in `signoff/pending` or here.
 
 ## Using the repository
