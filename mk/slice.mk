@@ -172,7 +172,17 @@ floorplan-check-slice: $(SLICE_BUILD)/final.def
 	  --chains-expected 4 --utilization 62 --keepout $(SLICE_HALO) --top-edge 'phy_*' --centre pclk \
 	  --top-layer M6 --supply-layer M6 | tee $(SLICE_BUILD)/floorplan_check.log
 
-checks-slice: scan-check-slice vt-slice utilization-slice floorplan-check-slice
+# The flow's DRC deck over the whole slice GDS, for the rule that sign-off's
+# sampled windows at the slice can't see (runs/slice-m4-pads.rst); the
+# memories' LEFs name the footprint of a marker.
+.PHONY: drc-deck-slice
+SLICE_MACRO_LEFS = $(shell echo 'source flow/common/platform.tcl; puts $$macro_lefs' | tclsh)
+drc-deck-slice: $(SLICE_BUILD)/final.gds
+	python3 scripts/drc_deck.py --gds $< --out $(SLICE_BUILD)/drc_deck --only-checked --rule M4.W.3 \
+	  --threads 2 $(addprefix --lef ,$(SLICE_MACRO_LEFS)) > $(SLICE_BUILD)/drc_deck.log 2>&1; \
+	  status=$$?; cat $(SLICE_BUILD)/drc_deck.log; exit $$status
+
+checks-slice: scan-check-slice vt-slice utilization-slice floorplan-check-slice drc-deck-slice
 
 # layout pictures of the placed and the routed slice, for the documents
 .PHONY: picture-slice

@@ -4,9 +4,10 @@ Sign-off checks a large die in sampled windows; this runs the same deck over the
 only outside the sampled windows shows. The deck is read from the platform at run time (nothing of it is kept in
 the repository) and written, with the thread count set, beside the report in the output folder.
 
-Each marker of a checked rule (--rule, default M4.W.3) is traced to the shapes of the rule's metal layer that touch
-it: the cell they are drawn in (the top cell for wires and pin shapes, a VIA_* cell for a via, a macro or a
-standard cell) and the macro footprint it lies in (from the LEFs given with --lef). The check fails on any
+Each marker of a checked rule (--rule, default M4.W.3) is traced to the shapes of the rule's metal or via layer that
+touch it: the cell they are drawn in (the top cell for wires and pin shapes, a VIA_* cell for a via, a macro or a
+standard cell) and the macro footprint it lies in (from the LEFs given with --lef, for macros placed in the top
+cell). A window is flat, so its markers trace to the top cell alone. The check fails on any
 marker of a checked rule, and on anything that keeps it from running to the end: a missing deck, tool, GDS or
 report, a deck that did not finish, or a rule the deck does not have.
 

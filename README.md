@@ -105,7 +105,7 @@ surviving mutants, and the PHY clocking case above. Each is listed in `signoff/p
 | `make route-slice slice-views slice-gds` | the slice from RTL to GDS and its abstract and timing views |
 | `make route-top top-gds` | the top from RTL to GDS, around the slice's views and GDS |
 | `make signoff` | every level from the committed files to GDS, the sign-off command on the slice and then on the top, and the project's own checks; it runs outside CI and takes about two hours |
-| `make checks-slice scan-sim-slice equiv-slice` | the project's own slice checks, scan shift simulation and equivalence |
+| `make checks-slice scan-sim-slice equiv-slice` | the project's own slice checks (among them the flow's DRC deck for rule M4.W.3 over the whole slice GDS, `make drc-deck-slice`), scan shift simulation and equivalence |
 | `make clock-flat channels-top ir-flat` | the project's own checks across both levels: flat timing, clock insertion and skew, channel widths, static IR as the cells see it (this one reads both levels' sign-off runs) |
 | `make picture-slice picture-top` | the layout pictures in `doc/images/` |
 
@@ -127,7 +127,7 @@ pytest, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `constraints/` | SDC per level and mode |
 | `flow/`, `mk/` | layout scripts, one per stage, and their make fragments |
 | `tools/` | everything that names the synthesis, layout, four-state simulation and equivalence tools |
-| `scripts/` | the project's own checks: scan chains and shift, SLVT share, utilization, floorplan targets, channels, flat timing and clock, flat IR |
+| `scripts/` | the project's own checks: scan chains and shift, SLVT share, utilization, floorplan targets, channels, flat timing and clock, flat IR, the flow's DRC deck over a whole GDS or one window |
 | `signoff/` | sign-off configurations, locked limits, the bump feed points and the pending list |
 | `doc/` | specification, interface, integration notes, design review record, layout pictures |
 | `runs/` | the table of runs, the recorded sign-off figures and the record of each run that decided something |
