@@ -14,8 +14,11 @@ equals the slice's own GDS.
 Cause
 -----
 
-The slice draws the shapes itself; its own run did not see them because none of its 36 sampled windows lies over
-a memory. ``scripts/drc_deck.py`` runs the flow's ASAP7 deck flat over a whole GDS and traces each marker to the
+The slice draws the shapes itself. Its own run could not see them: sign-off at the slice takes the three memories
+as their LEF pins (its drc note: "black boxes with no layout, taken as their LEF pins: fakeram_256x128,
+fakeram_256x64, fakeregfile_32x46"), so there the pads lie on the memories' rails, and none of its 36 windows lies
+over a memory anyway. At the top only ``apg_pll`` is taken so (the top run's note), and the memories inside the
+slice's GDS are empty cells. ``scripts/drc_deck.py`` runs the flow's ASAP7 deck flat over a whole GDS and traces each marker to the
 cell that draws the shape and to the macro footprint it lies in. Over the slice's whole GDS before the fix
 (``build/drc_deck/slice_before_pruned``):
 
@@ -84,6 +87,12 @@ change (run ``slice-m4pad`` / ``top-m4pad`` in ``runs.csv``).
    * - top router violations
      - 0
      - 0
+   * - flat timing (``make clock-flat``), functional mode: setup at SS / hold at FF
+     - +0.6 / +13.8 ps
+     - +12.9 / +13.6 ps
+   * - flat clock: pclk insertion at SS / FF, global skew at SS / FF
+     - 557.3 / 342.9 ps, 78.9 / 48.2 ps
+     - 555.9 / 337.6 ps, 79.2 / 45.5 ps
 
 M4.S.3, M4.S.4, M4.S.5 and V4.M5.AUX.2 are rules that the stock blocks also break, which sign-off counts apart and
 does not fail on. Their counts move with the new placement and routing, and none of their markers comes from the
@@ -92,5 +101,42 @@ pdn stage comes before placement, so every stage ran again): the figures above a
 via change alone. The top's setup WNS lies within the spread of +6.4 to +33.4 ps that rebuilding the top from the
 same sources has shown (see ``top-causes.rst``).
 
-Sign-off on the new layouts: ``signoff run signoff/apg_slice.toml --only drc --out build/signoff/drc_slice -j 2``
-and ``signoff run signoff/evora_apg.toml --only drc --out build/signoff/drc_top -j 3``; their lines are below.
+Four of the top's windows that had markers, checked with the whole deck (``scripts/drc_deck.py --gds GDS --window
+X0,Y0,X1,Y1 --out build/drc_deck/w_SIDE_X0_Y0``; markers in the window's cut border are counted apart). The
+before counts equal those of the same windows in the top's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window (um)
+     - M4.W.3 before / after
+     - other rules in the window after (all of them also broken by stock blocks)
+   * - 760,160 - 770,170 (north row, over ``u_seq.u_bank1``)
+     - 468 / 0
+     - V5.M6.AUX.2 155, V6.M7.AUX.2 112, V7.M8.AUX.2 147
+   * - 480,180 - 490,190 (north row, over ``u_seq.u_bank1``)
+     - 455 / 0
+     - V5.M6.AUX.2 73, V6.M7.AUX.2 56, V7.M8.AUX.2 147
+   * - 590,50 - 600,60 (south row, over ``u_seq.u_bank0``)
+     - 455 / 0
+     - V5.M6.AUX.2 70, V6.M7.AUX.2 56, V7.M8.AUX.2 147
+   * - 720,0 - 730,10 (south row, a register file, ``u_seq.u_bank0`` and standard cells)
+     - 162 / 0
+     - V2.M3.AUX.2 11, V4.M5.AUX.2 22, V5.M6.AUX.2 121, V6.M7.AUX.2 104, V7.M8.AUX.2 147
+
+Sign-off on the new slice, ``signoff run signoff/apg_slice.toml --only drc --out build/signoff/drc_slice -j 2``
+(26 minutes):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1580 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64, fakeregfile_32x46
+           note: the deck ran on 36 of the die's 140 windows; --seed draws others
+           note: 12257 markers lie in 10 rules that stock blocks break too, and are not judged
+
+Sign-off's drc at the top (``signoff run signoff/evora_apg.toml --only drc --out build/signoff/drc_top -j 3``) was
+started on the rebuilt top and stopped after 27 of its 540 windows: on the shared machine it took about 110 s a
+window, over 5 hours for the whole run. It draws the same windows as the run of commit 2ddf470 (same boxes,
+window0 to window26); none of them lies over a memory, and none had a marker of the rule in that run either (the
+first that did is window138), so the stopped run shows nothing about this rule. The flow's deck over the whole
+rebuilt top and over the four windows above stands in for it until sign-off's drc at the top is run again.
