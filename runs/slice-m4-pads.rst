@@ -18,8 +18,8 @@ The slice draws the shapes itself. Its own run could not see them: sign-off at t
 as their LEF pins (its drc note: "black boxes with no layout, taken as their LEF pins: fakeram_256x128,
 fakeram_256x64, fakeregfile_32x46"), so there the pads lie on the memories' rails, and none of its 36 windows lies
 over a memory anyway. At the top only ``apg_pll`` is taken so (the top run's note), and the memories inside the
-slice's GDS are empty cells. ``scripts/drc_deck.py`` runs the flow's ASAP7 deck flat over a whole GDS and traces each marker to the
-cell that draws the shape and to the macro footprint it lies in. Over the slice's whole GDS before the fix
+slice's GDS are empty cells. ``scripts/drc_deck.py`` runs the flow's ASAP7 deck flat over a whole GDS and traces
+each marker to the cell that draws the shape and to the macro footprint it lies in. Over the slice's whole GDS before the fix
 (``build/drc_deck/slice_before_pruned``):
 
 .. code-block:: text
@@ -34,7 +34,7 @@ Every marker is one end of the M4 part of ``via4_5_216_96_1_1_250_58``, the via 
 (``flow/slice/pdn.tcl``, grids ``register_file`` and ``memory``) down to the memories' M4 supply rails. The rails are
 0.096 um tall, and pdngen fills the whole crossing of rail and strap, so each via drew a 0.216 x 0.096 um M4 pad
 (11,431 of them, two markers each). On silicon the pad lies inside the rail. The memories have no layout in the
-GDS, though (the kit's memories are empty cells there), so the pads stand alone in it. An M4 shape 0.096 um tall
+GDS, though (the platform has no GDS for them, and they stay empty cells), so the pads stand alone in it. An M4 shape 0.096 um tall
 (four times the 24 nm minimum width) and narrower than 0.481 um is what M4.W.3 forbids. Sign-off's top windows over
 the memories of the eight copies found the same pads: mapped into the slice, all 26,299 top markers lie over the
 six memories (8,168 over ``u_seq.u_bank1``, 6,978 over ``u_flog``, 6,369 over ``u_seq.u_bank0``, 4,123 over
