@@ -87,6 +87,9 @@ change (run ``slice-m4pad`` / ``top-m4pad`` in ``runs.csv``).
    * - top router violations
      - 0
      - 0
+   * - slice static IR drop, VDD / VSS (sign-off ir, limit 0.6%)
+     - 0.57 / 0.56%
+     - 0.567 / 0.557%
    * - flat timing (``make clock-flat``), functional mode: setup at SS / hold at FF
      - +0.6 / +13.8 ps
      - +12.9 / +13.6 ps
@@ -123,6 +126,9 @@ before counts equal those of the same windows in the top's sign-off run:
    * - 720,0 - 730,10 (south row, a register file, ``u_seq.u_bank0`` and standard cells)
      - 162 / 0
      - V2.M3.AUX.2 11, V4.M5.AUX.2 22, V5.M6.AUX.2 121, V6.M7.AUX.2 104, V7.M8.AUX.2 147
+
+The slice's IR figure after comes from ``signoff run signoff/apg_slice.toml --only ir --out build/signoff/ir_slice
+-j 2`` (worst at ``sram_clkbuf2644``); the before figure is the whole run's (``build/signoff/apg_slice``).
 
 Sign-off on the new slice, ``signoff run signoff/apg_slice.toml --only drc --out build/signoff/drc_slice -j 2``
 (26 minutes):
