@@ -140,6 +140,9 @@ Sign-off on the new slice, ``signoff run signoff/apg_slice.toml --only drc --out
            note: the deck ran on 36 of the die's 140 windows; --seed draws others
            note: 12257 markers lie in 10 rules that stock blocks break too, and are not judged
 
+The smaller pads still join the rails: ``signoff run signoff/apg_slice.toml --only lvs --out
+build/signoff/lvs_slice -j 2`` passes its 7 items (the memories taken as their LEF pins, as in drc).
+
 Sign-off's drc at the top (``signoff run signoff/evora_apg.toml --only drc --out build/signoff/drc_top -j 3``) was
 started on the rebuilt top and stopped after 27 of its 540 windows: on the shared machine it took about 110 s a
 window, over 5 hours for the whole run. It draws the same windows as the run of commit 2ddf470 (same boxes,
