@@ -11,7 +11,7 @@ the eight fail streams onto one 128-bit link. It is built in ASAP7 for 1.2 GHz a
 The design is **not signed off**. The slice is: its whole sign-off run gives SIGNOFF PASS. The top's whole run
 (commit 2ddf470) passes 28 checks, among them timing in both modes at three corners, LVS, routing, the power
 grid, gate-level simulation, coverage, mutants and levels, and fails three: ir (static drop 4.48% on VDD and 4.27%
-on VSS at the PLL, against 2%), drc (26,299 markers of rule M4.W.3, all inside the slice copies, cause not traced yet)
+on VSS at the PLL, against 2%), drc (26,299 markers of rule M4.W.3, all inside the slice copies: the M4 pads of the vias to the memories' rails, now drawn 72 nm tall instead of 96; see `runs/slice-m4-pads.rst`)
 and record (one figure, the wire length, not yet recorded). Every open item stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit 881fe14: `rtl/` has not changed since. From it on, CI runs coverage at both
@@ -105,7 +105,7 @@ the surviving mutants. Each is listed in `signoff/pending` or here.
 | `make route-slice slice-views slice-gds` | the slice from RTL to GDS and its abstract and timing views |
 | `make route-top top-gds` | the top from RTL to GDS, around the slice's views and GDS |
 | `make signoff` | every level from the committed files to GDS, the sign-off command on the slice and then on the top, and the project's own checks; it runs outside CI and takes about two hours |
-| `make checks-slice scan-sim-slice equiv-slice` | the project's own slice checks, scan shift simulation and equivalence |
+| `make checks-slice scan-sim-slice equiv-slice` | the project's own slice checks (among them the flow's DRC deck for rule M4.W.3 over the whole slice GDS, `make drc-deck-slice`), scan shift simulation and equivalence |
 | `make equiv-top scan-sim-top reset-sim-slice reset-sim-top` | equivalence of the final top netlist with its RTL (slices and PLL as boxes); scan shift of the final top netlist through all 36 chains with the PHY pins held idle through the shift (design review, A5; fails until test_mode clamps the PHY outputs); four-state reset runs of both benches on the final netlists (design review, L1) |
 | `make clock-flat channels-top ir-flat` | the project's own checks across both levels: flat timing, clock insertion and skew, channel widths, static IR as the cells see it (this one reads both levels' sign-off runs) |
 | `make budgets` | the partition budgets (`constraints/apg_slice.budgets.csv`) against the slice's SDC of both modes and against every slice copy's port paths in the flat timing, both modes at SS and FF; `make budgets-table` writes `doc/budgets.rst` from its results |
@@ -131,7 +131,7 @@ pytest, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 | `constraints/` | SDC per level and mode, and the slice's partition budgets |
 | `flow/`, `mk/` | layout scripts, one per stage, the top's hand-off views, and their make fragments |
 | `tools/` | everything that names the synthesis, layout, four-state simulation and equivalence tools |
-| `scripts/` | the project's own checks: scan chains and shift, SLVT share, utilization, floorplan targets, channels, flat timing and clock, flat IR, partition budgets, the hand-off views and their read-back |
+| `scripts/` | the project's own checks: scan chains and shift, SLVT share, utilization, floorplan targets, channels, flat timing and clock, flat IR, partition budgets, the flow's DRC deck over a whole GDS or one window, the hand-off views and their read-back |
 | `signoff/` | sign-off configurations, locked limits, the bump feed points and the pending list |
 | `doc/` | specification, interface, integration notes, design review record, layout pictures |
 | `runs/` | the table of runs, the recorded sign-off figures and the record of each run that decided something |
