@@ -5,6 +5,11 @@
 
 all: route-slice
 
+# Every recipe runs in bash with pipefail, so that a check piped into tee
+# still fails make when it fails.
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 include tools/tools.mk
 include mk/slice.mk
 include mk/top.mk
