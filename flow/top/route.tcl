@@ -15,12 +15,17 @@ load_top_checkpoint 6_cts 1
 # routes it also buffers the nets into the slices against switching
 # neighbours, which no limit asks for, and took 10,000 buffers and 200 ps of
 # slack in a trial.
+# Hold repair raises only the ends that miss the 25 ps to it, and pads no end
+# that already meets it: by default it also padded ends that met it narrowly,
+# which put four delay cells (110 ps at the slow corner) on each fail link
+# output that had 32 ps of hold before, and left the outputs 1 ps from setup
+# in the flat timing of both levels.
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/7_route.congestion.rpt
 estimate_parasitics -global_routing
 read_top_constraints 1
 repair_timing -setup
 read_shift_constraints -global_routing
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 25 -hold_missed_only
 detailed_placement
 check_placement
 global_route -congestion_iterations 50
