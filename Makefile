@@ -44,7 +44,7 @@ gate-slice: route-slice
 	python3 scripts/flow_gate.py apg_slice $(SLICE_BUILD)/7_route.rpt $(SLICE_BUILD)/7_route.drc.rpt
 
 gate-top: route-top
-	python3 scripts/flow_gate.py evora_apg $(TOP_BUILD)/7_route.rpt $(TOP_BUILD)/7_route.drc.rpt
+	python3 scripts/flow_gate.py evora_apg $(TOP_BUILD)/8_eco.rpt $(TOP_BUILD)/7_route.drc.rpt
 
 # the flow at full size, with the project's own checks
 ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-slice gate-slice route-top gate-top channels-top clock-flat

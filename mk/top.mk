@@ -51,7 +51,7 @@ define top_stage
 	@env $(TOP_ENV) $(3) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
-.PHONY: syn-top fp-top scan-top gpl-top stitch-top place-top cts-top route-top
+.PHONY: syn-top fp-top scan-top gpl-top stitch-top place-top cts-top route-top eco-top
 .PHONY: picture-top trial-views-top clean-top top-force
 
 # trial slice views, one session a corner
@@ -117,6 +117,10 @@ $(eval $(call top_next_stage,3_global_place,4_scan_stitch,scan_stitch))
 $(eval $(call top_next_stage,4_scan_stitch,5_place,place))
 $(eval $(call top_next_stage,5_place,6_cts,cts))
 $(eval $(call top_next_stage,6_cts,7_route,route))
+# ECO on the routed layout: repairs what still misses setup or hold on the
+# extracted wires and routes the touched nets again; with nothing missing it
+# passes the routed files on unchanged (flow/top/eco.tcl, 8_eco.eco.rpt).
+$(eval $(call top_next_stage,7_route,8_eco,eco))
 
 scan-top: $(TOP_BUILD)/2_scan_swap.odb
 gpl-top: $(TOP_BUILD)/3_global_place.odb
@@ -126,13 +130,15 @@ place-top: $(TOP_BUILD)/5_place.odb
 cts-top: $(TOP_BUILD)/6_cts.odb
 	@cat $(TOP_BUILD)/6_cts.rpt
 route-top: $(TOP_BUILD)/final.def
-	@cat $(TOP_BUILD)/7_route.rpt
+	@cat $(TOP_BUILD)/7_route.rpt $(TOP_BUILD)/8_eco.eco.rpt
+eco-top: $(TOP_BUILD)/8_eco.odb
+	@cat $(TOP_BUILD)/8_eco.eco.rpt
 
-# the routed layout under the names that sign-off reads
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/7_route.odb
-	cp $(TOP_BUILD)/7_route.def $@
-	cp $(TOP_BUILD)/7_route.v $(TOP_BUILD)/final.v
-	cp $(TOP_BUILD)/7_route.spef $(TOP_BUILD)/final.spef
+# the routed layout, after its ECO, under the names that sign-off reads
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/8_eco.odb
+	cp $(TOP_BUILD)/8_eco.def $@
+	cp $(TOP_BUILD)/8_eco.v $(TOP_BUILD)/final.v
+	cp $(TOP_BUILD)/8_eco.spef $(TOP_BUILD)/final.spef
 
 # layout pictures of the placed and the routed top, for the documents
 TOP_PICTURES := doc/images/evora_apg_placed.png doc/images/evora_apg_routed.png
