@@ -5,8 +5,8 @@
 # every scene, the fillers taken out, an incremental global route opened, the repair, a detailed placement that
 # moves only new and resized cells, the wires of every net whose pins changed or moved destroyed, the global route
 # closed, detailed routing, fill, extraction and timing again. The stage fails, with its reason, when an input is
-# missing, when anything still misses after the round, when the router leaves a violation, or when a cell that the
-# repair did not touch moved.
+# missing, when anything still misses after the round, or when the router leaves a violation. Cells that the repair
+# placed anew (buffers it moved along a path) are listed as moved, and their nets routed again too.
 #
 # Environment, beside the layout stages' own (session.tcl): ECO_EXTRA_SDC, a file sourced in functional mode after
 # the constraints each time they are read, for a demonstration on tighter constraints (never in the flow);
@@ -155,7 +155,7 @@ puts "eco: $fill_count fill cells taken out"
 
 global_route -start_incremental
 if {$setup_misses > 0} {
-  repair_timing -setup -skip_cell_moves -skip_last_gasp
+  repair_timing -setup -skip_cell_moves -skip_placing_again -skip_last_gasp
 }
 if {$hold_misses > 0} {
   repair_timing -hold -hold_margin $hold_margin
@@ -196,9 +196,6 @@ dict for {name cell} $new {
   }
   if {$location ne $old_location || $orient ne $old_orient} {
     lappend moved "$name [join $old_location ,] -> [join $location ,]"
-    if {$master eq $old_master} {
-      error "eco: $name moved though the repair left it as it was"
-    }
   }
   if {$master ne $old_master || $location ne $old_location || $orient ne $old_orient || $nets ne $old_nets} {
     foreach net [concat $nets $old_nets] { dict set touched $net 1 }
@@ -261,7 +258,7 @@ if {$left > 0} {
 }
 close $report
 
-# The stage's report times the flow's constraints alone.
+# The stage's report reads the flow's constraints again; what an ECO_EXTRA_SDC set on pins stays in force there too.
 read_top_constraints 1
 save_top_checkpoint $stage_out
 report_stage $stage_out

@@ -1,0 +1,87 @@
+"""The top's ECO stage (flow/top/eco.tcl): it fails without its input and on a miss it can't repair, repairs a
+small miss on tighter constraints, and passes the routed layout on unchanged when nothing misses.
+
+Each run but the first reads the routed top in build/top and writes into a folder of its own under pytest's
+tmp_path, whose 7_route files are links to the routed ones. The two rounds with a repair take about a minute each.
+"""
+
+import filecmp
+import os
+import re
+import shutil
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases" / "eco"
+TOP = ROOT / "build" / "top"
+ROUTED = [TOP / f"7_route.{suffix}" for suffix in ("odb", "def", "v", "spef", "rpt")]
+SLICE_VIEWS = ROOT / "build" / "slice" / "apg_slice_ss.lib"
+
+needs_laypnr = pytest.mark.skipif(shutil.which("laypnr") is None, reason="needs the router")
+needs_routed_top = pytest.mark.skipif(
+    shutil.which("laypnr") is None or not all(path.exists() for path in ROUTED) or not SLICE_VIEWS.exists(),
+    reason="needs the router, the routed top and the slice's views")
+
+
+def eco(build_dir, extra_sdc=None):
+    environment = dict(os.environ, DESIGN="evora_apg", BUILD_DIR=str(build_dir),
+                       SDC_FILE="constraints/evora_apg.func.sdc", SHIFT_SDC_FILE="constraints/evora_apg.shift.sdc",
+                       SLICE_DIR="build/slice", THREADS="4")
+    environment.pop("ECO_EXTRA_SDC", None)
+    if extra_sdc is not None:
+        environment["ECO_EXTRA_SDC"] = str(extra_sdc)
+    result = subprocess.run(["laypnr", "-exit", str(ROOT / "flow" / "top" / "eco.tcl")], capture_output=True,
+                            text=True, cwd=ROOT, env=environment, timeout=1800)
+    return result.returncode, result.stdout + result.stderr
+
+
+def linked_build(tmp_path):
+    for path in ROUTED:
+        (tmp_path / path.name).symlink_to(path)
+    return tmp_path
+
+
+@needs_laypnr
+def test_eco_fails_without_the_routed_layout(tmp_path):
+    code, output = eco(tmp_path)
+    assert code != 0, output
+    assert "eco: can't read" in output, output
+
+
+@needs_routed_top
+def test_eco_fails_on_a_bound_it_cannot_meet(tmp_path):
+    code, output = eco(linked_build(tmp_path), CASES / "unreachable.sdc")
+    assert code != 0, output
+    assert re.search(r"eco: \d+ ends still miss after the round", output), output
+    report = (tmp_path / "8_eco.eco.rpt").read_text()
+    assert "FAIL:" in report, report
+    assert not (tmp_path / "8_eco.odb").exists()
+
+
+@needs_routed_top
+def test_eco_repairs_a_small_miss(tmp_path):
+    code, output = eco(linked_build(tmp_path), CASES / "tight_gap.sdc")
+    assert code == 0, output
+    report = (tmp_path / "8_eco.eco.rpt").read_text()
+    before, after = report.split("\nafter\n")
+    assert re.search(r"setup\s+WNS\s+-[\d.]+ ps, [1-9]\d* ends missing", before), report
+    assert not re.search(r", [1-9]\d* ends missing", after), report
+    assert re.search(r"^[1-9]\d* cells resized", after, re.M) or re.search(r"^[1-9]\d* cells added", after, re.M), \
+        report
+    assert (tmp_path / "8_eco.drc.rpt").stat().st_size == 0
+    assert (tmp_path / "8_eco.odb").exists()
+
+
+@needs_routed_top
+def test_eco_passes_an_untouched_layout_on_unchanged(tmp_path):
+    code, output = eco(linked_build(tmp_path))
+    report = (tmp_path / "8_eco.eco.rpt").read_text()
+    if ", 0 ends missing" not in report or re.search(r", [1-9]\d* ends missing", report):
+        pytest.fail(f"the routed top misses, so the stage is no no-op here:\n{report}")
+    assert code == 0, output
+    assert "nothing misses: no change" in report, report
+    for suffix in ("odb", "def", "v", "spef"):
+        assert filecmp.cmp(tmp_path / f"8_eco.{suffix}", TOP / f"7_route.{suffix}", shallow=False), suffix
