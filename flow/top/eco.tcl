@@ -10,7 +10,8 @@
 #
 # Environment, beside the layout stages' own (session.tcl): ECO_EXTRA_SDC, a file sourced in functional mode after
 # the constraints each time they are read, for a demonstration on tighter constraints (never in the flow);
-# ECO_HOLD_MARGIN, the hold slack in ps that the repair aims at (default 5).
+# ECO_HOLD_MARGIN, the hold slack in ps that the repair aims at (default 5); ECO_SETUP_MARGIN, a setup slack in ps under
+# which an end counts as missing (default 0, a miss), for trials of a round that buys margin rather than mends.
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/report.tcl
@@ -19,6 +20,7 @@ set stage_in 7_route
 set stage_out 8_eco
 set extra_sdc [expr {[info exists ::env(ECO_EXTRA_SDC)] ? $::env(ECO_EXTRA_SDC) : ""}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5.0}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set scenes {slow fast shift_slow shift_fast}
 
 foreach file [concat [list $build_dir/$stage_in.odb $build_dir/$stage_in.def $build_dir/$stage_in.v \
@@ -65,7 +67,8 @@ proc eco_slacks {} {
           set worst $slack
         }
       }
-      set missed [llength [find_timing_paths -path_delay $side -scenes $scene -slack_max -1e-3 \
+      set floor [expr {$side eq "max" ? $::setup_margin - 1e-3 : -1e-3}]
+      set missed [llength [find_timing_paths -path_delay $side -scenes $scene -slack_max $floor \
         -group_path_count 100000 -endpoint_path_count 1]]
       if {$worst eq ""} {
         error "eco: no $check path in scene $scene"
@@ -155,7 +158,7 @@ puts "eco: $fill_count fill cells taken out"
 
 global_route -start_incremental
 if {$setup_misses > 0} {
-  repair_timing -setup -skip_cell_moves -skip_placing_again -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
 }
 if {$hold_misses > 0} {
   repair_timing -hold -hold_margin $hold_margin
@@ -250,7 +253,16 @@ foreach {title list} [list added $added removed $removed resized $resized moved 
   }
 }
 puts $report "$rerouted nets routed again; $fill_count fill cells taken out and the gaps filled again"
-set left [expr {[eco_misses $after setup] + [eco_misses $after hold]}]
+# Only a miss fails the stage; under ECO_SETUP_MARGIN, an end that meets setup but stays under the margin is reported.
+set left 0
+dict for {scene checks} $after {
+  foreach check {setup hold} {
+    if {[lindex [dict get $checks $check] 0] < 0} {
+      incr left [llength [find_timing_paths -path_delay [dict get {setup max hold min} $check] -scenes $scene \
+        -slack_max -1e-3 -group_path_count 100000 -endpoint_path_count 1]]
+    }
+  }
+}
 if {$left > 0} {
   puts $report "FAIL: $left ends still miss after the round"
   close $report
