@@ -130,8 +130,10 @@ set hold_misses [eco_misses $before hold]
 
 if {$setup_misses == 0 && $hold_misses == 0} {
   # Nothing to repair: the routed stage's files pass on byte for byte.
+  # The copies are dated now, so that make sees the stage as newer than its inputs.
   foreach suffix {odb def v spef} {
     file copy -force $build_dir/$stage_in.$suffix $build_dir/$stage_out.$suffix
+    file mtime $build_dir/$stage_out.$suffix [clock seconds]
   }
   puts $report "nothing misses: no change, $stage_out is $stage_in"
   close $report
