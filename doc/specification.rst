@@ -526,7 +526,9 @@ The top's outline is set by the PHY rows at 4.5:1. Its height is two slices, a 5
 8 um keep-outs and 4 um) and a 4.32 um port band at each PHY edge, since every switching port needs its own buffer:
 240.03 um, so the die is 1,080 x 240.03 um. The four slice columns with three 10.368 um channels take 551 um and are
 centred on the PLL at mid-spine. About 264 um at each end carries no slice; the west end holds the AXI4-Lite slave,
-the crossings, the reset synchronizers and the fail-link output stage behind the west-edge ports. The PLL's keep-out
+the crossings, the reset synchronizers and the fail-link output stage behind the west-edge ports. The fail-link output
+stage and the AXI4-Lite slave's aclk registers, with the logic that serves only them, stand in two regions 16.2 um deep
+right behind their own pins; the rest of the west end stands in a strip east of them. The PLL's keep-out
 is a hard placement blockage and its LEF obstructs M1 to M7, so nothing is placed or routed over it. Partitions route
 on M1 to M6 with their supply pins on M6, the top routes signals on M1 to M7, and M8 and M9 carry power only.
 
