@@ -121,6 +121,33 @@ padding. That is why ``top-west-r1`` lost setup here while the outputs gained. T
 arrivals of the two modes and by the shift-mode input budget (``constraints/evora_apg.shift.sdc``). It is not set by
 the placement, and no change was made there.
 
+Compared with the layout before, the window is the same. In functional mode the reference gap register is at
+507.7 ps against 509.0, and the capture at 431.1 ps against 431.3, both at SS. In shift mode the gap at FF is
+51.3 ps against 52.8. The difference lies in how much hold the repair left: 21.5 ps here against 16.2 before
+(top alone, shift FF). On this path, 1 ps of hold slack at FF costs about 3.2 ps of setup at SS.
+
+Sign-off's timing on ``top-west-r2`` was run with ``signoff run signoff/evora_apg.toml --only slack,electrical -j 2
+--out build/signoff/place`` (7 min, top with the slice's views). Both groups passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (README, commit 0ec0d74)
+     - ``top-west-r2``
+   * - setup slack
+     - +22.8 ps
+     - +11.4 ps (``fail_ready`` to ``u_fmerge.u_out.main_data_q[34]``, func SS)
+   * - output setup, func SS
+     - within the setup figure
+     - +150.1 ps (``fail_data[99]``)
+   * - hold slack
+     - +12.8 ps
+     - +20.4 ps (``u_out`` scan input, FF)
+   * - electrical
+     - pass
+     - pass, 13 of 13
+
 Trial rounds of the ECO stage that buy setup margin on the routed ``top-west-r2``
 (``ECO_SETUP_MARGIN=40`` and ``=70``, each in a folder of its own under ``build/top``) gave the following:
 
@@ -188,7 +215,8 @@ fail-link outputs count their budget from a gap register, so 8 output ends misse
 The router left 0 violations, and the round took 61 s. With ``tests/cases/eco/unreachable.sdc`` (5 ps from
 ``fail_ready`` to one register), the round ran and then failed: "eco: 2 ends still miss after the round", with no
 ``8_eco.odb``. ``tests/test_top_eco.py`` runs all four cases (missing input, unreachable bound, small miss,
-untouched layout). It passed in 2 min 46 s.
+untouched layout). ``python3 -m pytest -q tests/test_top_eco.py tests/test_top_checks.py`` on ``top-west-r2`` gave
+9 passed in 3 min 47 s.
 
 Open
 ----

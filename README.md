@@ -103,7 +103,7 @@ surviving mutants, and the PHY clocking case above. Each is listed in `signoff/p
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants items at both levels, the flow at full size with the project's own checks (flat timing and clock across both levels included), the early constraint checks, then the model, view and check tests and both benches (the tests of the layout checks need the routed layouts, so they come last) |
 | `make test` | model tests and both benches only |
 | `make route-slice slice-views slice-gds` | the slice from RTL to GDS and its abstract and timing views |
-| `make route-top top-gds` | the top from RTL to GDS, around the slice's views and GDS |
+| `make route-top top-gds` | the top from RTL to GDS, around the slice's views and GDS; after routing, an ECO stage (`make eco-top`, `flow/top/eco.tcl`) repairs what still misses on the extracted wires and lists its changes in `build/top/8_eco.eco.rpt`, and passes the routed files on unchanged when nothing misses |
 | `make signoff` | every level from the committed files to GDS, the sign-off command on the slice and then on the top, and the project's own checks; it runs outside CI and takes about two hours |
 | `make checks-slice scan-sim-slice equiv-slice` | the project's own slice checks, scan shift simulation and equivalence |
 | `make clock-flat channels-top ir-flat` | the project's own checks across both levels: flat timing, clock insertion and skew, channel widths, static IR as the cells see it (this one reads both levels' sign-off runs) |
