@@ -14,7 +14,7 @@ top-m9-strips,evora_apg,gds,20.6,0.0,15.6,,0,2442.7,,make route-top top-gds (com
 ci-2ddf470,apg_slice,gds,36.2,0.0,11.9,0,0,2102.7,62.9,make ci (clean checkout)
 ci-2ddf470,evora_apg,route,20.6,0.0,15.6,,0,2442.7,,make ci (clean checkout)
 top-west-r1,evora_apg,route,12.5,0.0,22.0,,0,2466.5,,make route-top TOP_THREADS=4 (commit 99fc1af)
-top-west-r2,evora_apg,route,5.5,0.0,20.3,,0,2435.4,,make route-top TOP_THREADS=4 (commit 11780cc)
+top-west-r2,evora_apg,route,5.5,0.0,20.3,,0,2435.4,,make route-top TOP_THREADS=4 (commit beb91db)
 top-eco-noop,evora_apg,eco,5.5,0.0,20.3,,0,2435.4,,make eco-top TOP_THREADS=4 (no change)
 top-eco-demo,evora_apg,eco,1.3,0.0,20.3,,0,2435.4,,laypnr -exit flow/top/eco.tcl with ECO_EXTRA_SDC=tests/cases/eco/tight_gap.sdc (BUILD_DIR=build/top/eco_demo; figures under those constraints)
 top-eco-m40,evora_apg,eco,18.7,0.0,20.5,,0,2447.4,,laypnr -exit flow/top/eco.tcl with ECO_SETUP_MARGIN=40 (BUILD_DIR=build/top/eco_margin; trial)

@@ -56,7 +56,7 @@ up to 25 ps. The hold buffers on the routed top fell from 3,676 to 2,624.
    * - figure
      - before (0ec0d74)
      - ``top-west-r1`` (99fc1af)
-     - ``top-west-r2`` (11780cc)
+     - ``top-west-r2`` (beb91db)
    * - placement setup WNS
      - -33.7 (gap register)
      - +53.3

@@ -17,9 +17,9 @@ load_top_checkpoint 6_cts 1
 # slack in a trial.
 # Hold repair raises only the ends that miss the 25 ps to it, and pads no end
 # that already meets it: by default it also padded ends that met it narrowly,
-# which put four delay cells (110 ps at the slow corner) on each fail link
-# output that had 32 ps of hold before, and left the outputs 1 ps from setup
-# in the flat timing of both levels.
+# which put three delay cells on each fail link output that had 32 ps of hold
+# before, took 110 ps of their setup, and left them 1 ps from setup in the
+# flat timing of both levels.
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/7_route.congestion.rpt
 estimate_parasitics -global_routing
 read_top_constraints 1
