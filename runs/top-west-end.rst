@@ -126,6 +126,12 @@ Compared with the layout before, the window is the same. In functional mode the 
 51.3 ps against 52.8. The difference lies in how much hold the repair left: 21.5 ps here against 16.2 before
 (top alone, shift FF). On this path, 1 ps of hold slack at FF costs about 3.2 ps of setup at SS.
 
+A third run, ``top-west-r3``, gave hold repair after the clock tree ``-hold_missed_only`` as well (margin 15). The top
+alone then read +13.3 ps setup and +19.4 ps hold, with 17,839 cells and 0 router violations. The flat timing,
+however, read -1.6 ps less: -1.1 ps from ``fail_ready`` at SS, a FAIL, while that input had 38.4 ps of hold in shift
+mode at FF. The change was taken back, and ``make route-top`` then gave ``top-west-r2``'s figures again, to the
+digit.
+
 Sign-off's timing on ``top-west-r2`` was run with ``signoff run signoff/evora_apg.toml --only slack,electrical -j 2
 --out build/signoff/place`` (7 min, top with the slice's views). Both groups passed:
 
