@@ -128,8 +128,8 @@ Compared with the layout before, the window is the same. In functional mode the 
 
 A third run, ``top-west-r3``, gave hold repair after the clock tree ``-hold_missed_only`` as well (margin 15). The top
 alone then read +13.3 ps setup and +19.4 ps hold, with 17,839 cells and 0 router violations. The flat timing,
-however, read -1.6 ps less: -1.1 ps from ``fail_ready`` at SS, a FAIL, while that input had 38.4 ps of hold in shift
-mode at FF. The change was taken back, and ``make route-top`` then gave ``top-west-r2``'s figures again, to the
+however, read -1.1 ps from ``fail_ready`` at SS, a FAIL, while that input had 38.4 ps of hold in shift mode at FF.
+The top alone and the flat timing differ by about 14 ps on this input, and between runs each moves by about 10 ps. The change was taken back, and ``make route-top`` then gave ``top-west-r2``'s figures again, to the
 digit.
 
 Sign-off's timing on ``top-west-r2`` was run with ``signoff run signoff/evora_apg.toml --only slack,electrical -j 2
