@@ -397,8 +397,8 @@ place_west_pins [lrange $scan $half end] [expr {$core_bottom - 1.0}] $margin
 # that gates fail_valid) and the AXI4-Lite slave's aclk registers, the aclk
 # halves of its two crossing FIFOs among them, stand right behind their own
 # pins: each region spans its pins along the edge and 4 um more each way,
-# split midway between the two pin groups, and port_depth into the die. In
-# the first full pass they shared the west strip with the rest of the west
+# split midway between the two pin groups, and port_depth into the die.
+# Without them these registers shared the west strip with the rest of the west
 # end, spread over the die's height, and the fail link's registers stood
 # 17 to 23 um from the edge with their port buffers beside them, each
 # output driving a 24 um wire to its pin.
