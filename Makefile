@@ -9,6 +9,7 @@ include tools/tools.mk
 include mk/slice.mk
 include mk/top.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
@@ -62,7 +63,7 @@ signoff-slice: route-slice slice-views slice-gds
 signoff-top: route-top top-gds
 	$(SIGNOFF) run signoff/evora_apg.toml -j 8 --out $(SIGNOFF_OUT)/evora_apg
 
-own-checks: checks-slice scan-sim-slice equiv-slice channels-top clock-flat ir-flat
+own-checks: checks-slice scan-sim-slice equiv-slice channels-top clock-flat ir-flat budgets
 
 signoff:
 	@status=0; for step in signoff-slice signoff-top own-checks; do \
