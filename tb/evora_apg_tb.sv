@@ -2074,7 +2074,7 @@ module evora_apg_tb;
 
   // ------------------------------------------------------------------
   // fail buffer overflow: a record on every cycle with fail_ready held low, so every slice's fail buffer fills
-  // and the rest are dropped; the kept records come out in order once the link runs
+  // and the rest are dropped; the kept records come out once the link runs
   // ------------------------------------------------------------------
 
   task automatic run_fail_overflow();
