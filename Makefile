@@ -57,9 +57,7 @@ gate-top: route-top
 ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-slice gate-slice reset-sim-slice route-top \
   gate-top equiv-top reset-sim-top channels-top clock-flat
 
-# what every landing runs; the top's scan shift comes last, so that its idle
-# check (design review A5, open until test_mode clamps the PHY outputs) hides
-# no other result
+# what every landing runs; the top's scan shift, the longest check, comes last
 ci: lock fn-slice fn-top ci-flow early-slice early-top test scan-sim-top
 
 # Whole sign-off, outside CI: every level from the committed files to GDS,

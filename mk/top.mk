@@ -15,16 +15,14 @@ TOP_SHIFT_SDC ?= constraints/evora_apg.shift.sdc
 TOP_THREADS ?= 8
 TOP_SYNTH_SCRIPT ?= tools/synth_top.tcl
 
-# slice views: the slice's own hand-off views once they exist, else trial
-# views written here from its routed database
+# slice views: the slice's own hand-off views, made by the slice's flow
+# (mk/slice.mk) when they are missing or out of date. The choice is no longer
+# made when make starts, so one make call from a clean checkout lays the top
+# out on the same views as a later one. Trial views written here from the
+# routed slice database (trial-views-top) serve only for experiments.
 TOP_TRIAL := $(TOP_BUILD)/trial
-ifneq ($(wildcard $(SLICE_BUILD)/apg_slice.lef),)
 TOP_SLICE_DIR := $(SLICE_BUILD)
 TOP_SLICE_VIEWS := $(SLICE_BUILD)/apg_slice.lef $(SLICE_BUILD)/apg_slice_ss.lib $(SLICE_BUILD)/apg_slice_ff.lib
-else
-TOP_SLICE_DIR := $(TOP_TRIAL)
-TOP_SLICE_VIEWS := $(TOP_TRIAL)/apg_slice.lef $(TOP_TRIAL)/apg_slice_ss.lib $(TOP_TRIAL)/apg_slice_ff.lib
-endif
 
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_PLL_VIEWS := views/apg_pll.lef views/apg_pll_ss.lib views/apg_pll_ff.lib

@@ -106,7 +106,7 @@ the surviving mutants. Each is listed in `signoff/pending` or here.
 | `make route-top top-gds` | the top from RTL to GDS, around the slice's views and GDS; after routing, an ECO stage (`make eco-top`, `flow/top/eco.tcl`) repairs what still misses on the extracted wires and lists its changes in `build/top/8_eco.eco.rpt`, and passes the routed files on unchanged when nothing misses |
 | `make signoff` | every level from the committed files to GDS, the sign-off command on the slice and then on the top, and the project's own checks; it runs outside CI and takes about two hours |
 | `make checks-slice scan-sim-slice equiv-slice` | the project's own slice checks (among them the flow's DRC deck for rule M4.W.3 over the whole slice GDS, `make drc-deck-slice`), scan shift simulation and equivalence |
-| `make equiv-top scan-sim-top reset-sim-slice reset-sim-top` | equivalence of the final top netlist with its RTL (slices and PLL as boxes); scan shift of the final top netlist through all 36 chains with the PHY pins held idle through the shift (design review, A5; fails until test_mode clamps the PHY outputs); four-state reset runs of both benches on the final netlists (design review, L1) |
+| `make equiv-top scan-sim-top reset-sim-slice reset-sim-top` | equivalence of the final top netlist with its RTL (slices and PLL as boxes); scan shift of the final top netlist through all 36 chains with the PHY pins held idle through the shift (design review, A5); four-state reset runs of both benches on the final netlists (design review, L1) |
 | `make clock-flat channels-top ir-flat` | the project's own checks across both levels: flat timing, clock insertion and skew, channel widths, static IR as the cells see it (this one reads both levels' sign-off runs) |
 | `make budgets` | the partition budgets (`constraints/apg_slice.budgets.csv`) against the slice's SDC of both modes and against every slice copy's port paths in the flat timing, both modes at SS and FF; `make budgets-table` writes `doc/budgets.rst` from its results |
 | `make flat-record` | `make clock-flat` on the current commit, then the flat timing record `runs/flat-timing.rst` from its logs |
