@@ -71,6 +71,35 @@ proc read_lists {file names} {
   return $result
 }
 
+# the grid script that built the top
+# The top's layout must come from this project's own grid script: a layout
+# built from another tree's script (with another grid) would be analysed as
+# if it were this one's. The floorplan stage records the hash of the script
+# it ran beside its checkpoint.
+set grid_inputs [file normalize [setting GRID_INPUTS [file dirname $top_db]/1_floorplan.inputs]]
+set grid_script [file normalize [setting GRID_SCRIPT $project_dir/flow/top/pdn.tcl]]
+if {![file readable $grid_inputs]} {
+  fail "no record of the grid script that built $top_db ($grid_inputs)"
+  finish
+}
+set built ""
+set channel [open $grid_inputs]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^([0-9a-f]{64})\s+(\S*flow/top/pdn\.tcl)$} $line -> hash path]} {
+    set built $hash
+  }
+}
+close $channel
+set current [lindex [exec sha256sum $grid_script] 0]
+if {$built eq ""} {
+  fail "$grid_inputs names no flow/top/pdn.tcl"
+  finish
+} elseif {$built ne $current} {
+  fail "$top_db was built from a grid script with hash $built, not from $grid_script ($current)"
+  finish
+}
+puts "ir_flat: top grid from $grid_script ($current)"
+
 # top database and slice copies
 read_db $top_db
 set db [ord::get_db]
@@ -96,6 +125,34 @@ foreach copy $copies {
 }
 set micron [$block getDefUnits]
 puts "ir_flat: [llength $copies] slice copies in $top_db"
+
+# the top's own supply wiring above M6, as analysed
+foreach net_name {VDD VSS VDDPLL} {
+  set net_object [$block findNet $net_name]
+  if {$net_object eq "NULL" || $net_object eq ""} continue
+  set shapes {}
+  foreach swire [$net_object getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [[$wire getTechLayer] getName]
+      if {$layer ni {M7 M8 M9}} continue
+      dict incr shapes "$layer count"
+      set area [expr {double([$wire xMax] - [$wire xMin]) * ([$wire yMax] - [$wire yMin]) / $micron / $micron}]
+      if {[dict exists $shapes "$layer area"]} {
+        dict set shapes "$layer area" [expr {[dict get $shapes "$layer area"] + $area}]
+      } else {
+        dict set shapes "$layer area" $area
+      }
+    }
+  }
+  set summary {}
+  foreach layer {M7 M8 M9} {
+    if {[dict exists $shapes "$layer count"]} {
+      lappend summary [format "%s %d shapes %.0f um2" $layer [dict get $shapes "$layer count"] [dict get $shapes "$layer area"]]
+    }
+  }
+  puts "ir_flat: top grid $net_name: [join $summary {, }]"
+}
 
 # voltage files against the limit
 # Each copy's worst is the worst node inside its outline (its cells and its
@@ -238,6 +295,44 @@ foreach net $nets {
     set sources [lrange $sources 0 [expr {$source_count - 1}]]
   }
   dict set sources_of $net $sources
+}
+
+# Sign-off's sources must lie on this layout's bumps, or its IR run was made
+# on another layout than the one analysed here.
+foreach net $nets {
+  set pads {}
+  foreach port [[$block findNet $net] getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend pads [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set off 0
+  foreach source [dict get $sources_of $net] {
+    lassign $source layer box
+    lassign $box x1 y1 x2 y2
+    set on 0
+    foreach pad $pads {
+      if {[lindex $pad 0] eq $layer && $x1 >= [lindex $pad 1] && $y1 >= [lindex $pad 2] && \
+          $x2 <= [lindex $pad 3] && $y2 <= [lindex $pad 4]} {
+        set on 1
+        break
+      }
+    }
+    if {!$on} {
+      if {$off == 0} {
+        fail "$net: sign-off's source $layer ($box) lies on no bump of $top_db; its IR run ($top_ir) was made on another layout"
+      }
+      incr off
+    }
+  }
+  if {$off > 1} {
+    puts "ir_flat: $net: [expr {$off - 1}] more sources lie on no bump"
+  }
+}
+if {$failures} {
+  finish
 }
 
 # SLICE_LOAD pins keeps each slice as one instance loaded at its pins, as

@@ -1,6 +1,9 @@
-"""The flat IR check fails on a bad voltage file and on a grid fed from one bump, and passes nothing it cannot read."""
+"""The flat IR check fails on a bad voltage file, on a grid fed from one bump and on a top built from another grid
+script, follows a change of the top's grid, and passes nothing it cannot read."""
 
+import hashlib
 import os
+import re
 import shutil
 import subprocess
 from pathlib import Path
@@ -11,8 +14,9 @@ ROOT = Path(__file__).resolve().parents[1]
 CASE = ROOT / "tests" / "cases" / "ir_flat"
 TOP_DB = ROOT / "build" / "top" / "7_route.odb"
 SLICE_DEF = ROOT / "build" / "slice" / "final.def"
-TOP_IR = ROOT / "build" / "signoff" / "evora_apg" / "ir"
-SLICE_IR = ROOT / "build" / "signoff" / "apg_slice" / "ir"
+# Both levels' sign-off IR runs on the current layouts; make's IR_FLAT_TOP_IR and IR_FLAT_SLICE_IR name others.
+TOP_IR = ROOT / os.environ.get("IR_FLAT_TOP_IR", "build/signoff/evora_apg/ir")
+SLICE_IR = ROOT / os.environ.get("IR_FLAT_SLICE_IR", "build/signoff/apg_slice/ir")
 INPUTS = [TOP_DB, SLICE_DEF, TOP_IR / "VDD.tcl", TOP_IR / "VDDPLL.log", SLICE_IR / "VDD.tcl"]
 needs_router = pytest.mark.skipif(shutil.which("laypnr") is None, reason="needs the router")
 needs_layouts = pytest.mark.skipif(shutil.which("laypnr") is None or not all(path.exists() for path in INPUTS),
@@ -20,6 +24,7 @@ needs_layouts = pytest.mark.skipif(shutil.which("laypnr") is None or not all(pat
 
 
 def ir_flat(work_dir, **settings):
+    settings = dict(dict(TOP_IR=str(TOP_IR), SLICE_IR=str(SLICE_IR)), **settings)
     environment = dict(os.environ, NETS="VDD", THREADS="4", WORK_DIR=str(work_dir), **settings)
     result = subprocess.run(["laypnr", "-exit", str(ROOT / "scripts" / "ir_flat.tcl")], capture_output=True,
                             text=True, cwd=ROOT, env=environment, timeout=600)
@@ -46,3 +51,42 @@ def test_ir_flat_fails_when_fed_from_one_bump(tmp_path):
     code, output = ir_flat(tmp_path, SOURCE_COUNT="1")
     assert code == 1, output
     assert "ir_flat: VDD 1 bump sources" in output and "FAIL VDD worst" in output, output
+
+
+def worst(output, net):
+    for line in output.splitlines():
+        match = re.match(rf"(PASS|FAIL) {net} worst ([0-9.]+) %", line)
+        if match:
+            return float(match.group(2))
+    raise AssertionError(f"no worst {net} figure in:\n{output}")
+
+
+@needs_layouts
+def test_ir_flat_fails_on_a_top_built_from_another_grid_script(tmp_path):
+    # A layout built from another tree's grid script (the cause of the trial
+    # whose denser grid read the same to the last digit) is refused.
+    other = tmp_path / "pdn.tcl"
+    other.write_text((ROOT / "flow" / "top" / "pdn.tcl").read_text() + "\n# another grid\n")
+    inputs = tmp_path / "1_floorplan.inputs"
+    digest = hashlib.sha256((ROOT / "flow" / "top" / "pdn.tcl").read_bytes()).hexdigest()
+    inputs.write_text(f"{digest}  flow/top/pdn.tcl\n")
+    code, output = ir_flat(tmp_path, GRID_INPUTS=str(inputs), GRID_SCRIPT=str(other))
+    assert code == 1 and "was built from a grid script with hash" in output, output
+    code, output = ir_flat(tmp_path, GRID_INPUTS=str(tmp_path / "none.inputs"))
+    assert code == 1 and "no record of the grid script" in output, output
+
+
+@needs_layouts
+def test_ir_flat_follows_a_change_of_the_top_grid(tmp_path):
+    # Every other VDD strap on the top's M8 taken out must raise the flat
+    # figure: the check reads the top's grid, not a fixed or cached one.
+    thin = tmp_path / "thin"
+    thin.mkdir()
+    shutil.copy(TOP_DB.parent / "1_floorplan.inputs", thin / "1_floorplan.inputs")
+    environment = dict(os.environ, TOP_DB=str(TOP_DB), OUT_DB=str(thin / "7_route.odb"))
+    made = subprocess.run(["laypnr", "-exit", str(CASE / "thin_m8.tcl")], capture_output=True, text=True,
+                          env=environment, timeout=600)
+    assert made.returncode == 0 and "thin_m8:" in made.stdout, made.stdout + made.stderr
+    code, base = ir_flat(tmp_path / "base")
+    code, thinned = ir_flat(tmp_path / "work", TOP_DB=str(thin / "7_route.odb"))
+    assert worst(thinned, "VDD") > worst(base, "VDD") + 0.05, base + thinned
