@@ -45,3 +45,134 @@ foreach {grid cells pitch} $sram_grids {
 }
 
 pdngen
+
+# supply pins in segments
+# The top's sign-off takes the slice as one load, put in at the middle of
+# each of its supply pin shapes. On whole-width M6 pins that puts each pin's
+# share of the slice's current at one point, which the top reaches only over
+# the thin M6 from its nearest M7 strap. So each M6 pin is cut into segments
+# 5.4 um long, each centred on one of the top's M7 straps of its net. The
+# top's M7 straps stand 5.4 um apart a net, VDD at 3.9 um and VSS at 1.2 um
+# from the slice's west edge (flow/top/pdn.tcl places them so); that phase
+# keeps them clear of the pins' ends and puts a strap of each net across
+# every SRAM. A pin is cut at the other net's strap positions, 0.192 um wide,
+# moved clear of the M5 vias below it, and not within 3 um of its ends. A cut
+# is made only where the segments on both sides keep a via to a core M5
+# strap (0.120 um wide), which joins them to the rest of the slice's grid:
+# over an SRAM, whose own straps join nothing else, a pin stays whole.
+set pin_segment {pitch 5.4 VDD 3.9 VSS 1.2 gap 0.192 end 3.0 margin 0.040 core_strap 0.120}
+proc pin_gaps {net_name x_min x_max vias} {
+  global pin_segment
+  set pitch [dict get $pin_segment pitch]
+  set other [dict get $pin_segment [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+  set half [expr {[dict get $pin_segment gap] / 2}]
+  set margin [dict get $pin_segment margin]
+  set end [dict get $pin_segment end]
+  set gaps {}
+  for {set g $other} {$g < $x_max} {set g [expr {$g + $pitch}]} {
+    if {$g - $x_min < $end || $x_max - $g < $end} continue
+    # nearest place within 1.5 um where the gap clears every via on the pin
+    set placed ""
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15} {
+      set c [expr {$g + 0.1 * $step}]
+      set clear 1
+      foreach via $vias {
+        if {$c + $half + $margin > [lindex $via 0] && $c - $half - $margin < [lindex $via 1]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set placed $c
+        break
+      }
+    }
+    if {$placed eq ""} {
+      error "pdn: no room for a $net_name pin gap near x = $g um"
+    }
+    lappend gaps $placed
+  }
+  return $gaps
+}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set m6 [$tech findLayer M6]
+set segments 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  set pins {}
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        # via boxes on M6, by the pin row they sit in
+        set via [$wire getBlockVia]
+        if {$via eq "NULL" || $via eq ""} {
+          set via [$wire getTechVia]
+          set top [$via getTopLayer]
+        } else {
+          set top [$via getTopLayer]
+        }
+        if {$top ne $m6} continue
+        lappend vias [list [um [$wire xMin]] [um [$wire xMax]] [$wire yMin] [$wire yMax]]
+      } elseif {[$wire getTechLayer] eq $m6} {
+        lappend pins [list $swire $wire [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] [$wire getWireShapeType]]
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "pdn: no M6 $net_name pins to cut"
+  }
+  set boxes {}
+  foreach pin $pins {
+    lassign $pin swire wire x1 y1 x2 y2 shape
+    set row {}
+    foreach via $vias {
+      if {[lindex $via 2] < $y2 && [lindex $via 3] > $y1} {
+        lappend row $via
+      }
+    }
+    set edges [list [um $x1]]
+    set core_vias {}
+    foreach via $row {
+      if {abs([lindex $via 1] - [lindex $via 0] - [dict get $pin_segment core_strap]) < 0.001} {
+        lappend core_vias [lindex $via 0]
+      }
+    }
+    set start [um $x1]
+    foreach g [pin_gaps $net_name [um $x1] [um $x2] $row] {
+      set left 0
+      set right 0
+      foreach x $core_vias {
+        if {$x > $start && $x < $g} { set left 1 }
+      }
+      set next [expr {$g + [dict get $pin_segment pitch]}]
+      foreach x $core_vias {
+        if {$x > $g && $x < min($next, [um $x2])} { set right 1 }
+      }
+      if {!$left || !$right} continue
+      lappend edges [expr {$g - [dict get $pin_segment gap] / 2}] [expr {$g + [dict get $pin_segment gap] / 2}]
+      set start $g
+    }
+    lappend edges [um $x2]
+    odb::dbSBox_destroy $wire
+    foreach {a b} $edges {
+      set box [list [dbu $a] $y1 [dbu $b] $y2]
+      odb::dbSBox_create $swire $m6 {*}$box $shape
+      lappend boxes $box
+      incr segments
+    }
+  }
+  # the pin takes the segments in place of the whole straps
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $boxes {
+    odb::dbBox_create $bpin $m6 {*}$box
+  }
+  $bpin setPlacementStatus FIRM
+}
+puts "pdn: M6 supply pins cut into $segments segments"
