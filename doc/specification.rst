@@ -581,12 +581,80 @@ at most 293, and 475 ps inside it after the 25 ps uncertainty.
 Power
 -----
 
-VDD and VSS come from a bump array on M9 at a 40 um pitch per rail with 16 um pads, through an M9/M8 mesh and M7
-straps to each slice's M6 pins and to the spine's M2 rails. VDDPLL has its own bump straight over the PLL, straps on
-M9 and M8 down to the PLL's pins, and the VDD straps are cut there, so VDDPLL is never joined to VDD. The static IR
-limit of 2% is a sum over the levels, planned as 1.4% at the top to a slice's pins and 0.6% inside the slice. SRAM
-power for the analysis is 5 mW for each 256x128, 3 mW for the 256x64 and 1.5 mW for each 32x46; the PLL takes 6 mW
-on VDDPLL.
+VDD and VSS come from a bump array on M9 at a 40 um pitch per rail with 16 um pads, in rows 10 um + n x 20 um (VDD
+nearest the south edge, VSS nearest the north), through an M9/M8 mesh and M7 straps to each slice's M6 pins and to
+the spine's M2 rails. The PLL has two bumps of its own over it, 20 um apart on its middle row: VDDPLL, with M9 straps
+down to its M8 pins and no other connection, and VSS, whose straps continue a core VSS column across it. The core
+grid stops at the PLL on every layer, so VDDPLL is never joined to VDD. The static IR limit of 2% is a sum over the
+levels, locked as 0.6% inside the slice (from its M6 pins to its cells) and 1.4% at the top (from the bumps to the
+slices' pins); the flat analysis with the slices' own cells (``make ir-flat``) is what the cells see and is held to
+2% as well. SRAM power for the analysis is 5 mW for each 256x128, 3 mW for the 256x64 and 1.5 mW for each 32x46;
+the PLL takes 6 mW on VDDPLL.
+
+Grid sizing
+~~~~~~~~~~~
+
+The currents come from sign-off's power reports (``signoff run signoff/apg_slice.toml`` and
+``signoff/evora_apg.toml``, build/signoff/apg_slice and build/signoff/evora_apg): 424.3 mW at the top, of which
+51.44 mW is each slice (its own run), 6.0 mW the PLL on VDDPLL and 6.8 mW the spine's cells. At 0.63 V that is
+0.66 A on VDD: 81.7 mA a slice, 10.8 mA for the spine and 9.5 mA for the PLL (on VDDPLL, returning on VSS).
+Sign-off's IR check solves at 0.7 V, which gives 10% less current and a 10% larger budget in millivolts; the
+calculation below uses 0.63 V.
+
+A slice covers 130.0 x 90.7 um, so its load is J = 81.7 mA / 11,800 um2 = 6.9 uA/um2, and with one bump of each
+rail per 40 x 40 um a bump over the slices carries about 11 mA. The top's share is 1.4% of 0.63 V = 8.8 mV. M7, M8
+and M9 are 0.401 ohm a square in sign-off. Drop from a bump to a slice pin, VDD (VSS is the same grid shifted by half a
+pitch):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - grid
+     - drop
+   * - M9, along a bump column
+     - three 1.6 um strips a rail, 40 um apart, fed at the bump (points at +-6 um); a strip carries a 40 um band's
+       current (277 uA/um) over 14 um: 0.0835 ohm/um x 277 uA/um x 14\ :sup:`2`/2
+     - 2.3 mV
+   * - M8, across from the columns
+     - 1.6 um every 5.4 um a net (1.35 ohm a square over the area), from a column to the middle between two, 20 um:
+       1.35 x J x 20\ :sup:`2`/2
+     - 1.9 mV
+   * - M7, down to the pins
+     - 0.544 um every 5.4 um a net, between M8 straps 5.4 um apart: 0.737 ohm/um x 37 uA/um x 2.7\ :sup:`2`/2
+     - 0.1 mV
+   * - vias V8, V7, V6
+     - an array at every crossing; a V6 array (about 0.5 ohm) carries one pin segment's 0.2 mA
+     - 0.2 mV
+   * - sign-off's lumped slice load
+     - put in at the middle of each M6 pin segment; a strap of the net crosses each segment, at most 2.7 um from its
+       middle (segments left whole over an SRAM): 0.2 mA x 1.8 ohm
+     - 0.4 mV
+   * - total
+     -
+     - 4.9 mV, 0.78%
+
+The M9 and M8 terms are two directions of one spreading, so their sum is an upper bound. Sign-off on this grid
+(``signoff run signoff/evora_apg.toml --only ir``, build/signoff/ir_top_2, at 0.7 V) reads 0.39% on VDD, 0.46% on
+VSS and 0.52% on VDDPLL; the slice's own run (build/signoff/ir_slice_2) 0.57% and 0.56%; the flat analysis
+(``make ir-flat IR_FLAT_TOP_IR=build/signoff/ir_top_2/ir IR_FLAT_SLICE_IR=build/signoff/ir_slice_2/ir``) 1.74% on
+VDD and 1.63% on VSS, both at a delay-line register file, whose concentrated load the lumped sign-off model does not
+show (runs/top-ir.rst). The grid before this sizing had M8 every 20 um a net
+(5.0 ohm a square: 6.9 mV), M7 every 10.8 um a net between M8 straps 20 um apart (2.8 mV), and whole-width M6 pins,
+so that sign-off put each pin's 4.8 mA in at its middle, up to 5.4 um of thin M6 from the nearest strap (about
+16 mV): about 28 mV, as sign-off's 31.3 mV at 0.7 V showed.
+
+The slice's pins are therefore cut into segments (``flow/slice/pdn.tcl``): each M6 supply pin is cut about every
+5.4 um at the other net's strap positions, so that each segment is centred on a top M7 strap of its own net (VDD at
+3.9 um + n x 5.4 um from the slice's west edge, VSS at 1.2 um + n x 5.4 um; the slices stand 26 pitches apart, so one
+phase serves all). A cut is made only where both sides keep a via to a core M5 strap, so over an SRAM a pin stays
+whole; that gives 450 segments a slice. The same phase puts a strap of each net across each delay-line register
+file (6.1 um wide, 8.1 mW each in sign-off, 12.9 mA), the densest load in the slice. The slice's own drop is unchanged by the cuts
+(0.57% VDD, 0.56% VSS). ``flow/top/pdn.tcl`` checks that every segment is crossed by an M7 strap of its net.
+
+The PLL's three VDDPLL and three VSS pins are M8 stripes 39 um long with its load at their middles. Its VDDPLL bump's
+nearest strip is 3.3 um from there, its VSS bump's 3.9 um (M8 1.6 um wide: 0.25 ohm/um), so each of the three
+stripes drops about 3.2 mA x 0.9 ohm, 2.9 mV (0.46%) on VDDPLL and 3.1 mV on VSS before the shares of the far strips.
 
 Test
 ----

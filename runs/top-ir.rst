@@ -1,0 +1,104 @@
+Top static IR: grid sizing, slice pin segments and the PLL's own bumps
+======================================================================
+
+Failing lines
+-------------
+
+The top's whole sign-off run (``build/signoff/evora_apg``, routed top of 2ddf470) and the flat check on the same
+layouts (``make ir-flat``) read:
+
+.. code-block:: text
+
+   fail drop/VDD: 4.48 % at gen_slice[3].u_slice (limit 1.4 since the locked split, 2 then)
+   fail drop/VSS: 4.27 % at u_pll
+   FAIL VDD worst 3.516 % ... at gen_slice[4].u_slice/u_cmp.u_delay1.u_rf
+   FAIL VSS worst 4.811 % ... at u_pll (3.96 % in the slices)
+
+A trial top whose grid script had M7 straps every 5.4 um and M8 straps every 10 um a net gave the same flat
+voltages to the last digit (the same sha256 of both voltage files).
+
+Causes
+------
+
+The flat check was not at fault. The trial's layout was built with make run in the main tree: its floorplan
+stage's record (``1_floorplan.inputs``) holds the hash of the main tree's ``flow/top/pdn.tcl``, its logs read the
+main tree's views, and its routed DEF has the same supply shapes on every layer, M7 to M9, as the main build. The
+trial's own grid script was never run, so the same layout gave the same figures. The flat check now refuses a top
+whose floorplan record names another grid script than the project's (``GRID_INPUTS``, ``GRID_SCRIPT``), refuses a
+top sign-off IR run whose sources lie off the layout's bumps, and prints the supply wiring above M6 that it
+analysed. ``tests/test_ir_flat.py`` shows the first refusal and that taking every other VDD strap off the top's
+M8 (``tests/cases/ir_flat/thin_m8.tcl``) raises the flat figure.
+
+Sign-off's ``ir/VDD.current.csv`` showed where the top's 31.3 mV went: sign-off puts a slice's load in at the middle
+of each of its 17 M6 pins a net, 4.3 mA each at 0.7 V, and for gen_slice[3] that point lay 3.4 um of 0.288 um M6
+(4.5 ohm) from the nearest VDD strap, which carried 3.1 mA of it (about 14 mV). The rest was the mesh: M8 every
+20 um a net and M7 every 10.8 um. The PLL's 6 mW returned on VSS through one strap 10 um from its pins' middle,
+fed from bumps left out around the PLL. In the flat check the delay-line register files (8.1 mW each, 6.1 um wide)
+are the slices' worst points.
+
+Fix
+---
+
+The calculation is in the specification (Power, Grid sizing). ``flow/top/pdn.tcl``: M7 every 5.4 um a net (was
+10.8) in the slices' phase, M8 1.6 um every 5.4 um a net (was 20), bump rows at 10 um + n x 20 um so that each die
+edge has a row 10 um away, and two bumps of the PLL's own over it, 20 um apart: VDDPLL with three strips and no other
+connection, VSS with three strips that continue a core VSS column across it. ``flow/slice/pdn.tcl``: the slice's M6
+supply pins are cut into segments centred on the top's M7 straps of their net (450 segments, 17 whole pins a net
+before), where a cut leaves both sides joined to a core M5 strap. M9 strips 3.2 um apart were tried and dropped by
+the grid builder, so M9 stays three 1.6 um strips a bump.
+
+Runs
+----
+
+The slice: ``make route-slice slice-views slice-gds`` (setup +43.3 ps, hold +13.2 ps, no router violation), then
+``signoff run signoff/apg_slice.toml --only ir --out build/signoff/ir_slice_2 -j 2`` and ``--only grid,lvs,drc
+--out build/signoff/grid_slice_2``. The top: ``make route-top top-gds top-power-sources`` (setup +21.4 ps, hold
++18.2 ps, no slew or capacitance violation, no router violation), then ``signoff run signoff/evora_apg.toml --only
+ir --out build/signoff/ir_top_2 -j 2``, and ``make ir-flat IR_FLAT_TOP_IR=build/signoff/ir_top_2/ir
+IR_FLAT_SLICE_IR=build/signoff/ir_slice_2/ir``. An intermediate top (M7 every 10.8 um, whole-width register-file
+coverage by one strap a net, the old bump rows) read flat VDD 1.94% and VSS 3.11% against the first sign-off run's
+sources; that run's layout was replaced before its sign-off finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (2ddf470)
+     - after (this class)
+     - limit
+   * - slice sign-off VDD / VSS
+     - 0.57 / 0.56 %
+     - 0.57 / 0.56 %
+     - 0.6 %
+   * - top sign-off VDD
+     - 4.48 %
+     - 0.39 %
+     - 1.4 %
+   * - top sign-off VSS
+     - 4.27 %
+     - 0.46 %
+     - 1.4 %
+   * - top sign-off VDDPLL
+     - 0.17 %
+     - 0.52 %
+     - 1.4 %
+   * - flat VDD (slices / spine)
+     - 3.52 / 1.68 %
+     - 1.74 / 0.76 %
+     - 2 %
+   * - flat VSS (slices / spine)
+     - 3.96 / 4.81 % (the spine's at u_pll)
+     - 1.63 / 0.86 % (the spine's at u_pll)
+     - 2 %
+   * - top setup / hold (build/top/7_route.rpt)
+     - +20.6 / +15.6 ps
+     - +21.4 / +18.2 ps
+     -
+
+The flat figures are worst at the delay-line register files in every slice (VDD 12.2 mV, VSS 11.4 mV, of which the
+slice alone has about 4 mV), and the top's sign-off, which spreads each slice's load over its pin segments, does not
+see that concentration: the flat VDD figure (1.74%) is the one with the least margin. Top setup and hold are the
+flow's routed-stage report, not sign-off's; the top's lvs and grid pass on this layout (``signoff run
+signoff/evora_apg.toml --only grid,lvs,drc --out build/signoff/grid_top_2 -j 2``), and the slice's grid, lvs and drc
+pass (``build/signoff/grid_slice_2``). ``tests/test_ir_flat.py`` passes (5 tests) against these runs, with
+``IR_FLAT_TOP_IR`` and ``IR_FLAT_SLICE_IR`` set to them.
