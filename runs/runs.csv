@@ -13,3 +13,5 @@ top-shift-slew,evora_apg,route,7.5,0.0,17.5,,0,2451.6,,make route-top (commit f0
 top-m9-strips,evora_apg,gds,20.6,0.0,15.6,,0,2442.7,,make route-top top-gds (commit 2b0d933)
 ci-2ddf470,apg_slice,gds,36.2,0.0,11.9,0,0,2102.7,62.9,make ci (clean checkout)
 ci-2ddf470,evora_apg,route,20.6,0.0,15.6,,0,2442.7,,make ci (clean checkout)
+top-ir,apg_slice,gds,43.3,0.0,13.2,,0,2102.9,62.9,make route-slice slice-views slice-gds (M6 pins in segments)
+top-ir,evora_apg,gds,21.4,0.0,18.2,,0,2471.0,,make route-top top-gds top-power-sources (grid of runs/top-ir.rst)
