@@ -27,7 +27,9 @@ trial's own grid script was never run, so the same layout gave the same figures.
 whose floorplan record names another grid script than the project's (``GRID_INPUTS``, ``GRID_SCRIPT``), refuses a
 top sign-off IR run whose sources lie off the layout's bumps, and prints the supply wiring above M6 that it
 analysed. ``tests/test_ir_flat.py`` shows the first refusal and that taking every other VDD strap off the top's
-M8 (``tests/cases/ir_flat/thin_m8.tcl``) raises the flat figure.
+M8 (``tests/cases/ir_flat/thin_m8.tcl``) raises the flat figure: on the final layout below, 25 of its 50 VDD M8
+straps taken out raised flat VDD from 1.737% to 2.181% (``laypnr -exit scripts/ir_flat.tcl`` with ``NETS=VDD`` and
+``TOP_DB`` the thinned copy, against build/signoff/ir_top_2).
 
 Sign-off's ``ir/VDD.current.csv`` showed where the top's 31.3 mV went: sign-off puts a slice's load in at the middle
 of each of its 17 M6 pins a net, 4.3 mA each at 0.7 V, and for gen_slice[3] that point lay 3.4 um of 0.288 um M6
