@@ -104,3 +104,10 @@ flow's routed-stage report, not sign-off's; the top's lvs and grid pass on this 
 signoff/evora_apg.toml --only grid,lvs,drc --out build/signoff/grid_top_2 -j 2``), and the slice's grid, lvs and drc
 pass (``build/signoff/grid_slice_2``). ``tests/test_ir_flat.py`` passes (5 tests) against these runs, with
 ``IR_FLAT_TOP_IR`` and ``IR_FLAT_SLICE_IR`` set to them.
+
+The top's drc was not finished: the same run had drawn 37 of its 540 windows when it was stopped (at -j 2 it would
+have taken hours). In those windows it found the rules of the previous whole run (build/signoff/evora_apg, same
+windows) and two M3.A.1 markers of 18 x 24 nm in the spine's signal routing, which that run did not have. Of the
+rules that stock blocks break too and that are not judged, V7.M8.AUX.2 rose from 6,910 to 44,845 markers and
+V6.M7.AUX.2 from 4,056 to 8,536, with the number of M7/M8 crossings. Whether the M3.A.1 markers are judged, or are
+cut by the window edges, a whole drc run has to tell.
