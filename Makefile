@@ -19,6 +19,10 @@ include mk/gatesim.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
+# --record after a change that moves the main figures (the run then writes
+# runs/signoff.csv, to be committed), --release for a release
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 
 # model, views and benches
 model-test:
@@ -55,7 +59,7 @@ gate-top: route-top
 
 # the flow at full size, with the project's own checks
 ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-slice gate-slice reset-sim-slice route-top \
-  gate-top equiv-top reset-sim-top channels-top clock-flat
+  gate-top equiv-top reset-sim-top channels-top vt-top clock-flat
 
 # what every landing runs; the top's scan shift, the longest check, comes last
 ci: lock fn-slice fn-top ci-flow early-slice early-top test scan-sim-top
@@ -65,12 +69,12 @@ ci: lock fn-slice fn-top ci-flow early-slice early-top test scan-sim-top
 # slice's run), and the project's own checks across the levels. Every step
 # runs even when one before it fails; the target fails if any did.
 signoff-slice: route-slice slice-views slice-gds
-	$(SIGNOFF) run signoff/apg_slice.toml -j 8 --out $(SIGNOFF_OUT)/apg_slice
+	$(SIGNOFF) run signoff/apg_slice.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/apg_slice
 
 signoff-top: route-top top-gds
-	$(SIGNOFF) run signoff/evora_apg.toml -j 8 --out $(SIGNOFF_OUT)/evora_apg
+	$(SIGNOFF) run signoff/evora_apg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/evora_apg
 
-own-checks: checks-slice scan-sim-slice equiv-slice reset-sim-slice equiv-top reset-sim-top channels-top clock-flat ir-flat \
+own-checks: checks-slice scan-sim-slice equiv-slice reset-sim-slice equiv-top reset-sim-top channels-top vt-top clock-flat ir-flat \
   budgets scan-sim-top
 
 signoff:

@@ -3,7 +3,12 @@
 CHECKS_BUILD := build/checks
 CHECKS_THREADS ?= 4
 
-.PHONY: channels-top clock-flat clock-flat-ss clock-flat-ff
+.PHONY: channels-top vt-top clock-flat clock-flat-ss clock-flat-ff
+
+# SLVT share of the top's own cells (the slices count in vt-slice)
+vt-top: $(TOP_BUILD)/final.def
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/vt_share.py --def $< --limit 25 | tee $(CHECKS_BUILD)/vt_top.log
 
 channels-top: build/top/7_route.def build/slice/apg_slice.lef
 	@mkdir -p $(CHECKS_BUILD)
