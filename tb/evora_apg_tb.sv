@@ -2048,6 +2048,11 @@ module evora_apg_tb;
   //   way, and bits 3:0 of DUT_FAILED come from other compares.
   // - ISSUE_COUNT's saturation removed ('issue_count != '1'). The count would wrap to 0 after 2^32 issued
   //   instructions, 3.6 s at 1.2 GHz; it is read-only and cleared at each start, so no short run reaches it.
+  // - The first flop of a column's idle synchronizer never reset (apg_rst_sync meta_q). The clamp still
+  //   asserts at once (the output flop is cleared), and may release one pclk edge early. In functional mode
+  //   it releases only once the column's slices have left reset with idle outputs, and no START can reach
+  //   them that soon, so the pins show the idle vector either way (the RTL asserts exactly that at every
+  //   release, gen_release_check); in test mode the clamp is held by test_mode itself.
 
   // ------------------------------------------------------------------
   // PLL pins: every CFG bit the PLL sampled, and the bits without a function in the PLL
@@ -2383,7 +2388,11 @@ module evora_apg_tb;
       @(negedge axi_clk);
       while (train.size() > refused && axi_finished.exists(train[refused]) && first_ok < 0) begin
         axi_wait(train[refused], resp, data);
-        if (resp === SLVERR) begin
+        if (resp === SLVERR && acyc - axi_sent_at[train[refused]] > 12) begin
+          // a refusal comes at once; a late SLVERR is a request taken and never answered (the timeout)
+          fail_check($sformatf("%s: request %0d timed out after the reset", what, refused));
+          first_ok = refused;
+        end else if (resp === SLVERR) begin
           refused = refused + 1;
         end else begin
           first_ok = refused;
