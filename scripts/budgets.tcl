@@ -249,7 +249,7 @@ proc split_command {arguments} {
   set ends {}
   for {set index 0} {$index < [llength $arguments]} {incr index} {
     set word [lindex $arguments $index]
-    if {$word in {-from -to -through -name -period -waveform -filter -lib_cell -pin}} {
+    if {$word in {-from -to -through -name -period -waveform -filter -lib_cell -pin -source -master_clock -divide_by -multiply_by}} {
       incr index
       lappend ends $word [lindex $arguments $index]
     } elseif {[string match -* $word] && ![string is double -strict $word]} {
@@ -400,13 +400,17 @@ set replaced 0
 set carried {}
 
 # clocks: the top's clock at each copy's clock pin
+# A generated clock on a slice output (the forwarded phy_clk) is, flat, the
+# top's clock that reaches that pin from the copy's tree; it has no period
+# of its own to compare.
 foreach command $slice_commands {
-  if {[lindex $command 0] ne "create_clock"} continue
+  if {[lindex $command 0] ni {create_clock create_generated_clock}} continue
   lassign [split_command [lrange $command 1 end]] options value objects ends
   set name [dict get $ends -name]
-  set period [dict get $ends -period]
+  set generated [expr {[lindex $command 0] eq "create_generated_clock"}]
+  set period [expr {$generated ? "" : [dict get $ends -period]}]
   foreach slice $slices {
-    set pins [slice_objects $slice [lindex $objects 0]]
+    set pins [slice_objects $slice [lindex $objects end]]
     set clocks [get_property [lindex $pins 0] clocks]
     if {[llength $pins] != 1 || [llength $clocks] != 1} {
       fail "slice clock $name: [llength $clocks] top clocks at [get_full_name [lindex $pins 0]]"
@@ -414,19 +418,21 @@ foreach command $slice_commands {
     }
     set top_clock [get_name [lindex $clocks 0]]
     set top_period [get_property [lindex $clocks 0] period]
-    if {abs($top_period - $period) > 0.001} {
+    if {!$generated && abs($top_period - $period) > 0.001} {
       fail "slice clock $name has period $period, the top's $top_clock at [get_full_name $pins] [ps $top_period]"
     }
     dict set slice_clocks $slice $name $top_clock
   }
-  lappend carried "clock $name is the top's [dict get $slice_clocks [lindex $slices 0] $name]"
+  if {[dict exists $slice_clocks [lindex $slices 0] $name]} {
+    lappend carried "clock $name is the top's [dict get $slice_clocks [lindex $slices 0] $name]"
+  }
 }
 
 foreach command $slice_commands {
   set name [lindex $command 0]
   lassign [split_command [lrange $command 1 end]] options value objects ends
   switch $name {
-    create_clock - set_propagated_clock {
+    create_clock - create_generated_clock - set_propagated_clock {
     }
     set_input_delay - set_output_delay - set_driving_cell - set_load - set_input_transition {
       incr replaced

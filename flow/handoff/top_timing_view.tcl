@@ -23,19 +23,18 @@ foreach lib [concat [cell_libs $library] $macro_libs [list $project_dir/views/ap
 }
 read_db $top_dir/7_route.odb
 
-# The constraints come without set_driving_cell, whose delay would enter
-# every arc of the model; port budgets count from the built tree.
+# The constraints are read as they stand: with timing_views set, they leave
+# out set_driving_cell, whose delay would enter every arc of the model. Port
+# budgets count from the built tree.
 set in [open $sdc_file]
-set lines [split [read $in] "\n"]
+set text [read $in]
 close $in
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-puts "[file tail $sdc_file]: [expr {[llength $lines] - [llength $kept]}] set_driving_cell line(s) left out"
-set view_sdc [file rootname $out_file].sdc
-set out [open $view_sdc w]
-puts -nonewline $out [join $kept "\n"]
-close $out
+if {![regexp {if \{!\[info exists ::timing_views\] \|\| !\$::timing_views\}} $text]} {
+  error "[file tail $sdc_file] has no guard on ::timing_views around set_driving_cell"
+}
+set ::timing_views 1
 set ::clock_tree_built 1
-read_sdc $view_sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $top_dir/7_route.spef
 
