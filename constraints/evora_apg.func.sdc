@@ -36,7 +36,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing models for the hand-off are written with timing_views set,
+# and so without a driving cell, whose delay would otherwise enter every arc.
+if {![info exists ::timing_views] || !$::timing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [get_ports -filter "direction == output" phy_*]
 set_load 10 [get_ports -filter "direction == output" {fail_* s_axi_* scan_out* pclk_out}]
 

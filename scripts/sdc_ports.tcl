@@ -164,6 +164,11 @@ foreach command $commands {
         note $port driver [dict get $options -lib_cell]
       }
     }
+    set_input_transition {
+      foreach port $objects {
+        note $port driver "transition $value"
+      }
+    }
     set_case_analysis {
       foreach port $objects {
         note $port case $value

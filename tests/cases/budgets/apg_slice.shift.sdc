@@ -1,4 +1,4 @@
-# apg_slice in scan shift mode: tclk on the pclk port (times in ps, loads in fF)
+# apg_slice in scan shift mode, with the forwarded clock timed as data (a bad case for the budget test)
 
 # clock
 create_clock -name tclk -period 10000 [get_ports pclk]
@@ -20,23 +20,53 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # port drive and load
-# The timing views of the slice are written with timing_views set, and so
-# without a driving cell, whose delay would otherwise enter every arc.
+# As in functional mode: the top's transitions at the slice's first cells,
+# measured flat at the slow corner with about 20% in hand, and its loads with
+# about 10%. The top drives and loads these pins in this mode as in the other.
 if {![info exists ::timing_views] || !$::timing_views} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports pclk]
+  set_input_transition 120 [get_ports rst_n]
+  set_input_transition 70 [get_ports phy_dq_in*]
+  set_input_transition 140 [get_ports -filter "direction == input" cfg_*]
+  set_input_transition 105 [get_ports fail_ready]
+  set_input_transition 160 [get_ports -filter "direction == input" ctl_*]
+  set_input_transition 50 [get_ports {test_mode scan_en}]
+  set_input_transition 150 [get_ports scan_in*]
 }
-# The specification asks 10 fF on every output in this mode, PHY ones too.
-set_load 10 [all_outputs]
+set_load 10 [get_ports -filter "direction == output" {phy_* cfg_* ctl_*}]
+set_load 13 [get_ports -filter "direction == output" fail_*]
+set_load 16 [get_ports -filter "direction == output" scan_out*]
 
 # port budgets
-# Every port takes 40% of the tclk period, as the tester drives and samples
-# them all at 100 MHz in this mode. ctl_phy_idle is one of them: in test
-# mode the spine drives it from rst_n, which the tester times to tclk.
+# The tester drives and samples the top's ports at 40% of the tclk period
+# (4000 ps from the top's mean arrival). A slice port sees that plus the
+# top's path between the port and the slice pin, and the copy's offset from
+# the top's mean, as measured flat over the eight copies at both corners
+# (make budgets):
+#   scan_in: the top's wires from the west edge to the far copies, up to
+#       4705.6 ps; the slice gives 5000.
+#   scan_out: the top's wires and buffers from a far copy to the west edge,
+#       up to 6532.6 ps; the slice gives 7000 and keeps 2975 ps, where its
+#       last scan flop and output buffer take about 200.
+#   PHY inputs: the tester's 4000 and the top's port buffer and padding, up
+#       to 4161.2 ps; the slice gives 4500. min = 0 + 15 - C = -25 as in
+#       functional mode (the measured earliest is -14.3 ps at the fast
+#       corner), with C = 40 the alignment of the copy's mean.
+# The spine drives and reads the other ports (rst_n, cfg_*, fail_*, ctl_*)
+# from registers on tclk, up to 430.3 ps outside; they keep 4000. In test
+# mode the spine holds ctl_phy_idle at 1; the slice alone does not rely on
+# that.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival tclk]
-set inputs [get_ports -filter "direction == input" {rst_n phy_* cfg_* fail_* ctl_* scan_in*}]
+set inputs [get_ports -filter "direction == input" {rst_n cfg_* fail_* ctl_*}]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+set_input_delay {*}$outside -max 4500 [get_ports phy_dq_in*]
+set_input_delay {*}$outside -min -25 [get_ports phy_dq_in*]
+set_input_delay {*}$outside -max 5000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 7000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
