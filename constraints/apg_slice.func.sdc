@@ -33,22 +33,26 @@ set_case_analysis 0 [get_ports scan_en]
 # enter every arc. pclk comes from a column tap of the top's tree, stronger
 # than the BUFx4 given here. Every other input gets the transition that the
 # top delivers at the slice's first cells, as measured flat over the eight
-# copies at the slow corner (make budgets), with about 20% in hand: the top
-# drives these pins with its repair's small buffers and inverters over its
+# copies at the slow corner (make budgets, the worst of two top layouts),
+# with margin (the budget table gives each figure): the top drives these pins with its repair's small buffers and inverters over its
 # wires, not with a BUFx4 beside the pin.
 if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports pclk]
   set_input_transition 120 [get_ports rst_n]
-  set_input_transition 70 [get_ports phy_dq_in*]
-  set_input_transition 140 [get_ports -filter "direction == input" cfg_*]
-  set_input_transition 105 [get_ports fail_ready]
+  set_input_transition 90 [get_ports phy_dq_in*]
+  set_input_transition 160 [get_ports -filter "direction == input" cfg_*]
+  set_input_transition 150 [get_ports fail_ready]
   set_input_transition 160 [get_ports -filter "direction == input" ctl_*]
   set_input_transition 50 [get_ports {test_mode scan_en}]
   set_input_transition 150 [get_ports scan_in*]
 }
-# Loads as the top presents them, measured flat with about 10% in hand.
+# Loads as the top presents them, measured flat with margin, but for fail_*:
+# the top's wire there measured up to 15.0 fF, and 14 fF or more breaks the
+# slew limit at the slice's hold buffers before its outputs, so 13 fF stays
+# and the flat check lists the miss.
 set_load 4 [get_ports -filter "direction == output" phy_*]
-set_load 10 [get_ports -filter "direction == output" {cfg_* ctl_*}]
+set_load 12 [get_ports -filter "direction == output" cfg_*]
+set_load 10 [get_ports -filter "direction == output" ctl_*]
 set_load 13 [get_ports -filter "direction == output" fail_*]
 set_load 16 [get_ports -filter "direction == output" scan_out*]
 
@@ -71,8 +75,8 @@ set outside [at_mean_arrival pclk]
 # PHY, outer edge
 # Only the top's port buffer, its wire and its hold padding lie between the
 # slice pin and the top port. They and the copy's offset from the top's mean
-# take up to 148.4 ps over the top's 290 (438.4 measured), so max = 480 keeps
-# about 40 ps in hand. min = 0 + 15 - C = -25 (the buffer's fast delay less
+# took up to 148.4 and 176.4 ps over the top's 290 on two top layouts (466.4
+# measured), so max = 480. min = 0 + 15 - C = -25 (the buffer's fast delay less
 # the alignment; the measured earliest is -6.5 ps at the fast corner). The
 # slice keeps 833 - 25 - 480 = 328 ps behind the pin, where its input
 # registers stand.
@@ -88,22 +92,30 @@ set_output_delay {*}$outside -min -25 $phy_out
 # registers, up to about 60 um apart in either orientation. The spine's side
 # gets 40% of the period: its clock-to-output (about 100 ps), wire and
 # buffers fit in 333 - C = 293 ps, and the slice keeps 833 - 25 - 333 = 475
-# ps. Two groups take more outside, as measured:
+# ps. Three groups take more outside, as measured:
 #   cfg inputs: the top's column register drives the bus through its
 #       repair's buffers, up to 418.1 ps; the slice gives 460 and keeps 348.
+#   ctl_start, ctl_stop: up to 336.2 ps through the top's inverters; the
+#       slice gives 380 and keeps 428.
 #   fail_ready: the fail merge's arbitration decides it from the slices'
-#       fail_valid in the same cycle, so it leaves the merge after this
-#       slice's own fail_valid path and the merge logic, up to 573.1 ps;
-#       the slice gives 610 and keeps 198 ps for it.
+#       fail_valid in the same cycle, so it leaves the merge after a slice's
+#       fail_valid path and the merge logic. fail_valid therefore has 450
+#       outside (it leaves the slice by 358), and fail_ready 540, the slice
+#       keeping 268 for the ready's fanout to its fail-data enables. The top
+#       measured 573.1 and 630.7 ps on two layouts, so this budget does not
+#       hold yet; it needs the ready registered, and is a listed miss.
 # For hold, inputs change no earlier than the spine register's fast
 # clock-to-output (about 45 ps) less C, so min 0 is safe. Outputs must hold
 # until the spine register's hold (about 10 ps at the fast corner) less the
 # fastest top wire (15 ps) plus C, that is 35 ps after the slice's edge.
-set spine_in [get_ports {rst_n ctl_start ctl_stop ctl_slice_id*}]
+set spine_in [get_ports {rst_n ctl_slice_id*}]
+set ctl_in [get_ports {ctl_start ctl_stop}]
 set spine_out [get_ports {cfg_rsp cfg_rsp_err cfg_rsp_rdata* fail_valid fail_data* ctl_busy ctl_fail}]
 set cfg_in [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set_input_delay {*}$outside -max 333.333 $spine_in
 set_input_delay {*}$outside -min 0 $spine_in
+set_input_delay {*}$outside -max 380 $ctl_in
+set_input_delay {*}$outside -min 0 $ctl_in
 set_input_delay {*}$outside -max 460 $cfg_in
 set_input_delay {*}$outside -min 0 $cfg_in
 set_input_delay {*}$outside -max 540 [get_ports fail_ready]

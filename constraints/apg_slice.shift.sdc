@@ -26,19 +26,21 @@ set_case_analysis 1 [get_ports scan_en]
 
 # port drive and load
 # As in functional mode: the top's transitions at the slice's first cells,
-# measured flat at the slow corner with about 20% in hand, and its loads with
-# about 10%. The top drives and loads these pins in this mode as in the other.
+# measured flat at the slow corner, and its loads, each with margin but for
+# fail_* (see the functional constraints). The top drives and loads these
+# pins in this mode as in the other.
 if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports pclk]
   set_input_transition 120 [get_ports rst_n]
-  set_input_transition 70 [get_ports phy_dq_in*]
-  set_input_transition 140 [get_ports -filter "direction == input" cfg_*]
-  set_input_transition 105 [get_ports fail_ready]
+  set_input_transition 90 [get_ports phy_dq_in*]
+  set_input_transition 160 [get_ports -filter "direction == input" cfg_*]
+  set_input_transition 150 [get_ports fail_ready]
   set_input_transition 160 [get_ports -filter "direction == input" ctl_*]
   set_input_transition 50 [get_ports {test_mode scan_en}]
   set_input_transition 150 [get_ports scan_in*]
 }
-set_load 10 [get_ports -filter "direction == output" {phy_* cfg_* ctl_*}]
+set_load 10 [get_ports -filter "direction == output" {phy_* ctl_*}]
+set_load 12 [get_ports -filter "direction == output" cfg_*]
 set_load 13 [get_ports -filter "direction == output" fail_*]
 set_load 16 [get_ports -filter "direction == output" scan_out*]
 
@@ -49,7 +51,7 @@ set_load 16 [get_ports -filter "direction == output" scan_out*]
 # the top's mean, as measured flat over the eight copies at both corners
 # (make budgets):
 #   scan_in: the top's wires from the west edge to the far copies, up to
-#       4705.6 ps; the slice gives 5000.
+#       5088.6 ps on two top layouts; the slice gives 5500.
 #   scan_out: the top's wires and buffers from a far copy to the west edge,
 #       up to 6532.6 ps; the slice gives 7000 and keeps 2975 ps, where its
 #       last scan flop and output buffer take about 200.
@@ -59,8 +61,8 @@ set_load 16 [get_ports -filter "direction == output" scan_out*]
 #       corner), with C = 40 the alignment of the copy's mean.
 # The spine drives and reads the other ports (rst_n, cfg_*, fail_*, ctl_*)
 # from registers on tclk, up to 430.3 ps outside; they keep 4000. In test
-# mode the spine holds ctl_phy_idle at 1; the slice alone does not rely on
-# that.
+# mode the spine holds ctl_phy_idle at 1 and the PHY outputs are clamped, so
+# flat they are constant; the slice alone does not rely on that.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival tclk]
 set inputs [get_ports -filter "direction == input" {rst_n cfg_* fail_* ctl_*}]
@@ -72,7 +74,7 @@ set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 set_input_delay {*}$outside -max 4500 [get_ports phy_dq_in*]
 set_input_delay {*}$outside -min -25 [get_ports phy_dq_in*]
-set_input_delay {*}$outside -max 5000 [get_ports scan_in*]
+set_input_delay {*}$outside -max 5500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 7000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

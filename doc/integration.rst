@@ -218,21 +218,18 @@ from ``constraints/apg_slice.budgets.csv``, which is the one source of the figur
 slice's SDC of each mode to it, and ``make budgets`` holds every slice copy's port paths in the flat timing (both
 levels' parasitics, both modes, SS and FF) to it. A port's outside figure is its latest or earliest arrival at the
 slice's first cell behind the pin, or the setup or hold requirement at its last cell before the pin, less that copy's
-mean clock arrival; the margin is the budget less that figure (for a min, the figure less the budget). A driver is
-held as the slew at the first cells behind an input, against the slew that the driving cell gives the slice alone. A
-negative margin means the top uses more than the slice was given.
+mean clock arrival; the margin is the budget less that figure (for a min, the figure less the budget). A driver (a
+driving cell or an input transition) is held as the slew at the first cells behind an input, against the slew that
+it gives the slice alone. A negative margin means the top uses more than the slice was given.
 
 .. include:: budgets.rst
 
-The run behind the margins found that the top does not keep to several of the slice's functional budgets at SS,
-while flat timing across both levels meets setup and hold. The slice's paths behind those pins are short, so the
-excess is absorbed inside it. The largest misses are the PHY inputs, where the top's hold buffers between the PHY
-port and the slice pin take most of the excess, and the fail link (``fail_ready`` in, ``fail_valid`` out), which
-runs through logic of the fail merge before it reaches a column register. The top also drives the slice's inputs
-with slower transitions than the BUFx4 cell of the budgets gives. In shift mode the slice's budgets equal the top's
-4,000 ps, so the top's wires from a port to a far slice exceed them. The causes are in ``runs/budgets.rst``. Until the budgets are derived again, the
-slice's own run does not cover what the chip puts outside it, and the flat check (``make clock-flat``) is the one
-that does.
+The budgets are derived again from the top's paths as measured flat (``runs/budgets.rst`` gives the runs before
+and after). Where the top's path is what it must be (the PHY ports' buffers and padding, the column registers'
+buses, the far copies' scan wires in shift mode) the slice's budget is that path with a margin, and the driver is
+the transition that the top really delivers. One budget does not hold yet: ``fail_ready``, which the fail merge
+decides from the slices' ``fail_valid`` in the same cycle, arrives later than the slice can take and still close;
+flat timing across both levels meets on it. It stays a listed miss until the ready is registered.
 
 Reset and mode changes
 ----------------------

@@ -599,39 +599,45 @@ Partition budgets
 The slice's port budgets come from the top's and hold in both orientations, because mirroring changes no distance
 from a slice pin to its port or to its spine register. Where the top's path is what it must be, the slice's budget
 is the top's path as measured flat over all eight copies (four north R0, four south MX) at SS and FF by ``make
-budgets``, plus a stated margin. The figures below are from that check on the layouts of commit 66e1549 (build folder
-``build/checks/budgets``; ``runs/budgets.rst``). ``constraints/apg_slice.budgets.csv`` holds every figure with its
-derivation, the slice's SDC of both modes follow it (``make budgets-sdc``), and ``doc/budgets.rst`` lists it with
-the last margins.
+budgets``, plus a stated margin. The measured figures are the worst of two top layouts (``runs/budgets.rst`` names
+the runs). ``constraints/apg_slice.budgets.csv`` holds every figure with its derivation, the slice's SDC of both
+modes follow it (``make budgets-sdc``), and ``doc/budgets.rst`` lists it with the last margins.
 
 - Alignment. The slice's mean clock arrival may lie up to 40 ps (C) either side of the top's mean; the copies were
   measured at -6.3 to +18.6 ps.
 - PHY ports. Only the top's port buffer, its wire and its hold padding lie between a slice pin and its port. With
-  the copy's offset they take up to 148.4 ps over the top's 290 at SS (438.4 ps outside), so a PHY input has 480 ps
-  outside it at most (about 40 ps in hand); the slice keeps 328 ps for its input registers. The minimum is
-  0 + 15 - C = -25 ps (the buffer's fast delay less the alignment; -6.5 ps measured at FF). PHY outputs keep
-  290 + 50 + C = 380 ps and -25 ps.
-- Spine edge. ``rst_n``, ``ctl_*`` and the ``cfg_*`` and ``fail_data`` outputs face spine registers in the same
-  column, so the period is split: 333 ps (40%) outside the slice, of which the top's wire and buffers take at most
-  293, and 475 ps inside it after the 25 ps uncertainty. The ``cfg_*`` inputs take 418.1 ps at the top (the
-  column register drives the bus through the repair's buffers) and get 460 ps, the slice keeping 348.
+  the copy's offset they take up to 176.4 ps over the top's 290 at SS (466.4 ps outside), so a PHY input has 480 ps
+  outside it at most; the slice keeps 328 ps for its input registers. The minimum is 0 + 15 - C = -25 ps (the
+  buffer's fast delay less the alignment; -6.5 ps measured at FF). PHY outputs keep 290 + 50 + C = 380 ps and
+  -25 ps.
+- Spine edge. ``rst_n``, ``ctl_slice_id``, ``ctl_phy_idle`` and the ``cfg_*`` and ``fail_data`` outputs face spine
+  registers in the same column, so the period is split: 333 ps (40%) outside the slice, of which the top's wire and
+  buffers take at most 293, and 475 ps inside it after the 25 ps uncertainty. Two input groups take more at the top
+  and get more: ``cfg_*`` 460 ps (418.1 measured; the column register drives the bus through the repair's buffers),
+  the slice keeping 348, and ``ctl_start`` and ``ctl_stop`` 380 ps (336.2 measured), the slice keeping 428.
 - Fail handshake. The fail merge decides ``fail_ready`` from the slices' ``fail_valid`` in the same cycle, so a
-  slice's ``fail_ready`` arrives after its own ``fail_valid`` path and the merge's logic and wire (105 ps measured).
-  The two budgets are therefore set together: ``fail_valid`` leaves the slice at most 833.3 - 25 - 450 = 358 ps after
-  its mean, and ``fail_ready`` may arrive 540 ps after it (358 + 105 + about 75 in hand), the slice keeping 268 ps for
-  the ready's fanout to its 128 fail-data enables. Before this split ``fail_valid`` left at its full 475 ps and
-  ``fail_ready`` arrived at 573.1 ps.
+  slice's ``fail_ready`` arrives after a slice's ``fail_valid`` path and the merge's logic and wire. The two budgets
+  are set together: ``fail_valid`` leaves the slice at most 833.3 - 25 - 450 = 358 ps after its mean (199 ps after
+  its register's clock, measured flat), and ``fail_ready`` may arrive 540 ps after it, the slice keeping 268 ps for
+  the ready's fanout to its 128 fail-data enables (it closes with 14.8 ps to spare). The top measured 573.1 and
+  630.7 ps on two layouts, the merge's logic and its ready tree to the slices taking 105 to 205 ps, so this budget
+  does not hold yet: the same-cycle ready needs a register in the merge or in the slice, a change of the design, and
+  stays a listed miss until then.
 - Drive and load. The top drives the slice's inputs with its repair's small buffers and inverters over its wires,
   not with a BUFx4 beside the pin, so each input group gets the transition measured at the slice's first cells at SS
-  with about 20% in hand (70 ps PHY, 105 ``fail_ready``, 120 ``rst_n``, 140 ``cfg_*``, 150 ``scan_in``, 160
-  ``ctl_*``, 50 ``scan_en`` and ``test_mode``); ``pclk`` keeps a BUFx4, weaker than the column tap. Output loads are
-  the top's as measured with margin: 4 fF PHY, 10 ``cfg_*`` and ``ctl_*``, 13 ``fail_*`` (12.7 measured), 16
-  ``scan_out`` (14.9 measured).
+  with margin (90 ps PHY, 120 ``rst_n``, 150 ``fail_ready`` and ``scan_in``, 160 ``cfg_*`` and ``ctl_*``, 50
+  ``scan_en`` and ``test_mode``); ``pclk`` keeps a BUFx4, weaker than the column tap. Output loads are the top's as
+  measured with margin: 4 fF PHY, 10 ``ctl_*``, 12 ``cfg_*`` (11.1 measured) and 16 ``scan_out`` (14.9 measured).
+  ``fail_*`` keeps 13 fF against 15.0 measured: at 14 fF and more the slice's hold buffers before those outputs break
+  the 320 ps slew limit, so this load is a listed miss until the top buffers its long fail-data wires or the slice
+  drives them harder.
 - Shift mode. The tester drives and samples the top's ports at 40% of tclk (4,000 ps). A slice port sees that plus
-  the top's path to the pin: ``scan_in`` 4705.6 ps and ``scan_out`` 6532.6 ps measured (the far copies lie about
-  750 um from the west edge), PHY inputs 4161.2 ps; they get 5,000, 7,000 and 4,500 ps, and the PHY inputs' minimum
-  is -25 ps as in functional mode (-14.3 ps measured at FF). The spine drives the other ports from tclk registers
-  (at most 430.3 ps measured), which keep 4,000 ps. Every output load is as in functional mode, with 10 fF at least.
+  the top's path to the pin: ``scan_in`` up to 5088.6 ps and ``scan_out`` up to 6532.6 ps measured (the far copies
+  lie about 750 um from the west edge), PHY inputs 4161.2 ps; they get 5,500, 7,000 and 4,500 ps, and the PHY
+  inputs' minimum is -25 ps as in functional mode (-14.3 ps measured at FF). The spine drives the other ports from
+  tclk registers (at most 430.3 ps measured), which keep 4,000 ps. In test mode the PHY outputs are clamped and
+  ``ctl_phy_idle`` and ``fail_ready`` are held, so flat they are constant and not timed; the slice alone times them
+  against their budgets. Every output load is as in functional mode, with 10 fF at least.
 
 Power
 -----

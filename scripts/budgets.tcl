@@ -678,6 +678,13 @@ foreach line [split [read $in] "\n"] {
 }
 close $in
 
+# logic value that case analysis holds a pin at flat, or "" when it switches
+proc held_value {pin} {
+  with_output_to_variable text {report_constant $pin}
+  set held [lindex [lindex [split [string trim $text] "\n"] end] end]
+  expr {$held in {0 1} ? $held : ""}
+}
+
 set drivers {}
 foreach slice $slices {
   set reference $mean($slice)
@@ -701,6 +708,9 @@ foreach slice $slices {
         set constant 1
       }
     }
+    # A pin that the mode's case analysis holds flat (ctl_phy_idle and the
+    # clamped PHY outputs in test mode) has no path to time in that mode.
+    set held [held_value $pin]
     if {![llength $inner]} {
       if {$max eq "" && $min eq "" && [budget $number load] eq ""} {
         note_once "$port: no cell behind the pin in the slice"
@@ -741,6 +751,10 @@ foreach slice $slices {
           note_once "$port: tied at the top, so constant, not timed"
           continue
         }
+        if {$held ne ""} {
+          note_once "$port: held at $held flat in this mode, so not timed"
+          continue
+        }
         fail "$slice/$port: no $top_clock arrival, yet the table budgets it"
         continue
       }
@@ -756,14 +770,21 @@ foreach slice $slices {
     }
 
     # output
-    set hold_required {}
-    set setup_required {}
-    foreach driver $inner {
-      lassign [clock_times report_required $driver] firsts seconds
-      lappend hold_required {*}$firsts
-      lappend setup_required {*}$seconds
+    if {$held ne ""} {
+      note_once "$port: held at $held flat in this mode, so not timed"
+      set hold_required {}
+      set setup_required {}
+    } else {
+      set hold_required {}
+      set setup_required {}
+      foreach driver $inner {
+        lassign [clock_times report_required $driver] firsts seconds
+        lappend hold_required {*}$firsts
+        lappend setup_required {*}$seconds
+      }
     }
-    if {[port_setting $port false_setup] eq "false"} {
+    if {$held ne ""} {
+    } elseif {[port_setting $port false_setup] eq "false"} {
       note_once "$port: setup false in this mode by the slice's constraints, so the output max is not judged"
     } elseif {![llength $setup_required]} {
       fail "$slice/$port: no $top_clock setup required time outside, yet the table budgets it"
@@ -771,7 +792,8 @@ foreach slice $slices {
       set outside_max [expr {$period - $uncertainty(setup) + $reference - [tcl::mathfunc::min {*}$setup_required]}]
       record $slice $number output_max [expr {$max - $outside_max}] $outside_max $port
     }
-    if {![llength $hold_required]} {
+    if {$held ne ""} {
+    } elseif {![llength $hold_required]} {
       fail "$slice/$port: no $top_clock hold required time outside, yet the table budgets it"
     } else {
       set outside_min [expr {$reference + $uncertainty(hold) - [tcl::mathfunc::max {*}$hold_required]}]

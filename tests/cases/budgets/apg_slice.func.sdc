@@ -32,9 +32,9 @@ set_case_analysis 0 [get_ports scan_en]
 if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports pclk]
   set_input_transition 120 [get_ports rst_n]
-  set_input_transition 70 [get_ports phy_dq_in*]
-  set_input_transition 140 [get_ports -filter "direction == input" cfg_*]
-  set_input_transition 105 [get_ports fail_ready]
+  set_input_transition 90 [get_ports phy_dq_in*]
+  set_input_transition 160 [get_ports -filter "direction == input" cfg_*]
+  set_input_transition 150 [get_ports fail_ready]
   set_input_transition 160 [get_ports -filter "direction == input" ctl_*]
   set_input_transition 50 [get_ports {test_mode scan_en}]
   set_input_transition 150 [get_ports scan_in*]
@@ -42,7 +42,8 @@ if {![info exists ::timing_views] || !$::timing_views} {
 }
 # Loads as the top presents them, measured flat with about 10% in hand.
 set_load 4 [get_ports -filter "direction == output" phy_*]
-set_load 8 [get_ports -filter "direction == output" {cfg_* ctl_*}]
+set_load 8 [get_ports -filter "direction == output" cfg_*]
+set_load 10 [get_ports -filter "direction == output" ctl_*]
 set_load 13 [get_ports -filter "direction == output" fail_*]
 set_load 16 [get_ports -filter "direction == output" scan_out*]
 
@@ -93,11 +94,14 @@ set_output_delay {*}$outside -min -25 $phy_out
 # clock-to-output (about 45 ps) less C, so min 0 is safe. Outputs must hold
 # until the spine register's hold (about 10 ps at the fast corner) less the
 # fastest top wire (15 ps) plus C, that is 35 ps after the slice's edge.
-set spine_in [get_ports {rst_n ctl_start ctl_stop ctl_slice_id*}]
+set spine_in [get_ports {rst_n ctl_slice_id*}]
+set ctl_in [get_ports {ctl_start ctl_stop}]
 set spine_out [get_ports {cfg_rsp cfg_rsp_err cfg_rsp_rdata* fail_valid fail_data* ctl_busy ctl_fail}]
 set cfg_in [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set_input_delay {*}$outside -max 333.333 $spine_in
 set_input_delay {*}$outside -min 0 $spine_in
+set_input_delay {*}$outside -max 380 $ctl_in
+set_input_delay {*}$outside -min 0 $ctl_in
 set_input_delay {*}$outside -max 460 $cfg_in
 set_input_delay {*}$outside -min 0 $cfg_in
 set_input_delay {*}$outside -max 540 [get_ports fail_ready]

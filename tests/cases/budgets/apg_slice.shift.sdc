@@ -26,14 +26,15 @@ set_case_analysis 1 [get_ports scan_en]
 if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports pclk]
   set_input_transition 120 [get_ports rst_n]
-  set_input_transition 70 [get_ports phy_dq_in*]
-  set_input_transition 140 [get_ports -filter "direction == input" cfg_*]
-  set_input_transition 105 [get_ports fail_ready]
+  set_input_transition 90 [get_ports phy_dq_in*]
+  set_input_transition 160 [get_ports -filter "direction == input" cfg_*]
+  set_input_transition 150 [get_ports fail_ready]
   set_input_transition 160 [get_ports -filter "direction == input" ctl_*]
   set_input_transition 50 [get_ports {test_mode scan_en}]
   set_input_transition 150 [get_ports scan_in*]
 }
-set_load 10 [get_ports -filter "direction == output" {phy_* cfg_* ctl_*}]
+set_load 10 [get_ports -filter "direction == output" {phy_* ctl_*}]
+set_load 12 [get_ports -filter "direction == output" cfg_*]
 set_load 13 [get_ports -filter "direction == output" fail_*]
 set_load 16 [get_ports -filter "direction == output" scan_out*]
 
@@ -66,7 +67,7 @@ set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 set_input_delay {*}$outside -max 4500 [get_ports phy_dq_in*]
 set_input_delay {*}$outside -min -25 [get_ports phy_dq_in*]
-set_input_delay {*}$outside -max 5000 [get_ports scan_in*]
+set_input_delay {*}$outside -max 5500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 7000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
