@@ -1,67 +1,134 @@
 Partition budgets against the flat timing
 =========================================
 
-The first ``make budgets`` ran on the layouts of the slice (sources of commit 6aaa317) and the top (commit 2ddf470),
-with the scripts of commit dc20990, and its results are in ``build/checks/budgets``. The slice's SDC of both modes
-follows the budget table exactly (``make budgets-sdc``). The flat timing of the eight copies does not: the top uses
-more than the slice was given on several port groups, in both modes, while flat timing across both levels meets setup
-and hold (``runs/flat-timing.rst``).
+``make budgets`` holds every slice copy's port paths in the flat timing (four north R0 and four south MX copies,
+both levels' parasitics, both modes, SS and FF) to ``constraints/apg_slice.budgets.csv``; ``make budgets-sdc`` holds
+the slice's SDC of both modes to the same table. Outside figures count from the copy's mean clock arrival; a
+driver is judged as the slew at the copy's first cells behind an input against the slew that the table's driver
+gives the slice alone. Slews and outside times in ps, loads in fF.
 
-Worst outside figure over the eight copies, against the slice's budget (ps; loads in fF). The driver is judged as
-the slew at a copy's first cell behind the input, against the slew at the same cells when the slice alone is driven
-by the table's BUFx4 cell:
+Before: main at commit 66e1549
+------------------------------
 
-=====  =========================  =====  ==========  ======  =======  ======  ============================
-mode   ports                      check  corner      budget  outside  margin  where
-=====  =========================  =====  ==========  ======  =======  ======  ============================
-func   ``phy_dq_in``              max    SS          380     495.2    -115.2  copy 6 (R0), bit 27
-func   ``cfg_*`` inputs           max    SS          333.3   417.6    -84.3   copy 2 (R0), ``cfg_wdata[31]``
-func   ``fail_ready``             max    SS          333.3   436.9    -103.6  copy 2 (R0)
-func   ``fail_valid``             max    SS          333.3   445.0    -111.7  copy 0 (R0)
-func   ``cfg_rsp``                max    SS          333.3   350.4    -17.1   copy 7 (MX)
-func   ``rst_n``                  max    SS          333.3   347.1    -13.7   copy 1 (MX)
-both   ``fail_data``              load   FF          10      11.4     -1.4    copy 2 (R0), bit 98
-both   ``scan_out``               load   FF          10      11.2     -1.2    copy 7 (MX)
-shift  ``scan_in``                max    SS          4000    4726.9   -726.9  copy 7 (MX)
-shift  ``scan_out``               max    SS          4000    4804.0   -804.0  copy 6 (R0)
-shift  ``phy_dq_in``              max    SS          4000    4217.6   -217.6  copy 6 (R0)
-shift  ``phy_dq_in``              min    FF          0       -2.4     -2.4    copy 7 (MX)
-shift  PHY outputs                max    SS          4000    4142.3   -142.3  copy 7 (MX)
-both   ``cfg_*`` inputs           slew   SS          14.7    115.3    -100.6  copy 3 (MX), ``cfg_wdata[25]``
-both   ``rst_n``                  slew   SS          21.7    97.4     -75.7   copy 3 (MX)
-both   ``ctl_start``              slew   SS          18.0    91.3     -73.3   copy 6 (R0)
-both   ``scan_in``                slew   SS          23.1    81.0     -57.9   copy 1 (MX)
-both   ``phy_dq_in``              slew   SS          18.9    66.3     -47.4   copy 7 (MX), bit 11
-both   ``scan_en``                slew   FF          7.2     51.8     -44.6   copy 1 (MX)
-both   ``fail_ready``             slew   SS          20.7    41.7     -21.0   copy 6 (R0)
-func   ``ctl_phy_idle``           slew   SS          15.2    22.4     -7.2    copy 1 (MX)
-=====  =========================  =====  ==========  ======  =======  ======  ============================
+Run: ``make route-slice slice-views slice-gds route-top SLICE_THREADS=4 TOP_THREADS=4`` and ``make budgets
+CHECKS_THREADS=4`` in a worktree of commit 66e1549 with only ``scripts/budgets.tcl`` mended (commit 02e3fad: the
+check stopped on the slice's new generated clock ``phy_clk``); results kept in
+``build/checks/budgets_before_main66e1549``. The top pads hold only where it misses (``-hold_missed_only``), which
+took the PHY inputs from 495.2 to 438.4 ps but not under the 380 budget. Every miss (worst copy):
 
-The copies' mean pclk arrival lies 10.6 ps before to 16.9 ps after the spine registers' mean, inside the 40 ps the
-budgets allow for it. Every other figure is within its budget; the whole table with margins is in the integration
-notes.
+=====  ================  ==========  ======  =======  =======  =======  ====  ==================
+mode   ports             check       corner  budget   outside  margin   copy  pin
+=====  ================  ==========  ======  =======  =======  =======  ====  ==================
+func   ``rst_n``         slew        SS      BUFx4    97.0     -75.7    1     ``rst_n``
+func   ``phy_*``         input_max   SS      380      438.4    -58.4    4     ``phy_dq_in[34]``
+func   ``phy_*``         slew        SS      BUFx4    53.3     -36.3    7     ``phy_dq_in[34]``
+func   ``cfg_*``         input_max   SS      333.333  418.1    -84.8    3     ``cfg_wdata[16]``
+func   ``cfg_*``         slew        SS      BUFx4    117.7    -93.3    0     ``cfg_addr[13]``
+func   ``fail_*``        input_max   SS      333.333  573.1    -239.8   6     ``fail_ready``
+func   ``fail_*``        slew        SS      BUFx4    85.2     -45.8    7     ``fail_ready``
+func   ``fail_*``        load        FF      10       12.7     -2.7     1     ``fail_data[121]``
+func   ``ctl_phy_idle``  slew        SS      BUFx4    69.6     -39.6    7     ``ctl_phy_idle``
+func   ``ctl_*``         slew        SS      BUFx4    131.5    -102.5   3     ``ctl_stop``
+func   ``scan_en``       slew        FF      BUFx4    34.7     -23.1    2     ``scan_en``
+func   ``scan_in*``      slew        SS      BUFx4    123.4    -106.1   3     ``scan_in[1]``
+func   ``scan_out*``     load        FF      10       14.9     -4.9     1     ``scan_out[3]``
+shift  ``rst_n``         slew        SS      BUFx4    97.0     -75.7    1     ``rst_n``
+shift  ``phy_*``         input_max   SS      4000     4161.2   -161.2   4     ``phy_dq_in[34]``
+shift  ``phy_*``         input_min   FF      0        -14.3    -14.3    7     ``phy_dq_in[37]``
+shift  ``phy_*``         slew        SS      BUFx4    53.3     -36.3    7     ``phy_dq_in[34]``
+shift  ``cfg_*``         slew        SS      BUFx4    117.7    -93.3    0     ``cfg_addr[13]``
+shift  ``fail_*``        slew        SS      BUFx4    69.0     -29.6    5     ``fail_ready``
+shift  ``fail_*``        load        FF      10       12.7     -2.7     1     ``fail_data[121]``
+shift  ``ctl_*``         slew        SS      BUFx4    131.5    -102.5   3     ``ctl_stop``
+shift  ``scan_en``       slew        FF      BUFx4    34.7     -23.1    2     ``scan_en``
+shift  ``scan_in*``      input_max   SS      4000     4705.6   -705.6   6     ``scan_in[3]``
+shift  ``scan_in*``      slew        SS      BUFx4    123.4    -106.1   3     ``scan_in[1]``
+shift  ``scan_out*``     load        FF      10       14.9     -4.9     1     ``scan_out[3]``
+shift  ``scan_out*``     output_max  SS      4000     6532.6   -2532.6  6     ``scan_out[2]``
+=====  ================  ==========  ======  =======  =======  =======  ====  ==================
 
-Causes, from the paths behind the worst figures (``report_checks -through`` on the copy's pin in the same flat
-session):
+Besides these, in shift mode the flat session found no tclk path at the PHY outputs, ``ctl_phy_idle`` and
+``fail_ready`` of every copy (1,520 and 16 FAIL lines): in test mode the PHY outputs are clamped and those inputs
+held, so they are constant flat. The check now notes a pin that case analysis holds constant flat, as it already
+noted a tied one, instead of failing on it.
 
-- PHY inputs. Between the top's port buffer and the slice pin the top's hold repair put two hold buffers (an HB1 and
-  an HB4, 151 ps at SS on ``phy_n3_dq_in[27]``), since the top's input budget has a minimum of 0 and the slice's
-  input register is clocked about 500 ps after pclk leaves the PLL. The specification allows 50 ps for the top's
-  buffer and wire here.
-- ``fail_ready`` and ``fail_valid``. The ready reaches the slice from the fail merge's skid state through its
-  arbitration logic and rebuffers, not from a column register, and ``fail_valid`` (after the slice's idle clamp)
-  ends in the merge's register midway to the west end. The specification's split gives the spine side 40% of the
-  period on the assumption of a register in the same column.
-- Shift mode. The slice's constraints give its ports the top's own 4,000 ps, so the top's wires from a west-edge port
-  to a far slice (about 750 um for the scan ports) come on top of it.
-- Slews. The top drives the slice's inputs with its repair's small buffers and inverters (BUFx2, INVx1, HB1 and the
-  like) over long wires, not with the BUFx4 that the slice's constraints assume, so the transitions at the slice's
-  first cells are up to 100 ps slower. The slice's timing model takes the real transition, so flat timing carries
-  the extra delay, but the slice's own sign-off does not.
+Causes, from ``report_checks -through`` on the worst pins in the same flat session:
 
-The slice meets every one of these paths flat because its own paths behind the pins are short: on
-``phy_dq_in[27]`` of copy 6 the flat setup slack is +89.3 ps at SS. So the budgets as written are pessimistic for the
-slice and optimistic for the top, and the slice's own sign-off does not cover what the chip puts outside it. The flat
-check does. Next: the budgets derived again from the top as measured here (for example the PHY input maximum from the
-top's hold padding), then the slice's own run repeated at the new figures, and the check run again. Until then the
-miss stands in ``signoff/pending`` as ``partition_budgets``.
+- PHY inputs: the top's port buffer (an HB1) and a hold buffer (an HB3, 92 ps at SS) between the port and the slice
+  pin, and inside the slice another hold buffer; the top pads them because its route stage keeps 25 ps of hold in
+  hand at the slice's pins (1,706 hold buffers at 7_route, all on ends that met hold with less than 25 ps).
+- ``cfg_*`` inputs: the column register (SDFHx1, QN) drives the bus through an INVxp67, an HB1 used as a rebuffer,
+  a BUFx3, a BUFx5 and another HB1 (282 ps from clock-to-output to the slice pin).
+- ``fail_ready``: the fail merge decides it from the slices' ``fail_valid`` in the same cycle. The path runs from a
+  slice's ``u_flog.head_valid`` out on ``fail_valid`` (283 ps after its clock, which is itself 185 ps after the copy's
+  mean), through the merge's NAND2 and AOI21 and a buffer (105 ps) into the same or a neighbouring slice's
+  ``fail_ready``.
+- Slews: INVxp67 and BUFx2 cells of the top's repair drive the slice inputs over their wires, not a BUFx4.
+- Shift mode: the top's wires from the west edge to the far copies (``scan_in``), and on ``scan_out`` a chain of
+  HB1 rebuffers (about 90, 60 ps each) from a far copy to its west-edge port.
+- Loads: the top's wire from a slice pin to the merge (``fail_data``) or to the west edge (``scan_out``).
+
+After: the budgets derived again
+--------------------------------
+
+The budgets were derived from the measured paths with margin (``doc/specification.rst``, Partition budgets), and
+the slice and the top were laid out again on them three times, the top each time around the slice's new views. The
+figures below are from the last: ``make route-slice slice-views slice-gds route-top SLICE_THREADS=4 TOP_THREADS=4``
+and ``make budgets CHECKS_THREADS=4`` on the SDC and table of the commit that adds this record; results in
+``build/checks/budgets``, table in ``doc/budgets.rst``. The slice closes on the new budgets (``build/slice/7_route.rpt``:
+setup WNS 25.0 ps, hold 14.7 ps, 0 electrical violations, 0 router violations); the top too
+(``build/top/8_eco.rpt``: setup 5.8 ps on ``fail_ready`` into the merge, hold 20.7 ps, 0 router violations), both
+passing ``scripts/flow_gate.py``. ``make budgets-sdc`` passes. ``make budgets`` still fails. Every figure with less than
+25 of margin (ps, or fF for a load), worst copy:
+
+=====  ==============  ==========  ======  ==============  =======  ======  ====  =====================
+mode   ports           check       corner  budget          outside  margin  copy  pin
+=====  ==============  ==========  ======  ==============  =======  ======  ====  =====================
+func   ``rst_n``       slew        SS      transition 120  99.9     22.2    1     ``rst_n``
+func   ``phy_*``       input_max   SS      480             466.6    13.4    4     ``phy_dq_in[62]``
+func   ``phy_*``       input_min   FF      -25             -0.5     24.5    7     ``phy_dq_in[15]``
+func   ``phy_*``       slew        SS      transition 90   76.8     14.4    6     ``phy_dq_in[23]``
+func   ``phy_*``       load        FF      4               1.7      2.3     3     ``phy_we_n[0]``
+func   ``cfg_*``       load        FF      12              10.1     1.9     1     ``cfg_rsp_err``
+func   ``cfg_*``       output_max  SS      333.333         341.7    -8.3    7     ``cfg_rsp``
+func   ``fail_*``      input_max   SS      540             675.7    -135.7  0     ``fail_ready``
+func   ``fail_valid``  load        FF      13              12.0     1.0     0     ``fail_valid``
+func   ``fail_*``      load        FF      13              13.6     -0.6    0     ``fail_data[126]``
+func   ``fail_*``      output_max  SS      333.333         346.2    -12.9   1     ``fail_data[12]``
+func   ``ctl_*``       input_min   FF      0               22.7     22.7    0     ``ctl_start``
+func   ``ctl_*``       load        FF      10              3.2      6.8     3     ``ctl_fail``
+func   ``scan_out*``   load        FF      16              10.5     5.5     2     ``scan_out[3]``
+func   ``pclk``        mean_max    SS      40              19.9     20.1    7     ``mean``
+shift  ``rst_n``       slew        SS      transition 120  99.9     22.2    1     ``rst_n``
+shift  ``phy_*``       input_min   FF      -25             -7.6     17.4    7     ``phy_dq_in[15]``
+shift  ``phy_*``       slew        SS      transition 90   76.8     14.4    6     ``phy_dq_in[23]``
+shift  ``phy_*``       load        FF      10              1.7      8.3     3     ``phy_we_n[0]``
+shift  ``cfg_*``       input_min   FF      0               22.7     22.7    5     ``cfg_addr[9]``
+shift  ``cfg_*``       load        FF      12              10.1     1.9     1     ``cfg_rsp_err``
+shift  ``cfg_*``       output_min  FF      0               13.9     13.9    4     ``cfg_rsp_rdata[28]``
+shift  ``fail_*``      load        FF      13              13.6     -0.6    0     ``fail_data[126]``
+shift  ``ctl_*``       input_min   FF      0               14.9     14.9    0     ``ctl_start``
+shift  ``ctl_*``       load        FF      10              3.2      6.8     3     ``ctl_fail``
+shift  ``scan_out*``   load        FF      16              10.5     5.5     2     ``scan_out[3]``
+=====  ==============  ==========  ======  ==============  =======  ======  ====  =====================
+
+Open, in this order:
+
+- ``fail_ready`` (614 to 676 ps against 540 on this layout; 573.1 and 630.7 on the two before it). The budget is
+  set with ``fail_valid`` (450 outside, so that the slice's own ``fail_valid`` leaves by 358 ps; 209.6 measured), and
+  the slice closes at 540 with 25 ps to spare, not at the 614 to 676 ps that the merge delivers. The merge's
+  combinational ready needs a register (in the merge or as a skid stage in the slice), a change of the design.
+  Flat timing meets on these paths (the top's 8_eco.rpt: 5.8 ps).
+- ``fail_data`` load: 13.6 fF against 13. At 14 fF and more the slice's hold buffers (HB1) before its outputs break
+  the 320 ps slew limit (46 and 5 violations in two trial runs at 14 and 16 fF), so the slice cannot take the load
+  measured until its route stage sizes those drivers or the top buffers the fail-data wires near the slice pins.
+- ``cfg_rsp`` (341.7 against 333.3, copy 7) and ``fail_data[12]`` (346.2, copy 1) outputs: new on this layout of
+  the top, within 13 ps; the two earlier layouts met them (317.0 and 324.7 at most).
+- Shift mode, south copies: the flat session finds no tclk required time beyond the ``fail_data`` pins of copies 1,
+  3, 5 and 7 (1,024 FAIL lines), while the north copies' are timed (282.9 ps at most). Not traced yet.
+- The PHY outputs' outside figure fell from 191.1 ps (SS) on main to 23.9 ps on this layout, which is implausibly
+  low for the top's 290 ps port budget and its port buffer; the tightened-table test now tightens the PHY inputs for
+  that reason. Not traced yet: the figure is read from the setup required time at the slice's last cell.
+- Where the top wastes time the budgets take it rather than mend it: the hold padding on the PHY inputs, the HB1
+  rebuffers on ``cfg_*`` and on the ``scan_out`` routes, the INVxp67 drivers of ``ctl_start`` and ``ctl_stop``. Each
+  is a change to the top's repair (flow/top), not made here.
