@@ -604,7 +604,7 @@ the runs). ``constraints/apg_slice.budgets.csv`` holds every figure with its der
 modes follow it (``make budgets-sdc``), and ``doc/budgets.rst`` lists it with the last margins.
 
 - Alignment. The slice's mean clock arrival may lie up to 40 ps (C) either side of the top's mean; the copies were
-  measured at -6.7 to +19.9 ps on the three layouts.
+  measured at -6.3 to +18.6 ps on main's layout and -6.7 to +19.9 ps on the last.
 - PHY ports. Only the top's port buffer, its wire and its hold padding lie between a slice pin and its port. With
   the copy's offset they take up to 176.4 ps over the top's 290 at SS (466.4 ps outside), so a PHY input has 480 ps
   outside it at most; the slice keeps 328 ps for its input registers. The minimum is 0 + 15 - C = -25 ps (the
