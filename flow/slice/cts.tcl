@@ -25,9 +25,9 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off pclk"
 
 # forwarded clock buffer off pclk
-# The buffer behind phy_clk is no register, so the tree builder would leave
-# it on the root net, about a tree's insertion ahead of the registers. It
-# leaves pclk here and joins the tree as a leaf driver below.
+# The buffer behind phy_clk is no register, so the tree builder would give it
+# a branch of its own. It leaves pclk while the tree is built and joins the
+# root after it, below.
 set forward [$block findInst u_phy_clk.u_buf]
 if {$forward eq "NULL"} {
   error "cts: no forwarded clock buffer u_phy_clk.u_buf"
@@ -125,60 +125,37 @@ foreach pin $sram_clock_pins {
     $best_cell [expr {[get_property [get_pins $pin] arrival_max_rise] - $flop_mean}]]
 }
 
-# forwarded clock onto the register tree
-# The buffer stands under the phy_clk pin and takes whichever net of the tree
-# within 60 um of it brings the pin closest to the flops' mean arrival. A net
-# further up the tree gives an earlier clock, but the long wire to the outer
-# edge loads that net: in a trial it took 16 ps from the setup slack.
-set forward_target $flop_mean
-set port_box [[lindex [[$block findBTerm phy_clk] getBPins] 0] getBBox]
-set port_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-set port_y [um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
-set row_y [expr {floor(($port_y - 2 * $row_height) / $row_height) * $row_height}]
-$forward setLocation [dbu [expr {$port_x - 0.5}]] [dbu $row_y]
+# forwarded clock onto the clock root
+# The PHY row behind phy_clk builds a clock network of its own and must clock
+# its registers at the top's mean pclk arrival, so the forwarded clock has to
+# leave ahead of the registers' mean by at least that network's insertion. The
+# buffer joins the pclk port net itself, ahead of the tree's first buffer,
+# and stands beside the pclk pin, so that the root net takes only its input
+# pin and the buffer drives the wire across the slice to the phy_clk pin. It
+# then follows pclk whenever pclk runs (tclk in shift), behind no clock gate.
+set root_net [[$block findBTerm pclk] getNet]
+set pin_box [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set row_y [expr {ceil(($pin_y + 2 * $row_height) / $row_height) * $row_height}]
+$forward setLocation [dbu [expr {$pin_x + 1.0}]] [dbu $row_y]
 $forward setPlacementStatus PLACED
-set tree_nets {}
-set nets [list [[$block findBTerm pclk] getNet]]
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && ![string match sram_clkbuf* [$inst getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend tree_nets $output
-        lappend nets $output
-      }
-    }
+$forward_input connect $root_net
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && $inst ne $forward && [[$inst getMaster] isSequential]} {
+    error "cts: register [$inst getName] on the pclk port net"
   }
 }
-set candidates {}
-foreach net $tree_nets {
-  set location [[[$net getFirstOutput] getInst] getLocation]
-  set distance [expr {abs([um [lindex $location 0]] - $port_x) + abs([um [lindex $location 1]] - $port_y)}]
-  if {$distance < 60.0} {
-    lappend candidates $net
-  }
-}
-puts "cts: [llength $candidates] of [llength $tree_nets] tree nets within 60 um of phy_clk"
-set best_net ""
-foreach net $candidates {
-  $forward_input connect $net
-  estimate_parasitics -placement
-  set error [expr {abs([get_property [get_ports phy_clk] arrival_max_rise] - $forward_target)}]
-  if {$best_net eq "" || $error < $best_error} {
-    set best_net $net
-    set best_error $error
-  }
-  $forward_input disconnect
-}
-$forward_input connect $best_net
 set_dont_touch [get_cells [$forward getName]]
+set_dont_touch [get_nets -of_objects [get_ports phy_clk]]
 estimate_parasitics -placement
-puts [format "cts: phy_clk on %s, %.1f ps from the flops' mean" [$best_net getName] \
-  [expr {[get_property [get_ports phy_clk] arrival_max_rise] - $flop_mean}]]
+set forward_arrival [get_property [get_ports phy_clk] arrival_max_rise]
+if {$forward_arrival eq "" || abs($forward_arrival) > 1e20} {
+  error "cts: pclk does not reach phy_clk"
+}
+puts [format "cts: phy_clk on %s, %.1f ps, %.1f ps from the flops' mean" [$root_net getName] $forward_arrival \
+  [expr {$forward_arrival - $flop_mean}]]
 
 # repair on the built tree
 # Hold keeps 15 ps in hand: sign-off's extraction read the block's hold
