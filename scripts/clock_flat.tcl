@@ -27,6 +27,7 @@ set insertion_limit [setting INSERTION_LIMIT_PS 650.0]
 set skew_limit [setting SKEW_LIMIT_PS 120.0]
 set clkout_load_limit [setting CLKOUT_LOAD_LIMIT_FF 15.0]
 set slice_mean_limit [setting SLICE_MEAN_LIMIT_PS 40.0]
+set phy_insertion_min [setting PHY_INSERTION_MIN_PS 0.0]
 set_thread_count [setting THREADS 4]
 set failures 0
 puts "clock_flat: level $level, mode $mode, corner $corner"
@@ -696,6 +697,53 @@ if {$mode ne "func"} {
   finish
 }
 
+# slack left at each copy's PHY ports
+# Read here, with the mode's derates and uncertainties, before the arrivals
+# below are read without derate. The top's constraints give the PHY rows
+# their 290 ps counted from the top's mean pclk arrival; what a copy's ports
+# have beyond that is the room its PHY row's registers have around that mean.
+# Outputs: registers clocked d later gain d of setup and lose d of hold.
+# Inputs (dq_in): they lose d of setup and gain d of hold.
+set phy_output_patterns {ce_n* cle* ale* we_n* re_n* wp_n* dq_out* dq_oe strobe}
+set phy_slack {}
+foreach slice $slices {
+  if {![regexp {^gen_slice_(\d+)_u_slice$} $slice -> index]} continue
+  set row phy_[expr {$index % 2 ? "s" : "n"}][expr {$index / 2}]
+  set outputs [get_ports -quiet [lmap pattern $phy_output_patterns { string cat ${row}_ $pattern }]]
+  set inputs [get_ports -quiet ${row}_dq_in*]
+  foreach {kind ports side} [list out $outputs -to in $inputs -from] {
+    if {![llength $ports]} {
+      fail "$row: no PHY [expr {$kind eq "in" ? "input" : "output"}] ports found"
+      continue
+    }
+    foreach {check delay} {setup max hold min} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $delay $side $ports -group_path_count 100 -endpoint_path_count 1 \
+          -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$slack eq "" || abs($slack) > 1e20} continue
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst eq ""} {
+        fail "$row: no $check path timed [expr {$kind eq "in" ? "from its PHY inputs" : "to its PHY outputs"}]"
+        continue
+      }
+      dict set phy_slack $row $kind $check $worst
+    }
+  }
+}
+
+# The top's constraints count the PHY budgets from their own reading of the
+# mean (with drivers and derates set); it is shown beside the nominal mean
+# used below.
+if {[llength [info commands mean_clock_arrival]]} {
+  puts [format "mean pclk arrival as the top's constraints read it at %s: %.1f ps" $corner [mean_clock_arrival pclk]]
+} else {
+  puts "NOTE mean_clock_arrival is not defined in this session: the constraints' own reading of the mean is not shown"
+}
+
 # CLKOUT load, pins and wire from the top's parasitics
 set net [get_nets -of_objects [get_pins u_pll/CLKOUT]]
 with_output_to_variable text {report_net -digits 3 $net}
@@ -830,6 +878,7 @@ set top_mean [expr {[tcl::mathop::+ {*}[lmap row $registers { lindex $row 3 }]] 
 puts [format "\ntop's mean pclk arrival at %s: %.1f ps over %d register clock pins (nominal)" $corner $top_mean \
   [llength $registers]]
 set offsets {}
+set forwarded [dict create]
 foreach slice $slices {
   if {![regexp {^gen_slice_(\d+)_u_slice$} $slice -> index]} {
     fail "slice instance $slice has no index"
@@ -849,6 +898,48 @@ foreach slice $slices {
   }
   puts [format "  %s arrival at %s: %.1f ps, %+.1f ps from the top's mean, %+.1f ps from its slice's mean (%s, %.1f ps, %+.1f ps from the top's)" \
     $port $corner $arrival [expr {$arrival - $top_mean}] [expr {$arrival - $mean}] $slice $mean [expr {$mean - $top_mean}]]
+  dict set forwarded $port $arrival
+}
+
+# PHY rows' insertion and window
+# A PHY row clocks its registers from its phy_<n|s><p>_clk port through a
+# network of its own. To use the 290 ps budgets as stated, its registers clock
+# at the top's mean, so the insertion it must add behind the port is the
+# top's mean less the forwarded clock's arrival at the port. Its window is the
+# range of insertion over which every PHY port of its copy still meets setup
+# and hold at this corner: earlier by the least of the outputs' setup and the
+# inputs' hold slack, later by the least of the outputs' hold and the inputs'
+# setup slack (slack as read above, derated, against the top's constraints).
+# The insertion must be positive, so that the PHY row can build a network at
+# all, and the window must hold it.
+puts [format "\nPHY rows at %s: insertion each must add behind its clock port so that its registers clock at the top's mean, and its window" $corner]
+dict for {port arrival} $forwarded {
+  set row [string range $port 0 end-4]
+  set insertion [expr {$top_mean - $arrival}]
+  if {![dict exists $phy_slack $row out setup] || ![dict exists $phy_slack $row out hold] ||
+      ![dict exists $phy_slack $row in setup] || ![dict exists $phy_slack $row in hold]} {
+    fail "$row: no slack at its PHY ports, so no window"
+    continue
+  }
+  set early [tcl::mathfunc::min [dict get $phy_slack $row out setup] [dict get $phy_slack $row in hold]]
+  set late [tcl::mathfunc::min [dict get $phy_slack $row out hold] [dict get $phy_slack $row in setup]]
+  puts [format "  %s PHY row at %s: insertion %.1f ps, window %.1f to %.1f ps (registers %+.1f to %+.1f ps from the top's mean; slack: outputs setup %.1f hold %.1f, dq_in setup %.1f hold %.1f)" \
+    $row $corner $insertion [expr {$insertion - $early}] [expr {$insertion + $late}] [expr {-$early}] $late \
+    [dict get $phy_slack $row out setup] [dict get $phy_slack $row out hold] [dict get $phy_slack $row in setup] \
+    [dict get $phy_slack $row in hold]]
+  set text [format "%s PHY row insertion %.1f ps at %s (least %.1f)" $row $insertion $corner $phy_insertion_min]
+  if {$insertion < $phy_insertion_min} {
+    fail $text
+  } else {
+    pass $text
+  }
+  set text [format "%s PHY row window %.1f to %.1f ps at %s holds its insertion" $row [expr {$insertion - $early}] \
+    [expr {$insertion + $late}] $corner]
+  if {$early < 0 || $late < 0} {
+    fail $text
+  } else {
+    pass $text
+  }
 }
 if {[llength $offsets] == [llength $slices] && [llength $offsets] > 0} {
   set lowest [tcl::mathfunc::min {*}$offsets]
