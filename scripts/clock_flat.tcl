@@ -736,12 +736,14 @@ foreach slice $slices {
 }
 
 # The top's constraints count the PHY budgets from their own reading of the
-# mean (with drivers and derates set); it is shown beside the nominal mean
-# used below.
+# mean pclk arrival (sign-off's, with drivers and derates set), and the slack
+# above is against it: that reading is the reference for the PHY rows below.
 if {[llength [info commands mean_clock_arrival]]} {
-  puts [format "mean pclk arrival as the top's constraints read it at %s: %.1f ps" $corner [mean_clock_arrival pclk]]
+  set phy_reference [mean_clock_arrival pclk]
+  puts [format "mean pclk arrival as the top's constraints read it at %s: %.1f ps" $corner $phy_reference]
 } else {
-  puts "NOTE mean_clock_arrival is not defined in this session: the constraints' own reading of the mean is not shown"
+  set phy_reference ""
+  fail "mean_clock_arrival is not defined in this session: no reference for the PHY rows' windows"
 }
 
 # CLKOUT load, pins and wire from the top's parasitics
@@ -872,7 +874,8 @@ if {$skew > $skew_limit} {
 # constraints' alignment term), which bounds each copy's offset. The arrival
 # of each forwarded clock at its top port is set beside the top's mean and
 # beside its own slice's mean, and that of pclk_out beside the top's mean.
-# These are figures for the receivers' windows, with no limit of their own.
+# These are figures with no limit of their own; the PHY rows' insertion and
+# window below count from the constraints' reading of the mean and are judged.
 set registers [dict get $groups "all registers"]
 set top_mean [expr {[tcl::mathop::+ {*}[lmap row $registers { lindex $row 3 }]] / [llength $registers]}]
 puts [format "\ntop's mean pclk arrival at %s: %.1f ps over %d register clock pins (nominal)" $corner $top_mean \
@@ -904,27 +907,36 @@ foreach slice $slices {
 # PHY rows' insertion and window
 # A PHY row clocks its registers from its phy_<n|s><p>_clk port through a
 # network of its own. To use the 290 ps budgets as stated, its registers clock
-# at the top's mean, so the insertion it must add behind the port is the
-# top's mean less the forwarded clock's arrival at the port. Its window is the
-# range of insertion over which every PHY port of its copy still meets setup
-# and hold at this corner: earlier by the least of the outputs' setup and the
-# inputs' hold slack, later by the least of the outputs' hold and the inputs'
-# setup slack (slack as read above, derated, against the top's constraints).
-# The insertion must be positive, so that the PHY row can build a network at
-# all, and the window must hold it.
+# at the top's mean as the top's constraints read it (the reference above,
+# from which sign-off counts the budgets), so the insertion it must add behind
+# the port is that mean less the forwarded clock's arrival at the port. Its
+# window is the range of insertion over which every PHY port of its copy still
+# meets setup and hold at this corner: shorter by the least of the outputs'
+# setup and the inputs' hold slack, longer by the least of the outputs' hold
+# and the inputs' setup slack (slack as read above, derated, against the top's
+# constraints). A network can't be shorter than nothing, so a window starts at
+# 0 at least. The insertion must be at least PHY_INSERTION_MIN_PS (0: the PHY
+# row can build a network at all) and the window must hold it. The nominal
+# mean over every register clock pin (above) is shown beside it.
 puts [format "\nPHY rows at %s: insertion each must add behind its clock port so that its registers clock at the top's mean, and its window" $corner]
 dict for {port arrival} $forwarded {
   set row [string range $port 0 end-4]
-  set insertion [expr {$top_mean - $arrival}]
+  if {$phy_reference eq ""} {
+    fail "$row: no reference mean, so no insertion or window"
+    continue
+  }
   if {![dict exists $phy_slack $row out setup] || ![dict exists $phy_slack $row out hold] ||
       ![dict exists $phy_slack $row in setup] || ![dict exists $phy_slack $row in hold]} {
     fail "$row: no slack at its PHY ports, so no window"
     continue
   }
+  set insertion [expr {$phy_reference - $arrival}]
   set early [tcl::mathfunc::min [dict get $phy_slack $row out setup] [dict get $phy_slack $row in hold]]
   set late [tcl::mathfunc::min [dict get $phy_slack $row out hold] [dict get $phy_slack $row in setup]]
-  puts [format "  %s PHY row at %s: insertion %.1f ps, window %.1f to %.1f ps (registers %+.1f to %+.1f ps from the top's mean; slack: outputs setup %.1f hold %.1f, dq_in setup %.1f hold %.1f)" \
-    $row $corner $insertion [expr {$insertion - $early}] [expr {$insertion + $late}] [expr {-$early}] $late \
+  set low [tcl::mathfunc::max 0.0 [expr {$insertion - $early}]]
+  set high [expr {$insertion + $late}]
+  puts [format "  %s PHY row at %s: insertion %.1f ps, window %.1f to %.1f ps (registers %+.1f to %+.1f ps from the top's mean; %.1f ps to the mean over all register pins; slack: outputs setup %.1f hold %.1f, dq_in setup %.1f hold %.1f)" \
+    $row $corner $insertion $low $high [expr {-$early}] $late [expr {$top_mean - $arrival}] \
     [dict get $phy_slack $row out setup] [dict get $phy_slack $row out hold] [dict get $phy_slack $row in setup] \
     [dict get $phy_slack $row in hold]]
   set text [format "%s PHY row insertion %.1f ps at %s (least %.1f)" $row $insertion $corner $phy_insertion_min]
@@ -933,9 +945,8 @@ dict for {port arrival} $forwarded {
   } else {
     pass $text
   }
-  set text [format "%s PHY row window %.1f to %.1f ps at %s holds its insertion" $row [expr {$insertion - $early}] \
-    [expr {$insertion + $late}] $corner]
-  if {$early < 0 || $late < 0} {
+  set text [format "%s PHY row window %.1f to %.1f ps at %s holds its insertion" $row $low $high $corner]
+  if {$early < 0 || $late < 0 || $high < 0} {
     fail $text
   } else {
     pass $text

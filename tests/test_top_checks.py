@@ -57,7 +57,8 @@ def clock_flat(work_dir, **settings):
 def test_clock_flat_fails_on_tight_margins_and_limits(tmp_path):
     case = CASES / "clock_flat"
     code, output = clock_flat(tmp_path, EXTRA_SDC=str(case / "tight_margins.sdc"), INSERTION_LIMIT_PS="100",
-                              SKEW_LIMIT_PS="10", CLKOUT_LOAD_LIMIT_FF="0.5", SLICE_MEAN_LIMIT_PS="0.1")
+                              SKEW_LIMIT_PS="10", CLKOUT_LOAD_LIMIT_FF="0.5", SLICE_MEAN_LIMIT_PS="0.1",
+                              PHY_INSERTION_MIN_PS="1000")
     assert code != 0, output
     for line in (case / "expected.txt").read_text().splitlines():
         assert line in output, f"missing {line!r} in:\n{output}"
@@ -79,3 +80,13 @@ def test_clock_flat_fails_on_a_forwarded_clock_that_pclk_does_not_reach(tmp_path
     assert code != 0, output
     assert "FAIL phy_n0_clk: pclk does not reach the port" in output, output
     assert "FAIL phy_s0_clk" not in output, output
+
+
+@needs_flat_inputs
+def test_clock_flat_fails_on_a_phy_row_without_a_window(tmp_path):
+    case = CASES / "clock_flat"
+    code, output = clock_flat(tmp_path, EXTRA_SDC=str(case / "late_phy_row.sdc"))
+    assert code != 0, output
+    assert "FAIL phy_n0 PHY row window" in output, output
+    assert "PASS phy_n0 PHY row insertion" in output, output
+    assert "PASS phy_s0 PHY row window" in output, output
