@@ -123,13 +123,17 @@ Second review
        arrival at both corners, so the PHY budgets against the mean arrival hold at one corner only.
      - high
      - Each slice forwards its own clock on ``phy_clk`` at the middle of its outer edge, from one clock buffer that the
-       layout hangs on the slice's tree; the top passes it to ``phy_<n|s><p>_clk`` right in front of the slice.
-       ``pclk_out`` stays for the fail-memory block. The budgets stay at 290 ps from the top's mean; the PHY rows
-       get each port's arrival against it at SS and FF in the integration notes.
-     - Flat clock check (``make clock-flat``): each forwarded clock leaves its port 29.8 ps (SS) and 17.7 ps (FF)
-       after its own slice's mean, so its offset from the top's mean moves by at most 14 ps between the corners;
-       top bench runs ``pll`` and ``test_mode``: every ``phy_*_clk`` runs with pclk, and with ``tclk`` in test
-       mode, and stops when pclk stops.
+       layout hangs on the slice's clock root (its pclk pin's net, ahead of its tree); the slice's pin drives
+       ``phy_<n|s><p>_clk`` right in front of the slice with no port buffer at the top. ``pclk_out`` stays for the
+       fail-memory block. The budgets stay at 290 ps from the top's mean; the integration notes give each PHY row the
+       insertion it must add behind its port, with its window, at SS and FF.
+     - Flat clock check (``make clock-flat CHECKS_THREADS=4``, ``build/checks/clock_flat_func_ss.log`` and
+       ``clock_flat_func_ff.log``, layouts of commit dee67c8): each forwarded clock leaves its port 97.8 to 98.0 ps
+       (SS) and 59.0 to 59.1 ps (FF) before its own slice's mean; each PHY row adds 71.7 to 98.1 ps (SS) and 39.9 to
+       63.5 ps (FF), inside its window at both corners (judged; seen to fail on a PHY row whose outputs miss, and on a
+       least insertion of 1,000 ps, in ``tests/test_top_checks.py``). Top bench runs ``pll`` and ``test_mode``: every
+       ``phy_*_clk`` runs with pclk, and with ``tclk`` in test mode, and stops when pclk stops (RTL benches, not rerun
+       for this change, which leaves the RTL as it was).
    * - 3
      - With EN cleared, CLKOUT stopped while pclk-ready stayed set, the PHY pins froze mid-vector and a refused start
        executed after relock.
@@ -177,16 +181,19 @@ Review of the changes after the first full pass
      - The top's mean is the one reference in the integration notes. The slice's PHY inputs keep a hold margin of
        40 ps against it, the alignment term of the partition budgets, and the flat check holds every copy's mean
        within 40 ps of it.
-     - Flat clock check at SS and FF: every copy's mean against the top's, judged against 40 ps (seen to fail on a
-       bad limit in ``tests/test_top_checks.py``): within 14.8 ps at SS and 13.0 ps at FF. Flat hold at FF over both
-       levels: +13.4 ps. The top's sign-off hold at FF on the PHY inputs was not run with this change.
+     - Flat clock check at SS and FF (``make clock-flat CHECKS_THREADS=4``, layouts of commit dee67c8): every copy's
+       mean against the top's nominal mean over all register pins, judged against 40 ps (seen to fail on a bad limit
+       in ``tests/test_top_checks.py``): within 14.5 ps at SS and 12.8 ps at FF. Each forwarded clock against the top's mean as the constraints read it
+       (495.8 ps at SS, 301.0 ps at FF): 71.7 to 98.1 ps before it at SS and 39.9 to 63.5 ps at FF, the insertion each
+       PHY row adds; the PHY inputs keep 45.8 to 50.5 ps of hold slack at FF in the flat timing. Flat hold at FF over
+       both levels: +13.4 ps. The top's sign-off hold at FF on the PHY inputs was not run with this change.
    * - A2
      - ``pclk_out`` was not measured, so the fail link's hold (415 ps, min 0) was open at one corner.
      - medium
      - ``pclk_out`` is a generated clock on its port, measured against the top's mean at SS and FF; the integration
        notes give the fail-memory block its window.
-     - Flat clock check: ``pclk_out`` 184.3 ps (SS) and 113.5 ps (FF) before the top's mean, the insertion left
-       to the fail-memory block; sign-off sdc at the top passes with the generated clocks (24 of 24 items).
+     - Flat clock check: ``pclk_out`` 141.7 ps (SS) and 88.8 ps (FF) before the top's mean as the constraints read it
+       (layouts of commit dee67c8), the insertion left to the fail-memory block; sign-off sdc at the top passes with the generated clocks (24 of 24 items).
    * - A5
      - Scan shift drove the NAND packages: with ``test_mode`` = 1 the clamp followed a synchronizer released by
        ``rst_n``, so the PHY output registers showed shift data on CE#, WE#, CLE, ALE and DQ with its output enable.

@@ -107,49 +107,102 @@ Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
 Each slice forwards its own clock to its PHY row: ``phy_n0_clk`` to ``phy_n3_clk`` on the north edge and
-``phy_s0_clk`` to ``phy_s3_clk`` on the south edge, each right in front of the middle of its slice. The clock leaves a
-buffer on the slice's own clock tree, so it follows that slice's registers at both corners, and it is never gated: it
-runs whenever pclk runs, stops with it, and carries ``tclk`` in test mode. ``pclk_out`` forwards the pclk root at the
-west edge, beside the fail link, for the fail-memory block. The constraints put a generated clock on each of these
-nine ports.
+``phy_s0_clk`` to ``phy_s3_clk`` on the south edge, each right in front of the middle of its slice. The clock leaves
+the slice's clock root: the slice's forwarded-clock buffer hangs on the slice's pclk pin, ahead of the slice's own
+tree, and drives the wire across the slice to its ``phy_clk`` pin, which drives the top port directly (no port buffer
+at the top). So it leaves well ahead of the slice's registers, and the PHY row has room to build its own clock network
+behind the port. It is never gated: it runs whenever pclk runs, stops with it, and carries ``tclk`` in test mode.
+``pclk_out`` forwards the pclk root at the west edge, beside the fail link, for the fail-memory block. The constraints
+put a generated clock on each of these nine ports.
 
-The PHY and fail-link budgets count from the top's mean pclk arrival, the mean over every register clock pin of the
-spine and the slices, and this is the one reference for every receiver: each receiver's network must bring its edge
-to it. The table gives what is left to each, the top's mean less the port's arrival, with the arrivals measured flat
-over both levels' extracted layouts without derates (``make clock-flat``, ``build/checks/clock_flat_func_ss.log``
-and ``clock_flat_func_ff.log``, on the layouts of ``make route-slice slice-views slice-gds route-top``).
+The PHY and fail-link budgets count from the top's mean pclk arrival as the top's constraints read it (sign-off's
+mean arrival at the registers, which the 290 ps budgets start from); this is the one reference for every receiver,
+and each receiver's network must bring its registers' edge to it. Each PHY row must add, behind its port, the
+insertion below: the top's mean less the forwarded clock's arrival at the port. Its window is the range of insertion
+over which every PHY port of its copy still meets setup and hold in the top's timing: shorter by the least of the
+outputs' setup slack and the ``dq_in`` hold slack, longer by the least of the outputs' hold slack and the ``dq_in``
+setup slack, read with the derates and uncertainties of sign-off's constraints; no window starts below 0. The
+figures are from ``make clock-flat CHECKS_THREADS=4`` (``build/checks/clock_flat_func_ss.log`` and
+``clock_flat_func_ff.log``, lines "PHY row at"), flat over both levels' extracted layouts, on the layouts of
+``make route-slice slice-views slice-gds route-top SLICE_THREADS=4 TOP_THREADS=4`` of commit dee67c8. The top's mean
+as the constraints read it was 495.8 ps at SS and 301.0 ps at FF after the PLL output; arrivals are without derates.
 
 .. list-table::
    :header-rows: 1
 
    * - receiver
      - port
-     - insertion left at SS
-     - insertion left at FF
-   * - PHY rows of pairs 0 and 1
-     - ``phy_n0_clk``, ``phy_s0_clk``, ``phy_n1_clk``, ``phy_s1_clk``
-     - -17.9 to -19.0 ps
-     - -7.1 to -7.7 ps
-   * - PHY rows of pairs 2 and 3
-     - ``phy_n2_clk``, ``phy_s2_clk``, ``phy_n3_clk``, ``phy_s3_clk``
-     - -43.7 to -44.6 ps
-     - -30.2 to -30.7 ps
+     - insertion to add at SS
+     - window at SS
+     - insertion to add at FF
+     - window at FF
+   * - PHY row of slice 0
+     - ``phy_n0_clk``
+     - 97.1 ps
+     - 0 to 219.1 ps
+     - 62.9 ps
+     - 12.4 to 117.8 ps
+   * - PHY row of slice 1
+     - ``phy_s0_clk``
+     - 97.5 ps
+     - 0 to 220.4 ps
+     - 63.3 ps
+     - 13.0 to 114.8 ps
+   * - PHY row of slice 2
+     - ``phy_n1_clk``
+     - 98.1 ps
+     - 0 to 220.5 ps
+     - 63.5 ps
+     - 13.5 to 112.2 ps
+   * - PHY row of slice 3
+     - ``phy_s1_clk``
+     - 97.9 ps
+     - 0 to 220.8 ps
+     - 63.2 ps
+     - 13.0 to 112.3 ps
+   * - PHY row of slice 4
+     - ``phy_n2_clk``
+     - 73.2 ps
+     - 0 to 175.0 ps
+     - 40.9 ps
+     - 0 to 106.6 ps
+   * - PHY row of slice 5
+     - ``phy_s2_clk``
+     - 72.9 ps
+     - 0 to 175.1 ps
+     - 40.6 ps
+     - 0 to 106.5 ps
+   * - PHY row of slice 6
+     - ``phy_n3_clk``
+     - 72.0 ps
+     - 0 to 167.3 ps
+     - 40.2 ps
+     - 0 to 106.5 ps
+   * - PHY row of slice 7
+     - ``phy_s3_clk``
+     - 71.7 ps
+     - 0 to 168.1 ps
+     - 39.9 ps
+     - 0 to 106.4 ps
    * - fail-memory block
      - ``pclk_out``
-     - +184.3 ps
-     - +113.5 ps
+     - 141.7 ps
+     - not derived
+     - 88.8 ps
+     - not derived
 
-For the PHY rows the figure is negative: the clock reaches the port after the mean, since it passes the slice's
-buffer and the top's port buffer after the slice's own tree (29.8 ps at SS, 17.7 ps at FF after the slice's mean),
-and the eastern pairs sit behind the longer east branch of the trunk. No insertion is left to them. A PHY row's own
-insertion behind the port adds to the offset, and it must take the sum into its 290 ps budgets: its read data leaves
-that much later, and it captures our outputs that much later, against outputs that are constrained only to change no
-earlier than the mean. Between the corners each offset moves by at most 14 ps, where a network from the west end
-would move by about 330 ps. The fail-memory block has room to add its network's insertion, and since its two figures
-scale as cell delays do (184.3 / 113.5 = 1.62, against 491.0 / 305.1 = 1.61 for the top's mean), a network of the
-kit's cells that meets the slow figure meets the fast one within a few ps. The top's mean is 491.0 ps at SS and 305.1 ps at FF after
-the PLL output, and each slice's own mean lies within 14.8 ps of it. The interface document lists each port's
-arrival.
+The windows are wide at SS (the PHY outputs keep 209 to 213 ps of setup slack and ``dq_in`` 95 to 133 ps) and
+narrower at FF, where hold binds: the PHY outputs keep 49 to 67 ps of hold slack and ``dq_in`` 46 to 51 ps. A PHY
+row's network built to its SS figure out of the kit's cells lands near its FF figure, since both scale as cell
+delays do (97.1 / 62.9 = 1.54 for the western pairs, 73.2 / 40.9 = 1.79 for the eastern pairs, against
+495.8 / 301.0 = 1.65 for the top's mean), and its FF window is about 100 ps wide around it. The eastern pairs
+(slices 4 to 7) need about 25 ps less at SS and 22 ps less at FF, since their slices sit behind the longer east
+branch of the top's trunk, so their forwarded clocks leave later. Each forwarded clock reaches its port 97.8 to
+98.0 ps (SS) and 59.0 to 59.1 ps (FF) before its own slice's mean. The fail-memory block's window needs the slack on
+``fail_*``, which this check does not read yet. The project's own nominal mean over every register clock pin of the
+spine and the slices (507.5 ps at SS, 307.2 ps at FF in the same run) lies 11.7 ps (SS) and 6.2 ps (FF) after the
+constraints' reading; a PHY row built to it sits that much later, inside every window above. The interface document
+lists each port's arrival.
 
 Port budgets at the top
 -----------------------

@@ -46,8 +46,8 @@ Slice ports
    * - ``phy_clk``
      - out
      - 1
-     - the slice's clock forwarded to its PHY row, pin at the centre of the outer edge; never gated, ``tclk`` in
-       test mode
+     - the slice's clock forwarded to its PHY row, pin at the centre of the outer edge, from the slice's clock root
+       ahead of its tree; never gated, ``tclk`` in test mode
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 1, 16, 32
@@ -247,7 +247,8 @@ Ports of ``evora_apg``
      - the slice's PHY ports; north slice of pair *p* (0 at the west end) is ``n``\ *p*, south ``s``\ *p*
    * - ``phy_<n|s><p>_clk``
      - out
-     - that slice's forwarded clock, for its PHY row; its window is given below
+     - that slice's forwarded clock, for its PHY row; its arrival is given below, its insertion and window in the
+       integration notes
    * - ``fail_valid``, ``fail_data[127:0]``, ``fail_ready``
      - out, out, in
      - merged fail records to the fail-memory block
@@ -274,46 +275,103 @@ Slice *s* has ``ctl_slice_id`` = *s* with *s* = 2\ *p* for the north slice of pa
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
-Every PHY budget counts from the top's mean pclk arrival, the mean arrival over all register clock pins of the spine
-and the slices. The PHY row behind ``phy_<n|s><p>_clk`` receives the clock later than that mean, by the offset below,
-so no insertion is left to it: whatever its network adds behind the port adds to the offset. Its timing must take
-the sum. It launches read data that much later, which comes off the 290 ps input budget, and it captures our outputs
-that much later, which its hold checks must cover, since our outputs are constrained only to change no earlier than
-the mean (minimum 0 ps). ``pclk_out`` arrives well before the mean, so the fail-memory block's network must add the
-insertion given behind it. Both corners' figures for ``pclk_out`` scale as cell delays do (184.3 / 113.5 = 1.62,
-against 491.0 / 305.1 = 1.61 for the top's mean), so a network of the kit's cells built to the slow figure meets the
-fast one within a few ps.
+Every PHY budget counts from the top's mean pclk arrival as the top's constraints read it (sign-off's mean arrival at
+the registers). The PHY row behind ``phy_<n|s><p>_clk`` receives the clock before that mean, by the figure below, and
+must add that much insertion behind the port with its own clock network, so that its registers clock at the mean and
+the 290 ps budgets hold as stated. The integration notes give each PHY row that insertion with its window (the range
+its network may take while every PHY port of its copy still meets setup and hold) at SS and at FF. ``pclk_out``
+arrives before the mean as well, and the fail-memory block's network adds the insertion given behind it.
 
 .. list-table::
    :header-rows: 1
 
    * - port
+     - slice
      - arrival at SS
      - against the top's mean at SS
+     - against its slice's mean at SS
      - arrival at FF
      - against the top's mean at FF
-   * - ``phy_n0_clk``, ``phy_s0_clk``, ``phy_n1_clk``, ``phy_s1_clk`` (pairs 0 and 1)
-     - 508.9 to 510.0 ps
-     - +17.9 to +19.0 ps
-     - 312.2 to 312.8 ps
-     - +7.1 to +7.7 ps
-   * - ``phy_n2_clk``, ``phy_s2_clk``, ``phy_n3_clk``, ``phy_s3_clk`` (pairs 2 and 3)
-     - 534.7 to 535.6 ps
-     - +43.7 to +44.6 ps
-     - 335.2 to 335.8 ps
-     - +30.2 to +30.7 ps
+     - against its slice's mean at FF
+   * - ``phy_n0_clk``
+     - gen_slice[0]
+     - 398.7 ps
+     - -97.1 ps
+     - -97.8 ps
+     - 238.1 ps
+     - -62.9 ps
+     - -59.0 ps
+   * - ``phy_s0_clk``
+     - gen_slice[1]
+     - 398.3 ps
+     - -97.5 ps
+     - -97.8 ps
+     - 237.6 ps
+     - -63.3 ps
+     - -59.0 ps
+   * - ``phy_n1_clk``
+     - gen_slice[2]
+     - 397.7 ps
+     - -98.1 ps
+     - -98.0 ps
+     - 237.5 ps
+     - -63.5 ps
+     - -59.1 ps
+   * - ``phy_s1_clk``
+     - gen_slice[3]
+     - 397.9 ps
+     - -97.9 ps
+     - -98.0 ps
+     - 237.7 ps
+     - -63.2 ps
+     - -59.0 ps
+   * - ``phy_n2_clk``
+     - gen_slice[4]
+     - 422.6 ps
+     - -73.2 ps
+     - -98.0 ps
+     - 260.1 ps
+     - -40.9 ps
+     - -59.1 ps
+   * - ``phy_s2_clk``
+     - gen_slice[5]
+     - 422.9 ps
+     - -72.9 ps
+     - -98.0 ps
+     - 260.4 ps
+     - -40.6 ps
+     - -59.0 ps
+   * - ``phy_n3_clk``
+     - gen_slice[6]
+     - 423.8 ps
+     - -72.0 ps
+     - -97.9 ps
+     - 260.8 ps
+     - -40.2 ps
+     - -59.0 ps
+   * - ``phy_s3_clk``
+     - gen_slice[7]
+     - 424.2 ps
+     - -71.7 ps
+     - -97.8 ps
+     - 261.1 ps
+     - -39.9 ps
+     - -59.0 ps
    * - ``pclk_out``
-     - 306.7 ps
-     - -184.3 ps (the fail-memory block adds 184.3 ps)
-     - 191.5 ps
-     - -113.5 ps (it adds 113.5 ps)
+     - (spine)
+     - 354.1 ps
+     - -141.7 ps
+     - no slice
+     - 212.2 ps
+     - -88.8 ps
+     - no slice
 
-Arrivals are rising-edge latencies from the PLL's CLKOUT pin without the on-chip-variation derates; the top's mean is
-491.0 ps at SS and 305.1 ps at FF. Each forwarded clock leaves its port 29.7 to 29.9 ps (SS) and 17.7 to 17.8 ps (FF)
-after its own slice's mean: the slice's buffer, the top's port buffer and about 5 um of wire. The eastern pairs are
-later because the trunk's east branch is longer by the PLL's keep-out. The figures come from ``make clock-flat``
-(``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``) on the layouts of
-``make route-slice slice-views slice-gds route-top``.
+Arrivals are rising-edge latencies from the PLL's CLKOUT pin without the on-chip-variation derates; the top's mean as
+the constraints read it is 495.8 ps at SS and 301.0 ps at FF. Each forwarded clock leaves its slice from the slice's
+clock root, ahead of the slice's tree: the slice's own buffer beside its pclk pin and the wire across the slice, with
+no buffer at the top. The eastern pairs are later because the trunk's east branch is longer by the PLL's keep-out.
+The figures come from ``make clock-flat CHECKS_THREADS=4`` (``build/checks/clock_flat_func_ss.log`` and
+``clock_flat_func_ff.log``) on the layouts of ``make route-slice slice-views slice-gds route-top`` of commit dee67c8.
 
 AXI4-Lite map
 -------------
