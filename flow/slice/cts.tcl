@@ -25,9 +25,9 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off pclk"
 
 # forwarded clock buffer off pclk
-# The buffer behind phy_clk is no register, so the tree builder would give it
-# a branch of its own. It leaves pclk while the tree is built and joins the
-# root after it, below.
+# The buffer behind phy_clk is no register and must not be buffered or
+# balanced by the tree builder. It leaves pclk while the tree is built and
+# joins the root net after it, below.
 set forward [$block findInst u_phy_clk.u_buf]
 if {$forward eq "NULL"} {
   error "cts: no forwarded clock buffer u_phy_clk.u_buf"
