@@ -193,7 +193,9 @@ Review of the changes after the first full pass
      - ``pclk_out`` is a generated clock on its port, measured against the top's mean at SS and FF; the integration
        notes give the fail-memory block its window.
      - Flat clock check: ``pclk_out`` 141.7 ps (SS) and 88.8 ps (FF) before the top's mean as the constraints read it
-       (layouts of commit dee67c8), the insertion left to the fail-memory block; sign-off sdc at the top passes with the generated clocks (24 of 24 items).
+       (layouts of commit dee67c8), the insertion left to the fail-memory block; its window is not derived yet (the
+       check reads no slack on ``fail_*``). Sign-off sdc at the top passes with the generated clocks, 24 of 24 items
+       (``signoff run signoff/evora_apg.toml --only sdc``, run ``build/signoff/fwd_top``, same layouts).
    * - A5
      - Scan shift drove the NAND packages: with ``test_mode`` = 1 the clamp followed a synchronizer released by
        ``rst_n``, so the PHY output registers showed shift data on CE#, WE#, CLE, ALE and DQ with its output enable.
