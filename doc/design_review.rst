@@ -183,10 +183,11 @@ Review of the changes after the first full pass
        within 40 ps of it.
      - Flat clock check at SS and FF (``make clock-flat CHECKS_THREADS=4``, layouts of commit dee67c8): every copy's
        mean against the top's nominal mean over all register pins, judged against 40 ps (seen to fail on a bad limit
-       in ``tests/test_top_checks.py``): within 14.5 ps at SS and 12.8 ps at FF. Each forwarded clock against the top's mean as the constraints read it
-       (495.8 ps at SS, 301.0 ps at FF): 71.7 to 98.1 ps before it at SS and 39.9 to 63.5 ps at FF, the insertion each
-       PHY row adds; the PHY inputs keep 45.8 to 50.5 ps of hold slack at FF in the flat timing. Flat hold at FF over
-       both levels: +13.4 ps. The top's sign-off hold at FF on the PHY inputs was not run with this change.
+       in ``tests/test_top_checks.py``): within 14.5 ps at SS and 12.8 ps at FF. Each forwarded clock against the
+       top's mean as the constraints read it (495.8 ps at SS, 301.0 ps at FF): 71.7 to 98.1 ps before it at SS and
+       39.9 to 63.5 ps at FF, the insertion each PHY row adds; the PHY inputs keep 45.8 to 50.5 ps of hold slack at
+       FF in the flat timing. Flat hold at FF over both levels: +13.4 ps. The top's sign-off hold at FF on the PHY
+       inputs was not run with this change.
    * - A2
      - ``pclk_out`` was not measured, so the fail link's hold (415 ps, min 0) was open at one corner.
      - medium
