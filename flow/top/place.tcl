@@ -7,42 +7,12 @@ load_top_checkpoint 4_scan_stitch
 # port buffers
 # Every port that switches gets a buffer of its own beside its pin, in the
 # port bands along the PHY edges and behind the west edge, so that no port
-# meets a slice pin or the spine's logic directly (the forwarded PHY clocks
-# excepted, below); pclk_out keeps its buffer when the tree takes it over. The clock inputs aclk and refclk are left to
+# meets a slice pin or the spine's logic directly; pclk_out keeps its buffer
+# when the tree takes it over. The clock inputs aclk and refclk are left to
 # their trees, and test_mode and scan_en, which case analysis holds in both
 # modes, to the repair below. A plain buffer serves, not the delay cell that
 # would be chosen by default.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_$primary_tag
-
-# The forwarded PHY clocks keep no port buffer: each phy_<n|s><p>_clk port is
-# driven straight from its slice's phy_clk pin, whose own clock buffer is the
-# port's driver, so that the clock leaves the die as early as the slice sends
-# it and the PHY row has the whole of its insertion for its own network.
-set block [ord::get_db_block]
-foreach row {n s} {
-  for {set pair 0} {$pair < 4} {incr pair} {
-    set port [$block findBTerm phy_${row}${pair}_clk]
-    if {$port eq "NULL"} {
-      error "place: no port phy_${row}${pair}_clk"
-    }
-    set driver [[$port getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "place: phy_${row}${pair}_clk has no driver"
-    }
-    if {[[[$driver getInst] getMaster] getName] ne "apg_slice"} {
-      set buffer [get_cells -quiet [[$driver getInst] getName]]
-      if {[llength $buffer] != 1} {
-        error "place: can't find the port buffer of phy_${row}${pair}_clk"
-      }
-      remove_buffers $buffer
-    }
-    set driver [[[$port getNet] getFirstOutput] getInst]
-    if {[[$driver getMaster] getName] ne "apg_slice"} {
-      error "place: phy_${row}${pair}_clk is driven by [$driver getName], not by a slice's phy_clk pin"
-    }
-    set_dont_touch [get_nets [[$port getNet] getName]]
-  }
-}
 
 # electrical repair
 # Slew, capacitance and fanout; this also builds the scan_en and test_mode
