@@ -123,14 +123,14 @@ Second review
        arrival at both corners, so the PHY budgets against the mean arrival hold at one corner only.
      - high
      - Each slice forwards its own clock on ``phy_clk`` at the middle of its outer edge, from one clock buffer that the
-       layout hangs on the slice's clock root (its pclk pin's net, ahead of its tree); the slice's pin drives
-       ``phy_<n|s><p>_clk`` right in front of the slice with no port buffer at the top. ``pclk_out`` stays for the
+       layout hangs on the slice's clock root (its pclk pin's net, ahead of its tree); the top passes it through
+       a port buffer to ``phy_<n|s><p>_clk`` right in front of the slice. ``pclk_out`` stays for the
        fail-memory block. The budgets stay at 290 ps from the top's mean; the integration notes give each PHY row the
        insertion it must add behind its port, with its window, at SS and FF.
      - Flat clock check (``make clock-flat CHECKS_THREADS=4``, ``build/checks/clock_flat_func_ss.log`` and
-       ``clock_flat_func_ff.log``, layouts of commit dee67c8): each forwarded clock leaves its port 97.8 to 98.0 ps
-       (SS) and 59.0 to 59.1 ps (FF) before its own slice's mean; each PHY row adds 71.7 to 98.1 ps (SS) and 39.9 to
-       63.5 ps (FF), inside its window at both corners (judged; seen to fail on a PHY row whose outputs miss, and on a
+       ``clock_flat_func_ff.log``, layouts of commit 51c08e2): each forwarded clock leaves its port 65.0 to 65.2 ps
+       (SS) and 44.4 to 44.5 ps (FF) before its own slice's mean; each PHY row adds 38.7 to 65.9 ps (SS) and 25.0 to
+       49.2 ps (FF), inside its window at both corners (judged; seen to fail on a PHY row whose outputs miss, and on a
        least insertion of 1,000 ps, in ``tests/test_top_checks.py``). Top bench runs ``pll`` and ``test_mode``: every
        ``phy_*_clk`` runs with pclk, and with ``tclk`` in test mode, and stops when pclk stops (RTL benches, not rerun
        for this change, which leaves the RTL as it was).
@@ -181,11 +181,11 @@ Review of the changes after the first full pass
      - The top's mean is the one reference in the integration notes. The slice's PHY inputs keep a hold margin of
        40 ps against it, the alignment term of the partition budgets, and the flat check holds every copy's mean
        within 40 ps of it.
-     - Flat clock check at SS and FF (``make clock-flat CHECKS_THREADS=4``, layouts of commit dee67c8): every copy's
+     - Flat clock check at SS and FF (``make clock-flat CHECKS_THREADS=4``, layouts of commit 51c08e2): every copy's
        mean against the top's nominal mean over all register pins, judged against 40 ps (seen to fail on a bad limit
-       in ``tests/test_top_checks.py``): within 14.5 ps at SS and 12.8 ps at FF. Each forwarded clock against the
-       top's mean as the constraints read it (495.8 ps at SS, 301.0 ps at FF): 71.7 to 98.1 ps before it at SS and
-       39.9 to 63.5 ps at FF, the insertion each PHY row adds; the PHY inputs keep 45.8 to 50.5 ps of hold slack at
+       in ``tests/test_top_checks.py``): within 14.7 ps at SS and 13.1 ps at FF. Each forwarded clock against the
+       top's mean as the constraints read it (498.3 ps at SS, 302.5 ps at FF): 38.7 to 65.9 ps before it at SS and
+       25.0 to 49.2 ps at FF, the insertion each PHY row adds; the PHY inputs keep 46.5 to 49.3 ps of hold slack at
        FF in the flat timing. Flat hold at FF over both levels: +13.4 ps. The top's sign-off hold at FF on the PHY
        inputs was not run with this change.
    * - A2
@@ -193,8 +193,8 @@ Review of the changes after the first full pass
      - medium
      - ``pclk_out`` is a generated clock on its port, measured against the top's mean at SS and FF; the integration
        notes give the fail-memory block its window.
-     - Flat clock check: ``pclk_out`` 141.7 ps (SS) and 88.8 ps (FF) before the top's mean as the constraints read it
-       (layouts of commit dee67c8), the insertion left to the fail-memory block; its window is not derived yet (the
+     - Flat clock check: ``pclk_out`` 140.4 ps (SS) and 87.4 ps (FF) before the top's mean as the constraints read it
+       (layouts of commit 51c08e2), the insertion left to the fail-memory block; its window is not derived yet (the
        check reads no slack on ``fail_*``). Sign-off sdc at the top passes with the generated clocks, 24 of 24 items
        (``signoff run signoff/evora_apg.toml --only sdc``, run ``build/signoff/fwd_top``, same layouts).
    * - A5

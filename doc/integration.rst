@@ -109,9 +109,9 @@ Forwarded clocks
 Each slice forwards its own clock to its PHY row: ``phy_n0_clk`` to ``phy_n3_clk`` on the north edge and
 ``phy_s0_clk`` to ``phy_s3_clk`` on the south edge, each right in front of the middle of its slice. The clock leaves
 the slice's clock root: the slice's forwarded-clock buffer hangs on the slice's pclk pin, ahead of the slice's own
-tree, and drives the wire across the slice to its ``phy_clk`` pin, which drives the top port directly (no port buffer
-at the top). So it leaves well ahead of the slice's registers, and the PHY row has room to build its own clock network
-behind the port. It is never gated: it runs whenever pclk runs, stops with it, and carries ``tclk`` in test mode.
+tree, and drives the wire across the slice to its ``phy_clk`` pin; at the top one port buffer (BUFx2) drives the port.
+So it leaves well ahead of the slice's registers, and the PHY row has room to build its own clock network behind the
+port. It is never gated: it runs whenever pclk runs, stops with it, and carries ``tclk`` in test mode.
 ``pclk_out`` forwards the pclk root at the west edge, beside the fail link, for the fail-memory block. The constraints
 put a generated clock on each of these nine ports.
 
@@ -124,8 +124,8 @@ outputs' setup slack and the ``dq_in`` hold slack, longer by the least of the ou
 setup slack, read with the derates and uncertainties of sign-off's constraints; no window starts below 0. The
 figures are from ``make clock-flat CHECKS_THREADS=4`` (``build/checks/clock_flat_func_ss.log`` and
 ``clock_flat_func_ff.log``, lines "PHY row at"), flat over both levels' extracted layouts, on the layouts of
-``make route-slice slice-views slice-gds route-top SLICE_THREADS=4 TOP_THREADS=4`` of commit dee67c8. The top's mean
-as the constraints read it was 495.8 ps at SS and 301.0 ps at FF after the PLL output; arrivals are without derates.
+``make route-slice slice-views slice-gds route-top SLICE_THREADS=4 TOP_THREADS=4`` of commit 51c08e2. The top's mean
+as the constraints read it was 498.3 ps at SS and 302.5 ps at FF after the PLL output; arrivals are without derates.
 
 .. list-table::
    :header-rows: 1
@@ -138,71 +138,73 @@ as the constraints read it was 495.8 ps at SS and 301.0 ps at FF after the PLL o
      - window at FF
    * - PHY row of slice 0
      - ``phy_n0_clk``
-     - 97.1 ps
-     - 0 to 219.1 ps
-     - 62.9 ps
-     - 12.4 to 117.8 ps
+     - 64.6 ps
+     - 0 to 187.5 ps
+     - 48.4 ps
+     - 0 to 103.3 ps
    * - PHY row of slice 1
      - ``phy_s0_clk``
-     - 97.5 ps
-     - 0 to 220.4 ps
-     - 63.3 ps
-     - 13.0 to 114.8 ps
+     - 65.0 ps
+     - 0 to 187.5 ps
+     - 48.8 ps
+     - 0 to 100.4 ps
    * - PHY row of slice 2
      - ``phy_n1_clk``
-     - 98.1 ps
-     - 0 to 220.5 ps
-     - 63.5 ps
-     - 13.5 to 112.2 ps
+     - 65.9 ps
+     - 0 to 187.7 ps
+     - 49.2 ps
+     - 0 to 97.8 ps
    * - PHY row of slice 3
      - ``phy_s1_clk``
-     - 97.9 ps
-     - 0 to 220.8 ps
-     - 63.2 ps
-     - 13.0 to 112.3 ps
+     - 65.7 ps
+     - 0 to 188.0 ps
+     - 49.0 ps
+     - 0.8 to 97.9 ps
    * - PHY row of slice 4
      - ``phy_n2_clk``
-     - 73.2 ps
-     - 0 to 175.0 ps
-     - 40.9 ps
-     - 0 to 106.6 ps
+     - 39.7 ps
+     - 0 to 134.7 ps
+     - 25.6 ps
+     - 0 to 91.9 ps
    * - PHY row of slice 5
      - ``phy_s2_clk``
-     - 72.9 ps
-     - 0 to 175.1 ps
-     - 40.6 ps
-     - 0 to 106.5 ps
+     - 39.5 ps
+     - 0 to 134.3 ps
+     - 25.3 ps
+     - 0 to 91.7 ps
    * - PHY row of slice 6
      - ``phy_n3_clk``
-     - 72.0 ps
-     - 0 to 167.3 ps
-     - 40.2 ps
-     - 0 to 106.5 ps
+     - 39.0 ps
+     - 0 to 115.3 ps
+     - 25.3 ps
+     - 0 to 91.8 ps
    * - PHY row of slice 7
      - ``phy_s3_clk``
-     - 71.7 ps
-     - 0 to 168.1 ps
-     - 39.9 ps
-     - 0 to 106.4 ps
+     - 38.7 ps
+     - 0 to 113.0 ps
+     - 25.0 ps
+     - 0 to 91.7 ps
    * - fail-memory block
      - ``pclk_out``
-     - 141.7 ps
+     - 140.4 ps
      - not derived
-     - 88.8 ps
+     - 87.4 ps
      - not derived
 
-The windows are wide at SS (the PHY outputs keep 209 to 213 ps of setup slack and ``dq_in`` 95 to 133 ps) and
-narrower at FF, where hold binds: the PHY outputs keep 49 to 67 ps of hold slack and ``dq_in`` 46 to 51 ps. A PHY
-row's network built to its SS figure out of the kit's cells lands near its FF figure, since both scale as cell
-delays do (97.1 / 62.9 = 1.54 for the western pairs, 73.2 / 40.9 = 1.79 for the eastern pairs, against
-495.8 / 301.0 = 1.65 for the top's mean), and its FF window is about 100 ps wide around it. The eastern pairs
-(slices 4 to 7) need about 25 ps less at SS and 22 ps less at FF, since their slices sit behind the longer east
-branch of the top's trunk, so their forwarded clocks leave later. Each forwarded clock reaches its port 97.8 to
-98.0 ps (SS) and 59.0 to 59.1 ps (FF) before its own slice's mean. The fail-memory block's window needs the slack on
-``fail_*``, which this check does not read yet. The project's own nominal mean over every register clock pin of the
-spine and the slices (507.5 ps at SS, 307.2 ps at FF in the same run) lies 11.7 ps (SS) and 6.2 ps (FF) after the
-constraints' reading; a PHY row built to it sits that much later, inside every window above. The interface document
-lists each port's arrival.
+The windows are wide at SS (the PHY outputs keep 194 to 213 ps of setup slack and ``dq_in`` 74 to 131 ps) and
+narrower at FF, where hold binds: the PHY outputs keep 48.5 to 66.8 ps of hold slack and ``dq_in`` 46.5 to 49.3 ps.
+A PHY row's network built to its SS figure out of the kit's cells comes out at about that figure / 1.65 at FF (the
+ratio of the top's mean, 498.3 / 302.5): about 39 ps for the western pairs against 48.4 to 49.2 ps asked, and about
+24 ps for the eastern pairs against 25.0 to 25.6 ps, so at most about 10 ps early, well inside every FF window. The
+figures themselves scale less (64.6 / 48.4 = 1.33 and 39.7 / 25.6 = 1.55), since the port buffer and the wire across
+the slice make up part of each arrival. The eastern pairs (slices 4 to 7) need about 26 ps less at SS and 24 ps less at
+FF, since their slices sit behind the longer east branch of the top's trunk, so their forwarded clocks leave later.
+Each forwarded clock reaches its port 65.0 to 65.2 ps (SS) and 44.4 to 44.5 ps (FF) before its own slice's mean: the
+slice's buffer on its clock root, the wire across the slice and the top's port buffer. The fail-memory block's window
+needs the slack on ``fail_*``, which this check does not read yet. The project's own nominal mean over every register
+clock pin of the spine and the slices (509.9 ps at SS, 308.8 ps at FF in the same run) lies 11.6 ps (SS) and 6.3 ps
+(FF) after the constraints' reading; a PHY row built to it sits that much later, inside every window above. The
+interface document lists each port's arrival.
 
 Port budgets at the top
 -----------------------

@@ -295,83 +295,83 @@ arrives before the mean as well, and the fail-memory block's network adds the in
      - against its slice's mean at FF
    * - ``phy_n0_clk``
      - gen_slice[0]
-     - 398.7 ps
-     - -97.1 ps
-     - -97.8 ps
-     - 238.1 ps
-     - -62.9 ps
-     - -59.0 ps
+     - 433.7 ps
+     - -64.6 ps
+     - -65.0 ps
+     - 254.0 ps
+     - -48.4 ps
+     - -44.4 ps
    * - ``phy_s0_clk``
      - gen_slice[1]
-     - 398.3 ps
-     - -97.5 ps
-     - -97.8 ps
-     - 237.6 ps
-     - -63.3 ps
-     - -59.0 ps
+     - 433.4 ps
+     - -65.0 ps
+     - -65.0 ps
+     - 253.6 ps
+     - -48.8 ps
+     - -44.4 ps
    * - ``phy_n1_clk``
      - gen_slice[2]
-     - 397.7 ps
-     - -98.1 ps
-     - -98.0 ps
-     - 237.5 ps
-     - -63.5 ps
-     - -59.1 ps
+     - 432.5 ps
+     - -65.9 ps
+     - -65.2 ps
+     - 253.3 ps
+     - -49.2 ps
+     - -44.5 ps
    * - ``phy_s1_clk``
      - gen_slice[3]
-     - 397.9 ps
-     - -97.9 ps
-     - -98.0 ps
-     - 237.7 ps
-     - -63.2 ps
-     - -59.0 ps
+     - 432.7 ps
+     - -65.7 ps
+     - -65.2 ps
+     - 253.5 ps
+     - -49.0 ps
+     - -44.4 ps
    * - ``phy_n2_clk``
      - gen_slice[4]
-     - 422.6 ps
-     - -73.2 ps
-     - -98.0 ps
-     - 260.1 ps
-     - -40.9 ps
-     - -59.1 ps
+     - 458.6 ps
+     - -39.7 ps
+     - -65.1 ps
+     - 276.9 ps
+     - -25.6 ps
+     - -44.4 ps
    * - ``phy_s2_clk``
      - gen_slice[5]
-     - 422.9 ps
-     - -72.9 ps
-     - -98.0 ps
-     - 260.4 ps
-     - -40.6 ps
-     - -59.0 ps
+     - 458.8 ps
+     - -39.5 ps
+     - -65.1 ps
+     - 277.2 ps
+     - -25.3 ps
+     - -44.4 ps
    * - ``phy_n3_clk``
      - gen_slice[6]
-     - 423.8 ps
-     - -72.0 ps
-     - -97.9 ps
-     - 260.8 ps
-     - -40.2 ps
-     - -59.0 ps
+     - 459.3 ps
+     - -39.0 ps
+     - -65.1 ps
+     - 277.2 ps
+     - -25.3 ps
+     - -44.4 ps
    * - ``phy_s3_clk``
      - gen_slice[7]
-     - 424.2 ps
-     - -71.7 ps
-     - -97.8 ps
-     - 261.1 ps
-     - -39.9 ps
-     - -59.0 ps
+     - 459.6 ps
+     - -38.7 ps
+     - -65.0 ps
+     - 277.5 ps
+     - -25.0 ps
+     - -44.4 ps
    * - ``pclk_out``
      - (spine)
-     - 354.1 ps
-     - -141.7 ps
+     - 357.9 ps
+     - -140.4 ps
      - no slice
-     - 212.2 ps
-     - -88.8 ps
+     - 215.1 ps
+     - -87.4 ps
      - no slice
 
 Arrivals are rising-edge latencies from the PLL's CLKOUT pin without the on-chip-variation derates; the top's mean as
-the constraints read it is 495.8 ps at SS and 301.0 ps at FF. Each forwarded clock leaves its slice from the slice's
-clock root, ahead of the slice's tree: the slice's own buffer beside its pclk pin and the wire across the slice, with
-no buffer at the top. The eastern pairs are later because the trunk's east branch is longer by the PLL's keep-out.
+the constraints read it is 498.3 ps at SS and 302.5 ps at FF. Each forwarded clock leaves its slice from the slice's
+clock root, ahead of the slice's tree: the slice's own buffer beside its pclk pin, the wire across the slice and the
+top's port buffer. The eastern pairs are later because the trunk's east branch is longer by the PLL's keep-out.
 The figures come from ``make clock-flat CHECKS_THREADS=4`` (``build/checks/clock_flat_func_ss.log`` and
-``clock_flat_func_ff.log``) on the layouts of ``make route-slice slice-views slice-gds route-top`` of commit dee67c8.
+``clock_flat_func_ff.log``) on the layouts of ``make route-slice slice-views slice-gds route-top`` of commit 51c08e2.
 
 AXI4-Lite map
 -------------

@@ -580,11 +580,11 @@ Forwarded clocks
 Each slice forwards its own clock to its PHY row on ``phy_clk``, a pin at the middle of its outer edge. One kit clock
 buffer in a wrapper of its own (``apg_clkbuf``) drives the pin. The layout hangs it on the slice's clock root, the
 net of the slice's pclk pin ahead of the slice's tree, beside that pin, and it drives the wire across the slice to
-``phy_clk``; so the clock leaves the slice well ahead of the mean arrival at the slice's registers (about 98 ps at SS
-and 59 ps at FF), and the PHY row has that room, less the top's offset, for a clock network of its own. It is never
-gated: it runs whenever pclk runs, and carries ``tclk`` in test mode. At the top each copy's ``phy_clk`` pin drives
-``phy_<n|s><p>_clk`` on the die edge, right in front of it, with no port buffer: the slice's clock buffer is the
-port's driver. ``pclk_out`` still forwards the pclk root at the west end, for the fail-memory block. The constraints
+``phy_clk``; so the clock leaves the slice well ahead of the mean arrival at the slice's registers, and the PHY row has
+that room, less the top's offsets, for a clock network of its own. It is never gated: it runs whenever pclk runs, and
+carries ``tclk`` in test mode. At the top each copy's clock passes its port buffer to ``phy_<n|s><p>_clk`` on the
+die edge, right in front of the slice's pin; it reaches the port about 65 ps (SS) and 44 ps (FF) before its slice's
+mean. ``pclk_out`` still forwards the pclk root at the west end, for the fail-memory block. The constraints
 of both modes put a generated clock on each of these nine ports.
 
 The PHY and fail-link budgets stay as the requirements give them, counted from the top's mean pclk arrival as the
@@ -594,9 +594,9 @@ mean, with its window (the range of insertion over which every PHY port of its c
 top's timing), at SS and at FF. The flat clock check measures, at the slow and at the fast corner, each slice copy's
 mean arrival against the top's mean, each forwarded clock's arrival at its port against the top's mean and against its
 own slice's mean, and each PHY row's insertion and window; it fails when a PHY row's insertion is negative or its
-window does not hold it. On the layouts of commit dee67c8 (``make clock-flat CHECKS_THREADS=4``,
-``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``) the PHY rows add 71.7 to 98.1 ps at SS and
-39.9 to 63.5 ps at FF. One netlist serves all eight copies, so the slice's own PHY input budgets keep a hold margin
+window does not hold it. On the layouts of commit 51c08e2 (``make clock-flat CHECKS_THREADS=4``,
+``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``) the PHY rows add 38.7 to 65.9 ps at SS and
+25.0 to 49.2 ps at FF. One netlist serves all eight copies, so the slice's own PHY input budgets keep a hold margin
 against the top's mean: 40 ps, the alignment term of the partition budgets below. The flat check holds every copy's
 mean within 40 ps of the top's mean.
 
