@@ -578,15 +578,15 @@ Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
 Each slice forwards its own clock to its PHY row on ``phy_clk``, a pin at the middle of its outer edge. One kit clock
-buffer in a wrapper of its own (``apg_clkbuf``) drives the pin. The layout hangs it on the slice's clock root, the
-net of the slice's pclk pin ahead of the slice's tree, beside that pin, and it drives the wire across the slice to
-``phy_clk``; so the clock leaves the slice well ahead of the mean arrival at the slice's registers, and the PHY row has
-that room, less the top's offsets, for a clock network of its own. It is never gated: it runs whenever pclk runs, and
-carries ``tclk`` in test mode. At the top each copy's clock passes its port buffer to ``phy_<n|s><p>_clk`` on the
-die edge, right in front of the slice's pin (sign-off's electrical check asks a buffer at every switching port: without
-it, 8 ports failed in ``signoff run signoff/evora_apg.toml --only electrical``); it reaches the port about 65 ps (SS)
-and 44 ps (FF) before its slice's mean. ``pclk_out`` still forwards the pclk root at the west end, for the fail-memory block. The constraints
-of both modes put a generated clock on each of these nine ports.
+buffer in a wrapper of its own (``apg_clkbuf``) drives the pin. The layout hangs it on the slice's clock root, the net
+of the slice's pclk pin ahead of the slice's tree, beside that pin, and it drives the wire across the slice to
+``phy_clk``; so the clock leaves the slice well ahead of the mean arrival at the slice's registers, and the PHY row
+has that room, less the top's offsets, for a clock network of its own. It is never gated: it runs whenever pclk runs,
+and carries ``tclk`` in test mode. At the top each copy's clock passes its port buffer to ``phy_<n|s><p>_clk`` on the
+die edge, right in front of the slice's pin (sign-off's electrical check asks a buffer at every switching port:
+without it, 8 ports failed in ``signoff run signoff/evora_apg.toml --only electrical``); it reaches the port about 65
+ps (SS) and 44 ps (FF) before its slice's mean. ``pclk_out`` still forwards the pclk root at the west end, for the
+fail-memory block. The constraints of both modes put a generated clock on each of these nine ports.
 
 The PHY and fail-link budgets stay as the requirements give them, counted from the top's mean pclk arrival as the
 top's constraints read it. That mean is the one reference for every receiver: sign-off at the top counts from it, and
