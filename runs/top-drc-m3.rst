@@ -14,7 +14,7 @@ Cause
 -----
 
 Each marker is exactly one shape of the top cell: a patch that the detailed router drew on M3 at the foot of a
-``VIA_VIA34`` (M3 to M4), over the end of a V2 landing. In the whole layout the patch overlaps the via's M3 pad and
+``VIA_VIA34`` (M3 to M4; in window4 stacked on a ``VIA_VIA23``). In the whole layout the patch overlaps the via's M3 pad and
 a short M3 wire, and together they make one M3 polygon of 774 nm2 (window4) and 1,872 nm2 (window33), above the
 rule's 504 nm2. The GDS is the same file in both places (``build/top/final.gds`` of that build, md5
 ``f12953825d802658775d9afe85f2bdba``).
@@ -77,7 +77,31 @@ window33's cell, both layouts). That is the window's cut: the rule wants a tap w
 (columns at x = 567.7 and 592.65 um) lie outside the 1 um border. Over the window 550, 70 - 620, 130 with that rule
 alone the rebuilt top has none (``lup_top_550_70``). Sign-off's report of window33 has no ACTIVE.LUP.1 marker.
 
-RESULTS_TABLE
+The other judged rules of the wiring layers over the whole rebuilt top GDS (rules that stock blocks also break, which
+sign-off counts apart, left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rules
+     - markers
+     - run (``build/drc_deck/``)
+   * - width, maximum width and width multiples, minimum area, minimum length, bends and grid of M4 to M9 (M4.W.1,
+       M4.W.2, M4.W.3, M4.W.5, M4.AUX.1, M4.AUX.3, the same of M5 to M7, M8 and M9 W.1, W.5, A.1, L.1), via width
+       and "inside both metals" of V2 to V8 (W.1, AUX.1): 43 rules
+     - 0
+     - ``top_cheap``
+   * - M2.A.1, M2.W.1, M3.A.1, M3.W.1
+     - 0
+     - ``top_m3a1``
+   * - via enclosure of V2 to V7 (V2.M2.EN.1, V2.M3.EN.2, V3.M3.EN.1, V3.M4.EN.2, V4.M4.EN.1, V5.M5.EN.1,
+       V6.M6.EN.1, V7.M7.EN.1), with the 43 rules above again: 51 rules
+     - 0
+     - ``top_wa_upper``
+
+Not run over the whole top: the spacing rules of M2 to M9 and V1 to V8, the rules of M1, V0 and V1 (their shapes
+are mostly the standard cells' own), and the front-end rules. A flat run of the spacing rules took over 4 minutes a
+rule on this machine and was stopped unfinished after M2 and part of M3 (``top_routing``), with no result.
 
 The top's timing was not changed by this work; the rebuilt figures differ from the grid build's because every stage
 ran again (the top's spread on rebuilding the same sources is in ``top-causes.rst``). Sign-off's drc at the top was
