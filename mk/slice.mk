@@ -172,7 +172,7 @@ vt-slice: $(SLICE_BUILD)/final.def
 	python3 scripts/vt_share.py --def $< --limit 25 | tee $(SLICE_BUILD)/vt_share.log
 
 utilization-slice: $(SLICE_BUILD)/final.def
-	python3 scripts/utilization.py --def $< --target 62 | tee $(SLICE_BUILD)/utilization.log
+	python3 scripts/utilization.py --def $< --target 62 --pending signoff/pending | tee $(SLICE_BUILD)/utilization.log
 
 floorplan-check-slice: $(SLICE_BUILD)/final.def
 	python3 scripts/floorplan_check.py --placed $(SLICE_BUILD)/5_place.def --routed $< --chains $(SLICE_CHAINS) \

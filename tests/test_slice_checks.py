@@ -78,3 +78,11 @@ def test_floorplan_check_fails_without_its_input():
     code, output = run("floorplan_check.py", "--placed", case / "missing.def", "--routed", case / "routed.def",
                        "--chains", case / "chains.txt")
     assert code == 1 and "FAIL" in output, output
+
+
+def test_utilization_reports_a_listed_miss_open_and_fails_a_listed_pass():
+    case = CASES / "utilization"
+    code, output = run("utilization.py", "--def", case / "sparse.def", "--pending", case / "pending")
+    assert code == 0 and "open  utilization: 2.8% is not within 1 points of 62% (listed as utilization_slice)" in output, output
+    code, output = run("utilization.py", "--def", case / "sparse.def", "--target", "2.8", "--pending", case / "pending")
+    assert code == 1 and "take the row off" in output, output
