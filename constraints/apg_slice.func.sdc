@@ -29,22 +29,15 @@ set_case_analysis 0 [get_ports scan_en]
 
 # port drive and load
 # The timing views of the slice are written with timing_views set, and so
-# without a driving cell or input transition, whose delay would otherwise
-# enter every arc. pclk comes from a column tap of the top's tree, stronger
-# than the BUFx4 given here. Every other input gets the transition that the
-# top delivers at the slice's first cells, as measured flat over the eight
-# copies at the slow corner (make budgets, the worst of two top layouts),
-# with margin (the budget table gives each figure): the top drives these pins with its repair's small buffers and inverters over its
-# wires, not with a BUFx4 beside the pin.
+# without a driving cell, whose delay would otherwise enter every arc. Every
+# input is driven by the specification's port driver, a BUFx4, which sign-off
+# requires of every input. The top delivers slower transitions at the slice's
+# first cells (up to about 130 ps, measured flat by make budgets), through
+# its repair's small buffers and inverters over its wires: the budget table
+# lists each figure, and the difference stands as a listed miss of the
+# partition budgets, covered by the flat timing of both levels.
 if {![info exists ::timing_views] || !$::timing_views} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports pclk]
-  set_input_transition 120 [get_ports rst_n]
-  set_input_transition 90 [get_ports phy_dq_in*]
-  set_input_transition 160 [get_ports -filter "direction == input" cfg_*]
-  set_input_transition 150 [get_ports fail_ready]
-  set_input_transition 160 [get_ports -filter "direction == input" ctl_*]
-  set_input_transition 50 [get_ports {test_mode scan_en}]
-  set_input_transition 150 [get_ports scan_in*]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 # Loads as the top presents them, measured flat with margin, but for fail_*:
 # the top's wire there measured up to 15.0 fF, and 14 fF or more breaks the

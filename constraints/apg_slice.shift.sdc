@@ -25,19 +25,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # port drive and load
-# As in functional mode: the top's transitions at the slice's first cells,
-# measured flat at the slow corner, and its loads, each with margin but for
-# fail_* (see the functional constraints). The top drives and loads these
-# pins in this mode as in the other.
+# As in functional mode: the specification's BUFx4 on every input (the top's
+# slower transitions are listed in the budget table), and the top's loads,
+# each with margin but for fail_* (see the functional constraints).
 if {![info exists ::timing_views] || !$::timing_views} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports pclk]
-  set_input_transition 120 [get_ports rst_n]
-  set_input_transition 90 [get_ports phy_dq_in*]
-  set_input_transition 160 [get_ports -filter "direction == input" cfg_*]
-  set_input_transition 150 [get_ports fail_ready]
-  set_input_transition 160 [get_ports -filter "direction == input" ctl_*]
-  set_input_transition 50 [get_ports {test_mode scan_en}]
-  set_input_transition 150 [get_ports scan_in*]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [get_ports -filter "direction == output" {phy_* ctl_*}]
 set_load 12 [get_ports -filter "direction == output" cfg_*]

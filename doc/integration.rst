@@ -281,8 +281,8 @@ it gives the slice alone. A negative margin means the top uses more than the sli
 
 The budgets are derived again from the top's paths as measured flat (``runs/budgets.rst`` gives the runs before
 and after). Where the top's path is what it must be (the PHY ports' buffers and padding, the column registers'
-buses, the far copies' scan wires in shift mode) the slice's budget is that path with a margin, and the driver is
-the transition that the top really delivers. One budget does not hold yet: ``fail_ready``, which the fail merge
+buses, the far copies' scan wires in shift mode) the slice's budget is that path with a margin. The driver is the specification's BUFx4 on every input, which
+sign-off requires; the slower transitions that the top delivers are listed in the table and do not hold yet. One budget does not hold yet either: ``fail_ready``, which the fail merge
 decides from the slices' ``fail_valid`` in the same cycle, arrives later than the slice can take and still close;
 flat timing across both levels meets on it. It stays a listed miss until the ready is registered.
 

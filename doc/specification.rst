@@ -631,10 +631,12 @@ modes follow it (``make budgets-sdc``), and ``doc/budgets.rst`` lists it with th
   630.7 ps on two layouts, the merge's logic and its ready tree to the slices taking 105 to 205 ps, so this budget
   does not hold yet: the same-cycle ready needs a register in the merge or in the slice, a change of the design, and
   stays a listed miss until then.
-- Drive and load. The top drives the slice's inputs with its repair's small buffers and inverters over its wires,
-  not with a BUFx4 beside the pin, so each input group gets the transition measured at the slice's first cells at SS
-  with margin (90 ps PHY, 120 ``rst_n``, 150 ``fail_ready`` and ``scan_in``, 160 ``cfg_*`` and ``ctl_*``, 50
-  ``scan_en`` and ``test_mode``); ``pclk`` keeps a BUFx4, weaker than the column tap. Output loads are the top's as
+- Drive and load. Every input is driven by the specification's BUFx4, which sign-off requires of every input
+  (an input transition in its place failed sign-off's sdc item ``driver`` on 126 ports). The top drives the slice's
+  inputs with its repair's small buffers and inverters over its wires, so the transitions it delivers at the slice's
+  first cells are slower (measured at SS: 75.7 ps PHY, 97.0 ``rst_n``, 127.3 ``cfg_*``, 129.3 ``fail_ready``, 131.5
+  ``ctl_*``, 123.4 ``scan_in``): the budget table lists them, and the difference is a listed miss of the budgets,
+  covered by the flat timing of both levels. Output loads are the top's as
   measured with margin: 4 fF PHY, 10 ``ctl_*``, 12 ``cfg_*`` (11.1 measured) and 16 ``scan_out`` (14.9 measured).
   ``fail_*`` keeps 13 fF against 15.0 measured: at 14 fF and more the slice's hold buffers before those outputs break
   the 320 ps slew limit, so this load is a listed miss until the top buffers its long fail-data wires or the slice

@@ -30,15 +30,8 @@ set_case_analysis 0 [get_ports scan_en]
 # drives these pins with its repair's small buffers and inverters over its
 # wires, not with a BUFx4 beside the pin.
 if {![info exists ::timing_views] || !$::timing_views} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports pclk]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
   set_input_transition 120 [get_ports rst_n]
-  set_input_transition 90 [get_ports phy_dq_in*]
-  set_input_transition 160 [get_ports -filter "direction == input" cfg_*]
-  set_input_transition 150 [get_ports fail_ready]
-  set_input_transition 160 [get_ports -filter "direction == input" ctl_*]
-  set_input_transition 50 [get_ports {test_mode scan_en}]
-  set_input_transition 150 [get_ports scan_in*]
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports rst_n]
 }
 # Loads as the top presents them, measured flat with about 10% in hand.
 set_load 4 [get_ports -filter "direction == output" phy_*]

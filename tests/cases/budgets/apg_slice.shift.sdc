@@ -24,14 +24,7 @@ set_case_analysis 1 [get_ports scan_en]
 # measured flat at the slow corner with about 20% in hand, and its loads with
 # about 10%. The top drives and loads these pins in this mode as in the other.
 if {![info exists ::timing_views] || !$::timing_views} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports pclk]
-  set_input_transition 120 [get_ports rst_n]
-  set_input_transition 90 [get_ports phy_dq_in*]
-  set_input_transition 160 [get_ports -filter "direction == input" cfg_*]
-  set_input_transition 150 [get_ports fail_ready]
-  set_input_transition 160 [get_ports -filter "direction == input" ctl_*]
-  set_input_transition 50 [get_ports {test_mode scan_en}]
-  set_input_transition 150 [get_ports scan_in*]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [get_ports -filter "direction == output" {phy_* ctl_*}]
 set_load 12 [get_ports -filter "direction == output" cfg_*]
