@@ -197,6 +197,28 @@ Review of the changes after the first full pass
        (layouts of commit 51c08e2), the insertion left to the fail-memory block; its window is not derived yet (the
        check reads no slack on ``fail_*``). Sign-off sdc at the top passes with the generated clocks, 24 of 24 items
        (``signoff run signoff/evora_apg.toml --only sdc``, run ``build/signoff/fwd_top``, same layouts).
+   * - A3
+     - The IR split was 2% at each level: a top figure of 1.8% passes, the slice adds 0.57%, and the cells see
+       2.37%.
+     - high
+     - The locked limits share out the 2%: 0.6% in the slice (its M6 pins to its cells), 1.4% at the top (bumps to
+       the slices' pins, VDDPLL too). The top's grid was sized again from the Power section's calculation: M7 and M8
+       every 5.4 um a net over the slice array, the slices' M6 supply pins cut into segments under the top's M7
+       straps, and the PLL's own VDDPLL and VSS bumps over it. The flat analysis with the slices' own cells stays
+       the figure the cells see, at most 2%.
+     - Sign-off ir at both levels in the whole runs of commit @COMMIT@: slice @IR_SLICE@, top @IR_TOP@.
+       ``make ir-flat`` on the same runs: @IR_FLAT@. Before any figure was quoted, the flat check was shown to follow
+       a change of the top grid: with half the top's VDD M8 straps taken out it rose from 1.737% to 2.181%
+       (``tests/test_ir_flat.py``, ``runs/top-ir.rst``); the earlier trial that gave equal voltages had been built
+       from the unchanged grid script, which the check now refuses.
+   * - A4
+     - The frozen height of 889 rows is odd, so with slices of 336 rows at the die edges one slice row would meet
+       the top's rows on the opposite rail along each slice's inner edge.
+     - medium
+     - No change to the outline: the slices sit 16 rows from the die edge, and the top's rows are cut under each
+       slice with a 2 um halo. No change since has touched the rows beside the slices (the west-end placement
+       regions lie west of the slice array).
+     - Top sign-off lvs (shorts) in the whole run of commit @COMMIT@: @LVS_TOP@.
    * - A5
      - Scan shift drove the NAND packages: with ``test_mode`` = 1 the clamp followed a synchronizer released by
        ``rst_n``, so the PHY output registers showed shift data on CE#, WE#, CLE, ALE and DQ with its output enable.
@@ -206,5 +228,7 @@ Review of the changes after the first full pass
      - Top bench run ``test_mode``: every PHY pin of every slice at the idle vector at every change and every
        ``tclk`` edge through 1,000 shift cycles (longer than the longest chain, 881), with the slices running a
        program behind the clamp; the release assertion still fails on both bad patches
-       (``tests/test_release_assertion.py``).
+       (``tests/test_release_assertion.py``). Scan shift of the final top netlist with the eight slice netlists
+       (``make scan-sim-top``, in CI and in ``make signoff``): @SCAN_TOP@; on the netlist of the RTL before the
+       clamp it failed with 64 of 64 ports leaving their idle level (``runs/phy-clock.rst``).
 

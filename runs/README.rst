@@ -9,3 +9,28 @@ something has a record ``<run>.rst`` beside it.
 
 ``slice-base`` is the run found in ``build/slice`` before the hand-off stages were added; its global
 routing printed no overflow figure.
+
+Records by class
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - record
+   * - IR drop (the top's grid, the slices' pin pattern, the flat check's response to the grid)
+     - ``top-ir.rst``
+   * - DRC (rule M4.W.3 in the slice copies; the top's M3.A.1 window markers)
+     - ``slice-m4-pads.rst``, ``top-drc-m3.rst``
+   * - timing (the west end's port regions, hold padding, the ECO stage)
+     - ``top-west-end.rst``, ``top-closure.rst``, ``top-causes.rst``
+   * - clocking (the forwarded PHY clocks, the test-mode clamp)
+     - ``phy-clock.rst``
+   * - partition budgets
+     - ``budgets.rst``
+   * - function (the top's surviving mutants)
+     - ``top-mutants.rst``
+   * - flat timing across both levels
+     - ``flat-timing.rst`` (written by ``make flat-record``)
+   * - sign-off
+     - ``signoff.csv`` (figures recorded by ``signoff run --record``), ``signoff-excerpts.rst``
