@@ -11,7 +11,15 @@
 # Environment, beside the layout stages' own (session.tcl): ECO_EXTRA_SDC, a file sourced in functional mode after
 # the constraints each time they are read, for a demonstration on tighter constraints (never in the flow);
 # ECO_HOLD_MARGIN, the hold slack in ps that the repair aims at (default 5); ECO_SETUP_MARGIN, a setup slack in ps under
-# which an end counts as missing (default 0, a miss), for trials of a round that buys margin rather than mends.
+# which an end counts as missing (default 0, a miss), for trials of a round that buys margin rather than mends;
+# ECO_SLEW_MARGIN, the percent of each pin's slew limit that the slew round keeps in hand (default 10).
+#
+# Slew is judged with the case analysis of every port taken off. Each mode holds scan_en and test_mode constant, and
+# the timer then gives their nets no slew at all (0 ps at a driver, only the wire's own at its loads), so the layout
+# stages never see them; but they switch when the tester changes mode, and sign-off's timer gives them their slew
+# under the same constraints. On the routed top of 1c30fac these trees, buffered for load by HB3xp67 delay cells,
+# read 425.7 ps at rebuffer66/A here and 363.2 ps at sign-off, against 320. The slew round resizes the driver of
+# every pin over the limit less the margin: a delay cell becomes a BUFx4f, a buffer the next one up, until all meet.
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/report.tcl
@@ -21,6 +29,10 @@ set stage_out 8_eco
 set extra_sdc [expr {[info exists ::env(ECO_EXTRA_SDC)] ? $::env(ECO_EXTRA_SDC) : ""}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5.0}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10.0}]
+if {![string is double -strict $slew_margin] || $slew_margin < 0 || $slew_margin >= 100} {
+  error "eco: ECO_SLEW_MARGIN must be a percent from 0 to under 100, not $slew_margin"
+}
 set scenes {slow fast shift_slow shift_fast}
 
 foreach file [concat [list $build_dir/$stage_in.odb $build_dir/$stage_in.def $build_dir/$stage_in.v \
@@ -49,6 +61,24 @@ proc eco_parasitics {spef} {
     read_spef -corner $scene $spef
   }
 }
+
+# ports under case analysis in a constraints file: a set_case_analysis that isn't a 0 or 1 on one named port
+# stops the stage, since a port left out would go unjudged
+proc eco_case_ports {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set ports {}
+  foreach line $lines {
+    if {![regexp {^\s*set_case_analysis\M} $line]} continue
+    if {![regexp {^\s*set_case_analysis\s+[01]\s+\[get_ports\s+\{?([A-Za-z_]\w*)\}?\]\s*(;\s*)?(#.*)?$} $line -> port]} {
+      error "eco: can't read the case analysis in $file: [string trim $line]"
+    }
+    lappend ports $port
+  }
+  return [lsort -unique $ports]
+}
+set case_ports [dict create func [eco_case_ports $sdc_file] shift [eco_case_ports $shift_sdc_file]]
 
 eco_constraints
 define_process_corner -ext_model_index 0 $rcx_rules
@@ -85,6 +115,92 @@ proc eco_misses {figures check} {
     incr missed [lindex [dict get $checks $check] 1]
   }
   return $missed
+}
+
+# slew with the case analysis of the ports taken off in both modes (eco_constraints puts it back): the count of pins
+# over their own limit, and those over the limit less the margin, worst first, as {pin slew limit}
+proc eco_release_ports {} {
+  dict for {mode ports} $::case_ports {
+    set_mode $mode
+    if {[llength $ports] > 0} {
+      unset_case_analysis [get_ports $ports]
+    }
+  }
+  set_mode func
+}
+
+proc eco_slew_misses {} {
+  set limit [sta::max_slew_check_limit]
+  if {![string is double -strict $limit] || $limit <= 0} {
+    error "eco: no slew limit to judge against ($limit)"
+  }
+  set target [expr {$limit * (1.0 - $::slew_margin / 100.0)}]
+  set misses {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[catch {get_property $pin slew_max} slew] || ![string is double -strict $slew]} continue
+    if {$slew > $target} {
+      lappend misses [list [get_full_name $pin] $slew $limit]
+    }
+  }
+  return [list [sta::max_slew_violation_count] $target [lsort -real -decreasing -index 1 $misses]]
+}
+
+proc write_slews {channel figures} {
+  lassign $figures over target misses
+  set worst [expr {[llength $misses] ? [format "worst %.1f ps at %s" [lindex $misses 0 1] [lindex $misses 0 0]] \
+    : "none over the target"}]
+  puts $channel [format "  slew with the ports' case analysis off: %d pins over the limit, %d over %.1f ps (limit less %g%%); %s" \
+    $over [llength $misses] $target $::slew_margin $worst]
+}
+
+# a stronger buffer for a delay cell or buffer that drives a pin over the target; none for other cells
+proc eco_stronger {master} {
+  set ladder {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+  if {![regexp {^(HB[1-4]xp67|BUFx\w+)_ASAP7_75t_(\w+)$} $master -> base tag]} {
+    return ""
+  }
+  if {[string match HB* $base]} {
+    return BUFx4f_ASAP7_75t_$tag
+  }
+  set index [lsearch -exact $ladder $base]
+  if {$index < 0 || $index == [llength $ladder] - 1} {
+    return ""
+  }
+  return [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$tag
+}
+
+# resizes the drivers of the pins over the target, in rounds until none is left; returns the drivers it can't mend
+proc eco_repair_slew {} {
+  set stuck [dict create]
+  for {set round 1} {$round <= 8} {incr round} {
+    lassign [eco_slew_misses] over target misses
+    set drivers [dict create]
+    foreach miss $misses {
+      set pin [get_pins [lindex $miss 0]]
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction==output"]] == 0} {
+        dict set stuck "[get_full_name $net] (port)" 1
+      }
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+      set master [get_property [get_cells $name] ref_name]
+      set stronger [eco_stronger $master]
+      if {$stronger eq ""} {
+        dict set stuck "$name $master" 1
+        continue
+      }
+      replace_cell [get_cells $name] $stronger
+      puts "eco: slew round $round: $name $master -> $stronger"
+      incr resized
+    }
+    if {$resized == 0} break
+  }
+  return [dict keys $stuck]
 }
 
 # instances: master, place and orientation, and the nets on their pins
@@ -127,8 +243,13 @@ set before [eco_slacks]
 write_slacks $report "before" $before
 set setup_misses [eco_misses $before setup]
 set hold_misses [eco_misses $before hold]
+eco_release_ports
+set slews_before [eco_slew_misses]
+eco_constraints
+write_slews $report $slews_before
+set slew_misses [llength [lindex $slews_before 2]]
 
-if {$setup_misses == 0 && $hold_misses == 0} {
+if {$setup_misses == 0 && $hold_misses == 0 && $slew_misses == 0} {
   # Nothing to repair: the routed stage's files pass on byte for byte.
   # The copies are dated now, so that make sees the stage as newer than its inputs.
   foreach suffix {odb def v spef} {
@@ -138,7 +259,7 @@ if {$setup_misses == 0 && $hold_misses == 0} {
   puts $report "nothing misses: no change, $stage_out is $stage_in"
   close $report
   file copy -force $build_dir/$stage_in.rpt $build_dir/$stage_out.rpt
-  puts "eco: nothing misses setup or hold; $stage_out is $stage_in unchanged"
+  puts "eco: nothing misses setup, hold or slew; $stage_out is $stage_in unchanged"
   exit 0
 }
 
@@ -159,6 +280,13 @@ dict for {name cell} $old {
 puts "eco: $fill_count fill cells taken out"
 
 global_route -start_incremental
+# slew first: the resized drivers sit on nets that both modes hold constant, so no timed path changes with them
+set stuck {}
+if {$slew_misses > 0} {
+  eco_release_ports
+  set stuck [eco_repair_slew]
+  eco_constraints
+}
 if {$setup_misses > 0} {
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
 }
@@ -248,6 +376,13 @@ eco_parasitics $build_dir/$stage_out.spef
 eco_constraints
 set after [eco_slacks]
 write_slacks $report "after" $after
+eco_release_ports
+set slews_after [eco_slew_misses]
+eco_constraints
+write_slews $report $slews_after
+foreach line $stuck {
+  puts $report "  no stronger cell for $line"
+}
 foreach {title list} [list added $added removed $removed resized $resized moved $moved] {
   puts $report "[llength $list] cells $title"
   foreach line $list {
@@ -264,6 +399,13 @@ dict for {scene checks} $after {
         -slack_max -1e-3 -group_path_count 100000 -endpoint_path_count 1]]
     }
   }
+}
+# A pin over its slew limit fails the stage; one between the limit and the target is reported above.
+set slew_left [lindex $slews_after 0]
+if {$slew_left > 0} {
+  puts $report "FAIL: $slew_left pins still over their slew limit after the round"
+  close $report
+  error "eco: $slew_left pins still over their slew limit after the round, see $build_dir/$stage_out.eco.rpt"
 }
 if {$left > 0} {
   puts $report "FAIL: $left ends still miss after the round"
