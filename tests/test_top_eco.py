@@ -1,5 +1,6 @@
-"""The top's ECO stage (flow/top/eco.tcl): it fails without its input and on a miss it can't repair, repairs a
-small miss on tighter constraints, and passes the routed layout on unchanged when nothing misses.
+"""The top's ECO stage (flow/top/eco.tcl): it fails without its input, on a miss it can't repair, on a case analysis
+it can't read and on a slew it can't mend, repairs a small miss on tighter constraints (with the slew round on the
+scan-enable and test-mode trees), and passes the routed layout on unchanged when nothing misses.
 
 Each run but the first reads the routed top in build/top and writes into a folder of its own under pytest's
 tmp_path, whose 7_route files are links to the routed ones. The two rounds with a repair take about a minute each.
@@ -26,11 +27,12 @@ needs_routed_top = pytest.mark.skipif(
     reason="needs the router, the routed top and the slice's views")
 
 
-def eco(build_dir, extra_sdc=None):
+def eco(build_dir, extra_sdc=None, shift_sdc="constraints/evora_apg.shift.sdc"):
     environment = dict(os.environ, DESIGN="evora_apg", BUILD_DIR=str(build_dir),
-                       SDC_FILE="constraints/evora_apg.func.sdc", SHIFT_SDC_FILE="constraints/evora_apg.shift.sdc",
+                       SDC_FILE="constraints/evora_apg.func.sdc", SHIFT_SDC_FILE=str(shift_sdc),
                        SLICE_DIR="build/slice", THREADS="4")
     environment.pop("ECO_EXTRA_SDC", None)
+    environment.pop("ECO_SLEW_MARGIN", None)
     if extra_sdc is not None:
         environment["ECO_EXTRA_SDC"] = str(extra_sdc)
     result = subprocess.run(["laypnr", "-exit", str(ROOT / "flow" / "top" / "eco.tcl")], capture_output=True,
@@ -62,6 +64,24 @@ def test_eco_fails_on_a_bound_it_cannot_meet(tmp_path):
 
 
 @needs_routed_top
+def test_eco_fails_on_a_case_analysis_it_cannot_read(tmp_path):
+    code, output = eco(linked_build(tmp_path), shift_sdc=CASES / "bad_case.shift.sdc")
+    assert code != 0, output
+    assert "eco: can't read the case analysis in" in output, output
+    assert not (tmp_path / "8_eco.odb").exists()
+
+
+@needs_routed_top
+def test_eco_fails_on_a_slew_it_cannot_mend(tmp_path):
+    code, output = eco(linked_build(tmp_path), CASES / "heavy_scan_tree.sdc")
+    assert code != 0, output
+    assert re.search(r"eco: \d+ pins still over their slew limit after the round", output), output
+    report = (tmp_path / "8_eco.eco.rpt").read_text()
+    assert "FAIL:" in report and "no stronger cell for" in report, report
+    assert not (tmp_path / "8_eco.odb").exists()
+
+
+@needs_routed_top
 def test_eco_repairs_a_small_miss(tmp_path):
     code, output = eco(linked_build(tmp_path), CASES / "tight_gap.sdc")
     assert code == 0, output
@@ -69,6 +89,7 @@ def test_eco_repairs_a_small_miss(tmp_path):
     before, after = report.split("\nafter\n")
     assert re.search(r"setup\s+WNS\s+-[\d.]+ ps, [1-9]\d* ends missing", before), report
     assert not re.search(r", [1-9]\d* ends missing", after), report
+    assert re.search(r"slew with the ports' case analysis off: 0 pins over the limit, 0 over", after), report
     assert re.search(r"^[1-9]\d* cells resized", after, re.M) or re.search(r"^[1-9]\d* cells added", after, re.M), \
         report
     assert (tmp_path / "8_eco.drc.rpt").stat().st_size == 0
