@@ -27,3 +27,4 @@ top-ir,apg_slice,gds,43.3,0.0,13.2,,0,2102.9,62.9,make route-slice slice-views s
 top-ir,evora_apg,gds,21.4,0.0,18.2,,0,2471.0,,make route-top top-gds top-power-sources (grid of runs/top-ir.rst)
 top-drc-m3,apg_slice,gds,25.6,0.0,13.6,,0,2134.4,63.2,make route-slice slice-views slice-gds SLICE_THREADS=4 (commit f2c758d rebuilt from synthesis; runs/top-drc-m3.rst)
 top-drc-m3,evora_apg,gds,11.5,0.0,9.9,,0,2427.3,,make route-top top-gds TOP_THREADS=4 (commit f2c758d; whole-GDS deck runs in runs/top-drc-m3.rst)
+top-slew,evora_apg,gds,2.2,0.0,17.2,,0,2486.0,,make eco-top top-gds (TOP_THREADS=8; ECO slew round; signoff --only electrical and slack in build/signoff/slew_top; runs/top-slew.rst)

@@ -103,7 +103,7 @@ the surviving mutants. Each is listed in `signoff/pending` or here.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants items at both levels, the flow at full size with the project's own checks (flat timing and clock across both levels included), the early constraint checks, then the model, view and check tests and both benches (the tests of the layout checks need the routed layouts, so they come last) |
 | `make test` | model tests and both benches only |
 | `make route-slice slice-views slice-gds` | the slice from RTL to GDS and its abstract and timing views |
-| `make route-top top-gds` | the top from RTL to GDS, around the slice's views and GDS; after routing, an ECO stage (`make eco-top`, `flow/top/eco.tcl`) repairs what still misses on the extracted wires and lists its changes in `build/top/8_eco.eco.rpt`, and passes the routed files on unchanged when nothing misses |
+| `make route-top top-gds` | the top from RTL to GDS, around the slice's views and GDS; after routing, an ECO stage (`make eco-top`, `flow/top/eco.tcl`) repairs what still misses on the extracted wires (setup, hold, and slew with the ports' case analysis taken off, so that the held scan-enable and test-mode trees are judged as sign-off judges them; `runs/top-slew.rst`) and lists its changes in `build/top/8_eco.eco.rpt`, and passes the routed files on unchanged when nothing misses |
 | `make signoff` | every level from the committed files to GDS, the sign-off command on the slice and then on the top, and the project's own checks; it runs outside CI and takes about two hours |
 | `make checks-slice scan-sim-slice equiv-slice` | the project's own slice checks (among them the flow's DRC deck for rule M4.W.3 over the whole slice GDS, `make drc-deck-slice`), scan shift simulation and equivalence |
 | `make equiv-top scan-sim-top reset-sim-slice reset-sim-top` | equivalence of the final top netlist with its RTL (slices and PLL as boxes); scan shift of the final top netlist through all 36 chains with the PHY pins held idle through the shift (design review, A5); four-state reset runs of both benches on the final netlists (design review, L1) |
