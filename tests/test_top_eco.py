@@ -97,6 +97,19 @@ def test_eco_repairs_a_small_miss(tmp_path):
 
 
 @needs_routed_top
+def test_eco_mends_the_slew_of_the_held_trees(tmp_path):
+    code, output = eco(linked_build(tmp_path))
+    report = (tmp_path / "8_eco.eco.rpt").read_text()
+    before, after = report.split("\nafter\n")
+    if re.search(r"slew with the ports' case analysis off: \d+ pins over the limit, 0 over", before):
+        pytest.fail(f"the routed top has no slew over the target, so the slew round has nothing to mend here:\n{report}")
+    assert code == 0, output
+    assert re.search(r"slew with the ports' case analysis off: 0 pins over the limit, 0 over", after), report
+    assert re.search(r"^  \S+ HB\dxp67_ASAP7_75t_\w+ -> BUFx\w+_ASAP7_75t_\w+$", after, re.M), report
+    assert (tmp_path / "8_eco.drc.rpt").stat().st_size == 0
+
+
+@needs_routed_top
 def test_eco_passes_an_untouched_layout_on_unchanged(tmp_path):
     code, output = eco(linked_build(tmp_path))
     report = (tmp_path / "8_eco.eco.rpt").read_text()
