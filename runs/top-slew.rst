@@ -104,3 +104,21 @@ Open
 - Only the electrical and slack groups were run on the new layout; the lead's whole top sign-off is not.
 - The load repair in the layout stages still picks HB delay cells for these held nets; the ECO round mends them
   afterwards rather than the repair avoiding them.
+
+Tests
+-----
+
+``python3 -m pytest tests/test_top_eco.py`` on this branch, against the routed top of 1c30fac in ``build/top``
+(two invocations: ``-x`` over the whole file, then ``-k "held_trees or untouched"``):
+
+- pass: ``test_eco_fails_without_the_routed_layout``, ``test_eco_fails_on_a_bound_it_cannot_meet``,
+  ``test_eco_fails_on_a_case_analysis_it_cannot_read`` (``tests/cases/eco/bad_case.shift.sdc``),
+  ``test_eco_fails_on_a_slew_it_cannot_mend`` (``tests/cases/eco/heavy_scan_tree.sdc``: 5 pF on ``net6``; the
+  round climbs to BUFx16f and the stage fails), ``test_eco_mends_the_slew_of_the_held_trees``.
+- listed miss, not caused by this change: ``test_eco_repairs_a_small_miss`` fails. On ``tight_gap.sdc`` the setup
+  repair reaches +0.3 ps, is then taken back (RSZ-9930, "timed in full, it ended worse than it began": -20.0 ps),
+  and 11 ends still miss by 11.7 ps. The unchanged ``eco.tcl`` of 1c30fac fails the same way on the same layout
+  (``laypnr -exit`` of that script with ``ECO_EXTRA_SDC=tests/cases/eco/tight_gap.sdc`` in ``/tmp/slew/old``).
+- listed miss, not caused by this change: ``test_eco_passes_an_untouched_layout_on_unchanged`` fails on its own
+  precondition: the routed top misses (setup -2.2 ps at ``7_route`` already at 1c30fac, and now the held trees'
+  slew too), so the stage is no no-op there.
