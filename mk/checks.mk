@@ -29,7 +29,7 @@ $(CLOCK_FLAT_RUNS): clock-flat-%: $(TOP_BUILD)/7_route.spef $(SLICE_BUILD)/final
 	    env LEVEL=$$level MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	      TOP_DIR=$(TOP_BUILD) SLICE_DIR=$(SLICE_BUILD) WORK_DIR=$(CHECKS_BUILD)/$$run THREADS=$(CHECKS_THREADS) \
 	      $(LAYOUT_TOOL) -exit scripts/clock_flat.tcl > $$log 2>&1 || { status=1; grep -E '^FAIL' $$log || tail -3 $$log; }; \
-	  done; grep -E '^(PASS|NOTE)' $(CHECKS_BUILD)/$$run.log; exit $$status
+	  done; grep -E '^(PASS|NOTE|open)' $(CHECKS_BUILD)/$$run.log; exit $$status
 
 # Every run goes on when one fails.
 clock-flat-ss clock-flat-ff: clock-flat-%:

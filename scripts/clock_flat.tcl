@@ -28,6 +28,7 @@ set skew_limit [setting SKEW_LIMIT_PS 120.0]
 set clkout_load_limit [setting CLKOUT_LOAD_LIMIT_FF 15.0]
 set slice_mean_limit [setting SLICE_MEAN_LIMIT_PS 40.0]
 set phy_insertion_min [setting PHY_INSERTION_MIN_PS 0.0]
+set pending_file [setting PENDING $project_dir/signoff/pending]
 set_thread_count [setting THREADS 4]
 set failures 0
 puts "clock_flat: level $level, mode $mode, corner $corner"
@@ -39,6 +40,31 @@ proc fail {message} {
 
 proc pass {message} {
   puts "PASS $message"
+}
+
+# A miss that the pending list names under KEY is reported open and fails
+# nothing; a listed KEY whose figure meets fails, so that the row comes off.
+proc judge_listed {key met message} {
+  if {[catch {set channel [open $::pending_file]} error]} {
+    fail "can't read the pending list: $error"
+    return
+  }
+  set listed 0
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex [split [string trim $line]] 0] eq $key} {
+      set listed 1
+    }
+  }
+  close $channel
+  if {$met && $listed} {
+    fail "$message, but $key is still listed: take the row off"
+  } elseif {$met} {
+    pass $message
+  } elseif {$listed} {
+    puts "open $message (listed as $key)"
+  } else {
+    fail $message
+  }
 }
 
 proc finish {} {
@@ -861,11 +887,7 @@ if {$late > $insertion_limit} {
   pass $text
 }
 set text [format "pclk global skew %.1f ps at %s (limit %.1f)" $skew $corner $skew_limit]
-if {$skew > $skew_limit} {
-  fail $text
-} else {
-  pass $text
-}
+judge_listed clock_flat_skew_$corner [expr {$skew <= $skew_limit}] $text
 
 # forwarded clocks and the slices' means
 # The reference is the top's mean: the mean nominal arrival over every

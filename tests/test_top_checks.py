@@ -58,7 +58,7 @@ def test_clock_flat_fails_on_tight_margins_and_limits(tmp_path):
     case = CASES / "clock_flat"
     code, output = clock_flat(tmp_path, EXTRA_SDC=str(case / "tight_margins.sdc"), INSERTION_LIMIT_PS="100",
                               SKEW_LIMIT_PS="10", CLKOUT_LOAD_LIMIT_FF="0.5", SLICE_MEAN_LIMIT_PS="0.1",
-                              PHY_INSERTION_MIN_PS="1000")
+                              PHY_INSERTION_MIN_PS="1000", PENDING=str(case / "pending_none"))
     assert code != 0, output
     for line in (case / "expected.txt").read_text().splitlines():
         assert line in output, f"missing {line!r} in:\n{output}"
@@ -90,3 +90,13 @@ def test_clock_flat_fails_on_a_phy_row_without_a_window(tmp_path):
     assert "FAIL phy_n0 PHY row window" in output, output
     assert "PASS phy_n0 PHY row insertion" in output, output
     assert "PASS phy_s0 PHY row window" in output, output
+
+
+@needs_flat_inputs
+def test_clock_flat_reports_a_listed_skew_open_and_fails_a_listed_pass(tmp_path):
+    case = CASES / "clock_flat"
+    code, output = clock_flat(tmp_path / "miss", SKEW_LIMIT_PS="10", PENDING=str(case / "pending_skew"))
+    assert "open pclk global skew" in output and "(listed as clock_flat_skew_ss)" in output, output
+    assert "FAIL pclk global skew" not in output, output
+    code, output = clock_flat(tmp_path / "met", SKEW_LIMIT_PS="1000", PENDING=str(case / "pending_skew"))
+    assert code != 0 and "clock_flat_skew_ss is still listed: take the row off" in output, output

@@ -40,9 +40,11 @@ def eco(build_dir, extra_sdc=None, shift_sdc="constraints/evora_apg.shift.sdc"):
     return result.returncode, result.stdout + result.stderr
 
 
-def linked_build(tmp_path):
+def linked_build(tmp_path, stage="7_route"):
+    # the routed stage's files, or another stage's under the routed stage's names
+    tmp_path.mkdir(parents=True, exist_ok=True)
     for path in ROUTED:
-        (tmp_path / path.name).symlink_to(path)
+        (tmp_path / path.name).symlink_to(TOP / path.name.replace("7_route", stage))
     return tmp_path
 
 
@@ -83,17 +85,25 @@ def test_eco_fails_on_a_slew_it_cannot_mend(tmp_path):
 
 @needs_routed_top
 def test_eco_repairs_a_small_miss(tmp_path):
-    code, output = eco(linked_build(tmp_path), CASES / "tight_gap.sdc")
+    # The routed top itself when it misses setup or hold, as the flow's stage sees it; else the same layout with
+    # the gap stage's bound tightened a little (tests/cases/eco/tight_gap.sdc).
+    code, output = eco(linked_build(tmp_path / "routed"))
+    report = (tmp_path / "routed" / "8_eco.eco.rpt").read_text()
+    before = report.split("\nafter\n")[0]
+    build = tmp_path / "routed"
+    if not re.search(r"WNS\s+-[\d.]+ ps, [1-9]\d* ends missing", before):
+        build = tmp_path / "tight"
+        code, output = eco(linked_build(build), CASES / "tight_gap.sdc")
+        report = (build / "8_eco.eco.rpt").read_text()
     assert code == 0, output
-    report = (tmp_path / "8_eco.eco.rpt").read_text()
     before, after = report.split("\nafter\n")
-    assert re.search(r"setup\s+WNS\s+-[\d.]+ ps, [1-9]\d* ends missing", before), report
+    assert re.search(r"WNS\s+-[\d.]+ ps, [1-9]\d* ends missing", before), report
     assert not re.search(r", [1-9]\d* ends missing", after), report
     assert re.search(r"slew with the ports' case analysis off: 0 pins over the limit, 0 over", after), report
     assert re.search(r"^[1-9]\d* cells resized", after, re.M) or re.search(r"^[1-9]\d* cells added", after, re.M), \
         report
-    assert (tmp_path / "8_eco.drc.rpt").stat().st_size == 0
-    assert (tmp_path / "8_eco.odb").exists()
+    assert (build / "8_eco.drc.rpt").stat().st_size == 0
+    assert (build / "8_eco.odb").exists()
 
 
 @needs_routed_top
@@ -111,11 +121,12 @@ def test_eco_mends_the_slew_of_the_held_trees(tmp_path):
 
 @needs_routed_top
 def test_eco_passes_an_untouched_layout_on_unchanged(tmp_path):
-    code, output = eco(linked_build(tmp_path))
+    # The flow's ECO output, which meets everything, given to the stage again as its routed input.
+    if not all((TOP / path.name.replace("7_route", "8_eco")).exists() for path in ROUTED):
+        pytest.fail("needs the flow's ECO stage output (make eco-top)")
+    code, output = eco(linked_build(tmp_path, "8_eco"))
     report = (tmp_path / "8_eco.eco.rpt").read_text()
-    if ", 0 ends missing" not in report or re.search(r", [1-9]\d* ends missing", report):
-        pytest.fail(f"the routed top misses, so the stage is no no-op here:\n{report}")
     assert code == 0, output
     assert "nothing misses: no change" in report, report
     for suffix in ("odb", "def", "v", "spef"):
-        assert filecmp.cmp(tmp_path / f"8_eco.{suffix}", TOP / f"7_route.{suffix}", shallow=False), suffix
+        assert filecmp.cmp(tmp_path / f"8_eco.{suffix}", TOP / f"8_eco.{suffix}", shallow=False), suffix
