@@ -69,14 +69,18 @@ never joined to VDD, and the chip must not join them either. The PLL draws 6 mW 
 
 The static IR limit of 2% (12.6 mV at 0.63 V) counts from the bump to a cell's supply pins and is shared out between
 the levels: 0.6% inside the slice, from its M6 pins to its cells, and 1.4% at the top, from the bumps to the slices'
-pins. The slice's own sign-off run measures 0.57% on VDD and 0.56% on VSS (``signoff run signoff/apg_slice.toml``,
+pins. The slice's own sign-off run measures @IR_SLICE@ (``signoff run signoff/apg_slice.toml``,
 ``build/signoff/apg_slice``).
 
-.. Top grid: bump count and pitch, the top's own drop and the flat drop as the cells see it go here, from the runs
-   of the redesigned grid (sign-off ir at the top and make ir-flat).
-
-*Top grid figures: to be filled in from the runs of the redesigned top grid.* Until then the top's static drop is
-over its share, as ``signoff/pending`` lists.
+The top's grid is sized in the specification's Power section. Over the slice array, M7 straps stand every 5.4 um
+a net, each over a segment of a slice's M6 supply pins of its own net, and M8 straps 1.6 um wide every 5.4 um a net;
+M9 carries the bump rows (10 um + n x 20 um). The bump feed points that sign-off uses are
+``signoff/evora_apg.power.toml``, written by the grid stage (``make top-power-sources``). In the whole runs of
+commit @COMMIT@ the top's own drop, bumps to the slices' pins, is @IR_TOP@ (sign-off's ``ir``, which puts each
+slice's load in at the middle of each of its M6 pin segments), and the drop as the cells see it, over both levels
+with the slices' own cells as the load (``make ir-flat``), is @IR_FLAT@. Both solve at the typical corner's 0.7 V with
+the power of sign-off's workload; at 0.63 V the same load draws about 11% more current, and the drop in percent of
+the supply reads about 23% higher.
 
 Clocks
 ------
