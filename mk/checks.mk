@@ -10,9 +10,9 @@ vt-top: $(TOP_BUILD)/final.def
 	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/vt_share.py --def $< --limit 25 | tee $(CHECKS_BUILD)/vt_top.log
 
-channels-top: build/top/7_route.def build/slice/apg_slice.lef
+channels-top: build/top/final.def build/slice/apg_slice.lef
 	@mkdir -p $(CHECKS_BUILD)
-	python3 scripts/channels.py --def build/top/7_route.def --lef build/slice/apg_slice.lef --limit 12 \
+	python3 scripts/channels.py --def build/top/final.def --lef build/slice/apg_slice.lef --limit 12 \
 	  > $(CHECKS_BUILD)/channels.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/channels.log; exit $$status
 
 # flat timing, one mode and corner a run (clock-flat-func-ss ...)
@@ -21,7 +21,7 @@ channels-top: build/top/7_route.def build/slice/apg_slice.lef
 CLOCK_FLAT_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,clock-flat-$(mode)-$(corner)))
 .PHONY: $(CLOCK_FLAT_RUNS)
 
-$(CLOCK_FLAT_RUNS): clock-flat-%: $(TOP_BUILD)/7_route.spef $(SLICE_BUILD)/final.spef
+$(CLOCK_FLAT_RUNS): clock-flat-%: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.spef
 	@run=clock_flat_$(subst -,_,$*); mkdir -p $(CHECKS_BUILD)/$$run; status=0; \
 	  echo "clock-flat $*: scripts/clock_flat.tcl -> $(CHECKS_BUILD)/$$run.log"; \
 	  for level in slice top flat; do \
@@ -44,9 +44,9 @@ IR_FLAT_TOP_IR ?= build/signoff/evora_apg/ir
 IR_FLAT_SLICE_IR ?= build/signoff/apg_slice/ir
 
 .PHONY: ir-flat
-ir-flat: $(TOP_BUILD)/7_route.odb $(SLICE_BUILD)/final.def
+ir-flat: $(TOP_BUILD)/8_eco.odb $(SLICE_BUILD)/final.def
 	@mkdir -p $(CHECKS_BUILD)/ir_flat
-	@env TOP_DB=$(TOP_BUILD)/7_route.odb SLICE_DEF=$(SLICE_BUILD)/final.def TOP_IR=$(IR_FLAT_TOP_IR) \
+	@env TOP_DB=$(TOP_BUILD)/8_eco.odb SLICE_DEF=$(SLICE_BUILD)/final.def TOP_IR=$(IR_FLAT_TOP_IR) \
 	  SLICE_IR=$(IR_FLAT_SLICE_IR) WORK_DIR=$(CHECKS_BUILD)/ir_flat THREADS=$(CHECKS_THREADS) \
 	  /usr/bin/time -v $(LAYOUT_TOOL) -exit scripts/ir_flat.tcl > $(CHECKS_BUILD)/ir_flat.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|ir_flat)|Elapsed|Maximum resident' $(CHECKS_BUILD)/ir_flat.log; exit $$status
@@ -65,7 +65,7 @@ budgets-sdc: $(SLICE_BUILD)/final.def
 
 # The slice alone comes first, for the slews that the table's driving cells
 # give; the flat session judges.
-$(BUDGET_RUNS): budgets-%: $(TOP_BUILD)/7_route.spef $(SLICE_BUILD)/final.spef
+$(BUDGET_RUNS): budgets-%: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.spef
 	@mkdir -p $(BUDGET_BUILD); run=$(subst -,_,$*); echo "budgets $*: scripts/budgets.tcl -> $(BUDGET_BUILD)/$$run.log"; \
 	  for level in slice flat; do \
 	    log=$(BUDGET_BUILD)/$$run.log; test $$level = slice && log=$(BUDGET_BUILD)/$${run}_slice.log; \

@@ -7,7 +7,7 @@ HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_TOP_VIEWS := $(HANDOFF_WORK)/evora_apg.lef $(patsubst %,$(HANDOFF_WORK)/evora_apg_%.lib,$(HANDOFF_CORNERS))
-HANDOFF_TOP_INPUTS := $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef $(SLICE_BUILD)/apg_slice.lef \
+HANDOFF_TOP_INPUTS := $(TOP_BUILD)/8_eco.odb $(TOP_BUILD)/final.spef $(SLICE_BUILD)/apg_slice.lef \
   views/apg_pll.lef $(TOP_COMMON)
 HANDOFF_ENV = TOP_DIR=$(TOP_BUILD) SLICE_DIR=$(SLICE_BUILD) THREADS=$(TOP_THREADS)
 

@@ -56,7 +56,7 @@ proc ps {value} {
 # inputs
 # The builds can be rewritten while this runs, so each input's size and date
 # are taken now and again at the end.
-set inputs [list $top_dir/7_route.v $top_dir/7_route.spef $slice_dir/final.v $slice_dir/final.spef $top_sdc $slice_sdc \
+set inputs [list $top_dir/final.v $top_dir/final.spef $slice_dir/final.v $slice_dir/final.spef $top_sdc $slice_sdc \
   $budget_file]
 
 proc check_inputs {} {
@@ -149,8 +149,8 @@ if {[setting LEVEL flat] eq "slice"} {
 # top netlist and parasitics.
 file mkdir $work_dir
 foreach {source copy pattern} [list \
-    $top_dir/7_route.v $work_dir/top.v {\\gen_slice\[(\d+)\]\.u_slice(?=\s)} \
-    $top_dir/7_route.spef $work_dir/top.spef {gen_slice\\\[(\d+)\\\]\\\.u_slice(?![\w.\\])}] {
+    $top_dir/final.v $work_dir/top.v {\\gen_slice\[(\d+)\]\.u_slice(?=\s)} \
+    $top_dir/final.spef $work_dir/top.spef {gen_slice\\\[(\d+)\\\]\\\.u_slice(?![\w.\\])}] {
   set in [open $source]
   set text [read $in]
   close $in
@@ -570,7 +570,7 @@ puts "\nslice clock $slice_clock is the top's $top_clock here: period [ps $perio
 
 # copies by orientation, from the top's placement
 set orientation {}
-set in [open $top_dir/7_route.def]
+set in [open $top_dir/final.def]
 set def [read $in]
 close $in
 foreach {-> index placed} [regexp -all -inline {gen_slice\\\[(\d+)\\\]\.u_slice\s+apg_slice\s+\+\s+\w+\s+\([^)]*\)\s+(\w+)} $def] {
@@ -579,7 +579,7 @@ foreach {-> index placed} [regexp -all -inline {gen_slice\\\[(\d+)\\\]\.u_slice\
 unset def
 foreach slice $slices {
   if {![dict exists $orientation $slice]} {
-    fail "no placement of $slice in $top_dir/7_route.def"
+    fail "no placement of $slice in $top_dir/final.def"
     dict set orientation $slice "?"
   }
 }

@@ -87,8 +87,8 @@ proc ps {value} {
 # are taken now and again at the end.
 set slice_view $slice_dir/apg_slice_$corner.lib
 switch $level {
-  flat { set inputs [list $top_dir/7_route.v $top_dir/7_route.spef $slice_dir/final.v $slice_dir/final.spef $top_sdc $slice_sdc] }
-  top { set inputs [list $top_dir/7_route.v $top_dir/7_route.spef $slice_dir/apg_slice.lef $slice_view $top_sdc] }
+  flat { set inputs [list $top_dir/final.v $top_dir/final.spef $slice_dir/final.v $slice_dir/final.spef $top_sdc $slice_sdc] }
+  top { set inputs [list $top_dir/final.v $top_dir/final.spef $slice_dir/apg_slice.lef $slice_view $top_sdc] }
   slice { set inputs [list $slice_dir/final.v $slice_dir/final.spef $slice_sdc] }
   default { error "LEVEL is flat, top or slice, not $level" }
 }
@@ -158,8 +158,8 @@ foreach lib $libs {
 file mkdir $work_dir
 if {$level ne "slice"} {
   foreach {source copy pattern} [list \
-      $top_dir/7_route.v $work_dir/top.v {\\gen_slice\[(\d+)\]\.u_slice(?=\s)} \
-      $top_dir/7_route.spef $work_dir/top.spef {gen_slice\\\[(\d+)\\\]\\\.u_slice(?![\w.\\])}] {
+      $top_dir/final.v $work_dir/top.v {\\gen_slice\[(\d+)\]\.u_slice(?=\s)} \
+      $top_dir/final.spef $work_dir/top.spef {gen_slice\\\[(\d+)\\\]\\\.u_slice(?![\w.\\])}] {
     set in [open $source]
     set text [read $in]
     close $in

@@ -98,10 +98,10 @@ def main():
         *[(f"lib/apg_pll_{corner}.lib", ROOT / f"views/apg_pll_{corner}.lib", "repository",
            f"PLL timing view, {corner.upper()}") for corner in corners],
         ("netlist/apg_slice.v", slice_dir / "final.v", "slice", "slice, routed"),
-        ("netlist/evora_apg.v", top_dir / "7_route.v", "top", "top, routed, slices as instances of apg_slice"),
+        ("netlist/evora_apg.v", top_dir / "final.v", "top", "top, routed, slices as instances of apg_slice"),
         ("spef/apg_slice.spef", slice_dir / "final.spef", "slice",
          "slice parasitics, every corner (the kit has one extraction rule set)"),
-        ("spef/evora_apg.spef", top_dir / "7_route.spef", "top",
+        ("spef/evora_apg.spef", top_dir / "final.spef", "top",
          "top parasitics without the slices' insides, every corner (one extraction rule set)"),
         *[(f"sdc/{level}.{mode}.sdc", ROOT / f"constraints/{level}.{mode}.sdc", "repository",
            f"{'slice' if level == 'apg_slice' else 'top'} constraints, {'functional' if mode == 'func' else 'shift'} mode")

@@ -5,7 +5,7 @@ proc setting {name default} {
 }
 
 set project_dir [file normalize [file dirname [info script]]/..]
-set top_db [file normalize [setting TOP_DB $project_dir/build/top/7_route.odb]]
+set top_db [file normalize [setting TOP_DB $project_dir/build/top/8_eco.odb]]
 set slice_def [file normalize [setting SLICE_DEF $project_dir/build/slice/final.def]]
 set top_ir [file normalize [setting TOP_IR $project_dir/build/signoff/evora_apg/ir]]
 set slice_ir [file normalize [setting SLICE_IR $project_dir/build/signoff/apg_slice/ir]]

@@ -44,7 +44,7 @@ def test_sdc_follows_the_table():
     assert code == 0, output
 
 
-FLAT_INPUTS = [ROOT / "build" / "top" / "7_route.v", ROOT / "build" / "top" / "7_route.spef", SLICE_NETLIST,
+FLAT_INPUTS = [ROOT / "build" / "top" / "final.v", ROOT / "build" / "top" / "final.spef", SLICE_NETLIST,
                ROOT / "build" / "slice" / "final.spef"]
 
 

@@ -12,7 +12,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 CASE = ROOT / "tests" / "cases" / "ir_flat"
-TOP_DB = ROOT / "build" / "top" / "7_route.odb"
+TOP_DB = ROOT / "build" / "top" / "8_eco.odb"
 SLICE_DEF = ROOT / "build" / "slice" / "final.def"
 # Both levels' sign-off IR runs on the current layouts; make's IR_FLAT_TOP_IR and IR_FLAT_SLICE_IR name others.
 TOP_IR = ROOT / os.environ.get("IR_FLAT_TOP_IR", "build/signoff/evora_apg/ir")

@@ -10,7 +10,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
-TOP_DEF = ROOT / "build" / "top" / "7_route.def"
+TOP_DEF = ROOT / "build" / "top" / "final.def"
 SLICE_LEF = ROOT / "build" / "slice" / "apg_slice.lef"
 
 
@@ -39,7 +39,7 @@ def test_channels_pass_on_the_routed_top():
     assert code == 0, output
 
 
-FLAT_INPUTS = [ROOT / "build" / "top" / "7_route.v", ROOT / "build" / "top" / "7_route.spef",
+FLAT_INPUTS = [ROOT / "build" / "top" / "final.v", ROOT / "build" / "top" / "final.spef",
                ROOT / "build" / "slice" / "final.v", ROOT / "build" / "slice" / "final.spef"]
 needs_flat_inputs = pytest.mark.skipif(shutil.which("laypnr") is None or not all(path.exists() for path in FLAT_INPUTS),
                                        reason="needs the router, the routed top and the routed slice")

@@ -10,7 +10,7 @@ read_lef -tech $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs [list $project_dir/views/apg_pll.lef $slice_dir/apg_slice.lef]] {
   read_lef -library $lef
 }
-read_db $top_dir/7_route.odb
+read_db $top_dir/8_eco.odb
 
 # Each layer in use is blocked over the whole block; the pins stay open.
 write_abstract_lef -bloat_occupied_layers $out_file

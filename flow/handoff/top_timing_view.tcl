@@ -21,7 +21,7 @@ foreach lib [concat [cell_libs $library] $macro_libs [list $project_dir/views/ap
     $slice_dir/apg_slice_$corner.lib]] {
   read_liberty $lib
 }
-read_db $top_dir/7_route.odb
+read_db $top_dir/8_eco.odb
 
 # The constraints are read as they stand: with timing_views set, they leave
 # out set_driving_cell, whose delay would enter every arc of the model. Port
@@ -36,7 +36,7 @@ set ::timing_views 1
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $top_dir/7_route.spef
+read_spef $top_dir/final.spef
 
 write_timing_model -library_name evora_apg_$corner $out_file
 report_checks -path_delay min_max -digits 1 > [file rootname $out_file].rpt
