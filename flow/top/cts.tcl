@@ -191,6 +191,50 @@ dict for {name iterms} $sinks {
   lappend leaf_nets $net
 }
 
+# clock gates beside their registers
+# Placement leaves a clock gate where its enable logic pulls it. In the west
+# end, gates at the west region's east edge drove fail-link output registers
+# in the port region 27 um away; the gated branch's wire put those registers
+# 50 ps after the rest of their leaf and set the flat pclk skew (122.1 ps at
+# SS against 120). Each gate on a leaf whose registers' centre lies more than
+# 5 um away moves there, into its registers' placement group, before the
+# leaf trees are built; the legaliser then finds it a site.
+set gates_moved 0
+foreach net $leaf_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    set groups {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$sink isOutputSignal]} continue
+      lassign [box_um [$sink getInst]] x1 y1 x2 y2
+      lappend xs [expr {($x1 + $x2) / 2}]
+      lappend ys [expr {($y1 + $y2) / 2}]
+      set group [[$sink getInst] getGroup]
+      dict incr groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+    }
+    if {![llength $xs]} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [box_um $gate] gx1 gy1 gx2 gy2
+    if {hypot($x - ($gx1 + $gx2) / 2, $y - ($gy1 + $gy2) / 2) <= 5.0} continue
+    # the registers' most common group, or none
+    set group_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $groups] 0]
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] removeInst $gate
+    }
+    if {$group_name ne ""} {
+      [$block findGroup $group_name] addInst $gate
+    }
+    $gate setLocation [dbu $x] [dbu $y]
+    incr gates_moved
+  }
+}
+puts "cts: $gates_moved clock gates moved beside their registers"
+
 # clock gates behind the leaves, and the other clocks' roots
 proc gated_nets {nets} {
   set found {}
