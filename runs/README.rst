@@ -24,8 +24,8 @@ Records by class
      - ``slice-m4-pads.rst``, ``top-drc-m3.rst``
    * - timing (the west end's port regions, hold padding, the ECO stage)
      - ``top-west-end.rst``, ``top-closure.rst``, ``top-causes.rst``
-   * - clocking (the forwarded PHY clocks, the test-mode clamp)
-     - ``phy-clock.rst``
+   * - clocking (the forwarded PHY clocks, the test-mode clamp; the flat pclk skew and the west end's clock gates)
+     - ``phy-clock.rst``, ``top-clock-skew.rst``
    * - partition budgets
      - ``budgets.rst``
    * - function (the top's surviving mutants)
