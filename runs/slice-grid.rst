@@ -20,7 +20,7 @@ Every memory now has M5 straps of its own, 0.216 um wide, with one bar via on ea
 to the M6 pins above: every 0.864 um over the register files and every 1.152 um over the larger memories, which
 leaves about 40% of the M5 tracks over them free for signals. The macro halo of the grid was cut to 0.4 um, since at
 2 um pdngen dropped each register file's straps inside its neighbour's halo and the rail nearest the other file lost
-its vias. The supply pins are unchanged, 17 M6 shapes a net. We chose the pitches with a trial script that rebuilt
+its vias. The supply pins are unchanged, 17 M6 shapes a net. The pitches came from a trial script that rebuilt
 the grid on the routed slice and ran the same solver. A first run (``slice-grid-sparse``) put the larger
 memories' straps every 2.304 um. The run kept here (``slice-grid``) has the denser straps, which cut those
 memories' own drop by a third to a half.
@@ -68,7 +68,7 @@ memories' own drop by a third to a half.
 In ``slice-grid`` the worst VDD point is a clock buffer beside bank 1 (2.9 mV at ``clkbuf_3_3__f_pclk``, 92.34,
 15.93), fed by the M1 and M2 rails from the nearest core strap 1.6 um away. Both runs are within the 0.6% that the
 plan gives the slice. The two runs differ only in the larger memories' strap pitch, and their worst setup paths
-differ in kind (a 16-bit add in ``u_agen`` against the ``rst_n`` port), so we read the timing spread between them as
+differ in kind (a 16-bit add in ``u_agen`` against the ``rst_n`` port), so the timing spread between them reads as
 placement variation. Global routing first overflowed 1,410 tracks in ``slice-grid`` against 1,278 before, and
 ended with none.
 

@@ -6,8 +6,8 @@ causes showed in the path reports.
 
 The worst paths ran from the west-edge ``scan_in`` ports into slices 6 and 7, about 750 um away, and from the slices'
 ``scan_out`` pins back. In functional mode ``scan_en`` is held at 0, so no flop takes its scan input and no scan
-output is read. We kept the port delays and hold checks and removed only the functional-mode setup checks of the scan
-ports, at both levels. A false path from the ports was tried first and failed sign-off's crossings check, because it
+output is read. The port delays and hold checks were kept, and only the functional-mode setup checks of the scan
+ports were removed, at both levels. A false path from the ports was tried first and failed sign-off's crossings check, because it
 turns the ports into asynchronous inputs.
 
 Next came recovery paths of up to 800 um from the west-end release register to each column's idle synchronizer.
