@@ -34,7 +34,7 @@ RESET_SIM_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 RESET_SIM_OUT ?= build/gatesim
 
 reset-sim-slice: $(SLICE_BUILD)/final.def
-	@bash scripts/gate_reset_sim.sh slice $(RESET_SIM_OUT)/slice $(RESET_SIM_SLICE_NETLIST)
+	@bash tools/gate_reset_sim.sh slice $(RESET_SIM_OUT)/slice $(RESET_SIM_SLICE_NETLIST)
 
 reset-sim-top: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.def
-	@bash scripts/gate_reset_sim.sh top $(RESET_SIM_OUT)/top $(RESET_SIM_TOP_NETLIST) $(RESET_SIM_SLICE_NETLIST)
+	@bash tools/gate_reset_sim.sh top $(RESET_SIM_OUT)/top $(RESET_SIM_TOP_NETLIST) $(RESET_SIM_SLICE_NETLIST)

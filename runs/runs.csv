@@ -19,9 +19,9 @@ top-west-r1,evora_apg,route,12.5,0.0,22.0,,0,2466.5,,make route-top TOP_THREADS=
 top-west-r2,evora_apg,route,5.5,0.0,20.3,,0,2435.4,,make route-top TOP_THREADS=4 (commit 11780cc)
 top-west-r2,evora_apg,route,5.5,0.0,20.3,,0,2435.4,,make route-top TOP_THREADS=4 (commit beb91db)
 top-eco-noop,evora_apg,eco,5.5,0.0,20.3,,0,2435.4,,make eco-top TOP_THREADS=4 (no change)
-top-eco-demo,evora_apg,eco,1.3,0.0,20.3,,0,2435.4,,laypnr -exit flow/top/eco.tcl with ECO_EXTRA_SDC=tests/cases/eco/tight_gap.sdc (BUILD_DIR=build/top/eco_demo; figures under those constraints)
-top-eco-m40,evora_apg,eco,18.7,0.0,20.5,,0,2447.4,,laypnr -exit flow/top/eco.tcl with ECO_SETUP_MARGIN=40 (BUILD_DIR=build/top/eco_margin; trial)
-top-eco-m70,evora_apg,eco,16.2,0.0,9.9,,0,2456.4,,laypnr -exit flow/top/eco.tcl with ECO_SETUP_MARGIN=70 (BUILD_DIR=build/top/eco_margin60; trial)
+top-eco-demo,evora_apg,eco,1.3,0.0,20.3,,0,2435.4,,$(LAYOUT_TOOL) -exit flow/top/eco.tcl with ECO_EXTRA_SDC=tests/cases/eco/tight_gap.sdc (BUILD_DIR=build/top/eco_demo; figures under those constraints)
+top-eco-m40,evora_apg,eco,18.7,0.0,20.5,,0,2447.4,,$(LAYOUT_TOOL) -exit flow/top/eco.tcl with ECO_SETUP_MARGIN=40 (BUILD_DIR=build/top/eco_margin; trial)
+top-eco-m70,evora_apg,eco,16.2,0.0,9.9,,0,2456.4,,$(LAYOUT_TOOL) -exit flow/top/eco.tcl with ECO_SETUP_MARGIN=70 (BUILD_DIR=build/top/eco_margin60; trial)
 top-west-r3,evora_apg,route,13.3,0.0,19.4,,0,2423.0,,make route-top TOP_THREADS=4 with -hold_missed_only after the tree too (trial; flat func SS -1.1 ps; taken back)
 top-ir,apg_slice,gds,43.3,0.0,13.2,,0,2102.9,62.9,make route-slice slice-views slice-gds (M6 pins in segments)
 top-ir,evora_apg,gds,21.4,0.0,18.2,,0,2471.0,,make route-top top-gds top-power-sources (grid of runs/top-ir.rst)

@@ -28,7 +28,7 @@ whose floorplan record names another grid script than the project's (``GRID_INPU
 top sign-off IR run whose sources lie off the layout's bumps, and prints the supply wiring above M6 that it
 analysed. ``tests/test_ir_flat.py`` shows the first refusal and that taking every other VDD strap off the top's
 M8 (``tests/cases/ir_flat/thin_m8.tcl``) raises the flat figure: on the final layout below, 25 of its 50 VDD M8
-straps taken out raised flat VDD from 1.737% to 2.181% (``laypnr -exit scripts/ir_flat.tcl`` with ``NETS=VDD`` and
+straps taken out raised flat VDD from 1.737% to 2.181% (``scripts/ir_flat.tcl`` in the router's shell with ``NETS=VDD`` and
 ``TOP_DB`` the thinned copy, against build/signoff/ir_top_2).
 
 Sign-off's ``ir/VDD.current.csv`` showed where the top's 31.3 mV went: sign-off puts a slice's load in at the middle

@@ -42,7 +42,7 @@ ports constant (functional mode at 0, shift mode at 1), but they switch when the
   them far under the limit.
 
 Both measurements: a session of the flow's views and the routed ``8_eco`` checkpoint with the shift SDC at SS
-(``laypnr``, ``report_slews``, ``report_check_types -max_slew``) before and after ``unset_case_analysis`` on the two
+(the router's shell, ``report_slews``, ``report_check_types -max_slew``) before and after ``unset_case_analysis`` on the two
 ports, once with each SPEF.
 
 Fix
@@ -116,9 +116,9 @@ Tests
   ``test_eco_fails_on_a_slew_it_cannot_mend`` (``tests/cases/eco/heavy_scan_tree.sdc``: 5 pF on ``net6``; the
   round climbs to BUFx16f and the stage fails), ``test_eco_mends_the_slew_of_the_held_trees``.
 - listed miss, not caused by this change: ``test_eco_repairs_a_small_miss`` fails. On ``tight_gap.sdc`` the setup
-  repair reaches +0.3 ps, is then taken back (RSZ-9930, "timed in full, it ended worse than it began": -20.0 ps),
+  repair reaches +0.3 ps, is then taken back (RSZ-9930: timed in full, the repair had made the slack worse, -20.0 ps),
   and 11 ends still miss by 11.7 ps. The unchanged ``eco.tcl`` of 1c30fac fails the same way on the same layout
-  (``laypnr -exit`` of that script with ``ECO_EXTRA_SDC=tests/cases/eco/tight_gap.sdc`` in ``/tmp/slew/old``).
+  (the router's shell running that script with ``ECO_EXTRA_SDC=tests/cases/eco/tight_gap.sdc`` in ``/tmp/slew/old``).
 - listed miss, not caused by this change: ``test_eco_passes_an_untouched_layout_on_unchanged`` fails on its own
   precondition: the routed top misses (setup -2.2 ps at ``7_route`` already at 1c30fac, and now the held trees'
   slew too), so the stage is no no-op there.

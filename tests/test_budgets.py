@@ -9,6 +9,9 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "tools"))
+from tool_commands import LAYOUT  # noqa: E402
+
 CASE = ROOT / "tests" / "cases" / "budgets"
 SLICE_NETLIST = ROOT / "build" / "slice" / "final.v"
 
@@ -48,13 +51,13 @@ FLAT_INPUTS = [ROOT / "build" / "top" / "final.v", ROOT / "build" / "top" / "fin
                ROOT / "build" / "slice" / "final.spef"]
 
 
-@pytest.mark.skipif(shutil.which("laypnr") is None or not all(path.exists() for path in FLAT_INPUTS),
+@pytest.mark.skipif(shutil.which(LAYOUT) is None or not all(path.exists() for path in FLAT_INPUTS),
                     reason="needs the router, the routed top and the routed slice")
 def test_flat_check_fails_on_a_tightened_table(tmp_path):
     environment = dict(os.environ, MODE="func", CORNER="ss", THREADS="4", WORK_DIR=str(tmp_path),
                        BUDGETS=str(CASE / "tight.csv"), RESULT_FILE=str(tmp_path / "results.txt"))
     for level in ("slice", "flat"):
-        result = subprocess.run(["laypnr", "-exit", str(ROOT / "scripts" / "budgets.tcl")], capture_output=True,
+        result = subprocess.run([LAYOUT, "-exit", str(ROOT / "scripts" / "budgets.tcl")], capture_output=True,
                                 text=True, cwd=ROOT, env=dict(environment, LEVEL=level), timeout=300)
         output = result.stdout + result.stderr
         if level == "slice":

@@ -1,6 +1,7 @@
 """make equiv-top fails on the final top netlist with one gate swapped, and on a proof that runs out of time."""
 
 import os
+import sys
 import shutil
 import subprocess
 from pathlib import Path
@@ -8,16 +9,19 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "tools"))
+from tool_commands import EQUIV, SYNTH  # noqa: E402
+
 CASES = ROOT / "tests" / "cases" / "equiv_top"
 TOP_NETLIST = ROOT / "build" / "top" / "final.v"
 
-needs_top = pytest.mark.skipif(not TOP_NETLIST.exists() or shutil.which("eqcheck") is None
-                               or shutil.which("gatesyn") is None,
-                               reason="needs the routed top, gatesyn and eqcheck")
+needs_top = pytest.mark.skipif(not TOP_NETLIST.exists() or shutil.which(EQUIV) is None
+                               or shutil.which(SYNTH) is None,
+                               reason="needs the routed top, the synthesis tool and the equivalence tool")
 
 
 def equiv_top(work, netlist=None, **environment):
-    """make equiv-top into a folder of the test (eqcheck wants a real path, which tmp_path is)."""
+    """make equiv-top into a folder of the test (the equivalence tool wants a real path, which tmp_path is)."""
     settings = [f"TOP_EQUIV={work}", "TOP_THREADS=2"]
     if netlist is not None:
         settings.append(f"TOP_EQUIV_NETLIST={netlist}")

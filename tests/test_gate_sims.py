@@ -12,6 +12,9 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "tools"))
+from tool_commands import SIM4  # noqa: E402
+
 CASES = ROOT / "tests" / "cases"
 
 
@@ -64,7 +67,7 @@ RESET_CASES = json.loads((CASES / "reset_sim" / "cuts.json").read_text())
 @pytest.mark.parametrize("level", ["slice", "top"])
 def test_reset_sim_fails_on_a_floating_clamp(tmp_path, level):
     netlists = {name: ROOT / RESET_CASES[name]["netlist"] for name in ("slice", "top")}
-    if not all(path.exists() for path in netlists.values()) or shutil.which("poppy") is None:
+    if not all(path.exists() for path in netlists.values()) or shutil.which(SIM4) is None:
         pytest.skip("needs the routed slice and top and the four-state simulator")
     cut = RESET_CASES[level]
     text, count = re.subn(cut["find"], cut["replace"], netlists[level].read_text(), count=1, flags=re.S)

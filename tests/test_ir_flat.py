@@ -2,6 +2,7 @@
 script, follows a change of the top's grid, and passes nothing it cannot read."""
 
 import hashlib
+import sys
 import os
 import re
 import shutil
@@ -11,6 +12,9 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "tools"))
+from tool_commands import LAYOUT  # noqa: E402
+
 CASE = ROOT / "tests" / "cases" / "ir_flat"
 TOP_DB = ROOT / "build" / "top" / "8_eco.odb"
 SLICE_DEF = ROOT / "build" / "slice" / "final.def"
@@ -18,15 +22,15 @@ SLICE_DEF = ROOT / "build" / "slice" / "final.def"
 TOP_IR = ROOT / os.environ.get("IR_FLAT_TOP_IR", "build/signoff/evora_apg/ir")
 SLICE_IR = ROOT / os.environ.get("IR_FLAT_SLICE_IR", "build/signoff/apg_slice/ir")
 INPUTS = [TOP_DB, SLICE_DEF, TOP_IR / "VDD.tcl", TOP_IR / "VDDPLL.log", SLICE_IR / "VDD.tcl"]
-needs_router = pytest.mark.skipif(shutil.which("laypnr") is None, reason="needs the router")
-needs_layouts = pytest.mark.skipif(shutil.which("laypnr") is None or not all(path.exists() for path in INPUTS),
+needs_router = pytest.mark.skipif(shutil.which(LAYOUT) is None, reason="needs the router")
+needs_layouts = pytest.mark.skipif(shutil.which(LAYOUT) is None or not all(path.exists() for path in INPUTS),
                                    reason="needs the router, the routed top and slice and both levels' sign-off IR runs")
 
 
 def ir_flat(work_dir, **settings):
     settings = dict(dict(TOP_IR=str(TOP_IR), SLICE_IR=str(SLICE_IR)), **settings)
     environment = dict(os.environ, NETS="VDD", THREADS="4", WORK_DIR=str(work_dir), **settings)
-    result = subprocess.run(["laypnr", "-exit", str(ROOT / "scripts" / "ir_flat.tcl")], capture_output=True,
+    result = subprocess.run([LAYOUT, "-exit", str(ROOT / "scripts" / "ir_flat.tcl")], capture_output=True,
                             text=True, cwd=ROOT, env=environment, timeout=600)
     return result.returncode, result.stdout + result.stderr
 
@@ -84,7 +88,7 @@ def test_ir_flat_follows_a_change_of_the_top_grid(tmp_path):
     thin.mkdir()
     shutil.copy(TOP_DB.parent / "1_floorplan.inputs", thin / "1_floorplan.inputs")
     environment = dict(os.environ, TOP_DB=str(TOP_DB), OUT_DB=str(thin / "7_route.odb"))
-    made = subprocess.run(["laypnr", "-exit", str(CASE / "thin_m8.tcl")], capture_output=True, text=True,
+    made = subprocess.run([LAYOUT, "-exit", str(CASE / "thin_m8.tcl")], capture_output=True, text=True,
                           env=environment, timeout=600)
     assert made.returncode == 0 and "thin_m8:" in made.stdout, made.stdout + made.stderr
     code, base = ir_flat(tmp_path / "base")

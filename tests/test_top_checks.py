@@ -9,6 +9,9 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "tools"))
+from tool_commands import LAYOUT  # noqa: E402
+
 CASES = ROOT / "tests" / "cases"
 TOP_DEF = ROOT / "build" / "top" / "final.def"
 SLICE_LEF = ROOT / "build" / "slice" / "apg_slice.lef"
@@ -41,14 +44,14 @@ def test_channels_pass_on_the_routed_top():
 
 FLAT_INPUTS = [ROOT / "build" / "top" / "final.v", ROOT / "build" / "top" / "final.spef",
                ROOT / "build" / "slice" / "final.v", ROOT / "build" / "slice" / "final.spef"]
-needs_flat_inputs = pytest.mark.skipif(shutil.which("laypnr") is None or not all(path.exists() for path in FLAT_INPUTS),
+needs_flat_inputs = pytest.mark.skipif(shutil.which(LAYOUT) is None or not all(path.exists() for path in FLAT_INPUTS),
                                        reason="needs the router, the routed top and the routed slice")
 
 
 def clock_flat(work_dir, **settings):
     environment = dict(os.environ, LEVEL="flat", MODE="func", CORNER="ss", THREADS="4", WORK_DIR=str(work_dir),
                        **settings)
-    result = subprocess.run(["laypnr", "-exit", str(ROOT / "scripts" / "clock_flat.tcl")], capture_output=True,
+    result = subprocess.run([LAYOUT, "-exit", str(ROOT / "scripts" / "clock_flat.tcl")], capture_output=True,
                             text=True, cwd=ROOT, env=environment, timeout=300)
     return result.returncode, result.stdout + result.stderr
 

@@ -7,6 +7,7 @@ tmp_path, whose 7_route files are links to the routed ones. The two rounds with 
 """
 
 import filecmp
+import sys
 import os
 import re
 import shutil
@@ -16,14 +17,17 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "tools"))
+from tool_commands import LAYOUT  # noqa: E402
+
 CASES = ROOT / "tests" / "cases" / "eco"
 TOP = ROOT / "build" / "top"
 ROUTED = [TOP / f"7_route.{suffix}" for suffix in ("odb", "def", "v", "spef", "rpt")]
 SLICE_VIEWS = ROOT / "build" / "slice" / "apg_slice_ss.lib"
 
-needs_laypnr = pytest.mark.skipif(shutil.which("laypnr") is None, reason="needs the router")
+needs_router = pytest.mark.skipif(shutil.which(LAYOUT) is None, reason="needs the router")
 needs_routed_top = pytest.mark.skipif(
-    shutil.which("laypnr") is None or not all(path.exists() for path in ROUTED) or not SLICE_VIEWS.exists(),
+    shutil.which(LAYOUT) is None or not all(path.exists() for path in ROUTED) or not SLICE_VIEWS.exists(),
     reason="needs the router, the routed top and the slice's views")
 
 
@@ -35,7 +39,7 @@ def eco(build_dir, extra_sdc=None, shift_sdc="constraints/evora_apg.shift.sdc"):
     environment.pop("ECO_SLEW_MARGIN", None)
     if extra_sdc is not None:
         environment["ECO_EXTRA_SDC"] = str(extra_sdc)
-    result = subprocess.run(["laypnr", "-exit", str(ROOT / "flow" / "top" / "eco.tcl")], capture_output=True,
+    result = subprocess.run([LAYOUT, "-exit", str(ROOT / "flow" / "top" / "eco.tcl")], capture_output=True,
                             text=True, cwd=ROOT, env=environment, timeout=1800)
     return result.returncode, result.stdout + result.stderr
 
@@ -48,7 +52,7 @@ def linked_build(tmp_path, stage="7_route"):
     return tmp_path
 
 
-@needs_laypnr
+@needs_router
 def test_eco_fails_without_the_routed_layout(tmp_path):
     code, output = eco(tmp_path)
     assert code != 0, output
