@@ -761,6 +761,34 @@ foreach slice $slices {
   }
 }
 
+# slack left at the fail link's ports
+# The same reading for the fail-memory block, which clocks the link's far
+# registers from pclk_out: outputs fail_valid and fail_data, input fail_ready.
+set fail_slack {}
+set fail_ports [list out [get_ports -quiet {fail_valid fail_data*}] -to in [get_ports -quiet fail_ready] -from]
+foreach {kind ports side} $fail_ports {
+  if {![llength $ports]} {
+    fail "fail link: no [expr {$kind eq "in" ? "input" : "output"}] ports found"
+    continue
+  }
+  foreach {check delay} {setup max hold min} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay $side $ports -group_path_count 200 -endpoint_path_count 1 \
+        -sort_by_slack] {
+      set slack [get_property $path slack]
+      if {$slack eq "" || abs($slack) > 1e20} continue
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      fail "fail link: no $check path timed [expr {$kind eq "in" ? "from fail_ready" : "to fail_valid and fail_data"}]"
+      continue
+    }
+    dict set fail_slack $kind $check $worst
+  }
+}
+
 # The top's constraints count the PHY budgets from their own reading of the
 # mean pclk arrival (sign-off's, with drivers and derates set), and the slack
 # above is against it: that reading is the reference for the PHY rows below.
@@ -994,5 +1022,28 @@ if {$arrival eq "" || abs($arrival) > 1e20} {
 } else {
   puts [format "forwarded clock pclk_out, arrival at %s: %.1f ps, %+.1f ps from the top's mean" $corner $arrival \
     [expr {$arrival - $top_mean}]]
+
+  # fail-memory block's insertion and window, as for a PHY row
+  if {$phy_reference eq ""} {
+    fail "fail-memory block: no reference mean, so no insertion or window"
+  } elseif {[llength [dict keys $fail_slack]] != 2} {
+    fail "fail-memory block: no slack at the fail link's ports, so no window"
+  } else {
+    set insertion [expr {$phy_reference - $arrival}]
+    set early [tcl::mathfunc::min [dict get $fail_slack out setup] [dict get $fail_slack in hold]]
+    set late [tcl::mathfunc::min [dict get $fail_slack out hold] [dict get $fail_slack in setup]]
+    set low [tcl::mathfunc::max 0.0 [expr {$insertion - $early}]]
+    set high [expr {$insertion + $late}]
+    puts [format "  fail-memory block at %s: insertion %.1f ps behind pclk_out, window %.1f to %.1f ps (slack: outputs setup %.1f hold %.1f, fail_ready setup %.1f hold %.1f)" \
+      $corner $insertion $low $high [dict get $fail_slack out setup] [dict get $fail_slack out hold] \
+      [dict get $fail_slack in setup] [dict get $fail_slack in hold]]
+    set text [format "fail-memory block window %.1f to %.1f ps at %s holds its insertion of %.1f ps" $low $high $corner \
+      $insertion]
+    if {$insertion < $phy_insertion_min || $early < 0 || $late < 0 || $high < 0} {
+      fail $text
+    } else {
+      pass $text
+    }
+  }
 }
 finish

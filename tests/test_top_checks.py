@@ -96,6 +96,15 @@ def test_clock_flat_fails_on_a_phy_row_without_a_window(tmp_path):
 
 
 @needs_flat_inputs
+def test_clock_flat_fails_on_a_fail_memory_block_without_a_window(tmp_path):
+    case = CASES / "clock_flat"
+    code, output = clock_flat(tmp_path, EXTRA_SDC=str(case / "late_fail_link.sdc"))
+    assert code != 0, output
+    assert "FAIL fail-memory block window" in output, output
+    assert "PASS phy_n0 PHY row window" in output, output
+
+
+@needs_flat_inputs
 def test_clock_flat_reports_a_listed_skew_open_and_fails_a_listed_pass(tmp_path):
     case = CASES / "clock_flat"
     code, output = clock_flat(tmp_path / "miss", SKEW_LIMIT_PS="10", PENDING=str(case / "pending_skew"))
