@@ -69,14 +69,14 @@ never joined to VDD, and the chip must not join them either. The PLL draws 6 mW 
 
 The static IR limit of 2% (12.6 mV at 0.63 V) counts from the bump to a cell's supply pins and is shared out between
 the levels: 0.6% inside the slice, from its M6 pins to its cells, and 1.4% at the top, from the bumps to the slices'
-pins. The slice's own sign-off run measures @IR_SLICE@ (``signoff run signoff/apg_slice.toml``,
+pins. The slice's own sign-off run measures VDD 0.570% and VSS 0.554% (at most 0.6%) (``signoff run signoff/apg_slice.toml``,
 ``build/signoff/apg_slice``).
 
 The top's grid is sized in the specification's Power section. Over the slice array, M7 straps stand every 5.4 um
 a net, each over a segment of a slice's M6 supply pins of its own net, and M8 straps 1.6 um wide every 5.4 um a net;
 M9 carries the bump rows (10 um + n x 20 um). The bump feed points that sign-off uses are
 ``signoff/evora_apg.power.toml``, written by the grid stage (``make top-power-sources``). In the whole runs of
-commit @COMMIT@ the top's own drop, bumps to the slices' pins, is @IR_TOP@ (sign-off's ``ir``, which puts each
+commit af53b65 the top's own drop, bumps to the slices' pins, is @IR_TOP@ (sign-off's ``ir``, which puts each
 slice's load in at the middle of each of its M6 pin segments), and the drop as the cells see it, over both levels
 with the slices' own cells as the load (``make ir-flat``), is @IR_FLAT@. Both solve at the typical corner's 0.7 V with
 the power of sign-off's workload; at 0.63 V the same load draws about 11% more current, and the drop in percent of
@@ -125,11 +125,13 @@ and each receiver's network must bring its registers' edge to it. Each PHY row m
 insertion below: the top's mean less the forwarded clock's arrival at the port. Its window is the range of insertion
 over which every PHY port of its copy still meets setup and hold in the top's timing: shorter by the least of the
 outputs' setup slack and the ``dq_in`` hold slack, longer by the least of the outputs' hold slack and the ``dq_in``
-setup slack, read with the derates and uncertainties of sign-off's constraints; no window starts below 0. The
-figures are from ``make clock-flat CHECKS_THREADS=4`` (``build/checks/clock_flat_func_ss.log`` and
-``clock_flat_func_ff.log``, lines "PHY row at"), flat over both levels' extracted layouts, on the layouts of
-``make route-slice slice-views slice-gds route-top SLICE_THREADS=4 TOP_THREADS=4`` of commit 51c08e2. The top's mean
-as the constraints read it was 498.3 ps at SS and 302.5 ps at FF after the PLL output; arrivals are without derates.
+setup slack, read with the derates and uncertainties of sign-off's constraints; no window starts below 0.
+The figures are from ``make clock-flat`` (``build/checks/clock_flat_func_ss.log`` and
+``clock_flat_func_ff.log``, lines "PHY row at" and "fail-memory block at"), flat over both levels' extracted
+layouts, on the layouts that ``make signoff`` builds from commit af53b65 (the same in every later commit). The top's
+mean as the constraints read it was 488.0 ps at SS and 303.9 ps at FF after the PLL output; arrivals are without
+derates. The fail-memory block's row is read the same way from the fail link's ports (``fail_valid`` and
+``fail_data`` out, ``fail_ready`` in).
 
 .. list-table::
    :header-rows: 1
@@ -142,73 +144,75 @@ as the constraints read it was 498.3 ps at SS and 302.5 ps at FF after the PLL o
      - window at FF
    * - PHY row of slice 0
      - ``phy_n0_clk``
-     - 64.6 ps
-     - 0 to 187.5 ps
-     - 48.4 ps
-     - 0 to 103.3 ps
+     - 74.7 ps
+     - 0 to 205.0 ps
+     - 52.8 ps
+     - 11.4 to 109.7 ps
    * - PHY row of slice 1
      - ``phy_s0_clk``
-     - 65.0 ps
-     - 0 to 187.5 ps
-     - 48.8 ps
-     - 0 to 100.4 ps
+     - 75.1 ps
+     - 0 to 204.9 ps
+     - 53.2 ps
+     - 12.2 to 109.6 ps
    * - PHY row of slice 2
      - ``phy_n1_clk``
-     - 65.9 ps
-     - 0 to 187.7 ps
-     - 49.2 ps
-     - 0 to 97.8 ps
+     - 75.3 ps
+     - 0 to 205.1 ps
+     - 53.2 ps
+     - 9.7 to 112.6 ps
    * - PHY row of slice 3
      - ``phy_s1_clk``
-     - 65.7 ps
-     - 0 to 188.0 ps
-     - 49.0 ps
-     - 0.8 to 97.9 ps
+     - 75.1 ps
+     - 0 to 205.2 ps
+     - 52.9 ps
+     - 9.6 to 115.5 ps
    * - PHY row of slice 4
      - ``phy_n2_clk``
-     - 39.7 ps
-     - 0 to 134.7 ps
-     - 25.6 ps
-     - 0 to 91.9 ps
+     - 49.8 ps
+     - 0 to 166.9 ps
+     - 30.2 ps
+     - 0 to 84.1 ps
    * - PHY row of slice 5
      - ``phy_s2_clk``
-     - 39.5 ps
-     - 0 to 134.3 ps
-     - 25.3 ps
-     - 0 to 91.7 ps
+     - 49.6 ps
+     - 0 to 165.8 ps
+     - 30.0 ps
+     - 0 to 84.0 ps
    * - PHY row of slice 6
      - ``phy_n3_clk``
-     - 39.0 ps
-     - 0 to 115.3 ps
-     - 25.3 ps
-     - 0 to 91.8 ps
+     - 49.2 ps
+     - 0 to 163.0 ps
+     - 29.9 ps
+     - 0 to 84.0 ps
    * - PHY row of slice 7
      - ``phy_s3_clk``
-     - 38.7 ps
-     - 0 to 113.0 ps
-     - 25.0 ps
-     - 0 to 91.7 ps
+     - 48.9 ps
+     - 0 to 163.5 ps
+     - 29.6 ps
+     - 0 to 84.0 ps
    * - fail-memory block
      - ``pclk_out``
-     - 140.4 ps
-     - not derived
-     - 87.4 ps
-     - not derived
+     - 158.1 ps
+     - 105.3 to 169.1 ps
+     - 98.6 ps
+     - 65.4 to 142.6 ps
 
-The windows are wide at SS (the PHY outputs keep 194 to 213 ps of setup slack and ``dq_in`` 74 to 131 ps) and
-narrower at FF, where hold binds: the PHY outputs keep 48.5 to 66.8 ps of hold slack and ``dq_in`` 46.5 to 49.3 ps.
-A PHY row's network built to its SS figure out of the kit's cells comes out at about that figure / 1.65 at FF (the
-ratio of the top's mean, 498.3 / 302.5): about 39 ps for the western pairs against 48.4 to 49.2 ps asked, and about
-24 ps for the eastern pairs against 25.0 to 25.6 ps, so at most about 10 ps early, well inside every FF window. The
-figures themselves scale less (64.6 / 48.4 = 1.33 and 39.7 / 25.6 = 1.55), since the port buffer and the wire across
-the slice make up part of each arrival. The eastern pairs (slices 4 to 7) need about 26 ps less at SS and 24 ps less at
-FF, since their slices sit behind the longer east branch of the top's trunk, so their forwarded clocks leave later.
-Each forwarded clock reaches its port 65.0 to 65.2 ps (SS) and 44.4 to 44.5 ps (FF) before its own slice's mean: the
-slice's buffer on its clock root, the wire across the slice and the top's port buffer. The fail-memory block's window
-needs the slack on ``fail_*``, which this check does not read yet. The project's own nominal mean over every register
-clock pin of the spine and the slices (509.9 ps at SS, 308.8 ps at FF in the same run) lies 11.6 ps (SS) and 6.3 ps
-(FF) after the constraints' reading; a PHY row built to it sits that much later, inside every window above. The
-interface document lists each port's arrival.
+The windows are wide at SS (the PHY outputs keep 220.9 to 242.6 ps of setup slack and ``dq_in`` 113.7 to 149.5 ps)
+and narrower at FF, where hold binds: the PHY outputs keep 53.9 to 62.6 ps of hold slack and ``dq_in`` 40.0 to
+43.4 ps. A PHY row's network built to its SS figure out of the kit's cells comes out at about that figure / 1.6 at FF
+(the ratio of the top's mean, 488.0 / 303.9): about 47 ps for the western pairs against 52.8 to 53.2 ps asked, and
+about 31 ps for the eastern pairs against 29.6 to 30.2 ps, so within about 6 ps of the figure and well inside every
+FF window. The eastern pairs (slices 4 to 7) need about 25 ps less at SS and 23 ps less at FF, since their slices
+sit behind the longer east branch of the top's trunk, so their forwarded clocks leave later. Each forwarded clock
+reaches its port 72.8 to 72.9 ps (SS) and 47.6 to 47.7 ps (FF) before its own slice's mean: the slice's buffer on its
+clock root, the wire across the slice and the top's port buffer.
+
+The fail-memory block's window is narrow at SS, because ``fail_ready`` keeps only 10.9 ps of setup slack (the fail
+merge decides it in the same cycle as the slices' ``fail_valid``), so its network must add at least 105.3 ps and at
+most 169.1 ps behind ``pclk_out`` at SS, and 65.4 to 142.6 ps at FF. The project's own nominal mean over every
+register clock pin of the spine and the slices (499.0 ps at SS, 310.0 ps at FF in the same run) lies 11.0 ps (SS) and
+6.1 ps (FF) after the constraints' reading; a receiver built to it sits that much later, inside every window above.
+The interface document lists each port's arrival.
 
 Port budgets at the top
 -----------------------

@@ -295,83 +295,83 @@ arrives before the mean as well, and the fail-memory block's network adds the in
      - against its slice's mean at FF
    * - ``phy_n0_clk``
      - gen_slice[0]
-     - 433.7 ps
-     - -64.6 ps
-     - -65.0 ps
-     - 254.0 ps
-     - -48.4 ps
-     - -44.4 ps
+     - 413.3 ps
+     - -74.7 ps
+     - -72.8 ps
+     - 251.1 ps
+     - -52.8 ps
+     - -47.6 ps
    * - ``phy_s0_clk``
      - gen_slice[1]
-     - 433.4 ps
-     - -65.0 ps
-     - -65.0 ps
-     - 253.6 ps
-     - -48.8 ps
-     - -44.4 ps
+     - 412.9 ps
+     - -75.1 ps
+     - -72.8 ps
+     - 250.7 ps
+     - -53.2 ps
+     - -47.7 ps
    * - ``phy_n1_clk``
      - gen_slice[2]
-     - 432.5 ps
-     - -65.9 ps
-     - -65.2 ps
-     - 253.3 ps
-     - -49.2 ps
-     - -44.5 ps
+     - 412.7 ps
+     - -75.3 ps
+     - -72.9 ps
+     - 250.7 ps
+     - -53.2 ps
+     - -47.7 ps
    * - ``phy_s1_clk``
      - gen_slice[3]
-     - 432.7 ps
-     - -65.7 ps
-     - -65.2 ps
-     - 253.5 ps
-     - -49.0 ps
-     - -44.4 ps
+     - 412.9 ps
+     - -75.1 ps
+     - -72.9 ps
+     - 251.0 ps
+     - -52.9 ps
+     - -47.7 ps
    * - ``phy_n2_clk``
      - gen_slice[4]
-     - 458.6 ps
-     - -39.7 ps
-     - -65.1 ps
-     - 276.9 ps
-     - -25.6 ps
-     - -44.4 ps
+     - 438.2 ps
+     - -49.8 ps
+     - -72.8 ps
+     - 273.7 ps
+     - -30.2 ps
+     - -47.6 ps
    * - ``phy_s2_clk``
      - gen_slice[5]
-     - 458.8 ps
-     - -39.5 ps
-     - -65.1 ps
-     - 277.2 ps
-     - -25.3 ps
-     - -44.4 ps
+     - 438.4 ps
+     - -49.6 ps
+     - -72.8 ps
+     - 273.9 ps
+     - -30.0 ps
+     - -47.6 ps
    * - ``phy_n3_clk``
      - gen_slice[6]
-     - 459.3 ps
-     - -39.0 ps
-     - -65.1 ps
-     - 277.2 ps
-     - -25.3 ps
-     - -44.4 ps
+     - 438.8 ps
+     - -49.2 ps
+     - -72.8 ps
+     - 274.0 ps
+     - -29.9 ps
+     - -47.6 ps
    * - ``phy_s3_clk``
      - gen_slice[7]
-     - 459.6 ps
-     - -38.7 ps
-     - -65.0 ps
-     - 277.5 ps
-     - -25.0 ps
-     - -44.4 ps
+     - 439.1 ps
+     - -48.9 ps
+     - -72.8 ps
+     - 274.3 ps
+     - -29.6 ps
+     - -47.6 ps
    * - ``pclk_out``
      - (spine)
-     - 357.9 ps
-     - -140.4 ps
+     - 329.8 ps
+     - -158.1 ps
      - no slice
-     - 215.1 ps
-     - -87.4 ps
+     - 205.3 ps
+     - -98.6 ps
      - no slice
 
 Arrivals are rising-edge latencies from the PLL's CLKOUT pin without the on-chip-variation derates; the top's mean as
-the constraints read it is 498.3 ps at SS and 302.5 ps at FF. Each forwarded clock leaves its slice from the slice's
+the constraints read it is 488.0 ps at SS and 303.9 ps at FF. Each forwarded clock leaves its slice from the slice's
 clock root, ahead of the slice's tree: the slice's own buffer beside its pclk pin, the wire across the slice and the
 top's port buffer. The eastern pairs are later because the trunk's east branch is longer by the PLL's keep-out.
-The figures come from ``make clock-flat CHECKS_THREADS=4`` (``build/checks/clock_flat_func_ss.log`` and
-``clock_flat_func_ff.log``) on the layouts of ``make route-slice slice-views slice-gds route-top`` of commit 51c08e2.
+The figures come from ``make clock-flat`` (``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``)
+on the layouts that ``make signoff`` builds from commit af53b65.
 
 AXI4-Lite map
 -------------

@@ -564,8 +564,9 @@ trunk. Its root is the test-clock mux at the PLL's CLKOUT pin (the PLL drives at
 branches to a quarter and three quarters of the array and then to each column's centre. Each column tap feeds the
 north and south slices' ``pclk`` pins, which lie at the centre of their inner edges so that both orientations share
 it, and that column's spine registers. The spine registers are balanced to the slice's own latency from its timing
-view. The budget is 650 ps of insertion from CLKOUT (trunk 350, slice 250, margin 50) and 120 ps of skew over all
-slices and the spine. aclk has its own tree at the west end, where its mux stands.
+view. Each clock gate of the spine is moved beside its registers before the leaf trees are built, because the tree
+builder does not balance a gated branch against a free one. The budget is 650 ps of insertion from CLKOUT (trunk
+350, slice 250, margin 50) and 120 ps of skew over all slices and the spine. aclk has its own tree at the west end, where its mux stands.
 
 Insertion and skew are measured flat across both levels, with each level's extracted parasitics, at the slow and at
 the fast corner, one corner at a time. Insertion is the rising-edge arrival of pclk from CLKOUT at a clock pin. Skew
@@ -595,9 +596,10 @@ mean, with its window (the range of insertion over which every PHY port of its c
 top's timing), at SS and at FF. The flat clock check measures, at the slow and at the fast corner, each slice copy's
 mean arrival against the top's mean, each forwarded clock's arrival at its port against the top's mean and against its
 own slice's mean, and each PHY row's insertion and window; it fails when a PHY row's insertion is negative or its
-window does not hold it. On the layouts of commit 51c08e2 (``make clock-flat CHECKS_THREADS=4``,
-``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``) the PHY rows add 38.7 to 65.9 ps at SS and
-25.0 to 49.2 ps at FF. One netlist serves all eight copies, so the slice's own PHY input budgets keep a hold margin
+window does not hold it, and judges the fail-memory block's insertion behind ``pclk_out`` and its window the same
+way from the fail link's ports. On the layouts of commit af53b65 (``make clock-flat``,
+``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``) the PHY rows add 48.9 to 75.3 ps at SS and
+29.6 to 53.2 ps at FF, and the fail-memory block 158.1 ps at SS and 98.6 ps at FF. One netlist serves all eight copies, so the slice's own PHY input budgets keep a hold margin
 against the top's mean: 40 ps, the alignment term of the partition budgets below. The flat check holds every copy's
 mean within 40 ps of the top's mean.
 

@@ -81,5 +81,6 @@ Open
 
 * The top's port buffer takes about 33 ps (SS) and 15 ps (FF) of the PHY rows' insertion; a stronger clock buffer
   on those eight ports was not tried.
-* The flat pclk global skew on the last build is 118.2 ps at SS against 120 ps: the top's clock tree, not the
-  forwarded clocks, sets it, and it moved from 66.5 to 118.3 ps between top layouts of the same sources.
+* The flat pclk global skew on that build was 118.2 ps at SS against 120 ps. The top's clock tree, not the
+  forwarded clocks, set it: clock gates of the west end far from their registers (``top-clock-skew.rst``, where it
+  came down to 101.8 ps).
