@@ -251,8 +251,14 @@ proc gated_nets {nets} {
 }
 set aclk_root [[[$block findInst u_clk.u_aclk_mux.u_mux] findITerm Y] getNet]
 set refclk_root [[$block findBTerm refclk] getNet]
-set tree_nets [concat $leaf_nets [gated_nets $leaf_nets] [list $aclk_root] [gated_nets [list $aclk_root]] \
-  [list $refclk_root]]
+set gated [concat [gated_nets $leaf_nets] [gated_nets [list $aclk_root]]]
+set tree_nets [concat $leaf_nets $gated [list $aclk_root $refclk_root]]
+set gate_leaf [dict create]
+foreach net $leaf_nets {
+  foreach gate_net [gated_nets [list $net]] {
+    dict set gate_leaf [$gate_net getName] $net
+  }
+}
 detailed_placement
 
 # leaf trees
@@ -261,7 +267,61 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $l
   -root_buf [lindex $leaf_buffers end]
 repair_clock_nets
 detailed_placement
+
+# gated branches balanced against the free ones
+# The tree builder balances a gate's clock pin with the registers beside it,
+# so its registers see the gate and the root buffer of its own tree late, 50
+# to 85 ps after the free registers of the same leaf. A gate whose registers
+# come more than 25 ps after the mean of its leaf's free registers takes its
+# clock from the input of the tree buffer that feeds it, one buffer earlier,
+# until it is within that or reaches the leaf's own driver.
+proc tree_sinks {net gated_too} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$gated_too} {
+        lappend pins {*}[tree_sinks [[$inst findITerm GCLK] getNet] 1]
+      }
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend pins {*}[tree_sinks [[$inst findITerm Y] getNet] $gated_too]
+    } else {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+proc mean_of {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
 estimate_parasitics -placement
+set gates_raised 0
+for {set round 0} {$round < 4} {incr round} {
+  set raised 0
+  dict for {gate_net_name leaf} $gate_leaf {
+    set gate_net [$block findNet $gate_net_name]
+    set gate [[$gate_net getFirstOutput] getInst]
+    set clock_pin [$gate findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    if {[string match pclk_* [[$driver getInst] getName]]} continue
+    set late [expr {[mean_of [tree_sinks $gate_net 1]] - [mean_of [tree_sinks [dict get $gate_leaf $gate_net_name] 0]]}]
+    if {$late <= 25.0} continue
+    $clock_pin disconnect
+    $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+    incr raised
+  }
+  if {!$raised} break
+  incr gates_raised $raised
+  estimate_parasitics -placement
+}
+puts "cts: $gates_raised steps up the tree for clock gates"
 
 # balance
 # A slice's flops see pclk its own tree's delay (the timing view's

@@ -10,7 +10,8 @@
 #
 # Environment, beside the layout stages' own (session.tcl): ECO_EXTRA_SDC, a file sourced in functional mode after
 # the constraints each time they are read, for a demonstration on tighter constraints (never in the flow);
-# ECO_HOLD_MARGIN, the hold slack in ps that the repair aims at (default 5); ECO_SETUP_MARGIN, a setup slack in ps under
+# ECO_HOLD_MARGIN, the hold slack in ps that the repair aims at (default 5); ECO_HOLD_FLOOR, a hold slack in ps under
+# which an end counts as missing (default 3, since sign-off read a repaired end 3 ps under the flow's own figure); ECO_SETUP_MARGIN, a setup slack in ps under
 # which an end counts as missing (default 0, a miss), for trials of a round that buys margin rather than mends;
 # ECO_SLEW_MARGIN, the percent of each pin's slew limit that the slew round keeps in hand (default 10).
 #
@@ -29,6 +30,7 @@ set stage_out 8_eco
 set extra_sdc [expr {[info exists ::env(ECO_EXTRA_SDC)] ? $::env(ECO_EXTRA_SDC) : ""}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5.0}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? $::env(ECO_HOLD_FLOOR) : 3.0}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10.0}]
 if {![string is double -strict $slew_margin] || $slew_margin < 0 || $slew_margin >= 100} {
   error "eco: ECO_SLEW_MARGIN must be a percent from 0 to under 100, not $slew_margin"
@@ -97,7 +99,7 @@ proc eco_slacks {} {
           set worst $slack
         }
       }
-      set floor [expr {$side eq "max" ? $::setup_margin - 1e-3 : -1e-3}]
+      set floor [expr {$side eq "max" ? $::setup_margin - 1e-3 : $::hold_floor - 1e-3}]
       set missed [llength [find_timing_paths -path_delay $side -scenes $scene -slack_max $floor \
         -group_path_count 100000 -endpoint_path_count 1]]
       if {$worst eq ""} {
