@@ -89,19 +89,20 @@ def test_eco_fails_on_a_slew_it_cannot_mend(tmp_path):
 
 @needs_routed_top
 def test_eco_repairs_a_small_miss(tmp_path):
-    # The routed top itself when it misses setup or hold, as the flow's stage sees it; else the same layout with
-    # the gap stage's bound tightened a little (tests/cases/eco/tight_gap.sdc).
+    # The routed top itself when it misses setup or hold as the flow's stage counts it (a hold end under the
+    # stage's floor of 3 ps counts); else the same layout with the gap stage's bound tightened a little
+    # (tests/cases/eco/tight_gap.sdc).
     code, output = eco(linked_build(tmp_path / "routed"))
     report = (tmp_path / "routed" / "8_eco.eco.rpt").read_text()
     before = report.split("\nafter\n")[0]
     build = tmp_path / "routed"
-    if not re.search(r"WNS\s+-[\d.]+ ps, [1-9]\d* ends missing", before):
+    if not re.search(r"WNS\s+-?[\d.]+ ps, [1-9]\d* ends missing", before):
         build = tmp_path / "tight"
         code, output = eco(linked_build(build), CASES / "tight_gap.sdc")
         report = (build / "8_eco.eco.rpt").read_text()
     assert code == 0, output
     before, after = report.split("\nafter\n")
-    assert re.search(r"WNS\s+-[\d.]+ ps, [1-9]\d* ends missing", before), report
+    assert re.search(r"WNS\s+-?[\d.]+ ps, [1-9]\d* ends missing", before), report
     assert not re.search(r", [1-9]\d* ends missing", after), report
     assert re.search(r"slew with the ports' case analysis off: 0 pins over the limit, 0 over", after), report
     assert re.search(r"^[1-9]\d* cells resized", after, re.M) or re.search(r"^[1-9]\d* cells added", after, re.M), \
