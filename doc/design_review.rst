@@ -181,22 +181,22 @@ Review of the changes after the first full pass
      - The top's mean is the one reference in the integration notes. The slice's PHY inputs keep a hold margin of
        40 ps against it, the alignment term of the partition budgets, and the flat check holds every copy's mean
        within 40 ps of it.
-     - Flat clock check at SS and FF (``make clock-flat``, layouts of commit af53b65): every copy's mean against the
+     - Flat clock check at SS and FF (``make clock-flat``, layouts of commit dc09bc9): every copy's mean against the
        top's nominal mean over all register pins, judged against 40 ps (seen to fail on a bad limit in
-       ``tests/test_top_checks.py``): within 13.4 ps at SS and 12.0 ps at FF. Each forwarded clock against the top's
-       mean as the constraints read it (488.0 ps at SS, 303.9 ps at FF): 48.9 to 75.3 ps before it at SS and 29.6 to
-       53.2 ps at FF, the insertion each PHY row adds; the PHY inputs keep 40.0 to 43.4 ps of hold slack at FF in the
-       flat timing. Flat hold at FF over both levels: +14.7 ps. The top's whole sign-off run of the same commit times
+       ``tests/test_top_checks.py``): within 13.0 ps at SS and 11.6 ps at FF. Each forwarded clock against the top's
+       mean as the constraints read it (486.3 ps at SS, 303.0 ps at FF): 49.1 to 74.7 ps before it at SS and
+       29.9 to 52.7 ps at FF, the insertion each PHY row adds; the PHY inputs keep 42.1 to 44.3 ps of hold slack at FF
+       in the flat timing. Flat hold at FF over both levels: +14.7 ps in functional mode and +6.2 ps in shift mode. The top's whole sign-off run of the same commit times
        the PHY ports at every corner: @TOP_SLACK@.
    * - A2
      - ``pclk_out`` was not measured, so the fail link's hold (415 ps, min 0) was open at one corner.
      - medium
      - ``pclk_out`` is a generated clock on its port, measured against the top's mean at SS and FF; the integration
        notes give the fail-memory block its window.
-     - Flat clock check (``make clock-flat``, layouts of commit af53b65): ``pclk_out`` arrives 158.1 ps (SS) and
-       98.6 ps (FF) before the top's mean as the constraints read it, the insertion left to the fail-memory block,
-       whose window, read from the fail link's slack as for a PHY row, is 105.3 to 169.1 ps at SS and 65.4 to
-       142.6 ps at FF (judged; seen to fail on a fail link that wants 700 ps in ``tests/test_top_checks.py``).
+     - Flat clock check (``make clock-flat``, layouts of commit dc09bc9): ``pclk_out`` arrives 160.3 ps (SS) and
+       100.0 ps (FF) before the top's mean as the constraints read it, the insertion left to the fail-memory block,
+       whose window, read from the fail link's slack as for a PHY row, is 88.7 to 172.5 ps at SS and 77.2 to
+       145.7 ps at FF (judged; seen to fail on a fail link that wants 700 ps in ``tests/test_top_checks.py``).
        Sign-off sdc at the top passes with the generated clocks in the whole run of the same commit.
    * - A3
      - The IR split was 2% at each level: a top figure of 1.8% passes, the slice adds 0.57%, and the cells see
@@ -207,7 +207,7 @@ Review of the changes after the first full pass
        every 5.4 um a net over the slice array, the slices' M6 supply pins cut into segments under the top's M7
        straps, and the PLL's own VDDPLL and VSS bumps over it. The flat analysis with the slices' own cells stays
        the figure the cells see, at most 2%.
-     - Sign-off ir at both levels in the whole runs of commit af53b65: slice VDD 0.570% and VSS 0.554% (at most 0.6%), top @IR_TOP@.
+     - Sign-off ir at both levels in the whole runs of commit dc09bc9: slice VDD 0.570% and VSS 0.554% (at most 0.6%), top @IR_TOP@.
        ``make ir-flat`` on the same runs: @IR_FLAT@. Before any figure was quoted, the flat check was shown to follow
        a change of the top grid: with half the top's VDD M8 straps taken out it rose from 1.737% to 2.181%
        (``tests/test_ir_flat.py``, ``runs/top-ir.rst``); the earlier trial that gave equal voltages had been built
@@ -219,7 +219,7 @@ Review of the changes after the first full pass
      - No change to the outline: the slices sit 16 rows from the die edge, and the top's rows are cut under each
        slice with a 2 um halo. No change since has touched the rows beside the slices (the west-end placement
        regions lie west of the slice array).
-     - Top sign-off lvs (shorts) in the whole run of commit af53b65: @LVS_TOP@.
+     - Top sign-off lvs (shorts) in the whole run of commit dc09bc9: @LVS_TOP@.
    * - A5
      - Scan shift drove the NAND packages: with ``test_mode`` = 1 the clamp followed a synchronizer released by
        ``rst_n``, so the PHY output registers showed shift data on CE#, WE#, CLE, ALE and DQ with its output enable.

@@ -76,7 +76,7 @@ The top's grid is sized in the specification's Power section. Over the slice arr
 a net, each over a segment of a slice's M6 supply pins of its own net, and M8 straps 1.6 um wide every 5.4 um a net;
 M9 carries the bump rows (10 um + n x 20 um). The bump feed points that sign-off uses are
 ``signoff/evora_apg.power.toml``, written by the grid stage (``make top-power-sources``). In the whole runs of
-commit af53b65 the top's own drop, bumps to the slices' pins, is @IR_TOP@ (sign-off's ``ir``, which puts each
+commit dc09bc9 the top's own drop, bumps to the slices' pins, is @IR_TOP@ (sign-off's ``ir``, which puts each
 slice's load in at the middle of each of its M6 pin segments), and the drop as the cells see it, over both levels
 with the slices' own cells as the load (``make ir-flat``), is @IR_FLAT@. Both solve at the typical corner's 0.7 V with
 the power of sign-off's workload; at 0.63 V the same load draws about 11% more current, and the drop in percent of
@@ -128,10 +128,9 @@ outputs' setup slack and the ``dq_in`` hold slack, longer by the least of the ou
 setup slack, read with the derates and uncertainties of sign-off's constraints; no window starts below 0.
 The figures are from ``make clock-flat`` (``build/checks/clock_flat_func_ss.log`` and
 ``clock_flat_func_ff.log``, lines "PHY row at" and "fail-memory block at"), flat over both levels' extracted
-layouts, on the layouts that ``make signoff`` builds from commit af53b65 (the same in every later commit). The top's
-mean as the constraints read it was 488.0 ps at SS and 303.9 ps at FF after the PLL output; arrivals are without
-derates. The fail-memory block's row is read the same way from the fail link's ports (``fail_valid`` and
-``fail_data`` out, ``fail_ready`` in).
+layouts, on the layouts that ``make signoff`` builds from commit dc09bc9. The top's mean as the constraints read it
+was 486.3 ps at SS and 303.0 ps at FF after the PLL output; arrivals are without derates. The fail-memory block's
+row is read the same way from the fail link's ports (``fail_valid`` and ``fail_data`` out, ``fail_ready`` in).
 
 .. list-table::
    :header-rows: 1
@@ -144,75 +143,75 @@ derates. The fail-memory block's row is read the same way from the fail link's p
      - window at FF
    * - PHY row of slice 0
      - ``phy_n0_clk``
-     - 74.7 ps
-     - 0 to 205.0 ps
-     - 52.8 ps
-     - 11.4 to 109.7 ps
+     - 74.0 ps
+     - 0 to 222.9 ps
+     - 52.3 ps
+     - 10.1 to 107.0 ps
    * - PHY row of slice 1
      - ``phy_s0_clk``
-     - 75.1 ps
-     - 0 to 204.9 ps
-     - 53.2 ps
-     - 12.2 to 109.6 ps
+     - 74.4 ps
+     - 0 to 224.7 ps
+     - 52.7 ps
+     - 10.6 to 107.3 ps
    * - PHY row of slice 2
      - ``phy_n1_clk``
-     - 75.3 ps
-     - 0 to 205.1 ps
-     - 53.2 ps
-     - 9.7 to 112.6 ps
+     - 74.7 ps
+     - 0 to 224.5 ps
+     - 52.7 ps
+     - 10.2 to 106.9 ps
    * - PHY row of slice 3
      - ``phy_s1_clk``
-     - 75.1 ps
-     - 0 to 205.2 ps
-     - 52.9 ps
-     - 9.6 to 115.5 ps
+     - 74.5 ps
+     - 0 to 222.9 ps
+     - 52.5 ps
+     - 10.1 to 107.0 ps
    * - PHY row of slice 4
      - ``phy_n2_clk``
-     - 49.8 ps
-     - 0 to 166.9 ps
-     - 30.2 ps
-     - 0 to 84.1 ps
+     - 50.2 ps
+     - 0 to 161.3 ps
+     - 30.5 ps
+     - 0 to 85.7 ps
    * - PHY row of slice 5
      - ``phy_s2_clk``
-     - 49.6 ps
-     - 0 to 165.8 ps
-     - 30.0 ps
-     - 0 to 84.0 ps
+     - 49.9 ps
+     - 0 to 159.4 ps
+     - 30.3 ps
+     - 0 to 85.6 ps
    * - PHY row of slice 6
      - ``phy_n3_clk``
-     - 49.2 ps
-     - 0 to 163.0 ps
-     - 29.9 ps
-     - 0 to 84.0 ps
+     - 49.4 ps
+     - 0 to 159.4 ps
+     - 30.2 ps
+     - 0 to 84.8 ps
    * - PHY row of slice 7
      - ``phy_s3_clk``
-     - 48.9 ps
-     - 0 to 163.5 ps
-     - 29.6 ps
-     - 0 to 84.0 ps
+     - 49.1 ps
+     - 0 to 159.6 ps
+     - 29.9 ps
+     - 0 to 84.4 ps
    * - fail-memory block
      - ``pclk_out``
-     - 158.1 ps
-     - 105.3 to 169.1 ps
-     - 98.6 ps
-     - 65.4 to 142.6 ps
+     - 160.3 ps
+     - 88.7 to 172.5 ps
+     - 100.0 ps
+     - 77.2 to 145.7 ps
 
-The windows are wide at SS (the PHY outputs keep 220.9 to 242.6 ps of setup slack and ``dq_in`` 113.7 to 149.5 ps)
-and narrower at FF, where hold binds: the PHY outputs keep 53.9 to 62.6 ps of hold slack and ``dq_in`` 40.0 to
-43.4 ps. A PHY row's network built to its SS figure out of the kit's cells comes out at about that figure / 1.6 at FF
-(the ratio of the top's mean, 488.0 / 303.9): about 47 ps for the western pairs against 52.8 to 53.2 ps asked, and
-about 31 ps for the eastern pairs against 29.6 to 30.2 ps, so within about 6 ps of the figure and well inside every
-FF window. The eastern pairs (slices 4 to 7) need about 25 ps less at SS and 23 ps less at FF, since their slices
-sit behind the longer east branch of the top's trunk, so their forwarded clocks leave later. Each forwarded clock
-reaches its port 72.8 to 72.9 ps (SS) and 47.6 to 47.7 ps (FF) before its own slice's mean: the slice's buffer on its
-clock root, the wire across the slice and the top's port buffer.
+The windows are wide at SS (the PHY outputs keep 189.0 to 225.7 ps of setup slack and ``dq_in`` 109.4 to 150.3 ps)
+and narrower at FF, where hold binds: the PHY outputs keep 54.2 to 55.3 ps of hold slack and ``dq_in`` 42.1 to
+44.3 ps. A PHY row's network built to its SS figure out of the kit's cells comes out at about that figure / 1.6 at FF
+(the ratio of the top's mean, 486.3 / 303.0): about 46 ps for the western pairs against 52.3 to 52.7 ps asked,
+and about 31 ps for the eastern pairs against 29.9 to 30.5 ps, so within about 7 ps of the figure and well inside
+every FF window. The eastern pairs (slices 4 to 7) need about 25 ps less at SS and 22 ps less at FF, since their
+slices sit behind the longer east branch of the top's trunk, so their forwarded clocks leave later. Each forwarded
+clock reaches its port 72.8 to 72.9 ps (SS) and 47.6 to 47.7 ps (FF) before its own slice's mean: the slice's buffer
+on its clock root, the wire across the slice and the top's port buffer.
 
-The fail-memory block's window is narrow at SS, because ``fail_ready`` keeps only 10.9 ps of setup slack (the fail
-merge decides it in the same cycle as the slices' ``fail_valid``), so its network must add at least 105.3 ps and at
-most 169.1 ps behind ``pclk_out`` at SS, and 65.4 to 142.6 ps at FF. The project's own nominal mean over every
-register clock pin of the spine and the slices (499.0 ps at SS, 310.0 ps at FF in the same run) lies 11.0 ps (SS) and
-6.1 ps (FF) after the constraints' reading; a receiver built to it sits that much later, inside every window above.
-The interface document lists each port's arrival.
+The fail-memory block's window is the narrowest, because ``fail_ready`` keeps only 12.2 ps of setup slack at SS (the
+fail merge decides it in the same cycle as the slices' ``fail_valid``), so its network must add at least 88.7 ps and
+at most 172.5 ps behind ``pclk_out`` at SS, and 77.2 to 145.7 ps at FF. The project's own nominal mean over every
+register clock pin of the spine and the slices (497.5 ps at SS, 309.2 ps at FF in the same run) lies
+11.2 ps (SS) and 6.2 ps (FF) after the constraints' reading; a receiver built to it sits
+that much later, inside every window above. The interface document lists each port's arrival.
 
 Port budgets at the top
 -----------------------

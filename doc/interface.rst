@@ -295,83 +295,83 @@ arrives before the mean as well, and the fail-memory block's network adds the in
      - against its slice's mean at FF
    * - ``phy_n0_clk``
      - gen_slice[0]
-     - 413.3 ps
-     - -74.7 ps
+     - 412.3 ps
+     - -74.0 ps
      - -72.8 ps
-     - 251.1 ps
-     - -52.8 ps
+     - 250.7 ps
+     - -52.3 ps
      - -47.6 ps
    * - ``phy_s0_clk``
      - gen_slice[1]
-     - 412.9 ps
-     - -75.1 ps
+     - 411.9 ps
+     - -74.4 ps
      - -72.8 ps
-     - 250.7 ps
-     - -53.2 ps
+     - 250.3 ps
+     - -52.7 ps
      - -47.7 ps
    * - ``phy_n1_clk``
      - gen_slice[2]
-     - 412.7 ps
-     - -75.3 ps
+     - 411.6 ps
+     - -74.7 ps
      - -72.9 ps
-     - 250.7 ps
-     - -53.2 ps
+     - 250.3 ps
+     - -52.7 ps
      - -47.7 ps
    * - ``phy_s1_clk``
      - gen_slice[3]
-     - 412.9 ps
-     - -75.1 ps
+     - 411.8 ps
+     - -74.5 ps
      - -72.9 ps
-     - 251.0 ps
-     - -52.9 ps
+     - 250.5 ps
+     - -52.5 ps
      - -47.7 ps
    * - ``phy_n2_clk``
      - gen_slice[4]
-     - 438.2 ps
-     - -49.8 ps
+     - 436.2 ps
+     - -50.2 ps
      - -72.8 ps
-     - 273.7 ps
-     - -30.2 ps
-     - -47.6 ps
+     - 272.5 ps
+     - -30.5 ps
+     - -47.7 ps
    * - ``phy_s2_clk``
      - gen_slice[5]
-     - 438.4 ps
-     - -49.6 ps
-     - -72.8 ps
-     - 273.9 ps
-     - -30.0 ps
-     - -47.6 ps
+     - 436.4 ps
+     - -49.9 ps
+     - -72.9 ps
+     - 272.7 ps
+     - -30.3 ps
+     - -47.7 ps
    * - ``phy_n3_clk``
      - gen_slice[6]
-     - 438.8 ps
-     - -49.2 ps
+     - 436.9 ps
+     - -49.4 ps
      - -72.8 ps
-     - 274.0 ps
-     - -29.9 ps
+     - 272.8 ps
+     - -30.2 ps
      - -47.6 ps
    * - ``phy_s3_clk``
      - gen_slice[7]
-     - 439.1 ps
-     - -48.9 ps
+     - 437.2 ps
+     - -49.1 ps
      - -72.8 ps
-     - 274.3 ps
-     - -29.6 ps
+     - 273.1 ps
+     - -29.9 ps
      - -47.6 ps
    * - ``pclk_out``
      - (spine)
-     - 329.8 ps
-     - -158.1 ps
+     - 326.0 ps
+     - -160.3 ps
      - no slice
-     - 205.3 ps
-     - -98.6 ps
+     - 203.0 ps
+     - -100.0 ps
      - no slice
 
 Arrivals are rising-edge latencies from the PLL's CLKOUT pin without the on-chip-variation derates; the top's mean as
-the constraints read it is 488.0 ps at SS and 303.9 ps at FF. Each forwarded clock leaves its slice from the slice's
+the constraints read it is 486.3 ps at SS and 303.0 ps at FF. Each forwarded clock leaves its slice from the slice's
 clock root, ahead of the slice's tree: the slice's own buffer beside its pclk pin, the wire across the slice and the
 top's port buffer. The eastern pairs are later because the trunk's east branch is longer by the PLL's keep-out.
 The figures come from ``make clock-flat`` (``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``)
-on the layouts that ``make signoff`` builds from commit af53b65.
+on the layouts that ``make signoff`` builds from commit dc09bc9.
 
 AXI4-Lite map
 -------------
