@@ -564,8 +564,9 @@ trunk. Its root is the test-clock mux at the PLL's CLKOUT pin (the PLL drives at
 branches to a quarter and three quarters of the array and then to each column's centre. Each column tap feeds the
 north and south slices' ``pclk`` pins, which lie at the centre of their inner edges so that both orientations share
 it, and that column's spine registers. The spine registers are balanced to the slice's own latency from its timing
-view. Each clock gate of the spine is moved beside its registers before the leaf trees are built, because the tree
-builder does not balance a gated branch against a free one. The budget is 650 ps of insertion from CLKOUT (trunk
+view. Each clock gate of the spine is moved beside its registers before the leaf trees are built, and afterwards
+takes its clock further up its leaf tree until its registers come within 25 ps of the leaf's free registers,
+because the tree builder does not balance a gated branch against a free one. The budget is 650 ps of insertion from CLKOUT (trunk
 350, slice 250, margin 50) and 120 ps of skew over all slices and the spine. aclk has its own tree at the west end, where its mux stands.
 
 Insertion and skew are measured flat across both levels, with each level's extracted parasitics, at the slow and at
