@@ -29,4 +29,7 @@ top-drc-m3,apg_slice,gds,25.6,0.0,13.6,,0,2134.4,63.2,make route-slice slice-vie
 top-drc-m3,evora_apg,gds,11.5,0.0,9.9,,0,2427.3,,make route-top top-gds TOP_THREADS=4 (commit f2c758d; whole-GDS deck runs in runs/top-drc-m3.rst)
 top-slew,evora_apg,gds,2.2,0.0,17.2,,0,2486.0,,make eco-top top-gds (TOP_THREADS=8; ECO slew round; signoff --only electrical and slack in build/signoff/slew_top; runs/top-slew.rst)
 clean-af53b65,apg_slice,gds,25.4,0.0,10.9,2,0,2137.5,63.2,make signoff SIGNOFF_FLAGS=--record (clean checkout of af53b65; slice SIGNOFF PASS)
-clean-af53b65,evora_apg,gds,3.2,0.0,14.4,,0,2454.7,,make signoff SIGNOFF_FLAGS=--record (clean checkout of af53b65; gates beside their registers; figures of build/top/8_eco.rpt; runs/top-clock-skew.rst)
+clean-af53b65,evora_apg,gds,3.2,0.0,14.4,,0,2454.7,,make signoff SIGNOFF_FLAGS=--record (clean checkout of af53b65; gates beside their registers; sign-off FAIL on clocks port skew; runs/top-clock-skew.rst)
+top-gates-raised,evora_apg,gds,6.8,0.0,5.0,,0,2485.1,,make route-top top-gds (commit dc09bc9 flow in a work tree; sign-off clocks slack electrical pass; runs/top-clock-skew.rst)
+clean-dc09bc9,apg_slice,gds,25.4,0.0,10.9,2,0,2137.5,63.2,make signoff SIGNOFF_FLAGS=--record (clean checkout of dc09bc9; the slice as in af53b65)
+clean-dc09bc9,evora_apg,gds,6.8,0.0,5.0,,0,2485.1,,make signoff SIGNOFF_FLAGS=--record (clean checkout of dc09bc9; figures of build/top/8_eco.rpt)
