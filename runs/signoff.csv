@@ -18,16 +18,17 @@ apg_slice,wire_length_um,148721
 evora_apg,bench_checked_bits_per_cycle,512
 evora_apg,bench_fail_to_branch_cycles,4
 evora_apg,bench_seq_bubbles,0
-evora_apg,cell_area_um2,2442.72
+evora_apg,cell_area_um2,2485.13
 evora_apg,core_area_um2,258066
 evora_apg,die_area_um2,259232
-evora_apg,excepted_endpoints,804
-evora_apg,exceptions,22
-evora_apg,hold_slack_ns,0.012768
+evora_apg,excepted_endpoints,2916
+evora_apg,exceptions,24
+evora_apg,hold_slack_ns,0.001211
 evora_apg,max_delays_ns,0.833333
 evora_apg,multicycles,3
 evora_apg,period_ns,1.66667
-evora_apg,power_mw,424.331
-evora_apg,setup_slack_ns,0.022843
-evora_apg,synth_cells,9317
-evora_apg,timed_endpoints,15088
+evora_apg,power_mw,425.272
+evora_apg,setup_slack_ns,0.017048
+evora_apg,synth_cells,9405
+evora_apg,timed_endpoints,15080
+evora_apg,wire_length_um,387634
