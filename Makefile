@@ -74,8 +74,12 @@ signoff-slice: route-slice slice-views slice-gds
 signoff-top: route-top top-gds
 	$(SIGNOFF) run signoff/evora_apg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/evora_apg
 
-own-checks: checks-slice scan-sim-slice equiv-slice reset-sim-slice equiv-top reset-sim-top channels-top vt-top clock-flat ir-flat \
-  budgets scan-sim-top
+# Every own check runs even when one before it fails; the target fails if any did.
+OWN_CHECKS := checks-slice scan-sim-slice equiv-slice reset-sim-slice equiv-top reset-sim-top channels-top vt-top \
+  clock-flat ir-flat budgets scan-sim-top
+own-checks:
+	@status=0; for step in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "make own-checks: $$step failed"; status=1; }; done; exit $$status
 
 signoff:
 	@status=0; for step in signoff-slice signoff-top own-checks; do \
