@@ -187,7 +187,7 @@ Review of the changes after the first full pass
        mean as the constraints read it (486.3 ps at SS, 303.0 ps at FF): 49.1 to 74.7 ps before it at SS and
        29.9 to 52.7 ps at FF, the insertion each PHY row adds; the PHY inputs keep 42.1 to 44.3 ps of hold slack at FF
        in the flat timing. Flat hold at FF over both levels: +14.7 ps in functional mode and +6.2 ps in shift mode. The top's whole sign-off run of the same commit times
-       the PHY ports at every corner: @TOP_SLACK@.
+       the PHY ports at every corner: slack 42 of 42 items, worst setup +17.0 ps (functional, SS) and worst hold +1.2 ps (shift, FF, at the fail link), +17.3 ps in functional mode at FF.
    * - A2
      - ``pclk_out`` was not measured, so the fail link's hold (415 ps, min 0) was open at one corner.
      - medium
@@ -207,8 +207,8 @@ Review of the changes after the first full pass
        every 5.4 um a net over the slice array, the slices' M6 supply pins cut into segments under the top's M7
        straps, and the PLL's own VDDPLL and VSS bumps over it. The flat analysis with the slices' own cells stays
        the figure the cells see, at most 2%.
-     - Sign-off ir at both levels in the whole runs of commit dc09bc9: slice VDD 0.570% and VSS 0.554% (at most 0.6%), top @IR_TOP@.
-       ``make ir-flat`` on the same runs: @IR_FLAT@. Before any figure was quoted, the flat check was shown to follow
+     - Sign-off ir at both levels in the whole runs of commit dc09bc9: slice VDD 0.570% and VSS 0.554% (at most 0.6%), top VDD 0.822%, VSS 0.800% and VDDPLL 0.517% (at most 1.4%).
+       ``make ir-flat`` on the same runs: VDD 1.737%, VSS 1.630% and VDDPLL 0.520% (at most 2%). Before any figure was quoted, the flat check was shown to follow
        a change of the top grid: with half the top's VDD M8 straps taken out it rose from 1.737% to 2.181%
        (``tests/test_ir_flat.py``, ``runs/top-ir.rst``); the earlier trial that gave equal voltages had been built
        from the unchanged grid script, which the check now refuses.
@@ -219,7 +219,7 @@ Review of the changes after the first full pass
      - No change to the outline: the slices sit 16 rows from the die edge, and the top's rows are cut under each
        slice with a 2 um halo. No change since has touched the rows beside the slices (the west-end placement
        regions lie west of the slice array).
-     - Top sign-off lvs (shorts) in the whole run of commit dc09bc9: @LVS_TOP@.
+     - Top sign-off lvs (shorts) in the whole run of commit dc09bc9: 7 of 7 items pass, 0 shorts and 0 of 20,562 nets open.
    * - A5
      - Scan shift drove the NAND packages: with ``test_mode`` = 1 the clamp followed a synchronizer released by
        ``rst_n``, so the PHY output registers showed shift data on CE#, WE#, CLE, ALE and DQ with its output enable.
@@ -230,6 +230,6 @@ Review of the changes after the first full pass
        ``tclk`` edge through 1,000 shift cycles (longer than the longest chain, 881), with the slices running a
        program behind the clamp; the release assertion still fails on both bad patches
        (``tests/test_release_assertion.py``). Scan shift of the final top netlist with the eight slice netlists
-       (``make scan-sim-top``, in CI and in ``make signoff``): @SCAN_TOP@; on the netlist of the RTL before the
+       (``make scan-sim-top``, in CI and in ``make signoff``): 36 chains, 19,090 bits with 0 errors, and 0 of 64 PHY control and output-enable ports left their idle level over 2,361 samples each; on the netlist of the RTL before the
        clamp it failed with 64 of 64 ports leaving their idle level (``runs/phy-clock.rst``).
 

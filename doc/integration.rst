@@ -76,9 +76,9 @@ The top's grid is sized in the specification's Power section. Over the slice arr
 a net, each over a segment of a slice's M6 supply pins of its own net, and M8 straps 1.6 um wide every 5.4 um a net;
 M9 carries the bump rows (10 um + n x 20 um). The bump feed points that sign-off uses are
 ``signoff/evora_apg.power.toml``, written by the grid stage (``make top-power-sources``). In the whole runs of
-commit dc09bc9 the top's own drop, bumps to the slices' pins, is @IR_TOP@ (sign-off's ``ir``, which puts each
+commit dc09bc9 the top's own drop, bumps to the slices' pins, is VDD 0.822%, VSS 0.800% and VDDPLL 0.517% (at most 1.4%) (sign-off's ``ir``, which puts each
 slice's load in at the middle of each of its M6 pin segments), and the drop as the cells see it, over both levels
-with the slices' own cells as the load (``make ir-flat``), is @IR_FLAT@. Both solve at the typical corner's 0.7 V with
+with the slices' own cells as the load (``make ir-flat``), is VDD 1.737%, VSS 1.630% and VDDPLL 0.520% (at most 2%). Both solve at the typical corner's 0.7 V with
 the power of sign-off's workload; at 0.63 V the same load draws about 11% more current, and the drop in percent of
 the supply reads about 23% higher.
 
