@@ -31,7 +31,7 @@ sign-off figures.
 | PLL CFG/EN setup 120 ps and hold 40 ps to REFCLK, in flat timing | slack: setup +9605.7 ps (SS), hold +23.1 ps (FF); CLKOUT load 1.42 fF (at most 15) | `make clock-flat` | met |
 | Clock insertion from the PLL output at most 650 ps, skew at most 120 ps across all slices and the spine | flat over both levels: insertion 562.2 ps (SS, late) and 345.9 ps (FF); global skew 65.1 ps (SS) and 39.9 ps (FF) | `make clock-flat` | met |
 | PHY ports 290 ps, fail link 415 ps, AXI4-Lite 750 ps | constrained from the top's mean pclk arrival; met in both modes at every corner; each PHY row's and the fail-memory block's insertion and window in `doc/integration.rst` | top sign-off (slack, clocks, sdc); `make clock-flat` | met |
-| Partition budgets that hold in both orientations | the slice's SDC follows the table (`make budgets-sdc`); across the eight copies the top's input transitions (up to 123 ps at SS against the table's BUFx4), `fail_ready` (551.9 against 540 ps), two copies' `fail_data` outputs and loads, and shift-mode `scan_in[0]` exceed it; flat timing meets | `make budgets`, `doc/budgets.rst` | missed, listed |
+| Partition budgets that hold in both orientations | the slice's SDC follows the table (`make budgets-sdc`); across the eight copies the top's input transitions (up to 122.5 ps at SS against the table's BUFx4), `fail_ready` (up to 582.4 against 540 ps), `rst_n` at two copies, two copies' `fail_data` outputs and loads, and shift-mode `scan_in[0]` exceed it; flat timing meets | `make budgets`, `doc/budgets.rst` | missed, listed |
 | Sequencer next-instruction loop in one cycle, microcode read included | +58.4 ps on the routed slice (bank 0 read to bank 1 address) | `build/slice/7_route.loop.rpt` | met |
 | Read data at the PHY port to the branch: at most 4 cycles | 4 | both benches, `FIGURE fail_to_branch_cycles` | met |
 | 512 bits checked per cycle on 32 DUTs | 64 a slice, 512 at the top | benches, `FIGURE checked_bits_per_cycle` | met |
@@ -44,7 +44,7 @@ sign-off figures.
 | PLL keep-out clean, no signal over the PLL, VDDPLL apart from VDD | sign-off grid, macros and routing pass; VDDPLL has its own bumps and straps | top sign-off | met |
 | Cells, about 270,000 as placed (estimate) | 148,677 standard cells (slice 16,295 x 8, top 18,317), 179,633 with taps; synthesis 13,187 a slice and 9,405 at the top | `build/slice/7_route.rpt`, `build/top/8_eco.rpt` | `N_SLICES` = 8 |
 
-`N_SLICES` is 8. Synthesis gives 13,187 cells a slice and 9,315 at the top, so eight slices come to about 148,000
+`N_SLICES` is 8. Synthesis gives 13,187 cells a slice and 9,405 at the top, so eight slices come to about 148,000
 cells as placed and four to about 84,000; eight is the nearer to the estimate of 270,000 and needs no cut in
 function. The design is smaller than the estimate because the estimate assumed about 30,000 cells a slice; nothing
 was added to reach it.
@@ -68,11 +68,27 @@ not a check).
 What the sign-off command does not measure is measured by the project's own scripts (`make own-checks`): flat timing
 and clock across both levels, channels, SLVT share, utilization, flat IR, the partition budgets, scan shift and
 four-state reset simulations, equivalence of both final netlists, and the floorplan targets. In the same run all pass
-except the two listed misses above; `make signoff` therefore ends with an error.
+except the two listed misses above; `make signoff` therefore ends with an error. The top's scan shift simulation,
+which that run's check list left out after the budgets' miss (the target now runs every check), was run on the same
+build and passes: 36 chains, 19,090 bits, 0 errors, and 64 PHY control and output-enable ports at their idle levels
+through the shift. `make handoff` on the same layouts builds 24 views, and its read-back finds 2 LEF and 9 Liberty
+views in agreement. A clean checkout of commit b50a6bd, with the same layouts, passed `.ci/run` in 46 minutes; later
+commits change documents, records, the pending list and the own-checks target.
 
 ## Release
 
-@RELEASE@
+**Release 1.0** is the commit whose message begins "Release 1.0". Its sign-off verdicts come from `signoff run
+--release` on clean checkouts of commit 22e681a (whose layouts are those of dc09bc9 and whose `runs/signoff.csv`
+holds the figures recorded by the run above):
+
+| level | command | verdict |
+|---|---|---|
+| `apg_slice` | `signoff run signoff/apg_slice.toml --release -j 4 --out build/signoff/apg_slice` (11 minutes) | SIGNOFF PASS, 29 checks passed, the record among them |
+| `evora_apg` | `signoff run signoff/evora_apg.toml --release -j 12 --out build/signoff/evora_apg_release` (39 minutes) | SIGNOFF PASS, 31 checks passed, the record among them |
+
+The release is signed off at both levels by the sign-off command. Two targets of the requirements that the command
+does not judge are still missed, and the release goes ahead with them open: the slice's utilization and the partition
+budgets across the copies (see Targets and `signoff/pending`).
 
 ## State
 
@@ -101,7 +117,7 @@ mutants at the top: 4 of 30 survive (bar 85%) and 1 of 20 in control logic (bar 
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants items at both levels, the flow at full size with the project's own checks (flat timing and clock across both levels included), the early constraint checks, then the model, view and check tests and both benches (the tests of the layout checks need the routed layouts, so they come last), and the top's scan shift simulation |
 | `make test` | model tests and both benches only |
-| `make signoff` | every level from the committed files to GDS, the sign-off command on the slice and then on the top, and the project's own checks; it runs outside CI (about two hours on this machine) and fails when any step fails |
+| `make signoff` | every level from the committed files to GDS, the sign-off command on the slice and then on the top, and the project's own checks; it runs outside CI (51 minutes on this machine for commit dc09bc9) and fails when any step fails, so it fails while a listed own check misses |
 | `make route-slice slice-views slice-gds` | the slice from RTL to GDS and its abstract and timing views (one session a corner) |
 | `make route-top top-gds` | the top from RTL to GDS, around the slice's views and GDS; after routing, an ECO stage (`make eco-top`, `flow/top/eco.tcl`) repairs what still misses on the extracted wires (setup, hold, and slew with the ports' case analysis taken off) and lists its changes in `build/top/8_eco.eco.rpt` |
 | `make own-checks` | the project's own checks on the built levels: scan chains, SLVT share, utilization, floorplan targets and the DRC deck over the whole slice GDS, scan shift and four-state reset simulations, equivalence of both final netlists, channels, flat timing and clock, flat IR and the partition budgets |
