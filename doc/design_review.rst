@@ -127,13 +127,13 @@ Second review
        a port buffer to ``phy_<n|s><p>_clk`` right in front of the slice. ``pclk_out`` stays for the
        fail-memory block. The budgets stay at 290 ps from the top's mean; the integration notes give each PHY row the
        insertion it must add behind its port, with its window, at SS and FF.
-     - Flat clock check (``make clock-flat CHECKS_THREADS=4``, ``build/checks/clock_flat_func_ss.log`` and
-       ``clock_flat_func_ff.log``, layouts of commit 51c08e2): each forwarded clock leaves its port 65.0 to 65.2 ps
-       (SS) and 44.4 to 44.5 ps (FF) before its own slice's mean; each PHY row adds 38.7 to 65.9 ps (SS) and 25.0 to
-       49.2 ps (FF), inside its window at both corners (judged; seen to fail on a PHY row whose outputs miss, and on a
-       least insertion of 1,000 ps, in ``tests/test_top_checks.py``). Top bench runs ``pll`` and ``test_mode``: every
-       ``phy_*_clk`` runs with pclk, and with ``tclk`` in test mode, and stops when pclk stops (RTL benches, not rerun
-       for this change, which leaves the RTL as it was).
+     - Flat clock check (``make clock-flat``, ``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``,
+       layouts of commit dc09bc9): each forwarded clock reaches its port 72.8 to 72.9 ps (SS) and 47.6 to 47.7 ps
+       (FF) before its own slice's mean; each PHY row adds 49.1 to 74.7 ps (SS) and 29.9 to 52.7 ps (FF), inside its
+       window at both corners (judged; seen to fail on a PHY row whose outputs miss, and on a least insertion of
+       1,000 ps, in ``tests/test_top_checks.py``). Top bench runs ``pll`` and ``test_mode``: every ``phy_*_clk`` runs
+       with pclk, and with ``tclk`` in test mode, and stops when pclk stops (both benches pass in the same run's
+       sign-off, 22 of 22).
    * - 3
      - With EN cleared, CLKOUT stopped while pclk-ready stayed set, the PHY pins froze mid-vector and a refused start
        executed after relock.
