@@ -132,8 +132,8 @@ Second review
        (FF) before its own slice's mean; each PHY row adds 49.1 to 74.7 ps (SS) and 29.9 to 52.7 ps (FF), inside its
        window at both corners (judged; seen to fail on a PHY row whose outputs miss, and on a least insertion of
        1,000 ps, in ``tests/test_top_checks.py``). Top bench runs ``pll`` and ``test_mode``: every ``phy_*_clk`` runs
-       with pclk, and with ``tclk`` in test mode, and stops when pclk stops (both benches pass in the same run's
-       sign-off, 22 of 22).
+       with pclk, and with ``tclk`` in test mode, and stops when pclk stops (22 of 22 bench runs pass in CI at commit
+       b50a6bd, and sign-off's bench check passes at both levels in the whole run of dc09bc9).
    * - 3
      - With EN cleared, CLKOUT stopped while pclk-ready stayed set, the PHY pins froze mid-vector and a refused start
        executed after relock.
