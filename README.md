@@ -72,8 +72,8 @@ except the two listed misses above; `make signoff` therefore ends with an error.
 which that run's check list left out after the budgets' miss (the target now runs every check), was run on the same
 build and passes: 36 chains, 19,090 bits, 0 errors, and 64 PHY control and output-enable ports at their idle levels
 through the shift. `make handoff` on the same layouts builds 24 views, and its read-back finds 2 LEF and 9 Liberty
-views in agreement. A clean checkout of commit b50a6bd, with the same layouts, passed `.ci/run` in 46 minutes; later
-commits change documents, records, the pending list and the own-checks target.
+views in agreement. A clean checkout of the release commit 7942f2c, with the same layouts, passed `.ci/run` in 41 minutes;
+the commits after it change documents only.
 
 ## Release
 
