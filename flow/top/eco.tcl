@@ -296,6 +296,90 @@ if {$hold_misses > 0} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
+# ends that the hold repair leaves
+# repair_timing -hold can leave ends where one of its buffers feeds several
+# of them and the others' setup bars more delay there (RSZ-0064; on the
+# fail link's output register, five ends behind one BUFx2 at -13.3 ps in
+# shift mode at FF). Each such end gets a delay cell of its own at its pin:
+# the smallest that brings hold to the margin while setup keeps 3 ps over
+# its own, since these new wires are estimated (one end read 2.1 ps here
+# and -0.9 ps extracted). A cell that setup can't afford is taken out again.
+# A second pass takes the ends that the first one's cells pushed under.
+proc eco_end_slack {pin side scenes} {
+  set worst ""
+  foreach scene $scenes {
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -to [get_pins $pin]] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+proc eco_take_out {buffer_name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $buffer_name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+set end_count 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set left_ends {}
+  foreach scene $scenes {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max [expr {$hold_floor - 1e-3}] \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      set end [get_property $path endpoint]
+      if {![get_property $end is_port]} {
+        lappend left_ends [get_full_name $end]
+      }
+    }
+  }
+  # From the least delay up; each delay cell is tried in the low and the
+  # regular threshold voltage, whose steps are finer than those between cells.
+  set end_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R
+    HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R}
+  set setup_guard [expr {$setup_margin + 3.0}]
+  foreach pin [lsort -unique $left_ends] {
+    if {[eco_end_slack $pin max {slow shift_slow}] < $setup_guard} {
+      puts "eco: $pin has no setup slack for a delay cell"
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    lassign [box_um $inst] x1 y1 x2 y2
+    set name eco_hold_end_$end_count
+    incr end_count
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell [lindex $end_cells 0] -location [list $x1 $y1] \
+      -buffer_name $name -net_name ${name}_net
+    # The command appends a number to the names it is given.
+    set name [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] \
+      -filter "direction==output"]]]
+    set kept ""
+    foreach cell $end_cells {
+      replace_cell [get_cells $name] $cell
+      if {[eco_end_slack $pin max {slow shift_slow}] < $setup_guard} break
+      set kept $cell
+      if {[eco_end_slack $pin min {fast shift_fast}] >= $hold_margin} break
+    }
+    if {$kept eq ""} {
+      eco_take_out $name
+      puts "eco: $pin: even a [lindex $end_cells 0] costs too much setup; none kept"
+      continue
+    }
+    replace_cell [get_cells $name] $kept
+    puts [format "eco: %s gets %s: hold %.1f ps, setup %.1f ps" $pin $kept [eco_end_slack $pin min {fast shift_fast}] \
+      [eco_end_slack $pin max {slow shift_slow}]]
+  }
+}
+
 # Only new and resized cells move in legalization.
 set locked {}
 foreach inst [$block getInsts] {
@@ -397,8 +481,13 @@ set left 0
 dict for {scene checks} $after {
   foreach check {setup hold} {
     if {[lindex [dict get $checks $check] 0] < 0} {
-      incr left [llength [find_timing_paths -path_delay [dict get {setup max hold min} $check] -scenes $scene \
-        -slack_max -1e-3 -group_path_count 100000 -endpoint_path_count 1]]
+      set paths [find_timing_paths -path_delay [dict get {setup max hold min} $check] -scenes $scene \
+        -slack_max -1e-3 -group_path_count 100000 -endpoint_path_count 1]
+      incr left [llength $paths]
+      foreach path $paths {
+        puts $report [format "  misses %s %s: %.1f ps, %s to %s" $scene $check [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
     }
   }
 }

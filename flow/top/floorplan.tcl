@@ -261,6 +261,14 @@ proc spine_region {name} {
   if {[regexp {^u_(dist|fmerge|start|rst)\.gen_col\\?\[(\d+)\\?\]\.} $name -> unit column]} {
     return column$column
   }
+  # The gap register slice's skid flag is its ready to column 0's node, which
+  # grants column 0's slices their fail_ready in the same cycle; from the
+  # gap, about 125 um west, that ready reached the slices 567 ps after their
+  # mean clock, the latest of all. It stands in column 0 instead, and its
+  # other loads in the gap take a whole cycle.
+  if {[regexp {^u_fmerge\.u_gap\.skid_valid_q} $name]} {
+    return column0
+  }
   if {[regexp {^u_fmerge\.u_gap\.} $name]} {
     return fail_gap
   }
