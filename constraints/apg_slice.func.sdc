@@ -39,15 +39,15 @@ set_case_analysis 0 [get_ports scan_en]
 if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-# Loads as the top presents them, measured flat with margin, but for fail_*:
-# the top's wire there measured up to 15.0 fF, and 14 fF or more breaks the
-# slew limit at the slice's hold buffers before its outputs, so 13 fF stays
-# and the flat check lists the miss.
+# Loads as the top presents them: every output pin that switches drives a
+# BUFx6f of the top's own beside the pin, and the PHY outputs their port
+# buffers; up to 7.0 fF measured flat (fail_data), so 10 fF, and 4 fF for
+# the PHY row as at the top.
 set_load 4 [get_ports -filter "direction == output" phy_*]
-set_load 12 [get_ports -filter "direction == output" cfg_*]
+set_load 10 [get_ports -filter "direction == output" cfg_*]
 set_load 10 [get_ports -filter "direction == output" ctl_*]
-set_load 13 [get_ports -filter "direction == output" fail_*]
-set_load 16 [get_ports -filter "direction == output" scan_out*]
+set_load 10 [get_ports -filter "direction == output" fail_*]
+set_load 10 [get_ports -filter "direction == output" scan_out*]
 
 # port budgets
 # Budgets count from the mean clock arrival at the slice's registers. They
@@ -85,36 +85,47 @@ set_output_delay {*}$outside -min -25 $phy_out
 # registers, up to about 60 um apart in either orientation. The spine's side
 # gets 40% of the period: its clock-to-output (about 100 ps), wire and
 # buffers fit in 333 - C = 293 ps, and the slice keeps 833 - 25 - 333 = 475
-# ps. Three groups take more outside, as measured:
+# ps. The top drives every input pin through a BUFx8 beside it and takes
+# every output pin into a BUFx6f, which adds about 20 ps to each side. Five
+# groups take more outside, as measured flat on the top laid out with those
+# buffers, plus about 25 ps:
+#   rst_n: the column's reset register reaches the slices through the
+#       buffer tree of its whole column, up to 377.7 ps; 400, the slice
+#       keeping 408 for its own reset tree.
 #   cfg inputs: the top's column register drives the bus through its
-#       repair's buffers, up to 418.1 ps; the slice gives 460 and keeps 348.
-#   ctl_start, ctl_stop: up to 336.2 ps through the top's inverters; the
-#       slice gives 380 and keeps 428.
-#   fail_ready: the fail merge's arbitration decides it from the slices'
-#       fail_valid in the same cycle, so it leaves the merge after a slice's
-#       fail_valid path and the merge logic. fail_valid therefore has 450
-#       outside (it leaves the slice by 358), and fail_ready 540, the slice
-#       keeping 268 for the ready's fanout to its fail-data enables. The top
-#       measured 573.1 and 630.7 ps on two layouts, so this budget does not
-#       hold yet; it needs the ready registered, and is a listed miss.
+#       repair's buffers and hold padding, up to 475.5 ps; 500, the slice
+#       keeping 308.
+#   ctl_start, ctl_stop: up to 336.2 ps through the top's inverters; 380,
+#       the slice keeping 428.
+#   fail_data: the merge's data mux and, for column 0, the wire to the gap
+#       register about 125 um west, up to 343.9 ps; 370, the slice keeping
+#       438 to leave.
+#   fail_ready: the merge's grant, from the slices' fail_valid and the
+#       column's register slice, in the same cycle: up to 472.1 ps (the
+#       paths from ctl_phy_idle through fail_valid have two cycles and are
+#       left out). 540, so that the slice keeps 268 for the ready's fanout
+#       to its fail-data enables; fail_valid has 450 outside, so it leaves
+#       the slice by 358.
 # For hold, inputs change no earlier than the spine register's fast
 # clock-to-output (about 45 ps) less C, so min 0 is safe. Outputs must hold
 # until the spine register's hold (about 10 ps at the fast corner) less the
 # fastest top wire (15 ps) plus C, that is 35 ps after the slice's edge.
-set spine_in [get_ports {rst_n ctl_slice_id*}]
 set ctl_in [get_ports {ctl_start ctl_stop}]
 set spine_out [get_ports {cfg_rsp cfg_rsp_err cfg_rsp_rdata* fail_valid fail_data* ctl_busy ctl_fail}]
 set cfg_in [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
-set_input_delay {*}$outside -max 333.333 $spine_in
-set_input_delay {*}$outside -min 0 $spine_in
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 333.333 [get_ports ctl_slice_id*]
+set_input_delay {*}$outside -min 0 [get_ports ctl_slice_id*]
 set_input_delay {*}$outside -max 380 $ctl_in
 set_input_delay {*}$outside -min 0 $ctl_in
-set_input_delay {*}$outside -max 460 $cfg_in
+set_input_delay {*}$outside -max 500 $cfg_in
 set_input_delay {*}$outside -min 0 $cfg_in
 set_input_delay {*}$outside -max 540 [get_ports fail_ready]
 set_input_delay {*}$outside -min 0 [get_ports fail_ready]
 set_output_delay {*}$outside -max 333.333 $spine_out
 set_output_delay {*}$outside -min -35 $spine_out
+set_output_delay {*}$outside -max 370 [get_ports fail_data*]
 set_output_delay {*}$outside -max 450 [get_ports fail_valid]
 
 # scan ports, 40% of the period as at the top

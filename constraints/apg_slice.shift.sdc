@@ -25,16 +25,13 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # port drive and load
-# As in functional mode: the specification's BUFx4 on every input (the top's
-# slower transitions are listed in the budget table), and the top's loads,
-# each with margin but for fail_* (see the functional constraints).
+# As in functional mode: the specification's BUFx4 on every input, which
+# the top's buffer beside each slice pin matches, and the top's loads.
 if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [get_ports -filter "direction == output" {phy_* ctl_*}]
-set_load 12 [get_ports -filter "direction == output" cfg_*]
-set_load 13 [get_ports -filter "direction == output" fail_*]
-set_load 16 [get_ports -filter "direction == output" scan_out*]
+set_load 10 [get_ports -filter "direction == output" {cfg_* fail_* scan_out*}]
 
 # port budgets
 # The tester drives and samples the top's ports at 40% of the tclk period
@@ -42,13 +39,15 @@ set_load 16 [get_ports -filter "direction == output" scan_out*]
 # top's path between the port and the slice pin, and the copy's offset from
 # the top's mean, as measured flat over the eight copies at both corners
 # (make budgets):
-#   scan_in: the top's wires from the west edge to the far copies, up to
-#       5088.6 ps on two top layouts; the slice gives 5500.
+#   scan_in: the top's wires and hold padding from the west edge to the far
+#       copies, up to 5088.6 ps on earlier top layouts and 5056.8 ps on the
+#       one with buffers beside the slice pins; the slice gives 5500.
 #   scan_out: the top's wires and buffers from a far copy to the west edge,
-#       up to 6532.6 ps; the slice gives 7000 and keeps 2975 ps, where its
-#       last scan flop and output buffer take about 200.
+#       up to 6532.6 ps (5080.0 with the pin buffers); the slice gives 7000
+#       and keeps 2975 ps, where its last scan flop and output buffer take
+#       about 200.
 #   PHY inputs: the tester's 4000 and the top's port buffer and padding, up
-#       to 4161.2 ps; the slice gives 4500. min = 0 + 15 - C = -25 as in
+#       to 4161.2 ps (4185.8 with the pin buffers); the slice gives 4500. min = 0 + 15 - C = -25 as in
 #       functional mode (the measured earliest is -14.3 ps at the fast
 #       corner), with C = 40 the alignment of the copy's mean.
 # The spine drives and reads the other ports (rst_n, cfg_*, fail_*, ctl_*)

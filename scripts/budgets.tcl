@@ -123,23 +123,46 @@ if {[setting LEVEL flat] eq "slice"} {
   read_sdc $slice_sdc
   set_propagated_clock [all_clocks]
   file mkdir $work_dir
-  set out [open $slew_file w]
-  set count 0
+  # The driving cell's own input edge is swept, so that the flat session can
+  # hold the top to the cell fed by the same edge as the top's last cell.
+  set port_file $work_dir/slice_ports.txt
+  set out [open $port_file w]
   foreach port [get_ports -filter "direction == input" *] {
-    set worst ""
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
-      set slew [get_property $load slew_max]
-      if {$slew ne "" && ($worst eq "" || $slew > $worst)} {
-        set worst $slew
-      }
-    }
-    if {$worst ne ""} {
-      puts $out [list [get_full_name $port] $worst]
-      incr count
-    }
+    puts $out [list [get_full_name $port] input]
   }
   close $out
-  puts "slice alone: slews at the first cells of $count inputs in $slew_file"
+  set port_drivers {}
+  foreach line [split [exec tclsh $project_dir/scripts/sdc_ports.tcl $slice_sdc $port_file] "\n"] {
+    if {[llength $line] == 3 && [lindex $line 1] eq "driver"} {
+      dict set port_drivers [lindex $line 0] [lindex $line 2]
+    }
+  }
+  set edges {0 25 50 75 100 125 150}
+  set sweep [dict create]
+  foreach edge $edges {
+    dict for {name driver} $port_drivers {
+      if {[llength $driver] != 1} continue
+      set_driving_cell -lib_cell $driver -pin Y -input_transition_rise $edge -input_transition_fall $edge [get_ports $name]
+    }
+    foreach port [get_ports -filter "direction == input" *] {
+      set worst ""
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+        set slew [get_property $load slew_max]
+        if {$slew ne "" && ($worst eq "" || $slew > $worst)} {
+          set worst $slew
+        }
+      }
+      if {$worst ne ""} {
+        dict lappend sweep [get_full_name $port] $edge $worst
+      }
+    }
+  }
+  set out [open $slew_file w]
+  dict for {name pairs} $sweep {
+    puts $out [list $name $pairs]
+  }
+  close $out
+  puts "slice alone: slews at the first cells of [dict size $sweep] inputs, for driver input edges of $edges ps, in $slew_file"
   finish
 }
 
@@ -672,9 +695,26 @@ if {![file readable $slew_file] || [file mtime $slew_file] < [tcl::mathfunc::max
 }
 set in [open $slew_file]
 foreach line [split [read $in] "\n"] {
-  if {[llength $line] == 2} {
+  if {[llength $line] == 2 && [llength [lindex $line 1]] >= 4} {
     dict set alone_slews {*}$line
+  } elseif {[string trim $line] ne ""} {
+    fail "unparsed line in $slew_file: $line"
   }
+}
+
+# the slew that the budget's driving cell gives a port's first cells from an
+# input edge, by linear interpolation in the slice alone's sweep
+proc alone_slew {port edge} {
+  set pairs [dict get $::alone_slews $port]
+  if {$edge > [lindex $pairs end-1]} {
+    return ""
+  }
+  foreach {edge_1 slew_1} [lrange $pairs 0 end-2] {edge_2 slew_2} [lrange $pairs 2 end] {
+    if {$edge >= $edge_1 && $edge <= $edge_2} {
+      return [expr {$slew_1 + ($slew_2 - $slew_1) * ($edge - $edge_1) / double($edge_2 - $edge_1)}]
+    }
+  }
+  return [lindex $pairs 1]
 }
 close $in
 
@@ -685,7 +725,50 @@ proc held_value {pin} {
   expr {$held in {0 1} ? $held : ""}
 }
 
+# single-cycle arrivals
+# The slice's constraints give the paths from some inputs (ctl_phy_idle)
+# two cycles for setup. Flat, those paths run on through the top into other
+# slice pins (an idle release through fail_valid and the merge to the other
+# copy's fail_ready), whose budgets are single-cycle figures. So the late
+# arrivals at the inputs are taken with the arcs from those inputs' first
+# cells disabled; the early ones, for hold, with every arc.
+set multicycle_ports {}
+dict for {port direction} $ports {
+  if {$direction eq "input" && [string match multicycle* [port_setting $port multicycle_setup]]} {
+    lappend multicycle_ports $port
+  }
+}
+set single_late [dict create]
+if {[llength $multicycle_ports]} {
+  set disabled {}
+  foreach slice $slices {
+    foreach port $multicycle_ports {
+      foreach load [get_pins -quiet -of_objects [get_nets $slice/$port] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set_disable_timing -from [get_property $load name] $cell
+        lappend disabled [list [get_property $load name] $cell]
+      }
+    }
+  }
+  foreach slice $slices {
+    dict for {port direction} $ports {
+      if {$direction ne "input"} continue
+      set late {}
+      foreach load [get_pins -quiet -of_objects [get_nets $slice/$port] -filter "direction == input"] {
+        lappend late {*}[lindex [clock_times report_arrival $load] 1]
+      }
+      dict set single_late $slice $port $late
+    }
+  }
+  foreach item $disabled {
+    unset_disable_timing -from [lindex $item 0] [lindex $item 1]
+  }
+  note_once "the late arrivals leave out the paths from [join $multicycle_ports {, }], which the slice's constraints time over two cycles"
+}
+
 set drivers {}
+set cut_outputs {}
+set ideal_slower 0
 foreach slice $slices {
   set reference $mean($slice)
   dict for {port direction} $ports {
@@ -730,19 +813,38 @@ foreach slice $slices {
       foreach load $inner {
         lassign [clock_times report_arrival $load] firsts seconds
         lappend early {*}$firsts
-        lappend late {*}$seconds
+        if {![dict exists $single_late $slice $port]} {
+          lappend late {*}$seconds
+        }
         set load_slew [get_property $load slew_max]
         if {$load_slew ne "" && ($slew eq "" || $load_slew > $slew)} {
           set slew $load_slew
         }
       }
 
-      # driver: the slew at the first cells against the slice alone's
+      if {[dict exists $single_late $slice $port]} {
+        set late [dict get $single_late $slice $port]
+      }
+
+      # driver: the slew at the first cells against the budget's driving cell
+      # fed by the same input edge as the top's last cell before the pin (a
+      # single buffer or inverter); for any other driver, from an ideal edge.
+      # The inputs slower than the cell from an ideal edge are counted too.
       if {[budget $number driver] ne "" && !$constant} {
-        if {![dict exists $alone_slews $port] || $slew eq ""} {
-          fail "$slice/$port: no slew [expr {$slew eq "" ? "in the flat session" : "of the slice alone"}] to hold to the driver"
+        set edge 0.0
+        set last [get_cells -quiet -of_objects $outer_drivers]
+        if {[llength $outer_drivers] == 1 && [regexp {^(BUF|INV)} [get_property $last ref_name]]} {
+          set edge [get_property [get_pins -of_objects $last -filter "direction == input"] slew_max]
+        }
+        if {![dict exists $alone_slews $port] || $slew eq "" || $edge eq ""} {
+          fail "$slice/$port: no slew [expr {$slew eq "" || $edge eq "" ? "in the flat session" : "of the slice alone"}] to hold to the driver"
+        } elseif {[set driver_slew [alone_slew $port $edge]] eq ""} {
+          fail "$slice/$port: the top's last cell sees a $edge ps edge, beyond the slice alone's sweep"
         } else {
-          record $slice $number slew [expr {[dict get $alone_slews $port] - $slew}] $slew $port
+          record $slice $number slew [expr {$driver_slew - $slew}] $slew $port
+          if {$slew > [alone_slew $port 0]} {
+            incr ideal_slower
+          }
         }
       }
       if {$max eq "" && $min eq ""} continue
@@ -787,14 +889,14 @@ foreach slice $slices {
     } elseif {[port_setting $port false_setup] eq "false"} {
       note_once "$port: setup false in this mode by the slice's constraints, so the output max is not judged"
     } elseif {![llength $setup_required]} {
-      fail "$slice/$port: no $top_clock setup required time outside, yet the table budgets it"
+      lappend cut_outputs [list $slice $port setup]
     } else {
       set outside_max [expr {$period - $uncertainty(setup) + $reference - [tcl::mathfunc::min {*}$setup_required]}]
       record $slice $number output_max [expr {$max - $outside_max}] $outside_max $port
     }
     if {$held ne ""} {
     } elseif {![llength $hold_required]} {
-      fail "$slice/$port: no $top_clock hold required time outside, yet the table budgets it"
+      lappend cut_outputs [list $slice $port hold]
     } else {
       set outside_min [expr {$reference + $uncertainty(hold) - [tcl::mathfunc::max {*}$hold_required]}]
       record $slice $number output_min [expr {$outside_min - $min}] $outside_min $port
@@ -822,6 +924,48 @@ foreach slice $slices {
   }
 }
 
+# outputs without a required time outside
+# In shift mode scan_en holds every spine register's scan enable at 1 and
+# test_mode holds fail_valid low, which cuts the fail merge's south arms:
+# the south copies' fail_data then reach no register flat. Such a pin passes
+# as not timed only if the paths are there without the mode's case analysis,
+# and so are cut by it; a pin with no path even then fails.
+if {[llength $cut_outputs]} {
+  set case_ports {}
+  set in [open $top_sdc]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^\s*set_case_analysis\s+[01]\s+\[get_ports\s+\{?([A-Za-z_]\w*)\}?\]} $line -> port]} {
+      lappend case_ports $port
+    }
+  }
+  close $in
+  if {[llength $case_ports]} {
+    unset_case_analysis [get_ports $case_ports]
+  }
+  set cut_count 0
+  foreach item $cut_outputs {
+    lassign $item slice port side
+    set found 0
+    foreach driver [get_pins -quiet -of_objects [get_nets $slice/$port] -filter "direction == output"] {
+      lassign [clock_times report_required $driver] firsts seconds
+      if {[llength [expr {$side eq "hold" ? $firsts : $seconds}]]} {
+        set found 1
+      }
+    }
+    if {$found} {
+      incr cut_count
+    } else {
+      fail "$slice/$port: no $top_clock $side required time outside, even without the case analysis on [join $case_ports {, }], yet the table budgets it"
+    }
+  }
+  if {$cut_count} {
+    note_once "$cut_count output checks (pin and side) have a $top_clock required time only without the case analysis on [join $case_ports {, }]: that case analysis cuts their paths flat, so they are not timed"
+  }
+}
+
+if {$ideal_slower} {
+  note_once "$ideal_slower input pins (copy and port) see a slower edge than the budget's driving cell gives the slice alone from an ideal input edge"
+}
 foreach text $notes {
   puts "NOTE $text"
 }
@@ -883,7 +1027,7 @@ foreach slice $slices {
     }
     if {$margin < 0} {
       if {$check eq "slew"} {
-        fail [format "%s (%s) slew %s: %.1f ps at the slice's first cell, %.1f with the budget's %s (row %s, %s)" $slice \
+        fail [format "%s (%s) slew %s: %.1f ps at the slice's first cell, %.1f with the budget's %s fed by the same edge (row %s, %s)" $slice \
           [dict get $orientation $slice] $pin $outside [expr {$outside + $margin}] [dict get $budgets $number driver] \
           $number [dict get $budgets $number group]]
       } else {

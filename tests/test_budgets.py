@@ -65,3 +65,27 @@ def test_flat_check_fails_on_a_tightened_table(tmp_path):
     assert result.returncode != 0, output
     for line in (CASE / "expected_tight.txt").read_text().splitlines():
         assert line in output, f"missing {line!r} in:\n{output}"
+
+
+@pytest.mark.skipif(shutil.which(LAYOUT) is None or not all(path.exists() for path in FLAT_INPUTS),
+                    reason="needs the router, the routed top and the routed slice")
+def test_flat_check_fails_on_an_output_that_no_case_analysis_cuts(tmp_path):
+    # In shift mode the case analysis cuts the south copies' fail_data flat, which passes as not timed. A false path
+    # added through one such pin leaves it without a required time even with the case analysis off, which fails.
+    top_sdc = tmp_path / "evora_apg.shift.sdc"
+    top_sdc.write_text((ROOT / "constraints" / "evora_apg.shift.sdc").read_text()
+                       + "\nset_false_path -through [get_pins {gen_slice_1_u_slice/fail_data[0]}]\n")
+    environment = dict(os.environ, MODE="shift", CORNER="ss", THREADS="4", WORK_DIR=str(tmp_path),
+                       TOP_SDC=str(top_sdc), RESULT_FILE=str(tmp_path / "results.txt"))
+    for level in ("slice", "flat"):
+        result = subprocess.run([LAYOUT, "-exit", str(ROOT / "scripts" / "budgets.tcl")], capture_output=True,
+                                text=True, cwd=ROOT, env=dict(environment, LEVEL=level), timeout=600)
+        output = result.stdout + result.stderr
+        if level == "slice":
+            assert result.returncode == 0, output
+    assert result.returncode != 0, output
+    for side in ("setup", "hold"):
+        line = (f"FAIL gen_slice_1_u_slice/fail_data[0]: no tclk {side} required time outside, even without the case "
+                "analysis on")
+        assert line in output, f"missing {line!r} in:\n{output}"
+    assert "that case analysis cuts their paths flat, so they are not timed" in output, output
