@@ -85,7 +85,7 @@ set_output_delay {*}$outside -min -25 $phy_out
 # registers, up to about 60 um apart in either orientation. The spine's side
 # gets 40% of the period: its clock-to-output (about 100 ps), wire and
 # buffers fit in 333 - C = 293 ps, and the slice keeps 833 - 25 - 333 = 475
-# ps. The top drives every input pin through a BUFx8 beside it and takes
+# ps. The top drives every input pin through a BUFx12f beside it and takes
 # every output pin into a BUFx6f, which adds about 20 ps to each side. Five
 # groups take more outside, as measured flat on the top laid out with those
 # buffers, plus about 25 ps:
@@ -93,8 +93,8 @@ set_output_delay {*}$outside -min -25 $phy_out
 #       buffer tree of its whole column, up to 377.7 ps; 400, the slice
 #       keeping 408 for its own reset tree.
 #   cfg inputs: the top's column register drives the bus through its
-#       repair's buffers and hold padding, up to 475.5 ps; 500, the slice
-#       keeping 308.
+#       repair's buffers and hold padding, up to 502.5 ps over three top
+#       layouts with those buffers; 525, the slice keeping 283.
 #   ctl_start, ctl_stop: up to 336.2 ps through the top's inverters; 380,
 #       the slice keeping 428.
 #   fail_data: the merge's data mux and, for column 0, the wire to the gap
@@ -119,7 +119,7 @@ set_input_delay {*}$outside -max 333.333 [get_ports ctl_slice_id*]
 set_input_delay {*}$outside -min 0 [get_ports ctl_slice_id*]
 set_input_delay {*}$outside -max 380 $ctl_in
 set_input_delay {*}$outside -min 0 $ctl_in
-set_input_delay {*}$outside -max 500 $cfg_in
+set_input_delay {*}$outside -max 525 $cfg_in
 set_input_delay {*}$outside -min 0 $cfg_in
 set_input_delay {*}$outside -max 540 [get_ports fail_ready]
 set_input_delay {*}$outside -min 0 [get_ports fail_ready]

@@ -537,6 +537,14 @@ if {$slice_load eq "cells"} {
         }
       }
     }
+    # The top keeps the nets between its buffers and the slice pins out of
+    # repair (dont_touch), which would refuse to take the copy apart here.
+    foreach iterm [$slice_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+      }
+    }
     odb::dbInst_destroy $slice_inst
   }
   set channel [open $work_dir/names.txt.[pid] w]

@@ -85,7 +85,10 @@ foreach iterm [$root_net getITerms] {
   if {$group ne "NULL"} {
     set name [$group getName]
     # The west end's port regions hang on the west end's leaf, except the
-    # fail link's output registers, which get a leaf of their own (below).
+    # fail link's output registers: on that leaf, whose mean they don't set,
+    # they came about 40 ps (FF) after the mean, and shift-mode hold from
+    # fail_ready missed by 13 ps. On a leaf of their own they are balanced
+    # like every other group.
     if {[string match west_* $name] && $name ne "west_fail"} {
       set name west
     }
@@ -410,15 +413,6 @@ proc balance_groups {round_name} {
     set name [string range [$net getName] 10 end-4]
     set driver [[$block findInst pclk_leaf_$name] findITerm A]
     set pins [register_clock_pins $net]
-    # The fail link's output registers talk only to the fail link's ports and
-    # to the gap registers. Their ports' budgets count from the mean arrival
-    # of the top's own registers, which lies about 40 ps (FF) ahead of the
-    # slices' flops, and shift-mode hold from fail_ready missed by 13 ps where
-    # they followed the slices; so they take no delay towards the slices.
-    if {$name eq "west_fail"} {
-      puts $balance [format "%-8s %-16s %10s %10.1f %8d" $round_name $name - [mean_arrival $pins] 0]
-      continue
-    }
     set targets [expr {[dict exists $slice_pins $name] ? [dict get $slice_pins $name] : $all_slice_pins}]
     set added 0
     for {set index 0} {$index < 40} {incr index} {
