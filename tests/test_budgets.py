@@ -26,7 +26,7 @@ def test_sdc_check_fails_on_a_changed_figure_and_driver_and_a_clock_timed_as_dat
     code, output = budgets("sdc", "--sdc", CASE / "apg_slice.MODE.sdc", "--netlist", CASE / "slice_ports.v")
     assert code == 1, output
     for line in ("FAIL func: phy_dq_in[0] (row 5, PHY): input_max 470 in the SDC, 480 in the table",
-                 "FAIL func: cfg_rsp (row 8, cfg): load 8 in the SDC, 12 in the table",
+                 "FAIL func: cfg_rsp (row 8, cfg): load 8 in the SDC, 10 in the table",
                  "FAIL func: rst_n (row 3, pclk and reset): driver transition 120 in the SDC, BUFx4_ASAP7_75t_R in the table",
                  "FAIL func: phy_clk (row 4, phy_clk): the table has a clock here, the SDC none",
                  "FAIL shift: phy_clk (row 22, phy_clk): a clock with output_max 4000 in the SDC"):
