@@ -31,7 +31,7 @@ needs_routed_top = pytest.mark.skipif(
     reason="needs the router, the routed top and the slice's views")
 
 
-def eco(build_dir, extra_sdc=None, shift_sdc="constraints/evora_apg.shift.sdc"):
+def eco(build_dir, extra_sdc=None, shift_sdc="constraints/evora_apg.shift.sdc", slew_margin=None):
     environment = dict(os.environ, DESIGN="evora_apg", BUILD_DIR=str(build_dir),
                        SDC_FILE="constraints/evora_apg.func.sdc", SHIFT_SDC_FILE=str(shift_sdc),
                        SLICE_DIR="build/slice", THREADS="4")
@@ -39,9 +39,18 @@ def eco(build_dir, extra_sdc=None, shift_sdc="constraints/evora_apg.shift.sdc"):
     environment.pop("ECO_SLEW_MARGIN", None)
     if extra_sdc is not None:
         environment["ECO_EXTRA_SDC"] = str(extra_sdc)
+    if slew_margin is not None:
+        environment["ECO_SLEW_MARGIN"] = str(slew_margin)
     result = subprocess.run([LAYOUT, "-exit", str(ROOT / "flow" / "top" / "eco.tcl")], capture_output=True,
                             text=True, cwd=ROOT, env=environment, timeout=1800)
     return result.returncode, result.stdout + result.stderr
+
+
+def before_and_after(report):
+    # the report's figures before and after the round; a report that passed the layout on unchanged has no round
+    if "\nafter\n" not in report:
+        pytest.fail(f"the stage found nothing to repair:\n{report}")
+    return report.split("\nafter\n")
 
 
 def linked_build(tmp_path, stage="7_route"):
@@ -101,7 +110,7 @@ def test_eco_repairs_a_small_miss(tmp_path):
         code, output = eco(linked_build(build), CASES / "tight_gap.sdc")
         report = (build / "8_eco.eco.rpt").read_text()
     assert code == 0, output
-    before, after = report.split("\nafter\n")
+    before, after = before_and_after(report)
     assert re.search(r"WNS\s+-?[\d.]+ ps, [1-9]\d* ends missing", before), report
     assert not re.search(r", [1-9]\d* ends missing", after), report
     assert re.search(r"slew with the ports' case analysis off: 0 pins over the limit, 0 over", after), report
@@ -113,9 +122,12 @@ def test_eco_repairs_a_small_miss(tmp_path):
 
 @needs_routed_top
 def test_eco_mends_the_slew_of_the_held_trees(tmp_path):
-    code, output = eco(linked_build(tmp_path))
+    # The routed top keeps every pin under the stage's own target (the limit less 10%); with 30% kept in hand (224
+    # ps) the scan-enable and test-mode trees and the port buffers behind them come over it (291 pins on the layouts
+    # of commit 506a238).
+    code, output = eco(linked_build(tmp_path), slew_margin=30)
     report = (tmp_path / "8_eco.eco.rpt").read_text()
-    before, after = report.split("\nafter\n")
+    before, after = before_and_after(report)
     if re.search(r"slew with the ports' case analysis off: \d+ pins over the limit, 0 over", before):
         pytest.fail(f"the routed top has no slew over the target, so the slew round has nothing to mend here:\n{report}")
     assert code == 0, output
