@@ -279,19 +279,20 @@ since mirroring changes no distance from a slice pin to its port or its spine re
 from ``constraints/apg_slice.budgets.csv``, which is the one source of the figures. ``make budgets-sdc`` holds the
 slice's SDC of each mode to it, and ``make budgets`` holds every slice copy's port paths in the flat timing (both
 levels' parasitics, both modes, SS and FF) to it. A port's outside figure is its latest or earliest arrival at the
-slice's first cell behind the pin, or the setup or hold requirement at its last cell before the pin, less that copy's
-mean clock arrival; the margin is the budget less that figure (for a min, the figure less the budget). A driver (a
-driving cell or an input transition) is held as the slew at the first cells behind an input, against the slew that
-it gives the slice alone. A negative margin means the top uses more than the slice was given.
+slice's first cell behind the pin, over the paths timed in one cycle, or the setup or hold requirement at its last
+cell before the pin, less that copy's mean clock arrival; the margin is the budget less that figure (for a min, the
+figure less the budget). A driver is held as the slew at the first cells behind an input, against the slew that the
+budget's driving cell gives the slice alone when fed by the same input edge as the top's last cell before the pin.
+A negative margin means the top uses more than the slice was given.
 
 .. include:: budgets.rst
 
-The budgets are derived again from the top's paths as measured flat (``runs/budgets.rst`` gives the runs before
-and after). Where the top's path is what it must be (the PHY ports' buffers and padding, the column registers'
-buses, the far copies' scan wires in shift mode) the slice's budget is that path with a margin. The driver is the specification's BUFx4 on every input, which
-sign-off requires; the slower transitions that the top delivers are listed in the table and do not hold yet. One budget does not hold yet either: ``fail_ready``, which the fail merge
-decides from the slices' ``fail_valid`` in the same cycle, arrives later than the slice can take and still close;
-flat timing across both levels meets on it. It stays a listed miss until the ready is registered.
+The budgets are derived from the top's paths as measured flat (``runs/budgets.rst`` gives the runs). Where the
+top's path is what it must be (the PHY ports' buffers and padding, the column registers' buses, the merge's grant and
+data mux, the far copies' scan wires in shift mode) the slice's budget is that path with a margin. The top stands a
+buffer of its own beside every slice pin that switches, a BUFx12f before each input and a BUFx6f after each output,
+so the slice sees the specification's BUFx4 drive and a load of at most 10 fF whatever the top's wire. A chip that
+places the slice anew must keep such a buffer at every pin, or time the slice against its own paths.
 
 Reset and mode changes
 ----------------------

@@ -505,7 +505,9 @@ Fail merge
 The four east slices are merged east of the PLL into one stream that crosses it; the west merge takes that stream
 with weight ``N_SLICES``/2 against each west slice's 1, round robin, so each slice gets an equal share when all are
 busy. Every column has a register slice, and one more stands midway across the 264 um between the first column and
-the west-end output register. One record a cycle leaves at ``fail_*`` and none is lost under back-pressure. The
+the west-end output register. That gap register slice's skid flag is its ready to column 0's node, which grants
+column 0's slices their ``fail_ready`` in the same cycle, so the flag stands in column 0 and its loads in the gap
+take a whole cycle. One record a cycle leaves at ``fail_*`` and none is lost under back-pressure. The
 order of records from different slices is free.
 
 Floorplan
@@ -564,7 +566,8 @@ trunk. Its root is the test-clock mux at the PLL's CLKOUT pin (the PLL drives at
 branches to a quarter and three quarters of the array and then to each column's centre. Each column tap feeds the
 north and south slices' ``pclk`` pins, which lie at the centre of their inner edges so that both orientations share
 it, and that column's spine registers. The spine registers are balanced to the slice's own latency from its timing
-view. Each clock gate of the spine is moved beside its registers before the leaf trees are built, and afterwards
+view, group by group; the fail link's output registers are a group of their own, apart from the rest of the west
+end, so that they clock at the mean like every group. Each clock gate of the spine is moved beside its registers before the leaf trees are built, and afterwards
 takes its clock further up its leaf tree until its registers come within 25 ps of the leaf's free registers,
 because the tree builder does not balance a gated branch against a free one. The budget is 650 ps of insertion from CLKOUT (trunk
 350, slice 250, margin 50) and 120 ps of skew over all slices and the spine. aclk has its own tree at the west end, where its mux stands.
@@ -610,46 +613,48 @@ Partition budgets
 The slice's port budgets come from the top's and hold in both orientations, because mirroring changes no distance
 from a slice pin to its port or to its spine register. Where the top's path is what it must be, the slice's budget
 is the top's path as measured flat over all eight copies (four north R0, four south MX) at SS and FF by ``make
-budgets``, plus a stated margin. The measured figures are the worst of two top layouts (``runs/budgets.rst`` names
-the runs). ``constraints/apg_slice.budgets.csv`` holds every figure with its derivation, the slice's SDC of both
-modes follow it (``make budgets-sdc``), and ``doc/budgets.rst`` lists it with the last margins.
+budgets``, plus a stated margin. ``constraints/apg_slice.budgets.csv`` holds every figure with its derivation, the
+slice's SDC of both modes follow it (``make budgets-sdc``), and ``doc/budgets.rst`` lists it with the last margins;
+``runs/budgets.rst`` records the layouts that the figures were measured on.
+
+The top stands a buffer of its own beside every slice pin that switches: a BUFx12f drives each input, and each
+output drives a BUFx6f that drives the top's wire. So the slice sees the drive and the load of its budgets however
+long the top's wire is, and each side of the boundary pays about 20 ps for it.
 
 - Alignment. The slice's mean clock arrival may lie up to 40 ps (C) either side of the top's mean; the copies were
-  measured at -6.3 to +18.6 ps on main's layout and -6.7 to +19.9 ps on the last.
-- PHY ports. Only the top's port buffer, its wire and its hold padding lie between a slice pin and its port. With
-  the copy's offset they take up to 176.4 ps over the top's 290 at SS (466.4 ps outside), so a PHY input has 480 ps
-  outside it at most; the slice keeps 328 ps for its input registers. The minimum is 0 + 15 - C = -25 ps (the
-  buffer's fast delay less the alignment; -6.5 ps measured at FF). PHY outputs keep 290 + 50 + C = 380 ps and
+  measured at -6.8 to +19.0 ps.
+- PHY ports. Only the top's port buffer, its wire and hold padding and the pin buffer lie between a slice pin and
+  its port. With the copy's offset they take up to 159.3 ps over the top's 290 at SS (449.3 ps outside), so a PHY
+  input has 480 ps outside it; the slice keeps 328 ps for its input registers. The minimum is 0 + 15 - C = -25 ps
+  (the buffer's fast delay less the alignment; -6.9 ps measured at FF). PHY outputs keep 290 + 50 + C = 380 ps and
   -25 ps.
-- Spine edge. ``rst_n``, ``ctl_slice_id``, ``ctl_phy_idle`` and the ``cfg_*`` and ``fail_data`` outputs face spine
-  registers in the same column, so the period is split: 333 ps (40%) outside the slice, of which the top's wire and
-  buffers take at most 293, and 475 ps inside it after the 25 ps uncertainty. Two input groups take more at the top
-  and get more: ``cfg_*`` 460 ps (418.1 measured; the column register drives the bus through the repair's buffers),
-  the slice keeping 348, and ``ctl_start`` and ``ctl_stop`` 380 ps (336.2 measured), the slice keeping 428.
-- Fail handshake. The fail merge decides ``fail_ready`` from the slices' ``fail_valid`` in the same cycle, so a
-  slice's ``fail_ready`` arrives after a slice's ``fail_valid`` path and the merge's logic and wire. The two budgets
-  are set together: ``fail_valid`` leaves the slice at most 833.3 - 25 - 450 = 358 ps after its mean (199 ps after
-  its register's clock, measured flat), and ``fail_ready`` may arrive 540 ps after it, the slice keeping 268 ps for
-  the ready's fanout to its 128 fail-data enables (it closes with 14.8 ps to spare). The top measured 573.1 and
-  630.7 ps on two layouts, the merge's logic and its ready tree to the slices taking 105 to 205 ps, so this budget
-  does not hold yet: the same-cycle ready needs a register in the merge or in the slice, a change of the design, and
-  stays a listed miss until then.
-- Drive and load. Every input is driven by the specification's BUFx4, which sign-off requires of every input
-  (an input transition in its place failed sign-off's sdc item ``driver`` on 126 ports). The top drives the slice's
-  inputs with its repair's small buffers and inverters over its wires, so the transitions it delivers at the slice's
-  first cells are slower (measured at SS: 75.7 ps PHY, 97.0 ``rst_n``, 127.3 ``cfg_*``, 129.3 ``fail_ready``, 131.5
-  ``ctl_*``, 123.4 ``scan_in``): the budget table lists them, and the difference is a listed miss of the budgets,
-  covered by the flat timing of both levels. Output loads are the top's as
-  measured with margin: 4 fF PHY, 10 ``ctl_*``, 12 ``cfg_*`` (11.1 measured) and 16 ``scan_out`` (14.9 measured).
-  ``fail_*`` keeps 13 fF against 15.0 measured: at 14 fF and more the slice's hold buffers before those outputs break
-  the 320 ps slew limit, so this load is a listed miss until the top buffers its long fail-data wires or the slice
-  drives them harder.
+- Spine edge. ``ctl_phy_idle``, ``ctl_slice_id`` and the ``cfg_*`` and ``ctl_*`` outputs face spine registers in the
+  same column, so the period is split: 333 ps (40%) outside the slice, of which the top's wire and buffers take at
+  most 293, and 475 ps inside it after the 25 ps uncertainty. The groups that take more at the top get more, each
+  the worst measured over the layouts with the pin buffers plus about 25 ps: ``rst_n`` 400 ps (the column's reset
+  register reaches the slices through its column's buffer tree; 377.7 measured), ``cfg_*`` inputs 525 (the column
+  register through the repair's buffers and hold padding; 502.5), ``ctl_start`` and ``ctl_stop`` 380 (336.2), and
+  the ``fail_data`` outputs 370 (the merge's data mux and, for column 0, the wire to the gap register; 343.9).
+- Fail handshake. The fail merge grants ``fail_ready`` from the slices' ``fail_valid`` and the column's register
+  slice in the same cycle. The two budgets are set together: ``fail_valid`` leaves the slice at most 833.3 - 25 - 450
+  = 358 ps after its mean, and ``fail_ready`` may arrive 540 ps after it, the slice keeping 268 ps for the ready's
+  fanout to its 128 fail-data enables. The top's single-cycle paths deliver it by 472.1 ps at most. The paths from a
+  column's idle synchronizer through ``ctl_phy_idle`` and the other copy's ``fail_valid`` reach ``fail_ready`` later,
+  but the slice's constraints give them two cycles (the idle release changes no output), so they are no part of
+  this budget. Column 0's register slice is the gap register, whose skid flag stands in column 0 for this path.
+- Drive and load. Every input is driven by the specification's BUFx4, which sign-off requires of every input. The
+  top's BUFx12f beside the pin is held to it from the same input edge: its slew at the slice's first cells must not
+  exceed the BUFx4's fed by the edge that the top's long wire gives the BUFx12f (90 to 106 ps at SS). Every output
+  load is 10 fF (7.0 fF measured on ``fail_data``), and 4 fF on the PHY row as at the top.
 - Shift mode. The tester drives and samples the top's ports at 40% of tclk (4,000 ps). A slice port sees that plus
-  the top's path to the pin: ``scan_in`` up to 5088.6 ps and ``scan_out`` up to 6532.6 ps measured (the far copies
-  lie about 750 um from the west edge), PHY inputs 4161.2 ps; they get 5,500, 7,000 and 4,500 ps, and the PHY
-  inputs' minimum is -25 ps as in functional mode (-14.3 ps measured at FF). The spine drives the other ports from
-  tclk registers (at most 430.3 ps measured), which keep 4,000 ps. In test mode the PHY outputs are clamped and
-  ``ctl_phy_idle`` and ``fail_ready`` are held, so flat they are constant and not timed; the slice alone times them
+  the top's path to the pin: ``scan_in`` up to 5088.6 ps and ``scan_out`` up to 6532.6 ps over the layouts measured
+  (4956.4 and 5029.1 ps on the last; the far copies lie about 750 um from the west edge, and the inputs carry the
+  top's hold padding), PHY inputs up to 4185.8 ps; they get 5,500, 7,000 and 4,500 ps, and the PHY inputs' minimum
+  is -25 ps as in functional mode. The spine drives the other ports from tclk registers (at most 489.1 ps measured),
+  which keep 4,000 ps. In test mode the
+  PHY outputs are clamped and ``ctl_phy_idle`` and ``fail_ready`` are held, so flat they are constant and not timed;
+  the clamp also holds every ``fail_valid`` low, which cuts the merge's south arms, and ``scan_en`` holds the merge
+  registers' scan enables, so no register samples ``fail_data`` in shift mode. The slice alone times all of these
   against their budgets. Every output load is as in functional mode, with 10 fF at least.
 
 Power

@@ -132,3 +132,99 @@ Open, in this order:
 - Where the top wastes time the budgets take it rather than mend it: the hold padding on the PHY inputs, the HB1
   rebuffers on ``cfg_*`` and on the ``scan_out`` routes, the INVxp67 drivers of ``ctl_start`` and ``ctl_stop``. Each
   is a change to the top's repair (flow/top), not made here.
+
+Buffers beside the slice pins
+-----------------------------
+
+On the layouts of commit dc09bc9 (the release 1.0 layouts) ``make budgets`` still failed on 67 figures at SS and 64
+at FF in functional mode, and on 1,059 and 1,064 in shift mode. The table had been derived twice from the measured
+top, and what was left was of four kinds:
+
+- Drive and load. The top reached the slices' inputs with the small buffers and inverters of its own repair over
+  wires of 100 um and more (up to 122.5 ps at the first cells at SS, against 7 to 25 ps with the table's BUFx4), and
+  loaded ``fail_data`` and ``fail_valid`` with its long wires to the merge (15.5 and 13.9 fF against 13).
+- ``fail_ready`` 553.9 to 582.4 ps against 540, ``rst_n`` 361.9 ps against 333.3, two copies' ``fail_data`` outputs
+  (365.4 ps against 333.3) and shift-mode ``scan_in[0]`` (6175.7 ps against 5500).
+- In shift mode, no required time flat beyond the south copies' 1,010 ``fail_data`` pins.
+- The check itself, as traced below.
+
+Causes, traced in flat sessions of the budget check (``report_checks -through``, ``report_arrival``,
+``report_constant``, ``report_disabled_edges``):
+
+- The flat check took the latest arrival at an input over every path. At ``fail_ready`` that is a path from the
+  column's idle synchronizer through ``ctl_phy_idle`` and the other copy's ``fail_valid`` and the merge (1101.6 ps
+  from the clock source at ``gen_slice_1``), which the slice's constraints time over two cycles: 629.3 ps outside on
+  one layout, against 472.1 ps over the single-cycle paths on the same layout.
+- In shift mode ``test_mode`` holds ``ctl_phy_idle`` at 1, so every ``fail_valid`` is 0 and the merge's grants to the
+  south arms are 0; the south ``fail_data`` reach no register flat. The north copies' are timed only by the merge
+  registers' unconditional D check while ``scan_en`` holds their scan enable at 1, with which the SDFH cell takes
+  ``SI`` alone. No register samples ``fail_data`` in shift mode, in either orientation.
+- Column 0's ``fail_ready`` comes from the gap register slice's skid flag, about 125 um west, through a weak
+  clock-to-output and four rebuffers.
+
+What changed (commits efa37ab to 506a238):
+
+- The top puts a buffer of its own beside every slice pin that switches (``flow/top/place.tcl``): a BUFx12f drives
+  each input and each output drives a BUFx6f, 2,352 buffers in all; the short net and the buffer are kept out of
+  repair. The stage places them itself on the free sites nearest each pin, since the legalizer, left with two
+  thousand new cells among placed ones, moved all of them (up to 235 um) whenever a few had no room in its reach,
+  and then 695 slew and 89 capacitance violations followed. A BUFx6f and then a BUFx8 at the inputs left the first
+  cells 1 to 3 ps slower than a BUFx4 from an ideal edge (7.3 against 6.5 ps at FF, 17.3 against 14.3 at SS): the
+  top's long wires give these buffers 90 to 106 ps edges at SS. A BUFx12f, a third faster at these loads, is
+  faster than that reference at SS and within 1.5 ps of it at FF.
+- The gap register slice's skid flag stands in column 0, beside the node it gives ready to
+  (``flow/top/floorplan.tcl``).
+- The fail link's output registers get a pclk leaf of their own, balanced like every group (``flow/top/cts.tcl``).
+  On the west end's leaf they came about 40 ps (FF) after the mean, and with the pin buffers shift-mode hold from
+  ``fail_ready`` missed by 13.3 ps at five ends behind one hold buffer that the ECO could not mend without breaking
+  their setup. Left with no delay towards the slices, the leaf set the flat pclk skew at 172.3 ps (SS, against 120);
+  balanced, it gives 87.4 ps.
+- The ECO stage gives each hold end that its repair leaves a delay cell of its own where setup allows, and lists the
+  ends that still miss.
+- The check counts single-cycle arrivals: the late arrivals leave out the paths from inputs that the slice's
+  constraints time over two cycles (``ctl_phy_idle``), while the early ones keep every path. An output with no
+  required time flat passes as not timed only when it has one with the mode's case analysis taken off, so that the
+  case analysis is shown to cut it; otherwise it fails (``tests/test_budgets.py`` adds a false path through one such
+  pin and sees it fail). The slew at the first cells is held to the budget's driving cell fed by the same input edge
+  as the top's last cell, from the slice alone's sweep of that edge (0 to 150 ps); the count of inputs slower than
+  the cell from an ideal edge is noted beside it.
+- The table was derived again on the top with the pin buffers (``doc/specification.rst``, Partition budgets):
+  ``rst_n`` 400 ps, ``cfg_*`` inputs 525, ``fail_data`` outputs 370, every spine-edge output load 10 fF;
+  ``fail_ready`` keeps 540.
+
+Figures. Run: ``make route-slice slice-views slice-gds route-top`` and ``make clock-flat ir-flat budgets
+CHECKS_THREADS=8`` in a work tree at commit 506a238 (the slice closes at setup +21.8 ps and hold +14.3 ps, the top
+after its ECO stage at +20.4 ps and +13.0 ps). ``make budgets`` passes at SS and FF in both modes on all eight copies.
+Worst margin of each check over the copies, both modes and both corners (ps, or fF for a load):
+
+=====  ===============  ==========  ======  =======  =======  ======  ====  =====================
+mode   ports            check       corner  budget   outside  margin  copy  pin
+=====  ===============  ==========  ======  =======  =======  ======  ====  =====================
+func   ``rst_n``        input_max   SS      400      367.9    32.1    6     ``rst_n``
+func   ``phy_*``        input_max   SS      480      449.3    30.7    7     ``phy_dq_in[3]``
+func   ``cfg_*``        input_max   SS      525      463.8    61.2    2     ``cfg_wdata[11]``
+func   ``fail_*``       input_max   SS      540      459.8    80.2    0     ``fail_ready``
+func   ``fail_*``       output_max  SS      370      304.5    65.5    0     ``fail_data[124]``
+func   ``fail_valid``   output_max  SS      450      346.9    103.1   0     ``fail_valid``
+func   ``ctl_*``        input_max   SS      380      298.8    81.2    7     ``ctl_stop``
+func   ``phy_*``        input_min   FF      -25      -6.9     18.1    7     ``phy_dq_in[47]``
+shift  ``phy_*``        input_min   FF      -25      -15.4    9.6     7     ``phy_dq_in[47]``
+shift  ``scan_in*``     input_max   SS      5500     4956.4   543.6   7     ``scan_in[0]``
+func   ``fail_*``       load        FF      10       5.5      4.5     0     ``fail_data[124]``
+func   ``phy_*``        load        SS      4        1.4      2.6     0     ``phy_ce_n[0]``
+func   ``cfg_*``        slew        FF      BUFx4    6.3      0.9     3     ``cfg_wdata[19]``
+func   ``phy_*``        slew        FF      BUFx4    4.7      1.9     2     ``phy_dq_in[63]``
+=====  ===============  ==========  ======  =======  =======  ======  ====  =====================
+
+The alignment of the copies' means with the top's lies within -6.8 and +19.0 ps (C = 40). ``doc/budgets.rst`` has
+every row.
+
+Not checked, or weak:
+
+- Nineteen inputs at FF are up to 1.5 ps slower at the first cells than the BUFx4 from an ideal edge gives the slice
+  alone; the check notes them, and holds them to the BUFx4 fed by their own edge.
+- The north copies' shift-mode ``fail_data`` figures come from a check that guards nothing in that mode (above).
+  The project has no capture-mode constraints (``scan_en`` 0 on ``tclk``), so no mode times ``fail_data`` into the
+  merge registers on ``tclk``.
+- Each new top layout moved the figures by up to 40 ps (``cfg_*`` inputs read 475.5, 496.4, 502.5 and 463.8 ps on
+  four layouts), so the thinner margins above may not survive a change to the top.

@@ -33,3 +33,8 @@ clean-af53b65,evora_apg,gds,3.2,0.0,14.4,,0,2454.7,,make signoff SIGNOFF_FLAGS=-
 top-gates-raised,evora_apg,gds,6.8,0.0,5.0,,0,2485.1,,make route-top top-gds (commit dc09bc9 flow in a work tree; sign-off clocks slack electrical pass; runs/top-clock-skew.rst)
 clean-dc09bc9,apg_slice,gds,25.4,0.0,10.9,2,0,2137.5,63.2,make signoff SIGNOFF_FLAGS=--record (clean checkout of dc09bc9; the slice as in af53b65)
 clean-dc09bc9,evora_apg,gds,6.8,0.0,5.0,,0,2485.1,,make signoff SIGNOFF_FLAGS=--record (clean checkout of dc09bc9; figures of build/top/8_eco.rpt)
+pin-buffers-legalized,evora_apg,place,-935.5,-934983.3,15.2,,,2623.7,,make place-top (work tree of efa37ab's flow before its own site search; the legalizer moved the 2124 slice pin buffers up to 225 um; 148 slew and 10 capacitance violations; runs/budgets.rst)
+pin-buffers-eco-miss,evora_apg,eco,6.4,0.0,-13.3,,0,2839.4,,make route-top (work tree; buffers beside the slice pins; the ECO stage left shift-mode hold from fail_ready to the fail link's output registers at -13.3 ps; runs/budgets.rst)
+fail-leaf-no-delay,evora_apg,gds,24.2,0.0,14.3,,0,2840.8,,make route-top (work tree; the fail link's output registers on their own leaf without delay; flat pclk skew 172.3 ps at SS fails make clock-flat; runs/budgets.rst)
+clean-75f9189,apg_slice,gds,21.8,0.0,14.3,,0,2133.1,63.2,make signoff SIGNOFF_FLAGS=--record (clean checkout of 75f9189; budgets derived again)
+clean-75f9189,evora_apg,gds,20.4,0.0,13.0,,0,2798.4,,make signoff SIGNOFF_FLAGS=--record (clean checkout of 75f9189; buffers beside the slice pins; figures of build/top/8_eco.rpt)
