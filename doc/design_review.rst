@@ -128,12 +128,12 @@ Second review
        fail-memory block. The budgets stay at 290 ps from the top's mean; the integration notes give each PHY row the
        insertion it must add behind its port, with its window, at SS and FF.
      - Flat clock check (``make clock-flat``, ``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``,
-       layouts of commit dc09bc9): each forwarded clock reaches its port 72.8 to 72.9 ps (SS) and 47.6 to 47.7 ps
-       (FF) before its own slice's mean; each PHY row adds 49.1 to 74.7 ps (SS) and 29.9 to 52.7 ps (FF), inside its
+       layouts of commit 75f9189): each forwarded clock reaches its port 73.2 to 73.4 ps (SS) and 48.6 to 48.7 ps
+       (FF) before its own slice's mean; each PHY row adds 47.6 to 73.8 ps (SS) and 29.6 to 53.0 ps (FF), inside its
        window at both corners (judged; seen to fail on a PHY row whose outputs miss, and on a least insertion of
        1,000 ps, in ``tests/test_top_checks.py``). Top bench runs ``pll`` and ``test_mode``: every ``phy_*_clk`` runs
        with pclk, and with ``tclk`` in test mode, and stops when pclk stops (22 of 22 bench runs pass in CI at commit
-       b50a6bd, and sign-off's bench check passes at both levels in the whole run of dc09bc9).
+       b50a6bd, and sign-off's bench check passes at both levels in the whole run of 75f9189).
    * - 3
      - With EN cleared, CLKOUT stopped while pclk-ready stayed set, the PHY pins froze mid-vector and a refused start
        executed after relock.
@@ -181,22 +181,22 @@ Review of the changes after the first full pass
      - The top's mean is the one reference in the integration notes. The slice's PHY inputs keep a hold margin of
        40 ps against it, the alignment term of the partition budgets, and the flat check holds every copy's mean
        within 40 ps of it.
-     - Flat clock check at SS and FF (``make clock-flat``, layouts of commit dc09bc9): every copy's mean against the
+     - Flat clock check at SS and FF (``make clock-flat``, layouts of commit 75f9189): every copy's mean against the
        top's nominal mean over all register pins, judged against 40 ps (seen to fail on a bad limit in
-       ``tests/test_top_checks.py``): within 13.0 ps at SS and 11.6 ps at FF. Each forwarded clock against the top's
-       mean as the constraints read it (486.3 ps at SS, 303.0 ps at FF): 49.1 to 74.7 ps before it at SS and
-       29.9 to 52.7 ps at FF, the insertion each PHY row adds; the PHY inputs keep 42.1 to 44.3 ps of hold slack at FF
-       in the flat timing. Flat hold at FF over both levels: +14.7 ps in functional mode and +6.2 ps in shift mode. The top's whole sign-off run of the same commit times
-       the PHY ports at every corner: slack 42 of 42 items, worst setup +17.0 ps (functional, SS) and worst hold +1.2 ps (shift, FF, at the fail link), +17.3 ps in functional mode at FF.
+       ``tests/test_top_checks.py``): within 14.1 ps at SS and 12.7 ps at FF. Each forwarded clock against the top's
+       mean as the constraints read it (486.0 ps at SS, 302.7 ps at FF): 47.6 to 73.8 ps before it at SS and
+       29.6 to 53.0 ps at FF, the insertion each PHY row adds; the PHY inputs keep 50.7 to 62.7 ps of hold slack at FF
+       in the flat timing. Flat hold at FF over both levels: +14.3 ps in functional mode and +13.0 ps in shift mode. The top's whole sign-off run of the same commit times
+       the PHY ports at every corner: slack 42 of 42 items, worst setup +32.6 ps (functional, SS) and worst hold +10.6 ps (shift, FF, at the fail link), +17.6 ps in functional mode at FF.
    * - A2
      - ``pclk_out`` was not measured, so the fail link's hold (415 ps, min 0) was open at one corner.
      - medium
      - ``pclk_out`` is a generated clock on its port, measured against the top's mean at SS and FF; the integration
        notes give the fail-memory block its window.
-     - Flat clock check (``make clock-flat``, layouts of commit dc09bc9): ``pclk_out`` arrives 160.3 ps (SS) and
-       100.0 ps (FF) before the top's mean as the constraints read it, the insertion left to the fail-memory block,
-       whose window, read from the fail link's slack as for a PHY row, is 88.7 to 172.5 ps at SS and 77.2 to
-       145.7 ps at FF (judged; seen to fail on a fail link that wants 700 ps in ``tests/test_top_checks.py``).
+     - Flat clock check (``make clock-flat``, layouts of commit 75f9189): ``pclk_out`` arrives 157.9 ps (SS) and
+       98.2 ps (FF) before the top's mean as the constraints read it, the insertion left to the fail-memory block,
+       whose window, read from the fail link's slack as for a PHY row, is 89.6 to 174.7 ps at SS and 62.1 to
+       146.3 ps at FF (judged; seen to fail on a fail link that wants 700 ps in ``tests/test_top_checks.py``).
        Sign-off sdc at the top passes with the generated clocks in the whole run of the same commit.
    * - A3
      - The IR split was 2% at each level: a top figure of 1.8% passes, the slice adds 0.57%, and the cells see
@@ -207,9 +207,9 @@ Review of the changes after the first full pass
        every 5.4 um a net over the slice array, the slices' M6 supply pins cut into segments under the top's M7
        straps, and the PLL's own VDDPLL and VSS bumps over it. The flat analysis with the slices' own cells stays
        the figure the cells see, at most 2%.
-     - Sign-off ir at both levels in the whole runs of commit dc09bc9: slice VDD 0.570% and VSS 0.554% (at most 0.6%), top VDD 0.822%, VSS 0.800% and VDDPLL 0.517% (at most 1.4%).
-       ``make ir-flat`` on the same runs: VDD 1.737%, VSS 1.630% and VDDPLL 0.520% (at most 2%). Before any figure was quoted, the flat check was shown to follow
-       a change of the top grid: with half the top's VDD M8 straps taken out it rose from 1.737% to 2.181%
+     - Sign-off ir at both levels in the whole runs of commit 75f9189: slice VDD 0.551% and VSS 0.549% (at most 0.6%), top VDD 0.911%, VSS 0.698% and VDDPLL 0.517% (at most 1.4%).
+       ``make ir-flat`` on the same runs: VDD 1.736%, VSS 1.629% and VDDPLL 0.520% (at most 2%). Before any figure was quoted, the flat check was shown to follow
+       a change of the top grid: on the layouts of dc09bc9, with half the top's VDD M8 straps taken out, it rose from 1.737% to 2.181%
        (``tests/test_ir_flat.py``, ``runs/top-ir.rst``); the earlier trial that gave equal voltages had been built
        from the unchanged grid script, which the check now refuses.
    * - A4
@@ -217,9 +217,10 @@ Review of the changes after the first full pass
        the top's rows on the opposite rail along each slice's inner edge.
      - medium
      - No change to the outline: the slices sit 16 rows from the die edge, and the top's rows are cut under each
-       slice with a 2 um halo. No change since has touched the rows beside the slices (the west-end placement
-       regions lie west of the slice array).
-     - Top sign-off lvs (shorts) in the whole run of commit dc09bc9: 7 of 7 items pass, 0 shorts and 0 of 20,562 nets open.
+       slice with a 2 um halo. The top's buffers beside the slice pins (commit efa37ab) stand on the top's own rows
+       outside that halo, on sites the place stage picks and the legalizer keeps; no cell of the top stands on a
+       slice row.
+     - Top sign-off lvs (shorts) in the whole run of commit 75f9189: 7 of 7 items pass, 0 shorts and 0 of 21,810 nets open; drc 3 of 3 items, 0 markers of 258 rules.
    * - A5
      - Scan shift drove the NAND packages: with ``test_mode`` = 1 the clamp followed a synchronizer released by
        ``rst_n``, so the PHY output registers showed shift data on CE#, WE#, CLE, ALE and DQ with its output enable.

@@ -69,16 +69,16 @@ never joined to VDD, and the chip must not join them either. The PLL draws 6 mW 
 
 The static IR limit of 2% (12.6 mV at 0.63 V) counts from the bump to a cell's supply pins and is shared out between
 the levels: 0.6% inside the slice, from its M6 pins to its cells, and 1.4% at the top, from the bumps to the slices'
-pins. The slice's own sign-off run measures VDD 0.570% and VSS 0.554% (at most 0.6%) (``signoff run signoff/apg_slice.toml``,
+pins. The slice's own sign-off run measures VDD 0.551% and VSS 0.549% (at most 0.6%) (``signoff run signoff/apg_slice.toml``,
 ``build/signoff/apg_slice``).
 
 The top's grid is sized in the specification's Power section. Over the slice array, M7 straps stand every 5.4 um
 a net, each over a segment of a slice's M6 supply pins of its own net, and M8 straps 1.6 um wide every 5.4 um a net;
 M9 carries the bump rows (10 um + n x 20 um). The bump feed points that sign-off uses are
 ``signoff/evora_apg.power.toml``, written by the grid stage (``make top-power-sources``). In the whole runs of
-commit dc09bc9 the top's own drop, bumps to the slices' pins, is VDD 0.822%, VSS 0.800% and VDDPLL 0.517% (at most 1.4%) (sign-off's ``ir``, which puts each
+commit 75f9189 the top's own drop, bumps to the slices' pins, is VDD 0.911%, VSS 0.698% and VDDPLL 0.517% (at most 1.4%) (sign-off's ``ir``, which puts each
 slice's load in at the middle of each of its M6 pin segments), and the drop as the cells see it, over both levels
-with the slices' own cells as the load (``make ir-flat``), is VDD 1.737%, VSS 1.630% and VDDPLL 0.520% (at most 2%). Both solve at the typical corner's 0.7 V with
+with the slices' own cells as the load (``make ir-flat``), is VDD 1.736%, VSS 1.629% and VDDPLL 0.520% (at most 2%). Both solve at the typical corner's 0.7 V with
 the power of sign-off's workload; at 0.63 V the same load draws about 11% more current, and the drop in percent of
 the supply reads about 23% higher.
 
@@ -128,8 +128,8 @@ outputs' setup slack and the ``dq_in`` hold slack, longer by the least of the ou
 setup slack, read with the derates and uncertainties of sign-off's constraints; no window starts below 0.
 The figures are from ``make clock-flat`` (``build/checks/clock_flat_func_ss.log`` and
 ``clock_flat_func_ff.log``, lines "PHY row at" and "fail-memory block at"), flat over both levels' extracted
-layouts, on the layouts that ``make signoff`` builds from commit dc09bc9. The top's mean as the constraints read it
-was 486.3 ps at SS and 303.0 ps at FF after the PLL output; arrivals are without derates. The fail-memory block's
+layouts, on the layouts that ``make signoff`` builds from commit 75f9189. The top's mean as the constraints read it
+was 486.0 ps at SS and 302.7 ps at FF after the PLL output; arrivals are without derates. The fail-memory block's
 row is read the same way from the fail link's ports (``fail_valid`` and ``fail_data`` out, ``fail_ready`` in).
 
 .. list-table::
@@ -143,74 +143,74 @@ row is read the same way from the fail link's ports (``fail_valid`` and ``fail_d
      - window at FF
    * - PHY row of slice 0
      - ``phy_n0_clk``
-     - 74.0 ps
-     - 0 to 222.9 ps
-     - 52.3 ps
-     - 10.1 to 107.0 ps
+     - 73.2 ps
+     - 0 to 163.9 ps
+     - 52.6 ps
+     - 0 to 80.5 ps
    * - PHY row of slice 1
      - ``phy_s0_clk``
-     - 74.4 ps
-     - 0 to 224.7 ps
-     - 52.7 ps
-     - 10.6 to 107.3 ps
+     - 73.5 ps
+     - 0 to 163.9 ps
+     - 53.0 ps
+     - 0 to 80.5 ps
    * - PHY row of slice 2
      - ``phy_n1_clk``
-     - 74.7 ps
-     - 0 to 224.5 ps
-     - 52.7 ps
-     - 10.2 to 106.9 ps
+     - 73.8 ps
+     - 0 to 164.5 ps
+     - 53.0 ps
+     - 0 to 80.6 ps
    * - PHY row of slice 3
      - ``phy_s1_clk``
-     - 74.5 ps
-     - 0 to 222.9 ps
-     - 52.5 ps
-     - 10.1 to 107.0 ps
+     - 73.6 ps
+     - 0 to 164.5 ps
+     - 52.8 ps
+     - 0 to 80.5 ps
    * - PHY row of slice 4
      - ``phy_n2_clk``
-     - 50.2 ps
-     - 0 to 161.3 ps
-     - 30.5 ps
-     - 0 to 85.7 ps
+     - 48.9 ps
+     - 0 to 135.7 ps
+     - 30.4 ps
+     - 0 to 79.0 ps
    * - PHY row of slice 5
      - ``phy_s2_clk``
-     - 49.9 ps
-     - 0 to 159.4 ps
-     - 30.3 ps
-     - 0 to 85.6 ps
+     - 48.7 ps
+     - 0 to 136.8 ps
+     - 30.1 ps
+     - 0 to 78.9 ps
    * - PHY row of slice 6
      - ``phy_n3_clk``
-     - 49.4 ps
-     - 0 to 159.4 ps
-     - 30.2 ps
-     - 0 to 84.8 ps
+     - 47.9 ps
+     - 0 to 135.8 ps
+     - 29.9 ps
+     - 0 to 79.0 ps
    * - PHY row of slice 7
      - ``phy_s3_clk``
-     - 49.1 ps
-     - 0 to 159.6 ps
-     - 29.9 ps
-     - 0 to 84.4 ps
+     - 47.6 ps
+     - 0 to 132.2 ps
+     - 29.6 ps
+     - 0 to 78.8 ps
    * - fail-memory block
      - ``pclk_out``
-     - 160.3 ps
-     - 88.7 to 172.5 ps
-     - 100.0 ps
-     - 77.2 to 145.7 ps
+     - 157.9 ps
+     - 89.6 to 174.7 ps
+     - 98.2 ps
+     - 62.1 to 146.3 ps
 
-The windows are wide at SS (the PHY outputs keep 189.0 to 225.7 ps of setup slack and ``dq_in`` 109.4 to 150.3 ps)
-and narrower at FF, where hold binds: the PHY outputs keep 54.2 to 55.3 ps of hold slack and ``dq_in`` 42.1 to
-44.3 ps. A PHY row's network built to its SS figure out of the kit's cells comes out at about that figure / 1.6 at FF
-(the ratio of the top's mean, 486.3 / 303.0): about 46 ps for the western pairs against 52.3 to 52.7 ps asked,
-and about 31 ps for the eastern pairs against 29.9 to 30.5 ps, so within about 7 ps of the figure and well inside
-every FF window. The eastern pairs (slices 4 to 7) need about 25 ps less at SS and 22 ps less at FF, since their
+The windows are wide at SS (the PHY outputs keep 176.5 to 218.4 ps of setup slack and ``dq_in`` 84.6 to 90.9 ps)
+and narrower at FF, where hold binds: the PHY outputs keep 27.5 to 49.3 ps of hold slack and ``dq_in`` 50.7 to
+62.7 ps. A PHY row's network built to its SS figure out of the kit's cells comes out at about that figure / 1.6 at FF
+(the ratio of the top's mean, 486.0 / 302.7): about 46 ps for the western pairs against 52.6 to 53.0 ps asked,
+and about 30 ps for the eastern pairs against 29.6 to 30.4 ps, so within about 7 ps of the figure and well inside
+every FF window. The eastern pairs (slices 4 to 7) need about 25 ps less at SS and 23 ps less at FF, since their
 slices sit behind the longer east branch of the top's trunk, so their forwarded clocks leave later. Each forwarded
-clock reaches its port 72.8 to 72.9 ps (SS) and 47.6 to 47.7 ps (FF) before its own slice's mean: the slice's buffer
+clock reaches its port 73.2 to 73.4 ps (SS) and 48.6 to 48.7 ps (FF) before its own slice's mean: the slice's buffer
 on its clock root, the wire across the slice and the top's port buffer.
 
-The fail-memory block's window is the narrowest, because ``fail_ready`` keeps only 12.2 ps of setup slack at SS (the
-fail merge decides it in the same cycle as the slices' ``fail_valid``), so its network must add at least 88.7 ps and
-at most 172.5 ps behind ``pclk_out`` at SS, and 77.2 to 145.7 ps at FF. The project's own nominal mean over every
-register clock pin of the spine and the slices (497.5 ps at SS, 309.2 ps at FF in the same run) lies
-11.2 ps (SS) and 6.2 ps (FF) after the constraints' reading; a receiver built to it sits
+The fail-memory block's window is the narrowest, because ``fail_ready`` keeps only 16.8 ps of setup slack at SS (the
+fail merge decides it in the same cycle as the slices' ``fail_valid``), so its network must add at least 89.6 ps and
+at most 174.7 ps behind ``pclk_out`` at SS, and 62.1 to 146.3 ps at FF. The project's own nominal mean over every
+register clock pin of the spine and the slices (497.5 ps at SS, 309.1 ps at FF in the same run) lies
+11.5 ps (SS) and 6.4 ps (FF) after the constraints' reading; a receiver built to it sits
 that much later, inside every window above. The interface document lists each port's arrival.
 
 Port budgets at the top

@@ -295,83 +295,83 @@ arrives before the mean as well, and the fail-memory block's network adds the in
      - against its slice's mean at FF
    * - ``phy_n0_clk``
      - gen_slice[0]
-     - 412.3 ps
-     - -74.0 ps
-     - -72.8 ps
-     - 250.7 ps
-     - -52.3 ps
-     - -47.6 ps
+     - 412.8 ps
+     - -73.2 ps
+     - -73.2 ps
+     - 250.1 ps
+     - -52.6 ps
+     - -48.6 ps
    * - ``phy_s0_clk``
      - gen_slice[1]
-     - 411.9 ps
-     - -74.4 ps
-     - -72.8 ps
-     - 250.3 ps
-     - -52.7 ps
-     - -47.7 ps
+     - 412.5 ps
+     - -73.5 ps
+     - -73.3 ps
+     - 249.8 ps
+     - -52.9 ps
+     - -48.7 ps
    * - ``phy_n1_clk``
      - gen_slice[2]
-     - 411.6 ps
-     - -74.7 ps
-     - -72.9 ps
-     - 250.3 ps
-     - -52.7 ps
-     - -47.7 ps
+     - 412.2 ps
+     - -73.8 ps
+     - -73.3 ps
+     - 249.7 ps
+     - -53.0 ps
+     - -48.7 ps
    * - ``phy_s1_clk``
      - gen_slice[3]
-     - 411.8 ps
-     - -74.5 ps
-     - -72.9 ps
-     - 250.5 ps
-     - -52.5 ps
-     - -47.7 ps
+     - 412.4 ps
+     - -73.6 ps
+     - -73.4 ps
+     - 249.9 ps
+     - -52.8 ps
+     - -48.7 ps
    * - ``phy_n2_clk``
      - gen_slice[4]
-     - 436.2 ps
-     - -50.2 ps
-     - -72.8 ps
-     - 272.5 ps
-     - -30.5 ps
-     - -47.7 ps
+     - 437.1 ps
+     - -48.9 ps
+     - -73.3 ps
+     - 272.4 ps
+     - -30.3 ps
+     - -48.7 ps
    * - ``phy_s2_clk``
      - gen_slice[5]
-     - 436.4 ps
-     - -49.9 ps
-     - -72.9 ps
-     - 272.7 ps
-     - -30.3 ps
-     - -47.7 ps
+     - 437.3 ps
+     - -48.7 ps
+     - -73.3 ps
+     - 272.6 ps
+     - -30.1 ps
+     - -48.7 ps
    * - ``phy_n3_clk``
      - gen_slice[6]
-     - 436.9 ps
-     - -49.4 ps
-     - -72.8 ps
+     - 438.0 ps
+     - -48.0 ps
+     - -73.2 ps
      - 272.8 ps
-     - -30.2 ps
-     - -47.6 ps
+     - -29.9 ps
+     - -48.7 ps
    * - ``phy_s3_clk``
      - gen_slice[7]
-     - 437.2 ps
-     - -49.1 ps
-     - -72.8 ps
-     - 273.1 ps
-     - -29.9 ps
+     - 438.4 ps
      - -47.6 ps
+     - -73.3 ps
+     - 273.2 ps
+     - -29.5 ps
+     - -48.7 ps
    * - ``pclk_out``
      - (spine)
-     - 326.0 ps
-     - -160.3 ps
+     - 328.0 ps
+     - -158.0 ps
      - no slice
-     - 203.0 ps
-     - -100.0 ps
+     - 204.5 ps
+     - -98.2 ps
      - no slice
 
 Arrivals are rising-edge latencies from the PLL's CLKOUT pin without the on-chip-variation derates; the top's mean as
-the constraints read it is 486.3 ps at SS and 303.0 ps at FF. Each forwarded clock leaves its slice from the slice's
+the constraints read it is 486.0 ps at SS and 302.7 ps at FF. Each forwarded clock leaves its slice from the slice's
 clock root, ahead of the slice's tree: the slice's own buffer beside its pclk pin, the wire across the slice and the
 top's port buffer. The eastern pairs are later because the trunk's east branch is longer by the PLL's keep-out.
 The figures come from ``make clock-flat`` (``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``)
-on the layouts that ``make signoff`` builds from commit dc09bc9.
+on the layouts that ``make signoff`` builds from commit 75f9189.
 
 AXI4-Lite map
 -------------

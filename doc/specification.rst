@@ -601,9 +601,9 @@ top's timing), at SS and at FF. The flat clock check measures, at the slow and a
 mean arrival against the top's mean, each forwarded clock's arrival at its port against the top's mean and against its
 own slice's mean, and each PHY row's insertion and window; it fails when a PHY row's insertion is negative or its
 window does not hold it, and judges the fail-memory block's insertion behind ``pclk_out`` and its window the same
-way from the fail link's ports. On the layouts of commit dc09bc9 (``make clock-flat``,
-``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``) the PHY rows add 49.1 to 74.7 ps at SS and
-29.9 to 52.7 ps at FF, and the fail-memory block 160.3 ps at SS and 100.0 ps at FF. One netlist serves all eight copies, so the slice's own PHY input budgets keep a hold margin
+way from the fail link's ports. On the layouts of commit 75f9189 (``make clock-flat``,
+``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``) the PHY rows add 47.6 to 73.8 ps at SS and
+29.6 to 53.0 ps at FF, and the fail-memory block 157.9 ps at SS and 98.2 ps at FF. One netlist serves all eight copies, so the slice's own PHY input budgets keep a hold margin
 against the top's mean: 40 ps, the alignment term of the partition budgets below. The flat check holds every copy's
 mean within 40 ps of the top's mean.
 
