@@ -77,10 +77,22 @@ handoff` on the same layouts builds 24 views, and its read-back finds 2 LEF and 
 
 ## Release
 
-**Release 1.0** is the commit whose message begins "Release 1.0". Its sign-off verdicts came from `signoff run
---release` on clean checkouts of commit 22e681a, on the layouts of dc09bc9 (before the buffers beside the slice
-pins): SIGNOFF PASS at `apg_slice` (29 checks) and at `evora_apg` (31 checks), with the slice's utilization and the
-partition budgets across the copies open. The layouts and figures above are later than release 1.0.
+**Release 1.1** is the commit whose message begins "Release 1.1". Its sign-off verdicts come from `signoff run
+--release` on a clean checkout of commit 7b7fb11 (the layouts of 75f9189; its `runs/signoff.csv` holds the figures
+recorded on them), one level at a time:
+
+| level | command | verdict |
+|---|---|---|
+| `apg_slice` | `signoff run signoff/apg_slice.toml --release -j 4 --out build/signoff/apg_slice_release` (14 minutes) | SIGNOFF PASS, 29 checks passed, the record among them |
+| `evora_apg` | `signoff run signoff/evora_apg.toml --release -j 12 --out build/signoff/evora_apg_release` (53 minutes) | SIGNOFF PASS, 31 checks passed, the record among them |
+
+The release is signed off at both levels by the sign-off command, and the partition budgets hold across the eight
+copies. One target of the requirements that the command does not judge is still missed, and the release goes ahead
+with it open: the slice's utilization (see Targets and `signoff/pending`). The commits between 7b7fb11 and the
+release change documents and records only.
+
+Release 1.0 (the commit whose message begins "Release 1.0") was signed off at both levels on the layouts of dc09bc9,
+before the buffers beside the slice pins, with the slice's utilization and the partition budgets open.
 
 ## State
 
