@@ -73,7 +73,12 @@ and clock across both levels, channels, SLVT share, utilization, flat IR, the pa
 four-state reset simulations, equivalence of both final netlists, and the floorplan targets. All pass except the
 slice's utilization; `make signoff` therefore ends with an error. The top's scan shift simulation passes: 36 chains,
 19,090 bits, 0 errors, and 64 PHY control and output-enable ports at their idle levels through the shift. `make
-handoff` on the same layouts builds 24 views, and its read-back finds 2 LEF and 9 Liberty views in agreement.
+handoff` on the same layouts builds 24 views, and its read-back finds 2 LEF and 9 Liberty views in agreement. In `make ci` five tests skip, each with its reason, because CI builds neither the hand-off views nor the
+sign-off IR runs: the hand-off read-back test and four flat IR tests (`tests/test_handoff.py`,
+`tests/test_ir_flat.py`); on the build of the clean checkout of 7b7fb11, after `make signoff` and `make handoff`,
+all 8 tests of those two files pass. A clean checkout of 099fd78 passed `.ci/run` in 63 minutes (118 tests passed,
+5 skipped as above, 22 of 22 bench runs, the top's scan shift simulation); the commits after it change the README
+and the sign-off excerpts only.
 
 ## Release
 
