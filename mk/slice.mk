@@ -191,6 +191,15 @@ drc-deck-slice: $(SLICE_BUILD)/final.gds
 
 checks-slice: scan-check-slice vt-slice utilization-slice floorplan-check-slice drc-deck-slice
 
+# standard-cell area by class at each stage (runs/slice-area.rst); a report,
+# not a check
+.PHONY: area-slice
+area-slice: $(SLICE_BUILD)/final.def
+	python3 scripts/area_account.py --top $(SLICE_TOP) --synth $(SLICE_SYN)/synth.v \
+	  --stage "scan=$(SLICE_BUILD)/2_scan_swap.v" --stage "placed=$(SLICE_BUILD)/5_place.v" \
+	  --stage "tree+hold=$(SLICE_BUILD)/6_cts.v" --stage "routed=$(SLICE_BUILD)/7_route.v" \
+	  --csv $(SLICE_BUILD)/area.csv | tee $(SLICE_BUILD)/area.rpt
+
 # layout pictures of the placed and the routed slice, for the documents
 .PHONY: picture-slice
 SLICE_PICTURES := doc/images/apg_slice_placed.png doc/images/apg_slice_routed.png

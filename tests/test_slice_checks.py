@@ -86,3 +86,31 @@ def test_utilization_reports_a_listed_miss_open_and_fails_a_listed_pass():
     assert code == 0 and "open  utilization: 2.8% is not within 1 points of 62% (listed as utilization_slice)" in output, output
     code, output = run("utilization.py", "--def", case / "sparse.def", "--target", "2.8", "--pending", case / "pending")
     assert code == 1 and "take the row off" in output, output
+
+
+def test_area_account_sorts_every_cell_and_fails_on_a_cell_without_a_size(tmp_path):
+    synth = tmp_path / "synth.v"
+    synth.write_text("""module tiny (clk, rst_n, d, q);
+  input clk; input rst_n; input d; output q;
+  wire n1, n2, qn;
+  AND2x2_ASAP7_75t_R r1 (.A(d), .B(rst_n), .Y(n1));
+  DFFHQNx1_ASAP7_75t_R \\u_a.q_reg  (.CLK(clk), .D(n1), .QN(qn));
+  INVx1_ASAP7_75t_R o1 (.A(qn), .Y(q));
+endmodule
+""")
+    placed = tmp_path / "placed.v"
+    placed.write_text(synth.read_text().replace("DFFHQNx1_ASAP7_75t_R", "SDFHx1_ASAP7_75t_R").replace(
+        "INVx1_ASAP7_75t_R o1 (.A(qn), .Y(q));",
+        "INVx1_ASAP7_75t_R o1 (.A(qn), .Y(n2));\n  BUFx2_ASAP7_75t_L hold1 (.A(n2), .Y(q));"))
+    code, output = run("area_account.py", "--top", "tiny", "--synth", synth, "--stage", f"placed={placed}")
+    assert code == 0, output
+    rows = {line[:26].strip(): line[26:].split() for line in output.splitlines()[1:]}
+    assert rows["reset gates"] == ["0.1", "0.1"], output
+    assert rows["scan extra"] == ["0.0", "0.1"], output
+    assert rows["hold cells"] == ["0.0", "0.1"], output
+    assert "logic: ports" in rows, output
+    bad = tmp_path / "bad.v"
+    bad.write_text(placed.read_text().replace("BUFx2_ASAP7_75t_L hold1", "NOSUCHCELL hold1"))
+    code, output = run("area_account.py", "--top", "tiny", "--synth", synth, "--stage", f"placed={bad}")
+    assert code == 1, output
+    assert "no LEF size for NOSUCHCELL" in output, output

@@ -36,15 +36,16 @@ set forward_input [$forward findITerm A]
 $forward_input disconnect
 
 # tree
-# Buffers of the first Vt; the leaves are clustered so that each clock gate
-# and each group of registers gets a sharp edge (ASAP7's clock pins are held
-# to 60 ps of slew at sign-off).
+# Buffers of the first Vt. Left to the libraries' pace the leaves aimed at
+# 37.8 ps of slew and drove six or seven registers each (220 BUFx12, 69 um2
+# of tree); sign-off holds ASAP7's clock pins to 60 ps, so the leaves aim at
+# 50 ps at the slow corner, which halves the tree (runs/slice-area.rst).
 set clock_buffers {}
 foreach size {4 8 12} {
   lappend clock_buffers BUFx${size}_ASAP7_75t_$primary_tag
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-  -sink_clustering_enable -balance_levels
+  -max_slew 50
 repair_clock_nets
 
 # nets that feed the registers' leaf drivers
@@ -158,13 +159,13 @@ puts [format "cts: phy_clk on %s, %.1f ps, %.1f ps from the flops' mean" [$root_
   [expr {$forward_arrival - $flop_mean}]]
 
 # repair on the built tree
-# Hold keeps 15 ps in hand: sign-off's extraction read the block's hold
-# about 5 ps worse than the flow's estimate, and the top level's flat timing
-# reads a few ps worse inside a block than the block alone.
+# Hold aims at 10 ps on estimated wires and pads only the ends that miss it
+# (by default the repair also padded ends that met it narrowly, several
+# hundred hold cells); the route stage repairs hold again on extracted wires.
 read_constraints 1
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10 -hold_missed_only
 detailed_placement
 check_placement
 

@@ -8,7 +8,7 @@ load_checkpoint 6_cts 1
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/7_route.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 8 -hold_missed_only
 detailed_placement
 check_placement
 global_route -congestion_iterations 50 -verbose
@@ -19,6 +19,16 @@ global_route -congestion_iterations 50 -verbose
 # dense cells.
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
   -output_drc $build_dir/7_route.drc.rpt -verbose 1
+
+# repair on the extracted routes
+# Hold is repaired last on the extracted wires, to 8 ps, at the ends that miss
+# it: sign-off's extraction read the slice's hold about 3 ps under the flow's,
+# and the flat timing at the top reads the slice's own paths no worse than
+# the slice alone. Setup keeps 15 ps; slack over that goes to area (-recover).
+define_process_corner -ext_model_index 0 $rcx_rules
+repair_routed_timing -setup_margin 15 -hold_margin 8 -hold_args {-hold_missed_only} -recover \
+  -extract_args [list -ext_model_file $rcx_rules] \
+  -route_args [list -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $build_dir/7_route.drc.rpt]
 
 # fill
 # Each gap takes fill of its neighbours' Vt, so that the implants join.
