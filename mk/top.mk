@@ -27,7 +27,7 @@ TOP_SLICE_VIEWS := $(SLICE_BUILD)/apg_slice.lef $(SLICE_BUILD)/apg_slice_ss.lib 
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_PLL_VIEWS := views/apg_pll.lef views/apg_pll_ss.lib views/apg_pll_ff.lib
 TOP_COMMON := flow/common/platform.tcl
-TOP_LAYOUT_COMMON := $(TOP_COMMON) flow/top/session.tcl flow/top/report.tcl $(TOP_PLL_VIEWS) $(TOP_SLICE_VIEWS)
+TOP_LAYOUT_COMMON := $(TOP_COMMON) flow/top/session.tcl flow/top/report.tcl flow/top/pin_buffers.tcl $(TOP_PLL_VIEWS) $(TOP_SLICE_VIEWS)
 TOP_ENV = DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
   SLICE_DIR=$(TOP_SLICE_DIR) THREADS=$(TOP_THREADS)
 
@@ -139,14 +139,17 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/8_eco.odb
 	cp $(TOP_BUILD)/8_eco.spef $(TOP_BUILD)/final.spef
 
 # layout pictures of the placed and the routed top, for the documents
-TOP_PICTURES := doc/images/evora_apg_placed.png doc/images/evora_apg_routed.png
+# The README opens with the small one, 1,000 pixels wide; the documents take
+# the full-size ones.
+TOP_PICTURES := doc/images/evora_apg_placed.png doc/images/evora_apg_routed.png doc/images/evora_apg_small.png
 
 doc/images/evora_apg_placed.png: $(TOP_BUILD)/5_place.odb flow/top/picture.tcl
 doc/images/evora_apg_routed.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
+doc/images/evora_apg_small.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
 $(TOP_PICTURES):
 	@mkdir -p $(dir $@)
 	@env QT_QPA_PLATFORM=offscreen DEF_FILE=$(if $(findstring placed,$@),$(TOP_BUILD)/5_place.def,$(TOP_BUILD)/final.def) \
-	  IMAGE_FILE=$(TOP_BUILD)/$(notdir $@) SLICE_DIR=$(TOP_SLICE_DIR) WIDTH=5000 \
+	  IMAGE_FILE=$(TOP_BUILD)/$(notdir $@) SLICE_DIR=$(TOP_SLICE_DIR) WIDTH=$(if $(findstring small,$@),1000,5000) \
 	  $(PICTURE_TOOL) -no_init -exit flow/top/picture.tcl > $(TOP_BUILD)/$(basename $(notdir $@)).log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/$(basename $(notdir $@)).log; exit 1; }
 	@python3 scripts/png_note.py $(TOP_BUILD)/$(notdir $@) $@ "make picture-top, flow/top/picture.tcl"
