@@ -76,7 +76,7 @@ signoff-top: route-top top-gds
 
 # Every own check runs even when one before it fails; the target fails if any did.
 OWN_CHECKS := checks-slice scan-sim-slice equiv-slice reset-sim-slice equiv-top reset-sim-top channels-top vt-top \
-  clock-flat ir-flat budgets scan-sim-top
+  clock-flat ir-flat ir-flat-ss budgets scan-sim-top
 own-checks:
 	@status=0; for step in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "make own-checks: $$step failed"; status=1; }; done; exit $$status

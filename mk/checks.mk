@@ -51,6 +51,33 @@ ir-flat: $(TOP_BUILD)/8_eco.odb $(SLICE_BUILD)/final.def
 	  /usr/bin/time -v $(LAYOUT_TOOL) -exit scripts/ir_flat.tcl > $(CHECKS_BUILD)/ir_flat.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|ir_flat)|Elapsed|Maximum resident' $(CHECKS_BUILD)/ir_flat.log; exit $$status
 
+# The same flat analysis at the slow corner: the standard cells' power from
+# the slow corner's Liberty (0.63 V, 100 C) with the workload's activity and
+# the slow corner's parasitics, read from each level's sign-off run
+# (scripts/power_corner.tcl, in OpenROAD, which reads sign-off's databases),
+# and the grid solved and judged at 0.63 V. The memories, the PLL and the
+# slices' blocks keep sign-off's powers, whose views are typical only.
+IR_FLAT_SS_VOLTS := 0.63
+IR_FLAT_TOP_RUN = $(patsubst %/ir,%,$(IR_FLAT_TOP_IR))
+IR_FLAT_SLICE_RUN = $(patsubst %/ir,%,$(IR_FLAT_SLICE_IR))
+
+.PHONY: ir-flat-ss
+ir-flat-ss: $(TOP_BUILD)/8_eco.odb $(SLICE_BUILD)/final.def
+	@mkdir -p $(CHECKS_BUILD)/ir_flat_ss
+	@for level in top slice; do \
+	  run=$$([ $$level = top ] && echo $(IR_FLAT_TOP_RUN) || echo $(IR_FLAT_SLICE_RUN)); \
+	  env SIGNOFF_DIR=$$run CORNER=slow OUT=$(CHECKS_BUILD)/ir_flat_ss/$${level}_watts.tcl \
+	    $(PICTURE_TOOL) -no_init -exit scripts/power_corner.tcl > $(CHECKS_BUILD)/ir_flat_ss/$${level}_power.log 2>&1; \
+	  grep -E '^(FAIL|power_corner)' $(CHECKS_BUILD)/ir_flat_ss/$${level}_power.log || { \
+	    tail -5 $(CHECKS_BUILD)/ir_flat_ss/$${level}_power.log; exit 1; }; \
+	  grep -q '^power_corner' $(CHECKS_BUILD)/ir_flat_ss/$${level}_power.log || exit 1; done
+	@env TOP_DB=$(TOP_BUILD)/8_eco.odb SLICE_DEF=$(SLICE_BUILD)/final.def TOP_IR=$(IR_FLAT_TOP_IR) \
+	  SLICE_IR=$(IR_FLAT_SLICE_IR) WORK_DIR=$(CHECKS_BUILD)/ir_flat_ss THREADS=$(CHECKS_THREADS) \
+	  TOP_WATTS=$(CHECKS_BUILD)/ir_flat_ss/top_watts.tcl SLICE_WATTS=$(CHECKS_BUILD)/ir_flat_ss/slice_watts.tcl \
+	  VOLTS=$(IR_FLAT_SS_VOLTS) \
+	  /usr/bin/time -v $(LAYOUT_TOOL) -exit scripts/ir_flat.tcl > $(CHECKS_BUILD)/ir_flat_ss.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|ir_flat)|Elapsed|Maximum resident' $(CHECKS_BUILD)/ir_flat_ss.log; exit $$status
+
 # partition budgets
 # The slice's SDC of each mode against the budget table, then every slice
 # copy's port paths in the flat timing against the same table, both modes at

@@ -15,6 +15,14 @@ set limit_pct [setting LIMIT_PCT 2.0]
 set source_count [setting SOURCE_COUNT 0]
 set judge_only [setting JUDGE_ONLY 0]
 set slice_load [setting SLICE_LOAD cells]
+# Another corner: TOP_WATTS and SLICE_WATTS name instance power lists of
+# scripts/power_corner.tcl, which replace sign-off's typical figures for the
+# instances they hold (the standard cells; memories, the PLL and the slice
+# blocks keep sign-off's, whose views are typical only), and VOLTS is the
+# supply at which the grid is solved and the drop is judged.
+set top_watts_file [setting TOP_WATTS ""]
+set slice_watts_file [setting SLICE_WATTS ""]
+set volts_override [setting VOLTS ""]
 set_thread_count [setting THREADS 4]
 set failures 0
 set start [clock seconds]
@@ -41,6 +49,14 @@ proc finish {} {
 set inputs [list $top_db $slice_def $top_ir/VDDPLL.log]
 foreach net $nets {
   lappend inputs $top_ir/$net.tcl $slice_ir/$net.tcl
+}
+foreach file [list $top_watts_file $slice_watts_file] {
+  if {$file ne ""} {
+    lappend inputs $file
+  }
+}
+if {$volts_override ne "" && ![string is double -strict $volts_override]} {
+  fail "VOLTS $volts_override is not a number"
 }
 foreach file $inputs {
   if {![file readable $file]} {
@@ -245,6 +261,10 @@ foreach net $nets {
     fail "$top_ir/$net.tcl has no supply voltage"
     finish
   }
+  set ::signoff_volts $volts
+  if {$volts_override ne ""} {
+    set volts $volts_override
+  }
   set supply [expr {[[$block findNet $net] getSigType] eq "GROUND" ? 0.0 : $volts}]
   dict set volts_of $net [list $volts $supply]
 }
@@ -264,9 +284,16 @@ proc judge_pll {} {
     fail "VDDPLL: no drop figure in $::top_ir/VDDPLL.log"
     return
   }
+  set source "from the top's sign-off run ($::top_ir/VDDPLL.log)"
+  if {$::volts_override ne ""} {
+    # The PLL's power is the specification's estimate at every corner, so
+    # its current grows as the supply falls, and the drop's share with it.
+    set pct [expr {$pct * pow($::signoff_volts / $::volts_override, 2)}]
+    set source [format "scaled from the top's sign-off run (%s) by (%s V / %s V) squared, the PLL's power being one \
+      estimate at every corner" $::top_ir/VDDPLL.log $::signoff_volts $::volts_override]
+  }
   set verdict [expr {$pct <= $::limit_pct ? "PASS" : "FAIL"}]
-  puts [format "%s VDDPLL worst %.3f %% from the top's sign-off run (%s), limit %.2f %%" \
-          $verdict $pct $::top_ir/VDDPLL.log $::limit_pct]
+  puts [format "%s VDDPLL worst %.3f %% %s, limit %.2f %%" $verdict $pct $source $::limit_pct]
   if {$verdict eq "FAIL"} {
     incr ::failures
   }
@@ -288,7 +315,23 @@ set sources_of {}
 foreach net $nets {
   set top_lists [read_lists $top_ir/$net.tcl {watts ohms sources}]
   set slice_lists [read_lists $slice_ir/$net.tcl {watts}]
-  dict set watts_of $net [list [dict get $top_lists watts] [dict get $slice_lists watts]]
+  set top_list [dict get $top_lists watts]
+  set slice_list [dict get $slice_lists watts]
+  foreach {file name} [list $top_watts_file top_list $slice_watts_file slice_list] {
+    if {$file eq ""} continue
+    set own [dict get [read_lists $file {watts}] watts]
+    set replaced 0
+    foreach {instance power} $own {
+      if {![dict exists [set $name] $instance]} {
+        fail "$net: $file holds $instance, which sign-off's list does not"
+        continue
+      }
+      dict set $name $instance $power
+      incr replaced
+    }
+    puts "ir_flat: $net: $replaced instance powers from $file"
+  }
+  dict set watts_of $net [list $top_list $slice_list]
   dict set ohms_of $net [dict get $top_lists ohms]
   set sources [lsort -unique [dict get $top_lists sources]]
   if {$source_count > 0} {

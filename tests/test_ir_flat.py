@@ -94,3 +94,21 @@ def test_ir_flat_follows_a_change_of_the_top_grid(tmp_path):
     code, base = ir_flat(tmp_path / "base")
     code, thinned = ir_flat(tmp_path / "work", TOP_DB=str(thin / "7_route.odb"))
     assert worst(thinned, "VDD") > worst(base, "VDD") + 0.05, base + thinned
+
+
+@needs_router
+def test_ir_flat_fails_on_a_missing_corner_power_list(tmp_path):
+    code, output = ir_flat(tmp_path, TOP_WATTS=str(tmp_path / "none.tcl"), VOLTS="0.63")
+    assert code == 1, output
+    assert f"FAIL missing input {tmp_path / 'none.tcl'}" in output, output
+
+
+@pytest.mark.skipif(shutil.which("openroad") is None, reason="needs OpenROAD")
+def test_power_corner_fails_without_a_signoff_run(tmp_path):
+    environment = dict(os.environ, SIGNOFF_DIR=str(tmp_path / "none"), CORNER="slow", OUT=str(tmp_path / "w.tcl"))
+    result = subprocess.run(["openroad", "-no_init", "-exit", str(ROOT / "scripts" / "power_corner.tcl")],
+                            capture_output=True, text=True, cwd=ROOT, env=environment, timeout=300)
+    output = result.stdout + result.stderr
+    assert result.returncode == 1, output
+    assert "FAIL power_corner: missing input" in output, output
+    assert not (tmp_path / "w.tcl").exists()
