@@ -289,8 +289,8 @@ proc judge_pll {} {
     # The PLL's power is the specification's estimate at every corner, so
     # its current grows as the supply falls, and the drop's share with it.
     set pct [expr {$pct * pow($::signoff_volts / $::volts_override, 2)}]
-    set source [format "scaled from the top's sign-off run (%s) by (%s V / %s V) squared, the PLL's power being one \
-      estimate at every corner" $::top_ir/VDDPLL.log $::signoff_volts $::volts_override]
+    set source [format "scaled from the top's sign-off run (%s) by (%s V / %s V) squared, %s" \
+      $::top_ir/VDDPLL.log $::signoff_volts $::volts_override "the PLL's power being one estimate at every corner"]
   }
   set verdict [expr {$pct <= $::limit_pct ? "PASS" : "FAIL"}]
   puts [format "%s VDDPLL worst %.3f %% %s, limit %.2f %%" $verdict $pct $source $::limit_pct]

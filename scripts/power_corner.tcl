@@ -2,10 +2,11 @@
 #
 # Reads, as data, what a level's sign-off run holds: the final layout, the
 # extracted parasitics of the corner, the port loads and the workload's
-# activity on every pin, and the memories' and blocks' power views (the kit
-# gives the memories typical views only, so their power is the typical
-# one). The standard cells take the corner's Liberty. Writes the power of
-# every leaf instance with Liberty (fill, decap and taps have none), in watts, as a Tcl list of name and value pairs
+# activity on every pin, and the memories' and blocks' power views, which
+# load their pins. The standard cells take the corner's Liberty. Writes the
+# power of every standard cell (fill, decap and taps have no Liberty; the
+# memories, the PLL and the slice blocks keep sign-off's figures, their
+# views being typical only or their power a set estimate), in watts, as a Tcl list of name and value pairs
 # (set ::so::watts [list ...]), which scripts/ir_flat.tcl reads in place of
 # sign-off's typical figures, and a summary line. Inputs:
 #   SIGNOFF_DIR  a level's sign-off run
@@ -73,6 +74,9 @@ foreach inst [sta::network_leaf_instances] {
     }
     continue
   }
+  # Memories, the PLL and hardened blocks keep sign-off's figures: their
+  # views are typical only, or their power is a set estimate.
+  if {![string match *_ASAP7_75t_* [get_property $inst ref_name]]} continue
   set power [lindex [sta::instance_power $inst $scene] end]
   lappend pairs $name $power
   set total [expr {$total + $power}]
