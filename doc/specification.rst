@@ -619,7 +619,11 @@ slice's SDC of both modes follow it (``make budgets-sdc``), and ``doc/budgets.rs
 
 The top stands a buffer of its own beside every slice pin that switches: a BUFx12f drives each input, and each
 output drives a BUFx6f that drives the top's wire. So the slice sees the drive and the load of its budgets however
-long the top's wire is, and each side of the boundary pays about 20 ps for it.
+long the top's wire is, and each side of the boundary pays about 20 ps for it. The buffers are placed before the
+spine's cells, at sites fixed by rule: the slices are taken in order of index and each slice's pins in order of name,
+and each buffer takes the free site nearest its pin that no fixed cell, blockage or earlier buffer covers. A change
+to the spine's logic or placement therefore moves no pin buffer. They are wired to their pins after the top's
+electrical repair, so that the repair still buffers the long wires to the slice pins' own slew limits.
 
 - Alignment. The slice's mean clock arrival may lie up to 40 ps (C) either side of the top's mean; the copies were
   measured at -6.8 to +19.0 ps.
