@@ -38,3 +38,6 @@ pin-buffers-eco-miss,evora_apg,eco,6.4,0.0,-13.3,,0,2839.4,,make route-top (work
 fail-leaf-no-delay,evora_apg,gds,24.2,0.0,14.3,,0,2840.8,,make route-top (work tree; the fail link's output registers on their own leaf without delay; flat pclk skew 172.3 ps at SS fails make clock-flat; runs/budgets.rst)
 clean-75f9189,apg_slice,gds,21.8,0.0,14.3,,0,2133.1,63.2,make signoff SIGNOFF_FLAGS=--record (clean checkout of 75f9189; budgets derived again)
 clean-75f9189,evora_apg,gds,20.4,0.0,13.0,,0,2798.4,,make signoff SIGNOFF_FLAGS=--record (clean checkout of 75f9189; buffers beside the slice pins; figures of build/top/8_eco.rpt)
+tree-50ps-hold-missed,apg_slice,gds,19.7,0.0,8.8,,0,2042.4,62.4,make route-slice (work tree; tree leaves at 50 ps of clock slew; hold padded only where it misses; repair on the extracted routes; rst_n min 20 ps; runs/slice-area.rst)
+clean-c3cf3c2,apg_slice,gds,17.9,0.0,8.2,,0,2038.6,62.3,make signoff SIGNOFF_FLAGS=--record (clean checkout of c3cf3c2; the slice's area fixes; runs/slice-area.rst)
+clean-c3cf3c2,evora_apg,gds,15.2,0.0,10.0,,0,2792.6,,make signoff SIGNOFF_FLAGS=--record (clean checkout of c3cf3c2; pin buffers at sites fixed by rule; figures of build/top/8_eco.rpt)
