@@ -69,18 +69,22 @@ never joined to VDD, and the chip must not join them either. The PLL draws 6 mW 
 
 The static IR limit of 2% (12.6 mV at 0.63 V) counts from the bump to a cell's supply pins and is shared out between
 the levels: 0.6% inside the slice, from its M6 pins to its cells, and 1.4% at the top, from the bumps to the slices'
-pins. The slice's own sign-off run measures VDD 0.551% and VSS 0.549% (at most 0.6%) (``signoff run signoff/apg_slice.toml``,
+pins. The slice's own sign-off run measures VDD 0.56% and VSS 0.54% (at most 0.6%) (``signoff run signoff/apg_slice.toml``,
 ``build/signoff/apg_slice``).
 
 The top's grid is sized in the specification's Power section. Over the slice array, M7 straps stand every 5.4 um
 a net, each over a segment of a slice's M6 supply pins of its own net, and M8 straps 1.6 um wide every 5.4 um a net;
 M9 carries the bump rows (10 um + n x 20 um). The bump feed points that sign-off uses are
 ``signoff/evora_apg.power.toml``, written by the grid stage (``make top-power-sources``). In the whole runs of
-commit 75f9189 the top's own drop, bumps to the slices' pins, is VDD 0.911%, VSS 0.698% and VDDPLL 0.517% (at most 1.4%) (sign-off's ``ir``, which puts each
-slice's load in at the middle of each of its M6 pin segments), and the drop as the cells see it, over both levels
-with the slices' own cells as the load (``make ir-flat``), is VDD 1.736%, VSS 1.629% and VDDPLL 0.520% (at most 2%). Both solve at the typical corner's 0.7 V with
-the power of sign-off's workload; at 0.63 V the same load draws about 11% more current, and the drop in percent of
-the supply reads about 23% higher.
+commit c3cf3c2 the top's own drop, bumps to the slices' pins, is VDD 0.82%, VSS 0.75% and VDDPLL 0.52% (at most 1.4%)
+(sign-off's ``ir``, which puts each slice's load in at the middle of each of its M6 pin segments), and the drop as
+the cells see it, over both levels with the slices' own cells as the load (``make ir-flat``), is VDD 1.735%, VSS
+1.629% and VDDPLL 0.520% (at most 2%). Both solve at the typical corner's 0.7 V with the power of sign-off's
+workload. At the slow corner (``make ir-flat-ss``: the standard cells' power from the slow Liberty with the same
+workload, the memories at their estimates, solved at 0.63 V) the flat drop is VDD 2.139% and VSS 2.009%, over the
+2% limit, and VDDPLL 0.642%. The worst cells are the delay lines' register files beside the die's long edges; this
+miss is open (``signoff/pending``), and a chip that uses the block at the slow corner must add bumps over the slices
+or take the register files' supply from more straps.
 
 Clocks
 ------
@@ -128,9 +132,12 @@ outputs' setup slack and the ``dq_in`` hold slack, longer by the least of the ou
 setup slack, read with the derates and uncertainties of sign-off's constraints; no window starts below 0.
 The figures are from ``make clock-flat`` (``build/checks/clock_flat_func_ss.log`` and
 ``clock_flat_func_ff.log``, lines "PHY row at" and "fail-memory block at"), flat over both levels' extracted
-layouts, on the layouts that ``make signoff`` builds from commit 75f9189. The top's mean as the constraints read it
-was 486.0 ps at SS and 302.7 ps at FF after the PLL output; arrivals are without derates. The fail-memory block's
+layouts, on the layouts that ``make signoff`` builds from commit c3cf3c2. The top's mean as the constraints read it
+was 477.3 ps at SS and 297.7 ps at FF after the PLL output; arrivals are without derates. The fail-memory block's
 row is read the same way from the fail link's ports (``fail_valid`` and ``fail_data`` out, ``fail_ready`` in).
+The table is written by ``scripts/clock_table.py`` from those two logs.
+
+.. forwarded-clock-table
 
 .. list-table::
    :header-rows: 1
@@ -143,74 +150,75 @@ row is read the same way from the fail link's ports (``fail_valid`` and ``fail_d
      - window at FF
    * - PHY row of slice 0
      - ``phy_n0_clk``
-     - 73.2 ps
-     - 0 to 163.9 ps
-     - 52.6 ps
-     - 0 to 80.5 ps
+     - 63.6 ps
+     - 0 to 198.2 ps
+     - 47.1 ps
+     - 0 to 101.9 ps
    * - PHY row of slice 1
      - ``phy_s0_clk``
-     - 73.5 ps
-     - 0 to 163.9 ps
-     - 53.0 ps
-     - 0 to 80.5 ps
+     - 63.5 ps
+     - 0 to 197.4 ps
+     - 47.0 ps
+     - 0 to 109.6 ps
    * - PHY row of slice 2
      - ``phy_n1_clk``
-     - 73.8 ps
-     - 0 to 164.5 ps
-     - 53.0 ps
-     - 0 to 80.6 ps
+     - 63.9 ps
+     - 0 to 198.3 ps
+     - 47.2 ps
+     - 0 to 99.1 ps
    * - PHY row of slice 3
      - ``phy_s1_clk``
-     - 73.6 ps
-     - 0 to 164.5 ps
-     - 52.8 ps
-     - 0 to 80.5 ps
+     - 63.7 ps
+     - 0 to 198.3 ps
+     - 47.0 ps
+     - 0 to 99.1 ps
    * - PHY row of slice 4
      - ``phy_n2_clk``
-     - 48.9 ps
-     - 0 to 135.7 ps
-     - 30.4 ps
-     - 0 to 79.0 ps
+     - 40.7 ps
+     - 0 to 144.0 ps
+     - 26.1 ps
+     - 0 to 93.4 ps
    * - PHY row of slice 5
      - ``phy_s2_clk``
-     - 48.7 ps
-     - 0 to 136.8 ps
-     - 30.1 ps
-     - 0 to 78.9 ps
+     - 40.3 ps
+     - 0 to 139.8 ps
+     - 25.7 ps
+     - 0 to 93.3 ps
    * - PHY row of slice 6
      - ``phy_n3_clk``
-     - 47.9 ps
-     - 0 to 135.8 ps
-     - 29.9 ps
-     - 0 to 79.0 ps
+     - 38.8 ps
+     - 0 to 136.7 ps
+     - 25.2 ps
+     - 0 to 93.3 ps
    * - PHY row of slice 7
      - ``phy_s3_clk``
-     - 47.6 ps
-     - 0 to 132.2 ps
-     - 29.6 ps
-     - 0 to 78.8 ps
+     - 38.2 ps
+     - 0 to 133.6 ps
+     - 24.6 ps
+     - 0 to 93.2 ps
    * - fail-memory block
      - ``pclk_out``
-     - 157.9 ps
-     - 89.6 to 174.7 ps
-     - 98.2 ps
-     - 62.1 to 146.3 ps
+     - 146.8 ps
+     - 82.7 to 161.6 ps
+     - 92.3 ps
+     - 60.4 to 122.6 ps
 
-The windows are wide at SS (the PHY outputs keep 176.5 to 218.4 ps of setup slack and ``dq_in`` 84.6 to 90.9 ps)
-and narrower at FF, where hold binds: the PHY outputs keep 27.5 to 49.3 ps of hold slack and ``dq_in`` 50.7 to
-62.7 ps. A PHY row's network built to its SS figure out of the kit's cells comes out at about that figure / 1.6 at FF
-(the ratio of the top's mean, 486.0 / 302.7): about 46 ps for the western pairs against 52.6 to 53.0 ps asked,
-and about 30 ps for the eastern pairs against 29.6 to 30.4 ps, so within about 7 ps of the figure and well inside
-every FF window. The eastern pairs (slices 4 to 7) need about 25 ps less at SS and 23 ps less at FF, since their
+
+The windows are wide at SS (the PHY outputs keep 125.5 to 181.3 ps of setup slack and ``dq_in`` 95.3 to 134.6 ps)
+and narrower at FF, where hold binds: the PHY outputs keep 51.9 to 68.6 ps of hold slack and ``dq_in`` 47.7 to
+50.7 ps. A PHY row's network built to its SS figure out of the kit's cells comes out at about that figure / 1.6 at FF
+(the ratio of the top's mean, 477.3 / 297.7): about 40 ps for the western pairs against 47.0 to 47.2 ps asked,
+and about 25 ps for the eastern pairs against 24.6 to 26.1 ps, so within about 7 ps of the figure and well inside
+every FF window. The eastern pairs (slices 4 to 7) need about 24 ps less at SS and 22 ps less at FF, since their
 slices sit behind the longer east branch of the top's trunk, so their forwarded clocks leave later. Each forwarded
-clock reaches its port 73.2 to 73.4 ps (SS) and 48.6 to 48.7 ps (FF) before its own slice's mean: the slice's buffer
+clock reaches its port 62.4 to 62.7 ps (SS) and 42.7 to 42.8 ps (FF) before its own slice's mean: the slice's buffer
 on its clock root, the wire across the slice and the top's port buffer.
 
-The fail-memory block's window is the narrowest, because ``fail_ready`` keeps only 16.8 ps of setup slack at SS (the
-fail merge decides it in the same cycle as the slices' ``fail_valid``), so its network must add at least 89.6 ps and
-at most 174.7 ps behind ``pclk_out`` at SS, and 62.1 to 146.3 ps at FF. The project's own nominal mean over every
-register clock pin of the spine and the slices (497.5 ps at SS, 309.1 ps at FF in the same run) lies
-11.5 ps (SS) and 6.4 ps (FF) after the constraints' reading; a receiver built to it sits
+The fail-memory block's window is the narrowest, because ``fail_ready`` keeps only 14.8 ps of setup slack at SS (the
+fail merge decides it in the same cycle as the slices' ``fail_valid``), so its network must add at least 82.7 ps and
+at most 161.6 ps behind ``pclk_out`` at SS, and 60.4 to 122.6 ps at FF. The project's own nominal mean over every
+register clock pin of the spine and the slices (488.3 ps at SS, 303.8 ps at FF in the same run) lies
+11.0 ps (SS) and 6.1 ps (FF) after the constraints' reading; a receiver built to it sits
 that much later, inside every window above. The interface document lists each port's arrival.
 
 Port budgets at the top

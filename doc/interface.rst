@@ -280,7 +280,10 @@ the registers). The PHY row behind ``phy_<n|s><p>_clk`` receives the clock befor
 must add that much insertion behind the port with its own clock network, so that its registers clock at the mean and
 the 290 ps budgets hold as stated. The integration notes give each PHY row that insertion with its window (the range
 its network may take while every PHY port of its copy still meets setup and hold) at SS and at FF. ``pclk_out``
-arrives before the mean as well, and the fail-memory block's network adds the insertion given behind it.
+arrives before the mean as well, and the fail-memory block's network adds the insertion given behind it. The table
+is written by ``scripts/clock_table.py``.
+
+.. forwarded-clock-arrivals
 
 .. list-table::
    :header-rows: 1
@@ -295,83 +298,84 @@ arrives before the mean as well, and the fail-memory block's network adds the in
      - against its slice's mean at FF
    * - ``phy_n0_clk``
      - gen_slice[0]
-     - 412.8 ps
-     - -73.2 ps
-     - -73.2 ps
-     - 250.1 ps
-     - -52.6 ps
-     - -48.6 ps
+     - 413.7 ps
+     - -63.6 ps
+     - -62.6 ps
+     - 250.6 ps
+     - -47.1 ps
+     - -42.8 ps
    * - ``phy_s0_clk``
      - gen_slice[1]
-     - 412.5 ps
-     - -73.5 ps
-     - -73.3 ps
-     - 249.8 ps
-     - -52.9 ps
-     - -48.7 ps
+     - 413.9 ps
+     - -63.4 ps
+     - -62.6 ps
+     - 250.7 ps
+     - -47.0 ps
+     - -42.8 ps
    * - ``phy_n1_clk``
      - gen_slice[2]
-     - 412.2 ps
-     - -73.8 ps
-     - -73.3 ps
-     - 249.7 ps
-     - -53.0 ps
-     - -48.7 ps
+     - 413.4 ps
+     - -63.9 ps
+     - -62.6 ps
+     - 250.5 ps
+     - -47.2 ps
+     - -42.8 ps
    * - ``phy_s1_clk``
      - gen_slice[3]
-     - 412.4 ps
-     - -73.6 ps
-     - -73.4 ps
-     - 249.9 ps
-     - -52.8 ps
-     - -48.7 ps
+     - 413.6 ps
+     - -63.7 ps
+     - -62.7 ps
+     - 250.7 ps
+     - -47.0 ps
+     - -42.8 ps
    * - ``phy_n2_clk``
      - gen_slice[4]
-     - 437.1 ps
-     - -48.9 ps
-     - -73.3 ps
-     - 272.4 ps
-     - -30.3 ps
-     - -48.7 ps
+     - 436.6 ps
+     - -40.7 ps
+     - -62.6 ps
+     - 271.6 ps
+     - -26.1 ps
+     - -42.8 ps
    * - ``phy_s2_clk``
      - gen_slice[5]
-     - 437.3 ps
-     - -48.7 ps
-     - -73.3 ps
-     - 272.6 ps
-     - -30.1 ps
-     - -48.7 ps
+     - 437.0 ps
+     - -40.3 ps
+     - -62.7 ps
+     - 272.0 ps
+     - -25.7 ps
+     - -42.8 ps
    * - ``phy_n3_clk``
      - gen_slice[6]
-     - 438.0 ps
-     - -48.0 ps
-     - -73.2 ps
-     - 272.8 ps
-     - -29.9 ps
-     - -48.7 ps
+     - 438.6 ps
+     - -38.7 ps
+     - -62.4 ps
+     - 272.5 ps
+     - -25.2 ps
+     - -42.7 ps
    * - ``phy_s3_clk``
      - gen_slice[7]
-     - 438.4 ps
-     - -47.6 ps
-     - -73.3 ps
-     - 273.2 ps
-     - -29.5 ps
-     - -48.7 ps
+     - 439.1 ps
+     - -38.2 ps
+     - -62.5 ps
+     - 273.1 ps
+     - -24.6 ps
+     - -42.7 ps
    * - ``pclk_out``
      - (spine)
-     - 328.0 ps
-     - -158.0 ps
+     - 330.5 ps
+     - -146.8 ps
      - no slice
-     - 204.5 ps
-     - -98.2 ps
+     - 205.4 ps
+     - -92.3 ps
      - no slice
 
+
 Arrivals are rising-edge latencies from the PLL's CLKOUT pin without the on-chip-variation derates; the top's mean as
-the constraints read it is 486.0 ps at SS and 302.7 ps at FF. Each forwarded clock leaves its slice from the slice's
+the constraints read it is 477.3 ps at SS and 297.7 ps at FF. Each forwarded clock leaves its slice from the slice's
 clock root, ahead of the slice's tree: the slice's own buffer beside its pclk pin, the wire across the slice and the
 top's port buffer. The eastern pairs are later because the trunk's east branch is longer by the PLL's keep-out.
 The figures come from ``make clock-flat`` (``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``)
-on the layouts that ``make signoff`` builds from commit 75f9189.
+on the layouts that ``make signoff`` builds from commit c3cf3c2.
 
 AXI4-Lite map
 -------------

@@ -112,3 +112,16 @@ def test_clock_flat_reports_a_listed_skew_open_and_fails_a_listed_pass(tmp_path)
     assert "FAIL pclk global skew" not in output, output
     code, output = clock_flat(tmp_path / "met", SKEW_LIMIT_PS="1000", PENDING=str(case / "pending_skew"))
     assert code != 0 and "clock_flat_skew_ss is still listed: take the row off" in output, output
+
+
+def test_clock_table_fails_on_a_log_without_every_receiver(tmp_path):
+    log = tmp_path / "clock_flat_func_ss.log"
+    log.write_text("mean pclk arrival as the top's constraints read it at ss: 477.3 ps\n"
+                   "  phy_n0 PHY row at ss: insertion 63.6 ps, window 0.0 to 198.2 ps (registers ...)\n")
+    doc = tmp_path / "doc.rst"
+    doc.write_text(".. forwarded-clock-table\n")
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "clock_table.py"), str(log), str(log), str(doc),
+                             str(doc)], capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "has no line for phy_s0" in result.stderr, result.stderr
+    assert doc.read_text() == ".. forwarded-clock-table\n"
