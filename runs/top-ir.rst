@@ -111,3 +111,50 @@ windows) and two M3.A.1 markers of 18 x 24 nm in the spine's signal routing, whi
 rules that stock blocks break too and that are not judged, V7.M8.AUX.2 rose from 6,910 to 44,845 markers and
 V6.M7.AUX.2 from 4,056 to 8,536, with the number of M7/M8 crossings. Whether the M3.A.1 markers are judged, or are
 cut by the window edges, a whole drc run has to tell.
+
+Slow corner (release 1.2)
+-------------------------
+
+Sign-off solves the grid at the typical corner's 0.7 V with its typical power. ``make ir-flat-ss`` solves the same flat
+grid at 0.63 V: each level's standard cells take the slow Liberty's power (0.63 V, 100 C) with the workload's
+activity and the slow parasitics of the level's sign-off run (``scripts/power_corner.tcl``, in OpenROAD, which reads
+sign-off's databases), and the memories, the PLL and the slice blocks keep sign-off's figures, which are the
+specification's estimates. On the layouts of c3cf3c2 (``make signoff`` from a clean checkout; the check run at
+fb054c6 on the same build):
+
+.. code-block:: text
+
+   power_corner: evora_apg at slow: 6.097 mW over 19262 instances, activity on 100.0% of 59219 pins
+   power_corner: apg_slice at slow: 3.206 mW over 15567 instances, activity on 100.0% of 61278 pins
+   FAIL VDD worst 2.139 % (13.48 mV) at gen_slice[4].u_slice/u_cmp.u_delay0.u_rf M1 (580.462, 226.878) um
+   FAIL VSS worst 2.009 % (12.66 mV) at gen_slice[7].u_slice/u_cmp.u_delay0.u_rf M1 (720.862, 13.920) um
+   PASS VDDPLL worst 0.642 % scaled from the top's sign-off run by (0.7 V / 0.63 V) squared
+
+The standard cells draw less at the slow corner (3.2 against 3.9 mW a slice), but the memories' estimates, which are
+most of the load (417.8 of 425.1 mW at the top), draw 11% more current at 0.63 V, and the drop is judged against a
+10% lower supply: 12.15 mV of 700 at the typical corner becomes 13.48 mV of 630. The worst cells are the same
+register files beside the die's long edges.
+
+Two changes to the top grid were tried on a copy of these layouts (the flat check at 0.7 V with the same sign-off
+power, in a work tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - top grid
+     - flat VDD at 0.7 V
+     - outcome
+   * - as released (M7 0.544 um, M8 1.6 um, M9 1.6 um)
+     - 1.735%
+     - 2.139% at 0.63 V
+   * - M8 and M9 at 2.0 um
+     - 1.593%
+     - about 1.96% at 0.63 V; but M8 wider than 1.0 um needs 1.0 um of spacing, and at the 5.4 um pitch a net 1.7
+       um is the widest that keeps it, so this grid is not legal
+   * - the same with M7 at 0.8 um
+     - not solved
+     - the top's ECO stage left 99 router violations (M7 carries the top's signals over the slices)
+
+The miss is listed in ``signoff/pending`` (``ir_flat_ss``). What is left to try: more bumps over the slices (the
+plan's 40 um pitch a rail is a first cut), or more M5 and M6 over the register files in the slice's own grid. The
+slice's and the top's own shares (0.6% and 1.4%) were not solved at the slow corner.
