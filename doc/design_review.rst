@@ -218,7 +218,7 @@ Review of the changes after the first full pass
      - medium
      - No change to the outline: the slices sit 16 rows from the die edge, and the top's rows are cut under each
        slice with a 2 um halo. The top's buffers beside the slice pins (commit efa37ab) stand on the top's own rows
-       outside that halo, on sites the place stage picks and the legalizer keeps; no cell of the top stands on a
+       outside that halo, on sites fixed by rule before the spine is placed; no cell of the top stands on a
        slice row.
      - Top sign-off lvs (shorts) in the whole run of commit 75f9189: 7 of 7 items pass, 0 shorts and 0 of 21,810 nets open; drc 3 of 3 items, 0 markers of 258 rules.
    * - A5
@@ -233,4 +233,56 @@ Review of the changes after the first full pass
        (``tests/test_release_assertion.py``). Scan shift of the final top netlist with the eight slice netlists
        (``make scan-sim-top``, in CI and in ``make signoff``): 36 chains, 19,090 bits with 0 errors, and 0 of 64 PHY control and output-enable ports left their idle level over 2,361 samples each; on the netlist of the RTL before the
        clamp it failed with 64 of 64 ports leaving their idle level (``runs/phy-clock.rst``).
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The flat IR figure was solved at the typical corner's 0.7 V only, and the 2.1% quoted for 0.63 V was an
+       extrapolation at constant power, with no run behind it.
+     - high
+     - ``make ir-flat-ss`` solves the same flat grid at the slow corner: the standard cells' power from the slow
+       Liberty (0.63 V, 100 C) with the workload's activity and the slow parasitics of each level's sign-off run
+       (``scripts/power_corner.tcl``), the memories and the PLL at the specification's estimates, judged at
+       0.63 V. It is one of the own checks. The miss it finds is listed in ``signoff/pending`` (``ir_flat_ss``);
+       two grid changes were tried and did not serve (M8 at 2.0 um breaks its spacing rule at the 5.4 um pitch,
+       M7 at 0.8 um left router violations), so it stays open.
+     - ``make ir-flat-ss`` on the layouts of c3cf3c2 (run of ``make signoff`` from a clean checkout, check run at
+       fb054c6): VDD 2.139% and VSS 2.009% (FAIL, limit 2%), VDDPLL 0.642%; the same layouts at 0.7 V read VDD
+       1.735% and VSS 1.629% (``make ir-flat``). ``tests/test_ir_flat.py`` sees both new inputs fail when missing.
+   * - R2
+     - The top's figures moved by up to 40 ps from one top layout to the next, because the place stage put each
+       buffer beside a slice pin on whatever site the spine's cells had left free.
+     - medium
+     - The buffers are placed before global placement, at sites fixed by rule (slices by index, pins by name, the
+       free site nearest each pin that no fixed cell, blockage or earlier buffer covers), and wired after the
+       top's electrical repair.
+     - A top laid out with another grid script (M7, M8 and M9 widened, a trial of R1) moved 12,439 of the 13,552
+       spine cells that both layouts share and none of the 2,352 pin buffers. ``make budgets`` passes on all eight
+       copies in both modes at SS and FF on the layouts of c3cf3c2 (least margin 0.8 ps, an input's slew).
+   * - R3
+     - The README opened with a picture of 5,000 x 1,195 pixels (1.35 MB).
+     - low
+     - ``make picture-top`` also writes a picture 1,000 pixels wide, which the README shows; the full-size
+       pictures stay in ``doc/images`` for the documents.
+     - ``doc/images/evora_apg_small.png``.
+   * - R4
+     - The README said that ``make signoff`` ends with an error while the utilization misses, but a listed miss
+       prints 'open' and passes, so the clean-checkout run of c6a28ce ended with exit 0.
+     - low
+     - The README states what the exit status means: 0 when no step failed, with sign-off's verdicts PASS or
+       OPEN and every own check passing or reporting a miss listed in ``signoff/pending`` as open. A listed
+       miss whose check fails outright (``make ir-flat-ss``) still makes it fail.
+     - The clean-checkout ``make signoff`` of c3cf3c2 ended with exit 2 because ``ir-flat-ss`` failed (in that run
+       on the PLL's entry, which the script then still replaced; fixed at f50f61e). On the same build at fb054c6
+       it fails on the drop itself, as listed.
 

@@ -18,7 +18,7 @@ Records by class
 
    * - class
      - record
-   * - IR drop (the top's grid, the slices' pin pattern, the flat check's response to the grid)
+   * - IR drop (the top's grid, the slices' pin pattern, the flat check's response to the grid; the slow corner)
      - ``top-ir.rst``
    * - DRC (rule M4.W.3 in the slice copies; the top's M3.A.1 window markers)
      - ``slice-m4-pads.rst``, ``top-drc-m3.rst``
@@ -28,6 +28,8 @@ Records by class
      - ``phy-clock.rst``, ``top-clock-skew.rst``
    * - partition budgets
      - ``budgets.rst``
+   * - area (the slice's standard cells by class at each stage, and the fixes that brought it to 62.3%)
+     - ``slice-area.rst`` (tables written by ``make area-slice``)
    * - function (the top's surviving mutants)
      - ``top-mutants.rst``
    * - flat timing across both levels

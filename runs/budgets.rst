@@ -228,3 +228,20 @@ Not checked, or weak:
   merge registers on ``tclk``.
 - Each new top layout moved the figures by up to 40 ps (``cfg_*`` inputs read 475.5, 496.4, 502.5 and 463.8 ps on
   four layouts), so the thinner margins above may not survive a change to the top.
+
+Layouts of c3cf3c2 (release 1.2)
+--------------------------------
+
+The top's buffers beside the slice pins now stand at sites fixed by rule before global placement (slices by index,
+pins by name, the free site nearest each pin), and are wired after the top's electrical repair. A first version wired
+them before that repair too; the repair then saw only the BUFx12f's input at the end of each long wire, no longer the
+slice pin's own slew limit, and five ``cfg_wdata`` inputs met edges of 152 to 162 ps at the buffer's input, beyond the
+0 to 150 ps that the slice alone's sweep covers (``make budgets``, FAIL at SS in functional mode). A scan output whose
+port lies at the west edge lost its buffer in that version, and three copies' ``scan_out`` loads read 10.1 to 10.6 fF
+against 10. Both are mended in the version that was built.
+
+On the clean-checkout ``make signoff`` of c3cf3c2, ``make budgets`` passes on all eight copies in both modes at SS and
+FF; the least margin is 0.8 ps (slew at ``cfg_wdata[17]`` of copy 3 at FF), and the slices' means lie within 13.2 ps
+(SS) and 11.9 ps (FF) of the top's. At FF, 12 input pins over the eight copies see a slower edge than the budget's
+BUFx4 gives the slice alone from an ideal edge, and are held to the BUFx4 fed by their own edge, as before.
+``doc/budgets.rst`` has every row with its margin (``make budgets-table`` on that build).

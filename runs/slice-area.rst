@@ -35,7 +35,7 @@ Run: ``make route-slice`` from a clean checkout of c6a28ce (8 threads), then ``s
    enable muxes                   29.6            29.6            29.6            29.6            29.6
    counter feedback               24.7            24.7            24.7            24.7            24.7
    reset gates                    60.5            60.5            60.5            60.5            60.5
-   logic, eight units            762.6           762.6           762.6           762.6           762.6
+   logic, by unit (below)        742.6           742.6           742.6           742.6           742.6
    port buffers                    0.0             0.0            22.0            21.5            21.2
    repair: load_slew               0.0             0.0             1.2             1.1             1.1
    repair: rebuffer                0.0             0.0            93.4            93.0            98.6
@@ -164,7 +164,7 @@ the clean-checkout ``make signoff`` that README names). Area in um2:
    enable muxes                   29.6            29.6            29.6            29.6            29.6
    counter feedback               24.7            24.7            24.7            24.7            24.7
    reset gates                    60.5            60.5            60.5            60.5            60.5
-   logic, eight units            762.6           762.6           762.6           762.6           762.6
+   logic, by unit (below)        742.6           742.6           742.6           742.6           742.6
    port buffers                    0.0             0.0            22.0            21.9            21.8
    repair: load_slew               0.0             0.0             1.2             1.1             1.0
    repair: rebuffer                0.0             0.0            93.4            92.8            84.4
