@@ -157,7 +157,7 @@ proc write_slews {channel figures} {
 
 # a stronger buffer for a delay cell or buffer that drives a pin over the target; none for other cells
 proc eco_stronger {master} {
-  set ladder {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+  set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
   if {![regexp {^(HB[1-4]xp67|BUFx\w+)_ASAP7_75t_(\w+)$} $master -> base tag]} {
     return ""
   }
