@@ -99,14 +99,19 @@ because CI builds neither (`tests/test_handoff.py`, four tests of `tests/test_ir
 
 | level | command | verdict |
 |---|---|---|
-| `apg_slice` | `signoff run signoff/apg_slice.toml --release -j 4 --out build/signoff/apg_slice_release` (REL_SLICE_MIN minutes) | REL_SLICE_VERDICT |
-| `evora_apg` | `signoff run signoff/evora_apg.toml --release -j 12 --out build/signoff/evora_apg_release` (REL_TOP_MIN minutes) | REL_TOP_VERDICT |
+| `apg_slice` | `signoff run signoff/apg_slice.toml --release -j 4 --out build/signoff/apg_slice_release` (16 minutes) | SIGNOFF PASS, 29 checks passed, the record among them |
+| `evora_apg` | `signoff run signoff/evora_apg.toml --release -j 12 --out build/signoff/evora_apg_release` (59 minutes) | SIGNOFF PASS, 31 checks passed, the record and levels among them |
 
 The release is signed off at both levels by the sign-off command, the slice meets its utilization, and the
 partition budgets hold across the eight copies. One target that the command does not judge is missed, and the
 release goes ahead with it open: the flat static IR at the slow corner (see Targets and `signoff/pending`). The
-commits between fb054c6 and the release change documents, records, the slow-corner IR check's message and its tests
-only.
+commits between fb054c6 and the release change documents and records, add the generator of the forwarded clocks'
+tables (`scripts/clock_table.py`) with its test, and widen the top ECO stage's slew ladder with its test case
+(`flow/top/eco.tcl`, `tests/cases/eco/tight_gap.sdc`). The released layouts' ECO stage finds nothing to repair, so
+the ladder does not touch them: a clean-checkout build at f8d3f53 gave the same `build/top/8_eco.def`, byte for
+byte. `make handoff` on the record build at fb054c6 writes 24 views, and its read-back finds 2 LEF and 9 Liberty
+views in agreement; on that build `tests/test_ir_flat.py` and `tests/test_handoff.py` pass (10 tests), and
+`tests/test_top_eco.py` passes (7 tests) with the ECO change.
 
 Before and after this release (the slice's area record `runs/slice-area.rst` has the account by class):
 
