@@ -89,7 +89,9 @@ mean that every target is met; the verdict lines and the 'open' lines say which 
 fails outright still fails the target: the clean-checkout run of c3cf3c2 ended with exit 2 on `ir-flat-ss`.
 
 In `make ci` the tests that need the hand-off views or both levels' sign-off IR runs skip, each with its reason,
-because CI builds neither (`tests/test_handoff.py`, four tests of `tests/test_ir_flat.py`).
+because CI builds neither (`tests/test_handoff.py`, four tests of `tests/test_ir_flat.py`). A clean checkout of f8d3f53 passed
+`.ci/run` in 59 minutes (122 tests passed, 5 skipped as above, 22 of 22 bench runs, the top's scan shift
+simulation); the commits after it change the README and the sign-off excerpts only.
 
 ## Release
 
