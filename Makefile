@@ -76,7 +76,7 @@ signoff-top: route-top top-gds
 
 # Every own check runs even when one before it fails; the target fails if any did.
 OWN_CHECKS := checks-slice scan-sim-slice equiv-slice reset-sim-slice equiv-top reset-sim-top channels-top vt-top \
-  clock-flat ir-flat ir-flat-ss budgets scan-sim-top
+  clock-flat ir-flat ir-flat-ss load-table-check budgets scan-sim-top
 own-checks:
 	@status=0; for step in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "make own-checks: $$step failed"; status=1; }; done; exit $$status
@@ -84,5 +84,14 @@ own-checks:
 signoff:
 	@status=0; for step in signoff-slice signoff-top own-checks; do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; done; exit $$status
+
+# the memory and PLL load table of the specification, from both levels' sign-off runs;
+# load-table-check fails if the specification's table differs from the runs'
+.PHONY: load-table load-table-check
+load-table:
+	python3 scripts/macro_load_table.py $(SIGNOFF_OUT)/apg_slice $(SIGNOFF_OUT)/evora_apg
+
+load-table-check:
+	python3 scripts/macro_load_table.py --check $(SIGNOFF_OUT)/apg_slice $(SIGNOFF_OUT)/evora_apg
 
 clean: clean-slice clean-top

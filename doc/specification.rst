@@ -674,6 +674,76 @@ slices' pins); the flat analysis with the slices' own cells (``make ir-flat``) i
 2% as well. SRAM power for the analysis is 5 mW for each 256x128, 3 mW for the 256x64 and 1.5 mW for each 32x46;
 the PLL takes 6 mW on VDDPLL.
 
+Memory and PLL loads
+~~~~~~~~~~~~~~~~~~~~
+
+The kit's memory views carry one placeholder internal energy on every clock pin edge, whatever the memory's size, so
+their own power says little about the memory. At 1.2 GHz a 32x46 register file, which has two clock pins, draws about
+6.6 mW from its view, more than a 256x128. Sign-off adds the specification's estimate (the limits'
+``power.macro_mw``, the figures above) to each view's own figure, and its IR analysis loads every memory and the PLL
+with the sum. The table gives the three figures at the typical corner for the sign-off runs of the layouts of commit
+c3cf3c2 (build/signoff/apg_slice, build/signoff/evora_apg). The script that writes it checks that every instance's
+load in sign-off's IR is its view's figure plus the estimate, and fails by name on a memory without an estimate.
+
+.. macro-load-table
+
+This table is written by ``scripts/macro_load_table.py`` (``make load-table``) from the sign-off runs
+build/signoff/apg_slice and build/signoff/evora_apg and both levels' limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - a slice
+     - in all
+     - supply
+     - view's own figure
+     - estimate sign-off adds
+     - sum in sign-off's IR
+     - specification's load for IR analysis
+   * - ``fakeram_256x128``
+     - 3
+     - 24
+     - VDD
+     - 3.354 to 3.359 mW
+     - 5 mW
+     - 8.354 to 8.359 mW
+     - 5 mW
+   * - ``fakeram_256x64``
+     - 1
+     - 8
+     - VDD
+     - 3.357 mW
+     - 3 mW
+     - 6.357 mW
+     - 3 mW
+   * - ``fakeregfile_32x46``
+     - 2
+     - 16
+     - VDD
+     - 6.580 to 6.583 mW
+     - 1.5 mW
+     - 8.080 to 8.083 mW
+     - 1.5 mW
+   * - ``apg_pll``
+     - 0
+     - 1
+     - VDDPLL
+     - 0.00073 mW
+     - 6 mW
+     - 6.001 mW
+     - 6 mW
+
+.. macro-load-table-end
+
+Sign-off's own ``ir`` item solves at 0.7 V at both levels with the typical power (the standard cells with the
+workload's activity) and each memory at its view's figure plus the estimate, which is above the specification's load
+at every memory; it stays as configured. ``make ir-flat`` (0.7 V, standard cells at sign-off's typical
+figures) and ``make ir-flat-ss`` (0.63 V, standard cells from the slow Liberty with the workload's activity) put
+exactly the specification's estimate on each memory (5, 3 and 1.5 mW) and 6 mW on the PLL's VDDPLL, each current
+taken at the voltage solved. Beside that figure they report the drop with sign-off's load (view plus estimate) as a
+bound, which is not judged.
+
 Grid sizing
 ~~~~~~~~~~~
 
@@ -732,8 +802,9 @@ The slice's pins are therefore cut into segments (``flow/slice/pdn.tcl``): each 
 3.9 um + n x 5.4 um from the slice's west edge, VSS at 1.2 um + n x 5.4 um; the slices stand 26 pitches apart, so one
 phase serves all). A cut is made only where both sides keep a via to a core M5 strap, so over an SRAM a pin stays
 whole; that gives 450 segments a slice. The same phase puts a strap of each net across each delay-line register
-file (6.1 um wide, 8.1 mW each in sign-off, 12.9 mA), the densest load in the slice. The slice's own drop is unchanged by the cuts
-(0.57% VDD, 0.56% VSS). ``flow/top/pdn.tcl`` checks that every segment is crossed by an M7 strap of its net.
+file (6.1 um wide), the densest load in the slice. Sign-off's load on each is 8.1 mW (12.9 mA), its view's 6.6 mW
+plus the 1.5 mW estimate. The slice's own drop is unchanged by the cuts (0.57% VDD, 0.56% VSS).
+``flow/top/pdn.tcl`` checks that every segment is crossed by an M7 strap of its net.
 
 The PLL's three VDDPLL and three VSS pins are M8 stripes 39 um long with its load at their middles. Its VDDPLL bump's
 nearest strip is 3.3 um from there, its VSS bump's 3.9 um (M8 1.6 um wide: 0.25 ohm/um), so each of the three

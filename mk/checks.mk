@@ -39,7 +39,12 @@ clock-flat:
 	@status=0; for corner in ss ff; do $(MAKE) --no-print-directory clock-flat-$$corner || status=1; done; exit $$status
 
 # Static IR drop as the cells see it: the top's grid with every slice copy's
-# cells and grid in one flat analysis, against the specification's 2%
+# cells and grid in one flat analysis, against the specification's 2%, with
+# exactly the specification's estimate on each memory and the PLL's 6 mW on
+# VDDPLL (the limits' power.macro_mw); beside it, not judged, the bound with
+# sign-off's load (view plus estimate), and the worst points' split into the
+# top's part (bumps to the slices' pins) and the slice's (pins to the cell).
+# Lines: PASS or FAIL (judged), BOUND (not judged), SPLIT (reported).
 IR_FLAT_TOP_IR ?= build/signoff/evora_apg/ir
 IR_FLAT_SLICE_IR ?= build/signoff/apg_slice/ir
 
@@ -49,14 +54,14 @@ ir-flat: $(TOP_BUILD)/8_eco.odb $(SLICE_BUILD)/final.def
 	@env TOP_DB=$(TOP_BUILD)/8_eco.odb SLICE_DEF=$(SLICE_BUILD)/final.def TOP_IR=$(IR_FLAT_TOP_IR) \
 	  SLICE_IR=$(IR_FLAT_SLICE_IR) WORK_DIR=$(CHECKS_BUILD)/ir_flat THREADS=$(CHECKS_THREADS) \
 	  /usr/bin/time -v $(LAYOUT_TOOL) -exit scripts/ir_flat.tcl > $(CHECKS_BUILD)/ir_flat.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|ir_flat)|Elapsed|Maximum resident' $(CHECKS_BUILD)/ir_flat.log; exit $$status
+	  grep -E '^(PASS|FAIL|BOUND|SPLIT|ir_flat)|Elapsed|Maximum resident' $(CHECKS_BUILD)/ir_flat.log; exit $$status
 
 # The same flat analysis at the slow corner: the standard cells' power from
 # the slow corner's Liberty (0.63 V, 100 C) with the workload's activity and
 # the slow corner's parasitics, read from each level's sign-off run
 # (scripts/power_corner.tcl, in OpenROAD, which reads sign-off's databases),
-# and the grid solved and judged at 0.63 V. The memories, the PLL and the
-# slices' blocks keep sign-off's powers, whose views are typical only.
+# and the grid solved and judged at 0.63 V (VDDPLL too). The memories and the
+# PLL take the specification's estimates, as at 0.7 V.
 IR_FLAT_SS_VOLTS := 0.63
 IR_FLAT_TOP_RUN = $(patsubst %/ir,%,$(IR_FLAT_TOP_IR))
 IR_FLAT_SLICE_RUN = $(patsubst %/ir,%,$(IR_FLAT_SLICE_IR))
@@ -76,7 +81,7 @@ ir-flat-ss: $(TOP_BUILD)/8_eco.odb $(SLICE_BUILD)/final.def
 	  TOP_WATTS=$(CHECKS_BUILD)/ir_flat_ss/top_watts.tcl SLICE_WATTS=$(CHECKS_BUILD)/ir_flat_ss/slice_watts.tcl \
 	  VOLTS=$(IR_FLAT_SS_VOLTS) \
 	  /usr/bin/time -v $(LAYOUT_TOOL) -exit scripts/ir_flat.tcl > $(CHECKS_BUILD)/ir_flat_ss.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|ir_flat)|Elapsed|Maximum resident' $(CHECKS_BUILD)/ir_flat_ss.log; exit $$status
+	  grep -E '^(PASS|FAIL|BOUND|SPLIT|ir_flat)|Elapsed|Maximum resident' $(CHECKS_BUILD)/ir_flat_ss.log; exit $$status
 
 # partition budgets
 # The slice's SDC of each mode against the budget table, then every slice

@@ -36,3 +36,6 @@ Records by class
      - ``flat-timing.rst`` (written by ``make flat-record``)
    * - sign-off
      - ``signoff.csv`` (figures recorded by ``signoff run --record``), ``signoff-excerpts.rst``
+   * - releases (the runs and sign-off verdicts of each release, the before-and-after figures, the state and
+       weaknesses at release)
+     - ``releases.rst``

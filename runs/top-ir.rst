@@ -118,8 +118,10 @@ Slow corner (release 1.2)
 Sign-off solves the grid at the typical corner's 0.7 V with its typical power. ``make ir-flat-ss`` solves the same flat
 grid at 0.63 V: each level's standard cells take the slow Liberty's power (0.63 V, 100 C) with the workload's
 activity and the slow parasitics of the level's sign-off run (``scripts/power_corner.tcl``, in OpenROAD, which reads
-sign-off's databases), and the memories, the PLL and the slice blocks keep sign-off's figures, which are the
-specification's estimates. On the layouts of c3cf3c2 (``make signoff`` from a clean checkout; the check run at
+sign-off's databases), and the memories, the PLL and the slice blocks keep sign-off's figures. (This record said
+here that those figures are the specification's estimates. They are not: sign-off's figure for a memory is its
+view's own power plus the estimate, 8.1 mW for a 32x46 against the specification's 1.5 mW; see the next section.)
+On the layouts of c3cf3c2 (``make signoff`` from a clean checkout; the check run at
 fb054c6 on the same build):
 
 .. code-block:: text
@@ -158,3 +160,95 @@ power, in a work tree):
 The miss is listed in ``signoff/pending`` (``ir_flat_ss``). What is left to try: more bumps over the slices (the
 plan's 40 um pitch a rail is a first cut), or more M5 and M6 over the register files in the slice's own grid. The
 slice's and the top's own shares (0.6% and 1.4%) were not solved at the slow corner.
+
+Slow corner with the specification's load (release 1.3)
+-------------------------------------------------------
+
+The kit's memory views carry one placeholder energy on every clock pin edge whatever the memory's size, and sign-off
+adds the limits' estimate to the view's own figure (Specification, Power: the table of memory and PLL loads). The
+check of release 1.2 took sign-off's figures, so each 32x46 register file, the worst point's cell, carried 8.1 mW
+where the specification gives 1.5 mW for the analysis (Requirements, Targets). ``make ir-flat`` and ``make
+ir-flat-ss`` now put exactly the specification's estimate on each memory instance (5, 3 and 1.5 mW) and the PLL's
+6 mW on VDDPLL, taken from the limits' ``power.macro_mw`` (a memory without one fails by name:
+``tests/cases/ir_flat/limits_no_regfile.toml``), with each current taken at the voltage solved; the standard cells
+keep their power (sign-off's typical figures at 0.7 V, the slow Liberty with the workload's activity at 0.63 V).
+VDDPLL is solved, at both voltages, in place of being read from sign-off's run and scaled. Each net is solved three
+times: with that load (judged); with the same load and the top's metal above the slices' M6 pins (V6 to V9, M7 to
+M9) at a millionth of an ohm, which leaves the drop from the pins to the cell, so that the worst point's drop splits
+into the top's part (bumps to the slice's pins) and the slice's part (pins to the cell); and with sign-off's load
+(view plus estimate), reported as a bound and not judged.
+
+On the layouts of c3cf3c2 (both levels' sign-off runs of the record build of release 1.2, and the slow-corner power
+lists that ``scripts/power_corner.tcl`` wrote from them), with ``scripts/ir_flat.tcl`` of this release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check and load
+     - VDD
+     - VSS
+     - VDDPLL
+   * - release 1.2, 0.63 V: sign-off's load (view plus estimate), VDDPLL scaled from sign-off's 0.7 V figure
+     - 2.139% (register file)
+     - 2.009% (register file)
+     - 0.642%
+   * - release 1.3, 0.63 V, judged: the specification's load (168 mW of memories on VDD, 174 mW with the PLL on VSS)
+     - 0.921% (spine clock buffer at the west end)
+     - 1.060% (the PLL)
+     - 1.141% (the PLL)
+   * - release 1.3, 0.63 V, bound: sign-off's load (381 mW on VDD, 387 mW on VSS), not judged
+     - 2.139%
+     - 2.009%
+     - 1.142%
+   * - release 1.3, 0.7 V, judged
+     - 0.918%
+     - 0.890%
+     - 0.925%
+   * - release 1.3, 0.7 V, bound, not judged
+     - 1.735%
+     - 1.629%
+     - 0.925%
+
+The bound repeats release 1.2's figures to the last digit, so the change is the load alone. With the
+specification's load the worst point leaves the register files: on VDD it is a clock buffer of the spine at the die's
+west end (x = 4.8 um), and on VSS the PLL, whose 6 mW returns there. The split at 0.63 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net, point
+     - bumps to the slice's pins (top's share 1.4%)
+     - pins to the cell (slice's share 0.6%)
+     - sum
+   * - VDD, worst point (spine, ``clkbuf_0__04414_``)
+     - 0.921% (on the top's grid alone)
+     - none
+     - 0.921%
+   * - VDD, worst point in the slices (``gen_slice[2].u_slice/sram_clkbuf2872``)
+     - 0.234%
+     - 0.641%
+     - 0.875%
+   * - VSS, worst point (spine, ``u_pll``)
+     - 1.060% (on the top's grid alone)
+     - none
+     - 1.060%
+   * - VSS, worst point in the slices (``gen_slice[5].u_slice/sram_clkbuf2872``)
+     - 0.202%
+     - 0.611%
+     - 0.813%
+   * - VDDPLL (``u_pll``, the top's grid alone)
+     - 1.141%
+     - none
+     - 1.141%
+
+Every judged figure is within 2%, so ``ir_flat_ss`` leaves ``signoff/pending``; the grid is unchanged, and metal
+was not added for the bound. At the slow corner the slice's part at its worst cell (0.641% on VDD, 0.611% on VSS)
+is above the slice's 0.6% share, which sign-off judges at 0.7 V with its own load (0.56% and 0.54%); the top's part
+there is far below its 1.4%, and the sum is within 2%. That is listed as a weakness, not a miss: the requirements
+judge the sum.
+
+The check's solver reads higher than sign-off's on the same layout and load: with the slices loaded at their pins as
+in the top's sign-off (``SLICE_LOAD=pins``, 0.7 V) it gives VDD 0.918% and VSS 0.890% where sign-off gives 0.82% and
+0.75%, and on VDDPLL 0.925% where sign-off gives 0.52% (OpenROAD 26Q2, which sign-off runs, gives 0.517% with the
+same script on sign-off's database; the check runs in the layout tool, whose database OpenROAD cannot read). The
+check's figures are therefore the higher of the two.

@@ -1,4 +1,18 @@
 # Static IR drop as the cells see it: the top's grid and every slice copy's cells and grid in one flat analysis
+#
+# Loads. The standard cells take sign-off's figures (typical power with the
+# workload's activity), or a corner's list from scripts/power_corner.tcl.
+# Every memory and the PLL take exactly the specification's estimate (the
+# limits' power.macro_mw: 5, 3 and 1.5 mW for the 256x128, 256x64 and 32x46,
+# 6 mW for the PLL), in place of sign-off's figure, which is the view's own
+# placeholder plus that estimate; a memory without an estimate fails by name.
+# Each current is the power over the supply solved (VOLTS). The check solves
+# each net three times: the judged load; the same load with the top's metal
+# above the slices' M6 pins (M7 to M9 and the vias V6 to V9) made ideal, which
+# leaves the drop from the pins to the cell and so splits the worst point's
+# drop into the top's part (bumps to the slice's pins) and the slice's (pins
+# to the cell); and sign-off's load (view plus estimate on every memory and
+# the PLL), reported as a bound and not judged.
 
 proc setting {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
@@ -10,16 +24,29 @@ set slice_def [file normalize [setting SLICE_DEF $project_dir/build/slice/final.
 set top_ir [file normalize [setting TOP_IR $project_dir/build/signoff/evora_apg/ir]]
 set slice_ir [file normalize [setting SLICE_IR $project_dir/build/signoff/apg_slice/ir]]
 set work_dir [file normalize [setting WORK_DIR $project_dir/build/checks/ir_flat]]
-set nets [setting NETS "VDD VSS"]
+set nets [setting NETS "VDD VSS VDDPLL"]
 set limit_pct [setting LIMIT_PCT 2.0]
 set source_count [setting SOURCE_COUNT 0]
 set judge_only [setting JUDGE_ONLY 0]
 set slice_load [setting SLICE_LOAD cells]
+# The specification's estimates of memory and PLL power (power.macro_mw)
+# and the levels' shares of the drop (limits.ir_drop_pct), from the limits.
+set slice_limits [file normalize [setting SLICE_LIMITS $project_dir/signoff/apg_slice.limits.toml]]
+set top_limits [file normalize [setting TOP_LIMITS $project_dir/signoff/evora_apg.limits.toml]]
+set estimate_files [list $slice_limits $top_limits]
+# LOAD_ONLY resolves every memory's load and stops (no sign-off run needed).
+set load_only [setting LOAD_ONLY 0]
+# The bound and the split solves can be left out (a quicker run); the judged
+# figure is the same either way.
+set bound_solve [setting BOUND 1]
+set split_solve [setting SPLIT 1]
+# The top's metal above the slices' pins, made ideal for the split.
+set top_layers {V6 M7 V7 M8 V8 M9 V9 Pad}
 # Another corner: TOP_WATTS and SLICE_WATTS name instance power lists of
 # scripts/power_corner.tcl, which replace sign-off's typical figures for the
-# instances they hold (the standard cells; memories, the PLL and the slice
-# blocks keep sign-off's, whose views are typical only), and VOLTS is the
-# supply at which the grid is solved and the drop is judged.
+# instances they hold (the standard cells alone; the memories and the PLL take
+# the estimates above), and VOLTS is the supply at which the grid is solved
+# and the drop is judged.
 set top_watts_file [setting TOP_WATTS ""]
 set slice_watts_file [setting SLICE_WATTS ""]
 set volts_override [setting VOLTS ""]
@@ -46,13 +73,18 @@ proc finish {} {
 # inputs
 # Sign-off's generated IR scripts are read as data only: their lists of
 # instance power, layer resistance and bump sources.
-set inputs [list $top_db $slice_def $top_ir/VDDPLL.log]
-foreach net $nets {
-  lappend inputs $top_ir/$net.tcl $slice_ir/$net.tcl
-}
-foreach file [list $top_watts_file $slice_watts_file] {
-  if {$file ne ""} {
-    lappend inputs $file
+set inputs [list $top_db $slice_def {*}$estimate_files]
+if {!$load_only} {
+  foreach net $nets {
+    lappend inputs $top_ir/$net.tcl
+    if {$net ne "VDDPLL"} {
+      lappend inputs $slice_ir/$net.tcl
+    }
+  }
+  foreach file [list $top_watts_file $slice_watts_file] {
+    if {$file ne ""} {
+      lappend inputs $file
+    }
   }
 }
 if {$volts_override ne "" && ![string is double -strict $volts_override]} {
@@ -170,15 +202,10 @@ foreach net_name {VDD VSS VDDPLL} {
   puts "ir_flat: top grid $net_name: [join $summary {, }]"
 }
 
-# voltage files against the limit
+# voltage files
 # Each copy's worst is the worst node inside its outline (its cells and its
 # grid); the spine's is the worst node outside every copy.
-proc judge {net supply volts} {
-  set file $::work_dir/$net.voltage.csv
-  if {![file readable $file]} {
-    fail "$net: no voltage file $file"
-    return
-  }
+proc worst_of {file net supply} {
   set regions {}
   foreach copy $::copies {
     lassign $copy inst name orient xmin ymin xmax ymax
@@ -187,12 +214,16 @@ proc judge {net supply volts} {
   }
   dict set regions spine {}
   set worst [dict create]
+  if {![file readable $file]} {
+    fail "$net: no voltage file $file"
+    return [list $regions $worst 0]
+  }
   set channel [open $file]
   gets $channel header
   if {![string match "Instance,Terminal,Layer,X location,Y location,Voltage*" $header]} {
     fail "$net: unknown header in $file: $header"
     close $channel
-    return
+    return [list $regions $worst 0]
   }
   set nodes 0
   while {[gets $channel line] >= 0} {
@@ -223,155 +254,149 @@ proc judge {net supply volts} {
   close $channel
   if {$nodes == 0} {
     fail "$net: $file lists no node"
-    return
+  }
+  return [list $regions $worst $nodes]
+}
+
+proc original_name {instance} {
+  expr {[dict exists $::flat_names $instance] ? [dict get $::flat_names $instance] : $instance}
+}
+
+# The judged voltage file against the limit. Returns the worst point and the
+# worst point inside the slice copies.
+proc judge {net supply volts} {
+  lassign [worst_of $::work_dir/$net.voltage.csv $net $supply] regions worst nodes
+  if {$nodes == 0} {
+    return {}
   }
   set overall {}
+  set in_slices {}
   dict for {region entry} $regions {
     if {![dict exists $worst $region]} {
-      fail "$net: no node in $region"
+      # VDDPLL feeds the PLL alone, which stands in the spine.
+      if {$net ne "VDDPLL"} {
+        fail "$net: no node in $region"
+      }
       continue
     }
     lassign [dict get $worst $region] drop instance layer x y
     if {$overall eq "" || $drop > [lindex $overall 0]} {
       set overall [list $drop $instance $layer $x $y $region]
     }
-    set original [expr {[dict exists $::flat_names $instance] ? [dict get $::flat_names $instance] : $instance}]
+    if {$region ne "spine" && ($in_slices eq "" || $drop > [lindex $in_slices 0])} {
+      set in_slices [list $drop $instance $layer $x $y $region]
+    }
     set pct [expr {100.0 * $drop / $volts}]
     set verdict [expr {$pct <= $::limit_pct ? "PASS" : "FAIL"}]
     puts [format "%s %s %-24s worst %.3f %% (%.2f mV) at %s %s (%.3f, %.3f) um, limit %.2f %%" \
-            $verdict $net $region $pct [expr {1000 * $drop}] $original $layer $x $y $::limit_pct]
+            $verdict $net $region $pct [expr {1000 * $drop}] [original_name $instance] $layer $x $y $::limit_pct]
     if {$verdict eq "FAIL"} {
       incr ::failures
     }
   }
   lassign $overall drop instance layer x y region
-  set original [expr {[dict exists $::flat_names $instance] ? [dict get $::flat_names $instance] : $instance}]
   set pct [expr {100.0 * $drop / $volts}]
-  puts [format "%s %s worst %.3f %% (%.2f mV) at %s %s (%.3f, %.3f) um in %s, %d nodes" \
-          [expr {$pct <= $::limit_pct ? "PASS" : "FAIL"}] $net $pct [expr {1000 * $drop}] $original $layer $x $y $region $nodes]
+  puts [format "%s %s worst %.3f %% (%.2f mV) at %s %s (%.3f, %.3f) um in %s, %d nodes, at %s V" \
+          [expr {$pct <= $::limit_pct ? "PASS" : "FAIL"}] $net $pct [expr {1000 * $drop}] [original_name $instance] \
+          $layer $x $y $region $nodes $volts]
+  return [list $overall $in_slices]
 }
 
-# supply voltages as sign-off sets them
-set volts_of {}
-foreach net $nets {
-  set channel [open $top_ir/$net.tcl]
-  set text [read $channel]
-  close $channel
-  if {![regexp {set ::so::volts "([0-9.]+)"} $text -> volts]} {
-    fail "$top_ir/$net.tcl has no supply voltage"
-    finish
+# The bound: the same analysis with sign-off's load on every memory and the
+# PLL (the view's figure plus the estimate). Reported, not judged.
+proc report_bound {net supply volts} {
+  lassign [worst_of $::work_dir/$net.bound.voltage.csv $net $supply] regions worst nodes
+  set overall {}
+  dict for {region entry} $worst {
+    if {$overall eq "" || [lindex $entry 0] > [lindex $overall 0]} {
+      set overall [concat $entry [list $region]]
+    }
   }
-  set ::signoff_volts $volts
-  if {$volts_override ne ""} {
-    set volts $volts_override
-  }
-  set supply [expr {[[$block findNet $net] getSigType] eq "GROUND" ? 0.0 : $volts}]
-  dict set volts_of $net [list $volts $supply]
-}
-set flat_names {}
-if {[file readable $work_dir/names.txt]} {
-  set channel [open $work_dir/names.txt]
-  set flat_names [read $channel]
-  close $channel
-}
-
-# VDDPLL is on the top's grid alone, so sign-off's figure is the cells' figure
-proc judge_pll {} {
-  set channel [open $::top_ir/VDDPLL.log]
-  set text [read $channel]
-  close $channel
-  if {![regexp {Percentage drop\s*:\s*([0-9.eE+-]+)\s*%} $text -> pct]} {
-    fail "VDDPLL: no drop figure in $::top_ir/VDDPLL.log"
+  if {$overall eq ""} {
+    fail "$net: the bound's voltage file holds no node"
     return
   }
-  set source "from the top's sign-off run ($::top_ir/VDDPLL.log)"
-  if {$::volts_override ne ""} {
-    # The PLL's power is the specification's estimate at every corner, so
-    # its current grows as the supply falls, and the drop's share with it.
-    set pct [expr {$pct * pow($::signoff_volts / $::volts_override, 2)}]
-    set source [format "scaled from the top's sign-off run (%s) by (%s V / %s V) squared, %s" \
-      $::top_ir/VDDPLL.log $::signoff_volts $::volts_override "the PLL's power being one estimate at every corner"]
-  }
-  set verdict [expr {$pct <= $::limit_pct ? "PASS" : "FAIL"}]
-  puts [format "%s VDDPLL worst %.3f %% %s, limit %.2f %%" $verdict $pct $source $::limit_pct]
-  if {$verdict eq "FAIL"} {
-    incr ::failures
-  }
+  lassign $overall drop instance layer x y region
+  puts [format "BOUND %s worst %.3f %% (%.2f mV) at %s %s (%.3f, %.3f) um in %s, at %s V, with sign-off's load on every memory and the PLL (view plus estimate); not judged" \
+          $net [expr {100.0 * $drop / $volts}] [expr {1000 * $drop}] [original_name $instance] $layer $x $y $region $volts]
 }
 
-if {$judge_only} {
-  foreach net $nets {
-    lassign [dict get $volts_of $net] volts supply
-    judge $net $supply $volts
+# The split of the worst point's drop: the solve with the top's metal above
+# the slices' pins made ideal leaves the drop from the pins to the cell; the
+# rest is the top's, from the bumps to the pins.
+proc report_split {net supply volts point {label ""}} {
+  lassign $point drop instance layer x y region
+  if {$region eq "spine"} {
+    puts [format "SPLIT %s worst point %s is in the spine, on the top's grid alone: bumps to the cell %.3f %%" \
+            $net [original_name $instance] [expr {100.0 * $drop / $volts}]]
+    return
   }
-  judge_pll
-  finish
+  set what "worst point"
+  if {$label ne ""} {
+    set what "worst point in the slices"
+  }
+  set file $::work_dir/$net.pins.voltage.csv
+  if {![file readable $file]} {
+    fail "$net: no voltage file $file"
+    return
+  }
+  set channel [open $file]
+  gets $channel header
+  set inner ""
+  while {[gets $channel line] >= 0} {
+    set fields [split $line ,]
+    if {[join [lrange $fields 0 end-5] ,] ne $instance} continue
+    lassign [lrange $fields end-3 end] node_layer node_x node_y voltage
+    if {$node_layer eq $layer && $node_x == $x && $node_y == $y} {
+      set inner [expr {abs($voltage - $supply)}]
+      break
+    }
+  }
+  close $channel
+  if {$inner eq ""} {
+    fail "$net: the worst point $instance ($x, $y) is not in $file"
+    return
+  }
+  puts [format "SPLIT %s %s %s: bumps to the slice's pins %.3f %% (%.2f mV; the top's share %.2f %%), pins to the cell %.3f %% (%.2f mV; the slice's share %.2f %%), sum %.3f %%" \
+          $net $what [original_name $instance] [expr {100.0 * ($drop - $inner) / $volts}] [expr {1000 * ($drop - $inner)}] \
+          $::top_share [expr {100.0 * $inner / $volts}] [expr {1000 * $inner}] $::slice_share [expr {100.0 * $drop / $volts}]]
 }
 
-# instance power from both levels' sign-off runs
-set watts_of {}
-set ohms_of {}
-set sources_of {}
-foreach net $nets {
-  set top_lists [read_lists $top_ir/$net.tcl {watts ohms sources}]
-  set slice_lists [read_lists $slice_ir/$net.tcl {watts}]
-  set top_list [dict get $top_lists watts]
-  set slice_list [dict get $slice_lists watts]
-  foreach {file name} [list $top_watts_file top_list $slice_watts_file slice_list] {
-    if {$file eq ""} continue
-    set own [dict get [read_lists $file {watts}] watts]
-    set replaced 0
-    foreach {instance power} $own {
-      if {![dict exists [set $name] $instance]} {
-        fail "$net: $file holds $instance, which sign-off's list does not"
-        continue
-      }
-      dict set $name $instance $power
-      incr replaced
+# the specification's estimates and the levels' shares
+# Each limits file is read for two tables only: [limits] and [power.macro_mw],
+# lines "name = number" with an optional comment.
+proc limits_table {file section} {
+  set result {}
+  set inside 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    set line [string trim [regsub {#.*$} $line {}]]
+    if {$line eq ""} continue
+    if {[regexp {^\[+([^]]+)\]+$} $line -> name]} {
+      set inside [expr {$name eq $section}]
+      continue
     }
-    puts "ir_flat: $net: $replaced instance powers from $file"
+    if {!$inside} continue
+    if {![regexp {^([A-Za-z0-9_]+)\s*=\s*(\S+)$} $line -> key value] || ![string is double -strict $value]} {
+      fail "unparsed line in \[$section\] of $file: $line"
+      continue
+    }
+    dict set result $key $value
   }
-  dict set watts_of $net [list $top_list $slice_list]
-  dict set ohms_of $net [dict get $top_lists ohms]
-  set sources [lsort -unique [dict get $top_lists sources]]
-  if {$source_count > 0} {
-    set sources [lrange $sources 0 [expr {$source_count - 1}]]
-  }
-  dict set sources_of $net $sources
+  close $channel
+  return $result
 }
-
-# Sign-off's sources must lie on this layout's bumps, or its IR run was made
-# on another layout than the one analysed here.
-foreach net $nets {
-  set pads {}
-  foreach port [[$block findNet $net] getBTerms] {
-    foreach pin [$port getBPins] {
-      foreach box [$pin getBoxes] {
-        lappend pads [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
+set estimates {}
+foreach file $estimate_files {
+  dict for {master milliwatts} [limits_table $file power.macro_mw] {
+    dict set estimates $master [expr {$milliwatts / 1000.0}]
   }
-  set off 0
-  foreach source [dict get $sources_of $net] {
-    lassign $source layer box
-    lassign $box x1 y1 x2 y2
-    set on 0
-    foreach pad $pads {
-      if {[lindex $pad 0] eq $layer && $x1 >= [lindex $pad 1] && $y1 >= [lindex $pad 2] && \
-          $x2 <= [lindex $pad 3] && $y2 <= [lindex $pad 4]} {
-        set on 1
-        break
-      }
-    }
-    if {!$on} {
-      if {$off == 0} {
-        fail "$net: sign-off's source $layer ($box) lies on no bump of $top_db; its IR run ($top_ir) was made on another layout"
-      }
-      incr off
-    }
-  }
-  if {$off > 1} {
-    puts "ir_flat: $net: [expr {$off - 1}] more sources lie on no bump"
+}
+set slice_share [dict get [dict merge {ir_drop_pct {}} [limits_table $slice_limits limits]] ir_drop_pct]
+set top_share [dict get [dict merge {ir_drop_pct {}} [limits_table $top_limits limits]] ir_drop_pct]
+foreach {name value file} [list slice_share $slice_share $slice_limits top_share $top_share $top_limits] {
+  if {$value eq ""} {
+    fail "$file gives no ir_drop_pct under \[limits\]"
   }
 }
 if {$failures} {
@@ -379,8 +404,8 @@ if {$failures} {
 }
 
 # SLICE_LOAD pins keeps each slice as one instance loaded at its pins, as
-# the top's sign-off does, to compare against it.
-set copy_of {}
+# the top's sign-off does, to compare against it; its slice figure is
+# sign-off's, so that run shows the memories at the view plus the estimate.
 if {$slice_load eq "cells"} {
   # slice layout
   # The slice's DEF is read as text, since one session holds one database.
@@ -471,6 +496,161 @@ if {$slice_load eq "cells"} {
   puts "ir_flat: slice $slice_def: [llength $components] cells, [dict size $slice_vias] vias,\
    [join [lmap {net shapes} $slice_wires {format "%s %d shapes" $net [llength $shapes]}] {, }]"
 
+} elseif {$slice_load ne "pins"} {
+  fail "SLICE_LOAD is cells or pins, not $slice_load"
+  finish
+}
+
+# memory loads
+# A memory or other hard macro (a BLOCK master other than the slice itself)
+# takes the specification's estimate; one without an estimate fails by name.
+set macro_masters {}
+set macro_top {}
+set macro_slice {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK" || [$master getName] eq "apg_slice"} continue
+  dict set macro_top [string map {\\ {}} [$inst getName]] [$master getName]
+}
+if {$slice_load eq "cells"} {
+  foreach component $components {
+    lassign $component name master_name
+    set master [$db findMaster $master_name]
+    if {$master ne "NULL" && $master ne "" && [$master getType] eq "BLOCK"} {
+      dict set macro_slice $name $master_name
+    }
+  }
+}
+foreach {level macros} [list top $macro_top slice $macro_slice] {
+  dict for {name master_name} $macros {
+    if {![dict exists $estimates $master_name]} {
+      fail "memory $name ($master_name) of the $level has no estimate in \[power.macro_mw\] of [join $estimate_files { or }]"
+      continue
+    }
+    dict lappend macro_masters $master_name $name
+  }
+}
+dict for {master_name names} $macro_masters {
+  if {[dict exists $macro_top [lindex $names 0]]} {
+    set where "[llength $names] at the top"
+  } else {
+    set where "[llength $names] a slice, [expr {[llength $names] * [llength $copies]}] in all"
+  }
+  puts [format "ir_flat: load %s: %s, %.3f mW each (the specification's estimate)" \
+          $master_name $where [expr {1000 * [dict get $estimates $master_name]}]]
+}
+if {$failures || $load_only} {
+  finish
+}
+
+# supply voltages as sign-off sets them
+set volts_of {}
+foreach net $nets {
+  set channel [open $top_ir/$net.tcl]
+  set text [read $channel]
+  close $channel
+  if {![regexp {set ::so::volts "([0-9.]+)"} $text -> volts]} {
+    fail "$top_ir/$net.tcl has no supply voltage"
+    finish
+  }
+  set ::signoff_volts $volts
+  if {$volts_override ne ""} {
+    set volts $volts_override
+  }
+  set supply [expr {[[$block findNet $net] getSigType] eq "GROUND" ? 0.0 : $volts}]
+  dict set volts_of $net [list $volts $supply]
+}
+set flat_names {}
+if {[file readable $work_dir/names.txt]} {
+  set channel [open $work_dir/names.txt]
+  set flat_names [read $channel]
+  close $channel
+}
+
+
+if {$judge_only} {
+  foreach net $nets {
+    lassign [dict get $volts_of $net] volts supply
+    judge $net $supply $volts
+  }
+  finish
+}
+
+# instance power from both levels' sign-off runs
+set watts_of {}
+set ohms_of {}
+set sources_of {}
+foreach net $nets {
+  set top_lists [read_lists $top_ir/$net.tcl {watts ohms sources}]
+  set top_list [dict get $top_lists watts]
+  # VDDPLL feeds the PLL alone: no slice cell is on it.
+  set slice_list {}
+  if {$net ne "VDDPLL"} {
+    set slice_list [dict get [read_lists $slice_ir/$net.tcl {watts}] watts]
+  }
+  foreach {file name} [list $top_watts_file top_list $slice_watts_file slice_list] {
+    if {$file eq "" || $net eq "VDDPLL"} continue
+    set own [dict get [read_lists $file {watts}] watts]
+    set replaced 0
+    foreach {instance power} $own {
+      if {![dict exists [set $name] $instance]} {
+        fail "$net: $file holds $instance, which sign-off's list does not"
+        continue
+      }
+      dict set $name $instance $power
+      incr replaced
+    }
+    puts "ir_flat: $net: $replaced instance powers from $file"
+  }
+  dict set watts_of $net [list $top_list $slice_list]
+  dict set ohms_of $net [dict get $top_lists ohms]
+  set sources [lsort -unique [dict get $top_lists sources]]
+  if {$source_count > 0} {
+    set sources [lrange $sources 0 [expr {$source_count - 1}]]
+  }
+  dict set sources_of $net $sources
+}
+
+# Sign-off's sources must lie on this layout's bumps, or its IR run was made
+# on another layout than the one analysed here.
+foreach net $nets {
+  set pads {}
+  foreach port [[$block findNet $net] getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend pads [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set off 0
+  foreach source [dict get $sources_of $net] {
+    lassign $source layer box
+    lassign $box x1 y1 x2 y2
+    set on 0
+    foreach pad $pads {
+      if {[lindex $pad 0] eq $layer && $x1 >= [lindex $pad 1] && $y1 >= [lindex $pad 2] && \
+          $x2 <= [lindex $pad 3] && $y2 <= [lindex $pad 4]} {
+        set on 1
+        break
+      }
+    }
+    if {!$on} {
+      if {$off == 0} {
+        fail "$net: sign-off's source $layer ($box) lies on no bump of $top_db; its IR run ($top_ir) was made on another layout"
+      }
+      incr off
+    }
+  }
+  if {$off > 1} {
+    puts "ir_flat: $net: [expr {$off - 1}] more sources lie on no bump"
+  }
+}
+if {$failures} {
+  finish
+}
+
+set copy_of {}
+if {$slice_load eq "cells"} {
   # slice vias in the top
   # A via the top already defines under the same name is the same via, since
   # the names carry every parameter.
@@ -596,9 +776,6 @@ if {$slice_load eq "cells"} {
   file rename -force $work_dir/names.txt.[pid] $work_dir/names.txt
   puts "ir_flat: $count slice cells placed in [llength $copies] copies, [expr {[clock seconds] - $start}] s"
 
-} elseif {$slice_load ne "pins"} {
-  fail "SLICE_LOAD is cells or pins, not $slice_load"
-  finish
 }
 
 # top instances by sign-off's names
@@ -610,41 +787,64 @@ foreach inst [$block getInsts] {
   }
 }
 
+# instance power of one load: "judged" puts the specification's estimate on
+# every memory and the PLL, "bound" keeps sign-off's figure (view plus
+# estimate); the standard cells keep their list's figure in both.
+proc set_load {net load} {
+  lassign [dict get $::watts_of $net] top_watts slice_watts
+  set total 0.0
+  set macros 0.0
+  dict for {name power} $top_watts {
+    if {![dict exists $::top_insts $name]} continue
+    if {[dict exists $::macro_top $name]} {
+      if {$load eq "judged"} {
+        set power [dict get $::estimates [dict get $::macro_top $name]]
+      }
+      set macros [expr {$macros + $power}]
+    }
+    set_pdnsim_inst_power -inst [dict get $::top_insts $name] -power $power
+    set total [expr {$total + $power}]
+  }
+  dict for {flat_name origin} $::copy_of {
+    set name [lindex $origin 1]
+    if {![dict exists $slice_watts $name]} continue
+    set power [dict get $slice_watts $name]
+    if {[dict exists $::macro_slice $name]} {
+      if {$load eq "judged"} {
+        set power [dict get $::estimates [dict get $::macro_slice $name]]
+      }
+      set macros [expr {$macros + $power}]
+    }
+    set_pdnsim_inst_power -inst $flat_name -power $power
+    set total [expr {$total + $power}]
+  }
+  puts [format "ir_flat: %s %s load %.4f W set, of which %.4f W on memories and the PLL, %d s" \
+          $net $load $total $macros [expr {[clock seconds] - $::start}]]
+}
+
+# layer resistances: sign-off's, or with the top's metal above the slices'
+# pins made ideal (a millionth of an ohm)
+proc set_layers {net ideal} {
+  dict for {layer ohms} [dict get $::ohms_of $net] {
+    set layer_object [$::tech findLayer $layer]
+    if {$layer_object eq "NULL" || $layer_object eq ""} continue
+    if {$ideal && $layer in $::top_layers} {
+      set ohms 1e-6
+    }
+    $layer_object setResistance $ohms
+  }
+}
+
 # analysis, one net after another
 foreach net $nets {
   lassign [dict get $volts_of $net] volts supply
   set net_object [$block findNet $net]
-  dict for {layer ohms} [dict get $ohms_of $net] {
-    set layer_object [$tech findLayer $layer]
-    if {$layer_object ne "NULL" && $layer_object ne ""} {
-      $layer_object setResistance $ohms
-    }
-  }
   foreach other [$block getNets] {
     switch [$other getSigType] {
       POWER { set_pdnsim_net_voltage -net [$other getName] -voltage $volts }
       GROUND { set_pdnsim_net_voltage -net [$other getName] -voltage 0 }
     }
   }
-
-  # instance power
-  lassign [dict get $watts_of $net] top_watts slice_watts
-  set total 0.0
-  set missing 0
-  dict for {name power} $top_watts {
-    if {[dict exists $top_insts $name]} {
-      set_pdnsim_inst_power -inst [dict get $top_insts $name] -power $power
-      set total [expr {$total + $power}]
-    }
-  }
-  dict for {flat_name origin} $copy_of {
-    set name [lindex $origin 1]
-    if {[dict exists $slice_watts $name]} {
-      set_pdnsim_inst_power -inst $flat_name -power [dict get $slice_watts $name]
-      set total [expr {$total + [dict get $slice_watts $name]}]
-    }
-  }
-  puts [format "ir_flat: %s power %.4f W set, %d s" $net $total [expr {[clock seconds] - $start}]]
 
   # sources at the bumps
   # The net's own pins stay as metal; the solver takes the bump boxes as the
@@ -671,9 +871,39 @@ foreach net $nets {
   $pin setPlacementStatus FIRM
   puts "ir_flat: $net [llength $sources] bump sources"
 
+  # the judged load
+  set_layers $net 0
+  set_load $net judged
   analyze_power_grid -net $net -voltage_file $work_dir/$net.voltage.csv
   puts "ir_flat: $net solved, [expr {[clock seconds] - $start}] s"
-  judge $net $supply $volts
+  lassign [judge $net $supply $volts] point in_slices
+
+  # the split of the worst point, and of the worst point in the slices when
+  # that lies in the spine: the same load, the top's metal ideal
+  if {$split_solve && $point ne ""} {
+    if {$net eq "VDDPLL"} {
+      puts [format "SPLIT VDDPLL on the top's grid alone (the PLL's own pins): bumps to the pins %.3f %%" \
+              [expr {100.0 * [lindex $point 0] / $volts}]]
+    } elseif {$slice_load ne "cells"} {
+      puts "SPLIT $net not made: the slices are loaded at their pins"
+    } else {
+      set_layers $net 1
+      analyze_power_grid -net $net -voltage_file $work_dir/$net.pins.voltage.csv
+      puts "ir_flat: $net solved with the top's metal above M6 ideal, [expr {[clock seconds] - $start}] s"
+      report_split $net $supply $volts $point
+      if {[lindex $point 5] eq "spine" && $in_slices ne ""} {
+        report_split $net $supply $volts $in_slices slices
+      }
+      set_layers $net 0
+    }
+  }
+
+  # the bound: sign-off's load on every memory and the PLL
+  if {$bound_solve} {
+    set_load $net bound
+    analyze_power_grid -net $net -voltage_file $work_dir/$net.bound.voltage.csv
+    puts "ir_flat: $net solved with sign-off's load, [expr {[clock seconds] - $start}] s"
+    report_bound $net $supply $volts
+  }
 }
-judge_pll
 finish

@@ -1,0 +1,205 @@
+Release record
+==============
+
+A release of Evora-APG is the commit whose message begins "Release" and its number. Its sign-off verdicts come
+from ``signoff run --release`` on a clean checkout of a record commit, whose figures come from a whole
+``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout. The README's targets table carries the figures of the
+latest release; this record keeps the runs behind them, the sign-off detail and the figures of earlier releases.
+
+Release 1.2
+-----------
+
+Record run
+~~~~~~~~~~
+
+The figures come from the layouts of commit c3cf3c2 as ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``
+builds them from a clean checkout (build folder under ``/var/cache``, 8 threads a layout stage, 85 minutes in all,
+the top's sign-off 60 of them): the sign-off runs ``build/signoff/apg_slice`` and ``build/signoff/evora_apg``, and
+the project's own checks (``make own-checks``) on them. The run recorded ``runs/signoff.csv`` (commit fb054c6). In
+that run ``make ir-flat-ss`` failed on the PLL's entry in its power list; the fixed check (f50f61e) was run on the
+same build at fb054c6 and gives the figures in the README's targets table, as do ``make flat-record``,
+``make budgets-table``, ``make area-slice`` and the pictures, run there too. Logs are rebuilt under ``build/``,
+which is never committed; ``runs/runs.csv`` lists the layout runs and ``runs/signoff.csv`` the recorded sign-off
+figures.
+
+One ``make signoff`` of a clean checkout of commit c3cf3c2 gives SIGNOFF PASS at ``apg_slice`` (28 checks) and at
+``evora_apg`` (30 checks), and ``signoff run --release`` passes at both levels (see Release verdicts below). The
+slice now meets its utilization (62.3%, within one point of 62%). One of the project's own checks misses and is
+listed in ``signoff/pending``: the flat static IR at the slow corner, VDD 2.139% and VSS 2.009% against 2%
+(``make ir-flat-ss``, new in this release; at the typical corner's 0.7 V, as sign-off solves, the same layouts read
+1.735% and 1.629%). Every other own check passes: the partition budgets across all eight copies in both modes at SS
+and FF, flat timing and clock across both levels, flat IR at the typical corner, channels, SLVT share, utilization,
+scan shift and four-state reset simulations at both levels, equivalence of both final netlists, and the floorplan
+targets.
+
+Sign-off of the record run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels are signed off by the machine's ``signoff`` command in the whole run of commit c3cf3c2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - checks
+     - main figures
+   * - ``apg_slice``
+     - SIGNOFF PASS
+     - 28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable in a recording run
+     - setup +20.2 ps, hold +5.7 ps; IR 0.56% (at most 0.6); 51.5 mW; 152,981 um of wire; coverage passes;
+       mutants 100%, 100% in control logic
+   * - ``evora_apg``
+     - SIGNOFF PASS
+     - 30 passed; frozen, antenna, faults and record not applicable in a recording run
+     - setup +11.5 ps, hold +6.2 ps; IR 0.82% (at most 1.4); DRC 0 markers of 258 rules; LVS 0 shorts, 0 of
+       21,507 nets open; 425.1 mW; 389,178 um of wire; mutants 86.7%, 95% in control logic
+
+The check, failure and verdict lines of the runs are in ``runs/signoff-excerpts.rst``, and their figures in
+``runs/signoff.csv``. The top's worst hold is +6.2 ps in shift mode at FF, and the slice's +5.7 ps at FF: the
+slice's hold repair now pads only the ends that miss its margin and repairs hold last on the extracted routes, to
+8 ps in the flow, which sign-off reads about 3 ps lower.
+
+What the sign-off command does not measure is measured by the project's own scripts (``make own-checks``): flat
+timing and clock across both levels, channels, SLVT share, utilization, flat IR at the typical and the slow corner,
+the partition budgets, scan shift and four-state reset simulations, equivalence of both final netlists, and the
+floorplan targets. All pass except the flat IR at the slow corner. The top's scan shift simulation passes: 36
+chains, 19,090 bits, 0 errors, and 64 PHY control and output-enable ports at their idle levels through 2,361
+samples.
+
+``make signoff`` runs every step even when one fails and ends with exit 0 only when none failed: both sign-off
+verdicts are PASS, or OPEN with every open item listed in ``signoff/pending``, and every own check passes or
+reports a miss that ``signoff/pending`` lists as 'open' (the utilization check does so). Exit 0 therefore does not
+by itself mean that every target is met; the verdict lines and the 'open' lines say which are. A listed miss whose
+check fails outright still fails the target: the clean-checkout run of c3cf3c2 ended with exit 2 on
+``ir-flat-ss``.
+
+Release verdicts
+~~~~~~~~~~~~~~~~
+
+The sign-off verdicts of release 1.2 come from ``signoff run --release`` on a clean checkout of commit fb054c6 (the
+record commit; its layouts are those of c3cf3c2, rebuilt with
+``make route-slice slice-views slice-gds route-top top-gds``), one level at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - command
+     - verdict
+   * - ``apg_slice``
+     - ``signoff run signoff/apg_slice.toml --release -j 4 --out build/signoff/apg_slice_release`` (16 minutes)
+     - SIGNOFF PASS, 29 checks passed, the record among them
+   * - ``evora_apg``
+     - ``signoff run signoff/evora_apg.toml --release -j 12 --out build/signoff/evora_apg_release`` (59 minutes)
+     - SIGNOFF PASS, 31 checks passed, the record and levels among them
+
+The release is signed off at both levels by the sign-off command, the slice meets its utilization, and the
+partition budgets hold across the eight copies. One target that the command does not judge is missed, and the
+release goes ahead with it open: the flat static IR at the slow corner (see the README's targets table and
+``signoff/pending``). The commits between fb054c6 and the release change documents and records, add the generator
+of the forwarded clocks' tables (``scripts/clock_table.py``) with its test, and widen the top ECO stage's slew
+ladder with its test case (``flow/top/eco.tcl``, ``tests/cases/eco/tight_gap.sdc``). The released layouts' ECO
+stage finds nothing to repair, so the ladder does not touch them: a clean-checkout build at f8d3f53 gave the same
+``build/top/8_eco.def``, byte for byte. ``make handoff`` on the record build at fb054c6 writes 24 views, and its
+read-back finds 2 LEF and 9 Liberty views in agreement; on that build ``tests/test_ir_flat.py`` and
+``tests/test_handoff.py`` pass (10 tests), and ``tests/test_top_eco.py`` passes (7 tests) with the ECO change.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+In ``make ci`` the tests that need the hand-off views or both levels' sign-off IR runs skip, each with its reason,
+because CI builds neither (``tests/test_handoff.py``, four tests of ``tests/test_ir_flat.py``). A clean checkout of
+f8d3f53 passed ``.ci/run`` in 59 minutes (122 tests passed, 5 skipped as above, 22 of 22 bench runs, the top's scan
+shift simulation); the commits after it change the README and the sign-off excerpts only.
+
+Changes
+~~~~~~~
+
+RTL changes after the freeze, each with its review case as its reason (``doc/design_review.rst``): the PHY rows are
+clocked from each slice's own forwarded clock (``phy_<n|s><p>_clk``, commit c3b5232 with ``rtl/apg_clkbuf.sv``,
+second review case 2), and test mode clamps the PHY outputs idle (the same commit, finding A5). Release 1.2 changes
+no RTL and no testbench: its changes are in the layout scripts and the project's own checks.
+
+Before and after this release (the slice's area record ``runs/slice-area.rst`` has the account by class):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (layouts of 75f9189)
+     - release 1.2 (layouts of c3cf3c2)
+   * - slice cells, utilization
+     - 16,383 cells, 2,133.1 um2, 63.2%
+     - 15,567 cells, 2,038.6 um2, 62.3%
+   * - slice clock tree, hold cells
+     - 69.1 um2, 72.8 um2
+     - 34.4 um2, 31.2 um2
+   * - slice sign-off setup / hold
+     - +17.6 / +11.4 ps
+     - +20.2 / +5.7 ps
+   * - top sign-off setup / hold
+     - +32.6 / +10.6 ps
+     - +11.5 / +6.2 ps
+   * - flat functional setup (SS) / hold (FF)
+     - +16.8 / +14.3 ps
+     - +14.8 / +8.2 ps
+   * - pclk insertion (SS), skew (SS / FF)
+     - 560.4 ps, 87.4 / 58.8 ps
+     - 547.8 ps, 59.8 / 44.4 ps
+   * - flat IR VDD at 0.7 V / at 0.63 V
+     - 1.736% / not run
+     - 1.735% / 2.139%
+   * - SLVT, slice / top
+     - 7.4% / 3.3%
+     - 5.6% / 5.4%
+
+Size
+~~~~
+
+``N_SLICES`` is 8. Synthesis gives 13,138 cells a slice and 9,129 at the top, so eight slices come to about 144,000
+cells as placed and four to about 80,000; eight is the nearer to the estimate of 270,000 and needs no cut in
+function. The design is smaller than the estimate because the estimate assumed about 30,000 cells a slice; nothing
+was added to reach it.
+
+State at this release
+~~~~~~~~~~~~~~~~~~~~~
+
+Closed: the RTL of every unit at full size (48 SRAMs at eight slices), both benches with their figures, coverage and
+mutants at both levels, constraints for both modes at both levels, scan at both levels, the clock trees (the slice's
+with its forwarded PHY clock and leaves aimed at sign-off's clock slew, the top's own pclk trunk with its gates
+balanced against the free branches), the power grids with the IR split between the levels, routing and GDS at both
+levels, the slice's abstract and timing views, an ECO stage on the routed top, the partition budgets with the top's
+buffers beside the slice pins at sites fixed by rule, the slice's utilization, the hand-off views (``make handoff``),
+whole sign-off of both levels, and the project's own checks across the levels. Review findings A1 to A5 and R1 to
+R4 and their runs are in ``doc/design_review.rst``; the run records by class are listed in ``runs/README.rst``.
+
+Open, in ``signoff/pending`` with its figure and cause: the flat static IR at the slow corner, VDD 2.139% and VSS
+2.009% against 2%. Two grid changes were tried on these layouts and did not serve: M8 and M9 at 2.0 um read 1.593%
+at 0.7 V (about 1.96% at 0.63 V), but M8 at 2.0 um breaks its spacing rule at its 5.4 um pitch; M7 at 0.8 um left
+99 router violations on the top. More bumps over the slices, or more M5/M6 over the register files in the slice's
+grid, are the next steps.
+
+Weaknesses:
+
+- the slow-corner IR keeps the memories and the PLL at the specification's power estimates, which the kit's typical
+  views serve at every corner;
+- hold at sign-off is thinner than in release 1.1: +5.7 ps in the slice and +6.2 ps at the top (flat, +8.2 ps at
+  FF), since the slice's hold repair no longer pads ends that meet its margin;
+- the budgets' driver: at FF, 12 input pins over the eight copies see a slower edge at the first cells than the
+  budget's BUFx4 from an ideal edge gives the slice alone; the check holds them to the BUFx4 fed by the same edge as
+  the top's last cell, where the least margin is 0.8 ps;
+- in shift mode no register samples ``fail_data`` (the north copies' figures come from the merge registers'
+  unconditional data check, the south copies' are cut by the case analysis), and there is no capture-mode
+  constraint set, so no mode times ``fail_data`` into the merge registers on ``tclk``;
+- mutants at the top: 4 of 30 survive (bar 85%) and 1 of 20 in control logic (bar 70%), each named in the run's
+  report;
+- the slice's reset gates (60.5 um2) stay: the specification gives every register the synchronous reset, and taking
+  it off the data registers is the next area step if the slice must shrink further.
+
+Earlier releases
+----------------
+
+Release 1.1 (the commit whose message begins "Release 1.1") was signed off at both levels on the layouts of 75f9189
+with the slice's utilization open; release 1.0 on those of dc09bc9. Their figures against release 1.2 are in the
+before-and-after table above, and each release commit's message names its runs and verdicts.
