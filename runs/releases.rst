@@ -6,6 +6,61 @@ from ``signoff run --release`` on a clean checkout of a record commit, whose fig
 ``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout. The README's targets table carries the figures of the
 latest release; this record keeps the runs behind them, the sign-off detail and the figures of earlier releases.
 
+Release 1.3
+-----------
+
+Static IR at the slow corner, judged with the specification's memory and PLL load. No RTL, testbench or layout
+change.
+
+Changes
+~~~~~~~
+
+- ``make ir-flat`` and ``make ir-flat-ss`` put exactly the specification's estimate on each memory instance (5, 3 and
+  1.5 mW for the 256x128, 256x64 and 32x46) and 6 mW on the PLL, from the limits' ``power.macro_mw``, in place of
+  sign-off's figure (the view's placeholder plus the estimate); a memory without an estimate fails by name. VDDPLL
+  is solved at each voltage, no longer scaled from sign-off's run. Each net is also solved with sign-off's load,
+  reported as a bound and not judged, and with the top's metal above the slices' pins ideal, which splits the worst
+  points into the top's and the slice's parts (``runs/top-ir.rst``, section "Slow corner with the specification's
+  load").
+- The specification's Power section has the table of memory and PLL loads (``scripts/macro_load_table.py``, ``make
+  load-table``; ``make load-table-check`` is one of the own checks).
+- The README is short; this record holds the release history.
+
+Record run
+~~~~~~~~~~
+
+A clean checkout of 71bb974 with ``build/`` a link to a folder under ``/var/cache``, ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``: 73 minutes, exit 0. Its slice and top layouts (``final.def`` of the slice,
+``8_eco.def`` of the top) are those of release 1.2's record build of c3cf3c2 byte for byte, so every timing, area and
+sign-off figure repeats release 1.2's, and ``runs/signoff.csv`` is unchanged. ``apg_slice``: SIGNOFF PASS, 28
+checks (setup +20.2 ps, hold +5.7 ps); ``evora_apg``: SIGNOFF PASS, 30 checks (setup +11.5 ps, hold +6.2 ps). Every
+own check passed, among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - ``make ir-flat`` (0.7 V), judged
+     - VDD 0.918%, VSS 0.890%, VDDPLL 0.925%; bound with sign-off's load 1.735%, 1.629%, 0.925%
+   * - ``make ir-flat-ss`` (0.63 V), judged
+     - VDD 0.921%, VSS 1.060%, VDDPLL 1.141%; bound with sign-off's load 2.139%, 2.009%, 1.142%
+   * - split at 0.63 V, worst point in the slices
+     - VDD 0.234% (bumps to pins) + 0.641% (pins to cell); VSS 0.202% + 0.611%
+   * - ``make load-table-check``
+     - the specification's table agrees with both sign-off runs
+   * - flat timing, clock
+     - func setup +14.8 ps (SS), hold +8.2 ps (FF); insertion 547.8 ps (SS), skew 59.8 ps (SS), 44.4 ps (FF)
+   * - budgets
+     - all eight copies in both modes at SS and FF, least margin 0.8 ps
+   * - channels, SLVT, utilization
+     - 10.368 um; 5.6% and 5.4%; slice 62.3%
+   * - scan shift, reset simulations, equivalence
+     - 4 chains (slice) and 36 (top) shift; four-state resets at both levels; both final netlists equivalent
+
+The local run of ``.ci/run`` on a clean checkout of 71bb974 passed in 53 minutes (129 tests passed, 6 skipped for
+want of hand-off views and sign-off IR runs).
+
 Release 1.2
 -----------
 

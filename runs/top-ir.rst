@@ -179,7 +179,9 @@ into the top's part (bumps to the slice's pins) and the slice's part (pins to th
 (view plus estimate), reported as a bound and not judged.
 
 On the layouts of c3cf3c2 (both levels' sign-off runs of the record build of release 1.2, and the slow-corner power
-lists that ``scripts/power_corner.tcl`` wrote from them), with ``scripts/ir_flat.tcl`` of this release:
+lists that ``scripts/power_corner.tcl`` wrote from them), with ``scripts/ir_flat.tcl`` of this release; the
+clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of 71bb974, whose layouts are the same byte for byte, gave the
+same figures to the last digit in its own ``make ir-flat`` and ``make ir-flat-ss``:
 
 .. list-table::
    :header-rows: 1
@@ -241,11 +243,15 @@ west end (x = 4.8 um), and on VSS the PLL, whose 6 mW returns there. The split a
      - none
      - 1.141%
 
+At 0.7 V the same points split into 0.196% + 0.638% = 0.834% (VDD) and 0.169% + 0.609% = 0.778% (VSS).
+
 Every judged figure is within 2%, so ``ir_flat_ss`` leaves ``signoff/pending``; the grid is unchanged, and metal
-was not added for the bound. At the slow corner the slice's part at its worst cell (0.641% on VDD, 0.611% on VSS)
-is above the slice's 0.6% share, which sign-off judges at 0.7 V with its own load (0.56% and 0.54%); the top's part
-there is far below its 1.4%, and the sum is within 2%. That is listed as a weakness, not a miss: the requirements
-judge the sum.
+was not added for the bound. The slice's part at its worst cell (VDD 0.641% at 0.63 V and 0.638% at 0.7 V; VSS
+0.611% and 0.609%) is above the slice's 0.6% share, which sign-off judges at 0.7 V with its own load and reads
+0.56% and 0.54%. The bases differ: the split holds the slice's pins only where the top's V6 vias land, where the
+slice's sign-off feeds each pin over its whole length, and the check's solver reads higher than sign-off's (below).
+The top's part at that point is far below its 1.4%, and the sum is within 2%. It is listed as a weakness, not a
+miss: the requirements judge the sum, and sign-off judges the shares.
 
 The check's solver reads higher than sign-off's on the same layout and load: with the slices loaded at their pins as
 in the top's sign-off (``SLICE_LOAD=pins``, 0.7 V) it gives VDD 0.918% and VSS 0.890% where sign-off gives 0.82% and

@@ -10,10 +10,10 @@ the eight fail streams onto one 128-bit link. It is built in ASAP7 for 1.2 GHz a
 
 ## Targets
 
-Figures come from the layouts of commit c3cf3c2, built from a clean checkout by `make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` (sign-off runs `build/signoff/apg_slice` and `build/signoff/evora_apg`, own
-checks on them) and recorded in `runs/signoff.csv` at commit fb054c6, where the fixed `make ir-flat-ss` and the
-records were run on the same build.
+Figures come from a clean checkout of commit 71bb974 built and checked by `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=12` (73 minutes, exit 0; sign-off runs `build/signoff/apg_slice` and `build/signoff/evora_apg`, every
+own check on them). Its layouts are those of release 1.2 (c3cf3c2) byte for byte, so `runs/signoff.csv` is
+unchanged.
 
 | target (requirements) | measured | run | state |
 |---|---|---|---|
@@ -37,13 +37,11 @@ records were run on the same build.
 | PLL keep-out clean, no signal over the PLL, VDDPLL apart from VDD | sign-off grid, macros and routing pass; VDDPLL has its own bumps and straps | top sign-off | met |
 | Cells, about 270,000 as placed (estimate) | 143,798 standard cells (slice 15,567 x 8, top 19,262), 174,964 with taps; synthesis 13,138 a slice and 9,129 at the top | `build/slice/7_route.rpt`, `build/top/8_eco.rpt` | `N_SLICES` = 8 |
 
-Eight slices come to about 144,000 cells as placed (four to about 80,000), the nearer to the estimate of 270,000;
-nothing was added to reach it.
-
 ## State
 
-Release 1.2 is signed off at both levels: the record run gives SIGNOFF PASS at `apg_slice` (28 checks) and
-`evora_apg` (30 checks), and `signoff run --release` on fb054c6 passes at both (29 and 31 checks). Closed: the RTL
+Signed off at both levels: the record run of 71bb974 gives SIGNOFF PASS at `apg_slice` (28 checks) and `evora_apg`
+(30 checks). Sign-off's own `ir` item stays as configured: 0.7 V, each memory at its view's figure plus the
+estimate, a load above the specification's at every memory. Closed: the RTL
 at full size, benches, coverage, mutants, constraints, scan, clock trees, power grids, routing and GDS at both
 levels, the slice's views, the top's ECO stage, the budgets, the slice's utilization, the hand-off views and the own
 checks. Review findings and their runs are in `doc/design_review.rst`.
@@ -54,7 +52,7 @@ memory load (view plus estimate), meets 2% with the specification's load (`make 
 Weaknesses:
 
 - the flat IR rests on the specification's memory and PLL estimates; the kit's memory views carry a placeholder;
-- at 0.63 V the slice's part of the drop at its worst cell (0.641% VDD) is above its 0.6% share (sum 0.875%);
+- the slice's part of the flat drop at its worst cell (VDD 0.638% at 0.7 V, 0.641% at 0.63 V) is above its 0.6% share;
 - sign-off hold is thinner than in release 1.1: +5.7 ps (slice), +6.2 ps (top);
 - at FF, 12 slice input pins see a slower edge than the budgets' BUFx4 gives (least margin 0.8 ps);
 - no mode times `fail_data` into the merge registers on `tclk` (no capture-mode constraints);
@@ -82,8 +80,8 @@ PASS, or OPEN with every open item listed in `signoff/pending`, and every own ch
 `signoff/pending` lists as 'open'. Exit 0 therefore does not by itself mean that every target is met, and a listed
 miss whose check fails outright still fails (the clean-checkout run of c3cf3c2 ended with exit 2 on `ir-flat-ss`).
 
-In `make ci` the tests that need the hand-off views or the sign-off IR runs skip with their reason. `build/` should
-be a link to a folder under `/var/cache`; a stage is redone when the content of one of its inputs changes.
+In `make ci`, tests that need the hand-off views or sign-off's IR runs skip with their reason. `build/` should be a
+link to a folder under `/var/cache`; a stage is redone when the content of one of its inputs changes.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the four tools that `tools/README.rst`
 lists with their versions and steps (synthesis, place and route, four-state simulation, equivalence); everything
