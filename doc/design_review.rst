@@ -286,3 +286,55 @@ Review of release 1.1
        on the PLL's entry, which the script then still replaced; fixed at f50f61e). On the same build at fb054c6
        it fails on the drop itself, as listed.
 
+
+Review of release 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The flat IR checks loaded each memory with sign-off's figure, the view's own placeholder plus the
+       specification's estimate (8.1 mW for a 32x46 register file, the worst point's cell), where the
+       specification gives 1.5 mW for the analysis; the record of the slow corner and the pending row said that
+       the memories stood at the estimates (so did R1 of the review of release 1.1 above).
+     - high
+     - ``make ir-flat`` and ``make ir-flat-ss`` put exactly the limits' estimate on each memory and the PLL, each
+       current taken at the voltage solved; a memory without an estimate fails by name. The record of the slow
+       corner carries a correction.
+     - ``tests/test_ir_flat.py`` (``tests/cases/ir_flat/limits_no_regfile.toml`` fails both register files by
+       name). On the layouts of c3cf3c2 at 0.63 V: VDD 0.921%, VSS 1.060% (``runs/top-ir.rst``); the row
+       ``ir_flat_ss`` left ``signoff/pending``.
+   * - R2
+     - The load behind each IR figure was not on record.
+     - medium
+     - The specification's Power section has a table of each memory type and the PLL (view's figure, estimate,
+       sum in sign-off, the specification's load), written by ``scripts/macro_load_table.py``, which checks that
+       sign-off's load is the view's figure plus the estimate; the flat checks report sign-off's load as a bound.
+     - ``tests/test_macro_load_table.py``; ``make load-table-check`` in ``make signoff`` (the record run of
+       71bb974 agrees). Bound at 0.63 V: 2.139% and 2.009%, not judged.
+   * - R3
+     - VDDPLL at 0.63 V was scaled from the top's sign-off figure at 0.7 V, not solved.
+     - medium
+     - The flat checks solve VDDPLL at each voltage with the PLL's 6 mW.
+     - 1.141% at 0.63 V and 0.925% at 0.7 V. The check's solver reads higher than sign-off's on VDDPLL (0.925%
+       against 0.52% at 0.7 V on the same layout; ``runs/top-ir.rst``).
+   * - R4
+     - The flat drop was one figure; the levels' shares (0.6% slice, 1.4% top) were not seen at the worst point.
+     - medium
+     - A solve with the top's metal above the slices' pins ideal splits the worst point in the slices into the
+       top's part and the slice's.
+     - At 0.63 V on VDD: 0.234% (bumps to the slice's pins) and 0.641% (pins to the cell). The slice's part is
+       above its 0.6% share on this basis; listed as a weakness in the README.
+   * - R5
+     - The README was about 20,000 characters.
+     - low
+     - The README keeps the design, the picture, the targets table with its run, the state, the weaknesses, the
+       commands and the layout of the repository; the release history moved to ``runs/releases.rst``.
+     - README of release 1.3, about 10,000 characters.

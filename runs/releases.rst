@@ -61,6 +61,30 @@ own check passed, among them:
 The local run of ``.ci/run`` on a clean checkout of 71bb974 passed in 53 minutes (129 tests passed, 6 skipped for
 want of hand-off views and sign-off IR runs).
 
+Release verdicts
+~~~~~~~~~~~~~~~~
+
+The sign-off verdicts of release 1.3 come from ``signoff run --release`` on a clean checkout of the record commit
+8a59e48, with its layouts rebuilt by ``make route-slice slice-views slice-gds route-top top-gds`` (5 minutes; the
+slice's ``final.def`` and the top's ``8_eco.def`` and ``final.gds`` equal the record build's byte for byte), one
+level at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - command
+     - verdict
+   * - ``apg_slice``
+     - ``signoff run signoff/apg_slice.toml --release -j 8 --out build/signoff/apg_slice_release`` (9 minutes)
+     - SIGNOFF PASS, 29 checks passed, the record among them
+   * - ``evora_apg``
+     - ``signoff run signoff/evora_apg.toml --release -j 12 --out build/signoff/evora_apg_release`` (62 minutes)
+     - SIGNOFF PASS, 31 checks passed, the record and levels among them
+
+Every target of the requirements is met and ``signoff/pending`` lists nothing. The commits after 8a59e48 change
+documents only (the review record and these verdicts).
+
 Release 1.2
 -----------
 
