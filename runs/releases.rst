@@ -85,6 +85,21 @@ level at a time:
 Every target of the requirements is met and ``signoff/pending`` lists nothing. The commits after 8a59e48 change
 documents only (the review record and these verdicts).
 
+Rebuild on a replaced machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a new machine of the same kind, a clean checkout of the release commit b73f13e with ``build/`` a link to a folder
+under ``/var/cache`` ran ``make signoff SIGNOFF_JOBS=12`` (not a recording run): 37 minutes, exit 0.
+``apg_slice``: SIGNOFF PASS, 29 checks; ``evora_apg``: SIGNOFF PASS, 31 checks, the record check among them at both
+levels. Every figure of ``runs/signoff.csv`` repeats within 0.1% (sign-off's setup +20.2 and +11.5 ps, hold +5.7
+and +6.2 ps, cell areas, wire lengths, power and IR as recorded), and every own check passes with the record run's
+figures: flat IR at 0.63 V VDD 0.921%, VSS 1.060%, VDDPLL 1.141% (bound 2.139%, 2.009%), at 0.7 V 0.918%, 0.890%,
+0.925%; flat setup +14.8 ps (SS), hold +8.2 ps (FF); insertion 547.8 ps, skew 59.8 ps; channels 10.368 um; SLVT
+5.6% and 5.4%; utilization 62.3%. One figure differs: the top's mutants read 90.0% (3 of 30 survive; 95% in control
+logic) where the record run read 86.7%; the top's mutant stage took 1,291 s here against 2,202 s there, and the
+difference was not traced further. The local ``.ci/run`` on a clean checkout of b73f13e on this machine passed in
+28 minutes (129 tests passed, 6 skipped as on 71bb974, 22 of 22 bench runs).
+
 Release 1.2
 -----------
 

@@ -41,3 +41,5 @@ clean-75f9189,evora_apg,gds,20.4,0.0,13.0,,0,2798.4,,make signoff SIGNOFF_FLAGS=
 tree-50ps-hold-missed,apg_slice,gds,19.7,0.0,8.8,,0,2042.4,62.4,make route-slice (work tree; tree leaves at 50 ps of clock slew; hold padded only where it misses; repair on the extracted routes; rst_n min 20 ps; runs/slice-area.rst)
 clean-c3cf3c2,apg_slice,gds,17.9,0.0,8.2,,0,2038.6,62.3,make signoff SIGNOFF_FLAGS=--record (clean checkout of c3cf3c2; the slice's area fixes; runs/slice-area.rst)
 clean-c3cf3c2,evora_apg,gds,15.2,0.0,10.0,,0,2792.6,,make signoff SIGNOFF_FLAGS=--record (clean checkout of c3cf3c2; pin buffers at sites fixed by rule; figures of build/top/8_eco.rpt)
+rebuild-b73f13e,apg_slice,gds,17.9,0.0,8.2,,0,2038.6,62.3,make signoff SIGNOFF_JOBS=12 (clean checkout of b73f13e on a replaced machine; 37 minutes; same figures as clean-c3cf3c2; runs/releases.rst)
+rebuild-b73f13e,evora_apg,gds,15.2,0.0,10.0,,0,2792.6,,make signoff SIGNOFF_JOBS=12 (clean checkout of b73f13e on a replaced machine; same figures as clean-c3cf3c2; runs/releases.rst)
