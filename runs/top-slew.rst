@@ -101,7 +101,8 @@ Open
 
 - The round's target takes its limit from the worst pin's (``sta::max_slew_check_limit``); a pin with its own
   tighter limit is still caught by the stage's fail check, which counts every pin against its own limit.
-- Only the electrical and slack groups were run on the new layout; the lead's whole top sign-off is not.
+- Only sign-off's electrical and slack groups were run on the new layout in this record; a whole top sign-off was
+  not run on it here.
 - The load repair in the layout stages still picks HB delay cells for these held nets; the ECO round mends them
   afterwards rather than the repair avoiding them.
 
