@@ -16,6 +16,7 @@ include mk/top.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/gatesim.mk
+include mk/eco_src.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
@@ -62,7 +63,7 @@ ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-sli
   gate-top equiv-top reset-sim-top channels-top vt-top clock-flat
 
 # what every landing runs; the top's scan shift, the longest check, comes last
-ci: lock fn-slice fn-top ci-flow early-slice early-top test scan-sim-top
+ci: lock fn-slice fn-top ci-eco ci-flow early-slice early-top test scan-sim-top
 
 # Whole sign-off, outside CI: every level from the committed files to GDS,
 # sign-off's command on the slice and then on the top (which reads the
