@@ -16,6 +16,7 @@ SLICE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 
 SLICE_COMMON := flow/common/platform.tcl
 SLICE_LAYOUT_COMMON := $(SLICE_COMMON) flow/common/layout.tcl flow/slice/report.tcl
+SLICE_SPARES := flow/common/spares.tcl flow/slice/spares_plan.txt
 
 # Each stage runs when the content of its inputs changes, not their dates: a
 # stage's .inputs file holds the hashes of its scripts, its input checkpoint,
@@ -38,7 +39,7 @@ define slice_stage
 	@env $(SLICE_ENV) $(3) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
-.PHONY: syn-slice fp-slice scan-slice gpl-slice stitch-slice place-slice cts-slice route-slice
+.PHONY: syn-slice fp-slice scan-slice gpl-slice stitch-slice spares-slice place-slice cts-slice route-slice
 .PHONY: picture-slice clean-slice slice-force
 
 # synthesis
@@ -69,9 +70,10 @@ $(SLICE_BUILD)/1_floorplan.odb: $(SLICE_BUILD)/1_floorplan.inputs
 fp-slice: $(SLICE_BUILD)/1_floorplan.odb
 
 # later stages, each from the checkpoint before it
+# $(4): further inputs of the stage
 define slice_next_stage
 $(SLICE_BUILD)/$(2).inputs: $(SLICE_BUILD)/$(1).odb slice-force
-	$$(call slice_inputs,$$@,$$< $(SLICE_SDC) flow/slice/$(3).tcl $(SLICE_LAYOUT_COMMON),$$(SLICE_LAYOUT_VERSION))
+	$$(call slice_inputs,$$@,$$< $(SLICE_SDC) flow/slice/$(3).tcl $(SLICE_LAYOUT_COMMON) $(4),$$(SLICE_LAYOUT_VERSION))
 
 $(SLICE_BUILD)/$(2).odb: $(SLICE_BUILD)/$(2).inputs
 	$$(call slice_stage,flow/slice/$(3).tcl,$(SLICE_BUILD)/$(2).log)
@@ -80,13 +82,16 @@ endef
 $(eval $(call slice_next_stage,1_floorplan,2_scan_swap,scan_swap))
 $(eval $(call slice_next_stage,2_scan_swap,3_global_place,global_place))
 $(eval $(call slice_next_stage,3_global_place,4_scan_stitch,scan_stitch))
-$(eval $(call slice_next_stage,4_scan_stitch,5_place,place))
+$(eval $(call slice_next_stage,4_scan_stitch,4_spares,spares,$(SLICE_SPARES)))
+$(eval $(call slice_next_stage,4_spares,5_place,place))
 $(eval $(call slice_next_stage,5_place,6_cts,cts))
 $(eval $(call slice_next_stage,6_cts,7_route,route))
 
 scan-slice: $(SLICE_BUILD)/2_scan_swap.odb
 gpl-slice: $(SLICE_BUILD)/3_global_place.odb
 stitch-slice: $(SLICE_BUILD)/4_scan_stitch.odb
+spares-slice: $(SLICE_BUILD)/4_spares.odb
+	@cat $(SLICE_BUILD)/4_spares.rpt
 place-slice: $(SLICE_BUILD)/5_place.odb
 	@cat $(SLICE_BUILD)/5_place.rpt
 cts-slice: $(SLICE_BUILD)/6_cts.odb
@@ -96,7 +101,7 @@ route-slice: $(SLICE_BUILD)/final.def
 
 # final checks; the layout, netlist and parasitics that sign-off reads
 $(SLICE_BUILD)/8_final.inputs: $(SLICE_BUILD)/7_route.odb slice-force
-	$(call slice_inputs,$@,$< $(SLICE_BUILD)/7_route.spef flow/slice/final.tcl $(SLICE_LAYOUT_COMMON),$(SLICE_LAYOUT_VERSION))
+	$(call slice_inputs,$@,$< $(SLICE_BUILD)/7_route.spef flow/slice/final.tcl $(SLICE_LAYOUT_COMMON) $(SLICE_SPARES),$(SLICE_LAYOUT_VERSION))
 
 $(SLICE_BUILD)/final.def: $(SLICE_BUILD)/8_final.inputs
 	$(call slice_stage,flow/slice/final.tcl,$(SLICE_BUILD)/8_final.log)

@@ -1,6 +1,7 @@
 # Final checks of the routed slice, then the layout and netlist that sign-off reads
 
 source [file dirname [info script]]/../common/layout.tcl
+source [file dirname [info script]]/../common/spares.tcl
 load_checkpoint 7_route 1
 set block [ord::get_db_block]
 set faults {}
@@ -69,6 +70,9 @@ close $report
 if {[llength $faults] > 0} {
   error "final: [join $faults {; }]"
 }
+
+# the spare cells and their groups, for an ECO
+spares_write_tables [spares_read_plan [file dirname [info script]]/spares_plan.txt] $build_dir
 
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v

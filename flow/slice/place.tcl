@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/../common/layout.tcl
 source [file dirname [info script]]/report.tcl
-load_checkpoint 4_scan_stitch
+load_checkpoint 4_spares
 
 # port buffers
 # Every switching port meets a buffer first, so the slice's pins see one
