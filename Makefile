@@ -59,7 +59,7 @@ gate-top: route-top
 
 # the flow at full size, with the project's own checks
 ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-slice gate-slice reset-sim-slice route-top \
-  gate-top equiv-top reset-sim-top channels-top vt-top clock-flat
+  gate-top equiv-top reset-sim-top channels-top vt-top spares-check-top clock-flat
 
 # what every landing runs; the top's scan shift, the longest check, comes last
 ci: lock fn-slice fn-top ci-flow early-slice early-top test scan-sim-top
@@ -75,7 +75,7 @@ signoff-top: route-top top-gds
 	$(SIGNOFF) run signoff/evora_apg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/evora_apg
 
 # Every own check runs even when one before it fails; the target fails if any did.
-OWN_CHECKS := checks-slice scan-sim-slice equiv-slice reset-sim-slice equiv-top reset-sim-top channels-top vt-top \
+OWN_CHECKS := checks-slice scan-sim-slice equiv-slice reset-sim-slice equiv-top reset-sim-top channels-top vt-top spares-check-top \
   clock-flat ir-flat ir-flat-ss load-table-check budgets scan-sim-top
 own-checks:
 	@status=0; for step in $(OWN_CHECKS); do \

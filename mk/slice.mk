@@ -152,7 +152,8 @@ SLICE_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/mode
 
 scan-check-slice: $(SLICE_BUILD)/final.def
 	python3 scripts/scan_chains.py --netlist $(SLICE_BUILD)/final.v --chains $(SLICE_CHAINS) --top $(SLICE_TOP) \
-	  --chains-expected 4 | tee $(SLICE_BUILD)/scan_check.log
+	  --chains-expected 4 --spares flow/slice/spares_plan.txt $(if $(SPARES_USED),--spares-used $(SPARES_USED)) \
+	  | tee $(SLICE_BUILD)/scan_check.log
 
 # ctl_phy_idle is held at 1, as the spine holds it in test mode, and every
 # PHY output but the clock must then show the idle vector for the whole shift.
@@ -182,7 +183,7 @@ utilization-slice: $(SLICE_BUILD)/final.def
 floorplan-check-slice: $(SLICE_BUILD)/final.def
 	python3 scripts/floorplan_check.py --placed $(SLICE_BUILD)/5_place.def --routed $< --chains $(SLICE_CHAINS) \
 	  --chains-expected 4 --utilization 62 --keepout $(SLICE_HALO) --top-edge 'phy_*' --centre pclk \
-	  --top-layer M6 --supply-layer M6 | tee $(SLICE_BUILD)/floorplan_check.log
+	  --top-layer M6 --supply-layer M6 --spares flow/slice/spares_plan.txt | tee $(SLICE_BUILD)/floorplan_check.log
 
 # The flow's DRC deck over the whole slice GDS, for the rule that sign-off's
 # sampled windows at the slice can't see (runs/slice-m4-pads.rst); the
@@ -194,7 +195,16 @@ drc-deck-slice: $(SLICE_BUILD)/final.gds
 	  --threads 2 $(addprefix --lef ,$(SLICE_MACRO_LEFS)) > $(SLICE_BUILD)/drc_deck.log 2>&1; \
 	  status=$$?; cat $(SLICE_BUILD)/drc_deck.log; exit $$status
 
-checks-slice: scan-check-slice vt-slice utilization-slice floorplan-check-slice drc-deck-slice
+# spare cells: every planned spare in the final layout with its master, inputs
+# tied, output open, registers on the pclk port's tree ungated; SPARES_USED
+# names the spares that an ECO has taken
+.PHONY: spares-check-slice
+spares-check-slice: $(SLICE_BUILD)/final.def
+	python3 scripts/spares_check.py --plan flow/slice/spares_plan.txt --def $< --netlist $(SLICE_BUILD)/final.v \
+	  --top $(SLICE_TOP) --table $(SLICE_BUILD)/spares.tsv --clock-root pclk $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	  | tee $(SLICE_BUILD)/spares_check.log
+
+checks-slice: scan-check-slice vt-slice utilization-slice floorplan-check-slice drc-deck-slice spares-check-slice
 
 # standard-cell area by class at each stage (runs/slice-area.rst); a report,
 # not a check

@@ -28,6 +28,7 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 TOP_PLL_VIEWS := views/apg_pll.lef views/apg_pll_ss.lib views/apg_pll_ff.lib
 TOP_COMMON := flow/common/platform.tcl
 TOP_LAYOUT_COMMON := $(TOP_COMMON) flow/top/session.tcl flow/top/report.tcl flow/top/pin_buffers.tcl $(TOP_PLL_VIEWS) $(TOP_SLICE_VIEWS)
+TOP_SPARES := flow/common/spares.tcl flow/top/spares_plan.txt
 TOP_ENV = DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
   SLICE_DIR=$(TOP_SLICE_DIR) THREADS=$(TOP_THREADS)
 
@@ -49,7 +50,7 @@ define top_stage
 	@env $(TOP_ENV) $(3) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
-.PHONY: syn-top fp-top scan-top gpl-top stitch-top place-top cts-top route-top eco-top
+.PHONY: syn-top fp-top scan-top gpl-top stitch-top spares-top place-top cts-top route-top eco-top
 .PHONY: picture-top trial-views-top clean-top top-force
 
 # trial slice views, one session a corner
@@ -101,9 +102,10 @@ fp-top: $(TOP_BUILD)/1_floorplan.odb
 # later stages, each from the checkpoint before it
 # Once the tree is built, the shift-mode constraints are timed beside the
 # functional ones.
+# $(4): further inputs of the stage
 define top_next_stage
 $(TOP_BUILD)/$(2).inputs: $(TOP_BUILD)/$(1).odb top-force
-	$$(call top_inputs,$$@,$$< $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/$(3).tcl $(TOP_LAYOUT_COMMON),$$(LAYOUT_VERSION))
+	$$(call top_inputs,$$@,$$< $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/$(3).tcl $(TOP_LAYOUT_COMMON) $(4),$$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/$(2).odb: $(TOP_BUILD)/$(2).inputs
 	$$(call top_stage,flow/top/$(3).tcl,$(TOP_BUILD)/$(2).log)
@@ -112,7 +114,8 @@ endef
 $(eval $(call top_next_stage,1_floorplan,2_scan_swap,scan_swap))
 $(eval $(call top_next_stage,2_scan_swap,3_global_place,global_place))
 $(eval $(call top_next_stage,3_global_place,4_scan_stitch,scan_stitch))
-$(eval $(call top_next_stage,4_scan_stitch,5_place,place))
+$(eval $(call top_next_stage,4_scan_stitch,4_spares,spares,$(TOP_SPARES)))
+$(eval $(call top_next_stage,4_spares,5_place,place))
 $(eval $(call top_next_stage,5_place,6_cts,cts))
 $(eval $(call top_next_stage,6_cts,7_route,route))
 # ECO on the routed layout: repairs what still misses setup or hold on the
@@ -123,6 +126,8 @@ $(eval $(call top_next_stage,7_route,8_eco,eco))
 scan-top: $(TOP_BUILD)/2_scan_swap.odb
 gpl-top: $(TOP_BUILD)/3_global_place.odb
 stitch-top: $(TOP_BUILD)/4_scan_stitch.odb
+spares-top: $(TOP_BUILD)/4_spares.odb
+	@cat $(TOP_BUILD)/4_spares.rpt
 place-top: $(TOP_BUILD)/5_place.odb
 	@cat $(TOP_BUILD)/5_place.rpt $(TOP_BUILD)/5_place.stages.rpt
 cts-top: $(TOP_BUILD)/6_cts.odb
@@ -132,8 +137,13 @@ route-top: $(TOP_BUILD)/final.def
 eco-top: $(TOP_BUILD)/8_eco.odb
 	@cat $(TOP_BUILD)/8_eco.eco.rpt
 
-# the routed layout, after its ECO, under the names that sign-off reads
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/8_eco.odb
+# the routed layout, after its ECO, under the names that sign-off reads, and
+# the tables of its spare cells (spares.tsv, spare_groups.tsv)
+$(TOP_BUILD)/9_spares.inputs: $(TOP_BUILD)/8_eco.odb top-force
+	$(call top_inputs,$@,$< flow/top/spares_table.tcl $(TOP_LAYOUT_COMMON) $(TOP_SPARES),$(LAYOUT_VERSION))
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/9_spares.inputs
+	$(call top_stage,flow/top/spares_table.tcl,$(TOP_BUILD)/9_spares.log)
 	cp $(TOP_BUILD)/8_eco.def $@
 	cp $(TOP_BUILD)/8_eco.v $(TOP_BUILD)/final.v
 	cp $(TOP_BUILD)/8_eco.spef $(TOP_BUILD)/final.spef
@@ -192,5 +202,14 @@ top-power-sources:
 	@test -f $(TOP_BUILD)/power_sources.toml || { echo "top: no power grid in $(TOP_BUILD)"; exit 1; }
 	@cmp -s $(TOP_BUILD)/power_sources.toml signoff/evora_apg.power.toml \
 	  || cp $(TOP_BUILD)/power_sources.toml signoff/evora_apg.power.toml
+
+# spare cells: every planned spare in the final layout with its master, inputs
+# tied, output open, registers on the tree of their group's clock ungated;
+# SPARES_USED names the spares that an ECO has taken
+.PHONY: spares-check-top
+spares-check-top: $(TOP_BUILD)/final.def
+	python3 scripts/spares_check.py --plan flow/top/spares_plan.txt --def $< --netlist $(TOP_BUILD)/final.v \
+	  --top $(TOP) --table $(TOP_BUILD)/spares.tsv $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	  | tee $(TOP_BUILD)/spares_check.log
 
 include tools/equiv_top.mk

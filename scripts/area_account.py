@@ -28,6 +28,8 @@
 #   clock tree          the tree builder's buffers and the SRAM clock buffers
 #   hold cells          hold repair's buffers
 #   scan                cells that the stitch adds (scan output buffers)
+#   spares              spare cells (spare_<group>_<kind>_<n>, their ties
+#                       included), made by the spares stage
 #   ties, taps          tie cells; tap and end cells
 #
 # Fill and decap are left out, as the utilization leaves them out. The table
@@ -46,6 +48,7 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 REPAIR_PREFIXES = ("rebuffer", "split", "load_slew", "wire", "max_cap", "max_length", "remap", "gate_clone",
                    "fanout", "input", "output", "clone", "pin_swap")
+SPARE = re.compile(r"^spare_[a-z0-9]+_[a-z0-9]+_\d+$")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
 
@@ -159,6 +162,8 @@ def synthesis_roles(ports, instances, reset_port):
 def classify(master, name, synth, roles, areas, scan_base):
     """[(class, area)] of one instance at one stage."""
     area = areas[master]
+    if SPARE.match(name):
+        return [("spares", area)]
     if master.startswith("TAPCELL"):
         return [("taps", area)]
     if master.startswith("TIE"):
@@ -251,7 +256,7 @@ def main():
     order = ["flip-flops", "scan extra", "clock gates", "enable muxes", "counter feedback", "reset gates"]
     logic = sorted({cls for table in tables for cls in table if cls.startswith("logic: ")})
     later = ["port buffers"] + sorted({cls for table in tables for cls in table if cls.startswith("repair: ")}) + \
-        ["upsizing", "clock tree", "hold cells", "scan", "ties", "taps"]
+        ["upsizing", "clock tree", "hold cells", "scan", "spares", "ties", "taps"]
     others = sorted({cls for table in tables for cls in table} - set(order) - set(logic) - set(later))
     if others:
         fail(f"instances in no class: {others}")

@@ -5,6 +5,7 @@ import fnmatch
 
 import layout
 import netlist
+import spares
 
 ALLOWED_ORIENTATIONS = {"R0", "MX", "MY", "R180"}
 LAYER_ORDER = [f"M{number}" for number in range(1, 10)]
@@ -38,6 +39,7 @@ def main():
     parser.add_argument("--centre-tolerance", type=float, default=0.5)
     parser.add_argument("--top-layer", default="M6", help="highest signal layer")
     parser.add_argument("--supply-layer", default="M6", help="layer of the supply pins")
+    parser.add_argument("--spares", help="the level's spare plan: its spare registers stay off the chains")
     args = parser.parse_args()
     try:
         masters = layout.read_lef_masters(netlist.platform(["[concat $cell_lefs $macro_lefs]"])[0])
@@ -45,7 +47,8 @@ def main():
         routed = layout.read_def(args.routed)
         chains = netlist.read_chains(args.chains)
         percent, _ = layout.utilization(placed, masters)
-    except (layout.ReadError, netlist.ReadError, OSError) as error:
+        spare_registers = spares.registers(spares.read_plan(args.spares)) if args.spares else set()
+    except (layout.ReadError, netlist.ReadError, spares.PlanError, OSError) as error:
         netlist.fail(f"floorplan: {error}")
     faults = []
     x1, y1, x2, y2 = placed["die"]
@@ -125,10 +128,19 @@ def main():
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append(f"scan chains unbalanced: lengths {min(lengths)} to {max(lengths)}")
     flops = {name for name, component in placed["components"].items() if component["master"].startswith("SDFH")}
+    missing = sorted(spare_registers - flops)
+    if missing:
+        faults.append(f"{len(missing)} planned spare registers are not placed, first {missing[0]}")
     chained = [register for chain in chains for register in chain["registers"]]
+    on_chain = sorted(set(chained) & spare_registers)
+    if on_chain:
+        faults.append(f"{len(on_chain)} spare registers are on a chain, first {on_chain[0]}")
+    flops -= spare_registers
+    if spare_registers:
+        print(f"spare registers: {len(spare_registers)}, off the chains")
     if set(chained) != flops or len(chained) != len(flops):
         faults.append(f"the chains hold {len(chained)} registers ({len(set(chained))} distinct), "
-                      f"the placed design {len(flops)} scan flops")
+                      f"the placed design {len(flops)} scan flops besides its spares")
 
     # routing layers
     allowed = set(LAYER_ORDER[:LAYER_ORDER.index(args.top_layer) + 1])

@@ -1,9 +1,14 @@
 # Scan chain check: one clock domain a chain, and no chain ending on a synchronizer's first stage
+#
+# With the level's spare plan (--spares), its spare registers stay off every chain with SE and SI on their
+# group's tie-low net, used or not; a spare register whose output reaches logic must be named in use
+# (--spares-used, the ECO's list of the spares it took), and every name there must be a spare of the plan.
 
 import argparse
 import re
 
 import netlist
+import spares
 
 # first stage of apg_sync
 FIRST_STAGE = re.compile(r"(^|\.)meta_q(\[\d+\])?(\$|$)")
@@ -15,13 +20,20 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains-expected", type=int)
+    parser.add_argument("--spares", help="the level's spare plan")
+    parser.add_argument("--spares-used", help="the spare registers that an ECO has taken, one a line")
     args = parser.parse_args()
     try:
         ports, instances = netlist.read_netlist(args.netlist, args.top)
         chains = netlist.read_chains(args.chains)
         masters = {master for master, _, _ in instances}
         cells = netlist.read_liberty_cells(netlist.platform(["[cell_libs slow]"])[0], masters)
-    except (netlist.ReadError, OSError) as error:
+        plan = spares.read_plan(args.spares) if args.spares else None
+        used = set()
+        if args.spares_used:
+            with open(args.spares_used) as handle:
+                used = {line.split("#", 1)[0].strip() for line in handle} - {""}
+    except (netlist.ReadError, spares.PlanError, OSError) as error:
         netlist.fail(f"scan chains: {error}")
 
     # drivers: net -> (instance, its master, its input pins)
@@ -79,6 +91,34 @@ def main():
             faults.append(f"chain {chain['index']} ends on a synchronizer's first stage, {chain['registers'][-1]}")
         root = ", ".join(sorted(roots)) or "none"
         print(f"chain {chain['index']}: {len(chain['registers'])} registers, clock {root}")
+    if plan is not None:
+        planned = spares.cells(plan)
+        registers = sorted(spares.registers(plan))
+        chained = {register for chain in chains for register in chain["registers"]}
+        loads = {}
+        for master, name, pins in instances:
+            for pin, net in pins.items():
+                if net is not None and cells.get(master, {"pins": {}})["pins"].get(pin) != "output":
+                    loads.setdefault(net, []).append(name)
+        for name in sorted(used - set(planned)):
+            faults.append(f"{name} is named in use but is no spare of the plan")
+        for name in registers:
+            group = planned[name][0]
+            if name not in by_name:
+                faults.append(f"spare register {name} is not in the netlist")
+                continue
+            pins = by_name[name][1]
+            if name in chained:
+                faults.append(f"spare register {name} is on a chain")
+            for pin in ("SE", "SI"):
+                if pins.get(pin) != spares.tie_net(group, "lo"):
+                    faults.append(f"spare register {name}: {pin} on {pins.get(pin) or 'no net'}, "
+                                  f"not on {spares.tie_net(group, 'lo')}")
+            output = pins.get("QN")
+            if output is not None and (loads.get(output) or output in ports) and name not in used:
+                faults.append(f"spare register {name} drives {output} but is not named in use")
+        print(f"spare registers: {len(registers)} off the chains with SE and SI tied low, "
+              f"{len(used & set(registers))} in use")
     if faults:
         for fault in faults:
             print(f"  {fault}")

@@ -65,13 +65,19 @@ proc spares_read_plan {path} {
   return $plan
 }
 
+# An instance name as the plan's patterns read it: escapes dropped and a bus
+# index written <n>, so that gen_col[2] is matched by gen_col<2>.
+proc spares_plain_name {name} {
+  return [string map {\\ "" [ < ] >} $name]
+}
+
 # centroid (um) of the instances whose names match a group's patterns
 proc spares_centroid {patterns} {
   set count 0
   set sum_x 0.0
   set sum_y 0.0
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
+    set name [spares_plain_name [$inst getName]]
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         set box [$inst getBBox]
@@ -90,8 +96,8 @@ proc spares_centroid {patterns} {
 
 # Spans (dbu) that no spare may overlap, by row (the row's lower edge): each
 # macro with its halo, every placement blockage, soft ones included (the hold
-# strips beside the SRAMs, the top's kept room), and every fixed cell (taps,
-# the top's pin buffers).
+# strips beside the SRAMs, the top's kept room), every region (which takes its
+# own members only) and every fixed cell (taps, the top's pin buffers).
 proc spares_obstacles {halo} {
   set block [ord::get_db_block]
   set margin [dbu $halo]
@@ -110,6 +116,11 @@ proc spares_obstacles {halo} {
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -194,7 +205,7 @@ proc spares_group_clock {patterns} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} continue
-    set name [$inst getName]
+    set name [spares_plain_name [$inst getName]]
     set matched 0
     foreach pattern $patterns {
       if {[string match $pattern $name]} {

@@ -92,6 +92,27 @@ foreach iterm [$root_net getITerms] {
     if {[string match west_* $name] && $name ne "west_fail"} {
       set name west
     }
+  } elseif {[regexp {^spare_[a-z0-9]+_dff_[0-9]+$} [$inst getName]]} {
+    # A spare register hangs on the leaf of the region nearest to it, as
+    # the registers of the logic beside it do.
+    lassign [box_um $inst] x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    set nearest ""
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        set dx [expr {max(0.0, max([um [$box xMin]] - $x, $x - [um [$box xMax]]))}]
+        set dy [expr {max(0.0, max([um [$box yMin]] - $y, $y - [um [$box yMax]]))}]
+        if {$nearest eq "" || $dx + $dy < $nearest_distance} {
+          set nearest [$region getName]
+          set nearest_distance [expr {$dx + $dy}]
+        }
+      }
+    }
+    set name $nearest
+    if {[string match west_* $name] && $name ne "west_fail"} {
+      set name west
+    }
   } else {
     lassign [box_um $inst] x
     if {$x < $array_x1 - 20.0} {

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/report.tcl
-load_top_checkpoint 4_scan_stitch
+load_top_checkpoint 4_spares
 
 # port buffers
 # Every port that switches gets a buffer of its own beside its pin, in the
