@@ -226,7 +226,8 @@ $(SLICE_PICTURES):
 	@env QT_QPA_PLATFORM=offscreen DEF_FILE=$(if $(findstring placed,$@),$(SLICE_BUILD)/5_place.def,$(SLICE_BUILD)/final.def) \
 	  IMAGE_FILE=$(SLICE_BUILD)/$(notdir $@) $(PICTURE_TOOL) -no_init -exit flow/slice/picture.tcl \
 	  > $(SLICE_BUILD)/$(basename $(notdir $@)).log 2>&1 || { tail -20 $(SLICE_BUILD)/$(basename $(notdir $@)).log; exit 1; }
-	@python3 scripts/png_note.py $(SLICE_BUILD)/$(notdir $@) $@ "make picture-slice, flow/slice/picture.tcl"
+	@python3 scripts/png_note.py $(SLICE_BUILD)/$(notdir $@) $@ "make picture-slice, flow/slice/picture.tcl" \
+	  $(SLICE_BUILD)/$(notdir $@).marks
 
 picture-slice: $(SLICE_PICTURES)
 

@@ -162,7 +162,8 @@ $(TOP_PICTURES):
 	  IMAGE_FILE=$(TOP_BUILD)/$(notdir $@) SLICE_DIR=$(TOP_SLICE_DIR) WIDTH=$(if $(findstring small,$@),1000,5000) \
 	  $(PICTURE_TOOL) -no_init -exit flow/top/picture.tcl > $(TOP_BUILD)/$(basename $(notdir $@)).log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/$(basename $(notdir $@)).log; exit 1; }
-	@python3 scripts/png_note.py $(TOP_BUILD)/$(notdir $@) $@ "make picture-top, flow/top/picture.tcl"
+	@python3 scripts/png_note.py $(TOP_BUILD)/$(notdir $@) $@ "make picture-top, flow/top/picture.tcl" \
+	  $(TOP_BUILD)/$(notdir $@).marks
 
 picture-top: $(TOP_PICTURES)
 

@@ -1,4 +1,7 @@
 # Copy of a layout picture as a small palette PNG that names its generator
+#
+# png_note.py SOURCE TARGET GENERATOR [MARKS]: MARKS, written by a picture script, gives the picture's area
+# ("area x1 y1 x2 y2" in um) and boxes to outline on it ("mark NAME x1 y1 x2 y2"), such as the spare-cell groups.
 
 import struct
 import sys
@@ -59,8 +62,49 @@ def chunk(kind, payload):
     return struct.pack(">I", len(payload)) + kind + payload + struct.pack(">I", zlib.crc32(kind + payload))
 
 
+def read_marks(path):
+    area, boxes = None, []
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if words[0] == "area" and len(words) == 5:
+                area = [float(word) for word in words[1:]]
+                continue
+            if words[0] == "mark" and len(words) == 6:
+                boxes.append([float(word) for word in words[2:]])
+                continue
+        except ValueError:
+            pass
+        sys.exit(f"png_note: {path}:{number}: unread line {line!r}")
+    if area is None or not boxes:
+        sys.exit(f"png_note: {path} gives no area or no box")
+    return area, boxes
+
+
+def outline(pixels, area, boxes, colour=(255, 255, 255)):
+    """Each box outlined in white on the picture, which shows the area exactly (north up); the line is a
+    thousandth of the width (at least 2 pixels) and stands outside the box."""
+    height, width = pixels.shape[:2]
+    thickness = max(2, width // 1000)
+    ax1, ay1, ax2, ay2 = area
+    for x1, y1, x2, y2 in boxes:
+        left = int(round((x1 - ax1) / (ax2 - ax1) * width))
+        right = int(round((x2 - ax1) / (ax2 - ax1) * width))
+        top = int(round((ay2 - y2) / (ay2 - ay1) * height))
+        bottom = int(round((ay2 - y1) / (ay2 - ay1) * height))
+        left, top = max(0, left - thickness), max(0, top - thickness)
+        right, bottom = min(width - 1, right + thickness), min(height - 1, bottom + thickness)
+        pixels[top:top + thickness, left:right + 1] = colour
+        pixels[bottom - thickness + 1:bottom + 1, left:right + 1] = colour
+        pixels[top:bottom + 1, left:left + thickness] = colour
+        pixels[top:bottom + 1, right - thickness + 1:right + 1] = colour
+
+
 def main():
     source, target, generator = sys.argv[1:4]
+    marks = read_marks(sys.argv[4]) if len(sys.argv) > 4 else None
     header, compressed = None, b""
     for kind, payload in chunks(open(source, "rb").read()):
         if kind == b"IHDR":
@@ -71,7 +115,9 @@ def main():
     channels = {2: 3, 6: 4}.get(colour)
     if depth != 8 or channels is None or interlace:
         sys.exit("png_note: only 8-bit RGB or RGBA pictures without interlace are read")
-    pixels = unfilter(zlib.decompress(compressed), width, height, channels)[:, :, :3]
+    pixels = unfilter(zlib.decompress(compressed), width, height, channels)[:, :, :3].copy()
+    if marks is not None:
+        outline(pixels, *marks)
 
     # palette of the 256 most frequent colours, the others mapped to the nearest
     codes = (pixels[:, :, 0].astype(np.int64) << 16) | (pixels[:, :, 1].astype(np.int64) << 8) | pixels[:, :, 2]
