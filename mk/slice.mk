@@ -16,6 +16,7 @@ SLICE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 
 SLICE_COMMON := flow/common/platform.tcl
 SLICE_LAYOUT_COMMON := $(SLICE_COMMON) flow/common/layout.tcl flow/slice/report.tcl
+SLICE_SPARES := flow/common/spares.tcl flow/slice/spares_plan.txt
 
 # Each stage runs when the content of its inputs changes, not their dates: a
 # stage's .inputs file holds the hashes of its scripts, its input checkpoint,
@@ -38,7 +39,7 @@ define slice_stage
 	@env $(SLICE_ENV) $(3) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
-.PHONY: syn-slice fp-slice scan-slice gpl-slice stitch-slice place-slice cts-slice route-slice
+.PHONY: syn-slice fp-slice scan-slice gpl-slice stitch-slice spares-slice place-slice cts-slice route-slice
 .PHONY: picture-slice clean-slice slice-force
 
 # synthesis
@@ -69,9 +70,10 @@ $(SLICE_BUILD)/1_floorplan.odb: $(SLICE_BUILD)/1_floorplan.inputs
 fp-slice: $(SLICE_BUILD)/1_floorplan.odb
 
 # later stages, each from the checkpoint before it
+# $(4): further inputs of the stage
 define slice_next_stage
 $(SLICE_BUILD)/$(2).inputs: $(SLICE_BUILD)/$(1).odb slice-force
-	$$(call slice_inputs,$$@,$$< $(SLICE_SDC) flow/slice/$(3).tcl $(SLICE_LAYOUT_COMMON),$$(SLICE_LAYOUT_VERSION))
+	$$(call slice_inputs,$$@,$$< $(SLICE_SDC) flow/slice/$(3).tcl $(SLICE_LAYOUT_COMMON) $(4),$$(SLICE_LAYOUT_VERSION))
 
 $(SLICE_BUILD)/$(2).odb: $(SLICE_BUILD)/$(2).inputs
 	$$(call slice_stage,flow/slice/$(3).tcl,$(SLICE_BUILD)/$(2).log)
@@ -80,13 +82,16 @@ endef
 $(eval $(call slice_next_stage,1_floorplan,2_scan_swap,scan_swap))
 $(eval $(call slice_next_stage,2_scan_swap,3_global_place,global_place))
 $(eval $(call slice_next_stage,3_global_place,4_scan_stitch,scan_stitch))
-$(eval $(call slice_next_stage,4_scan_stitch,5_place,place))
+$(eval $(call slice_next_stage,4_scan_stitch,4_spares,spares,$(SLICE_SPARES)))
+$(eval $(call slice_next_stage,4_spares,5_place,place))
 $(eval $(call slice_next_stage,5_place,6_cts,cts))
 $(eval $(call slice_next_stage,6_cts,7_route,route))
 
 scan-slice: $(SLICE_BUILD)/2_scan_swap.odb
 gpl-slice: $(SLICE_BUILD)/3_global_place.odb
 stitch-slice: $(SLICE_BUILD)/4_scan_stitch.odb
+spares-slice: $(SLICE_BUILD)/4_spares.odb
+	@cat $(SLICE_BUILD)/4_spares.rpt
 place-slice: $(SLICE_BUILD)/5_place.odb
 	@cat $(SLICE_BUILD)/5_place.rpt
 cts-slice: $(SLICE_BUILD)/6_cts.odb
@@ -96,7 +101,7 @@ route-slice: $(SLICE_BUILD)/final.def
 
 # final checks; the layout, netlist and parasitics that sign-off reads
 $(SLICE_BUILD)/8_final.inputs: $(SLICE_BUILD)/7_route.odb slice-force
-	$(call slice_inputs,$@,$< $(SLICE_BUILD)/7_route.spef flow/slice/final.tcl $(SLICE_LAYOUT_COMMON),$(SLICE_LAYOUT_VERSION))
+	$(call slice_inputs,$@,$< $(SLICE_BUILD)/7_route.spef flow/slice/final.tcl $(SLICE_LAYOUT_COMMON) $(SLICE_SPARES),$(SLICE_LAYOUT_VERSION))
 
 $(SLICE_BUILD)/final.def: $(SLICE_BUILD)/8_final.inputs
 	$(call slice_stage,flow/slice/final.tcl,$(SLICE_BUILD)/8_final.log)
@@ -147,7 +152,8 @@ SLICE_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/mode
 
 scan-check-slice: $(SLICE_BUILD)/final.def
 	python3 scripts/scan_chains.py --netlist $(SLICE_BUILD)/final.v --chains $(SLICE_CHAINS) --top $(SLICE_TOP) \
-	  --chains-expected 4 | tee $(SLICE_BUILD)/scan_check.log
+	  --chains-expected 4 --spares flow/slice/spares_plan.txt $(if $(SPARES_USED),--spares-used $(SPARES_USED)) \
+	  | tee $(SLICE_BUILD)/scan_check.log
 
 # ctl_phy_idle is held at 1, as the spine holds it in test mode, and every
 # PHY output but the clock must then show the idle vector for the whole shift.
@@ -177,7 +183,7 @@ utilization-slice: $(SLICE_BUILD)/final.def
 floorplan-check-slice: $(SLICE_BUILD)/final.def
 	python3 scripts/floorplan_check.py --placed $(SLICE_BUILD)/5_place.def --routed $< --chains $(SLICE_CHAINS) \
 	  --chains-expected 4 --utilization 62 --keepout $(SLICE_HALO) --top-edge 'phy_*' --centre pclk \
-	  --top-layer M6 --supply-layer M6 | tee $(SLICE_BUILD)/floorplan_check.log
+	  --top-layer M6 --supply-layer M6 --spares flow/slice/spares_plan.txt | tee $(SLICE_BUILD)/floorplan_check.log
 
 # The flow's DRC deck over the whole slice GDS, for the rule that sign-off's
 # sampled windows at the slice can't see (runs/slice-m4-pads.rst); the
@@ -189,7 +195,16 @@ drc-deck-slice: $(SLICE_BUILD)/final.gds
 	  --threads 2 $(addprefix --lef ,$(SLICE_MACRO_LEFS)) > $(SLICE_BUILD)/drc_deck.log 2>&1; \
 	  status=$$?; cat $(SLICE_BUILD)/drc_deck.log; exit $$status
 
-checks-slice: scan-check-slice vt-slice utilization-slice floorplan-check-slice drc-deck-slice
+# spare cells: every planned spare in the final layout with its master, inputs
+# tied, output open, registers on the pclk port's tree ungated; SPARES_USED
+# names the spares that an ECO has taken
+.PHONY: spares-check-slice
+spares-check-slice: $(SLICE_BUILD)/final.def
+	python3 scripts/spares_check.py --plan flow/slice/spares_plan.txt --def $< --netlist $(SLICE_BUILD)/final.v \
+	  --top $(SLICE_TOP) --table $(SLICE_BUILD)/spares.tsv --clock-root pclk $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	  | tee $(SLICE_BUILD)/spares_check.log
+
+checks-slice: scan-check-slice vt-slice utilization-slice floorplan-check-slice drc-deck-slice spares-check-slice
 
 # standard-cell area by class at each stage (runs/slice-area.rst); a report,
 # not a check
@@ -211,7 +226,8 @@ $(SLICE_PICTURES):
 	@env QT_QPA_PLATFORM=offscreen DEF_FILE=$(if $(findstring placed,$@),$(SLICE_BUILD)/5_place.def,$(SLICE_BUILD)/final.def) \
 	  IMAGE_FILE=$(SLICE_BUILD)/$(notdir $@) $(PICTURE_TOOL) -no_init -exit flow/slice/picture.tcl \
 	  > $(SLICE_BUILD)/$(basename $(notdir $@)).log 2>&1 || { tail -20 $(SLICE_BUILD)/$(basename $(notdir $@)).log; exit 1; }
-	@python3 scripts/png_note.py $(SLICE_BUILD)/$(notdir $@) $@ "make picture-slice, flow/slice/picture.tcl"
+	@python3 scripts/png_note.py $(SLICE_BUILD)/$(notdir $@) $@ "make picture-slice, flow/slice/picture.tcl" \
+	  $(SLICE_BUILD)/$(notdir $@).marks
 
 picture-slice: $(SLICE_PICTURES)
 
