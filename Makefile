@@ -17,6 +17,7 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/gatesim.mk
 include mk/eco_src.mk
+include mk/eco.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
