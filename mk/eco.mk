@@ -16,6 +16,7 @@ ECO_TOP_DESIGN := $(ECO_SRC)/designs/evora_apg_eco.json
 ECO_THREADS ?= 4
 ECO_PATCH_SCRIPTS := scripts/eco_patch.py scripts/netlist.py
 ECO_COMMON := flow/eco/eco_common.tcl
+ECO_TOP_VIEWS := $(ECO_SLICE)/$(SLICE_TOP).lef $(ECO_SLICE)/$(SLICE_TOP)_ss.lib $(ECO_SLICE)/$(SLICE_TOP)_ff.lib
 TECH_LEF = $(shell echo 'source flow/common/platform.tcl; puts $$tech_lef' | tclsh)
 
 # $(call eco_inputs,STAMP,FILES,WORDS)
@@ -50,15 +51,23 @@ $(ECO_SLICE_SYN)/synth.v: $(ECO_SLICE_SYN)/synth.inputs
 
 eco-syn-slice: $(ECO_SLICE_SYN)/synth.v
 
-# slice: the patch on the base's spares
-$(ECO_SLICE)/patch.inputs: $(ECO_SLICE_SYN)/synth.v $(SLICE_BUILD)/final.def eco-force
-	$(call eco_inputs,$@,$< $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.v $(SLICE_BUILD)/spares.tsv $(ECO_PATCH_SCRIPTS),)
+# slice: the base's setup slack at every pin, then the patch on its spares
+$(ECO_SLICE)/slacks.inputs: $(SLICE_BUILD)/final.def eco-force
+	$(call eco_inputs,$@,$(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/7_route.spef $(SLICE_SDC) flow/eco/slacks.tcl $(SLICE_LAYOUT_COMMON),$(SLICE_LAYOUT_VERSION))
+
+$(ECO_SLICE)/base_slacks.tsv: $(ECO_SLICE)/slacks.inputs
+	@echo "eco slice: flow/eco/slacks.tcl -> $(ECO_SLICE)/slacks.log"
+	@env $(ECO_SLICE_ENV) LEVEL=slice BASE_DIR=$(SLICE_BUILD) OUT=$@ $(LAYOUT_TOOL) -exit flow/eco/slacks.tcl \
+	  > $(ECO_SLICE)/slacks.log 2>&1 || { tail -20 $(ECO_SLICE)/slacks.log; exit 1; }
+
+$(ECO_SLICE)/patch.inputs: $(ECO_SLICE_SYN)/synth.v $(SLICE_BUILD)/final.def $(ECO_SLICE)/base_slacks.tsv eco-force
+	$(call eco_inputs,$@,$< $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.v $(SLICE_BUILD)/spares.tsv $(ECO_SLICE)/base_slacks.tsv $(ECO_PATCH_SCRIPTS),)
 
 $(ECO_SLICE)/patch/edits.tcl: $(ECO_SLICE)/patch.inputs
 	@echo "eco: slice patch -> $(ECO_SLICE)/patch.log"
 	@python3 scripts/eco_patch.py --base $(SLICE_BUILD)/final.v --new $(ECO_SLICE_SYN)/synth.v --top $(SLICE_TOP) \
 	  --spares $(SLICE_BUILD)/spares.tsv --def $(SLICE_BUILD)/final.def --hold scan_en=0 --ignore 'out:scan_out*' \
-	  --out $(ECO_SLICE)/patch > $(ECO_SLICE)/patch.log 2>&1 || { tail -20 $(ECO_SLICE)/patch.log; exit 1; }
+	  --slacks $(ECO_SLICE)/base_slacks.tsv --out $(ECO_SLICE)/patch > $(ECO_SLICE)/patch.log 2>&1 || { tail -20 $(ECO_SLICE)/patch.log; exit 1; }
 	@tail -1 $(ECO_SLICE)/patch.log
 
 eco-patch-slice: $(ECO_SLICE)/patch/edits.tcl
@@ -147,14 +156,22 @@ eco-syn-top: $(ECO_TOP_SYN)/synth.v
 # top: the patch; the slices' scan inputs and outputs are the base's scan chains, which synthesis leaves open
 ECO_TOP_IGNORE := 'out:scan_out*' 'macro:*/scan_in*'
 
-$(ECO_TOP)/patch.inputs: $(ECO_TOP_SYN)/synth.v $(TOP_BUILD)/final.def eco-force
-	$(call eco_inputs,$@,$< $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/spares.tsv $(ECO_PATCH_SCRIPTS),$(ECO_TOP_IGNORE))
+$(ECO_TOP)/slacks.inputs: $(TOP_BUILD)/final.def $(ECO_TOP_VIEWS) eco-force
+	$(call eco_inputs,$@,$(TOP_BUILD)/8_eco.odb $(TOP_BUILD)/8_eco.spef $(TOP_SDC) $(TOP_SHIFT_SDC) flow/eco/slacks.tcl $(TOP_COMMON) flow/top/session.tcl $(TOP_PLL_VIEWS) $(ECO_TOP_VIEWS),$(LAYOUT_VERSION))
+
+$(ECO_TOP)/base_slacks.tsv: $(ECO_TOP)/slacks.inputs
+	@echo "eco top: flow/eco/slacks.tcl -> $(ECO_TOP)/slacks.log"
+	@env $(ECO_TOP_ENV) LEVEL=top BASE_DIR=$(TOP_BUILD) OUT=$@ $(LAYOUT_TOOL) -exit flow/eco/slacks.tcl \
+	  > $(ECO_TOP)/slacks.log 2>&1 || { tail -20 $(ECO_TOP)/slacks.log; exit 1; }
+
+$(ECO_TOP)/patch.inputs: $(ECO_TOP_SYN)/synth.v $(TOP_BUILD)/final.def $(ECO_TOP)/base_slacks.tsv eco-force
+	$(call eco_inputs,$@,$< $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/spares.tsv $(ECO_TOP)/base_slacks.tsv $(ECO_PATCH_SCRIPTS),$(ECO_TOP_IGNORE))
 
 $(ECO_TOP)/patch/edits.tcl: $(ECO_TOP)/patch.inputs
 	@echo "eco: top patch -> $(ECO_TOP)/patch.log"
 	@python3 scripts/eco_patch.py --base $(TOP_BUILD)/final.v --new $(ECO_TOP_SYN)/synth.v --top $(TOP) \
 	  --spares $(TOP_BUILD)/spares.tsv --def $(TOP_BUILD)/final.def --hold scan_en=0 \
-	  $(addprefix --ignore ,$(ECO_TOP_IGNORE)) --out $(ECO_TOP)/patch > $(ECO_TOP)/patch.log 2>&1 \
+	  $(addprefix --ignore ,$(ECO_TOP_IGNORE)) --slacks $(ECO_TOP)/base_slacks.tsv --out $(ECO_TOP)/patch > $(ECO_TOP)/patch.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/patch.log; exit 1; }
 	@tail -1 $(ECO_TOP)/patch.log
 
@@ -163,7 +180,6 @@ eco-patch-top: $(ECO_TOP)/patch/edits.tcl
 # top: the edits on the base top's routed database (after its own ECO stage), timed with the ECO's slice views
 ECO_TOP_ENV = DESIGN=$(TOP) BUILD_DIR=$(ECO_TOP) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
   SLICE_DIR=$(ECO_SLICE) THREADS=$(ECO_THREADS)
-ECO_TOP_VIEWS := $(ECO_SLICE)/$(SLICE_TOP).lef $(ECO_SLICE)/$(SLICE_TOP)_ss.lib $(ECO_SLICE)/$(SLICE_TOP)_ff.lib
 
 $(ECO_TOP)/8_eco.inputs: $(ECO_TOP)/patch/edits.tcl $(ECO_TOP_VIEWS) eco-force
 	$(call eco_inputs,$@,$(TOP_BUILD)/8_eco.odb $(TOP_BUILD)/8_eco.spef $< $(ECO_TOP)/patch/points.tcl \

@@ -47,6 +47,8 @@ def function_source(text):
         return tokens[position[0]] if position[0] < len(tokens) else None
 
     def take():
+        if position[0] >= len(tokens):
+            raise PatchError(f"unread Liberty function {text!r}")
         position[0] += 1
         return tokens[position[0] - 1]
 
@@ -234,9 +236,23 @@ class Netlist:
         self.order = None
 
     def connect(self, inst, pin, net):
+        """One pin onto a net, the indexes kept (a macro's pin counts as an input)."""
+        cell = self.cell(inst)
+        output = cell is not None and pin in cell.outputs
+        old = self.insts[inst]["pins"].get(pin)
+        if old is not None:
+            if output:
+                self.driver.pop(old, None)
+            elif (inst, pin) in self.loads.get(old, []):
+                self.loads[old].remove((inst, pin))
         self.insts[inst]["pins"][pin] = net
+        if output:
+            if net in self.driver:
+                raise PatchError(f"{self.path}: net {net} would have two drivers")
+            self.driver[net] = (inst, pin)
+        else:
+            self.loads.setdefault(net, []).append((inst, pin))
         self.order = None
-        self.index()
 
     def topo_order(self):
         """Combinational instances in an order where each comes after the drivers of its inputs."""
@@ -277,11 +293,13 @@ class Patterns:
 
     BLOCK_WEIGHTS = (None, None, None, (1, 16), (1, 8), (1, 4), (3, 4), (15, 16))
 
-    def __init__(self, width, seed):
+    def __init__(self, width, seed, directed=()):
         if width % len(self.BLOCK_WEIGHTS):
             raise PatchError(f"the pattern count {width} is not a multiple of {len(self.BLOCK_WEIGHTS)}")
-        self.width = width
-        self.mask = (1 << width) - 1
+        self.random_width = width
+        self.directed = list(directed)
+        self.width = width + len(self.directed)
+        self.mask = (1 << self.width) - 1
         self.seed = seed
         self.cache = {}
 
@@ -289,7 +307,7 @@ class Patterns:
         if name not in self.cache:
             digest = hashlib.blake2b(f"{self.seed}/{name}".encode(), digest_size=8).digest()
             rng = random.Random(int.from_bytes(digest, "big"))
-            block = self.width // len(self.BLOCK_WEIGHTS)
+            block = self.random_width // len(self.BLOCK_WEIGHTS)
             value = 0
             for index, weight in enumerate(self.BLOCK_WEIGHTS):
                 if weight is None:
@@ -305,6 +323,12 @@ class Patterns:
                     if ones * 2 > total:
                         bits ^= (1 << block) - 1
                 value |= bits << (index * block)
+            # directed patterns: the source's value where a justification set it, random elsewhere
+            if self.directed:
+                fill = rng.getrandbits(len(self.directed))
+                for position, assignment in enumerate(self.directed):
+                    bit = assignment.get(name, (fill >> position) & 1)
+                    value |= bit << (self.random_width + position)
             self.cache[name] = value
         return self.cache[name]
 
@@ -434,6 +458,110 @@ class Model:
         return nxt
 
 
+class Justifier:
+    """Directed patterns for values that random ones never give (an address decode, say): from a net and a value,
+    a search back through the gates to an assignment of sources, as a test generator justifies a fault's
+    condition. Sources are named as Patterns names them."""
+
+    def __init__(self, netlist, model, seed, budget=4000):
+        self.n = netlist
+        self.model = model
+        self.rng = random.Random(seed)
+        self.budget = budget
+
+    def run(self, net, value):
+        self.steps = 0
+        assign = {}
+        try:
+            if self.justify(net, value, assign, set()):
+                return assign
+        except TimeoutError:
+            pass
+        return None
+
+    def justify(self, net, value, assign, stack):
+        self.steps += 1
+        if self.steps > self.budget:
+            raise TimeoutError
+        n = self.n
+        if net is None:
+            return value == 0
+        if net in n.holds:
+            return n.holds[net] == value
+        if re.fullmatch(r"1'b[01]", net):
+            return int(net[-1]) == value
+        driver = n.driver.get(net)
+        if driver is None:
+            key = f"macro:{n.macro_outputs[net][0]}/{n.macro_outputs[net][1]}" if net in n.macro_outputs \
+                else "net:" + net
+            return self.take(key, value, assign)
+        inst, pin = driver
+        cell = n.cell(inst)
+        if cell.kind == "ff":
+            positive = self.model.d_positive(inst)
+            for bit in (0, 1):
+                state = bit if positive else 1 - bit
+                if cell.output_fns[pin](state, 1) & 1 == value:
+                    return self.take("reg:" + self.model.alias.get(inst, inst), bit, assign)
+            return False
+        if cell.kind != "comb" or net in stack:
+            return False
+        pins = n.insts[inst]["pins"]
+        fn = cell.functions[pin]
+        k = len(cell.inputs)
+        combos = [c for c in range(1 << k) if fn(*[(c >> i) & 1 for i in range(k)], 1) & 1 == value]
+        self.rng.shuffle(combos)
+        for combo in combos:
+            saved = dict(assign)
+            if all(self.justify(pins.get(p), (combo >> i) & 1, assign, stack | {net})
+                   for i, p in enumerate(cell.inputs)):
+                return True
+            assign.clear()
+            assign.update(saved)
+        return False
+
+    @staticmethod
+    def take(key, value, assign):
+        if key in assign:
+            return assign[key] == value
+        assign[key] = value
+        return True
+
+
+def directed_patterns(netlists_models, seed, limit, log):
+    """Assignments that give each net its value that the patterns never showed, in each netlist."""
+    found = []
+    seen = set()
+    for netlist, model in netlists_models:
+        M = model.p.mask
+        justifier = Justifier(netlist, model, seed)
+        rare = []
+        for inst in netlist.topo_order():
+            cell = netlist.cell(inst)
+            if cell.kind != "comb" or not cell.inputs:
+                continue
+            for pin in cell.outputs:
+                net = netlist.insts[inst]["pins"].get(pin)
+                value = model.values.get(net)
+                if net is not None and value in (0, M):
+                    rare.append((net, 0 if value == M else 1))
+        tried = 0
+        for net, wanted in rare:
+            if len(found) >= limit:
+                break
+            tried += 1
+            assign = justifier.run(net, wanted)
+            if assign is None:
+                continue
+            key = tuple(sorted(assign.items()))
+            if key not in seen:
+                seen.add(key)
+                found.append(assign)
+        log(f"eco_patch: {len(rare)} nets of {Path(netlist.path).name} never toggled; {tried} tried, "
+            f"{len(found)} directed patterns so far")
+    return found
+
+
 # comparison points: registers by name, output ports, macro inputs
 
 def points(model):
@@ -502,6 +630,7 @@ class Patcher:
     def __init__(self, base, new, spares, places, width, seed, max_cone, log, ignore=()):
         self.ignore = list(ignore)
         self.radius = 25.0
+        self.slacks = {}
         self.base = base
         self.new = new
         self.places = places
@@ -527,6 +656,11 @@ class Patcher:
                 row["x"], row["y"] = places[row["instance"]]
             self.spares[row["instance"]] = row
         self.used = set()
+        self.undo = []
+        self.patterns2 = Patterns(width, seed + 500)
+        self.gate_kinds_all = {}
+        for row in self.spares.values():
+            self.gate_kinds_all.setdefault(row["kind"], row["cell"])
         spare_regs = {s for s, r in self.spares.items() if r["cell"].kind == "ff"}
         self.base_regs = set(base.registers) - spare_regs
         self.new_regs = set(new.registers)
@@ -640,7 +774,39 @@ class Patcher:
 
     def connect(self, inst, pin, net):
         self.edits.append(("connect", inst, pin, net))
+        self.undo.append((inst, pin, self.base.insts[inst]["pins"].get(pin)))
         self.base.connect(inst, pin, net)
+
+    def save(self):
+        return (len(self.edits), len(self.gates), set(self.used), self.net_count, len(self.undo), len(self.cones))
+
+    def restore(self, state):
+        edits, gates, used, net_count, undo, cones = state
+        while len(self.undo) > undo:
+            inst, pin, old = self.undo.pop()
+            if old is None:
+                self.base.insts[inst]["pins"].pop(pin, None)
+            else:
+                self.base.insts[inst]["pins"][pin] = old
+        self.base.order = None
+        self.base.index()
+        del self.edits[edits:]
+        del self.gates[gates:]
+        del self.cones[cones:]
+        self.used = used
+        self.net_count = net_count
+
+    def eval_expr(self, expr, values):
+        if expr[0] == "net":
+            return values[expr[1]]
+        kind, inputs = expr[1], expr[2]
+        cell = self.gate_kinds_all[kind]
+        return cell.functions[cell.outputs[0]](*[self.eval_expr(sub, values) for sub in inputs],
+                                               self.patterns2.mask)
+
+    def validation(self):
+        """Both netlists on the second pattern set, which no search has seen."""
+        return self.simulate(self.patterns2)
 
     # gate networks on spares: exact search over signatures
 
@@ -660,7 +826,7 @@ class Patcher:
             kinds[row["kind"]] = (cell, free[row["kind"]])
         return kinds
 
-    def search(self, target, care, literals, budget=3, banned=()):
+    def search(self, target, care, literals, budget=3, banned=(), accept=None):
         """The cheapest tree of spare gates over literals {value: net} that gives target where care is set:
         ('net', name) or ('gate', kind, [inputs]) with its gate count, or None."""
         M = self.patterns.mask
@@ -675,8 +841,9 @@ class Patcher:
         def hit(value):
             return (value ^ target) & care == 0
 
+        accept = accept or (lambda expr: True)
         for value in levels[0]:
-            if hit(value):
+            if hit(value) and accept(known[value][1]):
                 return known[value][1], 0
         two = sorted(k for k, (cell, _) in kinds.items() if len(cell.inputs) == 2)
         one = sorted(k for k, (cell, _) in kinds.items() if len(cell.inputs) == 1)
@@ -713,6 +880,7 @@ class Patcher:
                                 break
             if cost == 1 and four:
                 found += self.search_four(target, care, levels[0], known, kinds, four)
+            found = [v for v in found if accept(known[v][1])]
             if found:
                 best = sorted(found, key=lambda v: self.expr_key(known[v][1]))[0]
                 return known[best][1], known[best][0]
@@ -862,11 +1030,13 @@ class Patcher:
             stack += [netlist.insts[inst]["pins"].get(p) for p in cell.inputs]
         return found
 
-    def literals(self, new_model, base_model, target_net, care, limit=40):
+    def literals(self, new_model, base_model, target_net, care, limit=40, target=None):
         """Base nets to build a target on: those of the value of a net of its cone in the new netlist, and the
-        base nets whose sources are all among the target's, the nearest in value first."""
+        base nets whose sources are all among the target's, the nearest in value first. target, where given,
+        is the value wanted (else target_net's)."""
         M = self.patterns.mask
-        target = new_model.values[target_net]
+        if target is None:
+            target = new_model.values[target_net]
         found = {}
         for net in self.cone_nets(self.new, target_net, 8):
             value = new_model.values.get(net)
@@ -921,16 +1091,23 @@ class Patcher:
         if base_net is not None:
             return base_net, 0
         literals = self.literals(new_model, base_model, target_net, care)
+        base2, new2 = self.validation()
+        target2 = new2.values[target_net]
+        care2 = self.patterns2.mask if care == self.patterns.mask else None
+
+        def accept(expr):
+            return care2 is None or (self.eval_expr(expr, base2.values) ^ target2) & care2 == 0
+
         # kinds with a free spare within the radius first; an equivalent mapping on near spares (a NAND2 and an
         # inverter) is taken before a far spare of the gate's own kind
         far = {kind for kind in self.free_kinds() if self.nearest(kind, near) > self.radius}
         for banned in (far, set()):
-            result = self.search(target, care, literals, 3, banned)
+            result = self.search(target, care, literals, 3, banned, accept)
             if result is not None and self.fits(result[0]):
                 return self.realize(result[0], near, purpose), result[1]
         banned = set()
         for _ in range(4):
-            result = self.search(target, care, literals, 3, banned)
+            result = self.search(target, care, literals, 3, banned, accept)
             if result is None:
                 break
             expr, cost = result
@@ -995,9 +1172,32 @@ class Patcher:
         broken = sorted(set(after) - set(before))
         if broken:
             raise PatchError(f"{what} breaks {len(broken)} points, first {broken[:3]}")
+        # the second pattern set may show no difference that the first doesn't
+        unseen = sorted(set(self.differences(*self.validation())) - set(after))
+        if unseen:
+            raise PatchError(f"{what} holds only on the search's patterns: {len(unseen)} points differ on others, "
+                             f"first {unseen[:3]}")
         return after, base_model, new_model
 
+    repeat = 32
+
+    def direct(self, rounds=2, limit=256):
+        """Adds directed patterns for the nets that the random ones leave constant, in both netlists."""
+        directed = []
+        for round_ in range(rounds):
+            base_model, new_model = self.simulate()
+            found = directed_patterns([(self.new, new_model), (self.base, base_model)], self.seed + round_,
+                                      limit - len(directed) // self.repeat, self.log)
+            if not found:
+                break
+            # each assignment with several random fills, so that what the net feeds is seen too
+            directed += [assignment for assignment in found for _ in range(self.repeat)]
+            self.patterns = Patterns(self.width, self.seed, directed)
+            self.patterns2 = Patterns(self.width, self.seed + 500, directed)
+        self.directed = directed
+
     def run(self):
+        self.direct()
         M = self.patterns.mask
         base_model, new_model = self.simulate()
         differ = self.differences(base_model, new_model)
@@ -1205,12 +1405,12 @@ class Patcher:
                 if self.trial(base_model, reg, cone_order, inst, pin, base_model.values[cand]) != target:
                     continue
                 # the whole netlist
+                state = self.save()
                 self.connect(inst, pin, cand)
                 try:
                     self.check(differ, f"rewire of {inst}/{pin}")
                 except PatchError as error:
-                    self.edits.pop()
-                    self.base.connect(inst, pin, old)
+                    self.restore(state)
                     self.log(f"eco_patch: rewire {inst}/{pin} to {cand} refused: {error}")
                     continue
                 mended = [k for k in differ if k not in self.differences(*self.simulate())]
@@ -1261,66 +1461,100 @@ class Patcher:
             base_model.values = kept
 
     def op_patch(self, reg, differ, base_model, new_model):
-        """D_new = D_old OP h, one spare gate, h an existing net or a small new cone."""
+        """x_new = x OP h at one input pin of the register's cone (its D pin among them), with one spare gate and h
+        an existing net or a small new cone of spare gates. Where the base's slacks are given, the pin with the
+        most setup slack among the cheapest patches is taken, so that the new gate stays off the critical paths."""
         M = self.patterns.mask
-        cell = self.base.cell(reg)
-        if "D" not in cell.inputs:
+        if "D" not in self.new.insts[reg]["pins"]:
             return False
-        pins = self.base.insts[reg]["pins"]
-        gate = base_model.gate_enable(pins.get(cell.clock))
         target = new_model.next_state(reg)
-        state = base_model.state(reg)
-        if (target ^ state) & (gate ^ M):
-            return False  # the register must change where its clock gate holds it
-        d_old = pins["D"]
-        d = base_model.values[d_old]
-        care = gate
+        base2, new2 = self.validation()
+        target2 = new2.next_state(reg)
+        cone = self.base_cone(reg)
+        cone_insts = {c[0] for c in cone}
+        cone_order = [i for i in self.base.topo_order() if i in cone_insts]
         kinds = self.gate_kinds()
-        best = None
-        for kind in sorted(kinds):
-            c, _ = kinds[kind]
-            if len(c.inputs) != 2:
+        options = []
+        for inst, pin, net, depth in cone:
+            if inst in self.spares or net not in base_model.values:
                 continue
-            fn = c.functions[c.outputs[0]]
-            # h where fn(d, h) = target: h = 1 and h = 0 each work on some patterns
-            with_one = (fn(d, M, M) ^ target ^ M) & care
-            with_zero = (fn(d, 0, M) ^ target ^ M) & care
-            if (with_one | with_zero) & care != care:
+            # the value wanted at the pin, from the register's next state with the pin at 0 and at 1
+            wanted = []
+            for model, goal in ((base_model, target), (base2, target2)):
+                f0 = self.trial(model, reg, cone_order, inst, pin, 0)
+                f1 = self.trial(model, reg, cone_order, inst, pin, M)
+                e0, e1 = (f0 ^ goal) ^ M, (f1 ^ goal) ^ M
+                wanted.append(None if (e0 | e1) != M else (e1 & ~e0 & M, (e0 ^ e1) & M))
+            if None in wanted:
                 continue
-            must_one = with_one & ~with_zero & care
-            must_zero = with_zero & ~with_one & care
-            h_care = must_one | must_zero
-            for value, nets in self.sig_index.items():
-                if (value ^ must_one) & h_care == 0:
-                    net = sorted(nets, key=self.net_rank)[0]
-                    best = (kind, net, None)
-                    break
-            if best:
+            (must, care), (must2, care2) = wanted
+            if care == 0:
+                continue
+            x, x2 = base_model.values[net], base2.values[net]
+            if (x ^ must) & care == 0:
+                continue  # this pin already has what the register wants
+            near = self.place_of(inst)
+            far = {kind for kind in self.free_kinds() if self.nearest(kind, near) > self.radius}
+            slack = self.slacks.get(f"{inst}/{pin}", float("inf"))
+            for kind in sorted(kinds, key=lambda k: (self.nearest(k, near), k)):
+                c, _ = kinds[kind]
+                if len(c.inputs) != 2:
+                    continue
+                fn = c.functions[c.outputs[0]]
+                with_one = (fn(x, M, M) ^ must ^ M) & care
+                with_zero = (fn(x, 0, M) ^ must ^ M) & care
+                if (with_one | with_zero) & care != care:
+                    continue
+                h_must, h_care = with_one & ~with_zero & care, (with_one ^ with_zero) & care
+                one2 = (fn(x2, M, M) ^ must2 ^ M) & care2
+                zero2 = (fn(x2, 0, M) ^ must2 ^ M) & care2
+                if (one2 | zero2) & care2 != care2:
+                    continue
+                h_must2, h_care2 = one2 & ~zero2 & care2, (one2 ^ zero2) & care2
+
+                def accept(expr, h_must2=h_must2, h_care2=h_care2):
+                    return (self.eval_expr(expr, base2.values) ^ h_must2) & h_care2 == 0
+
+                existing = sorted((n for value, nets in self.sig_index.items() if (value ^ h_must) & h_care == 0
+                                   for n in nets if accept(("net", n))), key=self.net_rank)
+                if existing:
+                    options.append((1, -slack, self.nearest(kind, near), inst, pin, kind, ("net", existing[0])))
+                    continue
+                literals = self.literals(new_model, base_model, self.new.insts[reg]["pins"]["D"], h_care,
+                                         target=h_must)
+                for banned in (far, set()):
+                    result = self.search(h_must, h_care, literals, 2, banned, accept)
+                    if result is not None:
+                        options.append((1 + result[1], -slack, self.nearest(kind, near), inst, pin, kind,
+                                        result[0]))
+                        break
+            if len(options) > 200:
                 break
-            # a small cone of the new netlist of that value
-            for n in self.cone_nets(self.new, self.new.insts[reg]["pins"].get("D"), 8):
-                value = new_model.values.get(n)
-                if value is not None and (value ^ must_one) & h_care == 0:
-                    best = (kind, None, n)
-                    break
-            if best:
-                break
-        if best is None:
-            return False
-        kind, h_net, new_net = best
-        near = self.place_of(reg)
-        size_before = len(self.gates)
-        if h_net is None:
-            h_net, _ = self.build(new_model, base_model, new_net, M, near, f"{reg} h")
-        expr = ("gate", kind, [("net", d_old), ("net", h_net)])
-        if not self.fits(expr):
-            return False
-        out = self.realize(expr, near, f"{reg} D OP h")
-        self.connect(reg, "D", out)
-        self.check(differ, f"OP patch of {reg}")
-        self.cones.append({"point": reg, "kind": f"D = D_old {kind} h", "h": h_net,
-                           "gates": len(self.gates) - size_before})
-        return True
+        # the cheapest; among them the pin with the most slack, then the nearest spare
+        options.sort(key=lambda o: (o[0], o[1], o[2], o[3], o[4], o[5]))
+        self.log(f"eco_patch: {reg}: {len(options)} OP patches found")
+        for cost, negative_slack, _, inst, pin, kind, h_expr in options[:40]:
+            old = self.base.insts[inst]["pins"][pin]
+            expr = ("gate", kind, [("net", old), h_expr])
+            if not self.fits(expr):
+                continue
+            size_before = len(self.gates)
+            state = self.save()
+            try:
+                out = self.realize(expr, self.place_of(inst), f"{reg} {inst}/{pin} OP h")
+                self.connect(inst, pin, out)
+                self.check(differ, f"OP patch of {reg} at {inst}/{pin}")
+            except PatchError as error:
+                self.restore(state)
+                self.log(f"eco_patch: {reg}: {inst}/{pin} = x {kind} h refused: {error}")
+                continue
+            h_text = h_expr[1] if h_expr[0] == "net" else f"{cost - 1} new gates"
+            slack_text = "unknown" if negative_slack == float("-inf") else f"{-negative_slack:.1f} ps"
+            self.cones.append({"point": reg, "kind": f"{inst}/{pin} = x {kind} h", "x": old, "h": h_text,
+                               "gates": len(self.gates) - size_before, "base slack at the pin": slack_text})
+            self.log(f"eco_patch: {reg}: {inst}/{pin} = x {kind} h, h {h_text}, base slack {slack_text}")
+            return True
+        return False
 
     def copy_cone(self, reg, differ, base_model, new_model):
         """The last resort: the new netlist's cone of the register's D, on spares."""
@@ -1358,7 +1592,7 @@ class Patcher:
         return True
 
     def verify(self, seed, width):
-        patterns = Patterns(width, seed)
+        patterns = Patterns(width, seed, self.directed)
         base_model, new_model = self.simulate(patterns)
         return self.differences(base_model, new_model)
 
@@ -1396,6 +1630,21 @@ def write_outputs(patcher, out, args):
     (out / "patch.json").write_text(json.dumps(summary, indent=1, sort_keys=True) + "\n")
 
 
+def read_slacks(path):
+    slacks = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        try:
+            slacks[nl.plain(fields[0])] = float(fields[1])
+        except (IndexError, ValueError) as error:
+            raise PatchError(f"{path}:{number}: unread slack line") from error
+    if not slacks:
+        raise PatchError(f"{path} holds no slack")
+    return slacks
+
+
 def library(paths, masters):
     liberty = nl.read_liberty_cells(paths, masters)
     return {name: Cell(name, data) for name, data in liberty.items()}
@@ -1409,7 +1658,7 @@ def main(argv=None):
     parser.add_argument("--spares", required=True, help="the spare table (group, instance, master, x_um, y_um)")
     parser.add_argument("--def", dest="def_file", required=True, help="the base DEF, for places")
     parser.add_argument("--liberty", action="append", help="Liberty files (default: the platform's slow ones)")
-    parser.add_argument("--hold", action="append", default=[], help="PORT=0|1 held in the base (scan_en=0)")
+    parser.add_argument("--hold", action="append", default=[], help="PORT=0|1 held in both netlists (scan_en=0: functional mode)")
     parser.add_argument("--ignore", action="append", default=[],
                         help="points left uncompared, as out:PORT, reg:NAME or macro:INST/PIN patterns "
                              "(scan outputs, which synthesis ties)")
@@ -1418,6 +1667,8 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--radius", type=float, default=25.0,
                         help="um within which a spare of an equivalent mapping beats a farther one of the kind")
+    parser.add_argument("--slacks", help="the base's setup slack at each pin (pin, slack in ps), so that a "
+                        "patch keeps off the critical paths")
     parser.add_argument("--max-cone", type=int, default=40, help="gates a copied cone may take")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
@@ -1434,12 +1685,14 @@ def main(argv=None):
                 raise PatchError(f"--hold {item}: give PORT=0 or PORT=1")
             holds[port] = int(value)
         base = Netlist(args.base, args.top, cells, holds)
-        new = Netlist(args.new, args.top, cells, {})
+        new = Netlist(args.new, args.top, cells, holds)
         spares = read_spares(args.spares)
         places = read_places(args.def_file)
         patcher = Patcher(base, new, spares, places, args.width, args.seed, args.max_cone, print,
                           args.ignore)
         patcher.radius = args.radius
+        if args.slacks:
+            patcher.slacks = read_slacks(args.slacks)
         patcher.run()
         remaining = patcher.verify(args.seed + 1000, args.verify_width)
         if remaining:
@@ -1447,7 +1700,7 @@ def main(argv=None):
                              f"{remaining[:3]}")
         patcher.verified = {"seed": args.seed + 1000, "patterns": args.verify_width, "points_differ": 0}
         write_outputs(patcher, Path(args.out), args)
-    except (PatchError, nl.ReadError) as error:
+    except (PatchError, nl.ReadError, OSError) as error:
         print(f"FAIL eco_patch: {error}")
         return 1
     print(f"eco_patch: {len(patcher.found['new_registers'])} new registers, "

@@ -131,9 +131,13 @@ proc eco_pin_slacks {pins scenes} {
     set figures {}
     foreach scene $scenes {
       foreach side {max min} {
+        # one path a group (clock domains, max_delay exceptions): the worst of them
         set worst ""
         foreach path [find_timing_paths -path_delay $side -to [get_pins $pin] -scenes $scene -group_path_count 1] {
-          set worst [get_property $path slack]
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
         }
         lappend figures $worst
       }
