@@ -1533,6 +1533,9 @@ class Patcher:
         # the cheapest; among them the pin with the most slack, then the nearest spare
         options.sort(key=lambda o: (o[0], o[1], o[2], o[3], o[4], o[5]))
         self.log(f"eco_patch: {reg}: {len(options)} OP patches found")
+        for cost, negative_slack, distance, inst, pin, kind, h_expr in options[:12]:
+            self.log(f"eco_patch:   {inst}/{pin} {kind}, {cost} gates, base slack {-negative_slack:.1f} ps, "
+                     f"spare {distance:.1f} um away")
         for cost, negative_slack, _, inst, pin, kind, h_expr in options[:40]:
             old = self.base.insts[inst]["pins"][pin]
             expr = ("gate", kind, [("net", old), h_expr])

@@ -217,3 +217,43 @@ proc eco_violations {file} {
   close $channel
   return $count
 }
+
+# the worst of each column over a list of pins of a slack table ({pin {values}}): one line
+proc eco_worst_line {channel title figures pins scenes} {
+  set columns [expr {2 * [llength $scenes]}]
+  set worst [lrepeat $columns ""]
+  foreach {pin values} $figures {
+    if {$pin ni $pins} continue
+    for {set i 0} {$i < $columns} {incr i} {
+      set value [lindex $values $i]
+      if {$value ne "" && ([lindex $worst $i] eq "" || $value < [lindex $worst $i])} {
+        lset worst $i $value
+      }
+    }
+  }
+  set line [format "  %-58s" $title]
+  foreach value $worst {
+    if {$value eq ""} {
+      append line [format " %10s" -]
+    } else {
+      append line [format " %10.1f" $value]
+    }
+  }
+  puts $channel $line
+}
+
+# the summary of the changed paths: the worst before and after over the same end pins, and over the spare
+# registers' D pins after
+proc eco_write_summary {channel before after end_pins spare_pins scenes} {
+  set header [format "  %-58s" "worst of (ps)"]
+  foreach scene $scenes {
+    append header [format " %10s %10s" "$scene setup" "$scene hold"]
+  }
+  puts $channel "changed paths, worst"
+  puts $channel $header
+  eco_worst_line $channel "[llength $end_pins] changed ends, before" $before $end_pins $scenes
+  eco_worst_line $channel "[llength $end_pins] changed ends, after" $after $end_pins $scenes
+  if {[llength $spare_pins] > 0} {
+    eco_worst_line $channel "[llength $spare_pins] spare registers' D, after" $after $spare_pins $scenes
+  }
+}

@@ -90,6 +90,7 @@ puts $report [format "%-34s %d" "router violations" $violations]
 puts $report [format "%-34s %d" "cell or net faults" [llength $faults]]
 puts $report [format "%-34s %.1f ps before, %.1f ps after" "setup WNS (slow)" $before_wns [sta::worst_slack -max]]
 puts $report [format "%-34s %.1f ps before, %.1f ps after" "hold worst slack" $before_hold [sta::worst_slack -min]]
+eco_write_summary $report $before_slacks $after_slacks $end_pins [lmap name $eco_spare_registers {set name "$name/D"}] $scenes
 eco_write_slacks $report "changed paths before (ps)" $before_slacks $scenes
 eco_write_slacks $report "changed paths after (ps), the spare registers' D pins added" $after_slacks $scenes
 puts $report "touched nets"
