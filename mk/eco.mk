@@ -34,7 +34,7 @@ define eco_file_list
 endef
 
 .PHONY: eco-syn-slice eco-patch-slice eco-slice eco-slice-views eco-slice-gds eco-layers-slice
-.PHONY: eco-syn-top eco-patch-top eco-top-route eco-top eco-top-gds eco-layers-top eco eco-force
+.PHONY: eco-syn-top eco-patch-top eco-top-route eco-top-layout eco-top-gds eco-layers-top eco eco-force
 
 # slice: synthesis of the patched RTL, as mk/slice.mk runs it (gatesyn's result does not depend on its threads)
 $(ECO_SLICE_SYN)/synth.inputs: $(ECO_SRC_DONE) eco-force
@@ -219,9 +219,17 @@ eco-layers-top: $(ECO_TOP)/final.def
 	python3 scripts/eco_layers.py --base $(TOP_BUILD)/final.def --eco $< --lef $(TECH_LEF) \
 	  --out $(ECO_TOP)/layers.rpt
 
-eco-top: eco-top-route eco-top-gds eco-layers-top
+eco-top-layout: eco-top-route eco-top-gds eco-layers-top
 
 # both levels: the slice to its views and GDS, then the top
-eco: eco-slice eco-slice-views eco-slice-gds eco-layers-slice eco-top
+eco: eco-slice eco-slice-views eco-slice-gds eco-layers-slice eco-top-layout
+
+# sign-off of the ECO at each level, the slice first, as make signoff judges the base
+.PHONY: signoff-slice-eco signoff-top-eco
+signoff-slice-eco: eco-slice eco-slice-views eco-slice-gds eco-layers-slice
+	$(SIGNOFF) run signoff/apg_slice_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/apg_slice_eco
+
+signoff-top-eco: eco-top-layout
+	$(SIGNOFF) run signoff/evora_apg_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/evora_apg_eco
 
 eco-force:

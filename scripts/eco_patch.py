@@ -16,7 +16,9 @@ macro input, and the result again on patterns of another seed. It fails when a p
 spares can't take the patch.
 
 Writes, in --out: edits.tcl (the edits, as calls to eco_new_net and eco_connect, which the layout stage defines),
-gates.tsv (each new gate, the spare that took it and its distance to its loads), cones.txt (what was found at each
+gates.tsv (each new gate, the spare that took it and its distance to its loads), spares_used.txt (one spare a
+line, for the spare and scan checks' SPARES_USED), points.tcl (the changed and spare registers, for the stage's
+timing), cones.txt (what was found at each
 changed point and how it was mended) and patch.json (the same for scripts).
 """
 
@@ -1208,6 +1210,8 @@ class Patcher:
         others = sorted(k for k in differ if not k.startswith("reg:"))
         self.found = {"new_registers": added, "changed_registers": changed, "other_points": others,
                       "removed_registers": self.removed}
+        self.cone_sizes = {reg: (self.cone_size(self.base, reg) if reg in self.base.insts else None,
+                                 self.cone_size(self.new, reg)) for reg in added + changed}
 
         # new registers onto spare registers, then their next state from spare gates
         for reg in added:
@@ -1275,6 +1279,39 @@ class Patcher:
         remaining = [k for k in self.differences(*self.simulate())]
         if remaining:
             raise PatchError(f"points still differ: {remaining[:5]}")
+
+    def cone_size(self, netlist, reg):
+        """Combinational cells in a register's next-state cone, its clock gates' enables included, up to
+        registers, macros and ports."""
+        cell = netlist.cell(reg)
+        pins = netlist.insts[reg]["pins"]
+        nets = [pins.get(p) for p in cell.inputs if p != cell.clock]
+        net = pins.get(cell.clock)
+        for _ in range(64):
+            driver = netlist.driver.get(net)
+            if driver is None:
+                break
+            c = netlist.cell(driver[0])
+            ipins = netlist.insts[driver[0]]["pins"]
+            if c.kind == "icg":
+                nets += [ipins.get("ENA"), ipins.get("SE")]
+                net = ipins.get("CLK")
+            elif c.kind == "comb" and len(c.inputs) == 1:
+                net = ipins.get(c.inputs[0])
+            else:
+                break
+        seen = set()
+        while nets:
+            net = nets.pop()
+            driver = netlist.driver.get(net)
+            if net is None or driver is None or driver[0] in seen:
+                continue
+            c = netlist.cell(driver[0])
+            if c.kind != "comb" or not c.inputs:
+                continue
+            seen.add(driver[0])
+            nets += [netlist.insts[driver[0]]["pins"].get(p) for p in c.inputs]
+        return len(seen)
 
     def register_near(self, reg, new_model):
         """Where a new register belongs: among the base registers whose next state reads it and those that
@@ -1617,14 +1654,23 @@ def write_outputs(patcher, out, args):
     text = ["# generated-by: scripts/eco_patch.py", f"points that differed at first: {len(patcher.first_differences)}"]
     for key in ("new_registers", "changed_registers", "other_points", "removed_registers"):
         text.append(f"{key.replace('_', ' ')}: {len(patcher.found[key])}")
-        text += [f"  {name}" for name in patcher.found[key]]
+        for name in patcher.found[key]:
+            sizes = patcher.cone_sizes.get(name)
+            if sizes is None:
+                text.append(f"  {name}")
+            elif sizes[0] is None:
+                text.append(f"  {name} (cone of {sizes[1]} cells in the new netlist)")
+            else:
+                text.append(f"  {name} (cone of {sizes[0]} cells in the base, {sizes[1]} in the new netlist)")
     text.append("patch:")
     for cone in patcher.cones:
         details = ", ".join(f"{k} {v}" for k, v in cone.items() if k not in ("point", "kind", "mended_points"))
         text.append(f"  {cone['point']}: {cone['kind']}{'; ' + details if details else ''}")
     (out / "cones.txt").write_text("\n".join(text) + "\n")
-    summary = {"found": patcher.found, "cones": patcher.cones, "gates": patcher.gates,
+    summary = {"found": patcher.found, "cone_sizes": patcher.cone_sizes, "cones": patcher.cones, "gates": patcher.gates,
                "edits": len(patcher.edits), "verified": patcher.verified}
+    (out / "spares_used.txt").write_text("# generated-by: scripts/eco_patch.py; spares that the ECO has taken\n" +
+                                         "".join(f"{name}\n" for name in sorted(patcher.used)))
     spare_regs = [c["spare"] for c in patcher.cones if c["kind"] == "new register"]
     (out / "points.tcl").write_text(
         "# generated-by: scripts/eco_patch.py; the changed registers and the spare registers that took new ones\n"
