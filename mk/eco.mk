@@ -233,3 +233,18 @@ signoff-top-eco: eco-top-layout
 	$(SIGNOFF) run signoff/evora_apg_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/evora_apg_eco
 
 eco-force:
+
+# the spare and scan chain checks on the ECO's layouts, with the spares that the patch took
+.PHONY: eco-checks-slice eco-checks-top
+eco-checks-slice: $(ECO_SLICE)/final.def
+	python3 scripts/spares_check.py --plan flow/slice/spares_plan.txt --def $< --netlist $(ECO_SLICE)/final.v \
+	  --top $(SLICE_TOP) --table $(SLICE_BUILD)/spares.tsv --clock-root pclk --used $(ECO_SLICE)/patch/spares_used.txt \
+	  | tee $(ECO_SLICE)/spares_check.log
+	python3 scripts/scan_chains.py --netlist $(ECO_SLICE)/final.v --chains $(SLICE_CHAINS) --top $(SLICE_TOP) \
+	  --chains-expected 4 --spares flow/slice/spares_plan.txt --spares-used $(ECO_SLICE)/patch/spares_used.txt \
+	  | tee $(ECO_SLICE)/scan_check.log
+
+eco-checks-top: $(ECO_TOP)/final.def
+	python3 scripts/spares_check.py --plan flow/top/spares_plan.txt --def $< --netlist $(ECO_TOP)/final.v \
+	  --top $(TOP) --table $(TOP_BUILD)/spares.tsv --used $(ECO_TOP)/patch/spares_used.txt \
+	  | tee $(ECO_TOP)/spares_check.log

@@ -248,7 +248,14 @@ Sign-off tries
 - ``--only slack,electrical --out build/signoff/eco_slice_timing``: slack 36 of 36, electrical 13 of 13; setup
   +20.5 ps, hold +5.5 ps.
 - ``signoff run signoff/evora_apg_eco.toml --only frozen,equiv -j 4 --out build/signoff/eco_top_try``: frozen
-  5 of 5, equiv 6 of 6.
+  5 of 5 (4 nets rerouted), equiv 6 of 6.
+- ``--only slack,electrical --out build/signoff/eco_top_timing``: slack 42 of 42, electrical 13 of 13; setup
+  +13.4 ps, on the changed end (``u_axil.u_rsp_fifo.mem_q[1][34]`` to ``u_axil.rdata_q[8]``, SS), hold +15.1 ps.
+- ``make eco-checks-slice eco-checks-top``: the spare checks pass at both levels with the spares that the patch
+  took (``patch/spares_used.txt``), and the slice's scan chain check passes (the four spare registers in use stay
+  off the chains with SE and SI tied low).
+- Repeat: the slice's stage run again on the same inputs gives its DEF byte for byte, and a second ``make eco``
+  redoes no stage.
 
 Weaknesses
 ----------
