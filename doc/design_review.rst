@@ -338,3 +338,74 @@ Review of release 1.2
      - The README keeps the design, the picture, the targets table with its run, the state, the weaknesses, the
        commands and the layout of the repository; the release history moved to ``runs/releases.rst``.
      - README of release 1.3, about 10,000 characters.
+
+
+Metal revision 1
+----------------
+
+The change of metal revision 1 (the specification's section of that name) was worked through cycle by cycle against
+the compare pipeline before its patches were written. Each case below is a cycle in which the new count rule meets
+another event; the failing case is what an implementation without the stated rule would do there. The runs are
+those of the revision's benches (the base's with ``eco/tb.patch``, in ``build/eco/src``), the model tests are those
+of the patched ``model/tests/test_compare.py``, and edge *C* of ``dut_count`` is *S* + 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A fail in the compare of the cycle in which ``dut_drop`` clears the enable. Counting with the enable after
+       the edge, or from the registered fail and the next cycle's enable, loses that compare, so the count is one
+       below the records of that DUT.
+     - medium
+     - A fail counts by the enable of its compare cycle, before that cycle's update, the enable that gates its
+       record and the FAIL condition; a register ``dut_count_q`` = ``dut_fail`` AND ``dut_en`` beside the reduce
+       register holds it for the counter.
+     - ``slice/dut_count``: DUT 2 fails in cycles *C* and *C* + 1 around its clearing edge *C* and keeps 16.
+       ``slice/regs``: ``FAIL_COUNT2`` = 3 after the run of ``DUT_EN`` against ``dut_drop``. Model test
+       ``test_fail_in_the_cycle_of_the_drop_edge_counts``. The counter on the registered fail and the next cycle's
+       enable was tried in the copy: ``dut_count`` and ``regs`` fail.
+   * - M2
+     - A host write to ``DUT_EN`` that takes effect at the edge that ends a failing compare: without a rule the count
+       and the record of that compare could follow different values of the enable.
+     - medium
+     - As M1: the compare of cycle *w* counts by the old value, that of *w* + 1 by the new. A write and a drop at
+       one edge: the write, then the drop on top, as in the base.
+     - ``slice/dut_count``: DUT 1 fails in cycles *C* + 12 and *C* + 13 and is disabled at edge *C* + 12 (count
+       9). Model tests ``test_host_dut_en_write_and_fail_in_one_cycle`` and
+       ``test_host_write_and_drop_in_one_cycle``.
+   * - M3
+     - A write to ``FAIL_COUNT``\ *n* and a fail in one cycle: the count steps one edge after its compare, so the
+       clear meets the step of the compare before it, not its own.
+     - low
+     - Unchanged from the base: the clear wins over the step at its edge, and the compare of the clear's own cycle
+       counts after it.
+     - ``slice/dut_count``: DUT 3 fails in cycles *C* + 35 and *C* + 36, its count is cleared at edge *C* + 36 and
+       reads 22, the compares from *C* + 36 on. Model test ``test_count_clear_and_fail_in_one_cycle``.
+   * - M4
+     - Saturation while disabled: a count at 2\ :sup:`32` - 1 must neither wrap nor move while its DUT is out.
+     - low
+     - The saturating step is the base's, now behind the enable, so a disabled DUT's count does not move and a
+       saturated one stays.
+     - Model test ``test_saturation_while_disabled`` only. No bench run reaches 2\ :sup:`32` compares (3.6 s of
+       pclk), and the benches may not preset a count, so the RTL's saturation rests on the unchanged expression;
+       listed as a weakness.
+   * - M5
+     - A DUT enabled again in mid-run, by the host after a drop or after a host write, while it fails in every
+       compare.
+     - medium
+     - It counts from the compare of the cycle after the write's edge, on top of the count it kept. Its
+       ``DUT_FAILED`` bit stays set, so a later ``dut_drop`` takes it out again.
+     - ``slice/dut_count``: DUT 0 starts disabled, fails in every compare and is enabled at edge *C* + 24 (count
+       33). Model tests ``test_dut_enabled_again_mid_run`` and ``test_dropped_dut_enabled_again_by_the_host``.
+   * - M6
+     - Host software that checks the spine's ``ID`` against the base's 0xA9C51008 reads 0xA9C51108 and fails.
+     - low
+     - Bits 11:8 are the metal revision; the interface document says so and the host compares the rest.
+     - Every run of the top bench reads ``ID`` after the PLL starts and compares it with 0xA9C51100 + 8 written
+       out (the base's bench took the design's own constant, so a wrong constant passed it).

@@ -188,7 +188,7 @@ Slice registers
      - ``FAIL_COUNT0`` to ``FAIL_COUNT3``
      - RO, write clears
      - 0
-     - 31:0
+     - 31:0, the compares in which the DUT failed (metal revision 1: failed while enabled)
    * - 0x001C
      - ``CMP_CYCLES``
      - RO, write clears
@@ -394,7 +394,7 @@ than 0xF is refused. Refusals answer SLVERR (``2'b10``). One request is handled 
    * - 0x0000
      - ``ID``
      - aclk
-     - 0xA9C51000 + ``N_SLICES``
+     - 0xA9C51000 + ``N_SLICES``; metal revision 1 reads 0xA9C51100 + ``N_SLICES`` (bits 11:8 the revision)
    * - 0x0001
      - ``PLL_CFG``
      - aclk
@@ -443,6 +443,29 @@ Further rules:
   ``tclk``; the idle clamps release two tclk edges after ``rst_n`` rises.
 - A request that timed out is never executed later if the timeout came with a loss of LOCK. If pclk stops while LOCK
   stays high (a PLL fault), a timed-out request can still be executed when pclk resumes.
+
+Metal revision 1
+----------------
+
+Metal revision 1, made on the spare cells by a metal-only ECO, differs from the base at two registers. The
+specification's section of that name gives the cycle rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - revision 0 (base)
+     - revision 1
+   * - slice ``FAIL_COUNT0`` to ``FAIL_COUNT3``
+     - count every compare in which the DUT failed
+     - count the compares in which the DUT failed while its ``DUT_EN`` bit was set; a DUT taken out keeps its count
+       and counts on once enabled again
+   * - spine ``ID``
+     - 0xA9C51000 + ``N_SLICES``
+     - 0xA9C51100 + ``N_SLICES``, bits 11:8 the metal revision
+
+Every other port and register behaves as in the base. The revision's benches are the base's with
+``eco/tb.patch`` applied, in the copy that ``make eco-src`` writes; their runs are named below as for the base.
 
 Requests that meet
 ------------------
@@ -520,10 +543,15 @@ that no run drives the two requests into the same cycle, so the row rests on the
    * - write to a count register (``FAIL_COUNT``\ *n*, ``CMP_CYCLES``, ``DROP_COUNT``) and an increment in one
        cycle
      - the count is 0
-     - \-
+     - \- (metal revision 1: ``slice/dut_count`` for ``FAIL_COUNT3``)
    * - host ``DUT_EN`` write and an instruction's ``dut_drop`` in one cycle
      - the write is applied, then the drop clears the failed DUTs on top of it
      - ``slice/regs``
+   * - metal revision 1: a DUT's fail and the edge that changes its ``DUT_EN`` (``dut_drop`` or a host write) in
+       one cycle
+     - the fail counts: the enable of the compare cycle decides, before the edge's update, as for the FAIL condition
+       and the record
+     - ``slice/dut_count``, ``slice/regs`` (revision 1 benches)
    * - new fail record and the drain of the fail buffer (one single-port memory)
      - the new record wins: the buffer is read only in cycles without one. A new record goes straight to the
        output buffer when that has room, ahead of older records still in the fail buffer, so one slice's records

@@ -425,7 +425,8 @@ else 0) are the same for the four DUTs. A bit fails when the compare flag of its
 (read XOR E) AND NOT M is 1. A DUT fails when any of its 16 bits fails.
 
 ``DUT_EN`` (reset 0xF) gates each DUT into the FAIL condition, the sticky fail flag and the fail record. Each DUT's
-32-bit saturating ``FAIL_COUNT`` counts the compares in which it failed, enabled or not, and ``DUT_FAILED`` records
+32-bit saturating ``FAIL_COUNT`` counts the compares in which it failed, enabled or not (in the base; metal revision 1
+counts only those in which it was enabled, see Metal revision 1), and ``DUT_FAILED`` records
 which DUTs have failed since the last start. An instruction with ``dut_drop`` issued in cycle *t* + 1 clears
 the enables at edge *t* + 2, from ``DUT_FAILED`` as it stands then. ``CMP_CYCLES`` (32-bit, saturating) counts compares. A write to a count
 register clears it, and a clear wins over an increment in the same cycle.
@@ -861,6 +862,73 @@ design's own counters read over the register bus: ``checked_bits_per_cycle`` = 6
 ``RUN_CYCLES`` in the workload case (summed over the slices at the top), ``seq_bubbles`` = ``RUN_CYCLES`` -
 ``ISSUE_COUNT``, and ``fail_to_branch_cycles`` from the edge of the injected error to the edge at which the branch
 target's vector, five stages earlier, entered the microcode memories.
+
+Metal revision 1
+----------------
+
+Metal revision 1 is a change of function made after the base was signed off, on the base's spare cells by a
+metal-only ECO (see Spare cells). The base, revision 0, is the RTL under ``rtl/``, which stays as released so that
+``make`` still rebuilds it. Revision 1 is that RTL with ``eco/rtl.patch`` applied; ``make eco-src`` writes the
+patched copy of the RTL, the benches and the model to ``build/eco/src``, and the sign-off configurations
+``apg_slice_eco`` and ``evora_apg_eco`` read it from there. The revision changes two things.
+
+Fail counts of enabled DUTs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A DUT's ``FAIL_COUNT`` counts only the compares in which it failed while its ``DUT_EN`` bit was set. A DUT taken
+out by ``dut_drop`` or by a host write therefore keeps the count that it had when it was taken out, and counts on
+from where it stood once the host enables it again. ``DUT_FAILED``, ``CMP_CYCLES``, the fail records and
+``DROP_COUNT`` are unchanged.
+
+The enable that decides is the one that gates the FAIL condition and the record of the same compare. Counting
+from the start with no clear, a DUT's count is therefore the number of records made whose fail map holds a bit of
+that DUT, dropped records included. The cycle rules, with compare cycle *c* the cycle in which a vector's read data
+meets its expected data (*t* + 6 + *D*):
+
+- A fail in compare cycle *c* counts when ``DUT_EN`` was set in cycle *c*, that is the register's value in that
+  cycle, before any update at its end.
+- An instruction with ``dut_drop`` issued in cycle *t* + 1 clears the enables at edge *t* + 2. A fail in the compare
+  of cycle *t* + 2 still counts, and one in cycle *t* + 3 does not.
+- A host write to ``DUT_EN`` that takes effect at edge *w* (its request valid in cycle *w* - 2): the compare of
+  cycle *w* counts by the old value and that of cycle *w* + 1 by the new one. A write and a ``dut_drop`` at one edge
+  act as before: the write is applied and the drop clears the failed DUTs on top of it.
+- The count of a fail in cycle *c* is added at edge *c* + 1, as in the base. A write to ``FAIL_COUNT``\ *n* that
+  takes effect at edge *e* clears the count and wins over the step of the compare of cycle *e* - 1, so the count
+  after the clear starts with the compare of cycle *e*.
+- A count at 2\ :sup:`32` - 1 stays there, whatever the enable does.
+- A DUT enabled again counts from the compare of the cycle after the write's edge. Its ``DUT_FAILED`` bit stays set,
+  so a later ``dut_drop`` takes it out again.
+
+In the RTL each DUT gets one register beside the reduce register, ``dut_count_q`` = ``dut_fail`` AND ``dut_en`` with
+the synchronous reset, and the counters step on it in place of ``dut_fail_q``. The counters keep their timing,
+one edge after the reduce register, and ``dut_fail_q`` still feeds ``DUT_FAILED``. In metal that is one spare
+register a DUT, with the AND gates of its input, beside the compare and fail counters.
+
+Spine ID
+~~~~~~~~
+
+The spine's ``ID`` reads 0xA9C51100 + ``N_SLICES``: bits 11:8 hold the metal revision, 1 in this revision and 0 in
+the base (0xA9C51000 + ``N_SLICES``). In the RTL that is the constant ``SPINE_ID_CODE``; only the read data of
+``ID`` changes. The slices' ``ID`` is unchanged. Host software that checks the spine's ``ID`` should compare bits
+31:12 and 7:0 and read the revision from bits 11:8.
+
+Verification of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/model.patch`` changes the reference model to count a fail one edge after its compare, only for a DUT enabled in
+the compare cycle, and lets a case write ``DUT_EN`` or clear a ``FAIL_COUNT`` register at a given edge during the
+run. Its generator adds the case ``dut_count`` and a case file ``hw.hex``, the writes during the run as
+``{k[15:0], address[15:0], data[31:0]}``, each taking effect at edge *S* + *k*; the slice bench puts each on the
+bus in cycle *S* + *k* - 2 and checks that it was taken. In ``dut_count`` reads are compared in every cycle, DUT 2
+is dropped while it fails, DUT 1 is disabled by the host between two of its failing compares, DUT 0 starts disabled
+and is enabled between two of them, and DUT 3's count is cleared between two. Each DUT meets one such edge, so
+a count whose edge moves by one cycle shows in its final value. ``eco/tb.patch`` adds that run to the slice bench,
+checks ``FAIL_COUNT2`` after the ``regs`` run's write of ``DUT_EN`` against ``dut_drop`` (3: the compares of
+cycles *S* + 10 to *S* + 12, the last at the clearing edge), takes the regenerated ``dut_disable`` case (DUT 2 keeps
+24, its count at the drop, while DUT 0's later fail still counts), and has the top bench check the spine's
+``ID`` against 0xA9C51100 + 8 written out, not the design's constant. The model's own tests cover the rules above
+one by one, saturation included, which no bench run reaches (2\ :sup:`32` compares). The design review record lists
+the cases.
 
 Design review
 -------------

@@ -95,7 +95,7 @@ index 1cf74a3..afd6734 100644
              self.dut_failed = new_dut_failed
              dut_en = new_dut_en
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index c7ff49e..ff2da6a 100644
+index c7ff49e..2fde8b1 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -10,6 +10,8 @@ File formats are those of the bench case format, with these additions:
@@ -125,7 +125,7 @@ index c7ff49e..ff2da6a 100644
  
      def inject(self, label, mask, nth=0, where=None):
          """Add an error at the sampling edge of the nth compare of the instruction at label."""
-@@ -414,6 +418,27 @@ def check_dut_disable(case, res):
+@@ -414,6 +418,29 @@ def check_dut_disable(case, res):
      assert res.dut_en == 0xB and res.flags == 0x1
  
  
@@ -147,13 +147,15 @@ index c7ff49e..ff2da6a 100644
 +        start = edges["count3_clear"] if dut == 3 else 0
 +        counted = sum(1 for cycle, c in by_cycle.items() if cycle >= start and (c.dut_fail & c.enabled) >> dut & 1)
 +        assert res.fail_count[dut] == counted, (dut, res.fail_count[dut], counted)
++        if dut != 3:
++            assert counted == sum(1 for rec in res.records if (rec >> (16 * dut)) & 0xFFFF)
 +    assert res.dut_en == 0x9 and res.dut_failed == 0xF
 +
 +
  def check_fail_branch(case, res):
      edge = case.extra[17]
      branches = [b for b in res.branch_edges if b[2] == case.pc("handler")]
-@@ -465,6 +490,48 @@ def case_dut_disable():
+@@ -465,6 +492,48 @@ def case_dut_disable():
      return case
  
  
@@ -202,7 +204,7 @@ index c7ff49e..ff2da6a 100644
  def periodic_stress(case):
      """Scramble that clears physical column bits 15:8 (block bit 11 is 0), so record addresses repeat every
      256 columns and records with one sequence number are identical."""
-@@ -626,6 +693,7 @@ CASES = {
+@@ -626,6 +695,7 @@ CASES = {
      "flog_backpressure": case_flog_backpressure,
      "workload": case_workload,
      "scramble_dgen": case_scramble_dgen,
@@ -210,7 +212,7 @@ index c7ff49e..ff2da6a 100644
  }
  
  
-@@ -676,7 +744,7 @@ def build(name):
+@@ -676,7 +746,7 @@ def build(name):
      case = CASES[name]()
      res = case.run()
      check = {"march": check_march, "flow": check_flow, "fail_branch": check_fail_branch,
@@ -219,7 +221,7 @@ index c7ff49e..ff2da6a 100644
      if check:
          check(case, res)
      if res.drop_count and name != "flog_backpressure":
-@@ -693,6 +761,7 @@ def build(name):
+@@ -693,6 +763,7 @@ def build(name):
          "phy.hex": hex_lines(res.phy, 8, len(res.phy)),
          "exp.hex": hex_lines(expectations(case, res), 8, 64),
          "rec.hex": hex_lines(record_lines(res), 32, 256),
