@@ -392,9 +392,10 @@ of the patched ``model/tests/test_compare.py``, and edge *C* of ``dut_count`` is
      - low
      - The saturating step is the base's, now behind the enable, so a disabled DUT's count does not move and a
        saturated one stays.
-     - Model test ``test_saturation_while_disabled`` only. No bench run reaches 2\ :sup:`32` compares (3.6 s of
-       pclk), and the benches may not preset a count, so the RTL's saturation rests on the unchanged expression;
-       listed as a weakness.
+     - Model test ``test_saturation_while_disabled``. No run of the benches reaches 2\ :sup:`32` compares (3.6 s
+       of pclk), so ``tests/eco_cmp_count_tb.sv`` presets counts in the patched comparator alone: a saturated count
+       stays while disabled, one below saturation does not step while disabled and saturates once enabled again
+       (``tests/test_eco_patches.py``, which also sees it fail on the base's comparator).
    * - M5
      - A DUT enabled again in mid-run, by the host after a drop or after a host write, while it fails in every
        compare.

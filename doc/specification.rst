@@ -880,9 +880,9 @@ out by ``dut_drop`` or by a host write therefore keeps the count that it had whe
 from where it stood once the host enables it again. ``DUT_FAILED``, ``CMP_CYCLES``, the fail records and
 ``DROP_COUNT`` are unchanged.
 
-The enable that decides is the one that gates the FAIL condition and the record of the same compare. Counting
-from the start with no clear, a DUT's count is therefore the number of records made whose fail map holds a bit of
-that DUT, dropped records included. The cycle rules, with compare cycle *c* the cycle in which a vector's read data
+The enable that decides is the one that gates the FAIL condition and the record of the same compare. Since its
+last clear, a DUT's count is therefore the number of records made whose fail map holds a bit of that DUT, dropped
+records included, until it saturates. The cycle rules, with compare cycle *c* the cycle in which a vector's read data
 meets its expected data (*t* + 6 + *D*):
 
 - A fail in compare cycle *c* counts when ``DUT_EN`` was set in cycle *c*, that is the register's value in that
@@ -927,8 +927,9 @@ checks ``FAIL_COUNT2`` after the ``regs`` run's write of ``DUT_EN`` against ``du
 cycles *S* + 10 to *S* + 12, the last at the clearing edge), takes the regenerated ``dut_disable`` case (DUT 2 keeps
 24, its count at the drop, while DUT 0's later fail still counts), and has the top bench check the spine's
 ``ID`` against 0xA9C51100 + 8 written out, not the design's constant. The model's own tests cover the rules above
-one by one, saturation included, which no bench run reaches (2\ :sup:`32` compares). The design review record lists
-the cases.
+one by one, saturation included. No bench run reaches 2\ :sup:`32` compares, so a small bench of the patched
+comparator, ``tests/eco_cmp_count_tb.sv``, presets counts next to saturation. The design review record lists the
+cases.
 
 Design review
 -------------
