@@ -824,6 +824,192 @@ Synthesis infers clock gates (ASAP7 ICG cells) whose test enable comes from ``sc
 SDFH scan flops after the floorplan, and the chains are stitched by location after global placement: four in each
 slice and four in the spine (three pclk, one aclk). No chain crosses a clock domain or a partition edge, and none
 ends on a synchronizer's first stage. SDFH has only an inverting output, so a chain inverts at every stage.
+The spare registers (see Spare cells) are scan flops too, but they stay off the chains.
+
+Spare cells
+-----------
+
+Each level carries spare cells in its base layers, so that a change found late is made on metal alone. Spares stand
+in groups beside the logic that a change would most likely touch. A group's site is the centroid of its logic's
+instances after global placement, moved to the nearest free sites outside the SRAMs' halos, the placement blockages
+and the top's regions. A stage of each level's flow (``flow/slice/spares.tcl``, ``flow/top/spares.tcl``) makes them
+after the scan stitch, before detailed placement and the clock trees. The plan is in
+``flow/slice/spares_plan.txt`` and ``flow/top/spares_plan.txt``. Cells are named
+``spare_<group>_<kind>_<n>``, so an ECO finds them by name.
+
+.. list-table:: Mix of a group
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - inputs tied
+     - small group
+     - large group
+   * - ``inv``
+     - INVx1 (LVT)
+     - high
+     - 2
+     - 4
+   * - ``buf2``, ``buf4``
+     - BUFx2, BUFx4 (LVT)
+     - low
+     - 1 + 1
+     - 2 + 2
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1 (LVT)
+     - high
+     - 2 + 2
+     - 4 + 4
+   * - ``and2``, ``or2``
+     - AND2x2, OR2x2 (LVT)
+     - low
+     - 1 + 1
+     - 2 + 2
+   * - ``xor2``
+     - XOR2xp5 (LVT)
+     - low
+     - 1
+     - 2
+   * - ``aoi22``, ``oai22``
+     - AOI22xp5, OAI22xp5 (LVT)
+     - high
+     - 1 + 1
+     - 2 + 2
+   * - ``dff``
+     - SDFHx1 (RVT), the design's scan flop
+     - D, SE, SI low
+     - 2
+     - 3
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1 (LVT)
+     - none
+     - 2 + 2
+     - 2 + 2
+   * - all
+     -
+     -
+     - 19 cells, 2.00 um2
+     - 33 cells, 3.46 um2
+
+ASAP7 has no multiplexer cell. The AOI22 and OAI22 take that role: with an inverter or one of the NAND2s, either
+makes a 2:1 mux. The combinational spares use the first Vt, as the clock tree's buffers do, because an ECO gate
+also pays for a detour in wire. Every input is tied so that every output rests low. A large group holds counters,
+arithmetic, control or a bus interface, which is what a late change most often touches. A small group holds mostly
+data paths, storage or a few synchronizers.
+
+.. list-table:: Groups of ``apg_slice`` (sites as routed, um)
+   :header-rows: 1
+
+   * - group
+     - logic (instance names)
+     - site
+     - mix
+   * - ``cmp``
+     - the compare's read-data capture and fail records (``u_cmp.read_q``, ``rec_*``, pointers), beside the delay
+       lines under the PHY read-data pins
+     - 26.0, 53.7
+     - small
+   * - ``fcnt``
+     - the compare's counters and enables (``u_cmp.fail_count``, ``cmp_cycles``, ``dut_*``), which placement puts
+       east of bank 1, under the vector memory
+     - 93.6, 55.1
+     - large
+   * - ``seq``
+     - the sequencer (``u_seq``), in its channel between the banks
+     - 65.6, 64.5
+     - large
+   * - ``agen``
+     - the address generator (``u_agen``)
+     - 106.6, 20.5
+     - large
+   * - ``dgen``
+     - the data generator (``u_dgen``)
+     - 63.5, 29.5
+     - small
+   * - ``sreg``
+     - the register block (``u_sreg``), east of bank 1
+     - 93.2, 30.3
+     - large
+   * - ``flog``
+     - the fail logger (``u_flog``), beside the fail buffer
+     - 32.1, 23.9
+     - small
+
+The slice holds 189 spares (18 registers) in 19.8 um2. That is 0.95% of its 2,085.3 um2 of routed standard cells,
+and the spares count in its utilization (62.7%).
+
+.. list-table:: Groups of ``evora_apg`` (sites as routed, um)
+   :header-rows: 1
+
+   * - group
+     - logic (instance names)
+     - site
+     - mix
+     - clock
+   * - ``axil``
+     - the AXI4-Lite slave and its crossings' FIFOs (``u_axil``), at the west end above its region
+     - 12.8, 152.3
+     - large
+     - aclk
+   * - ``west``
+     - the rest of the west end: the fail-link output stage, the reset synchronizers, the head of the download
+       bus and the start (``u_fmerge.u_out``, ``u_rst``, ``u_dist``, ``u_start`` outside the columns)
+     - 42.7, 121.4
+     - large
+     - pclk
+   * - ``gap``
+     - the fail link's gap register slice (``u_fmerge.u_gap``)
+     - 154.7, 114.9
+     - small
+     - pclk
+   * - ``col0`` to ``col3``
+     - along the merge path, under each slice column: its merge node, download node, start and reset
+       (``gen_col[c]`` of ``u_fmerge``, ``u_dist``, ``u_start``, ``u_rst``)
+     - 343.1, 134.0; 455.8, 106.1; 597.8, 105.7; 720.5, 105.8
+     - large
+     - pclk
+   * - ``pll``
+     - the PLL interface (``u_pllif``)
+     - 492.3, 130.2
+     - small
+     - refclk
+
+The top holds 236 spares (22 registers) in 24.7 um2, 0.88% of its 2,812.6 um2 of standard cells (taps apart).
+
+Each group has its own tie cells. ``tielo_0`` and ``tiehi_0`` drive the tied inputs on the nets
+``spare_<group>_lo`` and ``spare_<group>_hi``. The other two ties stand free as constants for an ECO. Inputs are
+tied and outputs left open. The combinational spares, the ties and the tie nets are ``dont_touch``, so no repair
+sizes, buffers or removes them. The spare registers are not ``dont_touch``, since a ``dont_touch`` register stops the
+tree builder (ODB-0370). Nothing else can touch them, as their data input is a constant and their output
+is open.
+
+Spare registers are clocked from before the clock trees are built. Each register's clock pin is put on the
+functional clock net, ungated: in the slice the ``pclk`` port's net, and at the top the root of the clock that most
+registers of the group's logic take. That root is aclk's mux at the AXI4-Lite slave, pclk's mux (the spine's pclk)
+along the west end and the merge path, and refclk at the PLL interface. The tree stage takes them as sinks. At the
+top, a spare register joins the leaf of the region nearest it. An ECO that uses a spare register therefore finds it
+balanced already and leaves the tree alone.
+
+A used spare register stays out of the scan chains. Its SE and SI stay on the group's tie-low, so it captures its
+functional D in shift mode, and those few registers go untested by scan. The scan chain check takes the plan and the
+ECO's list of the spares it used (``SPARES_USED``). It fails if a spare register is on a chain, if its SE or SI is
+off the tie-low, or if it drives logic without being on that list.
+
+The design's resets are synchronous, a gate before D that takes the reset tree's net. A used spare register takes
+its reset the same way. Either a spare AND2 takes the next state and the nearest net of the group's reset tree, or,
+where a spare gate already makes the next state, that gate takes the reset as one of its inputs.
+
+Every spare must survive the later stages. ``make spares-check-slice`` (part of ``make checks-slice``) and
+``make spares-check-top`` (scripts/spares_check.py) check every planned spare in the final DEF: planned master,
+each input on its group's tie net, output open, and a register's clock traced to its intended root through no
+clock gate. The final stage writes the spares' table ``build/<level>/spares.tsv``, with the columns ``group
+instance kind master x_um y_um inputs output`` (cell centre; ``inputs`` as ``PIN=net`` pairs; ``output`` as
+``PIN=net``, ``-`` for none, ``open`` when unconnected). It also writes the groups' table
+``build/<level>/spare_groups.tsv``, with the columns ``group x_um y_um cells area_um2 clock kinds``. The layout
+pictures outline each group in white.
+
+Equivalence needs no change to its jobs. eqcheck's replace mode with free registers takes the spare registers as
+registers of the netlist that reach no compared output, and the open combinational spares reach none either.
 
 Verification
 ------------
