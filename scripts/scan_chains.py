@@ -117,13 +117,13 @@ def main():
             output = pins.get("QN")
             if output is not None and (loads.get(output) or output in ports) and name not in used:
                 faults.append(f"spare register {name} drives {output} but is not named in use")
-        print(f"spare registers: {len(registers)} off the chains with SE and SI tied low, "
-              f"{len(used & set(registers))} in use")
+        print(f"spare registers: {len(registers)} planned, {len(used & set(registers))} named in use")
     if faults:
         for fault in faults:
             print(f"  {fault}")
         netlist.fail(f"scan chains: {len(faults)} faults")
-    print(f"PASS scan chains: {len(chains)} chains, one clock domain each, none ends on a first stage")
+    spare_text = ", no spare register on a chain, their SE and SI tied low" if plan is not None else ""
+    print(f"PASS scan chains: {len(chains)} chains, one clock domain each, none ends on a first stage{spare_text}")
 
 
 if __name__ == "__main__":

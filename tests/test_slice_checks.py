@@ -114,3 +114,22 @@ endmodule
     code, output = run("area_account.py", "--top", "tiny", "--synth", synth, "--stage", f"placed={bad}")
     assert code == 1, output
     assert "no LEF size for NOSUCHCELL" in output, output
+
+
+def test_scan_chains_keep_spare_registers_off_the_chains():
+    case = CASES / "scan_chains_spares"
+    expect_failure("scan_chains_spares", "scan_chains.py", "--netlist", case / "bad.v", "--chains",
+                   case / "bad_chains.txt", "--top", "tiny", "--spares", case / "plan.txt")
+    code, output = run("scan_chains.py", "--netlist", case / "good.v", "--chains", case / "good_chains.txt",
+                       "--top", "tiny", "--spares", case / "plan.txt")
+    assert code == 1 and "spare register spare_g_dff_1 drives s1 but is not named in use" in output, output
+    code, output = run("scan_chains.py", "--netlist", case / "good.v", "--chains", case / "good_chains.txt",
+                       "--top", "tiny", "--spares", case / "plan.txt", "--spares-used", case / "used.txt")
+    assert code == 0 and "no spare register on a chain" in output, output
+
+
+def test_floorplan_check_fails_on_planned_spare_registers_that_are_missing():
+    case = CASES / "floorplan"
+    code, output = run("floorplan_check.py", "--placed", case / "placed.def", "--routed", case / "routed.def",
+                       "--chains", case / "chains.txt", "--spares", CASES / "scan_chains_spares" / "plan.txt")
+    assert code == 1 and "3 planned spare registers are not placed, first spare_g_dff_0" in output, output
