@@ -144,3 +144,42 @@ def test_patch_command_line_fails_on_a_missing_file(tmp_path):
                              "--def", str(CASES / "base.def"), "--out", str(tmp_path / "out")],
                             capture_output=True, text=True)
     assert result.returncode != 0
+
+
+def rare_patch(tmp_path):
+    out = tmp_path / "rare"
+    status = eco_patch.main(["--base", str(CASES / "rare_base.v"), "--new", str(CASES / "rare_new.v"), "--top", "r",
+                             "--spares", str(CASES / "rare_spares.tsv"), "--def", str(CASES / "rare_base.def"),
+                             "--width", "256", "--verify-width", "1024", "--out", str(out)])
+    return status, out
+
+
+@needs_liberty
+def test_rare_decode_found_by_directed_patterns(tmp_path, capsys):
+    # d changes only when twelve inputs meet one value (six at 1, six at 0), which random patterns hardly give
+    status, out = rare_patch(tmp_path)
+    text = capsys.readouterr().out
+    assert status == 0, text
+    cones = (out / "cones.txt").read_text()
+    assert "changed registers: 1\n  d_reg" in cones
+    # the decode exists in the base: one XOR2 spare on d's D with h the decode's net
+    assert "d_reg: d_reg/D = x xor2 h; x a_q, h hit" in cones
+
+
+@needs_liberty
+def test_rare_decode_missed_by_random_patterns_alone():
+    # the same search without the directed patterns sees no change at all
+    paths = eco_patch.nl.platform(["[cell_libs slow]"])[0]
+    masters = {"DFFHQNx1_ASAP7_75t_R", "INVx1_ASAP7_75t_R", "AND3x1_ASAP7_75t_R", "NOR3xp33_ASAP7_75t_R",
+               "AND4x1_ASAP7_75t_R", "BUFx2_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R", "XOR2xp5_ASAP7_75t_R"}
+    cells = eco_patch.library(paths, masters)
+    base = eco_patch.Netlist(str(CASES / "rare_base.v"), "r", cells, {})
+    new = eco_patch.Netlist(str(CASES / "rare_new.v"), "r", cells, {})
+    patcher = eco_patch.Patcher(base, new, eco_patch.read_spares(CASES / "rare_spares.tsv"),
+                                eco_patch.read_places(CASES / "rare_base.def"), 256, 1, 40, lambda *a: None)
+    patcher.directed = []
+    base_model, new_model = patcher.simulate()
+    assert patcher.differences(base_model, new_model) == []
+    patcher.direct()
+    base_model, new_model = patcher.simulate()
+    assert patcher.differences(base_model, new_model) == ["reg:d_reg"]
