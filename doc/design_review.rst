@@ -395,7 +395,7 @@ of the patched ``model/tests/test_compare.py``, and edge *C* of ``dut_count`` is
      - Model test ``test_saturation_while_disabled``. No run of the benches reaches 2\ :sup:`32` compares (3.6 s
        of pclk), so ``tests/eco_cmp_count_tb.sv`` presets counts in the patched comparator alone: a saturated count
        stays while disabled, one below saturation does not step while disabled and saturates once enabled again
-       (``tests/test_eco_patches.py``, which also sees it fail on the base's comparator).
+       (``tests/test_eco_src.py``, which also sees it fail on the base's comparator).
    * - M5
      - A DUT enabled again in mid-run, by the host after a drop or after a host write, while it fails in every
        compare.
