@@ -141,63 +141,99 @@ The compare group holds two spare registers, so two of the four new registers we
 Layers and shapes changed
 -------------------------
 
-Shapes of the signal wiring (a wire segment, a patch or a via each) that differ from the base, per layer; the
-components (every cell, fill included) and the supplies are the base's at both levels.
+Shapes of the signal wiring that differ from the base, per layer: a wire segment or patch is a shape on its layer,
+a via a shape on its cut and on both its metals, as sign-off's frozen check reads the layers. The components (every
+cell, fill included) and the supplies are the base's at both levels.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - nets rerouted
-     - M1
-     - V1
-     - M2
-     - V2
-     - M3
-     - V3
-     - M4
-     - V4
-     - M5
-     - V5
-     - M6
-     - V6
-     - M7
-     - V7 to M9
-   * - apg_slice (removed/added)
-     - 26
-     - 0/0
-     - 62/72
-     - 108/127
-     - 92/112
-     - 93/126
-     - 35/78
-     - 44/79
-     - 40/64
-     - 69/101
-     - 29/43
-     - 17/22
-     - 0/0
-     - 0/0
-     - 0/0
-   * - evora_apg (removed/added)
+   * - layer
+     - apg_slice removed
+     - apg_slice added
+     - evora_apg removed
+     - evora_apg added
+   * - M1
+     - 62
+     - 72
      - 4
-     - 0/0
-     - 4/5
-     - 7/12
-     - 3/9
-     - 8/16
-     - 4/12
-     - 2/16
-     - 0/10
-     - 0/20
-     - 0/10
-     - 0/9
-     - 0/8
-     - 0/4
-     - 0/0
+     - 5
+   * - V1
+     - 62
+     - 72
+     - 4
+     - 5
+   * - M2
+     - 262
+     - 311
+     - 14
+     - 26
+   * - V2
+     - 92
+     - 112
+     - 3
+     - 9
+   * - M3
+     - 220
+     - 316
+     - 15
+     - 37
+   * - V3
+     - 35
+     - 78
+     - 4
+     - 12
+   * - M4
+     - 119
+     - 221
+     - 6
+     - 38
+   * - V4
+     - 40
+     - 64
+     - 0
+     - 10
+   * - M5
+     - 138
+     - 208
+     - 0
+     - 40
+   * - V5
+     - 29
+     - 43
+     - 0
+     - 10
+   * - M6
+     - 46
+     - 65
+     - 0
+     - 27
+   * - V6
+     - 0
+     - 0
+     - 0
+     - 8
+   * - M7
+     - 0
+     - 0
+     - 0
+     - 12
+   * - V7 to M9
+     - 0
+     - 0
+     - 0
+     - 0
+   * - nets rerouted
+     - 26
+     - 
+     - 4
+     - 
 
-Untouched: M1 and V6 to V9 at the slice (which routes up to M6), M1 and V7 to V9 at the top. The changed nets run
-from V1 to M6 at the slice and to M7 at the top, so this ECO costs the masks V1 to M6 (slice) and V1 to M7 (top).
+Untouched: V6 to M9 at the slice (which routes up to M6), V7 to M9 at the top. M1 changes only where a V1 via
+lands on a cell pin. The changed nets run up to M6 at the slice and to M7 at the top, so this ECO costs the masks
+M1 to M6 (slice) and M1 to M7 (top). With these lists as ``[frozen] layers`` the frozen check passes at both levels
+(12 of 12 items at the slice, 10 of 10 at the top; runs ``build/signoff/eco_slice_layers_try`` and
+``eco_top_layers_try`` of scratch copies of the configurations); a list with M1 fails on the V1 vias' landings.
 
 Timing on the changed paths
 ---------------------------
@@ -267,5 +303,5 @@ Weaknesses
   set and the result on a third, not proved.
 - The patch knows slack only at the pins of the base; the delay of its own gate and wire is not estimated, so the
   top's change left 0.8 ps in the flow.
-- The router may use any layer up to the base's top layer for a changed net, so the ECO touches every routing
-  layer but M1 at the slice.
+- The router may use any layer up to the base's top layer for a changed net, so the ECO touches every mask from M1
+  to the top routing layer.

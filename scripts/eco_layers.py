@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Shapes that an ECO changed, per layer: compares the signal wiring of two DEFs (base and ECO) net by net.
 
-Each wire segment, patch and via of a net's routing is one shape; a via counts on its cut layer (from the DEF's
-VIAS and the technology LEF). A shape that is in one DEF and not at the same place of the same net in the other is
+Each wire segment, patch and via of a net's routing is one shape; a via counts on its cut layer and on both its
+metal layers (from the DEF's VIAS and the technology LEF), as sign-off's frozen check reads the layers. A shape that is in one DEF and not at the same place of the same net in the other is
 changed. The special nets (supplies) are compared whole, and so are the components (every cell's master, place and
 orientation, fill included). Writes a table, the layers that stayed untouched, and fails when the DEFs can't be
 read, or with --expect-untouched when a listed layer changed, or when a component or a special net changed.
@@ -29,23 +29,23 @@ def section(text, name, path):
 
 
 def via_layers(text, lef_paths):
-    """Cut layer of each via, from the DEF's VIAS and the LEFs' VIA definitions."""
-    cuts = {}
+    """Layers of each via (its metals and its cut), from the DEF's VIAS and the LEFs' VIA definitions."""
+    layers = {}
     for name, body in re.findall(r"-\s+(\S+)(.*?);", section(text, "VIAS", "")):
-        layers = re.search(r"\+\s*LAYERS\s+\S+\s+(\S+)\s+\S+", body)
-        if layers:
-            cuts[name] = layers.group(1)
+        named = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", body)
+        if named:
+            layers[name] = list(named.groups())
         else:
-            rects = re.findall(r"RECT\s+(V\d+|VIA\d+)", body)
+            rects = list(dict.fromkeys(re.findall(r"RECT\s+(\S+)", body)))
             if rects:
-                cuts[name] = rects[0]
+                layers[name] = rects
     for path in lef_paths:
         lef = Path(path).read_text()
         for name, body in re.findall(r"\nVIA\s+(\S+).*?\n(.*?)\nEND\s+\1", lef, re.S):
-            for layer in re.findall(r"LAYER\s+(\S+)\s*;", body):
-                if re.fullmatch(r"V\d+", layer):
-                    cuts.setdefault(name, layer)
-    return cuts
+            found = list(dict.fromkeys(re.findall(r"LAYER\s+(\S+)\s*;", body)))
+            if found:
+                layers.setdefault(name, found)
+    return layers
 
 
 def net_shapes(text, cuts, path):
@@ -80,12 +80,14 @@ def net_shapes(text, cuts, path):
                 rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", body)
                 shapes[(layer, f"patch {resolved[0]} {rect.groups() if rect else body}")] += 1
             elif via:
-                cut = cuts.get(via[0])
-                if cut is None:
+                layers = cuts.get(via[0])
+                if layers is None:
                     raise ReadError(f"{path}: via {via[0]} of net {name} is defined nowhere")
                 if len(resolved) > 1:
                     shapes[(layer, f"wire {resolved[:-1]}")] += 1
-                shapes[(cut, f"via {via[0]} {resolved[-1]}")] += 1
+                # a via is a shape on its cut and on both its metals, as the frozen check reads it
+                for via_layer in layers:
+                    shapes[(via_layer, f"via {via[0]} {resolved[-1]}")] += 1
             elif len(resolved) >= 2:
                 shapes[(layer, f"wire {resolved}")] += 1
             elif len(resolved) == 1:

@@ -113,16 +113,17 @@ def test_layers_counts_changed_shapes(tmp_path, capsys):
     assert status == 1  # VIA23 is defined nowhere in these DEFs and no LEF is given
     assert "is defined nowhere" in text
     status = eco_layers.main(["--base", str(CASES / "base.def"), "--eco", str(CASES / "eco.def"),
-                              "--lef", str(ROOT / "tests/cases/eco_patch/vias.lef"), "--expect-untouched", "M1,M2",
+                              "--lef", str(ROOT / "tests/cases/eco_patch/vias.lef"), "--expect-untouched", "M1,V1",
                               "--out", str(tmp_path / "layers.rpt")])
     text = capsys.readouterr().out
     assert status == 0, text
     rows = {line.split()[0]: line.split()[1:] for line in text.splitlines() if line[:2] in ("M1", "M2", "M3", "M4", "V2")}
-    assert rows["M2"][2:4] == ["0", "0"]
-    assert rows["M3"][2:4] == ["1", "1"]
+    # the new VIA23 is a shape on M2, V2 and M3; the M3 wire moved; an M4 wire is new
+    assert rows["M2"][2:4] == ["0", "1"]
+    assert rows["M3"][2:4] == ["1", "2"]
     assert rows["M4"][2:4] == ["0", "1"]
     assert rows["V2"][2:4] == ["0", "1"]
-    assert "untouched layers: M1 V1 M2 V3" in text
+    assert "untouched layers: M1 V1 V3" in text
     assert "components (cells, places, fill): unchanged" in text
 
 
