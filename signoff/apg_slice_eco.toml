@@ -19,7 +19,7 @@ gds = "$slice_dir/final.gds"
 [frozen]
 start = "build/slice/final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = []
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
 # modes
 [[mode]]

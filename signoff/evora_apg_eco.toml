@@ -22,7 +22,7 @@ gds = "$top_dir/final.gds"
 [frozen]
 start = "build/top/final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = []
+layers = ["V7", "M8", "V8", "M9", "V9"]
 
 # modes
 [[mode]]
