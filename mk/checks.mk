@@ -1,4 +1,9 @@
 # Top-level own checks: slice channels and flat timing across both levels
+#
+# Each check's recipe is a macro of the folders that it reads and writes: the
+# base's targets here call it with the base's layouts and build/checks, and
+# the ECO's (mk/eco_checks.mk) with the ECO's layouts and build/eco/checks, so
+# that both run the same commands.
 
 CHECKS_BUILD := build/checks
 CHECKS_THREADS ?= 4
@@ -6,14 +11,24 @@ CHECKS_THREADS ?= 4
 .PHONY: channels-top vt-top clock-flat clock-flat-ss clock-flat-ff
 
 # SLVT share of the top's own cells (the slices count in vt-slice)
-vt-top: $(TOP_BUILD)/final.def
-	@mkdir -p $(CHECKS_BUILD)
-	python3 scripts/vt_share.py --def $< --limit 25 | tee $(CHECKS_BUILD)/vt_top.log
+# $(call vt_top_check,TOP_DIR,OUT)
+define vt_top_check
+	@mkdir -p $(2)
+	python3 scripts/vt_share.py --def $(1)/final.def --limit 25 | tee $(2)/vt_top.log
+endef
 
-channels-top: build/top/final.def build/slice/apg_slice.lef
-	@mkdir -p $(CHECKS_BUILD)
-	python3 scripts/channels.py --def build/top/final.def --lef build/slice/apg_slice.lef --limit 12 \
-	  > $(CHECKS_BUILD)/channels.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/channels.log; exit $$status
+vt-top: $(TOP_BUILD)/final.def
+	$(call vt_top_check,$(TOP_BUILD),$(CHECKS_BUILD))
+
+# $(call channels_check,TOP_DIR,SLICE_DIR,OUT)
+define channels_check
+	@mkdir -p $(3)
+	python3 scripts/channels.py --def $(1)/final.def --lef $(2)/apg_slice.lef --limit 12 \
+	  > $(3)/channels.log 2>&1; status=$$?; cat $(3)/channels.log; exit $$status
+endef
+
+channels-top: $(TOP_BUILD)/final.def $(SLICE_BUILD)/apg_slice.lef
+	$(call channels_check,$(TOP_BUILD),$(SLICE_BUILD),$(CHECKS_BUILD))
 
 # flat timing, one mode and corner a run (clock-flat-func-ss ...)
 # The slice alone and the top alone on the slice's view come first, so that
@@ -21,15 +36,20 @@ channels-top: build/top/final.def build/slice/apg_slice.lef
 CLOCK_FLAT_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,clock-flat-$(mode)-$(corner)))
 .PHONY: $(CLOCK_FLAT_RUNS)
 
-$(CLOCK_FLAT_RUNS): clock-flat-%: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.spef
-	@run=clock_flat_$(subst -,_,$*); mkdir -p $(CHECKS_BUILD)/$$run; status=0; \
-	  echo "clock-flat $*: scripts/clock_flat.tcl -> $(CHECKS_BUILD)/$$run.log"; \
+# $(call clock_flat_run,MODE-CORNER,TOP_DIR,SLICE_DIR,OUT)
+define clock_flat_run
+	@run=clock_flat_$(subst -,_,$(1)); mkdir -p $(4)/$$run; status=0; \
+	  echo "clock-flat $(1): scripts/clock_flat.tcl -> $(4)/$$run.log"; \
 	  for level in slice top flat; do \
-	    log=$(CHECKS_BUILD)/$$run/$$level.log; test $$level = flat && log=$(CHECKS_BUILD)/$$run.log; \
-	    env LEVEL=$$level MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
-	      TOP_DIR=$(TOP_BUILD) SLICE_DIR=$(SLICE_BUILD) WORK_DIR=$(CHECKS_BUILD)/$$run THREADS=$(CHECKS_THREADS) \
+	    log=$(4)/$$run/$$level.log; test $$level = flat && log=$(4)/$$run.log; \
+	    env LEVEL=$$level MODE=$(word 1,$(subst -, ,$(1))) CORNER=$(word 2,$(subst -, ,$(1))) \
+	      TOP_DIR=$(2) SLICE_DIR=$(3) WORK_DIR=$(4)/$$run THREADS=$(CHECKS_THREADS) \
 	      $(LAYOUT_TOOL) -exit scripts/clock_flat.tcl > $$log 2>&1 || { status=1; grep -E '^FAIL' $$log || tail -3 $$log; }; \
-	  done; grep -E '^(PASS|NOTE|open)' $(CHECKS_BUILD)/$$run.log; exit $$status
+	  done; grep -E '^(PASS|NOTE|open)' $(4)/$$run.log; exit $$status
+endef
+
+$(CLOCK_FLAT_RUNS): clock-flat-%: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.spef
+	$(call clock_flat_run,$*,$(TOP_BUILD),$(SLICE_BUILD),$(CHECKS_BUILD))
 
 # Every run goes on when one fails.
 clock-flat-ss clock-flat-ff: clock-flat-%:
@@ -48,13 +68,18 @@ clock-flat:
 IR_FLAT_TOP_IR ?= build/signoff/evora_apg/ir
 IR_FLAT_SLICE_IR ?= build/signoff/apg_slice/ir
 
+# $(call ir_flat_check,TOP_DIR,SLICE_DIR,OUT,TOP_IR,SLICE_IR,EXTRA_ENV)
+define ir_flat_check
+	@mkdir -p $(3)/ir_flat
+	@env TOP_DB=$(1)/8_eco.odb SLICE_DEF=$(2)/final.def TOP_IR=$(4) \
+	  SLICE_IR=$(5) WORK_DIR=$(3)/ir_flat THREADS=$(CHECKS_THREADS) $(6) \
+	  /usr/bin/time -v $(LAYOUT_TOOL) -exit scripts/ir_flat.tcl > $(3)/ir_flat.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|BOUND|SPLIT|ir_flat)|Elapsed|Maximum resident' $(3)/ir_flat.log; exit $$status
+endef
+
 .PHONY: ir-flat
 ir-flat: $(TOP_BUILD)/8_eco.odb $(SLICE_BUILD)/final.def
-	@mkdir -p $(CHECKS_BUILD)/ir_flat
-	@env TOP_DB=$(TOP_BUILD)/8_eco.odb SLICE_DEF=$(SLICE_BUILD)/final.def TOP_IR=$(IR_FLAT_TOP_IR) \
-	  SLICE_IR=$(IR_FLAT_SLICE_IR) WORK_DIR=$(CHECKS_BUILD)/ir_flat THREADS=$(CHECKS_THREADS) \
-	  /usr/bin/time -v $(LAYOUT_TOOL) -exit scripts/ir_flat.tcl > $(CHECKS_BUILD)/ir_flat.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|BOUND|SPLIT|ir_flat)|Elapsed|Maximum resident' $(CHECKS_BUILD)/ir_flat.log; exit $$status
+	$(call ir_flat_check,$(TOP_BUILD),$(SLICE_BUILD),$(CHECKS_BUILD),$(IR_FLAT_TOP_IR),$(IR_FLAT_SLICE_IR))
 
 # The same flat analysis at the slow corner: the standard cells' power from
 # the slow corner's Liberty (0.63 V, 100 C) with the workload's activity and
@@ -66,22 +91,27 @@ IR_FLAT_SS_VOLTS := 0.63
 IR_FLAT_TOP_RUN = $(patsubst %/ir,%,$(IR_FLAT_TOP_IR))
 IR_FLAT_SLICE_RUN = $(patsubst %/ir,%,$(IR_FLAT_SLICE_IR))
 
+# $(call ir_flat_ss_check,TOP_DIR,SLICE_DIR,OUT,TOP_IR,SLICE_IR,EXTRA_ENV)
+define ir_flat_ss_check
+	@mkdir -p $(3)/ir_flat_ss
+	@for level in top slice; do \
+	  run=$$([ $$level = top ] && echo $(patsubst %/ir,%,$(4)) || echo $(patsubst %/ir,%,$(5))); \
+	  env SIGNOFF_DIR=$$run CORNER=slow OUT=$(3)/ir_flat_ss/$${level}_watts.tcl \
+	    $(PICTURE_TOOL) -no_init -exit scripts/power_corner.tcl > $(3)/ir_flat_ss/$${level}_power.log 2>&1; \
+	  grep -E '^(FAIL|power_corner)' $(3)/ir_flat_ss/$${level}_power.log || { \
+	    tail -5 $(3)/ir_flat_ss/$${level}_power.log; exit 1; }; \
+	  grep -q '^power_corner' $(3)/ir_flat_ss/$${level}_power.log || exit 1; done
+	@env TOP_DB=$(1)/8_eco.odb SLICE_DEF=$(2)/final.def TOP_IR=$(4) \
+	  SLICE_IR=$(5) WORK_DIR=$(3)/ir_flat_ss THREADS=$(CHECKS_THREADS) \
+	  TOP_WATTS=$(3)/ir_flat_ss/top_watts.tcl SLICE_WATTS=$(3)/ir_flat_ss/slice_watts.tcl \
+	  VOLTS=$(IR_FLAT_SS_VOLTS) $(6) \
+	  /usr/bin/time -v $(LAYOUT_TOOL) -exit scripts/ir_flat.tcl > $(3)/ir_flat_ss.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|BOUND|SPLIT|ir_flat)|Elapsed|Maximum resident' $(3)/ir_flat_ss.log; exit $$status
+endef
+
 .PHONY: ir-flat-ss
 ir-flat-ss: $(TOP_BUILD)/8_eco.odb $(SLICE_BUILD)/final.def
-	@mkdir -p $(CHECKS_BUILD)/ir_flat_ss
-	@for level in top slice; do \
-	  run=$$([ $$level = top ] && echo $(IR_FLAT_TOP_RUN) || echo $(IR_FLAT_SLICE_RUN)); \
-	  env SIGNOFF_DIR=$$run CORNER=slow OUT=$(CHECKS_BUILD)/ir_flat_ss/$${level}_watts.tcl \
-	    $(PICTURE_TOOL) -no_init -exit scripts/power_corner.tcl > $(CHECKS_BUILD)/ir_flat_ss/$${level}_power.log 2>&1; \
-	  grep -E '^(FAIL|power_corner)' $(CHECKS_BUILD)/ir_flat_ss/$${level}_power.log || { \
-	    tail -5 $(CHECKS_BUILD)/ir_flat_ss/$${level}_power.log; exit 1; }; \
-	  grep -q '^power_corner' $(CHECKS_BUILD)/ir_flat_ss/$${level}_power.log || exit 1; done
-	@env TOP_DB=$(TOP_BUILD)/8_eco.odb SLICE_DEF=$(SLICE_BUILD)/final.def TOP_IR=$(IR_FLAT_TOP_IR) \
-	  SLICE_IR=$(IR_FLAT_SLICE_IR) WORK_DIR=$(CHECKS_BUILD)/ir_flat_ss THREADS=$(CHECKS_THREADS) \
-	  TOP_WATTS=$(CHECKS_BUILD)/ir_flat_ss/top_watts.tcl SLICE_WATTS=$(CHECKS_BUILD)/ir_flat_ss/slice_watts.tcl \
-	  VOLTS=$(IR_FLAT_SS_VOLTS) \
-	  /usr/bin/time -v $(LAYOUT_TOOL) -exit scripts/ir_flat.tcl > $(CHECKS_BUILD)/ir_flat_ss.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|BOUND|SPLIT|ir_flat)|Elapsed|Maximum resident' $(CHECKS_BUILD)/ir_flat_ss.log; exit $$status
+	$(call ir_flat_ss_check,$(TOP_BUILD),$(SLICE_BUILD),$(CHECKS_BUILD),$(IR_FLAT_TOP_IR),$(IR_FLAT_SLICE_IR))
 
 # partition budgets
 # The slice's SDC of each mode against the budget table, then every slice
@@ -92,21 +122,31 @@ BUDGET_BUILD := $(CHECKS_BUILD)/budgets
 BUDGET_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,budgets-$(mode)-$(corner)))
 .PHONY: budgets budgets-sdc budgets-table $(BUDGET_RUNS)
 
+# $(call budgets_sdc_check,SLICE_DIR)
+define budgets_sdc_check
+	python3 scripts/budgets.py --budgets $(BUDGETS) sdc --netlist $(1)/final.v
+endef
+
 budgets-sdc: $(SLICE_BUILD)/final.def
-	python3 scripts/budgets.py --budgets $(BUDGETS) sdc --netlist $(SLICE_BUILD)/final.v
+	$(call budgets_sdc_check,$(SLICE_BUILD))
 
 # The slice alone comes first, for the slews that the table's driving cells
 # give; the flat session judges.
-$(BUDGET_RUNS): budgets-%: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.spef
-	@mkdir -p $(BUDGET_BUILD); run=$(subst -,_,$*); echo "budgets $*: scripts/budgets.tcl -> $(BUDGET_BUILD)/$$run.log"; \
+# $(call budgets_run,MODE-CORNER,TOP_DIR,SLICE_DIR,OUT)
+define budgets_run
+	@mkdir -p $(4); run=$(subst -,_,$(1)); echo "budgets $(1): scripts/budgets.tcl -> $(4)/$$run.log"; \
 	  for level in slice flat; do \
-	    log=$(BUDGET_BUILD)/$$run.log; test $$level = slice && log=$(BUDGET_BUILD)/$${run}_slice.log; \
-	    env LEVEL=$$level MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) TOP_DIR=$(TOP_BUILD) \
-	      SLICE_DIR=$(SLICE_BUILD) BUDGETS=$(BUDGETS) WORK_DIR=$(BUDGET_BUILD)/$$run \
-	      RESULT_FILE=$(BUDGET_BUILD)/budgets_$$run.txt THREADS=$(CHECKS_THREADS) \
+	    log=$(4)/$$run.log; test $$level = slice && log=$(4)/$${run}_slice.log; \
+	    env LEVEL=$$level MODE=$(word 1,$(subst -, ,$(1))) CORNER=$(word 2,$(subst -, ,$(1))) TOP_DIR=$(2) \
+	      SLICE_DIR=$(3) BUDGETS=$(BUDGETS) WORK_DIR=$(4)/$$run \
+	      RESULT_FILE=$(4)/budgets_$$run.txt THREADS=$(CHECKS_THREADS) \
 	      $(LAYOUT_TOOL) -exit scripts/budgets.tcl > $$log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|budgets )' $$log | tail -12; test $$status = 0 || test $$level = flat || exit $$status; \
 	  done; exit $$status
+endef
+
+$(BUDGET_RUNS): budgets-%: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.spef
+	$(call budgets_run,$*,$(TOP_BUILD),$(SLICE_BUILD),$(BUDGET_BUILD))
 
 budgets:
 	@mkdir -p $(BUDGET_BUILD); status=0; \
