@@ -14,10 +14,11 @@ include tools/tools.mk
 include mk/slice.mk
 include mk/top.mk
 include mk/checks.mk
-include mk/handoff.mk
 include mk/gatesim.mk
 include mk/eco_src.mk
 include mk/eco.mk
+include mk/eco_checks.mk
+include mk/handoff.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
@@ -66,10 +67,13 @@ ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-sli
 # what every landing runs; the top's scan shift, the longest check, comes last
 ci: lock fn-slice fn-top ci-eco ci-flow early-slice early-top test scan-sim-top
 
-# Whole sign-off, outside CI: every level from the committed files to GDS,
-# sign-off's command on the slice and then on the top (which reads the
-# slice's run), and the project's own checks across the levels. Every step
-# runs even when one before it fails; the target fails if any did.
+# Whole sign-off, outside CI: every level of the base from the committed
+# files to GDS, sign-off's command on the slice and then on the top (which
+# reads the slice's run), and the project's own checks across the levels;
+# then the ECO of metal revision 1 on that base (make eco), sign-off's command
+# on its slice and top (mk/eco.mk), and the same own checks on its layouts
+# (mk/eco_checks.mk). SIGNOFF_FLAGS goes to all four runs. Every step runs
+# even when one before it fails; the target fails if any did.
 signoff-slice: route-slice slice-views slice-gds
 	$(SIGNOFF) run signoff/apg_slice.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/apg_slice
 
@@ -83,8 +87,9 @@ own-checks:
 	@status=0; for step in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "make own-checks: $$step failed"; status=1; }; done; exit $$status
 
+SIGNOFF_STEPS := signoff-slice signoff-top own-checks eco signoff-slice-eco signoff-top-eco own-checks-eco
 signoff:
-	@status=0; for step in signoff-slice signoff-top own-checks; do \
+	@status=0; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; done; exit $$status
 
 # the memory and PLL load table of the specification, from both levels' sign-off runs;

@@ -63,10 +63,10 @@ Weaknesses:
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutants items at both levels, the flow at full size with the own checks, the early constraint checks, the model, view and check tests, both benches, and the top's scan shift simulation |
 | `make test` | model tests and both benches only |
-| `make signoff` | every level from the committed files to GDS, sign-off of the slice and then the top, and `make own-checks`; outside CI |
+| `make signoff` | the base: every level from the committed files to GDS, sign-off of the slice and then the top, and `make own-checks`; then the ECO: `make eco`, its sign-off at both levels and `make own-checks-eco`; outside CI |
 | `make route-slice slice-views slice-gds` | the slice to GDS, with its abstract and timing views |
 | `make route-top top-gds` | the top to GDS around the slice's views; its ECO stage (`make eco-top`) repairs what misses on the extracted wires |
-| `make own-checks` | every own check: scan chains and shift, SLVT share, utilization, floorplan targets, the slice's DRC deck, four-state reset simulations, equivalence, the four below, budgets |
+| `make own-checks` | every own check: scan chains and shift, SLVT share, utilization, floorplan targets, the slice's DRC deck, four-state reset simulations, equivalence, the four below, budgets; `make own-checks-eco` runs them on the ECO's layouts and runs into `build/eco/checks` |
 | `make clock-flat channels-top ir-flat ir-flat-ss` | flat timing, clock insertion and skew and the forwarded clocks' windows; channels; flat IR at TT and SS from both levels' sign-off runs |
 | `make budgets`, `make budgets-table` | the budgets against the slice's SDC and every copy's flat port paths; `doc/budgets.rst` |
 | `make flat-record`, `make area-slice` | the records `runs/flat-timing.rst` and `runs/slice-area.rst` |
