@@ -9,10 +9,12 @@ specified in the interface document, and the design in the specification.
 Views
 -----
 
-``make handoff`` collects every view under ``build/handoff`` from the routed databases of both levels. None of them
-is committed. ``build/handoff/manifest.txt`` lists each file with its checksum, the command and build folder that
-made it, and the commit of the sources behind that run (the last commit that changed any file recorded in the run's
-stage stamps). The target fails when a recorded source differs from the working tree, and it reads every view back
+``make handoff`` collects every view under ``build/handoff/eco`` from the routed databases of both levels of the
+design that is handed off, the metal-only ECO of metal revision 1 (``make eco``); ``make handoff HANDOFF=base``
+collects the base's under ``build/handoff/base``. None of them is committed. The folder's ``manifest.txt`` names the
+design and lists each file with its checksum, the command and build folder that made it, and the commit of the
+sources behind that run (the last commit that changed any file recorded in the run's stage stamps, the base's with
+the ECO's for the ECO). The target fails when a recorded source differs from the working tree, and it reads every view back
 before it ends (``scripts/view_check.py``): each LEF's signal pins against the netlist's ports, and each Liberty's
 clocked arcs against the clocks that the level's SDC puts on its ports.
 
@@ -345,7 +347,7 @@ What each timing model leaves out
    * - ``evora_apg_{ss,tt,ff}.lib``
      - Every port timed against pclk: pclk starts at the PLL's output pin, not at a port, so the model has arcs only
        for the AXI4-Lite ports (252 arcs against aclk) and for refclk (4), and the 882 port bits that the SDC times
-       against pclk have none (``make handoff``, ``build/handoff/view_check.log``). The PHY, fail-link, scan and
+       against pclk have none (``make handoff``, ``build/handoff/eco/view_check.log``). The PHY, fail-link, scan and
        ``pclk_out`` ports are therefore specified by the port budgets above, against the forwarded clocks. Shift mode.
        Exceptions given with ``-through`` or ``-to``, which the writer leaves out, so the model can be tighter than
        the block. The slices enter it by their own timing models.

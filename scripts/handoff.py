@@ -29,7 +29,7 @@ def sources(stamps):
     stale = []
     for stamp in stamps:
         if not stamp.is_file():
-            stale.append(f"{stamp} is missing")
+            stale.append(f"{relative(stamp)} is missing")
             continue
         for line in stamp.read_text().splitlines():
             words = line.split()
@@ -37,7 +37,7 @@ def sources(stamps):
                 continue
             path = ROOT / words[1]
             if not path.is_file() or sha256(path) != words[0]:
-                stale.append(f"{words[1]} differs from the one {stamp.relative_to(ROOT)} recorded")
+                stale.append(f"{words[1]} differs from the one {relative(stamp)} recorded")
             files.add(words[1])
     return sorted(files), stale
 
@@ -53,25 +53,59 @@ def provenance(stamps):
     return git("log", "-1", "--format=%h", "--", *files), stale
 
 
+# the designs that can be handed off, as the manifest names them
+DESIGNS = {
+    "eco": "the ECO of metal revision 1 (make eco), made on the base's layers in metal only",
+    "base": "the base with spares, before metal revision 1",
+}
+
+
+def relative(path):
+    """A path as the manifest and the messages give it: from the repository's root where it lies below it."""
+    try:
+        return str(path.relative_to(ROOT))
+    except ValueError:
+        return str(path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--slice-dir", default="build/slice")
-    parser.add_argument("--top-dir", default="build/top")
-    parser.add_argument("--work-dir", default="build/handoff/work")
-    parser.add_argument("--out", default="build/handoff")
+    parser.add_argument("--design", choices=sorted(DESIGNS), default="eco",
+                        help="the design whose views are collected (its layouts in --slice-dir and --top-dir)")
+    parser.add_argument("--slice-dir", default="build/eco/slice")
+    parser.add_argument("--top-dir", default="build/eco/top")
+    parser.add_argument("--base-slice-dir", default="build/slice", help="the base's slice, which the ECO was made from")
+    parser.add_argument("--base-top-dir", default="build/top", help="the base's top, which the ECO was made from")
+    parser.add_argument("--work-dir", default="build/handoff/eco/work")
+    parser.add_argument("--out", default="build/handoff/eco")
     arguments = parser.parse_args()
+    design = arguments.design
     slice_dir = ROOT / arguments.slice_dir
     top_dir = ROOT / arguments.top_dir
     work_dir = ROOT / arguments.work_dir
     out = ROOT / arguments.out
 
     # runs: the stamps of every stage behind them, and the command that made them
-    slice_stamps = [ROOT / "build/syn/apg_slice/synth.inputs"] + sorted(slice_dir.glob("[0-9]_*.inputs"))
-    top_stamps = [ROOT / "build/syn/evora_apg/synth.inputs"] + sorted(top_dir.glob("[0-9]_*.inputs")) + slice_stamps
+    # The ECO's runs stand on the base's: its stamps come after the base's and
+    # those of the patched sources and their synthesis.
+    slice_stamps = [ROOT / "build/syn/apg_slice/synth.inputs"]
+    top_stamps = [ROOT / "build/syn/evora_apg/synth.inputs"]
+    if design == "base":
+        slice_stamps += sorted(slice_dir.glob("[0-9]_*.inputs"))
+        top_stamps += sorted(top_dir.glob("[0-9]_*.inputs"))
+        commands = ("make route-slice slice-views slice-gds", "make route-top top-gds")
+    else:
+        base_slice, base_top = ROOT / arguments.base_slice_dir, ROOT / arguments.base_top_dir
+        slice_stamps += sorted(base_slice.glob("[0-9]_*.inputs")) + [
+            ROOT / "build/eco/src.inputs", ROOT / "build/eco/syn/apg_slice/synth.inputs"] + sorted(slice_dir.glob("*.inputs"))
+        top_stamps += sorted(base_top.glob("[0-9]_*.inputs")) + [
+            ROOT / "build/eco/syn/evora_apg/synth.inputs"] + sorted(top_dir.glob("*.inputs"))
+        commands = ("make eco", "make eco")
+    top_stamps += slice_stamps
     runs = {
-        "slice": ("make route-slice slice-views slice-gds", slice_dir, slice_stamps),
-        "top": ("make route-top top-gds", top_dir, top_stamps),
-        "top views": ("make handoff", work_dir, top_stamps + sorted(work_dir.glob("*.inputs"))),
+        "slice": (commands[0], slice_dir, slice_stamps),
+        "top": (commands[1], top_dir, top_stamps),
+        "top views": (f"make handoff HANDOFF={design}", work_dir, top_stamps + sorted(work_dir.glob("*.inputs"))),
         "repository": ("committed file", ROOT, []),
     }
     commits = {}
@@ -82,7 +116,7 @@ def main():
             continue
         commit, stale = provenance(stamps)
         commits[name] = commit
-        failures += [f"FAIL {name} run ({command}, {folder.relative_to(ROOT)}): {line}" for line in stale]
+        failures += [f"FAIL {name} run ({command}, {relative(folder)}): {line}" for line in stale]
 
     corners = ("ss", "tt", "ff")
     views = [
@@ -114,23 +148,25 @@ def main():
 
     for folder in ("gds", "lef", "lib", "netlist", "spef", "sdc", "budgets"):
         shutil.rmtree(out / folder, ignore_errors=True)
-    lines = [f"# Evora-APG hand-off views, collected by make handoff at commit {commits['repository']}",
+    lines = [f"# Evora-APG hand-off views, collected by make handoff HANDOFF={design} at commit {commits['repository']}",
+             f"# design: {design}, {DESIGNS[design]}",
              "# file, sha256, bytes, made by (command, build folder), commit of its sources, content", ""]
     for name, source, run, content in views:
         if not source.is_file():
-            failures.append(f"FAIL {name}: {source.relative_to(ROOT)} is missing ({runs[run][0]})")
+            failures.append(f"FAIL {name}: {relative(source)} is missing ({runs[run][0]})")
             continue
         target = out / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(source, target)
         command, folder, _ = runs[run]
-        made = command if run == "repository" else f"{command}, {folder.relative_to(ROOT)}"
+        made = command if run == "repository" else f"{command}, {relative(folder)}"
         lines.append(f"{name}\t{sha256(target)}\t{target.stat().st_size}\t{made}\t{commits[run]}\t{content}")
     (out / "manifest.txt").write_text("\n".join(lines) + "\n")
     print((out / "manifest.txt").read_text())
     for line in failures:
         print(line)
-    print(f"handoff: {len(lines) - 3} views in {out.relative_to(ROOT)}" + (f", {len(failures)} failure(s)" if failures else ""))
+    print(f"handoff: {len(lines) - 4} views of the {design} in {relative(out)}"
+          + (f", {len(failures)} failure(s)" if failures else ""))
     return 1 if failures else 0
 
 

@@ -70,7 +70,7 @@ Weaknesses:
 | `make clock-flat channels-top ir-flat ir-flat-ss` | flat timing, clock insertion and skew and the forwarded clocks' windows; channels; flat IR at TT and SS from both levels' sign-off runs |
 | `make budgets`, `make budgets-table` | the budgets against the slice's SDC and every copy's flat port paths; `doc/budgets.rst` |
 | `make flat-record`, `make area-slice` | the records `runs/flat-timing.rst` and `runs/slice-area.rst` |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and budgets of both levels in `build/handoff`, with a manifest, read back |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and budgets of both levels of the ECO, the design handed off, in `build/handoff/eco` (the base's with `HANDOFF=base`, in `build/handoff/base`), with a manifest, read back |
 | `make picture-slice picture-top` | the layout pictures in `doc/images/` |
 
 `make signoff` runs every step even when one fails and exits 0 only when none failed: both sign-off verdicts are
