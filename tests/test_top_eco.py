@@ -100,7 +100,7 @@ def test_eco_fails_on_a_slew_it_cannot_mend(tmp_path):
 def test_eco_repairs_a_small_miss(tmp_path):
     # The routed top itself when it misses setup or hold as the flow's stage counts it (a hold end under the
     # stage's floor of 3 ps counts); else the same layout with the gap stage's bound tightened a little
-    # (tests/cases/eco/tight_gap.sdc).
+    # (tests/cases/eco/tight_gap.sdc), raised further where that still meets.
     code, output = eco(linked_build(tmp_path / "routed"))
     report = (tmp_path / "routed" / "8_eco.eco.rpt").read_text()
     before = report.split("\nafter\n")[0]
@@ -108,6 +108,17 @@ def test_eco_repairs_a_small_miss(tmp_path):
     if not re.search(r"WNS\s+-?[\d.]+ ps, [1-9]\d* ends missing", before):
         build = tmp_path / "tight"
         code, output = eco(linked_build(build), CASES / "tight_gap.sdc")
+        report = (build / "8_eco.eco.rpt").read_text()
+    # The gap stage's slack moves from layout to layout. Where the case's bound leaves it met, the bound is raised
+    # by that slack and 8 ps more, so that the worst paths miss by about 8 ps.
+    met = re.search(r"slow\s+setup\s+WNS\s+([\d.]+) ps, 0 ends missing", report)
+    if "\nafter\n" not in report and met:
+        case = (CASES / "tight_gap.sdc").read_text()
+        bound = float(re.search(r"set_clock_uncertainty -setup ([\d.]+)", case).group(1))
+        raised = tmp_path / "tighter_gap.sdc"
+        raised.write_text(case.replace(f"-setup {bound:g} ", f"-setup {bound + float(met.group(1)) + 8:.1f} "))
+        build = tmp_path / "tighter"
+        code, output = eco(linked_build(build), raised)
         report = (build / "8_eco.eco.rpt").read_text()
     assert code == 0, output
     before, after = before_and_after(report)
