@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/budget_bound.tcl
 load_top_checkpoint 5_place
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -650,8 +651,11 @@ detailed_placement
 # hold repair
 # Both modes are timed, so it covers the chains and the crossings that tclk
 # clocks in shift mode. Hold keeps 15 ps in hand, as in the slice.
+# The PHY inputs' budget bounds the padding (budget_bound.tcl): unbounded, an
+# east copy's input took an HB4xp67 and 504.4 ps at SS against 480.
 read_top_constraints 1
 read_shift_constraints -placement
+budget_bound_apply
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement

@@ -24,6 +24,7 @@
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/budget_bound.tcl
 
 set stage_in 7_route
 set stage_out 8_eco
@@ -292,6 +293,8 @@ if {$slew_misses > 0} {
 if {$setup_misses > 0} {
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
 }
+# hold padding within the PHY inputs' budget (budget_bound.tcl), here and for the ends' own cells below
+budget_bound_apply
 if {$hold_misses > 0} {
   repair_timing -hold -hold_margin $hold_margin
 }
@@ -379,6 +382,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       [eco_end_slack $pin max {slow shift_slow}]]
   }
 }
+# the flow's constraints again, without the bound
+eco_constraints
 
 # Only new and resized cells move in legalization.
 set locked {}

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/budget_bound.tcl
 load_top_checkpoint 6_cts 1
 
 # drivers that the repairs left short
@@ -67,6 +68,8 @@ estimate_parasitics -global_routing
 read_top_constraints 1
 repair_timing -setup
 read_shift_constraints -global_routing
+# hold padding within the PHY inputs' budget, as after the tree
+budget_bound_apply
 repair_timing -hold -hold_margin 25 -hold_missed_only
 size_up_short_drivers
 detailed_placement
