@@ -245,3 +245,55 @@ FF; the least margin is 0.8 ps (slew at ``cfg_wdata[17]`` of copy 3 at FF), and 
 (SS) and 11.9 ps (FF) of the top's. At FF, 12 input pins over the eight copies see a slower edge than the budget's
 BUFx4 gives the slice alone from an ideal edge, and are held to the BUFx4 fed by their own edge, as before.
 ``doc/budgets.rst`` has every row with its margin (``make budgets-table`` on that build).
+
+Base with spares: the PHY inputs' hold padding held to the budget
+-----------------------------------------------------------------
+
+On the base with spares ``make budgets`` failed one figure: functional mode, SS, ``phy_*`` inputs, copy 7 (MX)
+``phy_dq_in[4]`` at 504.4 ps against 480 (margin -24.4). On the layouts of release 1.3 the least margin of that row
+at SS was 4.0 to 6.9 ps in copies 4 to 7 and 38.2 ps in copies 0 to 3.
+
+Cause, from ``report_checks -through`` on the routed top (8_eco with its SPEF, both modes) and on its tree stage:
+
+- The east copies' pclk comes about 23 ps after the west copies' (flat means +16 to +19 ps from the top's against
+  -6 ps), and in shift mode the top's reference register stands about 20 ps earlier against the slices than in
+  functional mode. So the east copies' PHY inputs miss hold in shift mode at FF before padding, and every one of
+  them takes a delay cell (HB2xp67 or HB3xp67), while the west copies' take none.
+- At ``gen_slice[7]`` ``phy_dq_in[4]`` the tree stage's hold repair (``-hold_margin 15``, placement estimates) put an
+  HB4xp67 (50.1 ps at FF, 126 ps at SS). Hold there comes from the ``shift_fast`` scene: 34.4 ps with the cell on the
+  estimates, so about -16 ps without it; functional mode at FF reads 23 ps more. On the routed top the pin has
+  47.0 ps of hold in ``shift_fast`` with the cell, so about -3 ps without it.
+- The top's own setup at that pin, against the slice's Liberty, kept 99.0 ps: the Liberty leaves about 130 ps more
+  than the budget, and hold repair spends only setup slack.
+
+Fix (``flow/top/budget_bound.tcl``, sourced by ``flow/top/cts.tcl``, ``route.tcl`` and ``eco.tcl``): before each hold
+repair, each PHY input port's max input delay is raised, in the layout session only, by what the slice's Liberty allows
+beyond the budget row (480 ps from the copy's mean, read from the table) less 15 ps. The copy's mean is the pin's late
+pclk arrival plus the slice's ``min_clock_tree_path``; on the routed base the slack so read is 3 to 5 ps over the flat
+margin. The constraints are read again after the repair, so reports and sign-off's SDC are unchanged. On the rebuilt
+top the pin's cell is an HB3xp67, and every other PHY input keeps its cell; the east copies' 134 HB3xp67 pads (this
+pin's too) now stand between the port and the top's HB1xp67 input buffer rather than after it.
+
+Run: ``make route-top top-gds TOP_THREADS=8`` (tree, route and ECO stages again; the slice unchanged), then ``make
+budgets clock-flat channels-top vt-top scan-sim-top gate-top``. Results in ``build/checks/budgets``. Every figure
+passes at SS and FF in both modes on all eight copies. The PHY input rows, least margin (ps) over the copies:
+
+==============  ======  =======================  ========================  ==================
+check           corner  release 1.3              base with spares, before  after
+==============  ======  =======================  ========================  ==================
+func max        SS      4.0 (copy 4)             -24.4 (copy 7)            11.6 (copy 5)
+func max        SS      38.2 (copies 0 to 3)     38.1 (copies 0 to 3)      37.5 (copies 0 to 3)
+func min        FF      23.5 (copy 6)            not run                   33.0 (copy 7)
+shift min       FF      14.2 (copy 6)            not run                   24.8 (copy 7)
+==============  ======  =======================  ========================  ==================
+
+The east copies' max margins at SS moved from 2.6 to 4.7 ps (copies 4 to 6) to 11.6 to 13.5 ps with the same cells,
+from the HB3xp67 pads' new place ahead of the input buffer. The least margin of ``make budgets`` over all rows is 0.6 ps (slew at
+``cfg_wdata[19]`` of copy 3 at FF; 0.8 ps in release 1.3). The top after its ECO stage: setup +14.1 ps, hold +14.4 ps
+(+13.1 and +14.8 before), flow gate PASS; ``make clock-flat`` passes (flat setup 11.2 ps at SS, hold 8.4 ps at FF,
+pclk skew 79.3 ps at SS); channels (10.368 um), SLVT share (3.8%) and the top's scan shift (36 chains, 64 idle
+PHY ports held) pass.
+
+Open: the margin is held only on the PHY inputs, whose ports drive the slice pins; the other inputs with top-side
+padding (``cfg_*``, ``ctl_*``, ``rst_n``, ``fail_ready``) are not bounded by their rows during hold repair. The east
+copies' late pclk, the cause of the padding, stays.
