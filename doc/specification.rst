@@ -722,15 +722,15 @@ build/signoff/apg_slice and build/signoff/evora_apg and both levels' limits.
      - 2
      - 16
      - VDD
-     - 6.580 to 6.583 mW
+     - 6.580 to 6.584 mW
      - 1.5 mW
-     - 8.080 to 8.083 mW
+     - 8.080 to 8.084 mW
      - 1.5 mW
    * - ``apg_pll``
      - 0
      - 1
      - VDDPLL
-     - 0.00073 mW
+     - 0.00072 mW
      - 6 mW
      - 6.001 mW
      - 6 mW
