@@ -1,8 +1,12 @@
 Metal revision 1: the functional change as a metal-only ECO
 ===========================================================
 
-Draft. The figures are those of the ECO made on the base with spares of this release as first routed (the slice's
-189 spares in seven groups, the top's 236 in eight); they are redone on the signed-off base.
+The figures come from the clean-checkout ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` of 314e826, which
+built the base with spares (the slice's 189 spares in seven groups, the top's 236 in eight), signed it off, made the
+ECO on it and signed the ECO off (build folders ``build/eco/slice``, ``build/eco/top``; sign-off runs
+``build/signoff/apg_slice_eco`` and ``build/signoff/evora_apg_eco``). The slice's patch, gates and shape counts are
+byte for byte those of the first trial on the same slice; the top's base was rebuilt since, and its figures below
+are this run's.
 
 The change
 ----------
@@ -265,31 +269,40 @@ pins and their clock gates' enables at the slice, ``u_axil.rdata_q[8]/D`` at the
      - 
      - 62.5
    * - top, ``u_axil.rdata_q[8]/D``
-     - 72.7
-     - 0.8
-     - 103.9
-     - 103.9
+     - 73.4
+     - 1.5
+     - 101.7
+     - 101.7
 
-Level figures: slice setup WNS 21.0 ps and hold 8.4 ps before and after (flow); top setup WNS 13.1 ps before and
-0.8 ps after, hold 14.8 ps. At the top the changed end is the read-data register behind the response FIFO's
+Level figures: slice setup WNS 21.0 ps and hold 8.4 ps before and after (flow); top setup WNS 14.1 ps before and
+1.5 ps after, hold 14.4 ps. At the top the changed end is the read-data register behind the response FIFO's
 crossing (``set_max_delay`` of one pclk period), whose path carries two hold delay cells (118 ps at SS); the AND2
-and its 20 um of wire add 72 ps there.
+and its 20 um of wire add 72 ps there. The flat timing of both levels reads +1.5 ps on the same end
+(``make own-checks-eco``), sign-off +12.8 ps.
 
-Sign-off tries
---------------
+Sign-off
+--------
 
-- ``signoff run signoff/apg_slice_eco.toml --only frozen,equiv -j 4 --out build/signoff/eco_slice_try``: frozen
-  5 of 5 (base_layers, clock_tree, pins, pin_order, outline; 0 cells added, removed, resized or moved; 26 nets
-  rerouted), equiv 6 of 6.
-- ``--only slack,electrical --out build/signoff/eco_slice_timing``: slack 36 of 36, electrical 13 of 13; setup
-  +20.5 ps, hold +5.5 ps.
-- ``signoff run signoff/evora_apg_eco.toml --only frozen,equiv -j 4 --out build/signoff/eco_top_try``: frozen
-  5 of 5 (4 nets rerouted), equiv 6 of 6.
-- ``--only slack,electrical --out build/signoff/eco_top_timing``: slack 42 of 42, electrical 13 of 13; setup
-  +13.4 ps, on the changed end (``u_axil.u_rsp_fifo.mem_q[1][34]`` to ``u_axil.rdata_q[8]``, SS), hold +15.1 ps.
-- ``make eco-checks-slice eco-checks-top``: the spare checks pass at both levels with the spares that the patch
-  took (``patch/spares_used.txt``), and the slice's scan chain check passes (the four spare registers in use stay
-  off the chains with SE and SI tied low).
+Both ECO configurations, in the record run (``SIGNOFF PASS`` at each):
+
+.. code-block:: text
+
+   SIGNOFF PASS apg_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS evora_apg_eco: 31 passed; not applicable: antenna, faults, record
+
+- frozen: base_layers, clock_tree, pins, pin_order, outline and the untouched layers (V6 to V9 at the slice, V7 to
+  V9 at the top) show 0 changes; cells added, removed, resized and moved 0 at both levels; 26 nets rerouted at the
+  slice, 4 at the top.
+- equiv against the patched RTL's synthesis: 6 of 6 items at each level.
+- slack: slice setup +20.5 ps (``rst_n`` to ``u_cmp.read_q[40]``, base +22.1), hold +5.5 ps (base +5.3); top setup
+  +12.8 ps on the changed end (``u_axil.u_rsp_fifo.mem_q[1][34]`` to ``u_axil.rdata_q[8]``, base +21.8 elsewhere),
+  hold +15.0 ps (base +14.8).
+- mutants of the patched RTL: slice 30 of 30 and 20 of 20; top 27 of 30 and 19 of 20. The top's survivors are in
+  logic that the change leaves alone (the return stack's reset, a column's idle synchronizer, the register bus's
+  ``line_idx_q`` reset, the ``ISSUE_COUNT`` saturation) and survive in the base's run too.
+- ``make own-checks-eco``: every own check passes on the ECO's layouts (scan chains with the four spare registers in
+  use off the chains, shift through all chains, SLVT, utilization 62.7%, floorplan, DRC deck, spares, reset runs,
+  eqcheck against the patched RTL, channels, budgets, flat timing and clock, IR at 0.7 V and 0.63 V, load table).
 - Repeat: the slice's stage run again on the same inputs gives its DEF byte for byte, and a second ``make eco``
   redoes no stage.
 
@@ -302,6 +315,10 @@ Weaknesses
 - New logic is built from nets matched by signature on the patterns; each choice is checked on a second pattern
   set and the result on a third, not proved.
 - The patch knows slack only at the pins of the base; the delay of its own gate and wire is not estimated, so the
-  top's change left 0.8 ps in the flow.
+  top's change left 1.5 ps in the flow.
 - The router may use any layer up to the base's top layer for a changed net, so the ECO touches every mask from M1
   to the top routing layer.
+- A trial outside this release routed the changed nets on M2 to M4 only (a per-net layer range) and held every
+  other net's wiring. At the top the masks above M4 then stayed as they were, but the changed end fell to -4.8 ps
+  in the flow and +7.0 ps at sign-off; at the slice M5 and M6 still changed where the rewired nets lost their old
+  branches. It is not in this release.

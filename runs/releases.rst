@@ -6,6 +6,79 @@ from ``signoff run --release`` on a clean checkout of a record commit, whose fig
 ``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout. The README's targets table carries the figures of the
 latest release; this record keeps the runs behind them, the sign-off detail and the figures of earlier releases.
 
+Release 1.4
+-----------
+
+Spare cells in the base of both levels, and metal revision 1 made on them as a metal-only ECO. The design handed off
+is the ECO (``apg_slice_eco``, ``evora_apg_eco``); the base with spares (``apg_slice``, ``evora_apg``) is signed off
+too, as the start of the ECO. RTL and benches of the base unchanged.
+
+Changes
+~~~~~~~
+
+- Spare cells (the specification's Spare cells section): 189 in seven groups in the slice (19.8 um2, 0.95% of its
+  standard cells) and 236 in eight groups at the top (24.7 um2), made by a stage of each level's flow after the scan
+  stitch; spare registers on the functional clock before the tree, off the scan chains; ``scripts/spares_check.py``
+  holds every spare to its plan in the final layout; the pictures outline the groups.
+- The top's hold repair is bounded by the PHY inputs' partition budget (``flow/top/budget_bound.tcl``): on the first
+  base with spares a 126 ps delay cell on an east copy's PHY input missed the budget by 24.4 ps
+  (``runs/budgets.rst``).
+- Metal revision 1 (the specification's section of that name): fail counts of enabled DUTs, and the spine's ``ID``
+  with the revision in bits 11:8. The RTL, model and bench changes are patches in ``eco/``, applied to
+  ``build/eco/src`` by ``make eco-src``.
+- The ECO stage (``make eco``; ``runs/eco.rst``): synthesis of the patched RTL, the changed logic found by register
+  name and mapped onto spares, only the touched nets routed again. The slice takes 4 spare registers, 6 spare gates
+  and 4 rewires (26 nets), the top one AND2 (4 nets); no cell added, moved, resized or removed.
+- ``make signoff`` judges the base and then the ECO, ``make own-checks-eco`` runs every own check on the ECO's
+  layouts, and ``make handoff`` collects the ECO's views (the base's with ``HANDOFF=base``). CI adds the lock, design
+  and bench items of both ECO configurations.
+
+Record run
+~~~~~~~~~~
+
+A clean checkout of 314e826 with ``build/`` a link to a folder under ``/var/cache``, ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``: 92 minutes. Sign-off: ``apg_slice`` SIGNOFF PASS, 28 checks (setup +22.1 ps,
+hold +5.3 ps); ``evora_apg`` SIGNOFF PASS, 30 (setup +21.8 ps, hold +14.8 ps); ``apg_slice_eco`` SIGNOFF PASS, 29
+(setup +20.5 ps, hold +5.5 ps; frozen: 0 cells added, removed, resized or moved, 26 nets rerouted);
+``evora_apg_eco`` SIGNOFF PASS, 31 (setup +12.8 ps, hold +15.0 ps; 4 nets rerouted). One own check failed, for
+the base and the ECO alike: ``make load-table-check`` (and its ECO twin), because the specification's memory and
+PLL load table was from release 1.3's runs and three figures moved in the fourth digit (6.583 to 6.584 mW, 8.083 to
+8.084 mW, 0.00073 to 0.00072 mW). The record commit 3f8376f regenerates the table from this run's base runs
+(``make load-table``); both checks then pass against the base's and the ECO's runs. So the run ended with exit 2
+and every other own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base with spares
+     - ECO
+   * - ``make ir-flat`` (0.7 V), judged
+     - VDD 0.874%, VSS 0.973%, VDDPLL 0.925%; bound 1.736%, 1.629%
+     - the same
+   * - ``make ir-flat-ss`` (0.63 V), judged
+     - VDD 0.874%, VSS 1.060%, VDDPLL 1.141%; bound 2.139%, 2.009%
+     - the same
+   * - split at 0.63 V, worst point in the slices
+     - VDD 0.235% (bumps to pins) + 0.637% (pins to cell); VSS 0.202% + 0.608%
+     - the same
+   * - flat timing, clock
+     - func setup +11.2 ps (SS), hold +8.4 ps (FF); insertion 544.1 ps (SS), 340.2 ps (FF); skew 79.3 ps (SS),
+       55.3 ps (FF)
+     - func setup +1.5 ps (SS, ``u_axil.rdata_q[8]``), hold +8.4 ps (FF); clock figures the same
+   * - budgets
+     - all eight copies in both modes at SS and FF, least margin 0.6 ps (slew of ``cfg_wdata[19]``, FF)
+     - the same
+   * - channels, SLVT, utilization
+     - 10.368 um; slice 6.5%, top 3.8%; slice 62.7%
+     - the same
+   * - scan, reset, equivalence, spares
+     - 4 and 36 chains shift; four-state resets; both final netlists equivalent to the RTL; every spare as planned
+     - the same, with the four spare registers in use off the chains and equivalence against the patched RTL
+
+``.ci/run`` on a clean checkout of 314e826 passed in 45 minutes while the record run shared the machine (169 tests
+passed, 9 skipped for want of hand-off views and sign-off runs; 22 of 22 bench runs).
+
 Release 1.3
 -----------
 

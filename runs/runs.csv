@@ -43,3 +43,7 @@ clean-c3cf3c2,apg_slice,gds,17.9,0.0,8.2,,0,2038.6,62.3,make signoff SIGNOFF_FLA
 clean-c3cf3c2,evora_apg,gds,15.2,0.0,10.0,,0,2792.6,,make signoff SIGNOFF_FLAGS=--record (clean checkout of c3cf3c2; pin buffers at sites fixed by rule; figures of build/top/8_eco.rpt)
 rebuild-b73f13e,apg_slice,gds,17.9,0.0,8.2,,0,2038.6,62.3,make signoff SIGNOFF_JOBS=12 (clean checkout of b73f13e on a replaced machine; 37 minutes; same figures as clean-c3cf3c2; runs/releases.rst)
 rebuild-b73f13e,evora_apg,gds,15.2,0.0,10.0,,0,2792.6,,make signoff SIGNOFF_JOBS=12 (clean checkout of b73f13e on a replaced machine; same figures as clean-c3cf3c2; runs/releases.rst)
+record-314e826,apg_slice,gds,21.0,0.0,8.4,,0,2085.3,62.7,make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 (clean checkout of 314e826; base with 189 spares; build/slice/7_route.rpt; runs/releases.rst)
+record-314e826,evora_apg,gds,14.1,0.0,14.4,,0,2812.6,,make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 (clean checkout of 314e826; base with 236 spares and the PHY input budget bound; build/top/8_eco.rpt)
+record-314e826,apg_slice_eco,gds,21.0,0.0,8.4,,0,2085.3,62.7,make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 (clean checkout of 314e826; metal-only ECO of metal revision 1; build/eco/slice/7_eco.rpt; runs/eco.rst)
+record-314e826,evora_apg_eco,gds,1.5,0.0,14.4,,0,2812.6,,make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 (clean checkout of 314e826; metal-only ECO of metal revision 1; build/eco/top/8_eco.eco.rpt; runs/eco.rst)
