@@ -79,6 +79,41 @@ and every other own check passed:
 ``.ci/run`` on a clean checkout of 314e826 passed in 45 minutes while the record run shared the machine (169 tests
 passed, 9 skipped for want of hand-off views and sign-off runs; 22 of 22 bench runs).
 
+Release verdicts
+~~~~~~~~~~~~~~~~
+
+The sign-off verdicts of release 1.4 come from ``signoff run --release -j 12`` on a clean checkout of the record
+commit 3f8376f, with ``build/`` a link to the record run's build folder (its layouts and the ECO's, unchanged), one
+configuration at a time (``runs/signoff-excerpts.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run
+     - verdict
+     - time, peak memory
+   * - ``apg_slice``
+     - ``build/signoff/apg_slice_release``
+     - SIGNOFF PASS, 29 checks (record 18 of 18)
+     - 3 minutes, 3.6 GB
+   * - ``apg_slice_eco``
+     - ``build/signoff/apg_slice_eco_release``
+     - SIGNOFF PASS, 30 checks (frozen, record)
+     - 4 minutes, 3.7 GB
+   * - ``evora_apg``
+     - ``build/signoff/evora_apg_release``
+     - SIGNOFF PASS, 31 checks
+     - 29 minutes, 17.7 GB
+   * - ``evora_apg_eco``
+     - ``build/signoff/evora_apg_eco_release``
+     - SIGNOFF PASS, 32 checks (frozen, record)
+     - 27 minutes, 19.0 GB
+
+The record commit's successor 70072b0 changes the README and records only. ``.ci/run`` on a clean checkout of
+70072b0 passed in 42 minutes while the release runs shared the machine (169 tests passed, 9 skipped; 22 of 22
+bench runs).
+
 Release 1.3
 -----------
 

@@ -47,8 +47,9 @@ about 1% of each level's cell area) and makes metal revision 1 on them. In the r
 runs give SIGNOFF PASS, and every own check passes on the base and on the ECO but the specification's load table,
 whose fourth digits the record commit regenerated from that run. `signoff/pending` lists no item. Closed: RTL,
 benches, scan, trees, grids, routing, GDS and views at both levels, budgets, utilization, hand-off, spares, the ECO
-and the own checks; review findings in `doc/design_review.rst`, the ECO's hazards as cases M1 to M6. Release
-verdicts (`signoff run --release` on the four configurations) are recorded in `runs/releases.rst`.
+and the own checks; review findings in `doc/design_review.rst`, the ECO's hazards as cases M1 to M6. `signoff run
+--release` on a clean checkout of the record commit 3f8376f passes at all four configurations (`apg_slice` 29
+checks, `apg_slice_eco` 30, `evora_apg` 31, `evora_apg_eco` 32; `runs/signoff-excerpts.rst`).
 
 Weaknesses:
 
