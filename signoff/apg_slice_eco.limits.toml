@@ -24,8 +24,8 @@ uncertainty_ns = [0.008, 0.025]    # hold, setup (jitter included)
 
 [[timing.clock]]
 name = ["tclk"]
-modes = ["shift"]
-period_ns = 10.0                   # scan shift at 100 MHz, on the pclk port
+modes = ["shift", "capture"]
+period_ns = 10.0                   # scan shift and stuck-at capture at 100 MHz, on the pclk port
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]

@@ -30,6 +30,10 @@ sdc = ["constraints/apg_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/apg_slice.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/apg_slice.capture.sdc"]
+
 # SRAMs
 # The kit's views are typical only; the constraints derate them by 10%.
 [[macro]]

@@ -36,8 +36,8 @@ uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
 name = ["tclk"]
-modes = ["shift"]
-period_ns = 10.0                   # scan shift at 100 MHz
+modes = ["shift", "capture"]
+period_ns = 10.0                   # scan shift and stuck-at capture at 100 MHz
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]

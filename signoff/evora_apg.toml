@@ -25,6 +25,10 @@ sdc = ["constraints/evora_apg.func.sdc"]
 name = "shift"
 sdc = ["constraints/evora_apg.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/evora_apg.capture.sdc"]
+
 # PLL black box, from the analog data
 [[macro]]
 name = "apg_pll"
