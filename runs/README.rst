@@ -39,3 +39,5 @@ Records by class
    * - releases (the runs and sign-off verdicts of each release, the before-and-after figures, the state and
        weaknesses at release)
      - ``releases.rst``
+   * - targets (every row of the latest release's targets table in full, with the base's figures beside the ECO's)
+     - ``targets.rst``

@@ -3,8 +3,9 @@ Release record
 
 A release of Evora-APG is the commit whose message begins "Release" and its number. Its sign-off verdicts come
 from ``signoff run --release`` on a clean checkout of a record commit, whose figures come from a whole
-``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout. The README's targets table carries the figures of the
-latest release; this record keeps the runs behind them, the sign-off detail and the figures of earlier releases.
+``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout. The README's targets table carries the main figures of
+the latest release and ``runs/targets.rst`` all of them; this record keeps the runs behind them, the sign-off
+detail, the state and weaknesses at each release, and the figures of earlier releases.
 
 Release 1.4
 -----------
@@ -113,6 +114,32 @@ configuration at a time (``runs/signoff-excerpts.rst``):
 The record commit's successor 70072b0 changes the README and records only. ``.ci/run`` on a clean checkout of
 70072b0 passed in 42 minutes while the release runs shared the machine (169 tests passed, 9 skipped; 22 of 22
 bench runs).
+
+State at this release
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 was signed off on a base without spares. Release 1.4 adds spare cells (189 a slice, 236 at the top,
+about 1% of each level's cell area) and makes metal revision 1 on them. In the record run above all four sign-off
+runs give SIGNOFF PASS, and every own check passes on the base and on the ECO but the specification's load table,
+whose fourth digits the record commit regenerated from that run. ``signoff/pending`` lists no item. Closed: RTL,
+benches, scan, trees, grids, routing, GDS and views at both levels, budgets, utilization, hand-off, spares, the ECO
+and the own checks; review findings in ``doc/design_review.rst``, the ECO's hazards as cases M1 to M6.
+``signoff run --release`` on a clean checkout of the record commit 3f8376f passes at all four configurations
+(``apg_slice`` 29 checks, ``apg_slice_eco`` 30, ``evora_apg`` 31, ``evora_apg_eco`` 32;
+``runs/signoff-excerpts.rst``). The full targets table of this release is ``runs/targets.rst``.
+
+Weaknesses:
+
+- the flat IR rests on the specification's memory and PLL estimates (the kit's memory views are placeholders);
+- the slice's part of the flat drop at its worst cell (VDD 0.637%, VSS 0.608% at 0.63 V) is above its 0.6% share;
+- the ECO costs the top's changed end (the ID read's crossing path) 72 ps of flow slack: +1.5 ps flat, +12.8 ps at
+  sign-off; its routes change every signal mask up to M6 (slice) and M7 (top);
+- changed logic is found by simulation and proved only by the equivalence checks afterwards (``runs/eco.rst``);
+- a spare register in use stays off the scan chains, so the four new slice registers are not scan-tested;
+- sign-off hold in the slice is thin: +5.5 ps; at FF, slice input pins' slews have 0.6 ps budget margin;
+- no mode times ``fail_data`` into the merge registers on ``tclk`` (no capture-mode constraints);
+- top mutants: 3 of 30 survive (bar 85%), 1 of 20 in control logic (bar 70%), in logic that the ECO leaves alone;
+- the slice's reset gates (60.5 um2) stay; they are the next area step.
 
 Release 1.3
 -----------
