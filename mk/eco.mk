@@ -157,7 +157,7 @@ eco-syn-top: $(ECO_TOP_SYN)/synth.v
 ECO_TOP_IGNORE := 'out:scan_out*' 'macro:*/scan_in*'
 
 $(ECO_TOP)/slacks.inputs: $(TOP_BUILD)/final.def $(ECO_TOP_VIEWS) eco-force
-	$(call eco_inputs,$@,$(TOP_BUILD)/8_eco.odb $(TOP_BUILD)/8_eco.spef $(TOP_SDC) $(TOP_SHIFT_SDC) flow/eco/slacks.tcl $(TOP_COMMON) flow/top/session.tcl $(TOP_PLL_VIEWS) $(ECO_TOP_VIEWS),$(LAYOUT_VERSION))
+	$(call eco_inputs,$@,$(TOP_BUILD)/8_eco.odb $(TOP_BUILD)/8_eco.spef $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) flow/eco/slacks.tcl $(TOP_COMMON) flow/top/session.tcl $(TOP_PLL_VIEWS) $(ECO_TOP_VIEWS),$(LAYOUT_VERSION))
 
 $(ECO_TOP)/base_slacks.tsv: $(ECO_TOP)/slacks.inputs
 	@echo "eco top: flow/eco/slacks.tcl -> $(ECO_TOP)/slacks.log"
@@ -178,12 +178,12 @@ $(ECO_TOP)/patch/edits.tcl: $(ECO_TOP)/patch.inputs
 eco-patch-top: $(ECO_TOP)/patch/edits.tcl
 
 # top: the edits on the base top's routed database (after its own ECO stage), timed with the ECO's slice views
-ECO_TOP_ENV = DESIGN=$(TOP) BUILD_DIR=$(ECO_TOP) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
+ECO_TOP_ENV = DESIGN=$(TOP) BUILD_DIR=$(ECO_TOP) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) CAPTURE_SDC_FILE=$(TOP_CAPTURE_SDC) \
   SLICE_DIR=$(ECO_SLICE) THREADS=$(ECO_THREADS)
 
 $(ECO_TOP)/8_eco.inputs: $(ECO_TOP)/patch/edits.tcl $(ECO_TOP_VIEWS) eco-force
 	$(call eco_inputs,$@,$(TOP_BUILD)/8_eco.odb $(TOP_BUILD)/8_eco.spef $< $(ECO_TOP)/patch/points.tcl \
-	  $(TOP_SDC) $(TOP_SHIFT_SDC) flow/eco/top_eco.tcl $(ECO_COMMON) $(TOP_COMMON) flow/top/session.tcl \
+	  $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) flow/eco/top_eco.tcl $(ECO_COMMON) $(TOP_COMMON) flow/top/session.tcl \
 	  flow/top/report.tcl $(TOP_PLL_VIEWS) $(ECO_TOP_VIEWS),$(LAYOUT_VERSION))
 
 $(ECO_TOP)/8_eco.odb: $(ECO_TOP)/8_eco.inputs

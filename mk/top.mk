@@ -12,6 +12,7 @@ TOP_SYN := build/syn/$(TOP)
 TOP_BUILD := build/top
 TOP_SDC ?= constraints/evora_apg.func.sdc
 TOP_SHIFT_SDC ?= constraints/evora_apg.shift.sdc
+TOP_CAPTURE_SDC ?= constraints/evora_apg.capture.sdc
 TOP_THREADS ?= 8
 TOP_SYNTH_SCRIPT ?= tools/synth_top.tcl
 
@@ -29,7 +30,7 @@ TOP_PLL_VIEWS := views/apg_pll.lef views/apg_pll_ss.lib views/apg_pll_ff.lib
 TOP_COMMON := flow/common/platform.tcl
 TOP_LAYOUT_COMMON := $(TOP_COMMON) flow/top/session.tcl flow/top/report.tcl flow/top/pin_buffers.tcl $(TOP_PLL_VIEWS) $(TOP_SLICE_VIEWS)
 TOP_SPARES := flow/common/spares.tcl flow/top/spares_plan.txt
-TOP_ENV = DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
+TOP_ENV = DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) CAPTURE_SDC_FILE=$(TOP_CAPTURE_SDC) \
   SLICE_DIR=$(TOP_SLICE_DIR) THREADS=$(TOP_THREADS)
 
 # Each stage runs when the content of its inputs changes, not their dates,
@@ -105,7 +106,7 @@ fp-top: $(TOP_BUILD)/1_floorplan.odb
 # $(4): further inputs of the stage
 define top_next_stage
 $(TOP_BUILD)/$(2).inputs: $(TOP_BUILD)/$(1).odb top-force
-	$$(call top_inputs,$$@,$$< $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/$(3).tcl $(TOP_LAYOUT_COMMON) $(4),$$(LAYOUT_VERSION))
+	$$(call top_inputs,$$@,$$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) flow/top/$(3).tcl $(TOP_LAYOUT_COMMON) $(4),$$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/$(2).odb: $(TOP_BUILD)/$(2).inputs
 	$$(call top_stage,flow/top/$(3).tcl,$(TOP_BUILD)/$(2).log)

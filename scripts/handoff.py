@@ -9,6 +9,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
+# the modes whose constraints are handed off, with the name the manifest gives them
+MODE_NAMES = {"func": "functional", "shift": "scan shift", "capture": "stuck-at capture"}
 
 
 def sha256(path):
@@ -138,10 +140,10 @@ def main():
         ("spef/evora_apg.spef", top_dir / "final.spef", "top",
          "top parasitics without the slices' insides, every corner (one extraction rule set)"),
         *[(f"sdc/{level}.{mode}.sdc", ROOT / f"constraints/{level}.{mode}.sdc", "repository",
-           f"{'slice' if level == 'apg_slice' else 'top'} constraints, {'functional' if mode == 'func' else 'shift'} mode")
-          for level in ("apg_slice", "evora_apg") for mode in ("func", "shift")],
+           f"{'slice' if level == 'apg_slice' else 'top'} constraints, {MODE_NAMES[mode]} mode")
+          for level in ("apg_slice", "evora_apg") for mode in MODE_NAMES],
         ("budgets/apg_slice.budgets.csv", ROOT / "constraints/apg_slice.budgets.csv", "repository",
-         "partition budgets of apg_slice, both modes"),
+         "partition budgets of apg_slice, every mode"),
         ("budgets/budgets.rst", ROOT / "doc/budgets.rst", "repository",
          "partition budgets with the margins that make budgets measured"),
     ]

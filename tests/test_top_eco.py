@@ -34,6 +34,7 @@ needs_routed_top = pytest.mark.skipif(
 def eco(build_dir, extra_sdc=None, shift_sdc="constraints/evora_apg.shift.sdc", slew_margin=None):
     environment = dict(os.environ, DESIGN="evora_apg", BUILD_DIR=str(build_dir),
                        SDC_FILE="constraints/evora_apg.func.sdc", SHIFT_SDC_FILE=str(shift_sdc),
+                       CAPTURE_SDC_FILE="constraints/evora_apg.capture.sdc",
                        SLICE_DIR="build/slice", THREADS="4")
     environment.pop("ECO_EXTRA_SDC", None)
     environment.pop("ECO_SLEW_MARGIN", None)

@@ -2,7 +2,7 @@
 #
 # Reads the base top's routed database after its own ECO stage (8_eco.odb), applies the edit script of
 # scripts/eco_patch.py inside an incremental global route, destroys the wires of every touched net, closes the
-# global route and routes in detail; then extracts, times the changed paths before and after in both modes, and
+# global route and routes in detail; then extracts, times the changed paths before and after in the three modes, and
 # writes 8_eco.odb, .def, .v, .spef, .rpt and .eco.rpt, which make copies to the names that sign-off reads. The stage
 # fails when the router leaves a violation, when a touched net stays unrouted, or when any cell was added, moved,
 # resized or removed, or a net changed its pins without an edit.
@@ -25,20 +25,20 @@ foreach file [list $base_dir/$stage.odb $base_dir/$stage.spef $edits $points_fil
 }
 file mkdir $build_dir
 
-# the base, timed on its own extraction in both modes, as the top's ECO stage reads it
+# the base, timed on its own extraction in the three modes, as the top's ECO stage reads it
 read_top_views
 read_db $base_dir/$stage.odb
 read_top_constraints 1
 set_top_wire_values
-read_shift_constraints
+read_test_constraints
 define_process_corner -ext_model_index 0 $rcx_rules
-set scenes {slow fast shift_slow shift_fast}
+set scenes {slow fast shift_slow shift_fast capture_slow capture_fast}
 proc eco_read_parasitics {spef} {
   foreach scene $::scenes {
     read_spef -corner $scene $spef
   }
   read_top_constraints 1
-  read_shift_constraints
+  read_test_constraints
 }
 eco_read_parasitics $base_dir/$stage.spef
 set block [ord::get_db_block]
@@ -79,7 +79,7 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/$stage.spef
 eco_read_parasitics $build_dir/$stage.spef
 report_stage $stage
-report_shift_mode $build_dir/$stage.rpt
+report_test_modes $build_dir/$stage.rpt
 
 set after_pins [lsort -unique [concat $end_pins [lmap name $eco_spare_registers {set name "$name/D"}]]]
 set after_slacks [eco_pin_slacks $after_pins $scenes]

@@ -529,8 +529,9 @@ foreach inst [$block getInsts] {
 }
 
 # setup repair on the built tree
-# Setup is repaired with the functional constraints alone; shift mode, at
-# twelve times the period, is loaded after it. In a trial with both modes
+# Setup is repaired with the functional constraints alone; the test modes,
+# at twelve times the period, are loaded after it. In a trial with the
+# functional and shift modes
 # loaded, the repair left the functional paths that shift-mode hold misses
 # pass through at their slack, and ended 53 ps short; with the functional
 # mode alone it ended 24 ps over.
@@ -614,7 +615,7 @@ proc tclk_arrival {pins} {
   return [expr {$sum / max(1, [llength $pins])}]
 }
 
-read_shift_constraints -placement
+read_test_constraints -placement
 set aclk_pins [register_clock_pins $aclk_root]
 set west_pins [register_clock_pins [$block findNet pclk_leaf_west_out]]
 set tclk_added 0
@@ -649,12 +650,13 @@ repair_design -slew_margin 20
 detailed_placement
 
 # hold repair
-# Both modes are timed, so it covers the chains and the crossings that tclk
-# clocks in shift mode. Hold keeps 15 ps in hand, as in the slice.
+# The functional and both test modes are timed, so it covers the chains and
+# the paths between the aclk and pclk registers that tclk clocks in shift and
+# capture. Hold keeps 15 ps in hand, as in the slice.
 # The PHY inputs' budget bounds the padding (budget_bound.tcl): unbounded, an
 # east copy's input took an HB4xp67 and 504.4 ps at SS against 480.
 read_top_constraints 1
-read_shift_constraints -placement
+read_test_constraints -placement
 budget_bound_apply
 repair_timing -hold -hold_margin 15
 detailed_placement
@@ -664,6 +666,6 @@ estimate_parasitics -placement
 read_top_constraints 1
 save_top_checkpoint 6_cts
 report_stage 6_cts
-report_shift_mode $build_dir/6_cts.rpt
+report_test_modes $build_dir/6_cts.rpt
 report_clock_skew -digits 1 >> $build_dir/6_cts.rpt
 report_clock_latency -include_internal_latency -digits 1 > $build_dir/6_cts.latency.rpt

@@ -36,7 +36,7 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 if {![string is double -strict $slew_margin] || $slew_margin < 0 || $slew_margin >= 100} {
   error "eco: ECO_SLEW_MARGIN must be a percent from 0 to under 100, not $slew_margin"
 }
-set scenes {slow fast shift_slow shift_fast}
+set scenes {slow fast shift_slow shift_fast capture_slow capture_fast}
 
 foreach file [concat [list $build_dir/$stage_in.odb $build_dir/$stage_in.def $build_dir/$stage_in.v \
   $build_dir/$stage_in.spef $rcx_rules] [expr {$extra_sdc ne "" ? [list $extra_sdc] : {}}]] {
@@ -48,14 +48,14 @@ foreach file [concat [list $build_dir/$stage_in.odb $build_dir/$stage_in.def $bu
 load_top_checkpoint $stage_in 1
 set block [ord::get_db_block]
 
-# constraints of both modes, with the extra file if given; the shift scenes are made by the first call
+# constraints of the three modes, with the extra file if given; the test modes' scenes are made by the first call
 proc eco_constraints {} {
   read_top_constraints 1
   if {$::extra_sdc ne ""} {
     puts "eco: extra constraints $::extra_sdc"
     source $::extra_sdc
   }
-  read_shift_constraints
+  read_test_constraints
 }
 
 # parasitics: the routed stage's extraction, read into each scene as sign-off does
@@ -81,7 +81,8 @@ proc eco_case_ports {file} {
   }
   return [lsort -unique $ports]
 }
-set case_ports [dict create func [eco_case_ports $sdc_file] shift [eco_case_ports $shift_sdc_file]]
+set case_ports [dict create func [eco_case_ports $sdc_file] shift [eco_case_ports $shift_sdc_file] \
+  capture [eco_case_ports $capture_sdc_file]]
 
 eco_constraints
 define_process_corner -ext_model_index 0 $rcx_rules
@@ -120,7 +121,7 @@ proc eco_misses {figures check} {
   return $missed
 }
 
-# slew with the case analysis of the ports taken off in both modes (eco_constraints puts it back): the count of pins
+# slew with the case analysis of the ports taken off in every mode (eco_constraints puts it back): the count of pins
 # over their own limit, and those over the limit less the margin, worst first, as {pin slew limit}
 proc eco_release_ports {} {
   dict for {mode ports} $::case_ports {
@@ -283,7 +284,7 @@ dict for {name cell} $old {
 puts "eco: $fill_count fill cells taken out"
 
 global_route -start_incremental
-# slew first: the resized drivers sit on nets that both modes hold constant, so no timed path changes with them
+# slew first: the resized drivers sit on nets that every mode holds constant, so no timed path changes with them
 set stuck {}
 if {$slew_misses > 0} {
   eco_release_ports
@@ -352,7 +353,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R}
   set setup_guard [expr {$setup_margin + 3.0}]
   foreach pin [lsort -unique $left_ends] {
-    if {[eco_end_slack $pin max {slow shift_slow}] < $setup_guard} {
+    if {[eco_end_slack $pin max {slow shift_slow capture_slow}] < $setup_guard} {
       puts "eco: $pin has no setup slack for a delay cell"
       continue
     }
@@ -368,9 +369,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set kept ""
     foreach cell $end_cells {
       replace_cell [get_cells $name] $cell
-      if {[eco_end_slack $pin max {slow shift_slow}] < $setup_guard} break
+      if {[eco_end_slack $pin max {slow shift_slow capture_slow}] < $setup_guard} break
       set kept $cell
-      if {[eco_end_slack $pin min {fast shift_fast}] >= $hold_margin} break
+      if {[eco_end_slack $pin min {fast shift_fast capture_fast}] >= $hold_margin} break
     }
     if {$kept eq ""} {
       eco_take_out $name
@@ -378,8 +379,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       continue
     }
     replace_cell [get_cells $name] $kept
-    puts [format "eco: %s gets %s: hold %.1f ps, setup %.1f ps" $pin $kept [eco_end_slack $pin min {fast shift_fast}] \
-      [eco_end_slack $pin max {slow shift_slow}]]
+    puts [format "eco: %s gets %s: hold %.1f ps, setup %.1f ps" $pin $kept [eco_end_slack $pin min {fast shift_fast capture_fast}] \
+      [eco_end_slack $pin max {slow shift_slow capture_slow}]]
   }
 }
 # the flow's constraints again, without the bound
@@ -514,5 +515,5 @@ close $report
 read_top_constraints 1
 save_top_checkpoint $stage_out
 report_stage $stage_out
-report_shift_mode $build_dir/$stage_out.rpt
+report_test_modes $build_dir/$stage_out.rpt
 puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed; nothing misses"

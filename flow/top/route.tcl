@@ -51,7 +51,7 @@ proc size_up_short_drivers {} {
 # The constraints are read again on the routes' estimate, so that the port
 # budgets count from the register nearest the mean arrival as routed, not
 # as seen with no wires when the checkpoint was loaded. As after the tree,
-# setup is repaired in functional mode and hold in both modes, but hold
+# setup is repaired in functional mode and hold in all three modes, but hold
 # keeps 25 ps in hand rather than 15: from the global routes to sign-off's
 # extraction of the detailed ones, the hold of the fail link's ready input
 # lost 18 ps in a trial. Electrical repair is not run again here: on the
@@ -67,7 +67,7 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/7_rout
 estimate_parasitics -global_routing
 read_top_constraints 1
 repair_timing -setup
-read_shift_constraints -global_routing
+read_test_constraints -global_routing
 # hold padding within the PHY inputs' budget, as after the tree
 budget_bound_apply
 repair_timing -hold -hold_margin 25 -hold_missed_only
@@ -98,13 +98,13 @@ check_placement
 define_process_corner -ext_model_index 0 $rcx_rules
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/7_route.spef
-foreach corner [concat {slow fast} $shift_scenes] {
+foreach corner [concat {slow fast} $test_scenes] {
   read_spef -corner $corner $build_dir/7_route.spef
 }
 read_top_constraints 1
-read_shift_constraints
+read_test_constraints
 save_top_checkpoint 7_route
 report_stage 7_route
-report_shift_mode $build_dir/7_route.rpt
+report_test_modes $build_dir/7_route.rpt
 report_clock_skew -digits 1 >> $build_dir/7_route.rpt
 report_clock_latency -include_internal_latency -digits 1 > $build_dir/7_route.latency.rpt

@@ -7,6 +7,7 @@ set design $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
 set sdc_file $::env(SDC_FILE)
 set shift_sdc_file $::env(SHIFT_SDC_FILE)
+set capture_sdc_file $::env(CAPTURE_SDC_FILE)
 set slice_dir $::env(SLICE_DIR)
 set_thread_count $::env(THREADS)
 
@@ -82,36 +83,46 @@ proc read_top_constraints {tree_built} {
 }
 
 # The functional constraints hold scan_en and test_mode at 0, so the chains
-# and every path that tclk clocks through the two muxes are timed in shift
-# mode alone. Once the tree is built, that mode is timed beside the
-# functional one, in scenes of its own at both corners, so that repairs
-# cover it too. The scenes need parasitics of their own, and the mode's port
-# budgets follow the registers' mean tclk arrival, so the wires are estimated
-# (-placement or -global_routing) before its constraints are read, unless
-# extracted ones have been read into every scene.
-proc read_shift_constraints {{estimate ""}} {
-  if {![info exists ::shift_scenes]} {
-    set_mode shift
-    foreach corner {slow fast} {
-      define_scene shift_$corner -mode shift -liberty [corner_libs $corner]
+# and every path that tclk clocks through the two muxes are timed in the two
+# test modes alone: scan shift (scan_en = 1) and stuck-at capture (scan_en =
+# 0, each scan flop taking its D pin on the capture pulse). Once the tree is
+# built, both are timed beside the functional mode, in scenes of their own at
+# both corners, so that repairs cover them too. The scenes need parasitics of
+# their own, and the modes' port budgets follow the registers' mean tclk
+# arrival, so the wires are estimated (-placement or -global_routing) before
+# their constraints are read, unless extracted ones have been read into
+# every scene.
+set test_modes [dict create shift $shift_sdc_file capture $capture_sdc_file]
+
+proc read_test_constraints {{estimate ""}} {
+  if {![info exists ::test_scenes]} {
+    set ::test_scenes {}
+    dict for {mode file} $::test_modes {
+      set_mode $mode
+      foreach corner {slow fast} {
+        define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner]
+        lappend ::test_scenes ${mode}_$corner
+      }
     }
     set_mode func
-    set ::shift_scenes [list shift_slow shift_fast]
   }
   if {$estimate ne ""} {
     estimate_parasitics $estimate
   }
   set ::clock_tree_built 1
-  read_sdc -mode shift $::shift_sdc_file
-  set_mode shift
-  set_propagated_clock [all_clocks]
+  dict for {mode file} $::test_modes {
+    read_sdc -mode $mode $file
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
   set_mode func
 }
 
-# worst setup and hold slack of shift mode at each corner, added to a stage's report
-proc report_shift_mode {file} {
+# worst setup and hold slack of the test modes at each corner, added to a stage's report
+proc report_test_modes {file} {
   set channel [open $file a]
-  foreach scene $::shift_scenes {
+  foreach scene $::test_scenes {
+    regexp {^([a-z]+)_} $scene -> mode
     foreach {side check} {max setup min hold} {
       set worst ""
       foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
@@ -120,10 +131,10 @@ proc report_shift_mode {file} {
         }
       }
       if {$worst eq ""} {
-        puts $channel [format "%-34s none" "shift $check WNS ($scene)"]
+        puts $channel [format "%-34s none" "$mode $check WNS ($scene)"]
         continue
       }
-      puts $channel [format "%-34s %.1f ps (%s to %s)" "shift $check WNS ($scene)" [get_property $worst slack] \
+      puts $channel [format "%-34s %.1f ps (%s to %s)" "$mode $check WNS ($scene)" [get_property $worst slack] \
         [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
     }
   }
