@@ -278,8 +278,9 @@ at every corner. Inputs are driven by a BUFx4 cell in the block's own analysis.
      - -
      - -
 
-In shift mode (``constraints/evora_apg.shift.sdc``) the tester drives and samples every port at 40% of the tclk
-period: 4,000 ps max and 0 min against tclk, with 10 fF on every output.
+In shift mode (``constraints/evora_apg.shift.sdc``) and in stuck-at capture mode
+(``constraints/evora_apg.capture.sdc``) the tester drives and samples every port at 40% of the tclk period: 4,000 ps
+max and 0 min against tclk, with 10 fF on every output.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -288,7 +289,7 @@ The slice's port budgets come from the top's, as the specification derives them,
 since mirroring changes no distance from a slice pin to its port or its spine register. The table below is generated
 from ``constraints/apg_slice.budgets.csv``, which is the one source of the figures. ``make budgets-sdc`` holds the
 slice's SDC of each mode to it, and ``make budgets`` holds every slice copy's port paths in the flat timing (both
-levels' parasitics, both modes, SS and FF) to it. A port's outside figure is its latest or earliest arrival at the
+levels' parasitics, every mode, SS and FF) to it. A port's outside figure is its latest or earliest arrival at the
 slice's first cell behind the pin, over the paths timed in one cycle, or the setup or hold requirement at its last
 cell before the pin, less that copy's mean clock arrival; the margin is the budget less that figure (for a min, the
 figure less the budget). A driver is held as the slew at the first cells behind an input, against the slew that the
@@ -326,9 +327,12 @@ There are 36 scan chains. Slice *s* has four, on ``scan_in``/``scan_out`` bits 4
 stages each), and the spine has four: bits 32 to 34 on pclk (881 stages each) and bit 35 on aclk (407 stages).
 The stage counts are those of the chain files that the stitch stages write (``build/slice/scan_chains.txt``,
 ``build/top/scan_chains.txt``, from ``make route-slice route-top``). In shift mode (``test_mode`` = 1,
-``scan_en`` = 1) both clock muxes select ``tclk`` at 100 MHz. ``refclk`` must be held low while shifting: the PLL
-interface's refclk registers are not on the chains, and shift-mode timing assumes they keep their values. Every scan
-flop has only an inverting output, so each chain inverts at every stage.
+``scan_en`` = 1) both clock muxes select ``tclk`` at 100 MHz. ``refclk`` must be held low while shifting and
+capturing: the PLL interface's refclk registers are not on the chains, and the test modes' timing assumes they keep
+their values. Every scan flop has only an inverting output, so each chain inverts at every stage. A stuck-at pattern
+gives one capture pulse on ``tclk`` at 100 MHz with ``scan_en`` = 0 and ``test_mode`` = 1 between a load and an
+unload; capture mode times every functional path on that pulse at both levels, the paths between the aclk and pclk
+registers among them, so the pattern generator may capture in both domains on the same pulse.
 
 What each timing model leaves out
 ---------------------------------
@@ -339,7 +343,8 @@ What each timing model leaves out
    * - model
      - what it leaves out
    * - ``apg_slice_{ss,tt,ff}.lib``
-     - Shift mode: it is written from the functional constraints. The setup checks of ``scan_in`` (only hold arcs
+     - Shift and capture modes: it is written from the functional constraints, whose paths inside the slice are
+       those of capture mode at the shorter period. The setup checks of ``scan_in`` (only hold arcs
        remain) and of ``scan_out``, which are false in functional mode. It keeps the combinational arcs from
        ``ctl_phy_idle`` to the PHY outputs and ``fail_valid`` (the idle clamp); that input has two cycles for setup,
        which the model does not show. The SRAMs' views are typical only, so every corner's model carries their
@@ -348,7 +353,8 @@ What each timing model leaves out
      - Every port timed against pclk: pclk starts at the PLL's output pin, not at a port, so the model has arcs only
        for the AXI4-Lite ports (252 arcs against aclk) and for refclk (4), and the 882 port bits that the SDC times
        against pclk have none (``make handoff``, ``build/handoff/eco/view_check.log``). The PHY, fail-link, scan and
-       ``pclk_out`` ports are therefore specified by the port budgets above, against the forwarded clocks. Shift mode.
+       ``pclk_out`` ports are therefore specified by the port budgets above, against the forwarded clocks. Shift and
+       capture modes.
        Exceptions given with ``-through`` or ``-to``, which the writer leaves out, so the model can be tighter than
        the block. The slices enter it by their own timing models.
    * - ``apg_pll_{ss,tt,ff}.lib``

@@ -49,12 +49,14 @@ Clocks and modes
    * - tclk
      - 100 MHz
      - ``tclk`` port
-     - every register in shift mode
+     - every scan register in shift and capture mode
 
-There are two modes. In functional mode (``test_mode`` = 0) the clocks are as above. In shift mode
-(``test_mode`` = 1, ``scan_en`` = 1) both clock muxes select ``tclk``, the PLL enable is forced to 0 and every
-register shifts along its scan chain. Setup uncertainty is 25 ps (jitter included) and hold uncertainty 8 ps on
-every clock.
+There are three modes. In functional mode (``test_mode`` = 0) the clocks are as above. In the two test modes
+(``test_mode`` = 1) both clock muxes select ``tclk`` at 100 MHz and the PLL enable is forced to 0: in shift mode
+(``scan_en`` = 1) every register shifts along its scan chain, and in stuck-at capture mode (``scan_en`` = 0) every
+scan register takes its functional input on the capture pulse that follows a load, and the clock gates follow their
+functional enables. The tester holds ``refclk`` low in both test modes. Setup uncertainty is 25 ps (jitter included)
+and hold uncertainty 8 ps on every clock.
 
 Slice overview
 --------------
@@ -573,6 +575,12 @@ takes its clock further up its leaf tree until its registers come within 25 ps o
 because the tree builder does not balance a gated branch against a free one. The budget is 650 ps of insertion from CLKOUT (trunk
 350, slice 250, margin 50) and 120 ps of skew over all slices and the spine. aclk has its own tree at the west end, where its mux stands.
 
+In test mode ``tclk`` enters both muxes. From the west end it runs along the spine to the mux at the PLL on a line
+of repeaters, and a second line brings it back west to the aclk mux beside the trunk's west branch, so that both
+domains' registers at the west end see it through the same wire. Delay cells at the earlier mux's ``tclk`` input
+then bring the aclk registers' mean arrival within 10 ps of the west end's pclk registers' at the slow corner. The
+scan chains never cross between the two domains, but the capture pulse times every path between them.
+
 Insertion and skew are measured flat across both levels, with each level's extracted parasitics, at the slow and at
 the fast corner, one corner at a time. Insertion is the rising-edge arrival of pclk from CLKOUT at a clock pin. Skew
 is the global skew of the tree: the latest less the earliest insertion at that corner, over every register clock pin
@@ -592,7 +600,7 @@ and carries ``tclk`` in test mode. At the top each copy's clock passes its port 
 die edge, right in front of the slice's pin (sign-off's electrical check asks a buffer at every switching port:
 without it, 8 ports failed in ``signoff run signoff/evora_apg.toml --only electrical``); it reaches the port about 65
 ps (SS) and 44 ps (FF) before its slice's mean. ``pclk_out`` still forwards the pclk root at the west end, for the
-fail-memory block. The constraints of both modes put a generated clock on each of these nine ports.
+fail-memory block. The constraints of every mode put a generated clock on each of these nine ports.
 
 The PHY and fail-link budgets stay as the requirements give them, counted from the top's mean pclk arrival as the
 top's constraints read it. That mean is the one reference for every receiver: sign-off at the top counts from it, and
@@ -615,7 +623,7 @@ The slice's port budgets come from the top's and hold in both orientations, beca
 from a slice pin to its port or to its spine register. Where the top's path is what it must be, the slice's budget
 is the top's path as measured flat over all eight copies (four north R0, four south MX) at SS and FF by ``make
 budgets``, plus a stated margin. ``constraints/apg_slice.budgets.csv`` holds every figure with its derivation, the
-slice's SDC of both modes follow it (``make budgets-sdc``), and ``doc/budgets.rst`` lists it with the last margins;
+slice's SDC of every mode follow it (``make budgets-sdc``), and ``doc/budgets.rst`` lists it with the last margins;
 ``runs/budgets.rst`` records the layouts that the figures were measured on.
 
 The top stands a buffer of its own beside every slice pin that switches: a BUFx12f drives each input, and each
@@ -818,7 +826,7 @@ Every register is a scan flop except the reset synchronizers and the refclk regi
 capture, the EN synchronizer and the refclk reset synchronizer, about 20 flops). The PLL is tested in its own test
 mode and its enable is forced to 0 in test mode, so nothing these registers hold is seen while shifting. The tester
 holds ``refclk`` low while it shifts, and these registers then keep their values; ``rst_n`` resets them directly in
-test mode. Shift-mode timing is judged with ``refclk`` held so.
+test mode. Shift and capture timing are judged with ``refclk`` held so.
 In test mode the PHY pins are clamped to the idle vector (see Reset), so shift data never reaches a NAND package,
 while the PHY clocks carry ``tclk``.
 Synthesis infers clock gates (ASAP7 ICG cells) whose test enable comes from ``scan_en``. Plain flops are swapped for
@@ -826,6 +834,14 @@ SDFH scan flops after the floorplan, and the chains are stitched by location aft
 slice and four in the spine (three pclk, one aclk). No chain crosses a clock domain or a partition edge, and none
 ends on a synchronizer's first stage. SDFH has only an inverting output, so a chain inverts at every stage.
 The spare registers (see Spare cells) are scan flops too, but they stay off the chains.
+
+A stuck-at pattern loads every chain in shift mode, gives one capture pulse on ``tclk`` with ``scan_en`` low, and
+unloads. The capture pulse clocks the aclk registers through the mux at the west end and the pclk registers through
+the mux at the PLL; the top's tree stage balances ``tclk`` between the two (see Clocking), so the paths
+between the two domains, which the functional mode bounds as crossings, are timed in capture mode as ordinary
+single-cycle ``tclk`` paths with setup and hold. The capture mode's constraints are
+``constraints/evora_apg.capture.sdc`` and ``constraints/apg_slice.capture.sdc``: the ports as in shift mode, at 40%
+of ``tclk``.
 
 Spare cells
 -----------
