@@ -8,6 +8,9 @@
 CHECKS_BUILD := build/checks
 CHECKS_THREADS ?= 4
 
+# timing modes, one SDC of each at both levels in constraints/
+TIMING_MODES := func shift capture
+
 .PHONY: channels-top vt-top clock-flat clock-flat-ss clock-flat-ff
 
 # SLVT share of the top's own cells (the slices count in vt-slice)
@@ -33,7 +36,7 @@ channels-top: $(TOP_BUILD)/final.def $(SLICE_BUILD)/apg_slice.lef
 # flat timing, one mode and corner a run (clock-flat-func-ss ...)
 # The slice alone and the top alone on the slice's view come first, so that
 # the flat session can set its figures beside theirs; the flat session judges.
-CLOCK_FLAT_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,clock-flat-$(mode)-$(corner)))
+CLOCK_FLAT_RUNS := $(foreach corner,ss ff,$(foreach mode,$(TIMING_MODES),clock-flat-$(mode)-$(corner)))
 .PHONY: $(CLOCK_FLAT_RUNS)
 
 # $(call clock_flat_run,MODE-CORNER,TOP_DIR,SLICE_DIR,OUT)
@@ -53,7 +56,7 @@ $(CLOCK_FLAT_RUNS): clock-flat-%: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.sp
 
 # Every run goes on when one fails.
 clock-flat-ss clock-flat-ff: clock-flat-%:
-	@status=0; for mode in func shift; do $(MAKE) --no-print-directory clock-flat-$$mode-$* || status=1; done; exit $$status
+	@status=0; for mode in $(TIMING_MODES); do $(MAKE) --no-print-directory clock-flat-$$mode-$* || status=1; done; exit $$status
 
 clock-flat:
 	@status=0; for corner in ss ff; do $(MAKE) --no-print-directory clock-flat-$$corner || status=1; done; exit $$status

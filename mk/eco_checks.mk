@@ -157,14 +157,14 @@ spares-check-top-eco: $(ECO_TOP)/final.def
 	  --top $(TOP) --table $(TOP_BUILD)/spares.tsv --used $(ECO_TOP_USED) | tee $(ECO_CHECKS_TOP)/spares_check.log
 
 # flat timing and clock of the ECO's top and slice, one mode and corner a run
-CLOCK_FLAT_ECO_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,clock-flat-$(mode)-$(corner)-eco))
+CLOCK_FLAT_ECO_RUNS := $(foreach corner,ss ff,$(foreach mode,$(TIMING_MODES),clock-flat-$(mode)-$(corner)-eco))
 .PHONY: $(CLOCK_FLAT_ECO_RUNS) clock-flat-ss-eco clock-flat-ff-eco
 
 $(CLOCK_FLAT_ECO_RUNS): clock-flat-%-eco: $(ECO_TOP)/final.def $(ECO_SLICE)/final.def
 	$(call clock_flat_run,$*,$(ECO_TOP),$(ECO_SLICE),$(ECO_CHECKS))
 
 clock-flat-ss-eco clock-flat-ff-eco: clock-flat-%-eco:
-	@status=0; for mode in func shift; do $(MAKE) --no-print-directory clock-flat-$$mode-$*-eco || status=1; done; exit $$status
+	@status=0; for mode in $(TIMING_MODES); do $(MAKE) --no-print-directory clock-flat-$$mode-$*-eco || status=1; done; exit $$status
 
 clock-flat-eco:
 	@status=0; for corner in ss ff; do $(MAKE) --no-print-directory clock-flat-$$corner-eco || status=1; done; exit $$status

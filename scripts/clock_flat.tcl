@@ -688,9 +688,9 @@ foreach check {setup hold} {
 
 # PLL pins
 # CFG and EN are sampled by REFCLK inside the PLL's view (120 ps setup, 40 ps
-# hold). They are judged in functional mode, where the PLL runs. In shift
-# mode test_mode holds EN at 0, and the mode's constraints may stop refclk,
-# so whatever is timed there is only reported.
+# hold). They are judged in functional mode, where the PLL runs. In the test
+# modes (shift and capture) test_mode holds EN at 0, and the mode's
+# constraints may stop refclk, so whatever is timed there is only reported.
 set pll_pins [get_pins {u_pll/CFG* u_pll/EN}]
 puts "\nREFCLK carries [llength [get_property [get_pins u_pll/REFCLK] clocks]] clock(s) in $mode mode"
 foreach {check delay} {setup max hold min} {
@@ -719,6 +719,8 @@ foreach {check delay} {setup max hold min} {
   report_checks -path_delay $delay -to [get_pins $pin] -digits 1
 }
 
+# The rest measures pclk from the PLL's CLKOUT, which only functional mode
+# has: in the test modes every register clocks from tclk through the muxes.
 if {$mode ne "func"} {
   finish
 }

@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from handoff import ROOT, provenance  # noqa: E402
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("ss", "ff")
 
 
@@ -112,7 +112,7 @@ def main():
     # PLL pins
     lines += ["PLL configuration pins", "----------------------", "",
               "CFG and EN are sampled by REFCLK inside the PLL's view (120 ps setup, 40 ps hold), judged in functional "
-              "mode. In shift mode the enable is held at 0 and refclk is stopped.", ""]
+              "mode. In the shift and capture modes the enable is held at 0 and refclk is stopped.", ""]
     rows = []
     for (mode, corner), text in logs.items():
         for check in ("setup", "hold"):

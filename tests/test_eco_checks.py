@@ -22,7 +22,7 @@ LEAVES = ["scan-check-slice-eco", "vt-slice-eco", "utilization-slice-eco", "floo
           "drc-deck-slice-eco", "spares-check-slice-eco", "scan-sim-slice-eco", "equiv-slice-eco",
           "reset-sim-slice-eco", "equiv-top-eco", "reset-sim-top-eco", "channels-top-eco", "vt-top-eco",
           "spares-check-top-eco", *[f"clock-flat-{mode}-{corner}-eco" for corner in ("ss", "ff")
-                                    for mode in ("func", "shift")],
+                                    for mode in ("func", "shift", "capture")],
           "ir-flat-eco", "ir-flat-ss-eco", "load-table-check-eco", "budgets-sdc-eco",
           *[f"budgets-{mode}-{corner}-eco" for corner in ("ss", "ff") for mode in ("func", "shift")],
           "scan-sim-top-eco"]
