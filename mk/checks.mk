@@ -118,11 +118,11 @@ ir-flat-ss: $(TOP_BUILD)/8_eco.odb $(SLICE_BUILD)/final.def
 
 # partition budgets
 # The slice's SDC of each mode against the budget table, then every slice
-# copy's port paths in the flat timing against the same table, both modes at
+# copy's port paths in the flat timing against the same table, every mode at
 # SS and FF. Every run goes on when one fails.
 BUDGETS := constraints/apg_slice.budgets.csv
 BUDGET_BUILD := $(CHECKS_BUILD)/budgets
-BUDGET_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,budgets-$(mode)-$(corner)))
+BUDGET_RUNS := $(foreach corner,ss ff,$(foreach mode,$(TIMING_MODES),budgets-$(mode)-$(corner)))
 .PHONY: budgets budgets-sdc budgets-table $(BUDGET_RUNS)
 
 # $(call budgets_sdc_check,SLICE_DIR)

@@ -183,7 +183,7 @@ load-table-check-eco:
 
 # partition budgets on the ECO's layouts; every run goes on when one fails
 ECO_BUDGET_BUILD := $(ECO_CHECKS)/budgets
-BUDGET_ECO_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,budgets-$(mode)-$(corner)-eco))
+BUDGET_ECO_RUNS := $(foreach corner,ss ff,$(foreach mode,$(TIMING_MODES),budgets-$(mode)-$(corner)-eco))
 .PHONY: budgets-sdc-eco $(BUDGET_ECO_RUNS)
 
 budgets-sdc-eco: $(ECO_SLICE)/final.def

@@ -925,11 +925,12 @@ foreach slice $slices {
 }
 
 # outputs without a required time outside
-# In shift mode scan_en holds every spine register's scan enable at 1 and
-# test_mode holds fail_valid low, which cuts the fail merge's south arms:
-# the south copies' fail_data then reach no register flat. Such a pin passes
-# as not timed only if the paths are there without the mode's case analysis,
-# and so are cut by it; a pin with no path even then fails.
+# In the test modes test_mode holds fail_valid low, which cuts the fail
+# merge's south arms: the south copies' fail_data then reach no register
+# flat. In shift mode scan_en also holds every spine register's scan enable
+# at 1. Such a pin passes as not timed only if the paths are there without
+# the mode's case analysis, and so are cut by it; a pin with no path even
+# then fails.
 if {[llength $cut_outputs]} {
   set case_ports {}
   set in [open $top_sdc]
@@ -939,6 +940,14 @@ if {[llength $cut_outputs]} {
     }
   }
   close $in
+
+  # In capture mode scan_en stays at 0, as the capture pulse takes every
+  # scan flop's D pin: a pin whose only path needs scan_en at 1 is one that
+  # the pulse never samples, and must not pass as cut. On the present
+  # netlists scan_en reaches only scan enable pins, so this changes nothing.
+  if {$mode eq "capture"} {
+    set case_ports [lsearch -all -inline -not -exact $case_ports scan_en]
+  }
   if {[llength $case_ports]} {
     unset_case_analysis [get_ports $case_ports]
   }

@@ -24,7 +24,7 @@ LEAVES = ["scan-check-slice-eco", "vt-slice-eco", "utilization-slice-eco", "floo
           "spares-check-top-eco", *[f"clock-flat-{mode}-{corner}-eco" for corner in ("ss", "ff")
                                     for mode in ("func", "shift", "capture")],
           "ir-flat-eco", "ir-flat-ss-eco", "load-table-check-eco", "budgets-sdc-eco",
-          *[f"budgets-{mode}-{corner}-eco" for corner in ("ss", "ff") for mode in ("func", "shift")],
+          *[f"budgets-{mode}-{corner}-eco" for corner in ("ss", "ff") for mode in ("func", "shift", "capture")],
           "scan-sim-top-eco"]
 
 # base files that the ECO was made from and keeps: the chain orders, the top's spare table, the top's grid record
