@@ -15,12 +15,17 @@ MODES = ("func", "shift", "capture")
 MODE_TITLES = {"func": "Functional", "shift": "Shift", "capture": "Capture"}
 CORNERS = ("ss", "ff")
 CHECKS = ("input_max", "input_min", "output_max", "output_min")
+COLUMNS = ("group", "mode", "direction", "ports", "max_ps", "min_ps", "load_ff", "driver", "held", "derivation")
 
 
 def read_budgets(path):
     rows = []
     with open(path, newline="") as handle:
-        for number, row in enumerate(csv.DictReader(handle), start=2):
+        reader = csv.DictReader(handle)
+        missing = [column for column in COLUMNS if column not in (reader.fieldnames or [])]
+        if missing:
+            raise SystemExit(f"FAIL {path}: no column {', '.join(missing)}")
+        for number, row in enumerate(reader, start=2):
             if row["mode"] not in MODES or row["direction"] not in ("clock", "input", "output", "mean"):
                 raise SystemExit(f"FAIL {path}:{number}: mode {row['mode']!r} or direction {row['direction']!r}")
             row["line"] = number
@@ -120,6 +125,10 @@ def compare(rows, ports, sdc, mode):
             failures.append(f"FAIL {where}: load {got.get('load', '(none)')} in the SDC, {row['load_ff'] or '(none)'} in the table")
         if direction == "input" and not same(got.get("driver"), row["driver"]):
             failures.append(f"FAIL {where}: driver {got.get('driver', '(none)')} in the SDC, {row['driver'] or '(none)'} in the table")
+        # The test controls' constants are what tells the modes apart: a shift SDC copied as the capture one has
+        # every figure of the capture rows.
+        if not same(got.get("case"), row["held"]):
+            failures.append(f"FAIL {where}: held at {got.get('case', '(none)')} in the SDC, {row['held'] or '(none)'} in the table")
     for row in rows:
         if row["mode"] == mode and row["direction"] != "mean" and row["line"] not in used:
             print(f"NOTE {mode}: row {row['line']} ({row['group']}, {row['ports']}) names no port of the netlist")
@@ -192,7 +201,7 @@ def write_table(arguments):
                   "clock arrival, loads in fF; margins are the least over the eight copies at SS and FF)",
                   "   :header-rows: 1", "",
                   "   * - group", "     - ports", "     - direction", "     - max", "     - min", "     - load",
-                  "     - driver", "     - margin, max", "     - margin, min", "     - margin, load (fF) or input slew (ps)",
+                  "     - driver", "     - held", "     - margin, max", "     - margin, min", "     - margin, load (fF) or input slew (ps)",
                   "     - derived from"]
         for row in rows:
             if row["mode"] != mode:
@@ -200,7 +209,7 @@ def write_table(arguments):
             kind = row["direction"] if row["direction"] != "clock" else ""
             lines += [f"   * - {row['group']}", f"     - ``{row['ports']}``", f"     - {row['direction']}",
                       f"     - {cell(row['max_ps'])}", f"     - {cell(row['min_ps'])}", f"     - {cell(row['load_ff'])}",
-                      f"     - {cell(row['driver'])}",
+                      f"     - {cell(row['driver'])}", f"     - {cell(row['held'])}",
                       f"     - {margin(mode, row, [kind + '_max'])}", f"     - {margin(mode, row, [kind + '_min'])}",
                       f"     - {margin(mode, row, ['load', 'slew'])}", f"     - {row['derivation']}"]
         lines.append("")

@@ -51,10 +51,31 @@ def test_sdc_check_fails_on_a_changed_figure_and_driver_and_a_clock_timed_as_dat
                  "FAIL shift: phy_clk (row 22, phy_clk): a clock with output_max 4000 in the SDC"):
         assert line in output, f"missing {line!r} in:\n{output}"
 
-    # The capture case is the real capture SDC with one figure changed: that figure alone differs.
+    # The capture case is the real capture SDC with one figure changed and scan_en held as in shift: those alone
+    # differ.
     capture = [line for line in output.splitlines() if line.startswith("FAIL capture")]
-    assert capture == [f"FAIL capture: scan_in[{bit}] (row 48, scan and test): input_max 4000 in the SDC, 5500 in the table"
-                       for bit in range(4)], output
+    assert capture == ["FAIL capture: scan_en (row 47, scan and test): held at 1 in the SDC, 0 in the table"] + \
+        [f"FAIL capture: scan_in[{bit}] (row 48, scan and test): input_max 4000 in the SDC, 5500 in the table"
+         for bit in range(4)], output
+
+
+def test_sdc_check_fails_on_the_shift_sdc_taken_for_capture(tmp_path):
+    # The two modes' slice SDCs differ only in scan_en's constant, so only the held column tells them apart.
+    for mode in ("func", "shift"):
+        shutil.copy(ROOT / "constraints" / f"apg_slice.{mode}.sdc", tmp_path)
+    shutil.copy(ROOT / "constraints" / "apg_slice.shift.sdc", tmp_path / "apg_slice.capture.sdc")
+    code, output = budgets("sdc", "--sdc", tmp_path / "apg_slice.MODE.sdc", "--netlist", CASE / "slice_ports.v")
+    assert code == 1, output
+    assert [line for line in output.splitlines() if line.startswith("FAIL")] == \
+        ["FAIL capture: scan_en (row 47, scan and test): held at 1 in the SDC, 0 in the table"], output
+
+
+def test_sdc_check_fails_on_a_table_without_the_held_column(tmp_path):
+    table = tmp_path / "budgets.csv"
+    lines = (ROOT / "constraints" / "apg_slice.budgets.csv").read_text().splitlines()
+    table.write_text("\n".join([lines[0].replace(",held,", ",")] + lines[1:]) + "\n")
+    code, output = budgets("--budgets", table, "sdc", "--netlist", CASE / "slice_ports.v")
+    assert code == 1 and f"FAIL {table}: no column held" in output, output
 
 
 @pytest.mark.parametrize("mode", ["func", "capture"])

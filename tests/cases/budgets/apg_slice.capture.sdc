@@ -1,4 +1,5 @@
-# apg_slice in capture mode, with the scan inputs' budget off the table (a bad case for the budget test)
+# apg_slice in capture mode, with the scan inputs' budget off the table and scan_en held at 1 as in shift (a bad
+# case for the budget test)
 
 # clock
 create_clock -name tclk -period 10000 [get_ports pclk]
@@ -25,7 +26,7 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 # is the functional logic on the same tree as in functional mode, at the
 # tclk period.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_en]
 
 # port drive and load
 # As in functional mode: the specification's BUFx4 on every input, which
