@@ -278,8 +278,9 @@ at every corner. Inputs are driven by a BUFx4 cell in the block's own analysis.
      - -
      - -
 
-In shift mode (``constraints/evora_apg.shift.sdc``) the tester drives and samples every port at 40% of the tclk
-period: 4,000 ps max and 0 min against tclk, with 10 fF on every output.
+In shift mode (``constraints/evora_apg.shift.sdc``) and in capture mode (``constraints/evora_apg.capture.sdc``,
+scan_en = 0) the tester drives and samples every port at 40% of the tclk period: 4,000 ps max and 0 min against tclk,
+with 10 fF on every output.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -287,8 +288,9 @@ Partition budgets
 The slice's port budgets come from the top's, as the specification derives them, and hold for both orientations,
 since mirroring changes no distance from a slice pin to its port or its spine register. The table below is generated
 from ``constraints/apg_slice.budgets.csv``, which is the one source of the figures. ``make budgets-sdc`` holds the
-slice's SDC of each mode to it, and ``make budgets`` holds every slice copy's port paths in the flat timing (both
-levels' parasitics, both modes, SS and FF) to it. A port's outside figure is its latest or earliest arrival at the
+slice's SDC of each mode to it, the constants on test_mode and scan_en included, and ``make budgets`` holds every
+slice copy's port paths in the flat timing (both levels' parasitics, functional, shift and capture modes, SS and FF)
+to it. A port's outside figure is its latest or earliest arrival at the
 slice's first cell behind the pin, over the paths timed in one cycle, or the setup or hold requirement at its last
 cell before the pin, less that copy's mean clock arrival; the margin is the budget less that figure (for a min, the
 figure less the budget). A driver is held as the slew at the first cells behind an input, against the slew that the
