@@ -26,10 +26,15 @@ SIGNOFF_OUT := build/signoff
 # runs/signoff.csv, to be committed), --release for a release
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
+# simulation jobs of the function items that CI runs (bench, coverage, mutants):
+# they are independent runs, and take most of CI's time at -j 4
+FN_JOBS ?= 12
+# pytest workers: the top's ECO-stage tests take about a minute each on 4 threads
+TEST_WORKERS ?= 3
 
 # model, views and benches
 model-test:
-	python3 -m pytest -q model/tests tests
+	python3 -m pytest -q -n $(TEST_WORKERS) model/tests tests
 
 bench:
 	bash tb/run.sh slice top
@@ -41,10 +46,10 @@ lock:
 	$(SIGNOFF) lock
 
 fn-slice:
-	$(SIGNOFF) run signoff/apg_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/fn_slice
+	$(SIGNOFF) run signoff/apg_slice.toml --only lock,design,bench,coverage,mutants -j $(FN_JOBS) --out $(SIGNOFF_OUT)/fn_slice
 
 fn-top:
-	$(SIGNOFF) run signoff/evora_apg.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/fn_top
+	$(SIGNOFF) run signoff/evora_apg.toml --only lock,design,bench,coverage,mutants -j $(FN_JOBS) --out $(SIGNOFF_OUT)/fn_top
 
 # constraints and taps on the placed databases
 early-slice: $(SLICE_BUILD)/5_place.odb
@@ -65,7 +70,9 @@ ci-flow: route-slice slice-views slice-gds checks-slice scan-sim-slice equiv-sli
   gate-top equiv-top reset-sim-top channels-top vt-top spares-check-top clock-flat
 
 # what every landing runs; the top's scan shift, the longest check, comes last
-ci: lock fn-slice fn-top ci-eco ci-flow early-slice early-top test scan-sim-top
+# The benches run once, as sign-off's bench items in fn-slice and fn-top (the
+# same runs that make bench runs), so CI runs the tests without make bench.
+ci: lock fn-slice fn-top ci-eco ci-flow early-slice early-top model-test scan-sim-top
 
 # Whole sign-off, outside CI: every level of the base from the committed
 # files to GDS, sign-off's command on the slice and then on the top (which

@@ -340,6 +340,38 @@ Review of release 1.2
      - README of release 1.3, about 10,000 characters.
 
 
+Review of release 1.4
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The design is full scan, but only the functional and shift modes had constraints: nothing timed the
+       functional paths on the capture pulse (``tclk`` with ``scan_en`` low), among them the paths between the
+       aclk and pclk registers, which the functional mode bounds as crossings without a hold check.
+     - high
+     - A stuck-at capture mode at both levels (``constraints/*.capture.sdc``), in the sign-off configurations of
+       the base and of metal revision 1, in the top's flow beside shift mode (hold repair and stage reports), in
+       the flat timing and in the partition budgets. The aclk/pclk paths are timed single-cycle on ``tclk`` with
+       no exception.
+     - Sign-off's timing in capture mode at SS, TT and FF at both levels; ``make clock-flat`` and ``make budgets``
+       in capture mode; ``runs/capture.rst``. The layouts needed no repair: capture gives shift's figures, and
+       the least hold between the two domains is +21.1 ps at FF.
+   * - R2
+     - The README had grown to 11,733 characters.
+     - low
+     - Each targets row keeps its figure and run; the full rows went to ``runs/targets.rst`` and the state and
+       weaknesses in full to ``runs/releases.rst``.
+     - README under 10,000 characters.
+
+
 Metal revision 1
 ----------------
 

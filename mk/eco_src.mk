@@ -45,14 +45,14 @@ eco-test: eco-src
 
 # sign-off items that need only the patched sources
 fn-slice-eco: eco-src
-	$(SIGNOFF) run signoff/apg_slice_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/fn_slice_eco
+	$(SIGNOFF) run signoff/apg_slice_eco.toml --only lock,design,bench,coverage,mutants -j $(FN_JOBS) --out $(SIGNOFF_OUT)/fn_slice_eco
 
 fn-top-eco: eco-src
-	$(SIGNOFF) run signoff/evora_apg_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/fn_top_eco
+	$(SIGNOFF) run signoff/evora_apg_eco.toml --only lock,design,bench,coverage,mutants -j $(FN_JOBS) --out $(SIGNOFF_OUT)/fn_top_eco
 
 # in CI; coverage and mutants of the ECO are judged by its whole sign-off runs
 ci-eco: eco-src
-	$(SIGNOFF) run signoff/apg_slice_eco.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci_slice_eco
-	$(SIGNOFF) run signoff/evora_apg_eco.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci_top_eco
+	$(SIGNOFF) run signoff/apg_slice_eco.toml --only lock,design,bench -j $(FN_JOBS) --out $(SIGNOFF_OUT)/ci_slice_eco
+	$(SIGNOFF) run signoff/evora_apg_eco.toml --only lock,design,bench -j $(FN_JOBS) --out $(SIGNOFF_OUT)/ci_top_eco
 
 eco-src-force:

@@ -61,7 +61,7 @@ weaknesses below stay (each explained in `runs/releases.rst`, Release 1.4):
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutants items at both levels, the ECO configurations' lock, design and bench, the flow at full size with the own checks, the early constraint checks, the model, view and check tests, both benches, and the top's scan shift simulation |
+| `make ci` | the test command (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutants items at both levels, the ECO configurations' lock, design and bench, the flow at full size with the own checks, the early constraint checks, the model, view and check tests (3 pytest workers), and the top's scan shift simulation; the benches run once, as sign-off's bench items |
 | `make test` | model tests and both benches only |
 | `make signoff` | the base: every level from the committed files to GDS, sign-off of the slice and then the top, and `make own-checks`; then the ECO: `make eco`, its sign-off at both levels and `make own-checks-eco`; outside CI |
 | `make route-slice slice-views slice-gds` | the slice to GDS, with its abstract and timing views |
@@ -84,7 +84,7 @@ link to a folder under `/var/cache`; a stage is redone when the content of one o
 
 The project needs the machine's `signoff` command, which is its sign-off, and the four tools that `tools/README.rst`
 lists with their versions and steps (synthesis, place and route, four-state simulation, equivalence). It also needs
-Verilator, OpenROAD, KLayout, Python 3 with pytest, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+Verilator, OpenROAD, KLayout, Python 3 with pytest and pytest-xdist, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 ## Layout of the repository
 
