@@ -363,7 +363,7 @@ Review of release 1.4
        no exception.
      - Sign-off's timing in capture mode at SS, TT and FF at both levels; ``make clock-flat`` and ``make budgets``
        in capture mode; ``runs/capture.rst``. The layouts needed no repair: capture gives shift's figures, and
-       the least hold between the two domains is +21.1 ps at FF.
+       the least hold between the two domains is +28.2 ps at FF (aclk to pclk, 63 ends) and +51.7 ps (pclk to aclk, 51 ends).
    * - R2
      - The README had grown to 11,733 characters.
      - low

@@ -106,13 +106,14 @@ The design review (B5) estimated that ``tclk`` reaches the aclk registers throug
 before the pclk registers at FF. The top's tree stage has since balanced ``tclk`` between the two muxes (a line of
 repeaters to the mux at the PLL, a second line back to the aclk mux, delay cells until the two domains' mean
 arrivals at the west end lie within 10 ps at SS). On the release 1.4 top, one STA session with the capture
-constraints and sign-off's FF parasitics (``report_checks -from`` each crossing's source registers) gave:
+constraints and sign-off's FF parasitics, over the register pairs that sign-off's crossings check lists between
+aclk and pclk in functional mode (its ``crossings.tsv``), gave:
 
-- request FIFO write pointer (aclk) to its pclk synchronizer: launch clock 416.1 ps, capture clock 464.2 ps,
-  hold +28.5 ps;
-- response FIFO read pointer (pclk) to its aclk synchronizer: hold +28.9 ps;
-- pclk-ready synchronizer to the aclk ready synchronizer: hold +55.0 ps;
-- FIFO words: the least hold on any path from them is +21.1 ps (a scan input beside them).
+- aclk to pclk: 63 ends, least hold +28.2 ps (``u_axil.u_req_fifo.mem_q[1][31]`` to ``u_dist.in_wdata_q[31]``),
+  least setup +9691.9 ps at FF;
+- pclk to aclk: 51 ends, least hold +51.7 ps (``u_axil.u_rsp_fifo.mem_q[0][30]`` to ``u_axil.rdata_q[30]``);
+- for one of them, the request FIFO's write pointer into its pclk synchronizer: launch clock 416.1 ps, capture clock
+  464.2 ps, hold +28.5 ps.
 
 So the crossings are met as ordinary ``tclk`` paths, with the margin of the rest of the design, and no repair was
 needed. Signoff's crossings check, searched in capture mode, finds only the PLL's LOCK as a crossing there (three
@@ -121,10 +122,15 @@ entries: LOCK into the aclk and pclk lock synchronizers), which its listed schem
 The fail stream into the merge on ``tclk``
 -------------------------------------------
 
-Release 1.4 listed as a weakness that no mode timed ``fail_data`` into the merge registers on ``tclk``. In the same
-STA session, 1024 ends are timed through the slices' ``fail_data`` pins (eight copies of 128 bits) in capture mode,
-with hold +67.8 ps at FF (``u_fmerge.gen_col[2].gen_skid.u_skid.main_data_q[33]``) and setup +9659.5 ps at SS; the
-shift mode's session times the same 1024 ends, for the reason above.
+Release 1.4 listed as a weakness that no mode times ``fail_data`` into the merge registers on ``tclk``. Sign-off at
+the top, which sees each slice through its timing view, times them in both test modes: in the same STA session the
+north copies' 512 ``fail_data`` pins and the south copies' 512 each reach 1024 register ends in capture mode, with
+hold +67.8 ps at FF (``u_fmerge.gen_col[2].gen_skid.u_skid.main_data_q[33]``) and setup +9659.5 ps at SS. Flat,
+with the slices' netlists, test mode's idle clamp holds every slice's ``fail_valid`` low, which holds the merge's
+south arms constant: ``make budgets`` in capture mode (the flat check at SS and FF) times the north
+copies' ``fail_data`` outputs into the top (least output margin 3830.2 ps against 4000 at FF, copy 0) and reports
+1024 output checks (pin and side, the south copies' 512 pins) as cut by the case analysis, as in shift mode. The
+weakness stands in that narrower form: a capture pulse cannot observe the south copies' fail stream.
 
 The flow
 --------
