@@ -41,3 +41,8 @@ Records by class
      - ``releases.rst``
    * - targets (every row of the latest release's targets table in full, with the base's figures beside the ECO's)
      - ``targets.rst``
+   * - test modes (the stuck-at capture mode's constraints, its first timing at both levels, the paths between the
+       aclk and pclk domains on the capture pulse)
+     - ``capture.rst``
+   * - CI (``.ci/run`` timed alone on clean checkouts, what repeated, what was cut)
+     - ``ci-time.rst``
