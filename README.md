@@ -13,18 +13,20 @@ Both levels carry spare cells in their base, and metal revision 1 is made on the
 ## Targets
 
 Figures come from a clean checkout of commit 314e826 built and checked by `make signoff SIGNOFF_FLAGS=--record
-SIGNOFF_JOBS=12` (92 minutes; `runs/releases.rst`, Release 1.4). They are the ECO's, the design handed off.
-`runs/targets.rst` keeps every row in full, with the base's figures beside.
+SIGNOFF_JOBS=12` (92 minutes; `runs/releases.rst`, Release 1.4). Release 1.5 rebuilt the same layouts (identical
+DEFs) and adds the capture mode from its own runs (`runs/capture.rst`, Release 1.5). They are the ECO's, the design
+handed off. `runs/targets.rst` keeps every row in full, with the base's figures beside.
 
 | target (requirements) | measured | run | state |
 |---|---|---|---|
 | 1.2 GHz at SS 0.63 V 100 C with 5% OCV, slice | sign-off: setup +20.5 ps, hold +5.5 ps; routed: setup +21.0 ps, hold +8.4 ps | slice sign-off; `build/eco/slice/7_eco.rpt` | met |
 | 1.2 GHz at SS with OCV, top | sign-off: setup +12.8 ps, hold +15.0 ps; routed: setup +1.5 ps, hold +14.4 ps, 0 router violations | top sign-off; `build/eco/top/8_eco.eco.rpt` | met |
-| Flat timing, both levels, extracted, PLL pins included | functional: setup +1.5 ps (SS), hold +8.4 ps (FF); shift: setup +765.8 ps, hold +8.4 ps | `make own-checks-eco`, `runs/flat-timing.rst` | met |
+| Flat timing, both levels, extracted, PLL pins included | functional: setup +1.5 ps (SS), hold +8.4 ps (FF); shift and capture: setup +765.8 ps, hold +8.4 ps | `make own-checks-eco`, `runs/flat-timing.rst` | met |
+| Scan shift and stuck-at capture at 100 MHz (`tclk`), both levels | capture, sign-off: slice setup +1448.4 ps, hold +5.5 ps; top setup +766.3 ps, hold +15.0 ps; flat: setup +765.8 ps (SS), hold +8.4 ps (FF); as shift | release 1.5 sign-off runs; `make clock-flat` | met |
 | PLL CFG/EN setup 120 ps, hold 40 ps to REFCLK | setup +9621.4 ps (SS), hold +23.3 ps (FF); CLKOUT load 1.29 fF (SS), 1.39 fF (FF), at most 15 | `make clock-flat` | met |
 | Clock insertion at most 650 ps, skew at most 120 ps | insertion 544.1 ps (SS), 340.2 ps (FF); skew 79.3 ps (SS), 55.3 ps (FF) | `make clock-flat` | met |
-| PHY ports 290 ps, fail link 415 ps, AXI4-Lite 750 ps | met in both modes at every corner, from the top's mean pclk arrival | top sign-off; `make clock-flat` | met |
-| Partition budgets in both orientations | all eight copies, both modes, SS and FF; least margin 0.6 ps | `make budgets`, `runs/budgets.rst` | met |
+| PHY ports 290 ps, fail link 415 ps, AXI4-Lite 750 ps | met in every mode at every corner, from the top's mean pclk arrival | top sign-off; `make clock-flat` | met |
+| Partition budgets in both orientations | all eight copies, three modes, SS and FF; least margin 0.6 ps | `make budgets`, `runs/budgets.rst` | met |
 | Sequencer loop in one cycle, microcode read included | +61.2 ps | `build/slice/7_route.loop.rpt` | met |
 | PHY read data to branch: at most 4 cycles | 4 | benches, `FIGURE fail_to_branch_cycles` | met |
 | 512 bits checked per cycle on 32 DUTs | 64 a slice, 512 at the top | benches, `FIGURE checked_bits_per_cycle` | met |
@@ -53,7 +55,8 @@ weaknesses below stay (each explained in `runs/releases.rst`, Release 1.4):
 - changed logic is found by simulation and proved only by equivalence afterwards;
 - the four spare registers in use are off the scan chains;
 - slice hold is thin: +5.5 ps at sign-off, 0.6 ps budget margin on input slews at FF;
-- no mode times `fail_data` into the merge registers on `tclk`;
+- in test mode the clamp holds the south copies' `fail_data` arms of the merge constant, so a capture pulse cannot observe them;
+- one top mutant's verdict moves between runs (`runs/ci-time.rst`);
 - top mutants: 3 of 30 survive, 1 of 20 in control logic;
 - the slice's reset gates (60.5 um2) stay.
 
