@@ -669,6 +669,10 @@ electrical repair, so that the repair still buffers the long wires to the slice 
   the clamp also holds every ``fail_valid`` low, which cuts the merge's south arms, and ``scan_en`` holds the merge
   registers' scan enables, so no register samples ``fail_data`` in shift mode. The slice alone times all of these
   against their budgets. Every output load is as in functional mode, with 10 fF at least.
+- Capture mode. The same figures as shift mode: the tester's timing and the top's paths to the pins are the same,
+  and the table records each mode's constants on ``test_mode`` and ``scan_en``. With ``scan_en`` at 0 the scan ports
+  feed only the scan flops' SI pins, which the cells' views still check; ``test_mode`` still holds every
+  ``fail_valid`` low, so the south copies' ``fail_data`` stay cut flat.
 
 Power
 -----

@@ -7,6 +7,48 @@ from ``signoff run --release`` on a clean checkout of a record commit, whose fig
 the latest release and ``runs/targets.rst`` all of them; this record keeps the runs behind them, the sign-off
 detail, the state and weaknesses at each release, and the figures of earlier releases.
 
+Release 1.5
+-----------
+
+Stuck-at capture as a third mode, timed and signed off at both levels, on the base and on metal revision 1. RTL,
+benches and layouts unchanged: every layout stage of both levels and the ECO rebuilt to the same DEFs as release 1.4
+(top 38c0cfaa497b..., slice 41bb5328d763..., ECO top df4e713691a1..., ECO slice 1355706f47e5...).
+
+Changes
+~~~~~~~
+
+- The locked limits time ``tclk`` in shift and capture. ``constraints/{apg_slice,evora_apg}.capture.sdc``
+  (``test_mode`` 1, ``scan_en`` 0, both clock muxes on ``tclk``, ports at 40% of ``tclk``, the paths between aclk
+  and pclk timed single-cycle with no exception) and a capture ``[[mode]]`` in all four sign-off configurations.
+- The top's flow loads the capture mode beside shift (scenes at both corners for the hold repairs, the ECO stages
+  and the stage reports); the hand-off collects each mode's SDC.
+- Own checks in capture mode: flat timing (``make clock-flat``), partition budgets (table rows with the test
+  controls' constants, ``make budgets``), and their ECO twins.
+- CI (``runs/ci-time.rst``): the benches run once, as sign-off's bench items; function items 12 simulations at a
+  time; tests on 3 pytest workers. Alone on a clean checkout: 44.1 minutes before, 30.0 after.
+- README under 10,000 characters; ``runs/targets.rst`` keeps the full targets rows.
+
+What the capture mode found (``runs/capture.rst``): nothing to mend. Capture gives the shift mode's figures at
+every corner, since the kit's SDFH checks on D and SI carry no condition on SE. The paths between the aclk and pclk
+domains meet hold on the capture pulse (least +28.2 ps at FF), because the top's tree stage already balances
+``tclk`` between the two muxes.
+
+Runs
+~~~~
+
+This release has no whole ``make signoff`` of its own. Its layouts are release 1.4's (identical DEFs), so the
+figures that the capture mode does not touch stand as release 1.4's record run gave them. What it adds:
+
+- Record: ``signoff run --only timing --record`` at each of the four configurations, on the layouts that ``make
+  route-top eco`` rebuilt at 164b994; committed as e8f879e: the timing figures with the capture mode in
+  ``runs/signoff.csv`` (timed endpoints slice 18,412, ECO 18,424, top 22,615; exceptions 10 and 29); slacks
+  unchanged.
+- Own checks on a clean checkout of e8f879e (build linked under ``/var/cache``, the same layouts): every own check
+  of ``make own-checks`` and ``make own-checks-eco`` passes except the three that read sign-off's IR runs, which
+  ran after the release runs below. Flat timing (``runs/flat-timing.rst``): capture setup +765.8 ps (SS), hold
+  +8.4 ps (FF), on the base and on the ECO; budgets in capture mode at SS and FF, least margin 0.6 ps (slew of
+  ``cfg_wdata[19]``, FF), as in the other modes (``doc/budgets.rst``).
+
 Release 1.4
 -----------
 

@@ -47,3 +47,5 @@ record-314e826,apg_slice,gds,21.0,0.0,8.4,,0,2085.3,62.7,make signoff SIGNOFF_FL
 record-314e826,evora_apg,gds,14.1,0.0,14.4,,0,2812.6,,make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 (clean checkout of 314e826; base with 236 spares and the PHY input budget bound; build/top/8_eco.rpt)
 record-314e826,apg_slice_eco,gds,21.0,0.0,8.4,,0,2085.3,62.7,make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 (clean checkout of 314e826; metal-only ECO of metal revision 1; build/eco/slice/7_eco.rpt; runs/eco.rst)
 record-314e826,evora_apg_eco,gds,1.5,0.0,14.4,,0,2812.6,,make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 (clean checkout of 314e826; metal-only ECO of metal revision 1; build/eco/top/8_eco.eco.rpt; runs/eco.rst)
+layout-164b994,evora_apg,gds,14.1,0.0,14.4,,0,2812.6,,make route-top eco (capture scenes in the top's flow; the same 6_cts/7_route/final DEF as record-314e826; capture slow setup +765.8 ps and fast hold +14.4 ps at 7_route; runs/capture.rst)
+layout-164b994,evora_apg_eco,gds,1.5,0.0,14.4,,0,2812.6,,make eco (the same ECO layouts as record-314e826 at both levels; runs/capture.rst)

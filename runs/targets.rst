@@ -4,7 +4,8 @@ Targets against measured results
 The figures of release 1.4 come from a clean checkout of commit 314e826 built and checked by
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` (92 minutes; runs
 ``build/signoff/{apg_slice,evora_apg,apg_slice_eco,evora_apg_eco}`` and the own checks of both designs;
-``runs/releases.rst``, Release 1.4). They are the ECO's, the design handed off. Where the ECO left a figure as the
+``runs/releases.rst``, Release 1.4). Release 1.5 rebuilt the same layouts and adds the capture mode's figures from
+its own runs (``runs/capture.rst``; ``runs/releases.rst``, Release 1.5). They are the ECO's, the design handed off. Where the ECO left a figure as the
 base had it, the base's run gives the same figure, and the base's own figures stand beside. The README's targets
 table gives the main figure of each row, and this table keeps every row in full.
 
@@ -24,6 +25,13 @@ table gives the main figure of each row, and this table keeps every row in full.
      - sign-off: setup +12.8 ps, on the ECO's changed end (base +21.8), hold +15.0 ps (base +14.8); routed: setup
        +1.5 ps after the ECO (+14.1 before), hold +14.4 ps, 0 router violations
      - top sign-off; ``build/eco/top/8_eco.eco.rpt``
+     - met
+   * - Scan shift and stuck-at capture at 100 MHz on ``tclk``, both levels (the limits' ``tclk`` modes)
+     - capture, sign-off (extracted, SS/TT/FF): slice setup +1448.4 ps (SS), hold +5.5 ps (FF; base +5.3); top setup
+       +766.3 ps (SS), hold +15.0 ps (FF; base +14.8); the paths between aclk and pclk on the capture pulse: least hold
+       +28.2 ps (FF); flat: setup +765.8 ps (SS), hold +8.4 ps (FF); every figure as in shift mode
+     - ``signoff run --only timing --record`` of each configuration (release 1.5); release runs; ``make clock-flat``,
+       ``make clock-flat-eco``; ``runs/capture.rst``
      - met
    * - Flat timing across both levels with extracted parasitics, PLL pins included
      - functional: setup +1.5 ps at SS (``u_axil.rdata_q[8]``; base +11.2), hold +8.4 ps at FF; shift: setup
