@@ -24,14 +24,8 @@ def budgets(*arguments):
     return result.returncode, result.stdout + result.stderr
 
 
-def make_variable(name):
-    result = subprocess.run(["make", "--no-print-directory", "-s", "--eval", f"print-variable: ; @echo $({name})",
-                             "print-variable"], capture_output=True, text=True, cwd=ROOT)
-    assert result.returncode == 0, result.stdout + result.stderr
-    return result.stdout.split()
 
-
-def test_every_mode_with_slice_constraints_is_budgeted():
+def test_every_mode_with_slice_constraints_is_budgeted(make_variable):
     modes = {path.name.split(".")[1] for path in (ROOT / "constraints").glob("apg_slice.*.sdc")}
     assert modes == {"func", "shift", "capture"}, modes
     assert set(MODES) == modes

@@ -18,14 +18,8 @@ def record(logs, commit, out):
     return result.returncode, result.stdout + result.stderr
 
 
-def make_variable(name):
-    result = subprocess.run(["make", "--no-print-directory", "-s", "--eval", f"print-variable: ; @echo $({name})",
-                             "print-variable"], capture_output=True, text=True, cwd=ROOT)
-    assert result.returncode == 0, result.stdout + result.stderr
-    return result.stdout.split()
 
-
-def test_every_mode_with_constraints_is_run_and_recorded():
+def test_every_mode_with_constraints_is_run_and_recorded(make_variable):
     modes = {path.name.split(".")[1] for path in (ROOT / "constraints").glob("evora_apg.*.sdc")}
     assert modes == {"func", "shift", "capture"}, modes
     assert set(MODES) == modes

@@ -43,11 +43,12 @@ handed off. `runs/targets.rst` keeps every row in full, with the base's figures 
 
 ## State
 
-Release 1.4 is signed off: `signoff run --release` on a clean checkout of the record commit 3f8376f gives SIGNOFF
-PASS at `apg_slice` (29 checks), `apg_slice_eco` (30), `evora_apg` (31) and `evora_apg_eco` (32). Closed: RTL,
-benches, scan, trees, grids, routing, GDS and views at both levels, budgets, utilization, hand-off, spares, the ECO
-and the own checks; review findings in `doc/design_review.rst`. Open: `signoff/pending` lists no item, and the
-weaknesses below stay (each explained in `runs/releases.rst`, Release 1.4):
+Release 1.5 is signed off in three modes (functional, scan shift, stuck-at capture): `signoff run --release` on a
+clean checkout of e8f879e gives SIGNOFF PASS at `apg_slice` (29 checks), `apg_slice_eco` (30), `evora_apg` (31)
+and `evora_apg_eco` (ECO_CHECKS). Closed: RTL, benches, scan, trees, grids, routing, GDS and views at both levels,
+budgets, utilization, hand-off, spares, the ECO and the own checks; review findings in `doc/design_review.rst`. CI
+alone: 30.0 minutes (`runs/ci-time.rst`). Open: `signoff/pending` lists no item, and the weaknesses below stay
+(each explained in `runs/releases.rst`, Releases 1.4 and 1.5):
 
 - the flat IR rests on the specification's memory and PLL estimates;
 - the slice's part of the flat drop at its worst cell (VDD 0.637%, VSS 0.608% at 0.63 V) is above its 0.6% share;
@@ -56,8 +57,7 @@ weaknesses below stay (each explained in `runs/releases.rst`, Release 1.4):
 - the four spare registers in use are off the scan chains;
 - slice hold is thin: +5.5 ps at sign-off, 0.6 ps budget margin on input slews at FF;
 - in test mode the clamp holds the south copies' `fail_data` arms of the merge constant, so a capture pulse cannot observe them;
-- one top mutant's verdict moves between runs (`runs/ci-time.rst`);
-- top mutants: 3 of 30 survive, 1 of 20 in control logic;
+- top mutants: 3 or 4 of 30 survive (one verdict moves between runs, `runs/ci-time.rst`), 1 of 20 in control logic;
 - the slice's reset gates (60.5 um2) stay.
 
 ## Using the repository
@@ -105,4 +105,4 @@ Verilator, OpenROAD, KLayout, Python 3 with pytest and pytest-xdist, and the ASA
 
 ## Releases
 
-`runs/releases.rst` records releases 1.0 to 1.4, their runs, sign-off detail and before-and-after figures.
+`runs/releases.rst` records releases 1.0 to 1.5, their runs, sign-off detail and before-and-after figures.
