@@ -143,3 +143,12 @@ of the top (sha256 38c0cfaa497b...) and the same ECO layouts at both levels (top
 1355706f47e5...): capture asked for no repair. The route stage's report: capture setup +765.8 ps (slow scene), hold
 +14.4 ps (fast scene), as shift. The slice's flow times the functional mode alone, whose paths inside the slice
 are those of capture at a twelfth of the period, and whose port hold budgets are at least as tight.
+
+Release runs
+------------
+
+``signoff run --release`` on a clean checkout of e8f879e, with the capture mode in every configuration: SIGNOFF PASS
+at ``apg_slice`` (29 checks), ``apg_slice_eco`` (30), ``evora_apg`` (31) and ``evora_apg_eco`` (32), each timing the
+three modes at SS, TT and FF (``runs/releases.rst``, Release 1.5; ``runs/signoff-excerpts.rst``). The flat timing
+of both levels in capture mode (``make clock-flat`` and ``make clock-flat-eco`` on the same checkout): setup
++765.8 ps at SS, hold +8.4 ps at FF, on the base and on the ECO, as in shift mode (``runs/flat-timing.rst``).

@@ -48,6 +48,56 @@ figures that the capture mode does not touch stand as release 1.4's record run g
   ran after the release runs below. Flat timing (``runs/flat-timing.rst``): capture setup +765.8 ps (SS), hold
   +8.4 ps (FF), on the base and on the ECO; budgets in capture mode at SS and FF, least margin 0.6 ps (slew of
   ``cfg_wdata[19]``, FF), as in the other modes (``doc/budgets.rst``).
+- The own checks that read sign-off's IR runs, on the release runs below: ``make ir-flat ir-flat-ss`` with
+  ``IR_FLAT_TOP_IR=build/signoff/evora_apg_release/ir IR_FLAT_SLICE_IR=build/signoff/apg_slice_release/ir`` passes
+  (0.7 V: VDD 0.874%, VSS 0.973%, VDDPLL 0.925%; 0.63 V: VDD 0.874%, VSS 1.060%, VDDPLL 1.141%, as in release 1.4);
+  ``make load-table-check`` reads ``build/signoff/apg_slice`` and ``evora_apg``, which this build has not, so it
+  failed for want of them; ``scripts/macro_load_table.py --check`` run by hand on the two release folders agrees
+  with the specification's table. The ECO's three, ``make ir-flat-eco ir-flat-ss-eco
+  load-table-check-eco`` with ``ECO_IR_TOP_IR`` and ``ECO_IR_SLICE_IR`` on the ECO's release folders, pass with the
+  same figures.
+
+Release verdicts
+~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on a clean checkout of e8f879e, ``build/`` a link to a folder under ``/var/cache`` holding
+the rebuilt layouts, one configuration at a time (``runs/signoff-excerpts.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run
+     - verdict
+     - time, peak memory
+   * - ``apg_slice``
+     - ``build/signoff/apg_slice_release``, ``-j 8``
+     - SIGNOFF PASS, 29 checks (record 18 of 18)
+     - 5 minutes, 3.4 GB
+   * - ``apg_slice_eco``
+     - ``build/signoff/apg_slice_eco_release``, ``-j 8``
+     - SIGNOFF PASS, 30 checks (frozen, record)
+     - 5 minutes, 3.7 GB
+   * - ``evora_apg``
+     - ``build/signoff/evora_apg_release``, ``-j 12``
+     - SIGNOFF PASS, 31 checks (mutants: 4 of 30 and 1 of 20 survive, see ``runs/ci-time.rst``)
+     - 36 minutes, 18.1 GB
+   * - ``evora_apg_eco``
+     - ``build/signoff/evora_apg_eco_release``, ``-j 12``
+     - SIGNOFF PASS, 32 checks (frozen, record; mutants: 3 of 30 and 1 of 20 survive)
+     - 32 minutes, 19.9 GB
+
+State at this release
+~~~~~~~~~~~~~~~~~~~~~
+
+The design is timed and signed off in the three modes that the limits name, at both levels, on the base and on
+metal revision 1. ``signoff/pending`` lists no item. The weaknesses of release 1.4 stay, with two changes: the one on
+the fail stream is narrowed (sign-off at the top times ``fail_data`` into the merge on ``tclk`` through both rows'
+slice views; flat, test mode's clamp holds the south copies' arms constant, so a capture pulse cannot observe them,
+``runs/capture.rst``), and one more top mutant can survive (its verdict moved between runs at ``-j 4`` and ``-j 12``,
+``runs/ci-time.rst``; 26 of 30 is the fewest that meets the bar). CI alone takes 30.0 minutes, at the aim with no
+margin. No record run of the whole ``make signoff`` was made for this release: its figures are release 1.4's record
+run's where the layouts are the same, and this release's partial runs above where the capture mode adds to them.
 
 Release 1.4
 -----------
