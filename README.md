@@ -59,6 +59,7 @@ alone: 30.0 minutes (`runs/ci-time.rst`). Open: `signoff/pending` lists no item,
 - in test mode the clamp holds the south copies' `fail_data` arms of the merge constant, so a capture pulse cannot observe them;
 - top mutants: 3 or 4 of 30 survive (one verdict moves between runs, `runs/ci-time.rst`), 1 of 20 in control logic;
 - the slice's reset gates (60.5 um2) stay.
+- release 1.5 has no whole `make signoff` run of its own: its layouts are release 1.4's, whose record run stands.
 
 ## Using the repository
 
