@@ -86,6 +86,13 @@ Clean checkout of e55c1c3: passed, 1,800 s.
 ``ci-flow`` took 112 s longer than in the first run (the slice's and the top's synthesis and equivalence runs were
 slower); the run is at the aim with no margin to spare.
 
+Third run: 27.4 minutes
+-----------------------
+
+Clean checkout of the release commit 5387a75 (the same ``make ci`` as e55c1c3), nothing else running: passed,
+1,642 s; tests 323 s on 3 workers (178 passed, 9 skipped); the top's function items 478 s at ``-j 12``, with 27 of
+30 mutants caught (mutant 29 below was not a survivor in this run).
+
 A difference between the two runs
 ---------------------------------
 

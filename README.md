@@ -47,7 +47,7 @@ Release 1.5 is signed off in three modes (functional, scan shift, stuck-at captu
 clean checkout of e8f879e gives SIGNOFF PASS at `apg_slice` (29 checks), `apg_slice_eco` (30), `evora_apg` (31)
 and `evora_apg_eco` (32). Closed: RTL, benches, scan, trees, grids, routing, GDS and views at both levels,
 budgets, utilization, hand-off, spares, the ECO and the own checks; review findings in `doc/design_review.rst`. CI
-alone: 30.0 minutes (`runs/ci-time.rst`). Open: `signoff/pending` lists no item, and the weaknesses below stay
+alone: 27.4 minutes at the release commit (`runs/ci-time.rst`). Open: `signoff/pending` lists no item, and the weaknesses below stay
 (each explained in `runs/releases.rst`, Releases 1.4 and 1.5):
 
 - the flat IR rests on the specification's memory and PLL estimates;
