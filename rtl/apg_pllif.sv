@@ -1,9 +1,9 @@
 // PLL interface beside the PLL's west pins, holding the only refclk registers.
 // The enable crosses from its aclk register through a two-flop refclk synchronizer, and
 // the configuration is captured in refclk registers only while the synchronized enable is
-// low, so EN and CFG reach the PLL as plain refclk paths. The synchronized enable returns
-// to aclk for the register interface; LOCK is synchronized into aclk for status and into
-// pclk, with asynchronous assertion, for the pclk reset.
+// low, so EN and CFG reach the PLL as plain refclk paths. The enable that the PLL sees,
+// forced low in test mode, returns to aclk for the register interface; LOCK is synchronized
+// into aclk for status and into pclk, with asynchronous assertion, for the pclk reset.
 module apg_pllif (
   input  logic        aclk,
   input  logic        aclk_rst_n,
@@ -52,10 +52,12 @@ module apg_pllif (
   assign pll_cfg = cfg_q;
 
   // enable as seen at the PLL, back into aclk
+  // Taken after the test-mode gate: refclk stands still in test mode, so
+  // en_ref keeps whatever it held when refclk stopped, while the PLL sees 0.
   apg_sync u_en_seen_sync (
     .clk   (aclk),
     .rst_n (aclk_rst_n),
-    .d     (en_ref),
+    .d     (pll_en),
     .q     (en_seen)
   );
 
