@@ -67,7 +67,8 @@ def test_patches_apply_cleanly(patched):
 def test_each_patch_keeps_to_its_sources():
     assert touched("eco/rtl.patch") == ["rtl/apg_cmp.sv", "rtl/apg_pkg.sv"]
     assert all(path.startswith("model/") for path in touched("eco/model.patch"))
-    assert all(path.startswith("tb/") or path == "designs/apg_slice.json" for path in touched("eco/tb.patch"))
+    bench_lists = ("design.json", "designs/apg_slice.json")
+    assert all(path.startswith("tb/") or path in bench_lists for path in touched("eco/tb.patch"))
 
 
 @pytest.mark.parametrize("case", ["rtl_stale_context.patch", "rtl_offset.patch"])
