@@ -821,14 +821,13 @@ if {![regexp {Total capacitance:\s*([\d.]+)(?:-([\d.]+))?} $text -> low high]} {
 # insertion and skew of pclk
 # The sinks are every register and SRAM clock pin of both levels that pclk
 # reaches, and the arrival at each is its rising-edge latency from
-# u_pll/CLKOUT. The judged skew is the tree's global skew as a tree builder
-# reports it: the latest arrival less the earliest over all sinks, in one
-# analysis at this corner without the OCV derate. The derated spread, the
-# latest late arrival less the earliest early one, is reported beside it. It
-# is not a property of the tree: it adds about a tenth of the insertion to any
-# tree, since it takes one sink early and the other late along the trunk they
-# share, and the slack above already carries the derate with that common part
-# removed. Insertion is judged on the latest late arrival.
+# u_pll/CLKOUT with the mode's 5% derate. Insertion is judged on the latest
+# late arrival. Skew is judged as sign-off's clock reconvergence reads it:
+# for two sinks, the later one's late arrival less the other's early arrival,
+# less the pessimism of the path they share (the late less the early arrival
+# at the pin where their clock paths part), and the judged skew is the most
+# of that over every pair. The latest less the earliest arrival without
+# derate is shown beside it.
 set sinks [all_registers -clock pclk -clock_pins]
 if {[llength [all_registers -fall_clock pclk -clock_pins]]} {
   fail "pclk reaches falling-edge sinks, which this measure leaves out"
@@ -843,6 +842,147 @@ proc sink_group {pin} {
 set arrivals {}
 foreach pin $sinks {
   dict set arrivals $pin [list [sink_group $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+# pclk's tree, from u_pll/CLKOUT through buffers, inverters, clock gates and
+# muxes to the sinks
+# Each node is a tree cell's output pin; its children are the input pins on
+# its net. A child that is a sink is a leaf, one on a tree cell leads to that
+# cell's node. An inverting cell swaps the edge that the rising edge at the
+# sinks comes from. Every sink must be reached once, and nothing else. The
+# database escapes brackets in instance names, which the timer's names don't.
+set sink_names [dict create]
+foreach pin $sinks {
+  dict set sink_names [get_full_name $pin] $pin
+}
+set tree_cell_pattern {^(BUF|INV|HB|ICG|CKINV|MUX|AO22|AND2|OR2|NAND2|NOR2)}
+set tree_nodes [dict create]
+set tree_reached [dict create]
+set tree_errors {}
+proc tree_walk {driver inverted depth} {
+  global tree_nodes tree_reached sink_names tree_cell_pattern tree_errors
+  set name "[string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"
+  set net [$driver getNet]
+  set children {}
+  if {$depth > 64} {
+    lappend tree_errors "$name: more than 64 levels"
+    return $name
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set pin_name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+    set master [[$inst getMaster] getName]
+    if {[dict exists $sink_names $pin_name]} {
+      lappend children [list sink $pin_name]
+      dict incr tree_reached $pin_name
+      continue
+    }
+    if {![regexp $tree_cell_pattern $master]} continue
+    set cell_inverted [expr {[string match INV* $master] || [string match CKINV* $master] ||
+      [string match NAND* $master] || [string match NOR* $master]}]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      lappend children [list node [tree_walk $output [expr {$inverted ^ $cell_inverted}] [expr {$depth + 1}]]]
+    }
+  }
+  dict set tree_nodes $name [list $inverted $children]
+  return $name
+}
+set clkout [[ord::get_db_block] findInst u_pll]
+set tree_root ""
+if {$clkout eq "NULL" || [set clkout_iterm [$clkout findITerm CLKOUT]] eq "NULL"} {
+  fail "no u_pll/CLKOUT in the database: no tree to read the skew from"
+} else {
+  set tree_root [tree_walk $clkout_iterm 0 0]
+}
+foreach error $tree_errors {
+  fail "pclk tree: $error"
+}
+set unreached 0
+set twice 0
+foreach name [dict keys $sink_names] {
+  if {![dict exists $tree_reached $name]} {
+    incr unreached
+    if {$unreached <= 5} {
+      puts "  sink not reached from u_pll/CLKOUT through tree cells: $name"
+    }
+  } elseif {[dict get $tree_reached $name] > 1} {
+    incr twice
+  }
+}
+if {$unreached || $twice} {
+  fail "pclk tree: $unreached of [dict size $sink_names] sinks not reached, $twice reached more than once"
+}
+
+# early and late arrival at each node, derates in, of the edge that becomes
+# the sinks' rising edge
+set node_arrivals [dict create]
+dict for {name node} $tree_nodes {
+  lassign $node inverted
+  if {$name eq "u_pll/CLKOUT"} {
+    set pin [get_pins u_pll/CLKOUT]
+  } else {
+    set pin [get_pins $name]
+  }
+  set edge [expr {$inverted ? "fall" : "rise"}]
+  set early [get_property $pin arrival_min_$edge]
+  set late [get_property $pin arrival_max_$edge]
+  if {$early eq "" || $late eq "" || abs($early) > 1e20 || abs($late) > 1e20} {
+    fail "pclk tree: no arrival at $name"
+    set early 0.0
+    set late 0.0
+  }
+  dict set node_arrivals $name [list $early $late]
+}
+
+# Bottom up: each node's latest late and earliest early sink arrival with the
+# sinks that give them, and the worst pair of sinks that part at the node.
+set tree_worst [list -1e30]
+proc tree_extremes {name} {
+  global tree_nodes node_arrivals arrivals sink_names tree_worst
+  set latest {}
+  set earliest {}
+  set index 0
+  foreach child [lindex [dict get $tree_nodes $name] 1] {
+    lassign $child kind child_name
+    if {$kind eq "sink"} {
+      lassign [dict get $arrivals [dict get $sink_names $child_name]] group early late
+      set late_sink $child_name
+      set early_sink $child_name
+    } else {
+      lassign [tree_extremes $child_name] late late_sink early early_sink
+      if {$late_sink eq ""} continue
+    }
+    lappend latest [list $late $late_sink $index]
+    lappend earliest [list $early $early_sink $index]
+    incr index
+  }
+  if {![llength $latest]} {
+    return [list -1e30 "" 1e30 ""]
+  }
+  set latest [lsort -real -decreasing -index 0 $latest]
+  set earliest [lsort -real -increasing -index 0 $earliest]
+  if {[llength $latest] > 1} {
+    lassign [dict get $node_arrivals $name] node_early node_late
+    set pessimism [expr {$node_late - $node_early}]
+    foreach late_row [lrange $latest 0 1] {
+      foreach early_row [lrange $earliest 0 1] {
+        if {[lindex $late_row 2] == [lindex $early_row 2]} continue
+        set skew [expr {[lindex $late_row 0] - [lindex $early_row 0] - $pessimism}]
+        if {$skew > [lindex $tree_worst 0]} {
+          set tree_worst [list $skew [lindex $late_row 1] [lindex $late_row 0] [lindex $early_row 1] \
+            [lindex $early_row 0] $name $pessimism]
+        }
+      }
+    }
+  }
+  lassign [lindex $latest 0] late late_sink
+  lassign [lindex $earliest 0] early early_sink
+  return [list $late $late_sink $early $early_sink]
+}
+if {$tree_root ne ""} {
+  tree_extremes $tree_root
 }
 
 # cross-check with the tool's own latency report, derates in
@@ -900,24 +1040,34 @@ if {abs($early - $tool_min) > 0.05 || abs($late - $tool_max) > 0.05} {
   fail "sinks disagree with report_clock_latency: [ps $early] to [ps $late] ps here, $tool_min to $tool_max there"
 }
 
-set skew [expr {$last - $first}]
+set nominal_skew [expr {$last - $first}]
 set spread [expr {$late - $early}]
-puts "skew, judged: latest less earliest rising-edge arrival of pclk from u_pll/CLKOUT over all [llength $all]"
-puts "  register and SRAM clock pins of the spine and the slices, one analysis at $corner, no OCV derate"
-puts "derate spread, not judged: latest late (x1.05) less earliest early (x0.95) arrival over the same pins,"
-puts "  with no removal of the common path's pessimism"
 puts [format "pclk insertion at %s: nominal %.1f to %.1f ps, derated %.1f to %.1f ps" $corner $first $last $early $late]
-puts [format "pclk global skew at %s: %.1f ps (%s to %s)" $corner $skew \
-  [get_full_name $first_pin] [get_full_name $last_pin]]
-puts [format "pclk derate spread at %s: %.1f ps" $corner $spread]
+puts [format "pclk nominal skew at %s, not judged: %.1f ps, latest less earliest arrival without derate (%s to %s)" \
+  $corner $nominal_skew [get_full_name $first_pin] [get_full_name $last_pin]]
+puts [format "pclk derate spread at %s, not judged: %.1f ps, latest late less earliest early arrival, no pessimism removed" \
+  $corner $spread]
 set text [format "pclk insertion %.1f ps late at %s (limit %.1f)" $late $corner $insertion_limit]
 if {$late > $insertion_limit} {
   fail $text
 } else {
   pass $text
 }
-set text [format "pclk global skew %.1f ps at %s (limit %.1f)" $skew $corner $skew_limit]
-judge_listed clock_flat_skew_$corner [expr {$skew <= $skew_limit}] $text
+if {[llength $tree_worst] < 7} {
+  fail "pclk skew: no pair of sinks found in the tree"
+} else {
+  lassign $tree_worst skew late_sink late_arrival early_sink early_arrival parting pessimism
+  puts "pclk skew at $corner, judged: over every pair of the [llength $all] register and SRAM clock pins of the spine"
+  puts "  and the slices, the later one's late arrival less the other's early arrival (5% derate) less the"
+  puts "  pessimism of their common path from u_pll/CLKOUT"
+  puts [format "  late  %7.1f ps %s" $late_arrival $late_sink]
+  puts [format "  early %7.1f ps %s" $early_arrival $early_sink]
+  puts [format "  paths part at %s, common path pessimism %.1f ps" $parting $pessimism]
+  puts [format "pclk skew at %s: %.1f ps" $corner $skew]
+  set text [format "pclk skew %.1f ps at %s with OCV and common path pessimism removed (limit %.1f)" $skew $corner \
+    $skew_limit]
+  judge_listed clock_flat_skew_$corner [expr {$skew <= $skew_limit}] $text
+}
 
 # forwarded clocks and the slices' means
 # The reference is the top's mean: the mean nominal arrival over every

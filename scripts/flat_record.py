@@ -130,22 +130,24 @@ def main():
     # CLKOUT load, insertion and skew
     lines += ["PLL output and pclk tree", "------------------------", "",
               "The load on CLKOUT comes from the top's parasitics. Insertion is the rising-edge arrival of pclk from "
-              "CLKOUT at every register and SRAM clock pin of both levels; skew is the latest less the earliest, "
-              "without derates, with the derated spread beside it (limits 650 ps and 120 ps).", ""]
+              "CLKOUT at every register and SRAM clock pin of both levels, judged late (5% derate). Skew, judged, is "
+              "the most over every pair of those pins of the later one's late arrival less the other's early "
+              "arrival, less the pessimism of their shared clock path; the nominal skew (no derate) is shown "
+              "beside it (limits 650 ps and 120 ps).", ""]
     rows = []
     for corner in CORNERS:
         text = logs["func", corner]
         load = re.search(r"^(PASS|FAIL) PLL CLKOUT load ([\d.]+) fF", text, re.M)
         insertion = re.search(r"^pclk insertion at \w+: nominal ([\d.]+) to ([\d.]+) ps, derated ([\d.]+) to ([\d.]+) ps", text, re.M)
-        skew = re.search(r"^pclk global skew at \w+: ([\d.]+) ps", text, re.M)
-        spread = re.search(r"^pclk derate spread at \w+: ([\d.]+) ps", text, re.M)
+        skew = re.search(r"^pclk skew at \w+: ([\d.]+) ps", text, re.M)
+        spread = re.search(r"^pclk nominal skew at \w+, not judged: ([\d.]+) ps", text, re.M)
         if not (load and insertion and skew and spread):
             print(f"FAIL no CLKOUT load, insertion or skew in the functional log at {corner}")
             return 1
         rows.append([corner.upper(), load.group(2), f"{insertion.group(1)} to {insertion.group(2)}",
                      f"{insertion.group(3)} to {insertion.group(4)}", skew.group(1), spread.group(1)])
-    lines += table(["corner", "CLKOUT load (fF)", "insertion, nominal (ps)", "insertion, derated (ps)", "skew (ps)",
-                    "derated spread (ps)"], rows)
+    lines += table(["corner", "CLKOUT load (fF)", "insertion, nominal (ps)", "insertion, derated (ps)",
+                    "skew, judged (ps)", "skew, nominal (ps)"], rows)
     for corner in CORNERS:
         arrivals = section(logs["func", corner], r"^pclk arrival from u_pll/CLKOUT", r"^\S")
         lines += [f"pclk arrival by group at {corner.upper()} (ps):", ""] + literal(arrivals)

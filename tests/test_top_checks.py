@@ -108,8 +108,8 @@ def test_clock_flat_fails_on_a_fail_memory_block_without_a_window(tmp_path):
 def test_clock_flat_reports_a_listed_skew_open_and_fails_a_listed_pass(tmp_path):
     case = CASES / "clock_flat"
     code, output = clock_flat(tmp_path / "miss", SKEW_LIMIT_PS="10", PENDING=str(case / "pending_skew"))
-    assert "open pclk global skew" in output and "(listed as clock_flat_skew_ss)" in output, output
-    assert "FAIL pclk global skew" not in output, output
+    assert "open pclk skew" in output and "(listed as clock_flat_skew_ss)" in output, output
+    assert "FAIL pclk skew" not in output, output
     code, output = clock_flat(tmp_path / "met", SKEW_LIMIT_PS="1000", PENDING=str(case / "pending_skew"))
     assert code != 0 and "clock_flat_skew_ss is still listed: take the row off" in output, output
 
