@@ -117,12 +117,13 @@ $(eval $(call top_next_stage,2_scan_swap,3_global_place,global_place))
 $(eval $(call top_next_stage,3_global_place,4_scan_stitch,scan_stitch))
 $(eval $(call top_next_stage,4_scan_stitch,4_spares,spares,$(TOP_SPARES)))
 $(eval $(call top_next_stage,4_spares,5_place,place))
-$(eval $(call top_next_stage,5_place,6_cts,cts,flow/top/budget_bound.tcl constraints/apg_slice.budgets.csv))
+$(eval $(call top_next_stage,5_place,6_cts,cts,flow/top/budget_bound.tcl flow/top/clock_tree.tcl constraints/apg_slice.budgets.csv))
 $(eval $(call top_next_stage,6_cts,7_route,route,flow/top/budget_bound.tcl constraints/apg_slice.budgets.csv))
-# ECO on the routed layout: repairs what still misses setup or hold on the
-# extracted wires and routes the touched nets again; with nothing missing it
-# passes the routed files on unchanged (flow/top/eco.tcl, 8_eco.eco.rpt).
-$(eval $(call top_next_stage,7_route,8_eco,eco,flow/top/budget_bound.tcl constraints/apg_slice.budgets.csv))
+# ECO on the routed layout: balances the pclk tree and repairs what still
+# misses setup or hold on the extracted wires, and routes the touched nets
+# again; with nothing to do it passes the routed files on unchanged
+# (flow/top/eco.tcl, 8_eco.eco.rpt).
+$(eval $(call top_next_stage,7_route,8_eco,eco,flow/top/budget_bound.tcl flow/top/clock_tree.tcl constraints/apg_slice.budgets.csv))
 
 scan-top: $(TOP_BUILD)/2_scan_swap.odb
 gpl-top: $(TOP_BUILD)/3_global_place.odb

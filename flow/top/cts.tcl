@@ -3,6 +3,7 @@
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/budget_bound.tcl
+source [file dirname [info script]]/clock_tree.tcl
 load_top_checkpoint 5_place
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -327,28 +328,49 @@ proc mean_of {pins} {
   }
   return [expr {$sum / max(1, [llength $pins])}]
 }
+# A step that leaves the registers further from the mean than before, early
+# instead of late, is taken back: one buffer is about 40 ps at SS, and a
+# gate on the west end's leaf that stepped from 26 ps late had its
+# registers 50 ps early once routed, the earliest of the whole tree.
+proc gate_offset {gate_net_name} {
+  global gate_leaf
+  set gate_net [[ord::get_db_block] findNet $gate_net_name]
+  expr {[mean_of [tree_sinks $gate_net 1]] - [mean_of [tree_sinks [dict get $gate_leaf $gate_net_name] 0]]}
+}
 estimate_parasitics -placement
 set gates_raised 0
+set gates_kept 0
+set settled [dict create]
 for {set round 0} {$round < 4} {incr round} {
   set raised 0
   dict for {gate_net_name leaf} $gate_leaf {
+    if {[dict exists $settled $gate_net_name]} continue
     set gate_net [$block findNet $gate_net_name]
     set gate [[$gate_net getFirstOutput] getInst]
     set clock_pin [$gate findITerm CLK]
     set driver [[$clock_pin getNet] getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
     if {[string match pclk_* [[$driver getInst] getName]]} continue
-    set late [expr {[mean_of [tree_sinks $gate_net 1]] - [mean_of [tree_sinks [dict get $gate_leaf $gate_net_name] 0]]}]
+    set late [gate_offset $gate_net_name]
     if {$late <= 25.0} continue
+    set old_net [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    if {abs([gate_offset $gate_net_name]) >= abs($late)} {
+      $clock_pin disconnect
+      $clock_pin connect $old_net
+      estimate_parasitics -placement
+      dict set settled $gate_net_name 1
+      incr gates_kept
+      continue
+    }
     incr raised
   }
   if {!$raised} break
   incr gates_raised $raised
-  estimate_parasitics -placement
 }
-puts "cts: $gates_raised steps up the tree for clock gates"
+puts "cts: $gates_raised steps up the tree for clock gates, $gates_kept steps taken back"
 
 # balance
 # A slice's flops see pclk its own tree's delay (the timing view's
@@ -356,41 +378,7 @@ puts "cts: $gates_raised steps up the tree for clock gates"
 # delay buffers ahead of its leaf tree until its mean arrival meets the mean
 # of its slices' flops, or of all slices' flops for the west end and the PLL
 # interface.
-proc slice_tree_delay {} {
-  global slice_libs
-  set text [read [open [dict get $slice_libs slow]]]
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> value]} {
-    error "cts: no max_clock_tree_path in the slice's slow timing view"
-  }
-  return $value
-}
-set slice_delay [slice_tree_delay]
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / max(1, [llength $pins])}]
-}
-
-# clock pins of the registers under a net, through buffers and clock gates
-proc register_clock_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      lappend pins {*}[register_clock_pins [[$inst findITerm GCLK] getNet]]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      lappend pins {*}[register_clock_pins [[$inst findITerm Y] getNet]]
-    } else {
-      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  return $pins
-}
+set slice_delay [slice_tree_delay max]
 
 set slice_pins [dict create]
 for {set column 0} {$column < $columns} {incr column} {
@@ -424,6 +412,36 @@ proc add_delay {iterm name} {
   [$inst findITerm Y] connect $output
   $iterm connect $output
 }
+
+# clock gates whose registers come early
+# A gate whose registers come more than 20 ps before its leaf's free
+# registers takes delay buffers at its clock pin, one at a time, while each
+# brings them nearer.
+set gates_delayed 0
+dict for {gate_net_name leaf} $gate_leaf {
+  set gate [[[$block findNet $gate_net_name] getFirstOutput] getInst]
+  for {set index 0} {$index < 4} {incr index} {
+    set offset [gate_offset $gate_net_name]
+    if {$offset >= -20.0} break
+    set name pclk_gate_delay_${gates_delayed}
+    add_delay [$gate findITerm CLK] $name
+    detailed_placement
+    estimate_parasitics -placement
+    if {abs([gate_offset $gate_net_name]) >= abs($offset)} {
+      set buffer [$block findInst $name]
+      set output [[$buffer findITerm Y] getNet]
+      set input [[$buffer findITerm A] getNet]
+      [$gate findITerm CLK] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      [$gate findITerm CLK] connect $input
+      estimate_parasitics -placement
+      break
+    }
+    incr gates_delayed
+  }
+}
+puts "cts: $gates_delayed delay buffers ahead of early clock gates"
 
 # Each group below its target takes delay buffers ahead of its leaf driver,
 # one at a time, until it comes within 10 ps; returns the largest excess of
@@ -508,7 +526,24 @@ set excess [balance_groups first]
 # The west end's line of repeaters can leave it later than its target; the
 # columns and their slices then take the same delay on the trunk, ahead of
 # both quarter points, and the groups are balanced again.
-set quarter_pins [list [[$block findInst pclk_quarter_west] findITerm A] [[$block findInst pclk_quarter_east] findITerm A]]
+# The pins are the heads of both quarter branches on the root's net: the
+# quarter buffer itself, or the first of the delay buffers that the early
+# quarter took above. Taken at the quarter buffers instead, both branches
+# would pass the early one's delay buffers, and the late one would come that
+# much later still (35 ps at SS).
+# The clock net repair can have put a buffer of its own at a branch's head.
+set quarter_pins {}
+foreach side {west east} {
+  set head [[$block findInst pclk_quarter_$side] findITerm A]
+  while {[$head getNet] ne $trunk} {
+    set driver [[$head getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      error "cts: the $side quarter branch does not reach the root's net through buffers"
+    }
+    set head [[$driver getInst] findITerm A]
+  }
+  lappend quarter_pins $head
+}
 set west_pins [register_clock_pins [$block findNet pclk_leaf_west_out]]
 set trunk_added 0
 while {$excess > 10.0 && $trunk_added < 10} {

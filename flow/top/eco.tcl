@@ -1,5 +1,6 @@
-# ECO of the routed top: repairs what still misses setup or hold on the extracted wires, routes again only the nets
-# that the repair touched, and reports every change; with nothing to repair it passes the routed layout on unchanged
+# ECO of the routed top: balances the pclk tree and repairs what still misses setup or hold on the extracted wires,
+# routes again only the nets that the round touched, and reports every change; with nothing to do it passes the
+# routed layout on unchanged
 #
 # It is the round of the ECO recipe for a routed database: the routed checkpoint with its extracted parasitics in
 # every scene, the fillers taken out, an incremental global route opened, the repair, a detailed placement that
@@ -25,6 +26,7 @@
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/budget_bound.tcl
+source [file dirname [info script]]/clock_tree.tcl
 
 set stage_in 7_route
 set stage_out 8_eco
@@ -88,6 +90,274 @@ eco_constraints
 define_process_corner -ext_model_index 0 $rcx_rules
 eco_parasitics $build_dir/$stage_in.spef
 eco_constraints
+
+# pclk tree balance on the extracted wires
+# The tree stage balances the quarter branches, the spine's leaves and their
+# clock gates on wires estimated from the placement, which read the long
+# trunk branches 20 to 40 ps slower than they are routed, the more so the
+# longer the branch: routed, the east half's slices saw pclk 16 ps before
+# the west half's, while the PLL interface's leaf, all short wires, came
+# last. The flat skew, judged with OCV, grows with that spread. So the
+# routed tree is balanced again here, in this order:
+# - the quarter branch whose slices see pclk earlier takes delay buffers at
+#   its head, where it parts from the other, until both halves' slice pins
+#   are within the tolerance;
+# - each spine leaf is set against the middle of its slices' flops (the
+#   pins' mean plus the mean of the view's min_ and max_clock_tree_path):
+#   one more than the tolerance early takes delay buffers ahead of its leaf
+#   driver, one later takes out the tree stage's delay buffers there, each
+#   step only while it brings the leaf nearer;
+# - a clock gate whose registers come more than twice the tolerance before
+#   that middle takes delay buffers at its clock pin, in the same way.
+# Arrivals are the slow corner's with the functional constraints' derate.
+set clock_tolerance 5.0
+# BUFx2 in three threshold voltages: steps of a few ps between them
+set clock_delay_cells [lmap tag {SL L R} { string cat BUFx2_ASAP7_75t_ $tag }]
+proc pclk_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\(pclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco: no pclk arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+proc pclk_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pclk_arrival $pin]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# nets from a pin up to the root's net, through buffers
+proc nets_up {iterm} {
+  set nets {}
+  while {1} {
+    set net [$iterm getNet]
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return $nets
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
+# head of a quarter branch: its pin on the net where it parts from the other
+proc quarter_head {side} {
+  set block [ord::get_db_block]
+  set other [dict get {west east east west} $side]
+  set shared [nets_up [[$block findInst pclk_quarter_$other] findITerm A]]
+  set head [[$block findInst pclk_quarter_$side] findITerm A]
+  while {[$head getNet] ni $shared} {
+    set driver [[$head getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      error "eco: the quarter branches do not meet on a net of buffers"
+    }
+    set head [[$driver getInst] findITerm A]
+  }
+  return $head
+}
+
+# the halves' slice pins, and each spine leaf with its driver, registers,
+# slices and clock gates
+proc clock_groups {} {
+  set block [ord::get_db_block]
+  set columns [column_slice_pins]
+  set halves [dict create west {} east {}]
+  set all {}
+  foreach side {west east} {
+    set quarter_net [[[$block findInst pclk_quarter_$side] findITerm Y] getNet]
+    foreach iterm [$quarter_net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^pclk_tap_(\d+)$} [$inst getName] -> column]} {
+        dict lappend halves $side {*}[dict get $columns column$column]
+      }
+    }
+    lappend all {*}[dict get $halves $side]
+  }
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^pclk_leaf_(\w+)$} [$inst getName] -> name]} continue
+    set slices [expr {[dict exists $columns $name] ? [dict get $columns $name] : $all}]
+    dict set leaves $name [list $inst [register_clock_pins [[$inst findITerm Y] getNet]] $slices \
+      [leaf_gates [[$inst findITerm Y] getNet]]]
+  }
+  return [list $halves $leaves]
+}
+
+proc leaf_gates {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gates $inst
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend gates {*}[leaf_gates [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $gates
+}
+
+proc slices_middle {slices} {
+  expr {[pclk_mean $slices] + 1.05 * ([slice_tree_delay min] + [slice_tree_delay max]) / 2}
+}
+
+# the figures, written to the report's channel; returns the count of groups off
+proc clock_plan {channel} {
+  global clock_tolerance
+  lassign [clock_groups] halves leaves
+  set difference [expr {[pclk_mean [dict get $halves east]] - [pclk_mean [dict get $halves west]]}]
+  set misses 0
+  puts $channel [format "  slice pins, east half less west half: %+.1f ps" $difference]
+  if {abs($difference) > $clock_tolerance} {
+    incr misses
+  }
+  dict for {name group} $leaves {
+    lassign $group inst registers slices gates
+    set target [slices_middle $slices]
+    set mean [pclk_mean $registers]
+    puts $channel [format "  leaf %-14s %4d registers, mean %.1f ps, its slices' middle %.1f ps, %+.1f ps" \
+      $name [llength $registers] $mean $target [expr {$mean - $target}]]
+    if {abs($mean - $target) > $clock_tolerance && [leaf_can_move $inst [expr {$mean - $target}]]} {
+      incr misses
+    }
+    foreach gate $gates {
+      set offset [expr {[pclk_mean [register_clock_pins [[$gate findITerm GCLK] getNet]]] - $target}]
+      if {$offset < -2 * $clock_tolerance} {
+        puts $channel [format "    clock gate %s: %+.1f ps" [$gate getName] $offset]
+        incr misses
+      }
+    }
+  }
+  return $misses
+}
+
+# whether a leaf off by offset can move: later by a delay buffer, earlier
+# only while the tree stage's delay buffers stand ahead of its driver
+proc leaf_can_move {inst offset} {
+  if {$offset < 0} {
+    return 1
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  expr {$driver ne "NULL" && [string match pclk_delay_* [[$driver getInst] getName]]}
+}
+
+# delay buffer ahead of an input pin, where the pin's cell stands; returns
+# its name. Of the cells given, the one that leaves the registers nearest
+# their target is kept.
+proc clock_delay {iterm name cells registers target} {
+  set inst [$iterm getInst]
+  set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  lassign [box_um $inst] x1 y1
+  # The tree's buffers are dont_touch from the tree stage on, which bars
+  # a buffer ahead of them too.
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  insert_buffer -load_pins $pin -buffer_cell [lindex $cells 0] -location [list $x1 $y1] -buffer_name $name \
+    -net_name ${name}_net
+  $inst setDoNotTouch $kept
+  # The command appends a number to the names it is given.
+  set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] \
+    -filter "direction==output"]]]
+  if {[llength $cells] > 1} {
+    set best ""
+    foreach cell $cells {
+      replace_cell [get_cells $buffer] $cell
+      set offset [expr {abs([pclk_mean $registers] - $target)}]
+      if {$best eq "" || $offset < $best_offset} {
+        set best $cell
+        set best_offset $offset
+      }
+    }
+    replace_cell [get_cells $buffer] $best
+  }
+  return $buffer
+}
+
+# the buffer next to a leaf driver taken out, by hand (remove_buffers keeps
+# clock buffers); returns {name master location}
+proc clock_undelay {inst} {
+  set block [ord::get_db_block]
+  set iterm [$inst findITerm A]
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  set found [list [$driver getName] [[$driver getMaster] getName] [$driver getLocation]]
+  set input [[$driver findITerm A] getNet]
+  set output [[$driver findITerm Y] getNet]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $driver setDoNotTouch 0
+  $iterm disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $output
+  $iterm connect $input
+  $inst setDoNotTouch $kept
+  return $found
+}
+
+# moves a leaf or a gate by delay buffers at its pin while each step brings
+# it nearer its target; returns the steps kept
+proc clock_steps {iterm registers target limit name can_remove} {
+  global clock_delay_cells
+  set steps 0
+  for {set index 0} {$index < 6} {incr index} {
+    set offset [expr {[pclk_mean $registers] - $target}]
+    if {abs($offset) <= $limit} break
+    set inst [$iterm getInst]
+    if {$offset < 0} {
+      set buffer [clock_delay $iterm ${name}_$index $clock_delay_cells $registers $target]
+      if {abs([pclk_mean $registers] - $target) >= abs($offset)} {
+        remove_buffers [get_cells $buffer]
+        break
+      }
+      incr steps
+    } else {
+      if {!$can_remove || ![leaf_can_move $inst $offset]} break
+      lassign [clock_undelay $inst] removed master
+      if {abs([pclk_mean $registers] - $target) >= abs($offset)} {
+        # taken back: the same cell at the driver's pin
+        clock_delay $iterm ${removed}_back [list $master] $registers $target
+        break
+      }
+      incr steps -1
+    }
+  }
+  return $steps
+}
+
+# the round: the quarter first, since the east leaves hang below it
+proc clock_balance {channel} {
+  global clock_tolerance
+  set block [ord::get_db_block]
+  lassign [clock_groups] halves leaves
+  set added 0
+  for {set index 0} {$index < 6} {incr index} {
+    set difference [expr {[pclk_mean [dict get $halves east]] - [pclk_mean [dict get $halves west]]}]
+    if {abs($difference) <= $clock_tolerance} break
+    set side [expr {$difference < 0 ? "east" : "west"}]
+    set name [clock_delay [quarter_head $side] pclk_eco_quarter_${side}_$index [list BUFx2_ASAP7_75t_$::primary_tag] {} 0]
+    incr added
+    puts $channel "  $name at the head of the $side quarter branch ([format %+.1f $difference] ps east less west)"
+  }
+  puts $channel [format "  slice pins, east half less west half, after: %+.1f ps" \
+    [expr {[pclk_mean [dict get $halves east]] - [pclk_mean [dict get $halves west]]}]]
+  dict for {name group} $leaves {
+    lassign $group inst registers slices gates
+    set target [slices_middle $slices]
+    set steps [clock_steps [$inst findITerm A] $registers $target $clock_tolerance pclk_eco_leaf_$name 1]
+    puts $channel [format "  leaf %-14s %+d delay buffers, mean %.1f ps against %.1f ps" $name $steps \
+      [pclk_mean $registers] $target]
+    foreach gate $gates {
+      set gate_registers [register_clock_pins [[$gate findITerm GCLK] getNet]]
+      if {[pclk_mean $gate_registers] - $target >= -2 * $clock_tolerance} continue
+      set steps [clock_steps [$gate findITerm CLK] $gate_registers $target [expr {2 * $clock_tolerance}] \
+        pclk_eco_gate_[regsub -all {\W} [$gate getName] _] 0]
+      puts $channel [format "    clock gate %s: %+d delay buffers, mean %.1f ps" [$gate getName] $steps \
+        [pclk_mean $gate_registers]]
+    }
+  }
+}
 
 # worst setup and hold slack of each scene, with the number of ends that miss
 proc eco_slacks {} {
@@ -243,6 +513,8 @@ proc write_slacks {channel title figures} {
   }
 }
 
+puts $report "pclk tree, before"
+set clock_misses [clock_plan $report]
 set before [eco_slacks]
 write_slacks $report "before" $before
 set setup_misses [eco_misses $before setup]
@@ -253,7 +525,7 @@ eco_constraints
 write_slews $report $slews_before
 set slew_misses [llength [lindex $slews_before 2]]
 
-if {$setup_misses == 0 && $hold_misses == 0 && $slew_misses == 0} {
+if {$clock_misses == 0 && $setup_misses == 0 && $hold_misses == 0 && $slew_misses == 0} {
   # Nothing to repair: the routed stage's files pass on byte for byte.
   # The copies are dated now, so that make sees the stage as newer than its inputs.
   foreach suffix {odb def v spef} {
@@ -263,7 +535,7 @@ if {$setup_misses == 0 && $hold_misses == 0 && $slew_misses == 0} {
   puts $report "nothing misses: no change, $stage_out is $stage_in"
   close $report
   file copy -force $build_dir/$stage_in.rpt $build_dir/$stage_out.rpt
-  puts "eco: nothing misses setup, hold or slew; $stage_out is $stage_in unchanged"
+  puts "eco: the tree is balanced and nothing misses setup, hold or slew; $stage_out is $stage_in unchanged"
   exit 0
 }
 
@@ -284,6 +556,11 @@ dict for {name cell} $old {
 puts "eco: $fill_count fill cells taken out"
 
 global_route -start_incremental
+# the pclk tree first: the repairs below then time the paths on it
+if {$clock_misses > 0} {
+  puts $report "pclk tree balance"
+  clock_balance $report
+}
 # slew first: the resized drivers sit on nets that every mode holds constant, so no timed path changes with them
 set stuck {}
 if {$slew_misses > 0} {
@@ -466,6 +743,8 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/$stage_out.spef
 eco_parasitics $build_dir/$stage_out.spef
 eco_constraints
+puts $report "pclk tree, after"
+clock_plan $report
 set after [eco_slacks]
 write_slacks $report "after" $after
 eco_release_ports
