@@ -38,10 +38,9 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # The tester holds refclk low in this mode as in shift, so the refclk
-# registers keep their values and are not timed. What they drive is held:
-# the PLL's enable is forced to 0 in test mode, and the enable's aclk
-# synchronizer captures a value that rst_n set directly, at no fixed time
-# from a refclk edge.
+# registers keep their values and are not timed. Nothing they hold is seen:
+# the PLL's enable is forced to 0 after the EN synchronizer, and the
+# enable's aclk synchronizer takes that forced enable, so a capture loads 0.
 set_case_analysis 0 [get_ports refclk]
 
 # port drive and load

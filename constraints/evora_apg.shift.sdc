@@ -36,9 +36,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds refclk low while it shifts, so the refclk registers keep
 # their values and are not timed here. Nothing they hold is seen in this
-# mode: the PLL's enable is forced to 0, and their other loads, the enable's
-# aclk synchronizer, are scan flops that take their scan input. rst_n, timed
-# to tclk here, resets them directly, at no fixed time from a refclk edge.
+# mode: the PLL's enable is forced to 0 after the EN synchronizer, and the
+# enable's aclk synchronizer takes that forced enable, a constant 0 here.
 set_case_analysis 0 [get_ports refclk]
 
 # port drive and load

@@ -69,7 +69,7 @@ load_ff = 10.0
 scheme = "other"
 from = ["ctl_phy_idle"]
 modes = ["func"]
-reason = "the PHY idle clamp acts through gates after the output registers and reaches no register"
+reason = "the idle clamp holds the PHY outputs and fail_valid, and through fail_valid (take, head_free in u_flog) the load enables of the fail logger's output registers; it asserts asynchronously only together with the slice's reset, which follows before any register it moved is used, and it releases on pclk two edges after the slice's reset, with no record pending"
 
 # scan
 [[inserted]]
