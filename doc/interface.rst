@@ -75,7 +75,8 @@ Slice ports
    * - ``ctl_phy_idle``
      - in
      - 1
-     - asynchronous clamp of the PHY outputs to the idle vector
+     - asynchronous clamp of the PHY outputs to the idle vector and of ``fail_valid``; asserted only as part of a
+       reset that the slice's ``rst_n`` follows, and released on pclk
    * - ``ctl_busy``, ``ctl_fail``
      - out
      - 1 each
@@ -128,7 +129,7 @@ Slice registers
      - ``STATUS_CLR``
      - WO
      -
-     - a 1 clears bits 1 to 6 of ``STATUS``
+     - a 1 in bit *n* clears ``STATUS`` bit *n* (*n* = 1 to 6)
    * - 0x0003
      - ``START_PC``
      - RW
@@ -381,7 +382,8 @@ AXI4-Lite map
 -------------
 
 Byte address bits 17:2 are the register address and bits 21:18 the target: 0 to 7 a slice, 8 every slice
-(broadcast), 15 the spine's registers; 9 to 14 are refused. Bits 1:0 are ignored. A write with ``wstrb`` other
+(broadcast), 15 the spine's registers; 9 to 14 are refused. Spine addresses other than 0 to 7 are refused, and
+unused bits of the spine registers read as 0. Bits 1:0 are ignored. A write with ``wstrb`` other
 than 0xF is refused. Refusals answer SLVERR (``2'b10``). One request is handled at a time (see the last section).
 
 .. list-table::
@@ -435,12 +437,16 @@ Further rules:
 
 - ``PLL_CFG`` and ``PLL_CTL`` reset to 0. A write to ``ID`` or ``PLL_STATUS``, a read of ``START`` or ``STOP`` and a
   write to ``SLICE_STATUS`` are refused.
-- With ``N_SLICES`` = 4, ``SLICE_EN`` has four bits (reset 0xF) and targets 4 to 7 are refused.
+- With ``N_SLICES`` = 4, ``SLICE_EN`` has four bits (reset 0xF) and targets 4 to 7 are refused; the PHY ports of
+  pairs 2 and 3 hold the idle vector and their clocks stay low.
 - The register bus takes 2 x ``N_SLICES``/2 + 5 pclk cycles from the west end to a slice and back (13 at eight
-  slices). A start or stop reaches every slice through ``N_SLICES``/2 + 1 registers. A fail record from a slice in
+  slices). A start or stop reaches every slice through ``N_SLICES``/2 + 1 registers. The pulse can reach the slices
+  after the write's response; a later request still acts after it. A fail record from a slice in
   column *c* (1 to 4, west to east) reaches ``fail_data`` *c* + 2 edges after the slice pin.
 - In test mode pclk ready rises when the pclk reset pipeline releases, so the pclk domain is reachable through
-  ``tclk``; the idle clamps release two tclk edges after ``rst_n`` rises.
+  ``tclk``; the idle clamps release two tclk edges after ``rst_n`` rises. ``PLL_STATUS`` then reads 4 (LOCK and
+  ``en`` 0). A ``PLL_CTL`` write of 1 in test mode is never seen at the PLL, so later ``PLL_CTL`` and ``PLL_CFG``
+  writes are refused until the next reset.
 - A request that timed out is never executed later if the timeout came with a loss of LOCK. If pclk stops while LOCK
   stays high (a PLL fault), a timed-out request can still be executed when pclk resumes.
 
@@ -484,7 +490,8 @@ that no run drives the two requests into the same cycle, so the row rests on the
      - the write is taken first, so the read returns the new value
      - ``top/bus``
    * - AXI write address and write data in different cycles
-     - each channel holds its half; the write is taken once both are held
+     - each channel holds its half; the write is taken once both are held, and a read that comes meanwhile is taken
+       and answered first
      - ``top/bus``
    * - any two AXI requests (read or write, per-slice or broadcast)
      - never meet in the design: the next request is taken only once the last response has been given, so they act
@@ -511,7 +518,7 @@ that no run drives the two requests into the same cycle, so the row rests on the
    * - START and a busy slice
      - the start is ignored; the running program goes on
      - ``top/bus``
-   * - STOP and an idle slice
+   * - STOP and a slice that issues nothing (idle, or in the busy cycles after its last issue)
      - ignored, ``STATUS`` is unchanged
      - ``top/bus``
    * - ``ctl_start`` and ``ctl_stop`` sampled at one edge
@@ -527,7 +534,8 @@ that no run drives the two requests into the same cycle, so the row rests on the
        not the staged lanes
      - \-
    * - setting register write and a run
-     - not refused; the write takes effect at edge *c* + 2 and the program sees the new value from then on
+     - not refused; the write takes effect at edge *c* + 2, and each stage reads it at its own edge of the Slice
+       pipeline table, so an instruction in flight takes the new value in its stages after edge *c* + 2
        (``START_PC`` is read only at a start). ``CMP_DELAY`` moves the read pointer of the delay line from edge
        *c* + 3, so compares around the change can be skipped or repeated: write it while idle
      - \-
@@ -555,7 +563,7 @@ that no run drives the two requests into the same cycle, so the row rests on the
    * - new fail record and the drain of the fail buffer (one single-port memory)
      - the new record wins: the buffer is read only in cycles without one. A new record goes straight to the
        output buffer when that has room, ahead of older records still in the fail buffer, so one slice's records
-       can leave out of sequence order; the sequence number orders them
+       leave in a free order, which the sequence number does not sort
      - ``top/fail_branch``, ``slice/flog_backpressure``
    * - new fail record and a full fail buffer
      - the record is dropped, counted in ``DROP_COUNT`` and sets ``STATUS.log_overflow``. With ``fail_ready`` held

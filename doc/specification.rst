@@ -35,11 +35,12 @@ Clocks and modes
      - source
      - what it clocks
    * - pclk
-     - 1.2 GHz (833.333 ps)
+     - at most 1.2 GHz (833.333 ps); lower PLL settings are allowed down to 50 MHz, at which a pclk request still
+       returns within the 256-cycle timeout
      - ``apg_pll/CLKOUT`` through the test-clock mux at the PLL pin
      - the slices and all spine logic except the AXI4-Lite slave
    * - aclk
-     - 600 MHz (1666.667 ps)
+     - at most 600 MHz (1666.667 ps), at any ratio to pclk
      - ``aclk`` port, through the test-clock mux at the west end
      - the AXI4-Lite slave and the aclk halves of the crossings
    * - refclk
@@ -232,7 +233,7 @@ or the current PC:
      - PC + 1
      - PC (the instruction is issued again)
    * - HALT
-     - the program ends after this instruction
+     - the program ends after this instruction (the condition is not used)
      -
 
 PC + 1 wraps from 511 to 0. A WAIT that is issued again repeats all of its actions (ALU, LFSR, flags and vector)
@@ -267,8 +268,8 @@ effect at the end of its issue cycle; where both name a bit, it is set. When an 
 ``FLAGS`` meet in one cycle, the instruction's set and clear win for the bits they name and the host's value is taken
 for the others.
 
-STICKY is the sticky fail flag. It is set in every cycle in which the transport register shows a fail of an enabled
-DUT, and cleared by ``clr_sticky``, by ``STATUS_CLR`` bit 5 and at each start. A fail and a clear in one cycle leave
+STICKY is the sticky fail flag. It is set at the end of each cycle in which the transport register shows a fail of
+an enabled DUT, so for read data sampled at edge *u* the instruction issued in cycle *u* + 4 sees it. It is cleared by ``clr_sticky``, by ``STATUS_CLR`` bit 5 and at each start. A fail and a clear in one cycle leave
 it set.
 
 FAIL is the transport register itself. For read data sampled at edge *u* it is loaded at edge *u* + 2, so the
@@ -293,7 +294,10 @@ the last, both included, so a program without bubbles reads them equal (``seq_bu
 ``ISSUE_COUNT`` = 0).
 
 ``STATUS.busy`` and ``ctl_busy`` are 1 from the start until 40 cycles after the last issue, which covers the
-longest compare in flight (5 + 31 + 3 cycles). Microcode and vector memory accesses are refused while busy.
+longest compare in flight (5 + 31 + 3 cycles): with the last issue in cycle *L*, busy is 0 from cycle *L* + 40, so a
+start sampled at edge *L* + 40 is taken. Microcode and vector memory accesses are refused while busy. A run's
+records can still leave after busy has fallen and after the next start, whose records are numbered from 0 again, so
+a host that must keep runs apart lets the fail link drain before it starts the next.
 
 Vector format
 -------------
@@ -430,7 +434,8 @@ else 0) are the same for the four DUTs. A bit fails when the compare flag of its
 32-bit saturating ``FAIL_COUNT`` counts the compares in which it failed, enabled or not (in the base; metal revision 1
 counts only those in which it was enabled, see Metal revision 1), and ``DUT_FAILED`` records
 which DUTs have failed since the last start. An instruction with ``dut_drop`` issued in cycle *t* + 1 clears
-the enables at edge *t* + 2, from ``DUT_FAILED`` as it stands then. ``CMP_CYCLES`` (32-bit, saturating) counts compares. A write to a count
+the enables at edge *t* + 2, from ``DUT_FAILED`` as it stands then. ``DUT_FAILED`` takes a fail of compare cycle *c*
+at edge *c* + 1, as the counts do. ``CMP_CYCLES`` (32-bit, saturating) counts compares. A write to a count
 register clears it, and a clear wins over an increment in the same cycle.
 
 Fail records and the fail logger
@@ -460,7 +465,7 @@ buffer holds two records, and its room is judged from its registered occupancy, 
 records in three cycles. The fail
 buffer is read into the output buffer only in cycles without a new record, so the single-port memory never needs a
 read and a write in one cycle and a slice failing on every cycle loses no record while the link takes one a cycle.
-Records therefore leave in an order that is not their sequence order; the sequence number lets the host sort them.
+Records therefore leave in a free order: a record can wait in the fail buffer while any number of later ones pass it, so the 8-bit sequence number does not sort them.
 A dropped record sets ``STATUS.log_overflow`` and increments the saturating 16-bit ``DROP_COUNT``; fail counts stay
 exact. The output is a valid/ready interface (``fail_valid``, ``fail_ready``, ``fail_data``) registered at the
 slice pins: a record is transferred in each cycle in which both are 1, and ``fail_valid`` never falls before its
@@ -472,7 +477,9 @@ Spine
 Reset
 ~~~~~
 
-``rst_n`` asserts asynchronously. Each clock domain has one reset synchronizer at the west end. In functional mode
+``rst_n`` asserts asynchronously. Each clock domain has one reset synchronizer at the west end. A pulse that clears
+the reset synchronizers resets every domain; the AXI4-Lite outputs take the reset at the first aclk edge after
+``rst_n`` falls. The microcode and vector memories keep their words through every reset. In functional mode
 the pclk reset is also asserted, asynchronously, while LOCK is low; it is released only after the synchronized LOCK
 is high and pclk has run 16 cycles, then it reaches every slice through the same number of registers. pclk ready is
 raised at the end of that pipeline and synchronized into aclk, and it falls when LOCK falls. ``ctl_phy_idle`` (and
@@ -499,8 +506,9 @@ PLL interface
 
 ``apg_pllif`` holds the only refclk registers, beside the PLL's west pins. ``en`` passes from its aclk register
 through a two-flop refclk synchronizer. CFG is captured into refclk registers while the synchronized ``en`` is low.
-The synchronized ``en`` returns to aclk through a synchronizer, and ``PLL_STATUS.en`` shows it; writes of ``PLL_CFG``
-and ``PLL_CTL`` are refused until it matches the last ``en`` written, so a short low pulse on ``en`` can't be missed.
+The enable that the PLL sees, the synchronized ``en`` forced to 0 in test mode, returns to aclk through a
+synchronizer, and ``PLL_STATUS.en`` shows it; writes of ``PLL_CFG`` and ``PLL_CTL`` are refused until it matches the
+last ``en`` written, so a short low pulse on ``en`` can't be missed.
 
 Fail merge
 ~~~~~~~~~~
@@ -581,11 +589,20 @@ domains' registers at the west end see it through the same wire. Delay cells at 
 then bring the aclk registers' mean arrival within 10 ps of the west end's pclk registers' at the slow corner. The
 scan chains never cross between the two domains, but the capture pulse times every path between them.
 
-Insertion and skew are measured flat across both levels, with each level's extracted parasitics, at the slow and at
-the fast corner, one corner at a time. Insertion is the rising-edge arrival of pclk from CLKOUT at a clock pin. Skew
-is the global skew of the tree: the latest less the earliest insertion at that corner, over every register clock pin
-and every SRAM clock pin in the slices and the spine, without the on-chip-variation derates, since the slack of every
-path already carries them. The derated spread (late arrivals at +5% less early arrivals at -5%) is reported beside
+The tree stage balances on wires estimated from the placement, which read the long trunk branches 20 to 40 ps
+slower than they route. The top's ECO stage therefore balances the routed tree again on its extracted wires, with
+delay buffers alone: the earlier quarter branch at its head until both halves' slice pins are within 5 ps, each
+spine leaf against the middle of its slices' flops (the pins' mean plus the mean of the view's shortest and longest
+clock tree path), and each clock gate whose registers come more than 10 ps before that middle.
+
+Insertion and skew are measured flat across both levels, with each level's extracted parasitics and the 5%
+on-chip-variation derate, at the slow and at the fast corner, one corner at a time. Insertion is the late
+rising-edge arrival of pclk from CLKOUT at a clock pin. Skew is taken over every pair of register and SRAM clock pins
+in the slices and the spine: the later pin's late arrival less the other's early arrival, less the pessimism of the
+clock path that the two share (its late less its early arrival at the pin where their paths part). The judged skew
+is the largest such figure at that corner. For example, at SS the latest late arrival (483 ps, a register in slice
+7) less the earliest early one (378 ps, a fail link output register) less the 12 ps of their shared path up to the
+trunk's root buffer gives 94 ps. The nominal skew, latest less earliest arrival without derate, is reported beside
 it.
 
 Forwarded clocks
@@ -827,10 +844,15 @@ Test
 ----
 
 Every register is a scan flop except the reset synchronizers and the refclk registers of ``apg_pllif`` (the CFG
-capture, the EN synchronizer and the refclk reset synchronizer, about 20 flops). The PLL is tested in its own test
-mode and its enable is forced to 0 in test mode, so nothing these registers hold is seen while shifting. The tester
-holds ``refclk`` low while it shifts, and these registers then keep their values; ``rst_n`` resets them directly in
-test mode. Shift and capture timing are judged with ``refclk`` held so.
+capture, the EN synchronizer and the refclk reset synchronizer, about 20 flops). The tester holds ``refclk`` low in
+test mode, so the CFG capture and the EN synchronizer keep whatever they held when ``refclk`` stopped; their reset is
+synchronous and acts again only once ``refclk`` runs. Nothing in test mode reads them: the PLL's enable is forced to
+0 after the EN synchronizer, and the enable's aclk synchronizer takes that forced enable, so ``PLL_STATUS`` reads 4
+(LOCK and ``en`` 0, pclk ready 1), ``PLL_CTL`` and ``PLL_CFG`` writes are taken, and a capture pulse loads 0 into
+that synchronizer's first stage, whatever ``refclk`` did before the reset. The PLL is tested in its own test mode.
+Shift and capture timing are judged with ``refclk`` held low. To leave test mode, the tester gives ``refclk`` one
+edge while ``rst_n`` is low and ``test_mode`` still 1, which takes the EN synchronizer's reset; otherwise the PLL sees
+the enable that it had before test mode from the fall of ``test_mode`` to the first ``refclk`` edge.
 In test mode the PHY pins are clamped to the idle vector (see Reset), so shift data never reaches a NAND package,
 while the PHY clocks carry ``tclk``.
 Synthesis infers clock gates (ASAP7 ICG cells) whose test enable comes from ``scan_en``. Plain flops are swapped for
@@ -1132,7 +1154,9 @@ a count whose edge moves by one cycle shows in its final value. ``eco/tb.patch``
 checks ``FAIL_COUNT2`` after the ``regs`` run's write of ``DUT_EN`` against ``dut_drop`` (3: the compares of
 cycles *S* + 10 to *S* + 12, the last at the clearing edge), takes the regenerated ``dut_disable`` case (DUT 2 keeps
 24, its count at the drop, while DUT 0's later fail still counts), and has the top bench check the spine's
-``ID`` against 0xA9C51100 + 8 written out, not the design's constant. The model's own tests cover the rules above
+``ID`` against 0xA9C51100 + 8 written out, not the design's constant. The top run ``test_entry`` enters test mode
+with ``refclk`` stopped before ``rst_n`` falls and checks ``PLL_STATUS`` = 4, ``PLL_CTL`` and ``PLL_CFG`` writes
+answered OKAY, and ``PLL_STATUS`` still 4 after a capture pulse (see Test). The model's own tests cover the rules above
 one by one, saturation included. No bench run reaches 2\ :sup:`32` compares, so a small bench of the patched
 comparator, ``tests/eco_cmp_count_tb.sv``, presets counts next to saturation. The design review record lists the
 cases.
