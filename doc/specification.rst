@@ -591,7 +591,7 @@ scan chains never cross between the two domains, but the capture pulse times eve
 
 The tree stage balances on wires estimated from the placement, which read the long trunk branches 20 to 40 ps
 slower than they route. The top's ECO stage therefore balances the routed tree again on its extracted wires, with
-delay buffers alone: the earlier quarter branch at its head until both halves' slice pins are within 5 ps, each
+delay buffers alone: the earlier quarter branch at its head until both halves' slice pins are within 10 ps, each
 spine leaf against the middle of its slices' flops (the pins' mean plus the mean of the view's shortest and longest
 clock tree path), and each clock gate whose registers come more than 10 ps before that middle.
 

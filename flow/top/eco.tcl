@@ -11,7 +11,8 @@
 #
 # Environment, beside the layout stages' own (session.tcl): ECO_EXTRA_SDC, a file sourced in functional mode after
 # the constraints each time they are read, for a demonstration on tighter constraints (never in the flow);
-# ECO_HOLD_MARGIN, the hold slack in ps that the repair aims at (default 5); ECO_HOLD_FLOOR, a hold slack in ps under
+# ECO_HOLD_MARGIN, the hold slack in ps that the repair aims at (default 10, since ends repaired to 5 on estimated
+# wires read 2.3 ps once extracted, under the floor); ECO_HOLD_FLOOR, a hold slack in ps under
 # which an end counts as missing (default 3, since sign-off read a repaired end 3 ps under the flow's own figure); ECO_SETUP_MARGIN, a setup slack in ps under
 # which an end counts as missing (default 0, a miss), for trials of a round that buys margin rather than mends;
 # ECO_SLEW_MARGIN, the percent of each pin's slew limit that the slew round keeps in hand (default 10).
@@ -31,7 +32,7 @@ source [file dirname [info script]]/clock_tree.tcl
 set stage_in 7_route
 set stage_out 8_eco
 set extra_sdc [expr {[info exists ::env(ECO_EXTRA_SDC)] ? $::env(ECO_EXTRA_SDC) : ""}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10.0}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? $::env(ECO_HOLD_FLOOR) : 3.0}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10.0}]
@@ -101,16 +102,17 @@ eco_constraints
 # routed tree is balanced again here, in this order:
 # - the quarter branch whose slices see pclk earlier takes delay buffers at
 #   its head, where it parts from the other, until both halves' slice pins
-#   are within the tolerance;
+#   are within the tolerance (10 ps, about half the least step, so that a
+#   balanced tree asks for no step);
 # - each spine leaf is set against the middle of its slices' flops (the
 #   pins' mean plus the mean of the view's min_ and max_clock_tree_path):
 #   one more than the tolerance early takes delay buffers ahead of its leaf
 #   driver, one later takes out the tree stage's delay buffers there, each
 #   step only while it brings the leaf nearer;
-# - a clock gate whose registers come more than twice the tolerance before
-#   that middle takes delay buffers at its clock pin, in the same way.
+# - a clock gate whose registers come more than the tolerance before that
+#   middle takes delay buffers at its clock pin, in the same way.
 # Arrivals are the slow corner's with the functional constraints' derate.
-set clock_tolerance 5.0
+set clock_tolerance 10.0
 # BUFx2 in three threshold voltages: steps of a few ps between them
 set clock_delay_cells [lmap tag {SL L R} { string cat BUFx2_ASAP7_75t_ $tag }]
 proc pclk_arrival {pin} {
@@ -225,7 +227,7 @@ proc clock_plan {channel} {
     }
     foreach gate $gates {
       set offset [expr {[pclk_mean [register_clock_pins [[$gate findITerm GCLK] getNet]]] - $target}]
-      if {$offset < -2 * $clock_tolerance} {
+      if {$offset < -$clock_tolerance} {
         puts $channel [format "    clock gate %s: %+.1f ps" [$gate getName] $offset]
         incr misses
       }
@@ -350,8 +352,8 @@ proc clock_balance {channel} {
       [pclk_mean $registers] $target]
     foreach gate $gates {
       set gate_registers [register_clock_pins [[$gate findITerm GCLK] getNet]]
-      if {[pclk_mean $gate_registers] - $target >= -2 * $clock_tolerance} continue
-      set steps [clock_steps [$gate findITerm CLK] $gate_registers $target [expr {2 * $clock_tolerance}] \
+      if {[pclk_mean $gate_registers] - $target >= -$clock_tolerance} continue
+      set steps [clock_steps [$gate findITerm CLK] $gate_registers $target $clock_tolerance \
         pclk_eco_gate_[regsub -all {\W} [$gate getName] _] 0]
       puts $channel [format "    clock gate %s: %+d delay buffers, mean %.1f ps" [$gate getName] $steps \
         [pclk_mean $gate_registers]]
