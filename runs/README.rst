@@ -24,14 +24,15 @@ Records by class
      - ``slice-m4-pads.rst``, ``top-drc-m3.rst``
    * - timing (the west end's port regions, hold padding, the ECO stage)
      - ``top-west-end.rst``, ``top-closure.rst``, ``top-causes.rst``
-   * - clocking (the forwarded PHY clocks, the test-mode clamp; the flat pclk skew and the west end's clock gates)
-     - ``phy-clock.rst``, ``top-clock-skew.rst``
+   * - clocking (the forwarded PHY clocks, the test-mode clamp; the flat pclk skew and the west end's clock gates;
+       skew judged with OCV and the routed tree balanced again)
+     - ``phy-clock.rst``, ``top-clock-skew.rst``, ``top-clock-ocv.rst``
    * - partition budgets
      - ``budgets.rst``
    * - area (the slice's standard cells by class at each stage, and the fixes that brought it to 62.3%)
      - ``slice-area.rst`` (tables written by ``make area-slice``)
-   * - function (the top's surviving mutants)
-     - ``top-mutants.rst``
+   * - function (the top's surviving mutants; test-mode entry with refclk stopped)
+     - ``top-mutants.rst``, ``test-entry.rst``
    * - flat timing across both levels
      - ``flat-timing.rst`` (written by ``make flat-record``)
    * - sign-off
