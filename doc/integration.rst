@@ -78,15 +78,15 @@ The top's grid is sized in the specification's Power section. Over the slice arr
 a net, each over a segment of a slice's M6 supply pins of its own net, and M8 straps 1.6 um wide every 5.4 um a net;
 M9 carries the bump rows (10 um + n x 20 um). The bump feed points that sign-off uses are
 ``signoff/evora_apg.power.toml``, written by the grid stage (``make top-power-sources``). In the whole runs of
-commit c3cf3c2 the top's own drop, bumps to the slices' pins, is VDD 0.82%, VSS 0.75% and VDDPLL 0.52% (at most 1.4%)
-(sign-off's ``ir``, which puts each slice's load in at the middle of each of its M6 pin segments), and the drop as
-the cells see it, over both levels with the slices' own cells as the load (``make ir-flat``), is VDD 1.735%, VSS
-1.629% and VDDPLL 0.520% (at most 2%). Both solve at the typical corner's 0.7 V with the power of sign-off's
+commit d29a4d7 the top's own drop, bumps to the slices' pins, is VDD 0.95%, VSS 0.78% and VDDPLL 0.52% (at most
+1.4%) (sign-off's ``ir``, which puts each slice's load in at the middle of each of its M6 pin segments), and the
+drop as the cells see it, over both levels with the slices' own cells as the load (``make ir-flat``), is VDD 1.238%,
+VSS 0.963% and VDDPLL 0.925% (at most 2%). Both solve at the typical corner's 0.7 V with the power of sign-off's
 workload. At the slow corner (``make ir-flat-ss``: the standard cells' power from the slow Liberty with the same
-workload, the memories at their estimates, solved at 0.63 V) the flat drop is VDD 2.139% and VSS 2.009%, over the
-2% limit, and VDDPLL 0.642%. The worst cells are the delay lines' register files beside the die's long edges; this
-miss is open (``signoff/pending``), and a chip that uses the block at the slow corner must add bumps over the slices
-or take the register files' supply from more straps.
+workload, the memories at their estimates, solved at 0.63 V) the flat drop is VDD 1.235%, VSS 1.060% and VDDPLL
+1.141%. The worst VDD cell is a clock buffer of the fail link's output registers at the west end; in the slices it
+is a clock buffer beside the delay lines' register files (VDD 0.872%, of which 0.637% inside the slice, above the
+slice's 0.6% share). The memories' and the PLL's loads are the specification's estimates.
 
 Clocks
 ------
@@ -132,10 +132,10 @@ insertion below: the top's mean less the forwarded clock's arrival at the port. 
 over which every PHY port of its copy still meets setup and hold in the top's timing: shorter by the least of the
 outputs' setup slack and the ``dq_in`` hold slack, longer by the least of the outputs' hold slack and the ``dq_in``
 setup slack, read with the derates and uncertainties of sign-off's constraints; no window starts below 0.
-The figures are from ``make clock-flat`` (``build/checks/clock_flat_func_ss.log`` and
+The figures are from ``make clock-flat-eco`` (``build/eco/checks/clock_flat_func_ss.log`` and
 ``clock_flat_func_ff.log``, lines "PHY row at" and "fail-memory block at"), flat over both levels' extracted
-layouts, on the layouts that ``make signoff`` builds from commit c3cf3c2. The top's mean as the constraints read it
-was 477.3 ps at SS and 297.7 ps at FF after the PLL output; arrivals are without derates. The fail-memory block's
+layouts, on the layouts of metal revision 1 that ``make signoff`` builds from commit d29a4d7. The top's mean as the constraints read it
+was 432.6 ps at SS and 255.3 ps at FF after the PLL output; arrivals are without derates. The fail-memory block's
 row is read the same way from the fail link's ports (``fail_valid`` and ``fail_data`` out, ``fail_ready`` in).
 The table is written by ``scripts/clock_table.py`` from those two logs.
 
@@ -152,75 +152,74 @@ The table is written by ``scripts/clock_table.py`` from those two logs.
      - window at FF
    * - PHY row of slice 0
      - ``phy_n0_clk``
-     - 63.6 ps
-     - 0 to 198.2 ps
-     - 47.1 ps
-     - 0 to 101.9 ps
+     - 46.4 ps
+     - 0 to 181.5 ps
+     - 31.6 ps
+     - 0 to 114.4 ps
    * - PHY row of slice 1
      - ``phy_s0_clk``
-     - 63.5 ps
-     - 0 to 197.4 ps
-     - 47.0 ps
-     - 0 to 109.6 ps
+     - 46.8 ps
+     - 0 to 181.7 ps
+     - 32.0 ps
+     - 0 to 111.4 ps
    * - PHY row of slice 2
      - ``phy_n1_clk``
-     - 63.9 ps
-     - 0 to 198.3 ps
-     - 47.2 ps
-     - 0 to 99.1 ps
+     - 47.3 ps
+     - 0 to 181.8 ps
+     - 32.1 ps
+     - 0 to 108.6 ps
    * - PHY row of slice 3
      - ``phy_s1_clk``
-     - 63.7 ps
-     - 0 to 198.3 ps
-     - 47.0 ps
-     - 0 to 99.1 ps
+     - 47.3 ps
+     - 0 to 181.9 ps
+     - 32.1 ps
+     - 0 to 108.7 ps
    * - PHY row of slice 4
      - ``phy_n2_clk``
-     - 40.7 ps
-     - 0 to 144.0 ps
-     - 26.1 ps
-     - 0 to 93.4 ps
+     - 45.0 ps
+     - 0 to 181.6 ps
+     - 35.9 ps
+     - 0 to 100.3 ps
    * - PHY row of slice 5
      - ``phy_s2_clk``
-     - 40.3 ps
-     - 0 to 139.8 ps
-     - 25.7 ps
-     - 0 to 93.3 ps
+     - 45.0 ps
+     - 0 to 180.6 ps
+     - 36.0 ps
+     - 0 to 100.7 ps
    * - PHY row of slice 6
      - ``phy_n3_clk``
-     - 38.8 ps
-     - 0 to 136.7 ps
-     - 25.2 ps
-     - 0 to 93.3 ps
+     - 43.2 ps
+     - 0 to 181.4 ps
+     - 34.9 ps
+     - 0 to 99.6 ps
    * - PHY row of slice 7
      - ``phy_s3_clk``
-     - 38.2 ps
-     - 0 to 133.6 ps
-     - 24.6 ps
-     - 0 to 93.2 ps
+     - 43.1 ps
+     - 0 to 180.5 ps
+     - 34.8 ps
+     - 0 to 99.6 ps
    * - fail-memory block
      - ``pclk_out``
-     - 146.8 ps
-     - 82.7 to 161.6 ps
-     - 92.3 ps
-     - 60.4 to 122.6 ps
+     - 113.7 ps
+     - 27.1 to 115.4 ps
+     - 57.9 ps
+     - 30.9 to 97.5 ps
 
 
-The windows are wide at SS (the PHY outputs keep 125.5 to 181.3 ps of setup slack and ``dq_in`` 95.3 to 134.6 ps)
-and narrower at FF, where hold binds: the PHY outputs keep 51.9 to 68.6 ps of hold slack and ``dq_in`` 47.7 to
-50.7 ps. A PHY row's network built to its SS figure out of the kit's cells comes out at about that figure / 1.6 at FF
-(the ratio of the top's mean, 477.3 / 297.7): about 40 ps for the western pairs against 47.0 to 47.2 ps asked,
-and about 25 ps for the eastern pairs against 24.6 to 26.1 ps, so within about 7 ps of the figure and well inside
-every FF window. The eastern pairs (slices 4 to 7) need about 24 ps less at SS and 22 ps less at FF, since their
-slices sit behind the longer east branch of the top's trunk, so their forwarded clocks leave later. Each forwarded
-clock reaches its port 62.4 to 62.7 ps (SS) and 42.7 to 42.8 ps (FF) before its own slice's mean: the slice's buffer
-on its clock root, the wire across the slice and the top's port buffer.
 
-The fail-memory block's window is the narrowest, because ``fail_ready`` keeps only 14.8 ps of setup slack at SS (the
-fail merge decides it in the same cycle as the slices' ``fail_valid``), so its network must add at least 82.7 ps and
-at most 161.6 ps behind ``pclk_out`` at SS, and 60.4 to 122.6 ps at FF. The project's own nominal mean over every
-register clock pin of the spine and the slices (488.3 ps at SS, 303.8 ps at FF in the same run) lies
-11.0 ps (SS) and 6.1 ps (FF) after the constraints' reading; a receiver built to it sits
+The windows are wide at SS (the PHY outputs keep 159.7 to 194.8 ps of setup slack and ``dq_in`` 134.5 to 138.2 ps)
+and narrower at FF, where hold binds: the PHY outputs keep 64.3 to 82.9 ps of hold slack and ``dq_in`` 45.6 to
+47.0 ps. A PHY row's network built to its SS figure out of the kit's cells comes out at about that figure / 1.7 at FF
+(the ratio of the top's mean, 432.6 / 255.3): about 27 ps for the western pairs against 31.6 to 32.1 ps asked, and
+about 26 ps for the eastern pairs against 34.8 to 36.0 ps, so within about 10 ps of the figure and well inside every
+FF window. Each forwarded clock reaches its port 56.9 to 57.1 ps (SS) and 39.1 to 39.2 ps (FF) before its own
+slice's mean: the slice's buffer on its clock root, the wire across the slice and the top's port buffer.
+
+The fail-memory block's window is the narrowest, because ``fail_ready`` keeps only 1.8 ps of setup slack at SS (the
+fail merge decides it in the same cycle as the slices' ``fail_valid``), so its network must add at least 27.1 ps and
+at most 115.4 ps behind ``pclk_out`` at SS, and 30.9 to 97.5 ps at FF. The project's own nominal mean over every
+register clock pin of the spine and the slices (442.7 ps at SS, 260.6 ps at FF in the same run) lies
+10.1 ps (SS) and 5.3 ps (FF) after the constraints' reading; a receiver built to it sits
 that much later, inside every window above. The interface document lists each port's arrival.
 
 Port budgets at the top

@@ -299,84 +299,85 @@ is written by ``scripts/clock_table.py``.
      - against its slice's mean at FF
    * - ``phy_n0_clk``
      - gen_slice[0]
-     - 413.7 ps
-     - -63.6 ps
-     - -62.6 ps
-     - 250.6 ps
-     - -47.1 ps
-     - -42.8 ps
+     - 386.2 ps
+     - -46.4 ps
+     - -56.9 ps
+     - 223.8 ps
+     - -31.5 ps
+     - -39.1 ps
    * - ``phy_s0_clk``
      - gen_slice[1]
-     - 413.9 ps
-     - -63.4 ps
-     - -62.6 ps
-     - 250.7 ps
-     - -47.0 ps
-     - -42.8 ps
+     - 385.8 ps
+     - -46.8 ps
+     - -56.9 ps
+     - 223.4 ps
+     - -31.9 ps
+     - -39.1 ps
    * - ``phy_n1_clk``
      - gen_slice[2]
-     - 413.4 ps
-     - -63.9 ps
-     - -62.6 ps
-     - 250.5 ps
-     - -47.2 ps
-     - -42.8 ps
+     - 385.2 ps
+     - -47.4 ps
+     - -57.0 ps
+     - 223.2 ps
+     - -32.1 ps
+     - -39.1 ps
    * - ``phy_s1_clk``
      - gen_slice[3]
-     - 413.6 ps
-     - -63.7 ps
-     - -62.7 ps
-     - 250.7 ps
-     - -47.0 ps
-     - -42.8 ps
+     - 385.3 ps
+     - -47.3 ps
+     - -57.1 ps
+     - 223.3 ps
+     - -32.0 ps
+     - -39.2 ps
    * - ``phy_n2_clk``
      - gen_slice[4]
-     - 436.6 ps
-     - -40.7 ps
-     - -62.6 ps
-     - 271.6 ps
-     - -26.1 ps
-     - -42.8 ps
+     - 387.6 ps
+     - -45.0 ps
+     - -57.0 ps
+     - 219.4 ps
+     - -35.9 ps
+     - -39.1 ps
    * - ``phy_s2_clk``
      - gen_slice[5]
-     - 437.0 ps
-     - -40.3 ps
-     - -62.7 ps
-     - 272.0 ps
-     - -25.7 ps
-     - -42.8 ps
+     - 387.5 ps
+     - -45.1 ps
+     - -57.1 ps
+     - 219.4 ps
+     - -35.9 ps
+     - -39.2 ps
    * - ``phy_n3_clk``
      - gen_slice[6]
-     - 438.6 ps
-     - -38.7 ps
-     - -62.4 ps
-     - 272.5 ps
-     - -25.2 ps
-     - -42.7 ps
+     - 389.4 ps
+     - -43.2 ps
+     - -56.9 ps
+     - 220.4 ps
+     - -34.9 ps
+     - -39.1 ps
    * - ``phy_s3_clk``
      - gen_slice[7]
-     - 439.1 ps
-     - -38.2 ps
-     - -62.5 ps
-     - 273.1 ps
-     - -24.6 ps
-     - -42.7 ps
+     - 389.5 ps
+     - -43.1 ps
+     - -57.0 ps
+     - 220.6 ps
+     - -34.7 ps
+     - -39.1 ps
    * - ``pclk_out``
      - (spine)
-     - 330.5 ps
-     - -146.8 ps
+     - 318.9 ps
+     - -113.7 ps
      - no slice
-     - 205.4 ps
-     - -92.3 ps
+     - 197.5 ps
+     - -57.8 ps
      - no slice
+
 
 
 Arrivals are rising-edge latencies from the PLL's CLKOUT pin without the on-chip-variation derates; the top's mean as
-the constraints read it is 477.3 ps at SS and 297.7 ps at FF. Each forwarded clock leaves its slice from the slice's
+the constraints read it is 432.6 ps at SS and 255.3 ps at FF. Each forwarded clock leaves its slice from the slice's
 clock root, ahead of the slice's tree: the slice's own buffer beside its pclk pin, the wire across the slice and the
-top's port buffer. The eastern pairs are later because the trunk's east branch is longer by the PLL's keep-out.
-The figures come from ``make clock-flat`` (``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``)
-on the layouts that ``make signoff`` builds from commit c3cf3c2.
+top's port buffer. The top's ECO stage balances the two halves of the trunk within 10 ps on the extracted wires.
+The figures come from ``make clock-flat-eco`` (``build/eco/checks/clock_flat_func_ss.log`` and
+``clock_flat_func_ff.log``) on the layouts of metal revision 1 that ``make signoff`` builds from commit d29a4d7.
 
 AXI4-Lite map
 -------------

@@ -602,7 +602,7 @@ in the slices and the spine: the later pin's late arrival less the other's early
 clock path that the two share (its late less its early arrival at the pin where their paths part). The judged skew
 is the largest such figure at that corner. For example, at SS the latest late arrival (483 ps, a register in slice
 7) less the earliest early one (378 ps, a fail link output register) less the 12 ps of their shared path up to the
-trunk's root buffer gives 94 ps. The nominal skew, latest less earliest arrival without derate, is reported beside
+trunk's root buffer gives 94 ps (``make clock-flat-eco``, commit d29a4d7). The nominal skew, latest less earliest arrival without derate, is reported beside
 it.
 
 Forwarded clocks
@@ -627,9 +627,9 @@ top's timing), at SS and at FF. The flat clock check measures, at the slow and a
 mean arrival against the top's mean, each forwarded clock's arrival at its port against the top's mean and against its
 own slice's mean, and each PHY row's insertion and window; it fails when a PHY row's insertion is negative or its
 window does not hold it, and judges the fail-memory block's insertion behind ``pclk_out`` and its window the same
-way from the fail link's ports. On the layouts of commit 75f9189 (``make clock-flat``,
-``build/checks/clock_flat_func_ss.log`` and ``clock_flat_func_ff.log``) the PHY rows add 47.6 to 73.8 ps at SS and
-29.6 to 53.0 ps at FF, and the fail-memory block 157.9 ps at SS and 98.2 ps at FF. One netlist serves all eight copies, so the slice's own PHY input budgets keep a hold margin
+way from the fail link's ports. On the layouts of metal revision 1 that ``make signoff`` builds from commit d29a4d7
+(``make clock-flat-eco``) the PHY rows add 43.1 to 47.3 ps at SS and 31.6 to 36.0 ps at FF, and the fail-memory
+block 113.7 ps at SS and 57.9 ps at FF (the integration notes give the windows). One netlist serves all eight copies, so the slice's own PHY input budgets keep a hold margin
 against the top's mean: 40 ps, the alignment term of the partition budgets below. The flat check holds every copy's
 mean within 40 ps of the top's mean.
 
