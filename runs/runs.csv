@@ -49,3 +49,7 @@ record-314e826,apg_slice_eco,gds,21.0,0.0,8.4,,0,2085.3,62.7,make signoff SIGNOF
 record-314e826,evora_apg_eco,gds,1.5,0.0,14.4,,0,2812.6,,make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 (clean checkout of 314e826; metal-only ECO of metal revision 1; build/eco/top/8_eco.eco.rpt; runs/eco.rst)
 layout-164b994,evora_apg,gds,14.1,0.0,14.4,,0,2812.6,,make route-top eco (capture scenes in the top's flow; the same 6_cts/7_route/final DEF as record-314e826; capture slow setup +765.8 ps and fast hold +14.4 ps at 7_route; runs/capture.rst)
 layout-164b994,evora_apg_eco,gds,1.5,0.0,14.4,,0,2812.6,,make eco (the same ECO layouts as record-314e826 at both levels; runs/capture.rst)
+layout-10609ff,evora_apg,gds,5.3,0.0,,,0,,,make route-top (release 1.5's flow with apg_pllif's mend; make clock-flat: pclk skew 139.1 ps at SS judged with OCV; runs/top-clock-ocv.rst)
+layout-quarter,evora_apg,gds,11.9,0.0,4.8,,0,,,make route-top (trunk delays ahead of both quarter branches and the gates' steps checked; skew 111.5 ps at SS; flat setup -0.8 ps; working tree before 08cac1e; runs/top-clock-ocv.rst)
+record-d29a4d7,evora_apg,gds,14.5,0.0,-7.7,,0,2808.4,,make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 (clean checkout of d29a4d7; 7_route before the ECO stage's tree balance and hold repair; build/top/8_eco.rpt after it: setup +14.0 ps hold +4.5 ps; skew 94.3 ps SS)
+record-d29a4d7,evora_apg_eco,gds,14.0,0.0,4.5,,0,2808.4,,make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 (clean checkout of d29a4d7; metal-only ECO of metal revision 1 on the new top base; 4 nets rerouted)

@@ -1,13 +1,12 @@
 Targets against measured results
 ================================
 
-The figures of release 1.4 come from a clean checkout of commit 314e826 built and checked by
-``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` (92 minutes; runs
-``build/signoff/{apg_slice,evora_apg,apg_slice_eco,evora_apg_eco}`` and the own checks of both designs;
-``runs/releases.rst``, Release 1.4). Release 1.5 rebuilt the same layouts and adds the capture mode's figures from
-its own runs (``runs/capture.rst``; ``runs/releases.rst``, Release 1.5). They are the ECO's, the design handed off. Where the ECO left a figure as the
-base had it, the base's run gives the same figure, and the base's own figures stand beside. The README's targets
-table gives the main figure of each row, and this table keeps every row in full.
+The figures come from a clean checkout of commit d29a4d7 built and checked by
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` (runs ``build/signoff/{apg_slice,evora_apg,apg_slice_eco,
+evora_apg_eco}`` and the own checks of both designs; ``runs/releases.rst``, "The top laid out anew"). They are the
+ECO's, the design handed off. Where the ECO left a figure as the base had it, the base's run gives the same figure,
+and the base's own figures stand beside. The README's targets table gives the main figure of each row, and this
+table keeps every row in full.
 
 .. list-table::
    :header-rows: 1
@@ -22,29 +21,28 @@ table gives the main figure of each row, and this table keeps every row in full.
      - slice sign-off; ``build/eco/slice/7_eco.rpt``
      - met
    * - 1.2 GHz at SS with OCV, top
-     - sign-off: setup +12.8 ps, on the ECO's changed end (base +21.8), hold +15.0 ps (base +14.8); routed: setup
-       +1.5 ps after the ECO (+14.1 before), hold +14.4 ps, 0 router violations
-     - top sign-off; ``build/eco/top/8_eco.eco.rpt``
+     - sign-off (extracted, three modes, SS/TT/FF): setup +13.4 ps, hold +3.4 ps (FF, test modes, ``fail_ready`` to
+       the fail link's output registers), base alike; routed: setup +14.0 ps, hold +4.5 ps, 0 router violations
+     - top sign-off; ``build/eco/top/8_eco.rpt``
      - met
    * - Scan shift and stuck-at capture at 100 MHz on ``tclk``, both levels (the limits' ``tclk`` modes)
-     - capture, sign-off (extracted, SS/TT/FF): slice setup +1448.4 ps (SS), hold +5.5 ps (FF; base +5.3); top setup
-       +766.3 ps (SS), hold +15.0 ps (FF; base +14.8); the paths between aclk and pclk on the capture pulse: least hold
-       +28.2 ps (FF); flat: setup +765.8 ps (SS), hold +8.4 ps (FF); every figure as in shift mode
-     - ``signoff run --only timing --record`` of each configuration (release 1.5); release runs; ``make clock-flat``,
-       ``make clock-flat-eco``; ``runs/capture.rst``
+     - sign-off (extracted, SS/TT/FF, shift and capture with the functional mode): slice hold +5.5 ps (FF; base
+       +5.3); top hold +3.4 ps (FF); flat: setup +765.9 ps (SS), hold +3.8 ps (FF; base +3.9); capture as shift
+     - the sign-off runs; ``make clock-flat``, ``make clock-flat-eco``; ``runs/capture.rst``
      - met
    * - Flat timing across both levels with extracted parasitics, PLL pins included
-     - functional: setup +1.5 ps at SS (``u_axil.rdata_q[8]``; base +11.2), hold +8.4 ps at FF; shift: setup
-       +765.8 ps at SS, hold +8.4 ps at FF
+     - functional: setup +1.8 ps at SS (``fail_ready`` to ``u_fmerge.u_out.main_data_q[85]``; base +1.6), hold +8.4
+       ps at FF; shift and capture: setup +765.9 ps at SS, hold +3.8 ps at FF (base +3.9)
      - ``make own-checks-eco``, ``runs/flat-timing.rst`` (base)
      - met
    * - PLL CFG/EN setup 120 ps and hold 40 ps to REFCLK, in flat timing
-     - slack: setup +9621.4 ps (SS), hold +23.3 ps (FF); CLKOUT load 1.29 fF (SS) and 1.39 fF (FF) (at most 15)
+     - slack: setup +9584.7 ps (SS), hold +24.3 ps (FF); CLKOUT load 1.29 fF (SS) and 1.39 fF (FF) (at most 15)
      - ``make clock-flat``
      - met
    * - Clock insertion from the PLL output at most 650 ps, skew at most 120 ps across all slices and the spine
-     - flat over both levels: insertion 544.1 ps (SS, late) and 340.2 ps (FF); global skew 79.3 ps (SS) and 55.3 ps
-       (FF); the ECO leaves the trees as they are
+     - flat over both levels: insertion 483.1 ps (SS, late) and 299.6 ps (FF); skew with the 5% OCV derate and the
+       common path's pessimism removed 94.3 ps (SS) and 75.2 ps (FF); nominal 40.7 and 47.8 ps; the ECO leaves the
+       trees as they are (``runs/top-clock-ocv.rst``)
      - ``make clock-flat``
      - met
    * - PHY ports 290 ps, fail link 415 ps, AXI4-Lite 750 ps
@@ -54,7 +52,7 @@ table gives the main figure of each row, and this table keeps every row in full.
      - met
    * - Partition budgets that hold in both orientations
      - the slice's SDC follows the table (``make budgets-sdc``); all eight copies (four R0, four MX) within the
-       budgets in both modes at SS and FF in the flat timing, least margin 0.6 ps (an input's slew against the
+       budgets in three modes at SS and FF in the flat timing, least margin 0.7 ps (an input's slew against the
        budget's BUFx4, FF); the top's hold repair is bounded by the PHY inputs' budget
      - ``make budgets``, ``doc/budgets.rst``, ``runs/budgets.rst``
      - met
@@ -75,14 +73,14 @@ table gives the main figure of each row, and this table keeps every row in full.
      - benches, ``FIGURE seq_bubbles``
      - met
    * - Static IR at most 2% on VDD and VDDPLL (0.6% slice, 1.4% top)
-     - at 0.7 V, as sign-off solves (memories at view plus estimate): slice VDD 0.56%, VSS 0.54%; top VDD 0.75%,
-       VSS 0.79%, VDDPLL 0.52%; flat over both levels with the specification's memory and PLL load: VDD 0.874%,
-       VSS 0.973%, VDDPLL 0.925% (bound with sign-off's load, not judged: 1.736%, 1.629%)
+     - at 0.7 V, as sign-off solves (memories at view plus estimate): slice VDD 0.56%, VSS 0.54%; top VDD 0.95%,
+       VSS 0.78%, VDDPLL 0.52%; flat over both levels with the specification's memory and PLL load: VDD 1.238%,
+       VSS 0.963%, VDDPLL 0.925% (worst VDD cell: a clock buffer of the fail link's output registers)
      - sign-off runs; ``make ir-flat``
      - met
    * - The same at the slow corner (0.63 V, slow Liberty power, the specification's memory and PLL load)
-     - flat: VDD 0.874%, VSS 1.060%, VDDPLL 1.141%; bound with sign-off's load, not judged: 2.139%, 2.009%; worst
-       slice point split 0.235% top + 0.637% slice (VDD), 0.202% + 0.608% (VSS)
+     - flat: VDD 1.235%, VSS 1.060%, VDDPLL 1.141%; worst slice point split 0.235% top + 0.637% slice (VDD),
+       0.202% + 0.608% (VSS)
      - ``make ir-flat-ss``, ``runs/top-ir.rst``
      - met
    * - Slice utilization 62%
@@ -94,7 +92,7 @@ table gives the main figure of each row, and this table keeps every row in full.
      - ``make channels-top``
      - met
    * - SLVT at most 25% of cells a level
-     - slice 6.5%, top 3.8%
+     - slice 6.5%, top 2.4%
      - ``make vt-slice vt-top``
      - met
    * - Outline 4.5:1, fixed at RTL freeze
@@ -111,6 +109,6 @@ table gives the main figure of each row, and this table keeps every row in full.
      - ECO sign-off (frozen), ``runs/eco.rst``
      - met
    * - Cells, about 270,000 as placed (estimate)
-     - 145,830 standard cells (slice 15,757 x 8, top 19,774), spares included
+     - 145,852 standard cells (slice 15,757 x 8, top 19,796), spares included
      - ``build/slice/7_route.rpt``, ``build/top/8_eco.rpt``
      - ``N_SLICES`` = 8
