@@ -111,3 +111,11 @@ What would cut more
 The function items (about 690 s) and the layouts with their checks (about 575 s) do not depend on each other and
 could run side by side; that was not tried here, since the top's mutants are the step whose verdict moved with the
 machine's load.
+
+After release 1.5: the top laid out anew
+----------------------------------------
+
+``.ci/run`` on a clean checkout of 885a36e (the new top layout, the ECO stage's tree balance, the bench patch's
+``test_entry`` run) passed in 52 minutes, 177 tests passed, 9 skipped and 1 expected failure
+(``test_eco_mends_the_slew_of_the_held_trees``, listed in the README). It ran beside the record run of d29a4d7, so
+the time is not comparable with the runs above; no CI run alone was timed on this layout.

@@ -7,6 +7,76 @@ from ``signoff run --release`` on a clean checkout of a record commit, whose fig
 the latest release and ``runs/targets.rst`` all of them; this record keeps the runs behind them, the sign-off
 detail, the state and weaknesses at each release, and the figures of earlier releases.
 
+The top laid out anew (after release 1.5)
+-----------------------------------------
+
+The top's base is laid out again from its RTL, and metal revision 1 is made again on it by the same ECO script;
+the slice's layouts, base and ECO, are release 1.5's (``final.def`` 41bb5328d763 and 1355706f47e5). This is not a
+release: no ``signoff run --release`` was run on it.
+
+Changes
+~~~~~~~
+
+- ``apg_pllif``: the enable's aclk synchronizer takes the enable that the PLL sees, forced low in test mode, not the
+  refclk synchronizer's output, which refclk, held low in test mode, leaves at its last value. ``PLL_STATUS`` reads
+  4 in test mode however ``refclk`` stood at the reset, ``PLL_CTL`` and ``PLL_CFG`` writes are taken, and a capture
+  pulse loads 0 into the synchronizer's first stage. The revision's bench patch has a top run, ``test_entry``, that
+  fails on the old RTL and passes on the new (``runs/test-entry.rst``).
+- The flat clock check judges skew with the 5% OCV derate and the common path's pessimism removed; the pclk tree
+  was mended to meet it (quarter trunk delays ahead of both branches, clock gates' steps up the tree, and the
+  top's ECO stage balancing the routed tree on its extracted wires; ``runs/top-clock-ocv.rst``). The ECO stage
+  aims hold at 10 ps.
+- The slice configurations' waiver of ``ctl_phy_idle`` gives what the clamp reaches and why that is safe; the
+  specification and the interface close the behaviour that they left open, and state fail record order as free.
+
+Runs
+~~~~
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on a clean checkout of d29a4d7, ``build/`` a link to a folder
+under ``/var/cache``: 192 minutes (a CI run shared the machine for 52 of them), exit 0. Sign-off verdicts (``runs/signoff-excerpts.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - main figures
+   * - ``apg_slice``
+     - SIGNOFF PASS, 28 checks
+     - setup +22.1 ps, hold +5.3 ps, IR VDD 0.56% (as in release 1.5)
+   * - ``evora_apg``
+     - SIGNOFF PASS, 30 checks
+     - setup +13.4 ps, hold +3.4 ps; IR VDD 0.95%, VSS 0.78%, VDDPLL 0.52%; mutants 26 of 30 and 19 of 20
+   * - ``apg_slice_eco``
+     - SIGNOFF PASS, 29 checks
+     - setup +20.5 ps, hold +5.5 ps (as in release 1.5)
+   * - ``evora_apg_eco``
+     - SIGNOFF PASS, 31 checks (frozen: the base's cells, clock tree, pins and outline kept)
+     - setup +13.4 ps, hold +3.4 ps; IR as the base; mutants 26 of 30 and 19 of 20
+
+Own checks of the base and the ECO all pass (``make own-checks``, ``make own-checks-eco``): flat timing, skew
+94.3 ps (SS) and 75.2 ps (FF) judged with OCV, insertion 483.1 ps (SS); budgets, least margin 0.7 ps; flat IR
+(0.63 V) VDD 1.235%, VSS 1.060%, VDDPLL 1.141%; scan shift at both levels; channels 10.368 um; SLVT 2.4% (top).
+CI (``.ci/run``) on a clean checkout of 885a36e passed in 52 minutes, run beside the record run (177 tests passed, 9
+skipped, 1 expected failure).
+
+State and weaknesses
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's weaknesses stay, except that the top's hold is no longer 15 ps. New or changed:
+
+- Top hold at FF in the test modes is thin: +3.4 ps at sign-off, on ``fail_ready`` to the fail link's output
+  registers. Those registers need a late clock for ``fail_ready``'s functional setup at SS (flat +1.6 ps), and the
+  ECO stage's least delay step on their leaf is about 16 ps.
+- To leave test mode, the tester must give ``refclk`` an edge while ``rst_n`` is low and ``test_mode`` still 1;
+  otherwise the PLL sees its enable from before test mode from the fall of ``test_mode`` to the first ``refclk``
+  edge. An asynchronous clear on the refclk registers would remove the rule; it was not made.
+- The ECO stage's slew round, asked to keep 30% of the limit in hand, leaves six scan-enable pins 0.5 ps over
+  that target once extracted; ``tests/test_top_eco.py`` lists it as an expected failure. The flow's own 10% target
+  is met.
+- The skew balance rests on the slice view's clock tree paths for the slices' flops; the flat check judges the
+  result.
+
 Release 1.5
 -----------
 
